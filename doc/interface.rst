@@ -1,0 +1,235 @@
+DAS demodulator core interface
+==============================
+
+This document gives what is seen at the ports and registers of ``das_top`` and ``das_band``, cycle by
+cycle where it matters, so that a testbench can be written from it. The design itself, its arithmetic and
+its timing rules are in *DAS demodulator core specification*. Times are counted in ``clk`` edges unless a
+``ring_clk`` edge is named.
+
+Ports
+-----
+
+All pins of ``das_top`` are on the east edge.
+
+============== ===== ====== =====================================================================
+port           dir   width  function
+============== ===== ====== =====================================================================
+clk            in    1      core clock
+ring_clk       in    1      ring clock, asynchronous to ``clk``
+rst_n          in    1      core reset, active low, asserted asynchronously
+ring_rst_n     in    1      ring reset, active low, asserted asynchronously
+adc_s0         in    12     earlier sample of the pair, two's complement
+adc_s1         in    12     later sample of the pair, two's complement
+launch_strobe  out   4      launch strobe of band k on bit k
+out_valid      out   1      a stream word is present
+out_phase      out   17     ``{live, U[15:0]}`` (see the continuity loop)
+out_bin        out   11     bin number
+out_band       out   2      band number
+ring_in        in    8      ring bytes from the host, ``ring_clk`` domain
+ring_out       out   8      ring bytes to the host, ``ring_clk`` domain
+scan_en        in    1      scan shift enable
+scan_mode      in    1      scan test mode (bypasses reset synchronizers)
+scan_in        in    8      scan chain inputs
+scan_out       out   8      scan chain outputs (tied low in the RTL, wired by the flow)
+============== ===== ====== =====================================================================
+
+``das_band`` ports are named ``<bus>_e`` on the east edge and ``<bus>_w`` on the west edge. The plain
+names are east-edge inputs for the band's own use.
+
+============================================= ===== ====== ===== =========================================
+port                                          dir   width  edge  function
+============================================= ===== ====== ===== =========================================
+clk, ring_clk, rst_n, ring_rst_n              in    1      east  clocks and resets
+scan_en, scan_mode                            in    1      east  scan controls
+clk_w, ring_clk_w, rst_n_w, ring_rst_n_w,     out   1      west  the six above passed on (buffers only)
+scan_en_w, scan_mode_w
+smp_e                                         in    24     east  sample bus ``{s1, s0}``
+smp_w                                         out   24     west  ``smp_e`` passed on
+lch_e                                         in    4      east  launch lanes, lane 0 is this band's
+lch_w                                         out   4      west  ``{1'b0, lch_e[3:1]}``
+ref_e                                         in    72     east  reference lanes, 18 bits each
+ref_w                                         out   72     west  ``{18'b0, ref_e[71:18]}``
+res_w                                         in    108    west  result lanes 0 to 2 from the west
+res_e                                         out   144    east  ``{res_w, own result}``
+ringft_e                                      in    8      east  ring outbound feedthrough
+ringft_w                                      out   8      west  ``ringft_e`` passed on
+ring_w                                        in    8      west  ring input from the west neighbour
+ring_e                                        out   8      east  ring output (node register)
+scanft_e                                      in    8      east  scan outbound feedthrough
+scanft_w                                      out   8      west  ``scanft_e`` passed on
+scan_w                                        in    8      west  scan chain inputs
+scan_e                                        out   8      east  scan chain outputs (tied low in the RTL)
+============================================= ===== ====== ===== =========================================
+
+Lane formats:
+
+========= ======== ====================================================================================
+bus       bits     lane ``L`` (bit 0 of the lane first)
+========= ======== ====================================================================================
+smp       24       ``smp[11:0]`` = s0, ``smp[23:12]`` = s1
+lch       1        ``lch[L]``
+ref       18       ``ref[18L+15:18L]`` = reference phase, ``ref[18L+16]`` = first, ``ref[18L+17]`` = valid
+res       36       ``res[36L+15:36L]`` = xphi, ``[36L+31:36L+16]`` = dphi, ``[36L+32]`` = xok,
+                   ``[36L+33]`` = dok, ``[36L+34]`` = first, ``[36L+35]`` = valid
+========= ======== ====================================================================================
+
+In ``das_top`` band 3's east inputs come from the top, and band k's east inputs come from band k+1's west
+outputs. Band k's ``clk`` is band k+1's ``clk_w``, and the same holds for the other five pass-through
+signals. At band 0's west edge the top joins ``ringft_w`` to ``ring_w`` and ``scanft_w`` to ``scan_w``, and
+ties ``res_w`` low.
+
+Lanes
+-----
+
+A band drives its result lane from the result register in ``band_out``. Bin b's beat (valid = 1) follows
+bin b-1's by exactly 4 clocks, and ``first`` = 1 marks bin 0. The band announces each shot with one beat of
+``first`` = 1 and ``valid`` = 0, exactly 6 clocks before bin 0's beat, so the announcement never shares a
+cycle with a bin of the previous shot. All other cycles carry zeros. A disabled band (CONTROL bit 0 clear)
+keeps running but drives no beats.
+
+A reference beat on a reference lane (``valid`` = 1) carries U(b) of one bin, with ``first`` = 1 on bin 0.
+A launch lane carries a single-cycle mark, or a two-cycle mark for a switch mark.
+
+Output stream
+-------------
+
+Each stream word is one result of one band, in the band's bin order. ``out_band`` is the band, ``out_bin``
+the bin and ``out_phase`` is ``{live, U(b)}`` after the update that the result made.
+Each lane's update goes into a one-entry buffer in ``top_stream``. Lane m (band 3 - m) owns the stream
+slot in which the slot counter equals m, so a word waits at most 3 clocks, and with all four bands
+streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in the cycles that carry a word.
+
+When ``out_valid`` is 0 the other stream outputs are 0. The order of words of different bands
+is free within the slot rule, so a checker should compare each band's words in order on their own.
+
+Ring
+----
+
+The ring is an 8-bit bus on ``ring_clk``. It enters the top at ``ring_in``, passes the entry register,
+goes west on the ``ringft`` feedthrough lane to band 0's west edge, turns back, and passes the nodes of
+band 0, 1, 2 and 3 and the top node before the exit register drives ``ring_out``. Every node adds one
+register stage, so a byte takes 7 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``.
+
+Frames
+~~~~~~
+
+Between frames the host sends idle bytes (0x00). A frame is seven consecutive bytes:
+
+====== =========================================================================================
+byte   content
+====== =========================================================================================
+0      ``{1'b1, write, target[2:0], hop[2:0]}``, the host sends hop = 0
+1      ``{1'b0, addr[6:0]}``
+2 to 6 ``{1'b0, data[6:0]}``, least significant group first, 35 data bits of which 31:0 are used
+====== =========================================================================================
+
+Each node adds 1 to ``hop`` as byte 0 passes. A node is addressed when ``target`` equals ``hop`` on
+arrival, so band 0 is target 0, band 3 is target 3 and the top is target 4. Target 7 addresses every node.
+A byte with bit 7 set starts a new frame wherever it comes, and the counting of bytes 1 to 6 follows byte 0
+whatever their values.
+
+A write takes effect when byte 6 has passed the node, and bits of ``data`` above the register's width are
+ignored. A read makes the addressed node replace bytes 2 to 6 with the register's value, zero-extended to
+35 bits, and a read of a write-only register or an unused address returns 0. Writes to read-only
+registers and unused addresses are ignored.
+
+Band registers (targets 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====== ============ ===== ===== ========== ==================================================
+addr   name         bits  type  reset      function
+====== ============ ===== ===== ========== ==================================================
+0x00   NCO_FREQ     32    RW    0          NCO frequency word F
+0x01   RANGE_ZERO   16    RW    0          range zero R in samples
+0x02   N_BINS       12    RW    2048       number of bins, 1 to 2048
+0x03   CONTROL      1     RW    1          bit 0: enable (results on the lane)
+0x04   STATUS       3     RO    0          bit 0: clear done, bit 1: pending set, bit 2: running
+0x7F   COMMIT       0     WO    -          commit (normally written with target 7)
+====== ============ ===== ===== ========== ==================================================
+
+Top registers (target 4)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====== ============= ===== ===== ========== ==================================================
+addr   name          bits  type  reset      function
+====== ============= ===== ===== ========== ==================================================
+0x00   SHOT_PERIOD   16    RW    2064       shot period P in units of 4 clocks
+0x01   OFFSET1       16    RW    12         band 1 launch offset in clocks
+0x02   OFFSET2       16    RW    24         band 2 launch offset in clocks
+0x03   OFFSET3       16    RW    36         band 3 launch offset in clocks
+0x04   STROBE_WIDTH  8     RW    8          strobe width in clocks
+0x05   CONTROL       1     RW    0          bit 0: RUN
+0x06   STATUS        4     RO    0          bit 0: REFUSED, bit 1: clears done,
+                                            bit 2: running, bit 3: commit busy
+0x10+k RANGE_ZERO_k  16    RO    0          shadow of band k's RANGE_ZERO
+0x14+k N_BINS_k      12    RO    2048       shadow of band k's N_BINS
+0x7F   COMMIT        0     WO    -          commit
+====== ============= ===== ===== ========== ==================================================
+
+Commit
+~~~~~~
+
+A write to COMMIT copies the node's registers into a commit register and starts a four-phase request
+and acknowledge into the ``clk`` domain. The commit register holds still until the handshake ends. The
+core captures it when the synchronized request is first seen high, and keeps the capture only if the
+synchronized request is still high three cycles later. It then stores the capture as its pending set and
+raises the acknowledge. A capture that fails the test is discarded whole. The ring node drops the
+request when it sees the acknowledge, and the core drops the acknowledge when it sees the request low.
+STATUS bit 3 of the top (and the handshake in each band) is busy from the COMMIT write to the end of the
+handshake, and a COMMIT written while busy is ignored.
+
+In the top, the pending set goes straight to the configuration check.
+
+Requests that meet
+------------------
+
+================================================= =========================================================================
+case                                              outcome
+================================================= =========================================================================
+band SRAM: own read and own phase write           never in one cycle, since they own slots 0 and 2 of the frame
+band SRAM: reference beat in slot 0 or 2          waits one cycle in the one-entry register and is written in slot 1 or 3
+band SRAM: read and reference write of one bin    the read returns the old reference (the 12-clock rule keeps this out of a
+in one frame                                      legal set)
+band: ``first`` reference beat and bin 0 read     a beat that reaches the input register by the CORDIC output cycle of bin 0
+                                                  counts for this shot's ``xok``, one that arrives at the read edge counts for
+                                                  the next shot (also outside a legal set)
+band: single mark before any switch mark          the band has no decimation grid yet and gives no bins for that shot
+U store: prefetch and a waiting write of one bin  the prefetch takes the waiting value, from the lane's own write register or
+                                                  another lane's
+U store: two bands on one bin                     results of one bin reach the top at least 12 clocks apart in band order, so
+                                                  each update reads the one before it
+stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped
+ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
+ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
+                                                  passed before the reset, never taken torn
+top: a refused set                                ``REFUSED`` is set, launches and every band's running set stay as they were,
+                                                  and the bands' pending sets wait for the next accepted commit
+top: REFUSED and the busy bit                     the check runs when the handshake ends, and ``REFUSED`` reads valid from 4
+                                                  ``ring_clk`` edges after busy has cleared
+================================================= =========================================================================
+
+Resets
+------
+
+==================== ===================================================================================
+event                behaviour
+==================== ===================================================================================
+``rst_n`` alone      The datapath stops, lanes and stream are cleared, the launch generator stops and
+                     the core's committed configuration, U, the offsets and the SRAM contents are lost.
+                     While it is asserted ``out_valid`` and ``launch_strobe`` are 0 and the ADC inputs
+                     are ignored. After release the core requests the ring's configuration again, runs
+                     the clears and then starts with switch marks if ``RUN`` is 1. The ring keeps
+                     working throughout, and the band STATUS bits read 0 until the clears are done.
+``ring_rst_n`` alone The ring nodes, their registers and shadows return to their reset values, and
+                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration.
+                     A commit whose handshake is cut is dropped whole and never taken torn.
+==================== ===================================================================================
+
+Bytes at ``ring_in`` before the third rising edge of ``ring_clk`` after ``ring_rst_n`` is released are
+ignored, and a frame whose byte 0 arrives at that edge is taken. ADC pairs before the third rising edge
+of ``clk`` after ``rst_n`` is released are ignored.
+
+Band STATUS reads 0 from the assertion of ``rst_n`` until the band's clear is done. Its ``running`` bit is
+set by the first switch mark that the band applies and cleared only by ``rst_n``, and ``pending`` is set
+while a committed set waits for a switch mark. A reference beat that arrives during the clear is dropped.
+

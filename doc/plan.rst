@@ -1,0 +1,362 @@
+DAS demodulator core specification
+==================================
+
+The core turns the sample stream of a fiber-optic distributed acoustic sensing (DAS) interrogator into an
+unwrapped optical phase for every range bin of the fiber. The interrogator launches four staggered pulses
+per shot, each on its own frequency band. Each band is demodulated in its own copy of one hardened
+partition (``das_band``), and the top (``das_top``) joins the four results into one stream in which every
+bin carries a phase that stays continuous from band to band.
+
+The block runs at 115 MHz (``clk``, 8.695 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
+(230 MS/s). Each band decimates by 8, which gives one bin per 4 clocks per band. With four bands the output
+stream carries one bin per clock. The customer's requirements stand above this document, and the names here
+follow the architecture plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Structure
+---------
+
+.. code-block:: none
+
+   west                                                                        east
+   +------+--------+---+--------+---+--------+---+--------+---+------------+------+
+   | turn | band 0 |   | band 1 |   | band 2 |   | band 3 |   |   top      | pins |
+   | back | u_band0|   | u_band1|   | u_band2|   | u_band3|   |  logic and |      |
+   |      |        |   |        |   |        |   |        |   |  U store   |      |
+   +------+--------+---+--------+---+--------+---+--------+---+------------+------+
+            <------------ smp, lch, ref, ringft, scanft, clocks (westward)
+            ------------> res, ring, scan (eastward)
+
+Every copy is identical. Westward buses leave the top on lanes, and every copy takes lane 0 and shifts
+the other lanes down by one on its west side. Eastward result lanes work the other way: a copy drives lane
+0 and shifts what comes from the west up by one. No copy knows its index. At band 3's east edge, top lane
+``m`` belongs to band ``3 - m``.
+
+``das_band`` units, in data order:
+
+============== ==================================================================================
+unit           function
+============== ==================================================================================
+band_in        east-edge input registers for the sample bus, the band's launch lane and
+               reference lane, and the alignment delay
+band_nco_mix   phase accumulator, sine and cosine lookup, four real-by-complex products
+band_cic       fifth-order CIC decimator, R = 8, two samples in per clock
+band_comp_fir  symmetric compensation FIR with ``COMP_TAPS`` taps at the decimated rate
+band_cordic    vectoring CORDIC, I/Q to a 16-bit phase
+band_phase     SRAM schedule, previous-shot and reference phase, ``dphi`` and ``xphi``, flags
+band_realign   shot timing, decimation phase, bin numbering, shot announcement
+band_out       result register and result lane rotation
+band_ring      ring node, configuration registers and their crossing into ``clk``
+============== ==================================================================================
+
+``das_top`` units:
+
+============== ==================================================================================
+unit           function
+============== ==================================================================================
+top_front      ADC capture register, sample launch register, launch strobe generator and the
+               configuration check
+top_merge      result lane registers at the west edge and per-lane bin counters
+top_loop       cross-band phase continuity loop, U store, offset estimators, reference lanes
+top_stream     interleaving of the four lanes into one stream, output registers
+top_ring       ring entry and exit registers, the top's ring node and the band shadows
+============== ==================================================================================
+
+Interfaces
+----------
+
+The ports of both levels, the lane formats, the ring's frames and registers, the output stream and
+the behaviour of each reset alone are specified in *DAS demodulator core interface*. That document
+also gives the outcome wherever two requests can meet on one address or resource.
+
+Clocks, resets and modes
+------------------------
+
+============ ========= ================ =====================================================
+clock        period    modes            notes
+============ ========= ================ =====================================================
+clk          8.695 ns  func             core, 115 MHz at slow, 1.08 V, 125 C
+clk          40 ns     shift            scan shift at 25 MHz
+ring_clk     40 ns     func, shift      ring, asynchronous to ``clk``
+============ ========= ================ =====================================================
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift`` holds both at 1.
+
+``clk`` and ``ring_clk`` enter the top at the east edge. The top's tree drives its own registers, its
+SRAMs and band 3's clock pin, and is balanced to band 3's internal latency. Each copy passes both clocks
+west through a dedicated buffer chain with delay d (at most 0.5 ns at the slow corner), so band k's clock
+arrives (3 - k) d after band 3's. The ring and scan hops between copies run east, against the clock, so d
+adds to their hold slack. Westward data starts in the top and crosses at least one copy. The eastward
+result crossing loses up to 3 d of setup, and its budget carries that.
+
+Each level synchronizes each reset in each domain with a ``lib_reset_sync`` (two stages, asserted
+asynchronously, released on the second rising edge). In ``shift`` the synchronizers are bypassed by
+``scan_mode``. The raw resets pass west through every copy beside the clocks.
+
+Data path arithmetic
+--------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right, which rounds toward minus
+infinity. Wrapping to n bits means reducing modulo 2^n. The Python model in ``model/`` follows this
+section bit for bit, and the generated tables come from the same script (``model/gen_tables.py``).
+
+Sample numbering
+~~~~~~~~~~~~~~~~
+
+Sample 0 of a band's shot is ``adc_s0`` of the pair captured at the first rising edge of ``clk`` after
+that band's ``launch_strobe`` bit rises, and sample 1 is ``adc_s1`` of the same pair. Sample t of the shot
+is the t-th sample after it. The band sees the same pair in its input register in the same cycle as its
+launch mark.
+
+Mixer
+~~~~~
+
+The phase accumulator holds 32 bits. Sample t of a shot is mixed at phase ``theta(t) = t * F`` wrapped to
+32 bits, where ``F`` is the band's NCO frequency word, so the accumulator restarts at 0 with every launch
+mark. The lookup takes ``idx = theta[31:22]``, quadrant ``q = idx[9:8]`` and ``a = idx[7:0]`` from a
+quarter-wave table of 256 entries:
+
+.. math::
+
+   T[a] = \lfloor 2047 \sin(2\pi (a + 0.5) / 1024) + 0.5 \rfloor
+
+= ======== ========
+q sin      cos
+= ======== ========
+0 T[a]     T[255-a]
+1 T[255-a] -T[a]
+2 -T[a]    -T[255-a]
+3 -T[255-a] T[a]
+= ======== ========
+
+For a sample ``x`` (12 bits) the mixer gives ``I = (x * cos) >>> 11`` and ``Q = (x * (-sin)) >>> 11``, each
+12 bits.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Five integrators run at the sample rate and five combs (differential delay 1) at the decimated rate, all
+27 bits wide and wrapping. The integrators take both samples of a pair in one clock. The CIC output is the
+fifth comb's output ``>>> 9``, 18 bits. The gain is 8^5 = 2^15, so a full-scale 12-bit input comes out at
+about 2^17.
+
+Decimation instants fall on samples t with ``t = R + 7 + G + 8m``, where R is the band's range zero in
+samples, ``G = 4 * (COMP_TAPS - 1)`` is the compensation filter's group delay in samples and m is an
+integer. Shot periods are multiples of 4 clocks, so the instants stay on the same grid from shot to
+shot.
+
+Compensation FIR
+~~~~~~~~~~~~~~~~
+
+The FIR works on the decimated stream ``c[d]`` with ``COMP_TAPS`` symmetric 16-bit coefficients ``h[i]``
+(``COMP_TAPS`` odd, 15 to 31, set to 15):
+
+.. math::
+
+   y[d] = \left( \sum_{i=0}^{N-1} h[i] \, c[d-i] + 2^{14} \right) \gg 15
+
+The result is 20 bits. The coefficients are a least-squares fit of a zero-phase response, on a grid of
+1/4096 cycle per output sample, to the inverse of the CIC's response from 0 to 0.125 and to zero from
+0.25 to 0.5. They are scaled by 2^15 and rounded half up, and the centre tap is adjusted so that they add
+up to exactly 2^15. The stopband term keeps the fit well posed, since the passband alone leaves
+coefficients far beyond 2^16 in absolute sum. Their absolute sum stays below 2^16, so the output never overflows.
+``model/gen_tables.py`` computes them and writes the package ``rtl/das_band/band_tables_pkg.sv``.
+
+Restart
+~~~~~~~
+
+A switch mark (below) restarts the filter chain. The integrators, combs and FIR delay line then behave as
+if every sample before sample 0 of that shot had been 0. Between switch marks the chain runs without a
+break across shots, so the history of an early bin reaches into the previous shot, mixed at that shot's
+accumulator phase.
+
+CORDIC
+~~~~~~
+
+The CORDIC turns the FIR outputs (I, Q) into a phase in turns (2^-16 turn per LSB):
+
+1. If I < 0, take ``x = -I``, ``y = -Q``, ``z = 32768``, else ``x = I``, ``y = Q``, ``z = 0``.
+   Then ``x`` and ``y`` are shifted left by 2 into 26-bit registers.
+2. For i = 0 to 15: if ``y >= 0``, then ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+   ``z' = z + A[i]``, else ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - A[i]``, with
+   ``A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)`` and z wrapped to 16 bits.
+3. The phase is the final z.
+
+The magnitude (the final x) is not used.
+
+Bins
+~~~~
+
+Bin b of a shot, for b from 0 to n_bins - 1, is the CORDIC phase of the FIR output at the decimation
+instant ``t = R + 7 + G + 8b``. The band drops every later instant of the shot. With the CIC's delay of
+17.5 samples, bin b is centred on sample R + 8b - 10.5, which the range-zero calibration absorbs.
+
+Band phase store
+~~~~~~~~~~~~~~~~
+
+Each band holds four single-port 512x32 SRAMs. Bin b lives in bank ``b[10:9]`` at word ``b[8:0]``. A word
+holds the previous shot's phase in bits 31:16 and the reference phase in bits 15:0. For bin b with phase
+``phi`` the band reads the word, computes
+
+* ``dphi = phi - prev`` wrapped to 16 bits, and
+* ``xphi = phi - ref`` wrapped to 16 bits,
+
+and writes ``phi`` into bits 31:16. A reference beat writes its phase into bits 15:0 of its bin.
+
+Flags
+~~~~~
+
+A band's first shot after a switch mark is its switch shot.
+
+* ``dok`` is 0 in the switch shot and 1 in every later shot.
+* ``xok`` is 1 when ``dok`` is 1 and a reference beat with ``first`` = 1 reached the band after its
+  previous bin 0 was read and before this shot's bin 0 is read. It holds for the whole shot.
+
+Because each band's bin 0 follows its upstream band's bin 0 by at least 12 clocks, and the next bin 0 of
+the same band follows by a whole shot period, exactly one upstream shot falls in that window. A band whose
+upstream neighbour is disabled therefore shows ``dok`` = 1 and ``xok`` = 0.
+
+Continuity loop
+~~~~~~~~~~~~~~~
+
+The top keeps an unwrapped phase ``U(b)`` (16 bits) for every bin and an offset estimate ``off[k]`` for
+every band, held as a 24-bit accumulator ``acc[k]`` with ``off[k] = acc[k][23:8]``. Band 0 is the phase
+reference, so ``acc[0]`` stays 0. For each result of band k at bin b, in the order in which results reach
+the top:
+
+1. ``e = xphi - off[k]`` wrapped to 16 bits and read as signed.
+2. ``U(b) = U(b) + e`` wrapped to 16 bits.
+3. If ``k`` is not 0 and ``xok`` is 1, ``acc[k] = acc[k] + e`` (e sign-extended) wrapped to 24 bits.
+4. The stream word carries band k, bin b and ``out_phase = {xok, U(b)}``.
+5. A reference beat for bin b, with phase ``U(b)`` and ``first`` = 1 when b = 0, goes to band
+   (k + 1) mod 4.
+
+Every band's reference store therefore holds for each bin the value of ``U(b)`` that the band read it
+against, so ``xphi = phi - U(b)`` and the update leaves ``U(b) = phi - off[k]``. When the estimates have
+settled, ``off[k]`` is band k's mean phase offset from band 0, and U runs on as one phase sampled four times
+per shot. U is updated by every result, flagged or not, since the reference store and U stay equal bin for
+bin. The flags decide only the offset estimate and the ``live`` bit, and the first flagged step of a bin
+starts its live phase. ``out_phase[16]`` (live) says that the step came from a valid cross-band comparison.
+
+Results reach the top in the order band 0, 1, 2, 3 for every bin within one shot cycle, and band 0 of the
+next cycle follows band 3, so the model processes them shot cycle by shot cycle, band by band, bin by bin.
+The offset accumulators and U are cleared by ``rst_n`` and kept across switch marks.
+
+Shot timing and configuration
+-----------------------------
+
+Launch generator
+~~~~~~~~~~~~~~~~
+
+The top's launch generator runs a shot counter over ``P = 4 * SHOT_PERIOD`` clocks. Band 0 launches at
+count 0 and band k at count ``OFFSET[k]`` (k = 1 to 3). A launch raises ``launch_strobe[k]`` for
+``STROBE_WIDTH`` clocks and sends a mark on band k's launch lane. The mark is a single-cycle pulse, or a
+two-cycle pulse for a switch mark. It reaches the band's input register in the same cycle as the sample
+pair that was captured at the first edge after the strobe rose.
+
+The first launch of each band after the generator starts, and after each accepted configuration, is a
+switch mark. The generator starts when ``RUN`` is 1, a configuration has been accepted and the start-up
+clears are done. When ``RUN`` goes to 0, the current shot period ends and no further shot starts.
+
+Bin timing
+~~~~~~~~~~
+
+Band k's bin 0 leaves the band a fixed pipeline delay after decimation instant ``R + 7 + G``. In clocks
+from the start of the shot counter this is
+
+.. math::
+
+   B_k = O_k + \lfloor (R_k + 7 + G) / 2 \rfloor + D
+
+with ``O_0 = 0``, ``O_k = OFFSET[k]`` and D the same for every band. Bin b follows at ``B_k + 4b``.
+
+Configuration check
+~~~~~~~~~~~~~~~~~~~
+
+The top checks the whole set at each commit. It sees the band registers through shadows that it keeps by
+watching the ring frames that pass its node. A set is accepted when all of these hold:
+
+* ``N_BINS`` is equal in the four bands and lies in 1 to 2048,
+* every band's last bin falls before its next launch, ``R_k + 7 + G + 8 (N_BINS - 1) < 2P`` in samples,
+  which also bounds range zero,
+* every ``OFFSET[k]`` is below P,
+* the distance between successive bands' bin 0 is at least 12 clocks, ``B_{k+1} - B_k >= 12`` for k = 0
+  to 2, and across the wrap ``B_0 + P - B_3 >= 12``,
+* ``STROBE_WIDTH`` lies in 1 to 255 and is below P,
+* while shots are running, the new band 0's bin 0 follows the running band 3's by at least 12 clocks
+  across the switch, ``B_0(new) + P(running) - B_3(running) >= 12``,
+* while shots are running, every band's last running bin falls before its first new launch,
+  ``R_k + 7 + G + 8 (N_BINS - 1) < 2 (P + O_k(new) - O_k)`` with R, N_BINS, P and O of the running set,
+* while shots are running, every band's running strobe has fallen before its first new launch,
+  ``STROBE_WIDTH < P + O_k(new) - O_k`` with the running set's width, P and O.
+
+A refused set sets ``REFUSED`` in the top's status, and the old configuration keeps running unchanged in
+the top and in every band. An accepted set clears ``REFUSED`` and takes effect at the first shot start that
+comes at least 64 clocks after the acceptance, with a switch mark to every band. Bands hold a committed
+configuration as pending and apply it only at a switch mark, so a band never runs on a set that the top
+refused. At a switch mark a band takes its pending NCO word, range zero, bin count and enable, restarts the
+filter chain and sets its decimation phase from the mark.
+
+The last-bin rule keeps a shot's bins clear of the next launch, so a switch never cuts a shot short. The
+reset values pass the check (with 15 taps the last bin of a shot falls at sample 16,439 of 16,512).
+
+The 12-clock distance guarantees that a band's reference write for bin b lands in the next band's SRAM
+before that band reads bin b, and that the top has written U(b) back before the next lane prefetches it.
+
+Start-up
+~~~~~~~~
+
+SRAM contents are undefined at power-up, and an asynchronous ``rst_n`` can cut a write inside the macro's
+hold window. After every release of ``rst_n`` each band clears its four SRAMs in parallel and the top
+clears its U store through port B, 512 cycles each. Meanwhile the result lanes are idle and the launch
+generator waits. The top starts no shot until 528 cycles after its own reset release, which covers the
+bands' clears with margin for a one-cycle difference in their reset release.
+
+After the release of ``rst_n`` each ring node's core side requests the ring's configuration again, as if
+a commit had been written, so the core picks up what the host programmed before the reset.
+
+Lanes and stores
+----------------
+
+Band SRAM schedule
+~~~~~~~~~~~~~~~~~~
+
+The band runs a fixed schedule in every 4-clock frame of its bin grid. Slot 0 reads bin b, and slot 2
+writes bin b's new phase into bits 31:16 by bit mask. A reference beat writes bits 15:0 of its bin in slot
+1 or 3, and one that arrives in slot 0 or 2 waits one cycle in a one-entry register. At most one reference
+arrives per 4 clocks, so the register never overflows. When a read and a reference write of the same bin
+fall in one frame, the read returns the old reference. The 12-clock rule keeps this case out of a legal
+configuration.
+
+U store
+~~~~~~~
+
+The top holds U in four two-port 512x16 SRAMs, bank ``b[10:9]``, word ``b[8:0]``, read on port A and
+written on port B. A free-running 2-bit slot counter gives lane m one read slot and one write slot in
+every 4 clocks. A lane knows its bin sequence from the announcement: bin 0 comes 6 clocks after it and
+every later bin 4 clocks after the one before. It reads U(b) in its slot among the 4 edges that end 2
+edges before bin b's beat reaches the lane register, so the value waits in a per-lane prefetch register.
+Updated values wait in a per-lane write register until the lane's write slot, and a prefetch of a bin with
+a write waiting in any lane takes the waiting value. The lane's bin counter restarts at bin 0's beat, not at
+the announcement.
+
+Latencies
+---------
+
+Latencies are counted in ``clk`` edges.
+
+=================== ======================================================================= ======= ===========
+path                edges                                                                   total   requirement
+=================== ======================================================================= ======= ===========
+sample broadcast    top capture register (0), top launch register (1), input register        2       at most 4
+                    of every copy (2)
+reference loop      SRAM read in band k (0), read-data register (1), result register (2),     6 or 7  at most 10
+                    top lane register (3), top update and reference register (4), input
+                    register of band k+1 (5), SRAM write (6, or 7 after a slot wait)
+=================== ======================================================================= ======= ===========
+
+Feedthroughs inside a copy hold repeaters only. Registers stand only at the ends of a bus, so every
+copy sees the same latency.
