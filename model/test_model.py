@@ -1,0 +1,351 @@
+"""Checks of the reference model against properties stated in the specification."""
+
+import math
+import unittest
+
+import numpy as np
+
+from . import das_model as m
+
+TAPS_ALL = range(15, 33, 2)
+
+
+def short_config(**changes):
+    band = m.BandConfig(n_bins=64)
+    fields = dict(bands=(band,) * 4, shot_period=80, offsets=(12, 24, 36))
+    fields.update(changes)
+    return m.Config(**fields)
+
+
+def random_samples(segments, seed=1):
+    count = m.samples_needed(segments)
+    return np.random.default_rng(seed).integers(-2048, 2048, count)
+
+
+def cic_by_clock(samples, phase):
+    """Two samples per clock through 27-bit registers, the way the band takes them."""
+    mask = (1 << 27) - 1
+    integrators = [0] * 5
+    combs = [0] * 5
+    out = []
+    for pair in range(len(samples) // 2):
+        for slot in (0, 1):
+            t = 2 * pair + slot
+            value = int(samples[t])
+            for stage in range(5):
+                integrators[stage] = (integrators[stage] + value) & mask
+                value = integrators[stage]
+            if t % 8 == phase:
+                for stage in range(5):
+                    value, combs[stage] = (value - combs[stage]) & mask, value
+                signed = value - (1 << 27) if value >> 26 else value
+                out.append(signed >> 9)
+    return out
+
+
+class TablesTest(unittest.TestCase):
+
+    def test_generated_tables_hold(self):
+        for taps in TAPS_ALL:
+            problems = m.check_tables(m.nco_table(), m.cordic_angles(), m.coefficients(taps))
+            self.assertEqual(problems, [], f"COMP_TAPS {taps}")
+
+    def test_checker_notices_bad_tables(self):
+        table = list(m.nco_table())
+        table[17] += 1
+        self.assertTrue(any("T[17]" in p for p in m.check_tables(table, m.cordic_angles(), m.coefficients())))
+        angles = list(m.cordic_angles())
+        angles[3], angles[4] = angles[4], angles[3]
+        self.assertTrue(any("A[3]" in p for p in m.check_tables(m.nco_table(), angles, m.coefficients())))
+        coeffs = list(m.coefficients())
+        coeffs[0] += 1
+        problems = m.check_tables(m.nco_table(), m.cordic_angles(), coeffs)
+        self.assertIn("coefficients not symmetric", problems)
+        self.assertTrue(any("coefficient sum" in p for p in problems))
+
+    def test_quarter_wave_symmetry(self):
+        index = np.arange(1024)
+        sine, cosine = m.nco_sin_cos(index << 22)
+        self.assertTrue(np.array_equal(sine[(index + 512) % 1024], -sine))
+        self.assertTrue(np.array_equal(sine[511 - index[:512]], sine[:512]))
+        self.assertTrue(np.array_equal(cosine, sine[(index + 256) % 1024]))
+        self.assertEqual(int(sine.max()), 2047)
+        self.assertEqual(int(np.abs(sine).min()), m.nco_table()[0])
+        radius = sine ** 2 + cosine ** 2 - 2047 ** 2
+        self.assertLess(int(np.abs(radius).max()), 2 * 2047)
+
+    def test_fir_coefficient_sums(self):
+        for taps in TAPS_ALL:
+            coeffs = m.coefficients(taps)
+            self.assertEqual(len(coeffs), taps)
+            self.assertEqual(sum(coeffs), 1 << 15)
+            self.assertLess(sum(abs(h) for h in coeffs), 1 << 16)
+
+
+class ArithmeticTest(unittest.TestCase):
+
+    def test_mixer_range(self):
+        theta = np.arange(0, 1 << 32, 1 << 22)
+        for x in (-2048, 2047):
+            in_i, in_q = m.mix(np.full(len(theta), x), theta)
+            self.assertGreaterEqual(int(min(in_i.min(), in_q.min())), -2048)
+            self.assertLessEqual(int(max(in_i.max(), in_q.max())), 2047)
+
+    def test_cordic_known_vectors(self):
+        angles = np.linspace(-math.pi, math.pi, 721)
+        for radius in (3000.0, 1e5, 5.2e5, 7.4e5):
+            in_i = np.clip(np.round(radius * np.cos(angles)), -(1 << 19), (1 << 19) - 1).astype(np.int64)
+            in_q = np.clip(np.round(radius * np.sin(angles)), -(1 << 19), (1 << 19) - 1).astype(np.int64)
+            phase = m.cordic(in_i, in_q)
+            exact = np.arctan2(in_q, in_i) / (2 * math.pi) * 65536
+            error = (phase - exact + 32768) % 65536 - 32768
+            self.assertLess(float(np.abs(error).max()), 5.0, f"radius {radius}")
+        self.assertEqual(int(m.cordic([1 << 18], [0])[0]) % 65536 in (0, 1, 65535), True)
+        self.assertLess(abs(int(m.cordic([0], [1 << 18])[0]) - 16384), 3)
+        self.assertLess(abs(int(m.cordic([-(1 << 18)], [0])[0]) - 32768), 3)
+
+    def test_cic_dc_gain(self):
+        for level in (1, 1000, 2046, -2047):
+            stream = np.full(4000, level)
+            integrated = m.cic_integrate(stream)
+            combed = m.cic_comb(integrated[7::8])
+            self.assertTrue(np.all(combed[5:] == level << 15), f"level {level}")
+            self.assertTrue(np.all(m.cic(stream, 7)[5:] == level << 6))
+        self.assertGreater(int(np.abs(m.cic_integrate(np.full(4000, 2046))).max()), 1 << 25)
+
+    def test_cic_two_samples_per_clock(self):
+        stream = np.random.default_rng(5).integers(-2047, 2047, 2000)
+        for phase in (2, 7):
+            self.assertEqual(m.cic(stream, phase).tolist(), cic_by_clock(stream, phase))
+
+    def test_cic_matches_direct_sum(self):
+        kernel = np.ones(1, dtype=np.int64)
+        for _ in range(5):
+            kernel = np.convolve(kernel, np.ones(8, dtype=np.int64))
+        self.assertEqual(int(kernel.sum()), 1 << 15)
+        stream = np.random.default_rng(6).choice([-2047, 2046], 3000)
+        direct = np.convolve(stream, kernel)[:len(stream)][3::8] >> 9
+        self.assertTrue(np.array_equal(m.cic(stream, 3), direct))
+
+    def test_fir_rounding(self):
+        coeffs = m.coefficients()
+        impulse = np.zeros(40, dtype=np.int64)
+        impulse[3] = -12345
+        out = m.comp_fir(impulse, coeffs)
+        expected = [math.floor((h * -12345 + (1 << 14)) / (1 << 15)) for h in coeffs]
+        self.assertEqual(out[3:3 + len(coeffs)].tolist(), expected)
+        half = [1 << 14] + [0] * 14
+        self.assertEqual(m.comp_fir([1, -1, 3, -3], half).tolist(), [1, 0, 2, -1])
+
+
+class ConfigurationTest(unittest.TestCase):
+
+    def test_defaults_accepted(self):
+        self.assertEqual(m.check_config(m.Config()), [])
+        self.assertEqual(m.bin0_clocks(m.Config()), [31, 43, 55, 67])
+
+    def test_stagger_refused(self):
+        self.assertEqual(m.check_config(short_config(offsets=(12, 24, 36))), [])
+        failed = m.check_config(short_config(offsets=(12, 23, 36)))
+        self.assertEqual(len(failed), 1)
+        self.assertIn("band 2", failed[0])
+        band = m.BandConfig(n_bins=64)
+        late_zero = m.BandConfig(n_bins=64, range_zero=10)
+        failed = m.check_config(short_config(bands=(late_zero, band, band, band)))
+        self.assertTrue(any("band 1" in f for f in failed))
+
+    def test_wrap_refused(self):
+        self.assertEqual(m.check_config(short_config(offsets=(12, 24, 308))), [])
+        failed = m.check_config(short_config(offsets=(12, 24, 309)))
+        self.assertTrue(any("wrap" in f for f in failed))
+        band = m.BandConfig(n_bins=1024)
+        wide = m.Config(bands=(band,) * 4, shot_period=1537, offsets=(2048, 4096, 6144))
+        self.assertTrue(any("wrap" in f for f in m.check_config(wide)))
+        far = m.BandConfig(n_bins=64, range_zero=560)
+        failed = m.check_config(short_config(bands=(m.BandConfig(n_bins=64),) * 3 + (far,)))
+        self.assertTrue(any("wrap" in f for f in failed))
+
+    def test_other_rules(self):
+        self.assertTrue(m.check_config(short_config(shot_period=65)))
+        self.assertTrue(m.check_config(short_config(strobe_width=0)))
+        self.assertTrue(m.check_config(short_config(offsets=(12, 24, 320))))
+        mixed = (m.BandConfig(n_bins=64),) * 3 + (m.BandConfig(n_bins=63),)
+        self.assertTrue(m.check_config(short_config(bands=mixed)))
+        self.assertTrue(m.check_config(short_config(bands=(m.BandConfig(n_bins=0),) * 4)))
+
+
+class EpochTest(unittest.TestCase):
+
+    def test_flags_and_invariant(self):
+        segments = [m.Segment(short_config(), 5)]
+        epoch = m.run_epoch(random_samples(segments), segments, trace=True)
+        for k in range(4):
+            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0)] + [(1, 1)] * 4)
+        for cycle, band, _, phi, _, offset, value in epoch.updates:
+            self.assertEqual(value, (phi - offset) & 0xFFFF)
+        self.assertTrue(epoch.order_follows_cycles)
+        for k in range(4):
+            self.assertEqual(len(epoch.words[k]), 5 * 64)
+
+    def test_disabled_upstream(self):
+        bands = (m.BandConfig(n_bins=64), m.BandConfig(n_bins=64, enable=False)) + (m.BandConfig(n_bins=64),) * 2
+        segments = [m.Segment(short_config(bands=bands), 4)]
+        epoch = m.run_epoch(random_samples(segments), segments, trace=True)
+        self.assertEqual(epoch.words[1], [])
+        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[2]], [(0, 0)] + [(1, 0)] * 3)
+        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[3]], [(0, 0)] + [(1, 1)] * 3)
+        self.assertEqual(epoch.acc[2], 0)
+        broken = [u for u in epoch.updates if u[1] == 2 and u[6] != (u[3] - u[5]) & 0xFFFF]
+        self.assertTrue(broken)
+
+    def test_switch_keeps_loop_state(self):
+        first = short_config()
+        moved = m.BandConfig(n_bins=40, range_zero=9)
+        second = short_config(bands=(moved,) * 4, shot_period=90)
+        segments = [m.Segment(first, 3), m.Segment(second, 3)]
+        samples = random_samples(segments)
+        epoch = m.run_epoch(samples, segments)
+        alone = m.run_epoch(samples, segments[:1])
+        for k in range(4):
+            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0), (1, 1), (1, 1)] * 2)
+            self.assertEqual([s.mark for s in epoch.shots[k]][3], 3 * 320 + first.offset(k))
+        self.assertEqual(epoch.words[2][:3 * 64], alone.words[2])
+        self.assertNotEqual(epoch.acc[1:], [0, 0, 0])
+        restarted = m.run_epoch(samples[2 * 960:], [m.Segment(second, 3)])
+        for k in range(4):
+            self.assertTrue(np.array_equal(epoch.shots[k][3].phase, restarted.shots[k][0].phase))
+            self.assertTrue(np.array_equal(epoch.shots[k][4].phase, restarted.shots[k][1].phase))
+            self.assertNotEqual(epoch.words[k][3 * 64:], restarted.words[k])
+
+    def test_bins_cut_by_switch(self):
+        short = m.Config(shot_period=2054)
+        self.assertEqual(len(m.check_config(short)), 4)
+        self.assertEqual(m.check_config(m.Config()), [])
+        self.assertEqual(m.switch_hazards(m.Config(), m.Config()), [])
+        with self.assertRaises(m.ModelError):
+            m.samples_needed([m.Segment(short, 2), m.Segment(short, 1)])
+
+    def test_switch_cuts_running_shot(self):
+        late = m.Config(offsets=(12, 24, 399))
+        early = m.Config(offsets=(12, 24, 51))
+        self.assertEqual(m.check_config(late) + m.check_config(early), [])
+        self.assertEqual(m.check_config(late, running=early), [])
+        failed = m.check_config(early, running=late)
+        self.assertEqual(len(failed), 1)
+        self.assertIn("band 3's last running bin", failed[0])
+
+    def test_switch_meets_running_strobe(self):
+        single = (m.BandConfig(n_bins=1),) * 4
+        wide = m.Config(shot_period=15, offsets=(20, 32, 44), strobe_width=59, bands=single)
+        early = m.Config(shot_period=15, offsets=(12, 32, 44), strobe_width=59, bands=single)
+        self.assertEqual(m.check_config(wide) + m.check_config(early), [])
+        failed = m.check_config(early, running=wide)
+        self.assertEqual(len(failed), 1)
+        self.assertIn("band 1's running strobe", failed[0])
+
+    def test_order_across_switch(self):
+        def ranged(zeros, offsets):
+            return m.Config(bands=tuple(m.BandConfig(range_zero=r, n_bins=100) for r in zeros), offsets=offsets)
+        old = ranged([5000] * 4, (2000, 4000, 6000))
+        early = ranged([0, 5000, 5000, 5000], (2000, 4000, 5000))
+        clash = ranged([487, 5000, 5000, 5000], (2000, 4000, 5000))
+        self.assertEqual(m.check_config(old) + m.check_config(early) + m.check_config(clash), [])
+        self.assertEqual(len(m.check_config(clash, running=old)), 1)
+        self.assertEqual(len(m.check_config(early, running=old)), 1)
+        self.assertEqual(m.switch_hazards(old, old), [])
+        self.assertEqual(len(m.switch_hazards(old, early)), 1)
+        segments = [m.Segment(old, 2), m.Segment(early, 2)]
+        samples = random_samples([m.Segment(old, 2), m.Segment(old, 2)])
+        with self.assertRaises(m.ModelError):
+            m.run_epoch(samples, segments)
+        self.assertTrue(m.run_epoch(samples, [m.Segment(old, 2), m.Segment(old, 2)]).order_follows_cycles)
+        self.assertIn("0 clocks apart", m.switch_hazards(old, clash)[0])
+        with self.assertRaises(m.ModelError):
+            m.run_epoch(samples, [m.Segment(old, 2), m.Segment(clash, 2)])
+
+    def test_window_of_reference(self):
+        quiet = (m.BandConfig(n_bins=64, enable=False),) + (m.BandConfig(n_bins=64),) * 3
+        segments = [m.Segment(short_config(bands=quiet), 3), m.Segment(short_config(), 2)]
+        epoch = m.run_epoch(random_samples(segments), segments)
+        self.assertEqual([s.xok for s in epoch.shots[1]], [0, 0, 0, 0, 1])
+        self.assertEqual([s.xok for s in epoch.shots[0]], [0, 1, 1, 0, 1])
+
+    def test_refused_segment(self):
+        segments = [m.Segment(short_config(offsets=(12, 23, 36)), 2)]
+        with self.assertRaises(m.ModelError):
+            m.run_epoch(random_samples([m.Segment(short_config(), 2)]), segments)
+
+
+class ToneTest(unittest.TestCase):
+
+    def test_tones_track_phase(self):
+        taps = m.COMP_TAPS
+        freqs = [((2 * k + 1) << 28) + 1234567 for k in range(4)]
+        config = m.Config(bands=tuple(m.BandConfig(freq=f) for f in freqs))
+        segments = [m.Segment(config, 4)]
+        count = m.samples_needed(segments)
+        index = np.arange(count)
+        band_offsets = [0.0, 1.1, -2.0, 2.9]
+        samples = np.zeros(count)
+        for k in range(4):
+            mark = 2 * (index // (2 * config.period) * config.period + config.offset(k))
+            mark = np.where(mark > index, mark - 2 * config.period, mark)
+            slow = 0.1 * np.sin(2 * math.pi * (index - mark) / 700.0) * np.cos(mark / 30000.0)
+            phase = 2 * math.pi * (freqs[k] * (index - mark) / 2.0 ** 32 + slow) + band_offsets[k]
+            samples += np.where(mark >= 0, 480 * np.cos(phase), 0.0)
+        samples = np.round(samples).astype(np.int64)
+        self.assertLess(int(np.abs(samples).max()), 2048)
+        epoch = m.run_epoch(samples, segments)
+
+        bins = np.arange(40, 2040)
+        for k in range(4):
+            for shot in epoch.shots[k][1:]:
+                centre = bins * 8 - 10.5
+                slow = 0.1 * np.sin(2 * math.pi * centre / 700.0) * np.cos(2 * shot.mark / 30000.0)
+                expected = (slow + band_offsets[k] / (2 * math.pi)) * 65536
+                error = (shot.phase[bins] - expected + 32768) % 65536 - 32768
+                self.assertLess(float(np.abs(error).max()), 100)
+
+        settled = [[w for w in epoch.words[k] if w[0] == 3 and 20 <= w[1] < 2040] for k in range(4)]
+        for k in (1, 2, 3):
+            steps = [((b[2] - a[2]) & 0xFFFF) for a, b in zip(settled[k - 1], settled[k])]
+            steps = [s - 65536 if s >= 32768 else s for s in steps]
+            self.assertLess(max(abs(s) for s in steps), 200)
+            self.assertTrue(all(w[2] >> 16 for w in settled[k]))
+
+
+class RingTest(unittest.TestCase):
+
+    def test_frame_round_trip(self):
+        frame = m.encode_frame(True, 3, 0x02, 0x7_1234_5678 & ((1 << 35) - 1))
+        self.assertEqual(frame[0], 0x80 | 0x40 | (3 << 3))
+        self.assertEqual(m.decode_frame(frame), m.Frame(True, 3, 0, 0x02, 0x7_1234_5678 & ((1 << 35) - 1)))
+        with self.assertRaises(ValueError):
+            m.decode_frame(bytes([0x01] * 7))
+
+    def test_register_access(self):
+        ring = m.RingModel()
+        out = ring.send(m.encode_frame(True, 2, 0x02, 0xFFF_F800))
+        self.assertEqual(out[0] & 7, m.RING_NODES)
+        self.assertEqual(ring.bands[2]["N_BINS"], 0x800)
+        self.assertEqual(ring.shadows["N_BINS_2"], 0x800)
+        read = ring.send(m.encode_frame(False, m.TOP_TARGET, 0x16))
+        self.assertEqual(m.decode_frame(read).data, 0x800)
+        ring.send(m.encode_frame(True, m.BROADCAST, 0x01, 300))
+        self.assertEqual([b["RANGE_ZERO"] for b in ring.bands], [300] * 4)
+        self.assertEqual(ring.top["OFFSET1"], 300)
+        self.assertEqual(m.decode_frame(ring.send(m.encode_frame(False, 0, 0x7F, 5))).data, 0)
+        self.assertEqual(m.decode_frame(ring.send(m.encode_frame(False, 1, 0x33, 5))).data, 0)
+        self.assertEqual(ring.send(m.encode_frame(False, 1, 0x04))[2:], [None] * 5)
+        ring.send(m.encode_frame(True, m.BROADCAST, 0x7F))
+        bands, top = ring.committed()
+        config = m.Config.from_registers(bands, top)
+        self.assertEqual(config.bands[0].range_zero, 300)
+        self.assertEqual(top["RANGE_ZERO_3"], 300)
+        ring.reset()
+        self.assertEqual(ring.top["SHOT_PERIOD"], 2064)
+        self.assertEqual(ring.shadows["N_BINS_2"], 2048)
+
+
+if __name__ == "__main__":
+    unittest.main()
