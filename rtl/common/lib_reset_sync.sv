@@ -1,0 +1,25 @@
+// Reset synchronizer: asserted asynchronously, released on the second rising edge
+module lib_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan mode hands the raw reset to every register, so shift never depends on a release
+  assign rst_n_sync = scan_mode ? rst_n : stage2;
+
+endmodule

@@ -1,0 +1,172 @@
+// Symmetric compensation FIR for I and Q at the decimated rate. The delay line moves only on a
+// decimated sample, through a clock gate, and a restart fills it with zeros behind the new sample.
+// One pipelined multiply-add with constant coefficients serves both channels from the held line,
+// I in the clock after the line moves and Q in the next, so two samples never come back to back.
+module band_comp_fir
+  import das_pkg::*;
+  import band_tables_pkg::*;
+#(
+  parameter int TAPS = 23
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               dec_valid,
+  input  logic signed [17:0] dec_i,
+  input  logic signed [17:0] dec_q,
+  input  dec_tag_t           dec_tag,
+  output logic               fir_valid,
+  output logic signed [19:0] fir_i,
+  output logic signed [19:0] fir_q,
+  output dec_tag_t           fir_tag
+);
+
+  localparam int HALF = (TAPS - 1) / 2;
+  localparam int TERMS = HALF + 1;
+  localparam int GROUP = 6;
+  localparam int GROUPS = (TERMS + GROUP - 1) / GROUP;
+  // Coefficients add up to less than 2^16 in magnitude, so every sum stays below 2^33
+  localparam int SUM_WIDTH = 35;
+
+  localparam int ROW = (TAPS - 15) / 2;
+
+  typedef logic signed [17:0]          sample_t;
+  typedef logic signed [18:0]          pre_t;
+  typedef logic signed [SUM_WIDTH-1:0] sum_t;
+
+  // Delay line, channel 0 is I and channel 1 is Q
+  logic     line_clk;
+  sample_t  line [2][TAPS];
+  dec_tag_t line_tag;
+  logic     line_loaded;
+
+  lib_clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (dec_valid),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_tag <= '0;
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          line[c][k] <= '0;
+        end
+      end
+    end else begin
+      line_tag <= dec_tag;
+      line[0][0] <= dec_i;
+      line[1][0] <= dec_q;
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 1; k < TAPS; k++) begin
+          line[c][k] <= dec_tag.restart ? '0 : line[c][k-1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_loaded <= 1'b0;
+    end else begin
+      line_loaded <= dec_valid;
+    end
+  end
+
+  // Channel select, I in the clock after the line moves and Q in the next
+  sample_t tap [TAPS];
+
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      tap[k] = line_loaded ? line[0][k] : line[1][k];
+    end
+  end
+
+  // Pre-adds of symmetric taps
+  pre_t pre [TERMS];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < HALF; k++) begin
+      pre[k] <= pre_t'(tap[k]) + pre_t'(tap[TAPS-1-k]);
+    end
+    pre[HALF] <= pre_t'(tap[HALF]);
+  end
+
+  // Products in groups
+  sum_t partial [GROUPS];
+
+  function automatic sum_t group_sum(input pre_t terms [TERMS], input int group);
+    sum_t sum;
+    sum = '0;
+    for (int j = 0; j < GROUP; j++) begin
+      if (GROUP * group + j < TERMS) begin
+        sum = sum + sum_t'(terms[GROUP*group+j]) * sum_t'(COMP_COEF[ROW][GROUP*group+j]);
+      end
+    end
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      partial[g] <= group_sum(pre, g);
+    end
+  end
+
+  // Total, rounded at bit 15
+  sum_t total;
+
+  always_comb begin
+    total = sum_t'(1 << 14);
+    for (int g = 0; g < GROUPS; g++) begin
+      total = total + partial[g];
+    end
+  end
+
+  // Valid and tag beside the pipeline
+  logic     valid_pre;
+  logic     valid_partial;
+  logic     valid_second;
+  dec_tag_t tag_pre;
+  dec_tag_t tag_partial;
+  dec_tag_t tag_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pre <= 1'b0;
+      valid_partial <= 1'b0;
+      valid_second <= 1'b0;
+      fir_valid <= 1'b0;
+      tag_pre <= '0;
+      tag_partial <= '0;
+      tag_second <= '0;
+      fir_tag <= '0;
+    end else begin
+      valid_pre <= line_loaded;
+      valid_partial <= valid_pre;
+      valid_second <= valid_partial;
+      fir_valid <= valid_second;
+      tag_pre <= line_tag;
+      tag_partial <= tag_pre;
+      tag_second <= tag_partial;
+      fir_tag <= tag_second;
+    end
+  end
+
+  // Results, I one clock ahead of Q
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fir_i <= '0;
+      fir_q <= '0;
+    end else begin
+      if (valid_partial) begin
+        fir_i <= total[SUM_WIDTH-1:15];
+      end
+      if (valid_second) begin
+        fir_q <= total[SUM_WIDTH-1:15];
+      end
+    end
+  end
+
+endmodule

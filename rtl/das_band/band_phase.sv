@@ -1,0 +1,254 @@
+// Phase store of the band. Each 4-clock frame of the bin grid reads bin b in slot 0 and
+// writes its new phase in slot 2, and the result leaves for band_out one cycle after the
+// read data are registered. A reference beat writes in slot 1 or 3 and waits one cycle in
+// a one-entry register when it arrives for slot 0 or 2. After every reset the four SRAMs
+// are cleared in 512 cycles, during which no bin or reference is taken.
+module band_phase
+  import das_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_phase,
+  input  dec_tag_t    in_tag,
+  input  logic        ref_valid,
+  input  logic        ref_first,
+  input  logic [15:0] ref_phase,
+  output logic [35:0] result,
+  output logic        enable_load,
+  output logic        clear_done
+);
+
+  logic        clearing;
+  logic [8:0]  clear_count;
+  logic [1:0]  slot;
+  logic [1:0]  slot_next;
+  logic        read_now;
+  logic        write_now;
+  logic        ref_now;
+  logic        ref_slot;
+  logic        ref_arrive;
+  logic [10:0] ref_bin;
+  logic [10:0] ref_next_bin;
+  logic        ref_wait;
+  logic [10:0] ref_wait_bin;
+  logic [15:0] ref_wait_phase;
+  logic [10:0] ref_write_bin;
+  logic [15:0] ref_write_phase;
+  logic        armed;
+  logic        shot_xok;
+  logic        first_read;
+  logic        first_xok;
+  logic        read_restart;
+  logic        read_valid;
+  logic        read_first;
+  logic        read_dok;
+  logic        read_xok;
+  logic [10:0] read_bin;
+  logic [15:0] read_phase;
+  logic        diff_valid;
+  logic        diff_first;
+  logic        diff_dok;
+  logic        diff_xok;
+  logic [10:0] diff_bin;
+  logic [15:0] diff_phase;
+  logic        diff_restart;
+  logic [31:0] stored;
+  logic [15:0] dphi;
+  logic [15:0] xphi;
+  logic        announce;
+  logic [8:0]  sram_addr;
+  logic [31:0] sram_din;
+  logic [31:0] sram_bm;
+  logic [3:0]  sram_men;
+  logic [3:0]  sram_wen;
+  logic [3:0]  sram_ren;
+  logic [31:0] sram_dout [4];
+  logic [31:0] read_data [4];
+
+  // Start-up clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_count <= 9'd0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 9'd1;
+      if (clear_count == 9'd511) begin
+        clearing <= 1'b0;
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // Slot of the coming edge; slot 0 is the edge after the CORDIC output register
+  assign slot_next = in_valid ? 2'd0 : slot + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot_next;
+    end
+  end
+
+  // Slot 0 read and slot 2 write of a bin
+  assign read_now = in_valid && in_tag.bin_valid && clear_done;
+  assign write_now = diff_valid;
+
+  // Reference beats: bin count, window flag and slot wait
+  assign ref_arrive = ref_valid && clear_done;
+  assign ref_bin = ref_first ? 11'd0 : ref_next_bin;
+  assign ref_slot = slot_next[0] && !read_now && !write_now;
+  assign ref_now = ref_slot && (ref_wait || ref_arrive);
+  assign ref_write_bin = ref_wait ? ref_wait_bin : ref_bin;
+  assign ref_write_phase = ref_wait ? ref_wait_phase : ref_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_next_bin <= 11'd0;
+      ref_wait <= 1'b0;
+      ref_wait_bin <= 11'd0;
+      ref_wait_phase <= 16'd0;
+    end else begin
+      if (ref_arrive) begin
+        ref_next_bin <= ref_bin + 11'd1;
+      end
+      if (ref_arrive && (ref_wait || !ref_slot)) begin
+        ref_wait <= 1'b1;
+        ref_wait_bin <= ref_bin;
+        ref_wait_phase <= ref_phase;
+      end else if (ref_slot) begin
+        ref_wait <= 1'b0;
+      end
+    end
+  end
+
+  // A first beat that reaches the band before bin 0 is read makes the shot's xok
+  assign first_read = read_now && in_tag.bin == 11'd0;
+  assign first_xok = !in_tag.shot_switch && (armed || (ref_arrive && ref_first));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      shot_xok <= 1'b0;
+    end else begin
+      if (first_read) begin
+        armed <= 1'b0;
+        shot_xok <= first_xok;
+      end else if (ref_arrive && ref_first) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // SRAM commands; only one access per edge outside the clear
+  always_comb begin
+    sram_men = 4'd0;
+    sram_wen = 4'd0;
+    sram_ren = 4'd0;
+    sram_addr = ref_write_bin[8:0];
+    sram_din = {diff_phase, ref_write_phase};
+    sram_bm = 32'h0000_ffff;
+    if (clearing) begin
+      sram_men = 4'hf;
+      sram_wen = 4'hf;
+      sram_addr = clear_count;
+      sram_din = 32'd0;
+      sram_bm = 32'hffff_ffff;
+    end else if (read_now) begin
+      sram_men[in_tag.bin[10:9]] = 1'b1;
+      sram_ren[in_tag.bin[10:9]] = 1'b1;
+      sram_addr = in_tag.bin[8:0];
+    end else if (write_now) begin
+      sram_men[diff_bin[10:9]] = 1'b1;
+      sram_wen[diff_bin[10:9]] = 1'b1;
+      sram_addr = diff_bin[8:0];
+      sram_bm = 32'hffff_0000;
+    end else if (ref_now) begin
+      sram_men[ref_write_bin[10:9]] = 1'b1;
+      sram_wen[ref_write_bin[10:9]] = 1'b1;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    sram_1p_512x32 u_sram (
+      .clk(clk),
+      .men(sram_men[bank]),
+      .wen(sram_wen[bank]),
+      .ren(sram_ren[bank]),
+      .addr(sram_addr),
+      .din(sram_din),
+      .bm(sram_bm),
+      .dout(sram_dout[bank])
+    );
+
+    // Read-data register at the macro pins
+    always_ff @(posedge clk) begin
+      read_data[bank] <= sram_dout[bank];
+    end
+  end
+
+  // Read stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+      read_dok <= 1'b0;
+      read_xok <= 1'b0;
+      read_bin <= 11'd0;
+      read_phase <= 16'd0;
+      read_restart <= 1'b0;
+    end else begin
+      read_valid <= read_now;
+      read_first <= first_read;
+      read_dok <= !in_tag.shot_switch;
+      read_xok <= first_read ? first_xok : shot_xok;
+      read_bin <= in_tag.bin;
+      read_phase <= in_phase;
+      read_restart <= in_valid && in_tag.restart;
+    end
+  end
+
+  // Difference stage, beside the registered read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_valid <= 1'b0;
+      diff_first <= 1'b0;
+      diff_dok <= 1'b0;
+      diff_xok <= 1'b0;
+      diff_bin <= 11'd0;
+      diff_phase <= 16'd0;
+      diff_restart <= 1'b0;
+    end else begin
+      diff_valid <= read_valid;
+      diff_first <= read_first;
+      diff_dok <= read_dok;
+      diff_xok <= read_xok;
+      diff_bin <= read_bin;
+      diff_phase <= read_phase;
+      diff_restart <= read_restart;
+    end
+  end
+
+  assign stored = read_data[diff_bin[10:9]];
+  assign dphi = diff_phase - stored[31:16];
+  assign xphi = diff_phase - stored[15:0];
+
+  // Next value of the result register: a bin's beat, or the announcement one cycle after
+  // the sample before bin 0
+  assign announce = in_valid && in_tag.pre_first && clear_done;
+
+  always_comb begin
+    result = 36'd0;
+    if (diff_valid) begin
+      result = {1'b1, diff_first, diff_dok, diff_xok, dphi, xphi};
+    end else if (announce) begin
+      result[34] = 1'b1;
+    end
+  end
+
+  // The enable changes at the first sample after a restart, when it reaches the result
+  assign enable_load = diff_restart;
+
+endmodule

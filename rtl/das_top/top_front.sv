@@ -1,0 +1,406 @@
+// ADC capture and sample launch registers, the launch strobe generator and the configuration check.
+// A committed set is checked in three pipeline stages and, if accepted, waits as the staged set until the
+// first shot start at least 64 clocks later, where it replaces the active set and every band's next
+// launch becomes a switch mark. The launch lane mark leaves the launch register two cycles after the
+// strobe register, beside the pair captured at the first edge after the strobe rose.
+module top_front #(
+  parameter int COMP_TAPS = das_pkg::COMP_TAPS
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [11:0]      adc_s0,
+  input  logic [11:0]      adc_s1,
+  output logic [23:0]      smp,
+  output logic [3:0]       lch,
+  output logic [3:0]       launch_strobe,
+  input  logic             set_taken,
+  input  logic [15:0]      set_shot_period,
+  input  logic [3:1][15:0] set_offset,
+  input  logic [7:0]       set_strobe_width,
+  input  logic             set_run,
+  input  logic [3:0][15:0] set_range_zero,
+  input  logic [3:0][11:0] set_n_bins,
+  output logic             refused,
+  output logic             clears_done,
+  output logic             running
+);
+
+  localparam logic [16:0] BIN0_DELAY = 17'(7 + 4 * (COMP_TAPS - 1));
+
+  // ADC capture register at the east edge
+  logic [11:0] capture_s0;
+  logic [11:0] capture_s1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_s0 <= 12'd0;
+      capture_s1 <= 12'd0;
+    end else begin
+      capture_s0 <= adc_s0;
+      capture_s1 <= adc_s1;
+    end
+  end
+
+  // sample launch register at the west edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp <= 24'd0;
+    end else begin
+      smp <= {capture_s1, capture_s0};
+    end
+  end
+
+  // start-up wait, which covers the SRAM clears of the top and the bands
+  logic [9:0] startup_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup_count <= 10'd0;
+      clears_done <= 1'b0;
+    end else if (!clears_done) begin
+      startup_count <= startup_count + 10'd1;
+      clears_done <= startup_count == 10'd527;
+    end
+  end
+
+  // active period, P - 1
+  logic [17:0] shot_last;
+
+  // check stage 1, ranges and bin 0 times
+  logic [3:0][16:0] bin0_sum;
+  logic [3:0][16:0] bin0_time;
+  logic [17:0]      period;
+
+  assign period = {set_shot_period, 2'b00};
+
+  for (genvar k = 0; k < 4; k++) begin : g_bin0
+    assign bin0_sum[k] = {1'b0, set_range_zero[k]} + BIN0_DELAY;
+    if (k == 0) begin : g_first
+      assign bin0_time[k] = {1'b0, bin0_sum[k][16:1]};
+    end else begin : g_later
+      assign bin0_time[k] = {1'b0, set_offset[k]} + {1'b0, bin0_sum[k][16:1]};
+    end
+  end
+
+  // the last bin of every band falls before its next launch, in samples
+  // Band 0's bin count stands for all four, because a set with unequal counts is refused anyway.
+  logic signed [20:0] last_bin_limit;
+  logic [3:0]         last_bin_ok;
+
+  assign last_bin_limit = $signed({2'd0, set_shot_period, 3'd0}) - $signed({6'd0, set_n_bins[0], 3'd0}) - $signed({4'd0, BIN0_DELAY}) + 21'sd8;
+
+  for (genvar k = 0; k < 4; k++) begin : g_last_bin
+    assign last_bin_ok[k] = $signed({5'd0, set_range_zero[k]}) < last_bin_limit;
+  end
+
+  // switch-over terms of the new set, judged against the running set's own
+  // A band's old shot must end, and its old strobe fall, before the band's first new launch.
+  logic signed [21:0] new_cut_base [4];
+  logic signed [21:0] new_strobe_base [4];
+  logic signed [21:0] new_offset_2x [4];
+  logic signed [21:0] new_offset_1x [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_switch_terms
+    if (k == 0) begin : g_first
+      assign new_offset_1x[k] = 22'sd0;
+    end else begin : g_later
+      assign new_offset_1x[k] = $signed({6'd0, set_offset[k]});
+    end
+    assign new_offset_2x[k] = new_offset_1x[k] <<< 1;
+    assign new_cut_base[k] = $signed({5'd0, bin0_sum[k]}) + $signed({7'd0, set_n_bins[0] - 12'd1, 3'd0})
+                             + new_offset_2x[k] - $signed({3'd0, period, 1'b0});
+    assign new_strobe_base[k] = $signed({14'd0, set_strobe_width}) + new_offset_1x[k] - $signed({4'd0, period});
+  end
+
+  logic             check_valid;
+  logic             bins_ok;
+  logic             last_bins_ok;
+  logic             offsets_ok;
+  logic             width_ok;
+  logic [3:0][16:0] check_bin0;
+  logic [17:0]      check_period;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      bins_ok <= 1'b0;
+      last_bins_ok <= 1'b0;
+      offsets_ok <= 1'b0;
+      width_ok <= 1'b0;
+      check_bin0 <= '0;
+      check_period <= 18'd0;
+    end else begin
+      check_valid <= set_taken | ((check_valid | check_done) & apply);
+      bins_ok <= (set_n_bins[0] == set_n_bins[1]) & (set_n_bins[1] == set_n_bins[2])
+                 & (set_n_bins[2] == set_n_bins[3]) & (set_n_bins[0] != 12'd0) & (set_n_bins[0] <= 12'd2048);
+      last_bins_ok <= &last_bin_ok;
+      offsets_ok <= ({2'b00, set_offset[1]} < period) & ({2'b00, set_offset[2]} < period)
+                    & ({2'b00, set_offset[3]} < period);
+      width_ok <= (set_strobe_width != 8'd0) & ({10'd0, set_strobe_width} < period);
+      check_bin0 <= bin0_time;
+      check_period <= period;
+    end
+  end
+
+  logic signed [21:0] check_offset_2x [4];
+  logic signed [21:0] check_offset_1x [4];
+  logic signed [21:0] check_cut_base [4];
+  logic signed [21:0] check_strobe_base [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        check_offset_2x[k] <= 22'sd0;
+        check_offset_1x[k] <= 22'sd0;
+        check_cut_base[k] <= 22'sd0;
+        check_strobe_base[k] <= 22'sd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        check_offset_2x[k] <= new_offset_2x[k];
+        check_offset_1x[k] <= new_offset_1x[k];
+        check_cut_base[k] <= new_cut_base[k];
+        check_strobe_base[k] <= new_strobe_base[k];
+      end
+    end
+  end
+
+  // check stage 2, bin 0 distances with the wrap from band 3 to band 0
+  logic       spacing_ok;
+  logic [2:0] step_ok;
+  logic       wrap_ok;
+
+  for (genvar k = 0; k < 3; k++) begin : g_spacing
+    assign step_ok[k] = {1'b0, check_bin0[k+1]} >= {1'b0, check_bin0[k]} + 18'd12;
+  end
+
+  assign wrap_ok = {2'b00, check_bin0[0]} + {1'b0, check_period} >= {2'b00, check_bin0[3]} + 19'd12;
+
+  // while shots run, the new band 0 follows the running band 3 across the switch
+  logic [16:0] active_bin0_last;
+  logic        switch_ok;
+
+  logic signed [21:0] active_cut_base [4];
+  logic signed [21:0] active_strobe_base [4];
+  logic [3:0]         cut_ok;
+  logic [3:0]         strobe_ok;
+
+  for (genvar k = 0; k < 4; k++) begin : g_switch_check
+    assign cut_ok[k] = active_cut_base[k] < check_offset_2x[k];
+    assign strobe_ok[k] = active_strobe_base[k] < check_offset_1x[k];
+  end
+
+  assign switch_ok = ~running | (({2'b00, check_bin0[0]} + {1'b0, shot_last} >= {2'b00, active_bin0_last} + 19'd11)
+                                 & (&cut_ok) & (&strobe_ok));
+  assign spacing_ok = &step_ok & wrap_ok & switch_ok;
+
+  // verdict
+  // A verdict that meets a switch to the staged set is dropped and the check made again, so that
+  // the new set is always judged against the set that runs before it.
+  logic check_done;
+  logic accept;
+  logic take;
+
+  assign take = accept & ~apply;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_done <= 1'b0;
+      accept <= 1'b0;
+    end else begin
+      check_done <= check_valid & ~apply;
+      accept <= check_valid & ~apply & bins_ok & last_bins_ok & offsets_ok & width_ok & spacing_ok;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if (check_done & ~apply) begin
+      refused <= ~accept;
+    end
+  end
+
+  // staged set
+  // The crossing holds its set still for many cycles after set_taken, so it is copied from there.
+  logic             staged_valid;
+  logic [6:0]       staged_age;
+  logic [15:0]      staged_shot_period;
+  logic [3:1][15:0] staged_offset;
+  logic [7:0]       staged_strobe_width;
+  logic             staged_run;
+  logic [16:0]      staged_bin0_last;
+  logic signed [21:0] staged_cut_base [4];
+  logic signed [21:0] staged_strobe_base [4];
+  logic             apply;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        staged_cut_base[k] <= 22'sd0;
+        staged_strobe_base[k] <= 22'sd0;
+      end
+    end else if (take) begin
+      for (int k = 0; k < 4; k++) begin
+        staged_cut_base[k] <= check_cut_base[k];
+        staged_strobe_base[k] <= check_strobe_base[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        active_cut_base[k] <= 22'sd0;
+        active_strobe_base[k] <= 22'sd0;
+      end
+    end else if (apply) begin
+      for (int k = 0; k < 4; k++) begin
+        active_cut_base[k] <= staged_cut_base[k];
+        active_strobe_base[k] <= staged_strobe_base[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_shot_period <= 16'd0;
+      staged_offset <= '0;
+      staged_strobe_width <= 8'd0;
+      staged_run <= 1'b0;
+      staged_bin0_last <= 17'd0;
+    end else if (take) begin
+      staged_shot_period <= set_shot_period;
+      staged_offset <= set_offset;
+      staged_strobe_width <= set_strobe_width;
+      staged_run <= set_run;
+      staged_bin0_last <= check_bin0[3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+      staged_age <= 7'd0;
+    end else if (take) begin
+      staged_valid <= 1'b1;
+      staged_age <= 7'd0;
+    end else begin
+      staged_valid <= staged_valid & ~apply;
+      staged_age <= staged_age + {6'd0, ~staged_age[6]};
+    end
+  end
+
+  // shot counter over P clocks
+  // P - 1 always ends in binary 11, so the count just before it is P - 1 with bit 0 cleared.
+  logic [17:0]      shot_count;
+  logic             at_last;
+  logic [3:1][15:0] active_offset;
+  logic [7:0]       active_strobe_width;
+  logic             shot_end;
+
+  assign shot_end = running & at_last;
+  assign apply = staged_valid & staged_age[6] & (shot_end | (~running & clears_done));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_last <= 18'd0;
+      active_offset <= '0;
+      active_strobe_width <= 8'd0;
+      active_bin0_last <= 17'd0;
+    end else if (apply) begin
+      shot_last <= {staged_shot_period - 16'd1, 2'b11};
+      active_offset <= staged_offset;
+      active_strobe_width <= staged_strobe_width;
+      active_bin0_last <= staged_bin0_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      shot_count <= 18'd0;
+      at_last <= 1'b0;
+    end else if (apply) begin
+      running <= staged_run;
+      shot_count <= 18'd0;
+      at_last <= 1'b0;
+    end else if (shot_end) begin
+      shot_count <= 18'd0;
+      at_last <= 1'b0;
+    end else if (running) begin
+      shot_count <= shot_count + 18'd1;
+      at_last <= shot_count == {shot_last[17:1], 1'b0};
+    end
+  end
+
+  // launches, strobes and marks, band k on launch lane 3 - k
+  logic [3:0]      launch;
+  logic [3:0]      switch_pending;
+  logic [3:0][7:0] strobe_left;
+  logic [3:0]      mark_1;
+  logic [3:0]      mark_2;
+  logic [3:0]      switch_1;
+  logic [3:0]      switch_2;
+  logic [3:0]      switch_3;
+
+  for (genvar k = 0; k < 4; k++) begin : g_band
+    if (k == 0) begin : g_first
+      assign launch[k] = running & (shot_count == 18'd0);
+    end else begin : g_later
+      assign launch[k] = running & (shot_count == {2'b00, active_offset[k]});
+    end
+
+    // the first launch after a start or a new set is a switch mark
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        switch_pending[k] <= 1'b0;
+      end else if (apply) begin
+        switch_pending[k] <= 1'b1;
+      end else if (launch[k]) begin
+        switch_pending[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        launch_strobe[k] <= 1'b0;
+        strobe_left[k] <= 8'd0;
+      end else if (launch[k]) begin
+        launch_strobe[k] <= 1'b1;
+        strobe_left[k] <= active_strobe_width - 8'd1;
+      end else if (strobe_left[k] != 8'd0) begin
+        strobe_left[k] <= strobe_left[k] - 8'd1;
+      end else begin
+        launch_strobe[k] <= 1'b0;
+      end
+    end
+
+    // mark delay for the capture and launch registers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mark_1[k] <= 1'b0;
+        mark_2[k] <= 1'b0;
+        switch_1[k] <= 1'b0;
+        switch_2[k] <= 1'b0;
+        switch_3[k] <= 1'b0;
+      end else begin
+        mark_1[k] <= launch[k];
+        mark_2[k] <= mark_1[k];
+        switch_1[k] <= launch[k] & switch_pending[k];
+        switch_2[k] <= switch_1[k];
+        switch_3[k] <= switch_2[k];
+      end
+    end
+
+    // launch lane register at the west edge, two cycles for a switch mark
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lch[3-k] <= 1'b0;
+      end else begin
+        lch[3-k] <= mark_2[k] | switch_3[k];
+      end
+    end
+  end
+
+endmodule

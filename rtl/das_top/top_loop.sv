@@ -1,0 +1,294 @@
+// Cross-band phase continuity loop. Each of the four lanes prefetches U(b) from the U store in its own
+// read slot, so that the value waits in the lane's prefetch register when the beat reaches the lane
+// register, and the next edge adds the band's corrected step, sends U(b) to the next band's reference
+// lane and queues the write-back in the lane's write register until its write slot. Lane m carries
+// band 3 - m, and band 0 is the phase reference, so its offset estimate stays 0.
+module top_loop (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       beat_valid,
+  input  logic [3:0]       beat_first,
+  input  logic [3:0]       beat_announce,
+  input  logic [3:0]       beat_xok,
+  input  logic [3:0][15:0] beat_xphi,
+  input  logic [3:0][10:0] beat_bin,
+  output logic [1:0]       slot,
+  output logic [71:0]      ref_lanes,
+  output logic [3:0]       update_valid,
+  output logic [3:0]       update_live,
+  output logic [3:0][10:0] update_bin,
+  output logic [3:0][15:0] update_phase
+);
+
+  // slot counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // U store clear through port B after reset
+  logic [8:0] clear_address;
+  logic       clear_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_address <= 9'd0;
+      clear_done <= 1'b0;
+    end else if (!clear_done) begin
+      clear_address <= clear_address + 9'd1;
+      clear_done <= clear_address == 9'd511;
+    end
+  end
+
+  // prefetch schedule per lane
+  logic [3:0]       prefetch_armed;
+  logic [3:0][2:0]  quiet;
+  logic [3:0][10:0] prefetch_bin;
+  logic [3:0]       read_request;
+  logic [3:0][10:0] read_bin;
+
+  for (genvar m = 0; m < 4; m++) begin : g_prefetch
+
+    // bin 0 is read in the first slot after the announcement, each later bin one frame after
+    assign read_bin[m] = beat_announce[m] ? 11'd0 : prefetch_bin[m];
+    assign read_request[m] = (slot == m) & (beat_announce[m] | prefetch_armed[m]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        quiet[m] <= 3'd0;
+      end else if (beat_valid[m] | beat_announce[m]) begin
+        quiet[m] <= 3'd0;
+      end else if (quiet[m] != 3'd7) begin
+        quiet[m] <= quiet[m] + 3'd1;
+      end
+    end
+
+    // stop prefetching once the lane has been quiet for longer than a bin frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_armed[m] <= 1'b0;
+      end else if (beat_announce[m]) begin
+        prefetch_armed[m] <= 1'b1;
+      end else if (quiet[m] == 3'd7) begin
+        prefetch_armed[m] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_bin[m] <= 11'd0;
+      end else if (read_request[m]) begin
+        prefetch_bin[m] <= read_bin[m] + 11'd1;
+      end else if (beat_announce[m]) begin
+        prefetch_bin[m] <= 11'd0;
+      end
+    end
+
+  end
+
+  // port A read, one lane per slot
+  logic        port_a_read;
+  logic [10:0] port_a_bin;
+
+  assign port_a_read = |read_request;
+  assign port_a_bin = read_bin[slot];
+
+  // read tags, two stages to meet the read-data register
+  logic [1:0]      read_valid;
+  logic [1:0][1:0] read_lane;
+  logic [1:0][1:0] read_bank;
+  logic [10:0]     read_bin_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 2'd0;
+      read_lane <= '0;
+      read_bank <= '0;
+      read_bin_d <= 11'd0;
+    end else begin
+      read_valid <= {read_valid[0], port_a_read};
+      read_lane <= {read_lane[0], slot};
+      read_bank <= {read_bank[0], port_a_bin[10:9]};
+      read_bin_d <= port_a_bin;
+    end
+  end
+
+  // pending-write bypass
+  // A value still waiting in any lane's write register replaces what the store returns. Only the
+  // reading lane itself writes at its read edge, and never the bin it reads, so the compare is made
+  // one cycle later on registered operands.
+  logic [3:0]       write_pending;
+  logic [3:0][10:0] write_bin;
+  logic [3:0][15:0] write_value;
+  logic [3:0]       write_match;
+  logic [15:0]      match_value;
+  logic             bypass_hit;
+  logic [15:0]      bypass_value;
+
+  for (genvar i = 0; i < 4; i++) begin : g_match
+    assign write_match[i] = write_pending[i] & (write_bin[i] == read_bin_d);
+  end
+
+  always_comb begin
+    match_value = 16'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (write_match[i]) begin
+        match_value = write_value[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_hit <= 1'b0;
+      bypass_value <= 16'd0;
+    end else begin
+      bypass_hit <= |write_match;
+      bypass_value <= match_value;
+    end
+  end
+
+  // U store, bank = bin[10:9]
+  logic [3:0]       bank_read;
+  logic [3:0]       bank_write;
+  logic [8:0]       port_b_address;
+  logic [15:0]      port_b_data;
+  logic [3:0][15:0] bank_data;
+  logic [3:0][15:0] read_data;
+  logic [3:0]       write_now;
+  logic [10:0]      port_b_bin;
+
+  for (genvar m = 0; m < 4; m++) begin : g_write_slot
+    assign write_now[m] = (slot == m) & write_pending[m] & clear_done;
+  end
+
+  assign port_b_bin = write_bin[slot];
+  assign port_b_address = clear_done ? port_b_bin[8:0] : clear_address;
+  assign port_b_data = clear_done ? write_value[slot] : 16'd0;
+
+  for (genvar j = 0; j < 4; j++) begin : g_bank
+    assign bank_read[j] = port_a_read & (port_a_bin[10:9] == j);
+    assign bank_write[j] = ~clear_done | (|write_now & (port_b_bin[10:9] == j));
+
+    sram_2p_512x16 u_store (
+      .clk    (clk),
+      .a_men  (bank_read[j]),
+      .a_ren  (bank_read[j]),
+      .a_addr (port_a_bin[8:0]),
+      .a_dout (bank_data[j]),
+      .b_men  (bank_write[j]),
+      .b_wen  (bank_write[j]),
+      .b_addr (port_b_address),
+      .b_din  (port_b_data),
+      .b_bm   (16'hffff)
+    );
+
+    // read-data register at the macro pins
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data[j] <= 16'd0;
+      end else begin
+        read_data[j] <= bank_data[j];
+      end
+    end
+  end
+
+  // update per lane
+  logic [3:0][15:0] prefetch_value;
+  logic [3:0][15:0] offset;
+  logic [3:0][15:0] step;
+  logic [3:0][15:0] new_phase;
+  logic [2:0][23:0] accumulator;
+  logic [3:0]       ref_valid;
+  logic [3:0]       ref_first;
+  logic [3:0][15:0] ref_phase;
+
+  for (genvar m = 0; m < 4; m++) begin : g_update
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_value[m] <= 16'd0;
+      end else if (read_valid[1] & (read_lane[1] == m)) begin
+        prefetch_value[m] <= bypass_hit ? bypass_value : read_data[read_bank[1]];
+      end
+    end
+
+    if (m == 3) begin : g_reference_band
+      assign offset[m] = 16'd0;
+    end else begin : g_estimated_band
+      logic [15:0] estimate_step;
+
+      assign offset[m] = accumulator[m][23:8];
+
+      // the band's next beat comes 4 clocks later, so the estimate takes one cycle more
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          estimate_step <= 16'd0;
+        end else begin
+          estimate_step <= (beat_valid[m] & beat_xok[m]) ? step[m] : 16'd0;
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          accumulator[m] <= 24'd0;
+        end else begin
+          accumulator[m] <= accumulator[m] + {{8{estimate_step[15]}}, estimate_step};
+        end
+      end
+    end
+
+    assign step[m] = beat_xphi[m] - offset[m];
+    assign new_phase[m] = prefetch_value[m] + step[m];
+
+    // write register, held until the lane's write slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_bin[m] <= 11'd0;
+        write_value[m] <= 16'd0;
+        update_live[m] <= 1'b0;
+      end else if (beat_valid[m]) begin
+        write_bin[m] <= beat_bin[m];
+        write_value[m] <= new_phase[m];
+        update_live[m] <= beat_xok[m];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pending[m] <= 1'b0;
+        update_valid[m] <= 1'b0;
+      end else begin
+        write_pending[m] <= beat_valid[m] | (write_pending[m] & ~write_now[m]);
+        update_valid[m] <= beat_valid[m];
+      end
+    end
+
+    assign update_bin[m] = write_bin[m];
+    assign update_phase[m] = write_value[m];
+
+    // reference register at the west edge, on the lane of the next band
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ref_valid[(m+3)%4] <= 1'b0;
+        ref_first[(m+3)%4] <= 1'b0;
+        ref_phase[(m+3)%4] <= 16'd0;
+      end else begin
+        ref_valid[(m+3)%4] <= beat_valid[m];
+        ref_first[(m+3)%4] <= beat_first[m];
+        ref_phase[(m+3)%4] <= beat_valid[m] ? new_phase[m] : 16'd0;
+      end
+    end
+
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_ref_lane
+    assign ref_lanes[18*n+17] = ref_valid[n];
+    assign ref_lanes[18*n+16] = ref_first[n];
+    assign ref_lanes[18*n+15:18*n] = ref_phase[n];
+  end
+
+endmodule
