@@ -1,0 +1,324 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import collections
+import pathlib
+import re
+import sys
+
+TARGET_UTILIZATION = 0.56
+UTILIZATION_BAND = (0.52, 0.62)
+HALO_UM = (4.80, 3.78)
+MAX_CHANNEL_UM = 30.0
+SCAN_CHAINS = 8
+RING_CHAIN = 7
+TOP_LAYER = {"das_band": "Metal5", "das_top": "TopMetal1"}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+BUFFER_PINS = {"A": "X"}
+CLOCK_GATE_PINS = {"CLK": "GCLK"}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "CLASS":
+                classes[macro] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, classes
+
+
+def statements(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        raise SystemExit(f"FLOORPLAN FAIL: the DEF has no {section} section")
+    return [item.strip() for item in body.group(1).split(";") if item.strip().startswith("-")]
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = {}
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        name, master = words[1], words[2]
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        if place:
+            components[name] = (master, int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
+        else:
+            components[name] = (master, None, None, None)
+    pins = {}
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        if re.search(r"\+ USE (POWER|GROUND)", item) or "+ SPECIAL" in item:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", item)
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        pins[name] = (int(place.group(2)) / units if place else None,
+                      int(place.group(3)) / units if place else None,
+                      layer.group(1) if layer else None)
+    nets = {}
+    for item in statements(text, "NETS"):
+        name = item.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", item)
+    core = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    return units, die, components, pins, nets, core
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def expect(self, condition, message):
+        if condition:
+            self.notes.append("ok   " + message)
+        else:
+            self.failures.append(message)
+            self.notes.append("FAIL " + message)
+
+
+def placed_box(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def check_utilization(check, level, components, sizes, classes, rows, units, die):
+    row_area = 0.0
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        row_area += int(count_x) * int(step_x) / units * 3.78 * int(count_y)
+    cell_area = 0.0
+    for name, (master, x, y, orient) in components.items():
+        if classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            width, height = sizes[master]
+            cell_area += width * height
+    if level == "das_top":
+        row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 for r in rows)
+    utilization = cell_area / row_area if row_area else 0.0
+    low, high = UTILIZATION_BAND
+    check.expect(low <= utilization <= high,
+                 f"utilization {utilization:.3f} of the rows lies in {low:.2f} to {high:.2f} (target {TARGET_UTILIZATION})")
+
+
+def check_keepouts(check, components, sizes, classes):
+    macros = [placed_box(c, sizes) for c in components.values() if classes.get(c[0]) == "BLOCK" and c[1] is not None]
+    halo_x, halo_y = HALO_UM
+    intruders = 0
+    for master, x, y, orient in components.values():
+        if classes.get(master) != "CORE" or x is None:
+            continue
+        width, height = sizes[master]
+        for left, bottom, right, top in macros:
+            if x < right + halo_x and x + width > left - halo_x and y < top + halo_y and y + height > bottom - halo_y:
+                intruders += 1
+                if intruders <= 3:
+                    check.notes.append(f"     {master} at ({x:.2f}, {y:.2f}) inside ({left:.2f}, {bottom:.2f}, {right:.2f}, {top:.2f})")
+                break
+    check.expect(intruders == 0, f"no standard cell inside a macro or its halo ({intruders} found)")
+
+
+def check_pins(check, level, pins, die):
+    west, east = die[0], die[2]
+    misplaced = []
+    for name, (x, y, layer) in pins.items():
+        if x is None:
+            misplaced.append(name)
+            continue
+        base = name.split("[")[0]
+        if level == "das_band" and base.endswith("_w"):
+            want = west
+        else:
+            want = east
+        if abs(x - want) > 1.0:
+            misplaced.append(name)
+    check.expect(not misplaced, f"every pin on its edge ({len(misplaced)} misplaced: {misplaced[:4]})")
+    if level == "das_band":
+        pairs = 0
+        unpaired = []
+        for name, (x, y, layer) in pins.items():
+            base, _, bit = name.partition("[")
+            if not base.endswith("_w"):
+                continue
+            east_base = base[:-2] + "_e"
+            partner = east_base + ("[" + bit if bit else "")
+            if partner not in pins:
+                partner = base[:-2] + ("[" + bit if bit else "")
+            if partner in pins and abs(pins[partner][1] - y) < 0.01 and pins[partner][2] == layer:
+                pairs += 1
+            else:
+                unpaired.append(name)
+        check.expect(not unpaired, f"every west pin faces its east partner at one height and layer ({pairs} pairs)")
+
+
+def check_macros(check, level, components, sizes, classes, die):
+    mid = (die[1] + die[3]) / 2
+    wrong = []
+    count = 0
+    for name, component in components.items():
+        master, x, y, orient = component
+        if not master.startswith("RM_IHPSG13_"):
+            continue
+        count += 1
+        left, bottom, right, top = placed_box(component, sizes)
+        north = (bottom + top) / 2 > mid
+        want = "N" if north else "FS"
+        if orient != want:
+            wrong.append(f"{name} {orient}")
+    expected = 4
+    check.expect(count == expected, f"{expected} SRAMs placed ({count} found)")
+    check.expect(not wrong, f"north SRAMs R0 with pins south, south SRAMs MX with pins north ({wrong})")
+    if level == "das_top":
+        bands = sorted((c[1], name) for name, c in components.items() if c[0] == "das_band")
+        check.expect([name for _, name in bands] == [f"u_band{k}" for k in range(4)],
+                     f"copies in a row from west to east, band 0 farthest west ({[n for _, n in bands]})")
+        boxes = sorted(placed_box(components[name], sizes) for _, name in bands)
+        gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(len(boxes) - 1)]
+        check.expect(all(0 <= gap <= MAX_CHANNEL_UM for gap in gaps), f"channels between copies at most 30 um ({gaps})")
+        orients = {components[name][3] for _, name in bands}
+        check.expect(orients == {"N"}, f"every copy R0 ({orients})")
+        in_channels = 0
+        for master, x, y, orient in components.values():
+            if classes.get(master) != "CORE" or x is None:
+                continue
+            for k in range(len(boxes) - 1):
+                if boxes[k][2] <= x < boxes[k + 1][0]:
+                    in_channels += 1
+        check.expect(in_channels == 0, f"channels hold no cells ({in_channels} found)")
+
+
+def driver_of(nets, net_of_pin, pin_key, components):
+    net = net_of_pin.get(pin_key)
+    if net is None:
+        return None, None
+    for inst, pin in nets[net]:
+        if inst == "PIN":
+            return ("PIN", pin), net
+        master = components.get(inst, ("",))[0]
+        if pin in ("X", "Q", "GCLK", "Y", "L_LO", "L_HI", "Q_N"):
+            return (inst, pin), net
+    return None, net
+
+
+def check_chains(check, level, components, pins, nets):
+    net_of_pin = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            net_of_pin[(inst, pin)] = net
+    scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdfrbp")}
+    plain_flops = [name for name, c in components.items() if re.match(r"sg13g2_dfrbp|sg13g2_dfrbpq", c[0])]
+    check.expect(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain, {len(scan_flops)} scan)")
+
+    def clock_root(inst):
+        key = (inst, "CLK")
+        for _ in range(200):
+            driver, net = driver_of(nets, net_of_pin, key, components)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            master = components[driver[0]][0]
+            if "slgcp" in master or "lgcp" in master:
+                key = (driver[0], "CLK")
+            elif driver[1] in ("X", "Y"):
+                key = (driver[0], "A")
+            else:
+                return None
+        return None
+
+    scan_in = "scan_w" if level == "das_band" else "scan_in"
+    scan_out = "scan_e" if level == "das_band" else "scan_out"
+    seen = set()
+    for chain in range(SCAN_CHAINS):
+        start = f"{scan_in}[{chain}]"
+        end = f"{scan_out}[{chain}]"
+        if end not in pins:
+            check.expect(False, f"chain {chain} has its ports")
+            continue
+        # walk backwards from the scan output through buffers and flops
+        members = []
+        key = ("PIN", end)
+        reached_start = False
+        for _ in range(len(scan_flops) + 1000):
+            net = net_of_pin.get(key)
+            if net is None:
+                break
+            driver = None
+            for inst, pin in nets[net]:
+                if inst == "PIN" and pin != key[1]:
+                    driver = ("PIN", pin)
+                elif inst != "PIN" and pin in ("X", "Q", "Y"):
+                    driver = (inst, pin)
+            if driver is None:
+                break
+            if driver[0] == "PIN":
+                reached_start = driver[1] == start
+                break
+            if driver[0] in scan_flops:
+                members.append(driver[0])
+                key = (driver[0], "SCD")
+            else:
+                key = (driver[0], "A")
+        domains = collections.Counter(clock_root(flop) for flop in members)
+        want = "ring_clk" if chain == RING_CHAIN else "clk"
+        check.expect(reached_start and members and set(domains) == {want},
+                     f"chain {chain} runs from {start} to {end} through {len(members)} flops, all on {want} ({dict(domains)})")
+        seen.update(members)
+    missing = len(scan_flops - seen)
+    check.expect(missing == 0, f"every scan flop sits on a chain ({missing} left out)")
+
+
+def check_settings(check, level, flow_dir):
+    script = pathlib.Path(flow_dir) / level / "floorplan.tcl"
+    text = script.read_text()
+    match = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", text)
+    check.expect(match is not None and match.group(2) == TOP_LAYER[level],
+                 f"signals routed up to {TOP_LAYER[level]} ({match.group(0) if match else 'no set_routing_layers'})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--no-chains", action="store_true")
+    args = parser.parse_args()
+
+    sizes, classes = read_lef_sizes(args.lef)
+    units, die, components, pins, nets, rows = read_def(args.def_file)
+    unknown = {c[0] for c in components.values()} - set(sizes)
+    check = Checker()
+    check.expect(not unknown, f"every master has a LEF size ({sorted(unknown)[:4]})")
+    if unknown:
+        print("\n".join(check.notes))
+        print("FLOORPLAN FAIL")
+        return 1
+    check_utilization(check, args.level, components, sizes, classes, rows, units, die)
+    check_keepouts(check, components, sizes, classes)
+    check_pins(check, args.level, pins, die)
+    check_macros(check, args.level, components, sizes, classes, die)
+    if not args.no_chains:
+        check_chains(check, args.level, components, pins, nets)
+    check_settings(check, args.level, args.flow)
+    print("\n".join(check.notes))
+    print("FLOORPLAN PASS" if not check.failures else f"FLOORPLAN FAIL ({len(check.failures)})")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
