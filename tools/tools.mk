@@ -1,0 +1,55 @@
+# Tools and their options; the Makefile and flow/layout.mk name them only through these
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+# Every run is pinned to four threads
+THREADS := 4
+
+# Synthesis
+# Usage: $(call synthesize,top,output folder,RTL files,extra words), writing synth.v,
+# cells.txt, reports and the stages that guide equivalence into the folder. Port delays
+# come from the sign-off helper, which the constraints source from its own folder.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT := medium
+SYNTH_WORDS = threads=$(THREADS) effort=$(SYNTH_EFFORT) sdc_dirs=$(dir $(CLOCK_ARRIVAL_TCL)) \
+    "libs=$(SYNTH_LIBS)" "lefs=$(SYNTH_LEFS)"
+define synthesize
+mkdir -p $(2)
+TIMING_MODE=func CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) $(SYNTH) $(SYNTH_SCRIPT) top=$(1) "files=$(3)" \
+    sdc=constraints/$(1).sdc out=$(2) $(SYNTH_WORDS) $(4) > $(2)/synth.log 2>&1 \
+    || { tail -n 30 $(2)/synth.log; exit 1; }
+grep -h 'FLOW-040' $(2)/synth.log
+endef
+
+# Simulation: the scripts in tests/ call $(SIM_RUN) $(SIM_TOP) TOP $(SIM_ARGS) FILES.f +plusargs
+SIM_RUN := $(SIM) sim
+SIM_TOP := --top
+SIM_ARGS := --threads $(THREADS) -f
+export SIM_RUN SIM_TOP SIM_ARGS
+
+# Equivalence of a laid-out netlist with the RTL
+# Usage: $(call equivalence,LEVEL,netlist,RTL files,outputs that the flow adds or rewires).
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in
+# the resolved folder with its inputs one level below. Scan outputs are taken off both
+# designs, and scan_en is held low by the job.
+EQCHECK_WALL := 1200
+define equivalence
+rm -rf $(BUILD)/$(1)/equiv
+mkdir -p $(BUILD)/$(1)/equiv/in
+$(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(4)) \
+    --findings $(BUILD)/$(1)/equiv/in/ref.findings -o $(BUILD)/$(1)/equiv/in/ref.v $(3) \
+    > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+python3 tools/eqcheck/drop_outputs.py $(2) $(4) > $(BUILD)/$(1)/equiv/in/net.v
+cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
+sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+    -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck/$(1).yaml > $(BUILD)/$(1)/equiv/job.yaml
+cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -n 40 eqcheck.log; exit 1; }
+tail -n 5 $(BUILD)/$(1)/equiv/eqcheck.log
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
