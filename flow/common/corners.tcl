@@ -1,0 +1,38 @@
+# Libraries and corners, read by every stage
+
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+
+set_thread_count 4
+
+# Timing views
+# A session that writes a timing view loads its own corner alone.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+set stdcell_view(slow) sg13g2_stdcell_slow_1p08V_125C
+set stdcell_view(typ) sg13g2_stdcell_typ_1p20V_25C
+set stdcell_view(fast) sg13g2_stdcell_fast_1p32V_m40C
+set sram_view(slow) slow_1p08V_125C
+set sram_view(typ) typ_1p20V_25C
+set sram_view(fast) fast_1p32V_m55C
+foreach corner $corners {
+  read_liberty -corner $corner $platform_dir/lib/$stdcell_view($corner).lib
+  foreach sram $::env(SRAM_MACROS) {
+    read_liberty -corner $corner $sram_dir/lib/${sram}_$sram_view($corner).lib
+  }
+}
+
+# A top reads its hardened partition's views as well
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+  foreach corner $corners {
+    foreach lib [glob $::env(BLOCK_VIEWS)/*_$corner.lib] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Cells kept out of repair
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_antennanp */sg13g2_fill_* */sg13g2_decap_*}]

@@ -1,0 +1,174 @@
+# das_band floorplan
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set results $::env(RESULTS_DIR)
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/geometry.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_verilog $::env(NETLIST)
+link_design das_band
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAMs, by master name, in bank order
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+if {[llength $srams] != 4} {
+  error "das_band holds [llength $srams] single-port SRAMs, the floorplan has room for 4"
+}
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# Grid
+set site_width 0.48
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+set margin_x 4.80
+set margin_y 3.78
+
+# Halos and pin pitch
+# Side by side, two SRAMs are 834 um wide. A halo of 4.8 um on every side gives a
+# gap of 9.6 um between them, which holds no rows.
+set halo_x 4.80
+set halo_y 3.78
+set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
+set pin_pitch [expr {2 * $track_y}]
+
+# Pin places
+# Every port pairs with the port of the same bus and bit on the other edge, and
+# both take one y, so that a copy's west pins face its west neighbour's east pins.
+# Lane rotation happens inside the copy.
+set bus_order {
+  res clk ring_clk rst_n ring_rst_n scan_en scan_mode
+  smp lch ref ringft ring scanft scan
+}
+array unset slot_ports
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^([a-z_]+?)(_[ew])?(\[(\d+)\])?$} $name -> bus edge - bit]} {
+    error "port $name follows no bus naming"
+  }
+  set bus_index [lsearch $bus_order $bus]
+  if {$bus_index < 0} {
+    error "port $name has no place in the pin stack"
+  }
+  if {$bit eq ""} {
+    set bit 0
+  }
+  lappend slot_ports([format %02d.%04d $bus_index $bit]) [list $name [expr {$edge eq "_w" ? "west" : "east"}]]
+}
+set slots [lsort [array names slot_ports]]
+set slot_count [llength $slots]
+
+# Core size
+# The core holds the cells at the target utilization plus the two SRAM rows with
+# their halos: core = cells / 0.56 + 2 x (834 um + 2 halos) x (SRAM height + halo).
+# It is square unless the SRAM span or the two rows with the pin stack between
+# them need more.
+set utilization 0.56
+set cell_area [placed_cell_area $block]
+set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_width [expr {max(sqrt($core_area), $sram_span + 60.0)}]
+set core_width [round_up $core_width [expr {10 * $site_width}]]
+set pin_stack [expr {$slot_count * $pin_pitch}]
+set core_height [expr {max($core_area / $core_width, 2 * ($sram_height + $halo_y) + $pin_stack + 40.0)}]
+set core_height [round_up $core_height $row_height]
+puts [format "Cells %.0f um2, SRAMs with halos %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# SRAM rows
+# Banks 0 and 1 sit on the north edge with their pins facing south, banks 2 and 3
+# on the south edge mirrored so that their pins face north. Both rows are flush
+# with the west and outer core edges.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_y1 [expr {$margin_y + $core_height}]
+foreach inst $srams index {0 1 2 3} {
+  set x [expr {$core_x0 + ($index % 2) * ($sram_width + 2 * $halo_x)}]
+  if {$index < 2} {
+    set y [expr {$core_y1 - $sram_height}]
+    set orient R0
+  } else {
+    set y $core_y0
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+block_narrow_channels $block 30.0 -soft
+
+# Pin stack
+# Pins alternate between Metal3 and Metal5 every 0.84 um, centred on the core.
+set stack_bottom [expr {$core_y0 + $core_height / 2 - $slot_count * $pin_pitch / 2}]
+set stack_bottom [expr {round($stack_bottom / $pin_pitch) * $pin_pitch}]
+set pin_layers {Metal3 Metal5}
+for {set index 0} {$index < $slot_count} {incr index} {
+  set y [expr {$stack_bottom + $index * $pin_pitch}]
+  set layer [lindex $pin_layers [expr {$index % 2}]]
+  foreach port $slot_ports([lindex $slots $index]) {
+    lassign $port name edge
+    set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+set stack_top [expr {$stack_bottom + ($slot_count - 1) * $pin_pitch}]
+puts [format "Pin stack: %d places from y = %.2f to %.2f um" $slot_count $stack_bottom $stack_top]
+if {$stack_bottom < $core_y0 + $sram_height + $halo_y || $stack_top > $core_y1 - $sram_height - $halo_y} {
+  error "the pin stack reaches beside an SRAM row"
+}
+
+# Feedthrough corridor
+# The corridor runs at the height of the pin stack between the SRAM rows. Two
+# repeater stations across it, at a third and two thirds of the SRAM span, stay
+# free of cells through placement. Freed before the timing repair that follows
+# the clock tree, they take the feedthrough repeaters; their boxes are kept on
+# the block as the property repeater_stations.
+set station_width 12.0
+set corridor_margin 6.0
+set stations {}
+foreach share {0.333 0.667} {
+  set x [expr {round(($core_x0 + $share * $sram_span) / $site_width) * $site_width}]
+  set box [list $x [expr {$stack_bottom - $corridor_margin}] \
+    [expr {$x + $station_width}] [expr {$stack_top + $corridor_margin}]]
+  create_blockage -region $box
+  lappend stations $box
+}
+odb::dbStringProperty_create $block repeater_stations $stations
+
+# Ties
+# One tie a load, before any placement, so that no constant net pulls cells together
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

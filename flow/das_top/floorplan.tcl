@@ -1,0 +1,208 @@
+# das_top floorplan
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set results $::env(RESULTS_DIR)
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/geometry.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_lef $::env(BLOCK_VIEWS)/das_band.lef
+read_verilog $::env(NETLIST)
+link_design das_top
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Copies and SRAMs, found by master name
+set copies {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "das_band"} {
+    lappend copies $inst
+  } elseif {[string match RM_IHPSG13_2P_512x16_* $master]} {
+    lappend srams $inst
+  }
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set copies [lsort -command $by_name $copies]
+set srams [lsort -command $by_name $srams]
+if {[llength $copies] != 4 || [llength $srams] != 4} {
+  error "das_top holds [llength $copies] copies and [llength $srams] two-port SRAMs, the floorplan has room for 4 each"
+}
+set copy_master [[lindex $copies 0] getMaster]
+set copy_width [expr {double([$copy_master getWidth]) / $dbu}]
+set copy_height [expr {double([$copy_master getHeight]) / $dbu}]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+
+# Grid
+set site_width 0.48
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+set margin_x 4.80
+set margin_y 3.78
+
+# Strip
+# From west to east: a margin for the ring and scan turn-back and band 0's tied
+# result inputs, the four copies with a channel east of each, the top region and
+# the die margin that carries the pins. Channels hold wires only.
+set west_margin 38.4
+set channel 19.2
+set halo_x 4.80
+set halo_y 3.78
+set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
+
+# Top region
+# As in the partition: cells / 0.56 + both SRAM rows with their halos, at the
+# height of a copy, and at least wide enough for the SRAM rows.
+set utilization 0.56
+set cell_area [placed_cell_area $block]
+set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
+set region_area [expr {$cell_area / $utilization + $macro_area}]
+set region_width [expr {max($region_area / $copy_height, $sram_span + 60.0)}]
+set region_width [round_up $region_width [expr {10 * $site_width}]]
+
+set copies_width [expr {4 * ($copy_width + $channel)}]
+set core_width [expr {$west_margin + $copies_width + $region_width}]
+set core_height $copy_height
+puts [format "Top cells %.0f um2, top region %.2f um wide, core %.2f x %.2f um" \
+  $cell_area $region_width $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Copies
+# All four in the same orientation, band 0 farthest west, so that each west pin
+# meets its neighbour's east pin across the channel at the same height.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_y1 [expr {$margin_y + $core_height}]
+foreach inst $copies index {0 1 2 3} {
+  set x [expr {$core_x0 + $west_margin + $index * ($copy_width + $channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Top SRAMs
+# At the west end of the top region, two on the north edge with their pins facing
+# south and two mirrored on the south edge, pins facing north.
+set region_x0 [expr {$core_x0 + $west_margin + $copies_width}]
+foreach inst $srams index {0 1 2 3} {
+  set x [expr {$region_x0 + ($index % 2) * ($sram_width + 2 * $halo_x)}]
+  if {$index < 2} {
+    set y [expr {$core_y1 - $sram_height}]
+    set orient R0
+  } else {
+    set y $core_y0
+    set orient MX
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Rows and keep-outs
+# Rows end a channel's width from each macro, the top's SRAMs included, so that
+# the channels east of the copies keep none, and a hard blockage covers every
+# channel narrower than 30 um. The west margin keeps 19.2 um of rows for the ties.
+cut_rows -halo_width_x $channel -halo_width_y $halo_y
+block_narrow_channels $block 30.0
+
+# Pins
+# All on the east edge, centred, grouped by interface, alternating between
+# Metal3 and Metal5. The clocks sit in the middle of the stack.
+set bus_order {
+  adc_s0 adc_s1 launch_strobe ring_in ring_out scan_in
+  clk ring_clk rst_n ring_rst_n scan_en scan_mode
+  scan_out out_valid out_band out_bin out_phase
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^([a-z0-9_]+?)(\[(\d+)\])?$} $name -> bus - bit]} {
+    error "port $name follows no bus naming"
+  }
+  set bus_index [lsearch $bus_order $bus]
+  if {$bus_index < 0} {
+    error "port $name has no place in the pin stack"
+  }
+  if {$bit eq ""} {
+    set bit 0
+  }
+  lappend ports [list [format %02d.%04d $bus_index $bit] $name]
+}
+set ports [lsort -index 0 $ports]
+set pin_pitch [expr {6 * $track_y}]
+set stack_bottom [expr {$core_y0 + $core_height / 2 - [llength $ports] * $pin_pitch / 2}]
+set stack_bottom [expr {round($stack_bottom / $pin_pitch) * $pin_pitch}]
+set pin_layers {Metal3 Metal5}
+for {set index 0} {$index < [llength $ports]} {incr index} {
+  set y [expr {$stack_bottom + $index * $pin_pitch}]
+  place_pin -pin_name [lindex $ports $index 1] -layer [lindex $pin_layers [expr {$index % 2}]] \
+    -location [list $die_width $y] -force_to_die_boundary
+}
+
+# Ties
+# One tie a load, so that no constant net spans the strip and pulls logic west
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# Top logic region
+# Global placement keeps the top's own cells in the top region. Left free, the
+# placer strands some of them over the copies, whose area has no rows, and
+# legalizing then moves them by millimetres. Cells that serve band 0 alone, its
+# result ties, stay out of the region and go to the west margin. The place stage
+# removes the region before repair.
+set west_copy [lindex $copies 0]
+set region [odb::dbRegion_create $block top_logic]
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $core_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region top_logic]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set west_loads 0
+  set other_loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    incr other_loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      } elseif {[$load getInst] eq $west_copy} {
+        incr west_loads
+      } else {
+        incr other_loads
+      }
+    }
+  }
+  if {$west_loads == 0 || $other_loads > 0} {
+    $group addInst $inst
+  }
+}
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

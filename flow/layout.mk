@@ -1,0 +1,88 @@
+# Layout stages of das_band and das_top, from the synthesized netlist through placement
+
+# The place-and-route tool comes from tools/tools.mk; left empty here, so that a
+# run without it stops at once
+PNR ?=
+PICTURE_TOOL ?= openroad
+IMAGE_TOOL ?= convert
+BUILD ?= build
+CLOCK_ARRIVAL_TCL ?= /opt/signoff/sdc.tcl
+LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+LAYOUT_SRAM_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl
+
+SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
+BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
+BAND_VIEW_FILES := $(addprefix $(BUILD)/das_band/views/,das_band.lef das_band_slow.lib das_band_typ.lib das_band_fast.lib)
+FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
+
+# A stage script of the level's own, else the one both levels share
+layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+
+LAYOUT_SDC_das_band ?= constraints/das_band.sdc
+LAYOUT_SDC_das_top ?= constraints/das_top.sdc
+
+layout_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM_DIR) \
+    RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(1)) \
+    TIMING_MODE=func CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) \
+    SRAM_MACROS="$(SRAM_MACROS_$(1))" BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+
+define layout_tool_check
+@test -n "$(PNR)" || { echo "PNR is empty: tools/tools.mk names the place-and-route tool"; exit 1; }
+endef
+
+# Usage: $(call layout_run,LEVEL,SCRIPT,LOG,extra environment)
+define layout_run
+$(layout_tool_check)
+mkdir -p $(BUILD)/$(1)/logs
+$(call layout_env,$(1)) $(4) $(PNR) -exit -no_init $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+    || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# Stage rules: each stage reads the database of the one before and writes its own
+# .odb and .def
+define layout_stage
+$(BUILD)/$(1)/$(2).odb: $(3) $(call layout_script,$(1),$(2)) $(LAYOUT_COMMON)
+	$$(call layout_run,$(1),$(call layout_script,$(1),$(2)),$(2))
+endef
+
+define layout_level
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(LAYOUT_SDC_$(1)) $(FLOORPLAN_INPUTS_$(1)))
+$(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb)
+$(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb)
+$(call layout_stage,$(1),stitch,$(BUILD)/$(1)/pdn.odb)
+$(call layout_stage,$(1),global,$(BUILD)/$(1)/stitch.odb)
+$(call layout_stage,$(1),place,$(BUILD)/$(1)/global.odb)
+endef
+
+$(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
+
+# Views of the placed partition for the top: the abstract and one timing view a
+# corner, each written in a session of its own
+$(BUILD)/das_band/views/das_band.lef: $(BUILD)/das_band/place.odb flow/das_band/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(dir $@)
+	$(call layout_run,das_band,flow/das_band/views.tcl,views_abstract,VIEW=abstract CORNERS=slow)
+
+$(BUILD)/das_band/views/das_band_%.lib: $(BUILD)/das_band/place.odb flow/das_band/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(dir $@)
+	$(call layout_run,das_band,flow/das_band/views.tcl,views_$*,VIEW=timing CORNERS=$* TIMING_VIEW=1)
+
+# Pictures of the placed levels, cut to 16 colours to stay small
+runs/%_place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(BUILD)/$*/place.def \
+	    PICTURE_LEFS="$(LAYOUT_SRAM_DIR)/lef/$(SRAM_MACROS_$*).lef $(filter %.lef,$(FLOORPLAN_INPUTS_$*))" \
+	    PICTURE_WIDTH=$(if $(filter das_top,$*),1600,800) PICTURE_FILE=$@ \
+	    $(PICTURE_TOOL) -exit -no_init flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+	$(IMAGE_TOOL) $@ -colors 16 $@
+
+.PHONY: place-das_band place-das_top place-pictures ci-place
+place-das_band: $(BUILD)/das_band/place.odb $(BAND_VIEW_FILES)
+place-das_top: $(BUILD)/das_top/place.odb
+place-pictures: runs/das_band_place.png runs/das_top_place.png
+
+# Short flow for CI: das_band through global placement, whose DEF the early
+# sign-off run takes
+ci-place: $(BUILD)/das_band/global.odb
