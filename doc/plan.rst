@@ -37,33 +37,58 @@ the other lanes down by one on its west side. Eastward result lanes work the oth
 
 ``das_band`` units, in data order:
 
-============== ==================================================================================
-unit           function
-============== ==================================================================================
-band_in        east-edge input registers for the sample bus, the band's launch lane and
-               reference lane, and the alignment delay
-band_nco_mix   phase accumulator, sine and cosine lookup, four real-by-complex products
-band_cic       fifth-order CIC decimator, R = 8, two samples in per clock
-band_comp_fir  symmetric compensation FIR with ``COMP_TAPS`` taps at the decimated rate
-band_cordic    vectoring CORDIC, I/Q to a 16-bit phase
-band_phase     SRAM schedule, previous-shot and reference phase, ``dphi`` and ``xphi``, flags
-band_realign   shot timing, decimation phase, bin numbering, shot announcement
-band_out       result register and result lane rotation
-band_ring      ring node, configuration registers and their crossing into ``clk``
-============== ==================================================================================
+============= ==============================
+unit          function
+============= ==============================
+band_in       east-edge input registers for
+              the sample bus, the band's
+              launch lane and reference
+              lane, and the alignment delay
+band_nco_mix  phase accumulator, sine and
+              cosine lookup, four real-by-
+              complex products
+band_cic      fifth-order CIC decimator, R =
+              8, two samples in per clock
+band_comp_fir symmetric compensation FIR
+              with ``COMP_TAPS`` taps at the
+              decimated rate
+band_cordic   vectoring CORDIC, I/Q to a
+              16-bit phase
+band_phase    SRAM schedule, previous-shot
+              and reference phase, ``dphi``
+              and ``xphi``, flags
+band_realign  shot timing, decimation phase,
+              bin numbering, shot
+              announcement
+band_out      result register and result
+              lane rotation
+band_ring     ring node, configuration
+              registers and their crossing
+              into ``clk``
+============= ==============================
 
 ``das_top`` units:
 
-============== ==================================================================================
-unit           function
-============== ==================================================================================
-top_front      ADC capture register, sample launch register, launch strobe generator and the
-               configuration check
-top_merge      result lane registers at the west edge and per-lane bin counters
-top_loop       cross-band phase continuity loop, U store, offset estimators, reference lanes
-top_stream     interleaving of the four lanes into one stream, output registers
-top_ring       ring entry and exit registers, the top's ring node and the band shadows
-============== ==================================================================================
+========== ==============================
+unit       function
+========== ==============================
+top_front  ADC capture register, sample
+           launch register, launch strobe
+           generator and the
+           configuration check
+top_merge  result lane registers at the
+           west edge and per-lane bin
+           counters
+top_loop   cross-band phase continuity
+           loop, U store, offset
+           estimators, reference lanes
+top_stream interleaving of the four lanes
+           into one stream, output
+           registers
+top_ring   ring entry and exit registers,
+           the top's ring node and the
+           band shadows
+========== ==============================
 
 Interfaces
 ----------
@@ -75,13 +100,14 @@ also gives the outcome wherever two requests can meet on one address or resource
 Clocks, resets and modes
 ------------------------
 
-============ ========= ================ =====================================================
-clock        period    modes            notes
-============ ========= ================ =====================================================
-clk          8.695 ns  func             core, 115 MHz at slow, 1.08 V, 125 C
-clk          40 ns     shift            scan shift at 25 MHz
-ring_clk     40 ns     func, shift      ring, asynchronous to ``clk``
-============ ========= ================ =====================================================
+======== ======== =========== ==============================
+clock    period   modes       notes
+======== ======== =========== ==============================
+clk      8.695 ns func        core, 115 MHz at slow, 1.08 V,
+                              125 C
+clk      40 ns    shift       scan shift at 25 MHz
+ring_clk 40 ns    func, shift ring, asynchronous to ``clk``
+======== ======== =========== ==============================
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift`` holds both at 1.
 
@@ -123,14 +149,14 @@ quarter-wave table of 256 entries:
 
    T[a] = \lfloor 2047 \sin(2\pi (a + 0.5) / 1024) + 0.5 \rfloor
 
-= ======== ========
-q sin      cos
-= ======== ========
-0 T[a]     T[255-a]
-1 T[255-a] -T[a]
-2 -T[a]    -T[255-a]
+= ========= ==============================
+q sin       cos
+= ========= ==============================
+0 T[a]      T[255-a]
+1 T[255-a]  -T[a]
+2 -T[a]     -T[255-a]
 3 -T[255-a] T[a]
-= ======== ========
+= ========= ==============================
 
 For a sample ``x`` (12 bits) the mixer gives ``I = (x * cos) >>> 11`` and ``Q = (x * (-sin)) >>> 11``, each
 12 bits.
@@ -348,15 +374,15 @@ Latencies
 
 Latencies are counted in ``clk`` edges.
 
-=================== ======================================================================= ======= ===========
-path                edges                                                                   total   requirement
-=================== ======================================================================= ======= ===========
-sample broadcast    top capture register (0), top launch register (1), input register        2       at most 4
-                    of every copy (2)
-reference loop      SRAM read in band k (0), read-data register (1), result register (2),     6 or 7  at most 10
-                    top lane register (3), top update and reference register (4), input
-                    register of band k+1 (5), SRAM write (6, or 7 after a slot wait)
-=================== ======================================================================= ======= ===========
+================ ====================================================================== ====== ==============================
+path             edges                                                                  total  requirement
+================ ====================================================================== ====== ==============================
+sample broadcast top capture register (0), top launch register (1), input register of   2      at most 4
+                 every copy (2)
+reference loop   SRAM read in band k (0), read-data register (1), result register (2),  6 or 7 at most 10
+                 top lane register (3), top update and reference register (4), input
+                 register of band k+1 (5), SRAM write (6, or 7 after a slot wait)
+================ ====================================================================== ====== ==============================
 
 Feedthroughs inside a copy hold repeaters only. Registers stand only at the ends of a bus, so every
 copy sees the same latency.
