@@ -27,8 +27,14 @@ endef
 # Simulation: the scripts in tests/ call $(SIM_RUN) $(SIM_TOP) TOP $(SIM_ARGS) FILES.f +plusargs
 SIM_RUN := $(SIM) sim
 SIM_TOP := --top
-SIM_ARGS := --threads $(THREADS) -f
+SIM_ARGS := --threads $(THREADS) --build-threads $(THREADS) -f
 export SIM_RUN SIM_TOP SIM_ARGS
+
+# Cell models without delays, written from Liberty, for netlist simulation
+# Usage: $(call cell_models,output file,Liberty files)
+define cell_models
+$(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 || { cat $(1).log; exit 1; }
+endef
 
 # Equivalence of a laid-out netlist with the RTL
 # Usage: $(call equivalence,LEVEL,netlist,RTL files,outputs that the flow adds or rewires).
