@@ -32,6 +32,7 @@ module das_top_tb;
   localparam int ACCEPTED_SET = 0;
   localparam int REFUSED_SET = 1;
   localparam int ALTERNATE_SET = 2;
+  localparam int CUT_SET = 3;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -148,6 +149,10 @@ module das_top_tb;
     return int'(case_words[C_RECORD_BASE + C_RECORD_SIZE * r + field]);
   endfunction
 
+  function automatic bit accepted_kind(int r);
+    return record_value(r, R_KIND) == ACCEPTED_SET || record_value(r, R_KIND) == CUT_SET;
+  endfunction
+
   task automatic load_case();
     string name;
     for (int i = 0; i < CASE_WORDS; i++) case_words[i] = '0;
@@ -180,7 +185,7 @@ module das_top_tb;
     shot_start[0] = 0;
     for (int x = 0; x <= MAX_SHOTS; x++) begin
       for (int r = 0; r < record_count; r++)
-        if (record_value(r, R_KIND) == ACCEPTED_SET && record_value(r, R_SHOT) == x) current = r;
+        if (accepted_kind(r) && record_value(r, R_SHOT) == x) current = r;
       shot_record[x] = current;
       if (x > 0) begin
         shot_start[x] = shot_start[x - 1];
@@ -569,12 +574,12 @@ module das_top_tb;
     if (top_reg[5] != 32'(record_value(r, R_RUN))) write_register(TOP, 5, 35'(record_value(r, R_RUN)));
   endtask
 
-  // Commit with target 7, wait for the handshake and check the verdict of the top
-  task automatic commit(bit refused);
+  // Commit, wait for the handshake and check the verdict of the top
+  task automatic commit_to(int target, bit refused);
     logic [34:0] status;
     bit ok;
     int polls;
-    ring_write(BROADCAST, A_COMMIT, '0);
+    ring_write(target, A_COMMIT, '0);
     polls = 0;
     do begin
       ring_read(TOP, A_TOP_STATUS, status, ok);
@@ -591,8 +596,43 @@ module das_top_tb;
       $display("INFO %s: commit accepted as expected at cycle %0d", test, cycle);
   endtask
 
+  task automatic commit(bit refused);
+    commit_to(BROADCAST, refused);
+  endtask
+
   task automatic wait_rises(int count);
     while (!(epoch_on && rises >= count)) @(negedge clk);
+  endtask
+
+  // Broadcast commit of the running band values, cut by ring_rst_n while band 2 tests its request
+  // (raised at ring edge start + 11). Taken whole or dropped, every pending set stays the running one.
+  int cut_sets = 0;
+
+  task automatic cut_band_commit(int index);
+    int id;
+    int next;
+    real edge_time;
+    real delay;
+    delay = 18.0 + 8.0 * (index % 5);
+    next = frame_tail;
+    fork
+      ring_send(1'b1, BROADCAST, A_COMMIT, '0, 1'b0, '0, '0, id);
+      begin
+        int start;
+        while (frame_tail <= next) @(negedge ring_clk);
+        start = frame_start[next % FRAMES];
+        while (ring_cycle < start + 10) @(negedge ring_clk);
+        edge_time = ring_rise_time[(start + 10) % 1024] + RING_PERIOD_NS;
+        #(edge_time + delay - $realtime);
+        ring_rst_n = 1'b0;
+        $display("INFO %s: band commit cut %0d at %0.1fns after band 2's request", test, index, $realtime - edge_time);
+        #(RING_PERIOD_NS * 1.5 + 2.9);
+        ring_rst_n = 1'b1;
+        registers_reset();
+      end
+    join
+    while (!ring_rst_n) @(negedge ring_clk);
+    repeat (2) @(posedge ring_clk);
   endtask
 
   // Record r takes effect at the start of its shot; refused ones are committed during theirs
@@ -609,6 +649,13 @@ module das_top_tb;
     end else if (record_value(r, R_KIND) == REFUSED_SET) begin
       if (shot >= 0) wait_rises(shot + 1);
       commit(1'b1);
+    end else if (record_value(r, R_KIND) == CUT_SET) begin
+      cut_band_commit(cut_sets);
+      cut_sets++;
+      program_record(r);
+      if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", r, shot));
+      wait_rises(shot);
+      commit_to(TOP, 1'b0);
     end
   endtask
 
@@ -643,6 +690,17 @@ module das_top_tb;
     registers_reset();
     // the third rising edge after release takes the first byte
     repeat (2) @(posedge ring_clk);
+  endtask
+
+  // After a reset the launches must start again within a few shot periods of the clears
+  task automatic wait_epoch(int number, string event_name);
+    int limit;
+    limit = cycle + 2000 + 8 * record_value(0, R_SHOT_PERIOD);
+    while (epoch < number && cycle < limit) @(negedge clk);
+    if (epoch < number) begin
+      fail($sformatf("no launch within %0d cycles after %s", limit - release_cycle, event_name));
+      finish_run();
+    end
   endtask
 
   task automatic wait_stream();
@@ -755,6 +813,19 @@ module das_top_tb;
     ring_read(TOP, A_TOP_STATUS, value, ok);
     if (value[S_RUNNING] !== 1'b1 || value[S_CLEARS_DONE] !== 1'b1)
       fail($sformatf("top STATUS 0x%x after the restart, running and clears done expected", value));
+
+    // A 3 ns pulse just after a ring edge, ending well before the next one. No ring edge sees the
+    // core side while it is in reset, so the configuration must be requested again after the release
+    // for a third epoch to start.
+    @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns / 2.0 - 1.5);
+    rst_n = 1'b0;
+    #(3.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_epoch(3, "the short rst_n pulse");
+    wait_stream();
   endtask
 
   // ring_rst_n alone in mid-traffic, then commits cut by it at several points of the handshake
@@ -981,6 +1052,40 @@ module das_top_tb;
     expect_all_registers();
     ring_drain();
     wait_rises(6);
+
+    // Scan mode bypasses the reset synchronizers, so ring_rst_n ends with the pin and a frame whose
+    // byte 0 arrives at the first rising edge after the release is taken.
+    scan_mode = 1'b1;
+    @(posedge ring_clk);
+    #(7.7);
+    ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #(5.1);
+    ring_rst_n = 1'b1;
+    registers_reset();
+    write_register(1, A_NCO_FREQ, 35'h0_CAFE_F00D);
+    expect_all_registers();
+    ring_drain();
+
+    // rst_n in scan mode: the core takes the ring's set again, clears, and launches on schedule
+    program_record(0);
+    ring_drain();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, '0, {35{1'b1}});
+    ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
+    ring_drain();
+    wait_epoch(2, "rst_n in scan mode");
+    wait_rises(3);
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, 35'b101, 35'b101);
+    ring_expect(TOP, A_TOP_STATUS, 35'b0110, 35'b1111);
+    scan_mode = 1'b0;
+    ring_drain();
   endtask
 
   initial begin

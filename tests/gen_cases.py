@@ -22,6 +22,8 @@ RECORD_SIZE = 32
 ACCEPT = 0
 REFUSE = 1
 ALTERNATE = 2
+CUT = 3
+ACCEPTED = (ACCEPT, CUT)
 
 # Stream words that may still arrive after the last required one: the bench waits 16 clocks, a word can
 # wait 3 clocks in the stream, and a late band may trail the others.
@@ -93,7 +95,7 @@ def record_words(kind, shot, cfg):
 
 
 def segments_of(case, cycles):
-    accepted = [(shot, cfg) for kind, shot, cfg in case.records if kind == ACCEPT]
+    accepted = [(shot, cfg) for kind, shot, cfg in case.records if kind in ACCEPTED]
     segments = []
     for index, (shot, cfg) in enumerate(accepted):
         end = accepted[index + 1][0] if index + 1 < len(accepted) else cycles
@@ -106,11 +108,13 @@ def check_records(case):
     running = None
     for kind, shot, cfg in case.records:
         failed = dm.check_config(cfg, running=running)
-        if kind == ACCEPT and failed:
+        if kind in ACCEPTED and failed:
             raise SystemExit(f"{case.name}: accepted record at shot {shot} fails {failed}")
-        if kind == ACCEPT and running is not None and dm.switch_hazards(running, cfg):
+        if kind in ACCEPTED and running is not None and dm.switch_hazards(running, cfg):
             raise SystemExit(f"{case.name}: switch at shot {shot}: {dm.switch_hazards(running, cfg)}")
-        if kind == ACCEPT:
+        if kind == CUT and running is not None and running.bands != cfg.bands:
+            raise SystemExit(f"{case.name}: a cut band commit at shot {shot} must carry the running band values")
+        if kind in ACCEPTED:
             running = cfg
         if kind == REFUSE and not failed:
             raise SystemExit(f"{case.name}: refused record at shot {shot} passes the check")
@@ -125,7 +129,7 @@ def check_records(case):
 def expected_words(case, samples):
     """Per band: every word up to the last required one, plus those that can follow before the bench ends."""
     check_records(case)
-    if not any(kind == ACCEPT for kind, _, _ in case.records) or case.shots == 0:
+    if not any(kind in ACCEPTED for kind, _, _ in case.records) or case.shots == 0:
         return [[] for _ in range(4)], [0] * 4, 0
 
     segments = segments_of(case, case.shots + 1)
@@ -191,6 +195,7 @@ def write_case(case, samples):
 def all_cases():
     staggered = dict(offsets=(40, 80, 120), range_zero=(64, 48, 32, 16), width=16)
     refusal_base = dict(offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))
+    long_bins = config(104, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30))
     return [
         # all four bands streaming back to back, shot 2 gives the throughput figure
         Case("workload", [(ACCEPT, 0, config(256, 275, **staggered))], shots=4, event_shot=2),
@@ -241,14 +246,20 @@ def all_cases():
         # a shot period of 8624 clocks
         Case("period8624", [(ACCEPT, 0, config(64, 2156, offsets=(100, 200, 300), range_zero=(10, 30, 50, 70)))],
              shots=3),
-        # stagger from 12 to 13 clocks at shot 3, then 96 bins instead of 64 at shot 6
+        # stagger from 12 to 13 clocks at shot 3, then 96 bins instead of 64 at shot 6 and 104 at shot 9,
+        # the last one 3 samples before the next launch, so that bins of the old shot are still in the
+        # band at each later switch; bands 0 and 2 are disabled at shot 12 and enabled again at shot 15;
+        # from shot 19 on, band commits cut by ring_rst_n, each followed by a commit to the top alone
         Case("switches", [
             (ACCEPT, 0, config(64, 115, range_zero=(30, 30, 30, 30))),
             (ACCEPT, 3, config(64, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30))),
             (ACCEPT, 6, config(96, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30))),
-        ], shots=9),
-        # register map; at the end a run with every band disabled
-        Case("registers", [(ACCEPT, 0, config(8, 50, enable=(0, 0, 0, 0)))], shots=0, watchdog=20000),
+            (ACCEPT, 9, long_bins),
+            (ACCEPT, 12, config(104, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30), enable=(0, 1, 0, 1))),
+            (ACCEPT, 15, long_bins),
+        ] + [(CUT, shot, long_bins) for shot in (19, 23, 27, 31, 35)], shots=38),
+        # register map; at the end a run with every band disabled, and both resets in scan mode
+        Case("registers", [(ACCEPT, 0, config(8, 50, enable=(0, 0, 0, 0)))], shots=0, watchdog=30000),
     ]
 
 
