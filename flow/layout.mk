@@ -1,4 +1,4 @@
-# Layout stages of das_band and das_top, from the synthesized netlist through placement
+# Layout stages of das_band and das_top, from the synthesized netlist to the routed GDS
 
 # The place-and-route tool comes from tools/tools.mk; left empty here, so that a
 # run without it stops at once
@@ -8,13 +8,16 @@ IMAGE_TOOL ?= convert
 BUILD ?= build
 CLOCK_ARRIVAL_TCL ?= /opt/signoff/sdc.tcl
 LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
-LAYOUT_SRAM_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 
-LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl
+LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl
+GDS_TOOL ?= klayout
 
 SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
 BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
+GDS_BLOCKS_das_top := $(BUILD)/das_band/final.gds
 BAND_VIEW_FILES := $(addprefix $(BUILD)/das_band/views/,das_band.lef das_band_slow.lib das_band_typ.lib das_band_fast.lib)
 FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
 
@@ -42,9 +45,9 @@ $(call layout_env,$(1)) $(4) $(PNR) -exit -no_init $(2) > $(BUILD)/$(1)/logs/$(3
 endef
 
 # Stage rules: each stage reads the database of the one before and writes its own
-# .odb and .def
+# .odb and .def, named after the stage unless a fourth argument names them
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: $(3) $(call layout_script,$(1),$(2)) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/$(or $(4),$(2)).odb: $(3) $(call layout_script,$(1),$(2)) $(LAYOUT_COMMON)
 	$$(call layout_run,$(1),$(call layout_script,$(1),$(2)),$(2))
 endef
 
@@ -55,33 +58,62 @@ $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/pdn.odb)
 $(call layout_stage,$(1),global,$(BUILD)/$(1)/stitch.odb)
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/global.odb)
+$(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
+$(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
+$(call layout_stage,$(1),finish,$(BUILD)/$(1)/route.odb,final)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+# GDS: the final DEF with the kit's cell and SRAM layouts
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.py $(GDS_BLOCKS_$(1))
+	$(GDS_TOOL) -zz -r flow/common/gds.py -rd def=$$< -rd top=$(1) -rd map=$(LAYOUT_PLATFORM)/sg13g2.map \
+	    -rd lefs="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(filter %.lef,$(FLOORPLAN_INPUTS_$(1)))" \
+	    -rd gds="$(LAYOUT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS_$(1))" \
+	    -rd out=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
 $(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
 
-# Views of the placed partition for the top: the abstract and one timing view a
-# corner, each written in a session of its own
-$(BUILD)/das_band/views/das_band.lef: $(BUILD)/das_band/place.odb flow/das_band/views.tcl $(LAYOUT_COMMON)
-	mkdir -p $(dir $@)
-	$(call layout_run,das_band,flow/das_band/views.tcl,views_abstract,VIEW=abstract CORNERS=slow)
+# Views of a routed level for the level above: the abstract and one timing view
+# a corner, each written in a session of its own
+define layout_views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call layout_script,$(1),views) $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_abstract,VIEW=abstract CORNERS=slow)
 
-$(BUILD)/das_band/views/das_band_%.lib: $(BUILD)/das_band/place.odb flow/das_band/views.tcl $(LAYOUT_COMMON)
-	mkdir -p $(dir $@)
-	$(call layout_run,das_band,flow/das_band/views.tcl,views_$*,VIEW=timing CORNERS=$* TIMING_VIEW=1)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call layout_script,$(1),views) $(LAYOUT_COMMON)
+	mkdir -p $$(dir $$@)
+	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1)
 
-# Pictures of the placed levels, cut to 16 colours to stay small
-runs/%_place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(BUILD)/$*/place.def \
-	    PICTURE_LEFS="$(LAYOUT_SRAM_DIR)/lef/$(SRAM_MACROS_$*).lef $(filter %.lef,$(FLOORPLAN_INPUTS_$*))" \
-	    PICTURE_WIDTH=$(if $(filter das_top,$*),1600,800) PICTURE_FILE=$@ \
-	    $(PICTURE_TOOL) -exit -no_init flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
-	$(IMAGE_TOOL) $@ -colors 16 $@
+# The routed level with its GDS, netlist and views
+layout-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
+    $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typ.lib _fast.lib)
+endef
 
-.PHONY: place-das_band place-das_top place-pictures ci-place
-place-das_band: $(BUILD)/das_band/place.odb $(BAND_VIEW_FILES)
+$(foreach level,das_band das_top,$(eval $(call layout_views,$(level))))
+
+# Pictures of the placed and the routed levels, cut to 16 colours to stay small
+# Usage: $(call layout_picture,STAGE,DEF)
+define layout_picture
+runs/%_$(1).png: $(BUILD)/%/$(2).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(BUILD)/$$*/$(2).def \
+	    PICTURE_LEFS="$(LAYOUT_SRAM_DIR)/lef/$$(SRAM_MACROS_$$*).lef $$(filter %.lef,$$(FLOORPLAN_INPUTS_$$*))" \
+	    PICTURE_WIDTH=$$(if $$(filter das_top,$$*),1600,800) PICTURE_FILE=$$@ \
+	    $(PICTURE_TOOL) -exit -no_init flow/common/picture.tcl > $(BUILD)/$$*/logs/picture_$(1).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$$*/logs/picture_$(1).log; exit 1; }
+	$(IMAGE_TOOL) $$@ -colors 16 $$@
+endef
+$(eval $(call layout_picture,place,place))
+$(eval $(call layout_picture,route,final))
+
+.PHONY: place-das_band place-das_top place-pictures ci-place layout-das_band layout-das_top route-pictures
+place-das_band: $(BUILD)/das_band/place.odb
 place-das_top: $(BUILD)/das_top/place.odb
 place-pictures: runs/das_band_place.png runs/das_top_place.png
+route-pictures: runs/das_band_route.png runs/das_top_route.png
 
 # Short flow for CI: das_band through global placement, whose DEF the early
 # sign-off run takes

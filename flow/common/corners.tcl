@@ -19,17 +19,35 @@ set sram_view(slow) slow_1p08V_125C
 set sram_view(typ) typ_1p20V_25C
 set sram_view(fast) fast_1p32V_m55C
 foreach corner $corners {
-  read_liberty -corner $corner $platform_dir/lib/$stdcell_view($corner).lib
+  set corner_libs($corner) [list $platform_dir/lib/$stdcell_view($corner).lib]
   foreach sram $::env(SRAM_MACROS) {
-    read_liberty -corner $corner $sram_dir/lib/${sram}_$sram_view($corner).lib
+    lappend corner_libs($corner) $sram_dir/lib/${sram}_$sram_view($corner).lib
+  }
+
+  # A top reads its hardened partition's views as well
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    lappend corner_libs($corner) {*}[glob $::env(BLOCK_VIEWS)/*_$corner.lib]
+  }
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
   }
 }
 
-# A top reads its hardened partition's views as well
-if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+# Constraints of both modes
+# Repair and reports from the clock tree on see scan shift beside the functional
+# mode: shift has its own bounds (the reset through the synchronizer bypass) that
+# functional timing never reaches. Each mode reads the same SDC, and shift gets a
+# scene at every corner, named CORNER_shift.
+proc read_modes {sdc} {
+  global corners corner_libs
+  foreach mode {func shift} {
+    set ::env(TIMING_MODE) $mode
+    read_sdc -mode $mode $sdc
+  }
+  set ::env(TIMING_MODE) func
   foreach corner $corners {
-    foreach lib [glob $::env(BLOCK_VIEWS)/*_$corner.lib] {
-      read_liberty -corner $corner $lib
+    if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${corner}_shift] < 0} {
+      define_scene ${corner}_shift -mode shift -liberty $corner_libs($corner)
     }
   }
 }

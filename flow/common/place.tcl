@@ -21,6 +21,66 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Reset synchronizers at their pins
+# A reset port is bounded to its synchronizer, port to reset pin, by 1.0 ns,
+# but the synchronizer's other pins pull it towards the middle of the registers
+# that it releases. Each register whose reset pin an input port reaches through
+# repeaters alone is moved beside that port; legalizing puts it on a free site.
+proc reset_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "RESET_B" && [string match sg13g2_*df* $master]} {
+      lappend found $inst
+    } elseif {$depth < 16 && [regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[reset_registers [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set registers [lsort -unique [reset_registers [$bterm getNet] 0]]
+  if {![llength $registers] || [llength $registers] > 4} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+  foreach inst $registers {
+    $inst setLocation $x $y
+    puts "[$inst getName] moved beside [$bterm getName]"
+  }
+}
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that the next level drives
+# and loads one known cell. Clock inputs are left to the clock tree stage.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# Repairs would take out a port buffer that gains them nothing, as on a scan
+# input that only shift mode times, so every port buffer is kept as it is.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
