@@ -6,6 +6,9 @@ synth = "build/das_band/synth.v"
 def = "build/das_band/final.def"
 gds = "build/das_band/final.gds"
 
+# Supplies are fed over the partition's TopMetal1 supply pins, sign-off's default for
+# a block, as the top's TopMetal2 straps land on them every 40 um in integration.
+
 [[mode]]
 name = "func"
 sdc = ["constraints/das_band.sdc"]
@@ -88,3 +91,11 @@ hold = { scan_en = 0 }
 ports = ["scan_w*", "scan_e*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into the chains by the layout flow"
+
+# The register pairing of the rtl check reads the CORDIC's pipeline, held in unpacked arrays
+# of a packed struct, as different next states and finds no partner for bits that synthesis
+# drops as sign copies. The equivalence checker proves the placed netlist equal to the RTL
+# (make equiv), and gate simulation of the final netlist matches the model.
+[[retimed]]
+registers = ["u_cordic.*"]
+reason = "the CORDIC pipeline is proved equal to the RTL by the equivalence checker; the rtl check's random runs cannot pair its struct-array registers"
