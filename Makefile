@@ -79,7 +79,7 @@ ci: check
 
 check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check
 
-CHECK_GROUPS := lock,design,bench
+CHECK_GROUPS := lock,design,bench,mutants
 bench-das_band bench-das_top: bench-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/$*-bench
 
@@ -142,3 +142,20 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(ASSEMBLED_GDS)
 	  done; \
 	done
 	cp $(BAND_SDC) $(TOP_SDC) $(HANDOFF)/sdc/
+
+# Scan shift through every chain of both final netlists. The cells are simulated by
+# models written from the slow Liberty, without delays.
+.PHONY: scan-shift flat-timing
+SCAN_MODELS := $(BUILD)/scan_shift/cells.v
+$(SCAN_MODELS): tools/tools.mk
+	mkdir -p $(@D)
+	$(call cell_models,$@,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
+	test -s $@ || { echo "no cell models in $@: tools/tools.mk gives cell_models"; exit 1; }
+
+scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
+	CELL_MODELS=$(abspath $(SCAN_MODELS)) tests/scan_shift/run.sh
+
+# Flat timing of das_top with the four copies of das_band, each level with the
+# parasitics that the sign-off command extracted, in both modes at the slow and fast corners
+flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
+	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh

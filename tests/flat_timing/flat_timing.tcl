@@ -1,0 +1,265 @@
+# Flat timing of das_top with its four das_band copies, one mode and one corner a session
+
+set mode $::env(TIMING_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set unannotated_limit 10
+file mkdir $out
+set summary [open $out/summary.txt w]
+set failures {}
+
+proc note {text} {
+  puts $::summary $text
+  puts $text
+}
+
+proc fail {reason} {
+  lappend ::failures $reason
+  note "ERROR: $reason"
+}
+
+# Verdict line, also written on its own for the run script
+proc finish {} {
+  set fixed [join [lmap check {setup hold} {
+    expr {$::worst($check) eq "" ? "$check not timed" : "$check [format %.3f $::worst($check)] ns"}
+  }] ", "]
+  if {[llength $::failures]} {
+    set verdict "FLAT $::mode $::corner: FAIL, $fixed, [join $::failures {; }]"
+  } else {
+    set verdict "FLAT $::mode $::corner: PASS, $fixed, $::unannotated timed drivers without parasitics"
+  }
+  note $verdict
+  close $::summary
+  set file [open $::out/verdict.txt w]
+  puts $file $verdict
+  close $file
+  exit [expr {[llength $::failures] ? 1 : 0}]
+}
+
+proc format_slack {slack} {
+  if {$slack eq ""} { return "none" }
+  return [format %.3f $slack]
+}
+
+set worst(setup) ""
+set worst(hold) ""
+set unannotated "?"
+set_thread_count 4
+
+# Libraries of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell_view(slow) sg13g2_stdcell_slow_1p08V_125C
+set stdcell_view(fast) sg13g2_stdcell_fast_1p32V_m40C
+set sram_view(slow) slow_1p08V_125C
+set sram_view(fast) fast_1p32V_m55C
+if {![info exists stdcell_view($corner)]} {
+  fail "no libraries for corner $corner"
+  finish
+}
+read_liberty $kit/sg13g2_stdcell/lib/$stdcell_view($corner).lib
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view($corner).lib
+}
+
+# Netlists
+# The partition's netlist gives the module of every copy, so the design links flat.
+note "mode $mode, corner $corner"
+note "netlists $::env(TOP_NETLIST) $::env(BAND_NETLIST)"
+foreach netlist [list $::env(BAND_NETLIST) $::env(TOP_NETLIST)] {
+  if {![file readable $netlist]} {
+    fail "netlist $netlist not readable"
+    finish
+  }
+  read_verilog $netlist
+}
+link_design das_top
+
+set copies [lsort [lmap copy [get_cells -filter "ref_name == das_band" *] { get_full_name $copy }]]
+note "copies $copies"
+if {$copies ne {u_band0 u_band1 u_band2 u_band3}} {
+  fail "expected copies u_band0 to u_band3, found '$copies'"
+  finish
+}
+
+# Parasitics
+# The top's file first, then the partition's once for each copy.
+set top_spef $::env(TOP_SPEF)
+set band_spef $::env(BAND_SPEF)
+note "parasitics $top_spef, and $band_spef for each copy"
+foreach {path spef} [list {} $top_spef u_band0 $band_spef u_band1 $band_spef u_band2 $band_spef u_band3 $band_spef] {
+  if {![file readable $spef]} {
+    fail "SPEF $spef not readable"
+    finish
+  }
+  set words [expr {$path eq "" ? {} : [list -path $path]}]
+  if {[catch {read_spef {*}$words $spef} message]} {
+    fail "SPEF $spef not read[expr {$path eq {} ? {} : " for $path"}]: $message"
+    finish
+  }
+}
+
+# Constraints
+# The top's SDC places its port delays at the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Annotation
+# A driver that no timed path passes, such as an SRAM output that nothing reads, is
+# listed but not counted against the limit.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set annotation [read [set file [open $out/annotation.rpt]]]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no annotation count in $out/annotation.rpt"
+} else {
+  set unannotated 0
+  set untimed 0
+  # Drivers stand one space in, and the loads of a partly annotated driver further in
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin slack_max] eq "INF" && [get_property $pin slack_min] eq "INF"} {
+      incr untimed
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $untimed != $listed + $partial} {
+    fail "annotation report lists [expr {$unannotated + $untimed}] drivers, counts [expr {$listed + $partial}]"
+  }
+  note "drivers without full parasitics: $unannotated on timed paths, $untimed on none (limit $unannotated_limit)"
+  if {$unannotated > $unannotated_limit} {
+    fail "$unannotated drivers on timed paths without full parasitics, over the limit of $unannotated_limit"
+  }
+}
+
+# Worst slack of the paths through some pins, with the path ends
+proc worst_through {pins side} {
+  set words [expr {[llength $pins] ? [list -through $pins] : {}}]
+  set ends [find_timing_paths {*}$words -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  set found {}
+  foreach path_end $ends {
+    set slack [get_property $path_end slack]
+    if {$found eq "" || $slack < [lindex $found 0]} {
+      set found [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return $found
+}
+
+# Whole design
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/hold.rpt
+report_check_types -violators -max_delay -min_delay -recovery -removal -digits 3 > $out/violators.rpt
+foreach {check side} {setup max hold min} {
+  set found [worst_through {} $side]
+  if {![llength $found]} {
+    fail "no constrained $check path"
+    continue
+  }
+  lassign $found worst($check) from to
+  note [format "%-6s worst %8.3f ns  %s -> %s" $check $worst($check) $from $to]
+  if {$worst($check) < 0} {
+    fail "negative $check slack"
+  }
+}
+
+# Buses between the levels
+# Each bus is found by its pin names on the copies. Clock pins carry no data path, so
+# the clocks are given by their arrival at each copy below.
+set buses {
+  smp      {smp_e[*] smp_w[*]}
+  lch      {lch_e[*] lch_w[*]}
+  ref      {ref_e[*] ref_w[*]}
+  res      {res_w[*] res_e[*]}
+  ringft   {ringft_e[*] ringft_w[*]}
+  ring     {ring_w[*] ring_e[*]}
+  scanft   {scanft_e[*] scanft_w[*]}
+  scan     {scan_w[*] scan_e[*]}
+  clocks   {clk clk_w ring_clk ring_clk_w}
+  resets   {rst_n rst_n_w ring_rst_n ring_rst_n_w}
+  test     {scan_en scan_en_w scan_mode scan_mode_w}
+}
+set details $out/buses.rpt
+close [open $details w]
+note [format "%-8s %6s  %-9s %-9s  %s" bus pins setup hold "worst setup path; worst hold path"]
+foreach {bus names} $buses {
+  set pins {}
+  foreach copy $copies {
+    foreach name $names {
+      set pins [concat $pins [get_pins -quiet $copy/$name]]
+    }
+  }
+  if {![llength $pins]} {
+    fail "bus $bus: no pins on the copies"
+    continue
+  }
+
+  set setup [worst_through $pins max]
+  set hold [worst_through $pins min]
+  set paths [lmap found [list $setup $hold] {
+    expr {[llength $found] ? "[lindex $found 1] -> [lindex $found 2]" : "no path"}
+  }]
+  note [format "%-8s %6d  %-9s %-9s  %s" $bus [llength $pins] \
+    [format_slack [lindex $setup 0]] [format_slack [lindex $hold 0]] [join $paths {; }]]
+
+  # Per copy, since each copy sees its own clock arrival
+  set lines [list "Bus $bus: [join $names]"]
+  foreach copy $copies {
+    set copy_pins {}
+    foreach name $names {
+      set copy_pins [concat $copy_pins [get_pins -quiet $copy/$name]]
+    }
+    lappend lines [format "  %-8s setup %-9s hold %s" $copy \
+      [format_slack [lindex [worst_through $copy_pins max] 0]] [format_slack [lindex [worst_through $copy_pins min] 0]]]
+  }
+  set file [open $details a]
+  puts $file [join $lines \n]
+  close $file
+  if {[llength $setup]} {
+    report_checks -through $pins -path_delay max -fields {slew cap fanout} -digits 3 >> $details
+  }
+  if {[llength $hold]} {
+    report_checks -through $pins -path_delay min -fields {slew cap fanout} -digits 3 >> $details
+  }
+}
+
+# Clock arrival at each copy
+# Band k's clock pin is band k+1's pass-through output, so the step from one copy to the
+# next is that copy's pass-through delay plus the wire between them.
+note [format "%-8s %-9s %-17s %-17s %s" copy clock "early rise (ns)" "late rise (ns)" "step to the copy east (ns)"]
+set clocks_found 0
+foreach clock {clk ring_clk} {
+  set east ""
+  foreach copy [lreverse $copies] {
+    set pin [get_pins $copy/$clock]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      fail "no arrival of $clock at $copy"
+      continue
+    }
+    set step [expr {$east eq "" ? "" : [format %.3f [expr {$late - $east}]]}]
+    note [format "%-8s %-9s %-17.3f %-17.3f %s" $copy $clock $early $late $step]
+    set east $late
+    incr clocks_found
+  }
+}
+report_clock_latency -digits 3 > $out/clocks.rpt
+
+# Report sections
+foreach section {annotation.rpt setup.rpt hold.rpt buses.rpt clocks.rpt} {
+  if {![file exists $out/$section] || [file size $out/$section] == 0} {
+    fail "report section $section missing"
+  }
+}
+if {$clocks_found != 2 * [llength $copies]} {
+  fail "clock arrivals missing"
+}
+
+finish
