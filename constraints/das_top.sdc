@@ -66,10 +66,29 @@ set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring -max $other_port [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
+# In functional mode scan_en is low and no scan flop takes its scan data, but the
+# copies' scan data checks do not follow scan_en. The chain inputs cross all four
+# copies before band 0 takes them, so they get two cycles there, and stay timed
+# against their clocks.
+if {!$shift} {
+    set_multicycle_path 2 -setup -from [get_ports scan_in*]
+    # Hold stays at the launch edge, as for any two-cycle path
+    set_multicycle_path 1 -hold -from [get_ports scan_in*]
+}
+
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers in the top
-# and in every copy, so they are bounded by the port budget, not timed to a clock.
-set_max_delay $other_port -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# and in every copy, so they are bounded, not timed to a clock. The start-up clears
+# allow the copies a one-cycle difference in their reset release, so each reset is held
+# to one period of its own clock from the port to every synchronizer and copy.
+# The zero input delays only name the reset's clock: the copies' views check their reset
+# pins against it, and a check that only an unclocked input reaches counts as
+# unconstrained.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Ring reset, as the core reset
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check on an asynchronous reset
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -69,13 +69,18 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.py $(GDS_BLOCKS_$(1))
 	$(GDS_TOOL) -zz -r flow/common/gds.py -rd def=$$< -rd top=$(1) -rd map=$(LAYOUT_PLATFORM)/sg13g2.map \
 	    -rd lefs="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
-	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(filter %.lef,$(FLOORPLAN_INPUTS_$(1)))" \
+	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(abspath $(filter %.lef,$(FLOORPLAN_INPUTS_$(1))))" \
 	    -rd gds="$(LAYOUT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS_$(1))" \
 	    -rd out=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
 $(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
+
+# The top's GDS already holds the copies' layout in place of their abstract, so the
+# assembled GDS of the block is that file under the name integration expects
+$(BUILD)/das_top/assembled.gds: $(BUILD)/das_top/final.gds
+	cp $< $@
 
 # Views of a routed level for the level above: the abstract and one timing view
 # a corner, each written in a session of its own

@@ -32,6 +32,13 @@ gds = "build/das_band/final.gds"
 lib = { slow = "$views/das_band_slow.lib", typical = "$views/das_band_typ.lib", fast = "$views/das_band_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_band*.rst_n", "u_band*.ring_rst_n"]
+modes = ["func"]
+reason = "raw resets pass to every copy, whose own reset synchronizers (judged in das_band's run) release them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -61,12 +61,15 @@ set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
 
 # Top region
 # As in the partition: cells / 0.56 + both SRAM rows with their halos, at the
-# height of a copy, and at least wide enough for the SRAM rows.
+# height of a copy, and at least as wide as the SRAM rows. The rows of two SRAMs
+# set the width: one SRAM to a row would take 879 um of the copy's height and leave
+# the logic three bands of about 50 um. The logic between the rows reaches the
+# east edge and its pins, so no strip is kept east of the SRAMs.
 set utilization 0.56
 set cell_area [placed_cell_area $block]
 set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
 set region_area [expr {$cell_area / $utilization + $macro_area}]
-set region_width [expr {max($region_area / $copy_height, $sram_span + 60.0)}]
+set region_width [expr {max($region_area / $copy_height, $sram_span)}]
 set region_width [round_up $region_width [expr {10 * $site_width}]]
 
 set copies_width [expr {4 * ($copy_width + $channel)}]
@@ -159,6 +162,12 @@ for {set index 0} {$index < [llength $ports]} {incr index} {
   place_pin -pin_name [lindex $ports $index 1] -layer [lindex $pin_layers [expr {$index % 2}]] \
     -location [list $die_width $y] -force_to_die_boundary
 }
+
+# Port buffers
+# Each port meets a buffer of its own, so that the load and driver outside reach
+# no register directly. The scan outputs keep the buffers that synthesis put in
+# front of their ties, which the stitch stage then drives from the chains' ends.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Ties
 # One tie a load, so that no constant net spans the strip and pulls logic west

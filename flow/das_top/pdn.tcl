@@ -16,13 +16,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# TopMetal2 carries power only and runs the length of the strip over the copies.
-# Its straps are the block's supply pins. In the top's own area Metal1 rails
-# climb to TopMetal1 straps, which meet TopMetal2.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+# TopMetal2 carries power only and runs the length of the strip over the copies,
+# out to the die's edges. In the top's own area Metal1 rails climb to TopMetal1
+# straps, which meet TopMetal2.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -52,6 +52,42 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Supply pins
+# The chip's power ring meets the TopMetal2 straps at both ends of the strip, so
+# only their ends are pins, and the grid is judged as it will be fed. Fed from
+# the east end alone, the 5.2 mm straps would drop about 4% of the supply at
+# band 0.
+set tech [[ord::get_db] getTech]
+set top_layer [$tech findLayer TopMetal2]
+set die [$block getDieArea]
+set pin_length [expr {round(10.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set pins 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $top_layer ||
+          [$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} {
+        continue
+      }
+      foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $pin_length}] \
+                            [expr {[$die xMax] - $pin_length}] [$die xMax]] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $top_layer $x0 [$wire yMin] $x1 [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr pins
+      }
+    }
+  }
+  puts "Supply pins of $net_name: $pins at the ends of the straps"
+}
 
 # Every supply pin on its net, and the grid in one piece
 foreach inst [$block getInsts] {
