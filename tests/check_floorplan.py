@@ -251,6 +251,7 @@ def check_chains(check, level, components, pins, nets):
             continue
         # walk backwards from the scan output through buffers and flops
         members = []
+        copies = []
         key = ("PIN", end)
         reached_start = False
         for _ in range(len(scan_flops) + 1000):
@@ -261,22 +262,34 @@ def check_chains(check, level, components, pins, nets):
             for inst, pin in nets[net]:
                 if inst == "PIN" and pin != key[1]:
                     driver = ("PIN", pin)
-                elif inst != "PIN" and pin in ("X", "Q", "Y"):
+                elif inst != "PIN" and (pin in ("X", "Q", "Y") or pin.startswith(("scan_e[", "scanft_w["))):
                     driver = (inst, pin)
             if driver is None:
                 break
             if driver[0] == "PIN":
                 reached_start = driver[1] == start
                 break
+            master = components[driver[0]][0]
             if driver[0] in scan_flops:
                 members.append(driver[0])
                 key = (driver[0], "SCD")
+            elif master == "das_band":
+                # a copy passes the chain from its scan_w to scan_e, and the outbound lane
+                # from scanft_e to scanft_w; its own chains are checked at its level
+                bit = driver[1][driver[1].index("["):]
+                if driver[1].startswith("scan_e"):
+                    copies.append(driver[0])
+                    key = (driver[0], "scan_w" + bit)
+                else:
+                    key = (driver[0], "scanft_e" + bit)
             else:
                 key = (driver[0], "A")
         domains = collections.Counter(clock_root(flop) for flop in members)
         want = "ring_clk" if chain == RING_CHAIN else "clk"
-        check.expect(reached_start and members and set(domains) == {want},
-                     f"chain {chain} runs from {start} to {end} through {len(members)} flops, all on {want} ({dict(domains)})")
+        want_copies = [] if level == "das_band" else [f"u_band{k}" for k in range(4)]
+        check.expect(reached_start and members and set(domains) == {want} and sorted(copies) == want_copies,
+                     f"chain {chain} runs from {start} to {end} through {len(members)} flops, all on {want} ({dict(domains)})"
+                     + (f", and through copies {sorted(copies)}" if want_copies else ""))
         seen.update(members)
     missing = len(scan_flops - seen)
     check.expect(missing == 0, f"every scan flop sits on a chain ({missing} left out)")
