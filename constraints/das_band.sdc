@@ -99,8 +99,9 @@ if {$mode eq "func"} {
 # Lanes that only pass the copy are held to 1.0 ns port to port and get no port delay.
 # The sample bus also feeds the band's input register and has an input delay, which
 # counts from the mean clock arrival. Its west side gets an output delay against the
-# same arrival, so the clock latency cancels and the feedthrough keeps exactly 1.0 ns.
-set_output_delay {*}$core -max [expr {$core_period - $uncertainty - $east_port - $feedthrough}] [get_ports smp_w*]
+# same arrival, so the clock latency cancels and the feedthrough keeps 1.0 ns. The 10 ps
+# keep the delay at or above its zero budget whatever register stands for the mean arrival.
+set_output_delay {*}$core -max [expr {$core_period - $uncertainty - $east_port - $feedthrough + 0.01}] [get_ports smp_w*]
 set_output_delay {*}$core -min 0.0 [get_ports smp_w*]
 # Launch mark lanes 1 to 3
 set_max_delay $feedthrough -from [get_ports {lch_e[1] lch_e[2] lch_e[3]}] -to [get_ports {lch_w[0] lch_w[1] lch_w[2]}]

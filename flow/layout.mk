@@ -77,6 +77,15 @@ endef
 
 $(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
 
+# Timing ECO on a routed level with the parasitics of its last sign-off run, then its
+# final database, GDS and views again
+ECO_TOP_LAYER_das_band := Metal5
+ECO_TOP_LAYER_das_top := TopMetal1
+eco-%: $(BUILD)/%/route.odb
+	$(call layout_run,$*,flow/common/eco.tcl,eco,ECO_SPEF_DIR=$(BUILD)/signoff/$*/parasitics ECO_TOP_LAYER=$(ECO_TOP_LAYER_$*))
+	$(call layout_run,$*,$(call layout_script,$*,finish),finish,FINISH_FROM=eco)
+	$(MAKE) layout-$*
+
 # The top's GDS already holds the copies' layout in place of their abstract, so the
 # assembled GDS of the block is that file under the name integration expects
 $(BUILD)/das_top/assembled.gds: $(BUILD)/das_top/final.gds

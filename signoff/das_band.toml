@@ -44,6 +44,10 @@ name = ["res_e[0]", "res_e[1]", "res_e[2]", "res_e[3]", "res_e[4]", "res_e[5]", 
 output_ns = [0.0, 5.3]           # own result lane from band 0: three copies with skew and 0.8 ns of the top
 
 [[timing.port]]
+name = ["smp_w*"]
+output_ns = [0.0, 0.0]           # the sample feedthrough: its 1.0 ns stand in smp_e's input delay, counted to this output
+
+[[timing.port]]
 name = ["ring_w*"]
 input_ns = [0.0, 5.4]            # band 0's ring input from the top's east edge, through four copies
 

@@ -5,7 +5,12 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-read_db $results/route.odb
+# The routed database, or the one that a timing ECO left
+set source route
+if {[info exists ::env(FINISH_FROM)]} {
+  set source $::env(FINISH_FROM)
+}
+read_db $results/$source.odb
 set ::clock_tree_built 1
 read_modes $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
