@@ -56,7 +56,9 @@ if {![info exists stdcell_view($corner)]} {
   fail "no libraries for corner $corner"
   finish
 }
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_view($corner).lib
+# The standard cells' views are the flow platform's, which the layout and sign-off time
+# with; the kit's own copy differs from them.
+read_liberty $::env(PLATFORM_DIR)/lib/$stdcell_view($corner).lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view($corner).lib
 }

@@ -12,7 +12,8 @@ BAND_PARASITICS=${BAND_PARASITICS:-$ROOT/build/signoff/das_band/parasitics}
 MODES=${MODES:-func shift}
 CORNERS=${CORNERS:-slow fast}
 BUILD=${FLAT_BUILD:-$ROOT/build/flat_timing}
-export PDK_ROOT TOP_NETLIST BAND_NETLIST
+PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
+export PDK_ROOT PLATFORM_DIR TOP_NETLIST BAND_NETLIST
 export TOP_SDC=$ROOT/constraints/das_top.sdc
 export CLOCK_ARRIVAL_TCL=${CLOCK_ARRIVAL_TCL:-/opt/signoff/sdc.tcl}
 cd "$ROOT"
@@ -24,10 +25,16 @@ status=0
 for mode in $MODES; do
   for corner in $CORNERS; do
     out=$BUILD/${mode}_$corner
+    # sign-off names its parasitics after the kit's corners
+    case $corner in
+      slow) spef=slow_1p08V_125C.spef ;;
+      fast) spef=fast_1p32V_m40C.spef ;;
+      *) spef=$corner.spef ;;
+    esac
     rm -rf "$out"
     mkdir -p "$out"
     if TIMING_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out \
-       TOP_SPEF=$TOP_PARASITICS/$corner.spef BAND_SPEF=$BAND_PARASITICS/$corner.spef \
+       TOP_SPEF=$TOP_PARASITICS/$spef BAND_SPEF=$BAND_PARASITICS/$spef \
        $PNR -exit -no_init "$ROOT/tests/flat_timing/flat_timing.tcl" > "$out/timing.log" 2>&1; then
       :
     else

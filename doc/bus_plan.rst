@@ -1,0 +1,167 @@
+DAS demodulator core bus plan
+=============================
+
+The four copies of ``das_band`` stand in a row, band 0 farthest west, with a 19.2 um channel east of
+each copy and the top region east of band 3. Every signal between the top and a copy, or between two
+copies, crosses the strip on one of the buses below. A copy meets its neighbours only at its west and
+east edges, and nothing of the top crosses a copy except through the copy's own feedthroughs.
+
+Registers stand only at the ends of a bus. A feedthrough inside a copy holds repeaters and no
+register, so every copy sees the same latency and the reference loop keeps its cycle count whatever
+the copy's position. Lanes rotate by one at every copy, so no copy needs to know its index. Lane and
+port formats are given in *DAS demodulator core interface*.
+
+Buses
+-----
+
+A westward bus leaves the top at band 3's east edge. An eastward bus enters the top from band 3's
+east edge. The feedthrough column counts the bits that only pass through a copy. Every copy carries
+what band 3 must carry, so each copy has all of them, including lanes that are idle in its position.
+
+======== ========= ========= ============== ============= =========== ================================================
+bus      direction bits per  east / west    feedthrough   ports per   registers at the ends
+                   lane      lanes          bits per copy copy (in,
+                                                          out)
+======== ========= ========= ============== ============= =========== ================================================
+smp      west      24        1 / 1, tapped  24            24, 24      top launch register (``top_front``), input
+                             by every copy                            register of every copy (``band_in``)
+lch      west      1         4 / 4          3             4, 4        top launch register, input register of the band
+                                                                      whose lane 0 it is
+ref      west      18        4 / 4          54            72, 72      top reference register (``top_loop``), reference
+                                                                      input register (``band_in``)
+res      east      36        4 / 3          108           108, 144    result register (``band_out``), top lane
+                                                                      register (``top_merge``)
+ringft   west      8         1 / 1          8             8, 8        top ring entry register (``top_ring``), band 0's
+                                                                      ring node after the turn-back
+ring     east      8         1 / 1          0             8, 8        the ring node of every copy (``band_ring``) and
+                                                                      the top's node
+scanft   west      8         1 / 1          8             8, 8        none: ``scan_in`` to the first flop of band 0's
+                                                                      chains after the turn-back
+scan     east      8         1 / 1          0             8, 8        last flop of each copy's chain, first flop of
+                                                                      the next copy's or the top's
+clocks   west      1 each    1 / 1          2             2, 2        none: ``clk`` and ``ring_clk`` pass through an
+                                                                      inverter chain
+resets   west      1 each    1 / 1          2             2, 2        none: ``rst_n`` and ``ring_rst_n`` reach the
+                                                                      synchronizers of every level
+test     west      1 each    1 / 1          2             2, 2        none: ``scan_en`` and ``scan_mode`` are
+controls                                                              static in each mode
+total                                       211           246, 282
+======== ========= ========= ============== ============= =========== ================================================
+
+At band 0's west edge the top joins ``ringft_w`` to ``ring_w`` and ``scanft_w`` to ``scan_w`` in its
+own metal, in the 43.2 um west margin, and ties band 0's ``res_w`` low there. West lane 3 of ``lch``
+and ``ref`` is tied low inside each copy. Band 0's west outputs for ``smp``, ``lch``, ``ref`` and the
+pass-through signals are left open.
+
+Pins and layers
+---------------
+
+Each copy has one pin stack at mid height on both edges. Every west pin has the same height as the
+east pin of the same bus and bit, so it faces its west neighbour's east pin straight across the
+channel, and the lane rotation is done inside the copy. From south to north the stack holds ``res``,
+the clocks, resets and test controls, ``smp``, ``lch``, ``ref``, ``ringft``, ``ring``, ``scanft`` and
+``scan``. Pins alternate between Metal3 and Metal5 at a pitch of 0.84 um, so each layer has a pin
+every 1.68 um. The 282 places take about 237 um of the copy's height, and the stack stays clear of
+the SRAM rows.
+
+Inside a copy the feedthroughs run in a corridor at the height of the pin stack, between the north
+and south SRAM rows and never over them. They are routed on Metal3 and Metal5, and the partition
+routes signals on Metal2 to Metal5 only. Two 12 um repeater sites are kept free of cells across the
+corridor, at one third and two thirds of the SRAM span, and take the feedthrough repeaters after the
+clock tree is built. The top routes the channel hops, the turn-back and its own lanes up to TopMetal1.
+The top's pins are on its east edge, alternating between Metal3 and Metal5 at 2.52 um.
+
+Budgets
+-------
+
+The partition's port delays are one set that holds in all four copies, written per lane. A lane's
+budget comes from the copies in which it carries data. The figures below follow the comments in the
+partition's constraints, with the slow corner's core clock of 8.695 ns and 0.26 ns of setup
+uncertainty.
+
+The top launches the westward lanes 0.8 ns before band 3's east port, and each copy passes them on
+in at most 1.0 ns. At a copy's east edge lane L carries data only in copies L to 3, so it arrives by
+0.8 + (3 - L) x 1.0 ns, which is worst in copy L. An eastward result on top lane m was sent by band
+3 - m and crosses m copies. Each crossing costs 1.0 ns plus the clock pass-through d = 0.5 ns, since
+the sender is clocked d later per copy, and the top adds 0.8 ns to its lane register. The band keeps
+1.0 ns between its own registers and its east port, so its port delays are 8.695 - 0.26 - 1.0 =
+7.435 ns, which covers every lane.
+
+========== ================================================================ ========================================
+bus        per-lane budget                                                  limit in the partition's constraints
+========== ================================================================ ========================================
+smp        arrives at band k's east port by 0.8 + (3 - k) x 1.0 ns (3.8 ns  input delay 7.435 ns, ``smp_e`` to
+           at band 0)                                                       ``smp_w`` 1.0 ns beyond it
+lch, ref   lane L arrives at the copy that uses it by 0.8 + (3 - L) x 1.0   input delay 7.435 ns on lane 0, 1.0 ns
+           ns: 3.8, 2.8, 1.8 and 0.8 ns for lanes 0 to 3                    port to port on lanes 1 to 3
+res        top lane m reaches the top's register 1.0 + m x 1.5 + 0.8 ns     output delay 7.435 ns on lane 0, 1.0 ns
+           after its sender's clock: 1.8, 3.3, 4.8 and 6.3 ns               port to port on ``res_w`` to lanes 1 to
+                                                                            3
+ringft     1.0 ns a copy; band 0's ring input by 1.2 + 4 x 1.0 + 0.2 = 5.4  1.0 ns port to port
+           ns on ``ring_clk`` (40 ns)
+ring       one hop between neighbouring nodes, 1.5 ns                       input delay 5.4 ns, output delay 1.5 ns
+scanft     1.0 ns a copy; band 0's chains by 10 + 1.0 + 4 x 1.0 + 0.2 =     1.0 ns port to port
+           15.2 ns in ``shift``
+scan       one hop between neighbouring chains, 1.5 ns                      input delay 15.2 ns, output delay 1.5 ns
+                                                                            in ``shift``, 39.74 ns bound in ``func``
+clocks     pass-through d of at most 0.5 ns a copy                          0.5 ns port to port
+resets     pass-through of at most 0.5 ns a copy                            0.5 ns port to port, 1.0 ns to the
+                                                                            synchronizers in ``func``, 5.0 ns to
+                                                                            every register through their bypass in
+                                                                            ``shift``
+test       none, held by case analysis in both modes                        none
+controls
+========== ================================================================ ========================================
+
+The longest crossing, band 0's result to the top's lane register, adds up to 1.0 + 3 x 1.0 + 0.8 + 3 d
+= 6.3 ns, inside 8.435 ns before derates.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the assembled design flat: the top's final netlist with the partition's
+final netlist linked under ``u_band0`` to ``u_band3``, the top's extracted parasitics and the
+partition's once for each copy, the kit's Liberty and the top's constraints with their 5% derates.
+Each of ``func`` and ``shift`` runs at the slow corner (1.08 V, 125 C, maximum RC) and at the fast
+corner (1.32 V, -40 C, SRAMs at -55 C, minimum RC), one corner a session. A bus is found by the pin
+names on the copies, and its slack is the worst of the paths through any of its pins. The run writes
+its reports to ``build/flat_timing/MODE_CORNER/`` and fails on negative slack, on a parasitics file
+that was not read, on more than 10 drivers without parasitics on timed paths or on a missing report.
+Drivers that no timed path passes, such as the read data of the U store's write port, are listed
+but not counted.
+
+Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ringft`` into band 0's
+ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
+clocks the run gives their arrival at each copy and the step from one copy to the next instead.
+
+The table gives the run flat_1 (``runs/flat_1.rst``): the final netlists of both levels at commit
+cd0537a with the parasitics that sign-off extracted from them, the worst over both modes and both
+corners. Setup is worst at the slow corner in ``func`` and hold at the fast corner.
+
+========== ==================== ==================== ============================================
+bus        worst setup (ns)     worst hold (ns)      worst setup path
+========== ==================== ==================== ============================================
+smp        5.364                0.278                top launch register to band 0's input
+                                                     register
+lch        5.803                0.338                top launch register to band 1's input
+                                                     register
+ref        5.544                0.274                top reference register to band 0's input
+                                                     register
+res        4.100                0.176                band 0's result register to the top's lane
+                                                     register
+ringft     32.889               0.726                top ring entry register to band 0's ring
+                                                     node
+ring       32.889               0.334                as ringft, the same path through the
+                                                     turn-back
+scanft     9.727                0.597                ``scan_in`` to band 0's first scan flops
+scan       5.578                0.260                band 0's last scan flop to band 1's first
+clocks     no data path         no data path         step between neighbouring copies 0.29 to
+                                                     0.30 ns (slow), 0.13 ns (fast)
+resets     4.036                no hold check        ``rst_n`` to band 0's synchronizer
+test       none                 none                 held by case analysis in both modes
+controls
+========== ==================== ==================== ============================================
+
+The worst setup of the whole flat run, +0.065 ns, is a register path inside band 3's compensation
+filter, and the worst hold, +0.008 ns, is the top's last flop of scan chain 4 to ``scan_out[4]`` at
+the fast corner.
