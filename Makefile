@@ -79,7 +79,7 @@ ci: check
 
 check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check
 
-CHECK_GROUPS := lock,design,bench,mutants
+CHECK_GROUPS := lock,design,bench,coverage,mutants
 bench-das_band bench-das_top: bench-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/$*-bench
 

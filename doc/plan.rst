@@ -386,3 +386,62 @@ reference loop   SRAM read in band k (0), read-data register (1), result registe
 
 Feedthroughs inside a copy hold repeaters only. Registers stand only at the ends of a bus, so every
 copy sees the same latency.
+
+Floorplan
+---------
+
+The die is a strip of 5184.0 x 1062.2 um (4.9:1). From west to east it holds a margin of 43.2 um for the
+ring and scan turn-back and band 0's result ties, the four copies with channels of 19.2 um between them,
+a channel of 19.2 um, the top's region of 820.8 um and all pins on the east edge. Channels hold no cells.
+All copies sit in orientation R0, so every west in-lane faces its neighbour's east out-lane at the same
+height.
+
+Partition
+~~~~~~~~~
+
+The partition's core follows from its cells at the utilization target:
+
+.. math::
+
+   A_{core} = \frac{A_{cells}}{0.56} + 2 \, (2 w_{SRAM} + 2 h_x)(h_{SRAM} + h_y)
+
+with the cells counted after the scan flop swap (431,270 um2 at the first synthesis with 15 taps), the
+SRAM's 416.64 x 191.34 um and halos of 4.8 um across and 3.78 um along the rows. This gives a core of
+1051.2 x 1047.1 um and a die of 1060.8 x 1054.6 um.
+
+Two SRAMs sit along the north edge in R0 with their pins facing south, and two along the south edge in MX
+with their pins facing north, flush with the west and outer core edges. ``band_phase`` is placed between
+the rows at the SRAM pins, and the data path units fill the east part. Every port sits in one stack at
+mid height on both edges, alternating between Metal3 and Metal5 every 0.84 um, and every west pin takes
+the height and layer of its east partner. The feedthrough corridor runs along that stack between the
+SRAM rows and never over them, with two repeater stations (12 um wide, at a third and two thirds of the
+SRAM span) kept free of cells until the clock tree. Signals route on Metal1 to Metal5. The grid has
+Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins and TopMetal1 straps, which are the
+partition's supply pins.
+
+Top
+~~~
+
+The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
+region, with their pins facing the logic between them. Two SRAMs side by side are 805 um wide, which
+sets the region's width. The top routes signals up to TopMetal1, and TopMetal2 carries only the supply
+straps, which land on every copy's TopMetal1 straps.
+
+Clocking
+~~~~~~~~
+
+Each copy passes ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` west through a chain of four
+inverters placed at the pin's height, kept apart from the copy's own tree. At the slow corner the chain
+delays the clocks by d = 0.30 ns, within the 0.5 ns budget, so band 0's clock arrives 0.9 ns after band
+3's. The copy's own tree has a mean latency of 0.97 ns for ``clk`` at the slow corner.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+In functional mode ``scan_en`` is held at 0, so every scan flop's multiplexer passes its functional
+input and the scan data input never reaches a state element. The kit's scan flop still checks setup on
+its scan data input whatever the enable. The top therefore gives the chains' inputs two cycles in
+functional mode and the partition bounds them by their shift budget. These paths are false by the cell's
+function, and the exceptions only relax them. The equivalence check of the placed partition (``make
+equiv``) proves it: with ``scan_en`` held at 0 the netlist, whose chains start at ``scan_w``, equals the
+RTL, in which ``scan_w`` drives nothing, so no chain input reaches a register in functional mode.

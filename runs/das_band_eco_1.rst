@@ -39,5 +39,14 @@ session; the stage now repairs setup only, since sign-off meets hold at every co
 layout           setup, slow     hold, fast      cells
 ================ =============== =============== =========
 route_5          -0.027 (3 ends) +0.038          470,260 um2
-eco_1            see das_band_signoff_3
+eco_1            +0.063          +0.038          470,271 um2
 ================ =============== =============== =========
+
+Afterwards
+----------
+
+The 10 ps added to ``smp_w``'s output delay changed the constraints that synthesis reads, and the
+rebuild took the partition through synthesis again (24,587 cells against 24,517) and laid it out anew
+(das_band_route_6). That layout met setup at the slow corner in sign-off without an ECO (+0.065 ns,
+``--only slack,electrical``), so the final partition carries no ECO. The stage stays in the flow for
+the next late miss.

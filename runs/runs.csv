@@ -1,0 +1,30 @@
+run,date,commit,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization_pct,record
+das_band_place_1,2026-12-20,30eeece,das_band,place,-10.371,-20.17,0.030,,,450574,58.7,das_band_place_1.rst
+das_band_cts_1,2026-12-20,30eeece+flow,das_band,cts,-1.278,-16.5,0.101,,,,,das_band_cts_1.rst
+das_band_cts_2,2026-12-20,30eeece+flow,das_band,cts,-0.570,-13.92,0.101,,,461133,,das_band_cts_2.rst
+das_band_cts_3,2026-12-20,30eeece+flow,das_band,cts,-0.629,-14.97,0.099,,,463470,,das_band_cts_2.rst
+das_band_cts_4,2026-12-20,30eeece+flow,das_band,cts,-0.570,-12.83,0.099,,,463100,,das_band_cts_2.rst
+das_band_route_1,2026-12-20,30eeece+flow,das_band,final,-0.428,-9.553,0.067,0,0,466005,60.7,das_band_route_1.rst
+das_band_signoff_1,2026-12-20,30eeece+flow,das_band,signoff,-1.078,-185.8,0.044,,0,466005,60.7,das_band_route_1.rst
+das_band_route_2,2026-12-20,549260a+flow,das_band,final,-0.464,-9.259,0.079,0,0,472448,61.6,das_band_route_2.rst
+das_band_route_3,2026-12-20,71765b8+flow,das_band,final,-0.618,-14.27,0.075,0,0,469991,61.2,das_band_route_2.rst
+das_band_route_4,2026-12-20,71765b8+flow,das_band,final,-0.614,-14.37,0.074,0,0,470120,61.3,das_band_route_2.rst
+das_band_signoff_2,2026-12-20,71765b8+flow,das_band,signoff,-0.679,-15.8,0.058,,0,470120,61.3,das_band_signoff_2.rst
+das_top_global_1,2026-12-20,30eeece,das_top,global,,,,,,,,das_top_global_1.rst
+das_top_place_1,2026-12-20,549260a+top,das_top,place,-0.650,-2.60,0.027,,,280033,51.0,das_top_place_2.rst
+das_top_place_2,2026-12-20,549260a+top,das_top,place,0.770,0.00,0.002,,,280220,57.0,das_top_place_2.rst
+das_top_route_1,2026-12-20,7a440a1+top,das_top,final,1.184,0.00,0.088,0,0,287044,58.4,das_top_route_1.rst
+das_top_route_2,2026-12-20,549260a+top,das_top,final,1.200,0.00,0.081,0,0,287689,58.5,das_top_route_1.rst
+das_top_route_3,2026-12-20,549260a+top,das_top,final,1.191,0.00,0.091,0,0,288036,,das_top_route_3.rst
+das_top_signoff_1,2026-12-20,71765b8+top,das_top,signoff,1.178,,0.077,,0,288040,,das_top_signoff_1.rst
+das_top_route_4,2026-12-20,71765b8+top,das_top,final,1.163,0.00,0.050,0,0,289629,58.9,das_top_signoff_1.rst
+das_top_signoff_2,2026-12-20,71765b8+top,das_top,signoff,1.158,,0.038,,0,289629,58.9,das_top_signoff_1.rst
+das_top_route_5,2026-12-20,7e54901+top,das_top,final,1.168,0.00,0.060,0,0,288234,58.6,das_top_signoff_1.rst
+das_top_signoff_3,2026-12-20,7e54901+top,das_top,signoff,1.161,,0.043,,0,288234,58.6,das_top_signoff_1.rst
+das_band_route_5,2026-12-20,e62bd8b,das_band,final,0.078,0.00,0.064,0,0,470260,61.3,das_band_eco_1.rst
+das_band_signoff_3,2026-12-20,e62bd8b,das_band,signoff,-0.027,-0.069,0.038,,0,470260,61.3,das_band_eco_1.rst
+das_band_eco_1,2026-12-20,cd0537a,das_band,eco,0.063,0.00,0.038,0,0,470271,61.3,das_band_eco_1.rst
+das_band_route_6,2026-12-20,cd0537a,das_band,final,0.173,0.00,0.030,0,0,468990,61.1,das_band_eco_1.rst
+das_band_signoff_4,2026-12-20,cd0537a,das_band,signoff,0.065,0.00,0.022,,0,468990,61.1,das_band_eco_1.rst
+das_top_route_6,2026-12-20,cd0537a,das_top,final,1.176,0.00,0.086,0,0,288016,56.4,das_top_signoff_1.rst
+flat_1,2026-12-20,cd0537a,das_top+4 das_band,flat,0.065,0.00,0.008,,,,,flat_1.rst
