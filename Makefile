@@ -46,7 +46,7 @@ ASSEMBLED_GDS := $(BUILD)/das_top/assembled.gds
 -include flow/layout.mk
 
 # Own checks beside the sign-off command, with their scripts in tests/
-OWN_CHECKS := floorplan-check scan-shift xprop flat-timing latency latency-netlist
+OWN_CHECKS := floorplan-check floorplan-check-top scan-shift xprop flat-timing latency latency-netlist
 
 .PHONY: all synth place check ci signoff handoff equiv own-checks xprop latency latency-netlist \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)

@@ -28,3 +28,4 @@ das_band_route_6,2026-12-20,cd0537a,das_band,final,0.173,0.00,0.030,0,0,468990,6
 das_band_signoff_4,2026-12-20,cd0537a,das_band,signoff,0.065,0.00,0.022,,0,468990,61.1,das_band_eco_1.rst
 das_top_route_6,2026-12-20,cd0537a,das_top,final,1.176,0.00,0.086,0,0,288016,56.4,das_top_signoff_1.rst
 flat_1,2026-12-20,cd0537a,das_top+4 das_band,flat,0.065,0.00,0.008,,,,,flat_1.rst
+das_top_signoff_4,2026-12-20,cd0537a,das_top,signoff,1.176,0.00,0.086,,0,287740,56.4,das_top_signoff_4.rst
