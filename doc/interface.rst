@@ -178,7 +178,10 @@ request when it sees the acknowledge, and the core drops the acknowledge when it
 STATUS bit 3 of the top (and the handshake in each band) is busy from the COMMIT write to the end of the
 handshake, and a COMMIT written while busy is ignored.
 
-In the top, the pending set goes straight to the configuration check.
+In the top, the pending set goes straight to the configuration check. Every register takes effect
+only through a commit, ``RUN`` included, so a set with ``RUN`` = 0 stops the launch generator at the end
+of its current shot period. Target 7 reaches every node at the same address, so a broadcast write to
+any address other than COMMIT writes a band register and the top register that shares its address.
 
 Requests that meet
 ------------------
