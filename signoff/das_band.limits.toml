@@ -30,3 +30,7 @@ period_ns = 40.0                 # scan shift, 25 MHz
 name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 40.0                 # ring clock, 25 MHz, asynchronous to clk
+
+[[goal]]
+figure = "die_area_um2"          # the outline that 56% utilization gives, fixed at RTL freeze
+max = 1130000

@@ -73,3 +73,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_bins_per_kcycle" # FIGURE bins_per_kcycle: stream words per 1000 clocks while all four bands stream
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"          # the 5:1 strip that 56% utilization gives, fixed at RTL freeze
+max = 5560000
