@@ -84,17 +84,25 @@ Lanes
 A band drives its result lane from the result register in ``band_out``. Bin b's beat (valid = 1) follows
 bin b-1's by exactly 4 clocks, and ``first`` = 1 marks bin 0. The band announces each shot with one beat of
 ``first`` = 1 and ``valid`` = 0, exactly 6 clocks before bin 0's beat, so the announcement never shares a
-cycle with a bin of the previous shot. All other cycles carry zeros. A disabled band (CONTROL bit 0 clear)
-keeps running but drives no beats.
+cycle with a bin of the previous shot. The announcement's ``dok`` bit is 1 when the shot is the band's switch
+shot, and its other bits are 0. All other cycles carry zeros. A disabled band (CONTROL bit 0 clear) keeps
+running but drives no beats.
 
-A reference beat on a reference lane (``valid`` = 1) carries U(b) of one bin, with ``first`` = 1 on bin 0.
+A reference beat on a reference lane (``valid`` = 1) carries U(b) of one bin. On bin 0 it carries ``first``
+= 1 only when the result that produced it was live, except on the lane to band 0, where bin 0 always
+carries it. Every announcement that reaches the top sends a restart beat (``valid`` = 0, ``first`` = 1, phase
+0) on the reference lane of the next band, exactly 6 clocks ahead of bin 0's reference beat. The band
+restarts its reference bin count there, so bin 0's beat is written to bin 0 whatever its ``first`` bit. A
+restart beat writes nothing and does not count for ``xok``.
+
 A launch lane carries a single-cycle mark, or a two-cycle mark for a switch mark.
 
 Output stream
 -------------
 
 Each stream word is one result of one band, in the band's bin order. ``out_band`` is the band, ``out_bin``
-the bin and ``out_phase`` is ``{live, U(b)}`` after the update that the result made.
+the bin and ``out_phase`` is ``{live, U(b)}`` after the update that the result made, where ``live`` is the
+result's ``dok`` and ``xok``.
 Each lane's update goes into a one-entry buffer in ``top_stream``. Lane m (band 3 - m) owns the stream
 slot in which the slot counter equals m, so a word waits at most 3 clocks, and with all four bands
 streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in the cycles that carry a word.
@@ -199,6 +207,8 @@ band: ``first`` reference beat and bin 0 read     a beat that reaches the input 
 band: single mark before any switch mark          the band has no decimation grid yet and gives no bins for that shot
 U store: prefetch and a waiting write of one bin  the prefetch takes the waiting value, from the lane's own write register or
                                                   another lane's
+top: new ``W[k]`` and band k's last old results  the new value is taken at the announcement of band k's switch shot, so results of
+                                                  its old shot that are still on the way use the old value
 U store: two bands on one bin                     results of one bin reach the top at least 12 clocks apart in band order, so
                                                   each update reads the one before it
 stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped

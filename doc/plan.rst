@@ -237,13 +237,16 @@ Flags
 
 A band's first shot after a switch mark is its switch shot.
 
-* ``dok`` is 0 in the switch shot and 1 in every later shot.
-* ``xok`` is 1 when ``dok`` is 1 and a reference beat with ``first`` = 1 reached the band after its
-  previous bin 0 was read and before this shot's bin 0 is read. It holds for the whole shot.
+* ``dok`` is 0 in the switch shot and in the shot after it, and 1 in every later shot. The shot after the
+  switch shot reads its previous phases from the switch shot, whose first bins the restarted filters still
+  distort (bins 0 to 10 with R = 0 and 15 taps), so its ``dphi`` is not trusted either.
+* ``xok`` is 1 when a reference beat with ``first`` = 1 reached the band after its previous bin 0 was read
+  and before this shot's bin 0 is read. It holds for the whole shot.
 
-Because each band's bin 0 follows its upstream band's bin 0 by at least 12 clocks, and the next bin 0 of
-the same band follows by a whole shot period, exactly one upstream shot falls in that window. A band whose
-upstream neighbour is disabled therefore shows ``dok`` = 1 and ``xok`` = 0.
+A result is live when ``dok`` and ``xok`` are both 1. Because each band's bin 0 follows its upstream
+band's bin 0 by at least 12 clocks, and the next bin 0 of the same band follows by a whole shot period,
+exactly one upstream shot falls in the window. A band whose upstream neighbour is disabled, or gave no live
+result for bin 0, therefore shows ``xok`` = 0 (see the last step of the loop).
 
 Continuity loop
 ~~~~~~~~~~~~~~~
@@ -255,21 +258,62 @@ the top:
 
 1. ``e = xphi - off[k]`` wrapped to 16 bits and read as signed.
 2. ``U(b) = U(b) + e`` wrapped to 16 bits.
-3. If ``k`` is not 0 and ``xok`` is 1, ``acc[k] = acc[k] + e`` (e sign-extended) wrapped to 24 bits.
-4. The stream word carries band k, bin b and ``out_phase = {xok, U(b)}``.
-5. A reference beat for bin b, with phase ``U(b)`` and ``first`` = 1 when b = 0, goes to band
-   (k + 1) mod 4.
+3. If ``k`` is not 0, the result is live and ``dphi`` read as signed lies in -16383 to 16383 (below a
+   quarter turn), then ``acc[k] = acc[k] + s`` wrapped to 24 bits, with the learning step
+   ``s = e - ((W[k] * dphi) >>> 8)`` wrapped to 16 bits and sign-extended.
+4. The stream word carries band k, bin b and ``out_phase = {live, U(b)}``.
+5. A reference beat for bin b with phase ``U(b)`` goes to band (k + 1) mod 4. On bin 0 it carries
+   ``first`` = 1 when the result is live, and always when it goes to band 0.
 
 Every band's reference store therefore holds for each bin the value of ``U(b)`` that the band read it
 against, so ``xphi = phi - U(b)`` and the update leaves ``U(b) = phi - off[k]``. When the estimates have
 settled, ``off[k]`` is band k's mean phase offset from band 0, and U runs on as one phase sampled four times
-per shot. U is updated by every result, flagged or not, since the reference store and U stay equal bin for
-bin. The flags decide only the offset estimate and the ``live`` bit, and the first flagged step of a bin
-starts its live phase. ``out_phase[16]`` (live) says that the step came from a valid cross-band comparison.
+per shot. U is updated by every result, live or not, since the reference store and U stay equal bin for
+bin. The flags decide only the offset estimate, the ``live`` bit and the ``first`` bit of the reference.
+
+Step 5 keeps a broken chain from looking live. With band 1 disabled, band 2 gets no reference with
+``first`` = 1, so it is not live and passes none on to band 3. Band 0 stays live and right, since its U is
+its own phase. With band 3 disabled, band 0 gets no reference and no band is live. In both cases no offset
+estimate moves.
 
 Results reach the top in the order band 0, 1, 2, 3 for every bin within one shot cycle, and band 0 of the
 next cycle follows band 3, so the model processes them shot cycle by shot cycle, band by band, bin by bin.
 The offset accumulators and U are cleared by ``rst_n`` and kept across switch marks.
+
+Own-step correction
+~~~~~~~~~~~~~~~~~~~
+
+Band k's cross-band step holds its offset from band k-1 plus the advance of the fiber's phase between the
+two bands' bin 0. Over many shots that advance averages out only when the phase does not drift. A steady
+drift (temperature moving the whole fiber slowly) leaves the same advance in every step, and an estimate
+that learned it would make U step once per shot cycle instead of following the drift. The band's own step
+``dphi`` spans exactly one shot period and holds no offset, so ``W[k] * dphi / 256`` estimates the advance
+and step 3 learns the step without it.
+
+``W[k]`` (k = 1 to 3) is band k-1's bin 0 to band k's bin 0 in 256ths of the shot period,
+
+.. math::
+
+   W_k = \min\left(255, \left\lfloor 256 \, (B_k - B_{k-1}) / P \right\rfloor\right)
+
+taken from the accepted set. A legal set always gives 255 or less, since the other three distances take at
+least 36 clocks of the period. Band k takes its new ``W[k]`` with its own switch shot. Since ``dok`` is 0 in
+the switch shot and the next, every learning step uses the value of the set that its shot runs on. With the
+reset values every distance is 12 clocks and every ``W[k]`` is 0, and the correction vanishes.
+
+The correction holds for a drift of less than a quarter turn per shot period. Results whose own step is a
+quarter turn or more are left out of the estimate, so between a quarter and half a turn per period the
+estimates hold still. From half a turn on, the own step aliases and the correction is wrong. For a steady
+drift of d LSB per period, each band's arithmetic leaves at most ``|d| / 256 + 1`` LSB (``W[k]`` rounds down
+by less than one 256th, and the shift rounds toward minus infinity), and these add from band 1 to band k.
+On top of that, the demodulated phases vary from bin to bin and from shot to shot, by a few hundred LSB
+for the bench's tones in the first bins of a shot, and the estimate averages them over about 256 results.
+
+The bench's drift run (a drift of 0.05 turn per period, 3,277 LSB, with W = 64, 76 and 51) checks against
+the model that every settled estimate lies within 256 LSB (1/256 turn) of the estimate that the same tones
+give on a static fiber. Without the correction band k's estimate would be off by the sum of the advances from
+band 0 to band k, 819, 1,802 and 2,457 LSB there. A fast ramp of 0.6 turn per period, whose own step reads
+-0.4 turn, must leave every estimate where it was.
 
 Shot timing and configuration
 -----------------------------

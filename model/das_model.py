@@ -4,7 +4,7 @@ Entry points for the case generator (names and fields stay stable):
 
 * ``BandConfig``, ``Config``, ``Segment``: one configuration set and the span of shot cycles it runs.
 * ``check_config(config, taps, running)`` returns the failed rules of the top's check (empty when accepted).
-* ``bin0_clocks(config, taps, delay)`` gives B_k of every band.
+* ``bin0_clocks(config, taps, delay)`` gives B_k of every band, ``stagger_weights(config, taps)`` W[k].
 * ``switch_hazards(old, new, taps)`` lists what the specification leaves open at that change.
 * ``run_epoch(samples, segments, taps)`` runs one epoch from ``rst_n`` and returns an ``Epoch``:
   ``shots[k][cycle]`` (``Shot``: mark and bin0 clocks, switch, enable, dok, xok and per bin phase, dphi,
@@ -43,6 +43,9 @@ CORDIC_WIDTH = 26
 CORDIC_STAGES = 16
 PHASE_MASK = 0xFFFF
 LOOP_ACC_MASK = 0xFFFFFF
+WEIGHT_MAX = 255
+QUARTER_TURN = 1 << 14
+SETTLING_SHOTS = 2
 
 
 class ModelError(ValueError):
@@ -229,6 +232,13 @@ def bin0_clocks(config, taps=COMP_TAPS, delay=0):
     """B_k in clocks from the shot counter's start, D = ``delay``."""
     return [config.offset(k) + (config.bands[k].range_zero + 7 + group_delay(taps)) // 2 + delay
             for k in range(4)]
+
+
+def stagger_weights(config, taps=COMP_TAPS):
+    """W[k], band k-1's bin 0 to band k's bin 0 in 256ths of the shot period, rounded down and held
+    at 255; W[0] is not used and given as 0."""
+    bin0 = bin0_clocks(config, taps)
+    return [0] + [min(WEIGHT_MAX, (256 * (bin0[k] - bin0[k - 1])) // config.period) for k in (1, 2, 3)]
 
 
 def check_config(config, taps=COMP_TAPS, running=None):
@@ -443,13 +453,14 @@ def samples_needed(segments, taps=COMP_TAPS):
 
 
 def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_policy="error",
-              check_spacing=True, trace=False):
+              check_spacing=True, trace=False, correction=True):
     """Run one epoch from reset: band arithmetic, phase stores, flags and the continuity loop.
 
     ``cut_policy`` says what happens to bins of a segment's last shot that fall at or after the band's
     next switch mark: "error" raises ``ModelError``, "drop" leaves them out (noted in ``Epoch.notes``).
     ``check_spacing`` raises when two results of one bin reach the top less than 12 clocks apart.
     ``trace`` keeps every loop update in ``Epoch.updates`` as (cycle, band, bin, phi, xphi, off, U).
+    ``correction=False`` takes every W[k] as 0, which gives the estimate without the own-step correction.
     """
     samples = np.asarray(samples, dtype=np.int64)
     if len(samples) and (samples.min() < -2048 or samples.max() > 2047):
@@ -464,16 +475,19 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
     shots = [_band_phases(samples, k, cycles, segments, taps, coeffs, delay, cut_policy, notes)
              for k in range(4)]
 
-    # flags
+    # flags, band 0 first: a reference beat to band 1, 2 or 3 carries first = 1 only from a live result
     for k in range(4):
-        upstream = [shot.bin0 for shot in shots[(k - 1) % 4] if shot.enable and shot.n_bins]
+        upstream = [shot.bin0 for shot in shots[(k - 1) % 4]
+                    if shot.enable and shot.n_bins and (k == 0 or (shot.dok and shot.xok))]
         previous = None
+        settling = 0
         for shot in shots[k]:
             if not shot.n_bins:
                 continue
-            shot.dok = 0 if shot.switch else 1
+            settling = SETTLING_SHOTS if shot.switch else max(settling - 1, 0)
+            shot.dok = 0 if settling else 1
             seen = previous is not None and any(previous < t < shot.bin0 for t in upstream)
-            shot.xok = int(shot.dok and seen)
+            shot.xok = int(seen)
             previous = shot.bin0
 
     # results in arrival order
@@ -516,6 +530,7 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
     phase_lists = [[shot.phase.tolist() for shot in band_shots] for band_shots in shots]
     dphi_lists = [[[0] * shot.n_bins for shot in band_shots] for band_shots in shots]
     xphi_lists = [[[0] * shot.n_bins for shot in band_shots] for band_shots in shots]
+    weights = [stagger_weights(segment.config, taps) for segment in segments]
     order = np.lexsort((bins, times))
     for k_value, i_value, b_value in zip(bands[order].tolist(), indices[order].tolist(), bins[order].tolist()):
         shot = shots[k_value][i_value]
@@ -535,10 +550,15 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
         unwrapped[b_value] = value
         if trace:
             updates.append((shot.cycle, k_value, b_value, phi, xphi, offset, value))
-        if k_value and shot.xok:
-            signed = error - 65536 if error & 0x8000 else error
+        live = shot.xok & shot.dok
+        dphi = dphi_lists[k_value][i_value][b_value]
+        dphi_signed = dphi - 65536 if dphi & 0x8000 else dphi
+        if k_value and live and abs(dphi_signed) < QUARTER_TURN:
+            weight = weights[shot.segment][k_value] if correction else 0
+            learned = (error - ((weight * dphi_signed) >> 8)) & PHASE_MASK
+            signed = learned - 65536 if learned & 0x8000 else learned
             acc[k_value] = (acc[k_value] + signed) & LOOP_ACC_MASK
-        words[k_value].append((shot.cycle, b_value, (shot.xok << 16) | value))
+        words[k_value].append((shot.cycle, b_value, (live << 16) | value))
         reference_store[(k_value + 1) % 4][b_value] = value
 
     for k in range(4):
@@ -553,6 +573,6 @@ __all__ = [
     "BAND_REGISTERS", "BROADCAST", "RING_NODES", "TOP_REGISTERS", "TOP_TARGET", "Frame", "Register",
     "RingModel", "decode_frame", "encode_frame", "ring_bytes",
     "COMP_TAPS", "MAX_BINS", "MIN_DISTANCE", "ModelError", "BandConfig", "Config", "Segment", "Shot", "Epoch",
-    "bin0_clocks", "check_config", "switch_hazards", "check_tables", "coefficients", "nco_theta", "nco_sin_cos", "mix",
+    "bin0_clocks", "stagger_weights", "check_config", "switch_hazards", "check_tables", "coefficients", "nco_theta", "nco_sin_cos", "mix",
     "cic_integrate", "cic_comb", "cic", "comp_fir", "cordic", "run_epoch", "samples_needed", "wrap",
 ]

@@ -179,24 +179,40 @@ class EpochTest(unittest.TestCase):
     def test_flags_and_invariant(self):
         segments = [m.Segment(short_config(), 5)]
         epoch = m.run_epoch(random_samples(segments), segments, trace=True)
-        for k in range(4):
-            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0)] + [(1, 1)] * 4)
+        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[0]], [(0, 0), (0, 1)] + [(1, 1)] * 3)
+        for k in (1, 2, 3):
+            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0), (0, 0)] + [(1, 1)] * 3)
         for cycle, band, _, phi, _, offset, value in epoch.updates:
             self.assertEqual(value, (phi - offset) & 0xFFFF)
         self.assertTrue(epoch.order_follows_cycles)
         for k in range(4):
             self.assertEqual(len(epoch.words[k]), 5 * 64)
+            self.assertEqual([w[2] >> 16 for w in epoch.words[k]], [0] * 128 + [1] * 192)
 
     def test_disabled_upstream(self):
         bands = (m.BandConfig(n_bins=64), m.BandConfig(n_bins=64, enable=False)) + (m.BandConfig(n_bins=64),) * 2
-        segments = [m.Segment(short_config(bands=bands), 4)]
+        segments = [m.Segment(short_config(bands=bands), 5)]
         epoch = m.run_epoch(random_samples(segments), segments, trace=True)
         self.assertEqual(epoch.words[1], [])
-        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[2]], [(0, 0)] + [(1, 0)] * 3)
-        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[3]], [(0, 0)] + [(1, 1)] * 3)
-        self.assertEqual(epoch.acc[2], 0)
+        for k in (2, 3):
+            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0), (0, 0)] + [(1, 0)] * 3)
+            self.assertFalse(any(w[2] >> 16 for w in epoch.words[k]))
+            self.assertEqual(epoch.acc[k], 0)
+        self.assertEqual([(s.dok, s.xok) for s in epoch.shots[0]], [(0, 0), (0, 1)] + [(1, 1)] * 3)
+        live = [u for u in epoch.updates if u[1] == 0 and u[0] >= 2]
+        self.assertTrue(live and all(u[6] == u[3] for u in live))
         broken = [u for u in epoch.updates if u[1] == 2 and u[6] != (u[3] - u[5]) & 0xFFFF]
         self.assertTrue(broken)
+
+    def test_band3_disabled(self):
+        bands = (m.BandConfig(n_bins=64),) * 3 + (m.BandConfig(n_bins=64, enable=False),)
+        segments = [m.Segment(short_config(bands=bands), 5)]
+        epoch = m.run_epoch(random_samples(segments), segments)
+        self.assertEqual(epoch.words[3], [])
+        for k in (0, 1, 2):
+            self.assertFalse(any(s.xok for s in epoch.shots[k]))
+            self.assertFalse(any(w[2] >> 16 for w in epoch.words[k]))
+        self.assertEqual(epoch.acc, [0, 0, 0, 0])
 
     def test_switch_keeps_loop_state(self):
         first = short_config()
@@ -207,7 +223,9 @@ class EpochTest(unittest.TestCase):
         epoch = m.run_epoch(samples, segments)
         alone = m.run_epoch(samples, segments[:1])
         for k in range(4):
-            self.assertEqual([(s.dok, s.xok) for s in epoch.shots[k]], [(0, 0), (1, 1), (1, 1)] * 2)
+            flags = [(s.dok, s.xok) for s in epoch.shots[k]]
+            self.assertEqual([dok for dok, _ in flags], [0, 0, 1] * 2)
+            self.assertEqual([xok for _, xok in flags], [0, 1, 1, 1, 1, 1] if k == 0 else [0, 0, 1, 0, 0, 1])
             self.assertEqual([s.mark for s in epoch.shots[k]][3], 3 * 320 + first.offset(k))
         self.assertEqual(epoch.words[2][:3 * 64], alone.words[2])
         self.assertNotEqual(epoch.acc[1:], [0, 0, 0])
@@ -265,10 +283,11 @@ class EpochTest(unittest.TestCase):
 
     def test_window_of_reference(self):
         quiet = (m.BandConfig(n_bins=64, enable=False),) + (m.BandConfig(n_bins=64),) * 3
-        segments = [m.Segment(short_config(bands=quiet), 3), m.Segment(short_config(), 2)]
+        segments = [m.Segment(short_config(bands=quiet), 3), m.Segment(short_config(), 4)]
         epoch = m.run_epoch(random_samples(segments), segments)
-        self.assertEqual([s.xok for s in epoch.shots[1]], [0, 0, 0, 0, 1])
-        self.assertEqual([s.xok for s in epoch.shots[0]], [0, 1, 1, 0, 1])
+        self.assertEqual([s.xok for s in epoch.shots[1]], [0, 0, 0, 0, 0, 1, 1])
+        self.assertEqual([s.xok for s in epoch.shots[0]], [0, 1, 1, 1, 1, 1, 1])
+        self.assertEqual([s.dok for s in epoch.shots[0]], [0, 0, 1, 0, 0, 1, 1])
 
     def test_refused_segment(self):
         segments = [m.Segment(short_config(offsets=(12, 23, 36)), 2)]
@@ -312,6 +331,77 @@ class ToneTest(unittest.TestCase):
             steps = [s - 65536 if s >= 32768 else s for s in steps]
             self.assertLess(max(abs(s) for s in steps), 200)
             self.assertTrue(all(w[2] >> 16 for w in settled[k]))
+
+
+def drifting_tones(segments, rate, offsets, ramp_from=None, ramp_rate=None):
+    """Four tones, each on its band's NCO frequency from the band's launch, with static phase offsets
+    (turns) and a common phase that drifts by ``rate`` turns per shot period, then by ``ramp_rate`` from
+    sample ``ramp_from`` on."""
+    count = m.samples_needed(segments)
+    index = np.arange(count)
+    period = 2 * segments[0].config.period
+    drift = rate * index / period
+    if ramp_from is not None:
+        drift = np.where(index < ramp_from, drift, (rate * ramp_from + ramp_rate * (index - ramp_from)) / period)
+    starts = m._schedule(segments, m.COMP_TAPS)
+    samples = np.zeros(count)
+    for k in range(4):
+        marks = np.array([2 * (start + segments[seg].config.offset(k)) for seg, _, start in starts])
+        last = np.searchsorted(marks, index, side="right") - 1
+        mark = np.where(last >= 0, marks[np.maximum(last, 0)], -1)
+        freq = segments[0].config.bands[k].freq
+        phase = 2 * math.pi * (freq * (index - mark) / 2.0 ** 32 + offsets[k] + drift)
+        samples += np.where(mark >= 0, 480 * np.cos(phase), 0.0)
+    return np.round(samples).astype(np.int64)
+
+
+class DriftTest(unittest.TestCase):
+    """Wide staggers of 200, 240 and 160 clocks in a period of 800 give W = 64, 76 and 51."""
+
+    FREQS = [((2 * k + 1) << 28) + 1234567 for k in range(4)]
+    OFFSETS = (0.0, 0.3, 0.55, 0.8)
+
+    def wide_config(self):
+        bands = tuple(m.BandConfig(freq=f, n_bins=64) for f in self.FREQS)
+        return m.Config(bands=bands, shot_period=200, offsets=(200, 440, 600))
+
+    @staticmethod
+    def estimates(epoch):
+        return [(acc >> 8) & 0xFFFF for acc in epoch.acc]
+
+    @staticmethod
+    def distance(a, b):
+        return abs((a - b + 32768) % 65536 - 32768)
+
+    def test_weights(self):
+        self.assertEqual(m.stagger_weights(self.wide_config()), [0, 64, 76, 51])
+        self.assertEqual(m.stagger_weights(m.Config()), [0, 0, 0, 0])
+        bands = (m.BandConfig(n_bins=1),) * 3 + (m.BandConfig(n_bins=1, range_zero=4),)
+        near = m.Config(bands=bands, shot_period=4, offsets=(1, 2, 28))
+        self.assertEqual(m.stagger_weights(near), [0, 16, 16, 255])
+
+    def test_drift_corrected(self):
+        config = self.wide_config()
+        self.assertEqual(m.check_config(config), [])
+        segments = [m.Segment(config, 48)]
+        static = self.estimates(m.run_epoch(drifting_tones(segments, 0.0, self.OFFSETS), segments))
+        samples = drifting_tones(segments, 0.05, self.OFFSETS)
+        corrected = self.estimates(m.run_epoch(samples, segments))
+        plain = self.estimates(m.run_epoch(samples, segments, correction=False))
+        for k in (1, 2, 3):
+            self.assertLess(self.distance(corrected[k], static[k]), 256)
+            self.assertGreater(self.distance(plain[k], static[k]), 512 * k)
+
+    def test_fast_ramp_holds_estimates(self):
+        config = self.wide_config()
+        segments = [m.Segment(config, 40)]
+        ramp_from = 2 * 30 * config.period
+        samples = drifting_tones(segments, 0.05, self.OFFSETS, ramp_from=ramp_from, ramp_rate=0.6)
+        epoch = m.run_epoch(samples, segments)
+        for k in (1, 2, 3):
+            held = [offset for cycle, band, offset in epoch.offsets if band == k and cycle >= 32]
+            self.assertEqual(len(set(held)), 1)
+            self.assertEqual(held[-1], self.estimates(epoch)[k])
 
 
 class RingTest(unittest.TestCase):
