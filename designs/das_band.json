@@ -49,6 +49,7 @@
   "bench": {
     "top": "das_top_tb",
     "files": [
+      "rtl/das_top/top_weights.sv",
       "rtl/das_top/top_front.sv",
       "rtl/das_top/top_merge.sv",
       "rtl/das_top/top_loop.sv",

@@ -20,6 +20,7 @@
     "rtl/das_band/band_out.sv",
     "rtl/das_band/band_ring.sv",
     "rtl/das_band/das_band.sv",
+    "rtl/das_top/top_weights.sv",
     "rtl/das_top/top_front.sv",
     "rtl/das_top/top_merge.sv",
     "rtl/das_top/top_loop.sv",

@@ -35,10 +35,14 @@ module band_phase
   logic [15:0] ref_wait_phase;
   logic [10:0] ref_write_bin;
   logic [15:0] ref_write_phase;
+  logic        ref_restart;
   logic        armed;
   logic        shot_xok;
   logic        first_read;
   logic        first_xok;
+  logic        after_switch;
+  logic        shot_dok;
+  logic        first_dok;
   logic        read_restart;
   logic        read_valid;
   logic        read_first;
@@ -98,6 +102,7 @@ module band_phase
 
   // Reference beats: bin count, window flag and slot wait
   assign ref_arrive = ref_valid && clear_done;
+  assign ref_restart = !ref_valid && ref_first && clear_done;
   assign ref_bin = ref_first ? 11'd0 : ref_next_bin;
   assign ref_slot = slot_next[0] && !read_now && !write_now;
   assign ref_now = ref_slot && (ref_wait || ref_arrive);
@@ -113,6 +118,8 @@ module band_phase
     end else begin
       if (ref_arrive) begin
         ref_next_bin <= ref_bin + 11'd1;
+      end else if (ref_restart) begin
+        ref_next_bin <= 11'd0;
       end
       if (ref_arrive && (ref_wait || !ref_slot)) begin
         ref_wait <= 1'b1;
@@ -126,7 +133,7 @@ module band_phase
 
   // A first beat that reaches the band before bin 0 is read makes the shot's xok
   assign first_read = read_now && in_tag.bin == 11'd0;
-  assign first_xok = !in_tag.shot_switch && (armed || (ref_arrive && ref_first));
+  assign first_xok = armed || (ref_arrive && ref_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,6 +146,20 @@ module band_phase
       end else if (ref_arrive && ref_first) begin
         armed <= 1'b1;
       end
+    end
+  end
+
+  // The shot after a switch shot reads previous phases from the filters' restart, so dok
+  // stays 0 for it too.
+  assign first_dok = !in_tag.shot_switch && !after_switch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_switch <= 1'b0;
+      shot_dok <= 1'b0;
+    end else if (first_read) begin
+      after_switch <= in_tag.shot_switch;
+      shot_dok <= first_dok;
     end
   end
 
@@ -202,7 +223,7 @@ module band_phase
     end else begin
       read_valid <= read_now;
       read_first <= first_read;
-      read_dok <= !in_tag.shot_switch;
+      read_dok <= first_read ? first_dok : shot_dok;
       read_xok <= first_read ? first_xok : shot_xok;
       read_bin <= in_tag.bin;
       read_phase <= in_phase;
@@ -236,7 +257,7 @@ module band_phase
   assign xphi = diff_phase - stored[15:0];
 
   // Next value of the result register: a bin's beat, or the announcement one cycle after
-  // the sample before bin 0
+  // the sample before bin 0, with the switch shot flagged in its dok bit
   assign announce = in_valid && in_tag.pre_first && clear_done;
 
   always_comb begin
@@ -245,6 +266,7 @@ module band_phase
       result = {1'b1, diff_first, diff_dok, diff_xok, dphi, xphi};
     end else if (announce) begin
       result[34] = 1'b1;
+      result[33] = in_tag.shot_switch;
     end
   end
 

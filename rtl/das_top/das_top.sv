@@ -56,6 +56,7 @@ module das_top (
   logic             refused;
   logic             clears_done;
   logic             running;
+  logic [3:1][7:0]  stagger_weight;
 
   top_front u_front (
     .clk              (clk),
@@ -74,14 +75,18 @@ module das_top (
     .set_n_bins       (set_n_bins),
     .refused          (refused),
     .clears_done      (clears_done),
-    .running          (running)
+    .running          (running),
+    .stagger_weight   (stagger_weight)
   );
 
   // result lanes, continuity loop and stream
   logic [3:0]       beat_valid;
   logic [3:0]       beat_first;
   logic [3:0]       beat_announce;
+  logic [3:0]       beat_switch;
+  logic [3:0]       beat_dok;
   logic [3:0]       beat_xok;
+  logic [3:0][15:0] beat_dphi;
   logic [3:0][15:0] beat_xphi;
   logic [3:0][10:0] beat_bin;
   logic [1:0]       slot;
@@ -97,7 +102,10 @@ module das_top (
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
     .beat_announce (beat_announce),
+    .beat_switch   (beat_switch),
+    .beat_dok      (beat_dok),
     .beat_xok      (beat_xok),
+    .beat_dphi     (beat_dphi),
     .beat_xphi     (beat_xphi),
     .beat_bin      (beat_bin)
   );
@@ -107,11 +115,15 @@ module das_top (
     .rst_n         (core_rst_n),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
-    .beat_announce (beat_announce),
-    .beat_xok      (beat_xok),
-    .beat_xphi     (beat_xphi),
-    .beat_bin      (beat_bin),
-    .slot          (slot),
+    .beat_announce  (beat_announce),
+    .beat_switch    (beat_switch),
+    .beat_dok       (beat_dok),
+    .beat_xok       (beat_xok),
+    .beat_dphi      (beat_dphi),
+    .beat_xphi      (beat_xphi),
+    .beat_bin       (beat_bin),
+    .stagger_weight (stagger_weight),
+    .slot           (slot),
     .ref_lanes     (ref_lanes),
     .update_valid  (update_valid),
     .update_live   (update_live),

@@ -22,7 +22,8 @@ module top_front #(
   input  logic [3:0][11:0] set_n_bins,
   output logic             refused,
   output logic             clears_done,
-  output logic             running
+  output logic             running,
+  output logic [3:1][7:0]  stagger_weight
 );
 
   localparam logic [16:0] BIN0_DELAY = 17'(7 + 4 * (COMP_TAPS - 1));
@@ -288,6 +289,44 @@ module top_front #(
     end else begin
       staged_valid <= staged_valid & ~apply;
       staged_age <= staged_age + {6'd0, ~staged_age[6]};
+    end
+  end
+
+  // stagger weights of the staged set
+  // A new commit needs a whole ring handshake, so no other check starts while the
+  // weights of a taken set are being divided.
+  logic [3:1][7:0] divided_weight;
+  logic            divided;
+  logic            weight_wanted;
+  logic [3:1][7:0] staged_weight;
+
+  top_weights u_weights (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (check_valid),
+    .bin0   (check_bin0),
+    .period (check_period),
+    .weight (divided_weight),
+    .done   (divided)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_wanted <= 1'b0;
+      staged_weight <= '0;
+    end else if (take) begin
+      weight_wanted <= 1'b1;
+    end else if (divided & weight_wanted) begin
+      weight_wanted <= 1'b0;
+      staged_weight <= divided_weight;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stagger_weight <= '0;
+    end else if (apply) begin
+      stagger_weight <= staged_weight;
     end
   end
 

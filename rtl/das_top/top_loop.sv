@@ -2,16 +2,21 @@
 // read slot, so that the value waits in the lane's prefetch register when the beat reaches the lane
 // register, and the next edge adds the band's corrected step, sends U(b) to the next band's reference
 // lane and queues the write-back in the lane's write register until its write slot. Lane m carries
-// band 3 - m, and band 0 is the phase reference, so its offset estimate stays 0.
+// band 3 - m, and band 0 is the phase reference, so its offset estimate stays 0. The estimates of the
+// other bands learn from live results, less the advance that W[k] * dphi / 256 predicts.
 module top_loop (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       beat_valid,
   input  logic [3:0]       beat_first,
   input  logic [3:0]       beat_announce,
+  input  logic [3:0]       beat_switch,
+  input  logic [3:0]       beat_dok,
   input  logic [3:0]       beat_xok,
+  input  logic [3:0][15:0] beat_dphi,
   input  logic [3:0][15:0] beat_xphi,
   input  logic [3:0][10:0] beat_bin,
+  input  logic [3:1][7:0]  stagger_weight,
   output logic [1:0]       slot,
   output logic [71:0]      ref_lanes,
   output logic [3:0]       update_valid,
@@ -201,6 +206,7 @@ module top_loop (
   logic [3:0][15:0] offset;
   logic [3:0][15:0] step;
   logic [3:0][15:0] new_phase;
+  logic [3:0]       live;
   logic [2:0][23:0] accumulator;
   logic [3:0]       ref_valid;
   logic [3:0]       ref_first;
@@ -216,19 +222,53 @@ module top_loop (
       end
     end
 
+    assign live[m] = beat_xok[m] & beat_dok[m];
+
     if (m == 3) begin : g_reference_band
       assign offset[m] = 16'd0;
     end else begin : g_estimated_band
-      logic [15:0] estimate_step;
+      logic [7:0]         weight;
+      logic               quarter;
+      logic               learn;
+      logic               learn_valid;
+      logic [15:0]        learn_error;
+      logic signed [24:0] learn_advance;
+      logic [15:0]        learn_step;
 
       assign offset[m] = accumulator[m][23:8];
 
-      // the band's next beat comes 4 clocks later, so the estimate takes one cycle more
+      // the band's weight changes with the announcement of its switch shot
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          estimate_step <= 16'd0;
+          weight <= 8'd0;
+        end else if (beat_switch[m]) begin
+          weight <= stagger_weight[3-m];
+        end
+      end
+
+      // own step below a quarter turn, -16383 to 16383
+      assign quarter = (beat_dphi[m][15:14] == 2'b00) | ((beat_dphi[m][15:14] == 2'b11) & (beat_dphi[m][13:0] != 14'd0));
+      assign learn = beat_valid[m] & live[m] & quarter;
+
+      // The band's next beat comes 4 clocks later, so the estimate may take three cycles:
+      // the advance W * dphi, the learning step, and the accumulator.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          learn_valid <= 1'b0;
+          learn_error <= 16'd0;
+          learn_advance <= 25'sd0;
         end else begin
-          estimate_step <= (beat_valid[m] & beat_xok[m]) ? step[m] : 16'd0;
+          learn_valid <= learn;
+          learn_error <= step[m];
+          learn_advance <= $signed({1'b0, weight}) * $signed(beat_dphi[m]);
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          learn_step <= 16'd0;
+        end else begin
+          learn_step <= learn_valid ? 16'(learn_error - learn_advance[23:8]) : 16'd0;
         end
       end
 
@@ -236,7 +276,7 @@ module top_loop (
         if (!rst_n) begin
           accumulator[m] <= 24'd0;
         end else begin
-          accumulator[m] <= accumulator[m] + {{8{estimate_step[15]}}, estimate_step};
+          accumulator[m] <= accumulator[m] + {{8{learn_step[15]}}, learn_step};
         end
       end
     end
@@ -253,7 +293,7 @@ module top_loop (
       end else if (beat_valid[m]) begin
         write_bin[m] <= beat_bin[m];
         write_value[m] <= new_phase[m];
-        update_live[m] <= beat_xok[m];
+        update_live[m] <= live[m];
       end
     end
 
@@ -271,6 +311,8 @@ module top_loop (
     assign update_phase[m] = write_value[m];
 
     // reference register at the west edge, on the lane of the next band
+    // An announcement becomes the restart beat of the next band's reference count. Bin 0 marks
+    // the next band's window only from a live result, except on the way to band 0.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ref_valid[(m+3)%4] <= 1'b0;
@@ -278,7 +320,7 @@ module top_loop (
         ref_phase[(m+3)%4] <= 16'd0;
       end else begin
         ref_valid[(m+3)%4] <= beat_valid[m];
-        ref_first[(m+3)%4] <= beat_first[m];
+        ref_first[(m+3)%4] <= beat_announce[m] | (beat_first[m] & (live[m] | (m == 0)));
         ref_phase[(m+3)%4] <= beat_valid[m] ? new_phase[m] : 16'd0;
       end
     end

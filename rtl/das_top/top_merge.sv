@@ -6,14 +6,19 @@ module top_merge (
   output logic [3:0]       beat_valid,
   output logic [3:0]       beat_first,
   output logic [3:0]       beat_announce,
+  output logic [3:0]       beat_switch,
+  output logic [3:0]       beat_dok,
   output logic [3:0]       beat_xok,
+  output logic [3:0][15:0] beat_dphi,
   output logic [3:0][15:0] beat_xphi,
   output logic [3:0][10:0] beat_bin
 );
 
   logic [3:0]       lane_valid;
   logic [3:0]       lane_first;
+  logic [3:0]       lane_dok;
   logic [3:0]       lane_xok;
+  logic [3:0][15:0] lane_dphi;
   logic [3:0][15:0] lane_xphi;
   logic [3:0][10:0] next_bin;
 
@@ -24,12 +29,16 @@ module top_merge (
       if (!rst_n) begin
         lane_valid[m] <= 1'b0;
         lane_first[m] <= 1'b0;
+        lane_dok[m] <= 1'b0;
         lane_xok[m] <= 1'b0;
+        lane_dphi[m] <= 16'd0;
         lane_xphi[m] <= 16'd0;
       end else begin
         lane_valid[m] <= res[36*m+35];
         lane_first[m] <= res[36*m+34];
+        lane_dok[m] <= res[36*m+33];
         lane_xok[m] <= res[36*m+32];
+        lane_dphi[m] <= res[36*m+31:36*m+16];
         lane_xphi[m] <= res[36*m+15:36*m];
       end
     end
@@ -48,7 +57,10 @@ module top_merge (
     assign beat_valid[m] = lane_valid[m];
     assign beat_first[m] = lane_first[m] & lane_valid[m];
     assign beat_announce[m] = lane_first[m] & ~lane_valid[m];
+    assign beat_switch[m] = beat_announce[m] & lane_dok[m];
+    assign beat_dok[m] = lane_dok[m];
     assign beat_xok[m] = lane_xok[m];
+    assign beat_dphi[m] = lane_dphi[m];
     assign beat_xphi[m] = lane_xphi[m];
 
   end
