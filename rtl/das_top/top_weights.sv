@@ -1,7 +1,7 @@
-// Stagger weights of a checked set: W[k] = floor(256 * (B_k - B_(k-1)) / P), held at 255, for the loop's
-// own-step correction. Three restoring dividers find the eight quotient bits, one per cycle, and the
-// weights are ready nine cycles after start. A distance of P or more, or a negative one, gives 255; the
-// check refuses such a set anyway.
+// Stagger weights of a checked set: W[k] = floor(256 * (B_k - B_(k-1)) / P), held at 255, for the
+// loop's own-step correction. One restoring divider finds the eight quotient bits of each band in
+// turn, one bit per cycle, and done rises 29 cycles after start, when all three weights stand. A
+// distance of P or more, or a negative one, gives 255; the check refuses such a set anyway.
 module top_weights (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,54 +12,87 @@ module top_weights (
   output logic             done
 );
 
-  logic [3:0]  count;
+  logic [1:0]  band;
+  logic [3:0]  step;
   logic        busy;
   logic [17:0] divisor;
+  logic [17:0] remainder;
+  logic [7:0]  quotient;
+  logic        held;
+  logic [17:0] distance;
+  logic        saturate;
+  logic [18:0] doubled;
+  logic        fits;
+  logic        last_step;
+
+  // step 0 loads the band's distance, steps 1 to 8 find its bits
+  assign distance = {1'b0, bin0[band]} - {1'b0, bin0[band-2'd1]};
+  assign saturate = distance[17] | (distance >= divisor);
+  assign doubled = {remainder, 1'b0};
+  assign fits = doubled >= {1'b0, divisor};
+  assign last_step = step == 4'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 4'd0;
+      band <= 2'd1;
+      step <= 4'd0;
       busy <= 1'b0;
-      done <= 1'b0;
       divisor <= 18'd0;
     end else begin
-      done <= busy & (count == 4'd7);
       if (start) begin
-        count <= 4'd0;
+        band <= 2'd1;
+        step <= 4'd0;
         busy <= 1'b1;
         divisor <= period;
       end else if (busy) begin
-        count <= count + 4'd1;
-        busy <= count != 4'd7;
+        step <= last_step ? 4'd0 : step + 4'd1;
+        if (last_step) begin
+          band <= band + 2'd1;
+          busy <= band != 2'd3;
+        end
       end
     end
   end
 
-  for (genvar k = 1; k < 4; k++) begin : g_band
-    logic [17:0] distance;
-    logic        saturate;
-    logic [17:0] remainder;
-    logic [18:0] doubled;
-    logic        fits;
-    logic        held;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= 18'd0;
+      quotient <= 8'd0;
+      held <= 1'b0;
+    end else if (busy) begin
+      if (step == 4'd0) begin
+        remainder <= saturate ? 18'd0 : distance;
+        quotient <= 8'd0;
+        held <= saturate;
+      end else begin
+        remainder <= fits ? 18'(doubled - {1'b0, divisor}) : doubled[17:0];
+        quotient <= {quotient[6:0], fits | held};
+      end
+    end
+  end
 
-    assign distance = {1'b0, bin0[k]} - {1'b0, bin0[k-1]};
-    assign saturate = distance[17] | (distance >= period);
-    assign doubled = {remainder, 1'b0};
-    assign fits = doubled >= {1'b0, divisor};
+  // each band's weight is taken one cycle after its last bit
+  logic       store;
+  logic [1:0] store_band;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+      store_band <= 2'd1;
+      done <= 1'b0;
+    end else begin
+      store <= busy & last_step;
+      store_band <= band;
+      done <= store & (store_band == 2'd3);
+    end
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : g_weight
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        remainder <= 18'd0;
-        held <= 1'b0;
         weight[k] <= 8'd0;
-      end else if (start) begin
-        remainder <= saturate ? 18'd0 : distance;
-        held <= saturate;
-        weight[k] <= 8'd0;
-      end else if (busy) begin
-        remainder <= fits ? 18'(doubled - {1'b0, divisor}) : doubled[17:0];
-        weight[k] <= {weight[k][6:0], fits | held};
+      end else if (store & (store_band == k)) begin
+        weight[k] <= quotient;
       end
     end
   end
