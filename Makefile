@@ -11,14 +11,21 @@ SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CLOCK_ARRIVAL_TCL := /opt/signoff/sdc.tcl
 export PDK_ROOT ?= /opt/pdk
 
-# Kit views for synthesis: slow corner, standard cells first and macros last
+# Cell views
+# Every stage reads the views that sign-off times with: the flow platform's copy of
+# the standard cells and the kit's SRAMs. The kit's own standard-cell Liberty is a
+# later revision whose pin capacitances and tables differ (run cell_views).
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYOUT_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 SRAM_1P := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_2P := RM_IHPSG13_2P_512x16_c2_bm_bist
-SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+STDCELL_SLOW := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Synthesis at the slow corner, standard cells first and macros last
+SYNTH_LIBS := $(STDCELL_SLOW) \
     $(KIT)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib
-SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+SYNTH_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef
 
 # Sources as the design files list them
@@ -149,7 +156,7 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(ASSEMBLED_GDS)
 SCAN_MODELS := $(BUILD)/scan_shift/cells.v
 $(SCAN_MODELS): tools/tools.mk
 	mkdir -p $(@D)
-	$(call cell_models,$@,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
+	$(call cell_models,$@,$(STDCELL_SLOW))
 	test -s $@ || { echo "no cell models in $@: tools/tools.mk gives cell_models"; exit 1; }
 
 scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
