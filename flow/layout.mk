@@ -20,6 +20,8 @@ BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
 GDS_BLOCKS_das_top := $(BUILD)/das_band/final.gds
 BAND_VIEW_FILES := $(addprefix $(BUILD)/das_band/views/,das_band.lef das_band_slow.lib das_band_typ.lib das_band_fast.lib)
 FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
+# The partition's outline is sized from the whole strip, the top's region included
+FLOORPLAN_INPUTS_das_band := $(BUILD)/das_top/synth.v
 
 # A stage script of the level's own, else the one both levels share
 layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)

@@ -8,6 +8,8 @@ import re
 import sys
 
 TARGET_UTILIZATION = 0.56
+STRIP_ASPECT = 5.0
+ASPECT_TOLERANCE = 0.005
 UTILIZATION_BAND = (0.52, 0.62)
 HALO_UM = (4.80, 3.78)
 MAX_CHANNEL_UM = 30.0
@@ -113,6 +115,15 @@ def check_utilization(check, level, components, sizes, classes, rows, units, die
     low, high = UTILIZATION_BAND
     check.expect(low <= utilization <= high,
                  f"utilization {utilization:.3f} of the rows lies in {low:.2f} to {high:.2f} (target {TARGET_UTILIZATION})")
+
+
+def check_outline(check, level, die):
+    if level != "das_top":
+        return
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    check.expect(abs(aspect / STRIP_ASPECT - 1) <= ASPECT_TOLERANCE,
+                 f"die {width:.2f} x {height:.2f} um is {aspect:.3f}:1, within {ASPECT_TOLERANCE:.1%} of {STRIP_ASPECT:.0f}:1")
 
 
 def check_keepouts(check, components, sizes, classes):
@@ -321,6 +332,7 @@ def main():
         print("\n".join(check.notes))
         print("FLOORPLAN FAIL")
         return 1
+    check_outline(check, args.level, die)
     check_utilization(check, args.level, components, sizes, classes, rows, units, die)
     check_keepouts(check, components, sizes, classes)
     check_pins(check, args.level, pins, die)

@@ -8,6 +8,7 @@ source $flow_dir/common/geometry.tcl
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 read_verilog $::env(NETLIST)
 link_design das_band
 read_sdc $::env(SDC_FILE)
@@ -32,18 +33,14 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # Grid
-set site_width 0.48
-set row_height 3.78
+set grid [strip_grid]
+dict with grid {}
 set track_x 0.48
 set track_y 0.42
-set margin_x 4.80
-set margin_y 3.78
 
 # Halos and pin pitch
 # Side by side, two SRAMs are 834 um wide. A halo of 4.8 um on every side gives a
 # gap of 9.6 um between them, which holds no rows.
-set halo_x 4.80
-set halo_y 3.78
 set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
 set pin_pitch [expr {2 * $track_y}]
 
@@ -73,22 +70,58 @@ foreach bterm [$block getBTerms] {
 set slots [lsort [array names slot_ports]]
 set slot_count [llength $slots]
 
-# Core size
+# Core area
 # The core holds the cells at the target utilization plus the two SRAM rows with
 # their halos: core = cells / 0.56 + 2 x (834 um + 2 halos) x (SRAM height + halo).
-# It is square unless the SRAM span or the two rows with the pin stack between
-# them need more.
-set utilization 0.56
+# Cells count as the scan stage will leave them, every flop as its scan twin.
+set netlist_area [placed_cell_area $block 0]
 set cell_area [placed_cell_area $block]
 set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set core_width [expr {max(sqrt($core_area), $sram_span + 60.0)}]
-set core_width [round_up $core_width [expr {10 * $site_width}]]
+set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+
+# Top region
+# The strip also holds the top's region, whose width follows from the top's own
+# cells, read from its netlist beside this one, and its two-port SRAMs. A change
+# of the top's logic can therefore move the partition's outline.
+set top_netlist [file dirname $results]/das_top/synth.v
+set top_cell_area [netlist_cell_area $top_netlist das_band]
+set top_sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
+set top_sram_width [expr {double([$top_sram getWidth]) / $dbu}]
+set top_sram_height [expr {double([$top_sram getHeight]) / $dbu}]
+
+# Outline from the strip
+# The die of das_top is 5:1: its height is a copy's plus the top's margins, its
+# width four copies with their channels, the west margin, the top's region and
+# the margins. For each row count the core's width follows from its area, and
+# the count that brings the strip nearest 5:1 is taken. The pin stack with both
+# SRAM rows sets the least height.
 set pin_stack [expr {$slot_count * $pin_pitch}]
-set core_height [expr {max($core_area / $core_width, 2 * ($sram_height + $halo_y) + $pin_stack + 40.0)}]
-set core_height [round_up $core_height $row_height]
-puts [format "Cells %.0f um2, SRAMs with halos %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set least_height [expr {2 * ($sram_height + $halo_y) + $pin_stack + 40.0}]
+set best_error Inf
+for {set rows [expr {int(ceil($least_height / $row_height))}]} {$rows * $row_height < 4 * $least_height} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set width [round_up [expr {$core_area / $height}] $site_width]
+  set copy_width [expr {$width + 2 * $margin_x}]
+  set copy_height [expr {$height + 2 * $margin_y}]
+  set region_width [top_region_width $top_cell_area $top_sram_width $top_sram_height $copy_height]
+  set strip_width [expr {2 * $margin_x + $west_margin + 4 * ($copy_width + $channel) + $region_width}]
+  set strip_height [expr {$copy_height + 2 * $margin_y}]
+  set error [expr {abs($strip_width / $strip_height / $strip_aspect - 1)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_width $width
+    set core_height $height
+    set strip [list $strip_width $strip_height $region_width]
+  }
+}
+lassign $strip strip_width strip_height region_width
+if {$core_width < $sram_span + 60.0} {
+  error [format "a core %.2f um wide leaves too little beside the SRAM rows" $core_width]
+}
+puts [format "Cells %.0f um2, with scan flops %.0f um2, SRAMs with halos %.0f um2, core %.2f x %.2f um (%d rows)" \
+  $netlist_area $cell_area $macro_area $core_width $core_height [expr {round($core_height / $row_height)}]]
+puts [format "Strip %.2f x %.2f um, %.3f:1, with a top region %.2f um wide for %.0f um2 of top cells" \
+  $strip_width $strip_height [expr {$strip_width / $strip_height}] $region_width $top_cell_area]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -126,6 +159,7 @@ foreach inst $srams index {0 1 2 3} {
 
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 block_narrow_channels $block 30.0 -soft
+report_core_utilization $block $netlist_area $cell_area
 
 # Pin stack
 # Pins alternate between Metal3 and Metal5 every 0.84 um, centred on the core.

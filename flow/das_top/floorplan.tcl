@@ -42,21 +42,16 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # Grid
-set site_width 0.48
-set row_height 3.78
+set grid [strip_grid]
+dict with grid {}
 set track_x 0.48
 set track_y 0.42
-set margin_x 4.80
-set margin_y 3.78
 
 # Strip
 # From west to east: a margin for the ring and scan turn-back and band 0's tied
 # result inputs, the four copies with a channel east of each, the top region and
-# the die margin that carries the pins. Channels hold wires only.
-set west_margin 38.4
-set channel 19.2
-set halo_x 4.80
-set halo_y 3.78
+# the die margin that carries the pins. Channels hold wires only. The partition's
+# outline was sized from this same strip, so the die comes out at 5:1.
 set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
 
 # Top region
@@ -65,21 +60,19 @@ set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
 # set the width: one SRAM to a row would take 879 um of the copy's height and leave
 # the logic three bands of about 50 um. The logic between the rows reaches the
 # east edge and its pins, so no strip is kept east of the SRAMs.
-set utilization 0.56
+set netlist_area [placed_cell_area $block 0]
 set cell_area [placed_cell_area $block]
-set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
-set region_area [expr {$cell_area / $utilization + $macro_area}]
-set region_width [expr {max($region_area / $copy_height, $sram_span)}]
-set region_width [round_up $region_width [expr {10 * $site_width}]]
+set region_width [top_region_width $cell_area $sram_width $sram_height $copy_height]
 
 set copies_width [expr {4 * ($copy_width + $channel)}]
 set core_width [expr {$west_margin + $copies_width + $region_width}]
 set core_height $copy_height
-puts [format "Top cells %.0f um2, top region %.2f um wide, core %.2f x %.2f um" \
-  $cell_area $region_width $core_width $core_height]
+puts [format "Top cells %.0f um2, with scan flops %.0f um2, top region %.2f um wide, core %.2f x %.2f um" \
+  $netlist_area $cell_area $region_width $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Die %.2f x %.2f um, %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -128,6 +121,7 @@ foreach inst $srams index {0 1 2 3} {
 # channel narrower than 30 um. The west margin keeps 19.2 um of rows for the ties.
 cut_rows -halo_width_x $channel -halo_width_y $halo_y
 block_narrow_channels $block 30.0
+report_core_utilization $block $netlist_area $cell_area
 
 # Pins
 # All on the east edge, centred, grouped by interface, alternating between
