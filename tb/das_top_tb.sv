@@ -4,9 +4,9 @@
 module das_top_tb;
 
   localparam int BAND_DEPTH = 8192;
-  localparam int STIMULUS_DEPTH = 8192;
-  localparam int CASE_WORDS = 512;
-  localparam int MAX_RECORDS = 12;
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int CASE_WORDS = 1024;
+  localparam int MAX_RECORDS = 16;
   localparam int MAX_SHOTS = 1024;
   localparam int HISTORY = 1024;
   localparam int FRAMES = 4096;
@@ -24,6 +24,9 @@ module das_top_tb;
   localparam int C_REQUIRED = 8;
   localparam int C_REQUIRED2 = 12;
   localparam int C_SHOTS = 16;
+  localparam int C_OWN_STIMULUS = 17;
+  localparam int C_LOOP = 18;
+  localparam int C_SWITCH = 19;
   localparam int C_RECORD_BASE = 32;
   localparam int C_RECORD_SIZE = 32;
   localparam logic [31:0] CASE_MAGIC = 32'hDA5C_0001;
@@ -139,6 +142,8 @@ module das_top_tb;
   logic [23:0] stimulus [0:STIMULUS_DEPTH-1];
   logic [27:0] expected [0:4*BAND_DEPTH-1];
   int stimulus_length = 1;
+  int stimulus_loop = 1;
+  int stimulus_switch = 0;
   int record_count = 0;
 
   function automatic int case_word(int index);
@@ -162,18 +167,28 @@ module das_top_tb;
       fail($sformatf("%s/case.hex is missing or not a case file", case_dir));
       finish_run();
     end
-    $readmemh("tests/cases/stimulus.hex", stimulus);
+    if (case_word(C_OWN_STIMULUS) != 0) $readmemh({case_dir, "/stimulus.hex"}, stimulus);
+    else $readmemh("tests/cases/stimulus.hex", stimulus);
     for (int k = 0; k < 4; k++) begin
       name = $sformatf("%s/band%0d.hex", case_dir, k);
       if (case_word(C_AVAILABLE + k) > 0) $readmemh(name, expected, k * BAND_DEPTH, k * BAND_DEPTH + case_word(C_AVAILABLE + k) - 1);
     end
     stimulus_length = case_word(C_LENGTH);
+    stimulus_loop = case_word(C_LOOP) > 0 ? case_word(C_LOOP) : stimulus_length;
+    stimulus_switch = case_word(C_SWITCH);
     record_count = case_word(C_RECORDS);
-    if (stimulus_length < 1 || stimulus_length > STIMULUS_DEPTH || record_count > MAX_RECORDS) begin
+    if (stimulus_length < 1 || stimulus_length > STIMULUS_DEPTH || record_count > MAX_RECORDS ||
+        stimulus_loop < 1 || stimulus_loop > stimulus_length || (stimulus_switch > 0 && stimulus_loop == stimulus_length)) begin
       fail("case file sizes out of range");
       finish_run();
     end
   endtask
+
+  // The first section loops until pair stimulus_switch, the second from there on
+  function automatic int stimulus_index(int pair);
+    if (stimulus_switch == 0 || pair < stimulus_switch) return pair % stimulus_loop;
+    return stimulus_loop + (pair - stimulus_switch) % (stimulus_length - stimulus_loop);
+  endfunction
 
   // Launch schedule from the accepted records
   int shot_start [0:MAX_SHOTS];
@@ -306,7 +321,7 @@ module das_top_tb;
 
     // samples: pair j is captured at edge j + 1 after the epoch's first launch
     if (epoch_on) begin
-      pair = stimulus[(cycle - base) % stimulus_length];
+      pair = stimulus[stimulus_index(cycle - base)];
       adc_s0 = pair[11:0];
       adc_s1 = pair[23:12];
     end else begin
