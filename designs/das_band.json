@@ -70,11 +70,12 @@
       "+test=ring_rst",
       "+test=min_stagger",
       "+test=refused",
-      "+test=strobe_switch",
       "+test=bins1000",
       "+test=bins2048",
       "+test=period8624",
       "+test=switches",
+      "+test=drift",
+      "+test=disabled",
       "+test=registers"
     ]
   },
