@@ -14,6 +14,14 @@ LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl
 GDS_TOOL ?= klayout
 
+# Extraction for the timing ECO and the final timing runs in the open timer, whose
+# extraction engine is the one that sign-off runs. The place-and-route tool's own
+# read 0.1 ns more setup slack away on the same layout.
+EXTRACT_TOOL ?= openroad
+EXTRACT_THREADS ?= $(or $(THREADS),4)
+LAYOUT_RC_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYOUT_CORNERS := slow fast
+
 SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
 BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
@@ -22,6 +30,10 @@ BAND_VIEW_FILES := $(addprefix $(BUILD)/das_band/views/,das_band.lef das_band_sl
 FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
 # The partition's outline is sized from the whole strip, the top's region included
 FLOORPLAN_INPUTS_das_band := $(BUILD)/das_top/synth.v
+
+# Top routing layer of a level, for the ECO's detailed route
+ECO_TOP_LAYER_das_band := Metal5
+ECO_TOP_LAYER_das_top := TopMetal1
 
 # A stage script of the level's own, else the one both levels share
 layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
@@ -53,6 +65,20 @@ $(BUILD)/$(1)/$(or $(4),$(2)).odb: $(3) $(call layout_script,$(1),$(2)) $(LAYOUT
 	$$(call layout_run,$(1),$(call layout_script,$(1),$(2)),$(2))
 endef
 
+# Parasitics of a routed stage, one SPEF a corner in LEVEL/parasitics
+# Usage: $(call layout_extract,LEVEL,STAGE)
+corner_spefs = $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(1)/parasitics/$(2)_$(corner).spef)
+layout_lefs = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(filter %.lef,$(FLOORPLAN_INPUTS_$(1)))
+define layout_extract
+$(call corner_spefs,$(1),$(2)) &: $(BUILD)/$(1)/$(2).odb flow/common/extract.tcl
+	mkdir -p $(BUILD)/$(1)/parasitics $(BUILD)/$(1)/logs
+	EXTRACT_LEFS="$(call layout_lefs,$(1))" EXTRACT_DEF=$(BUILD)/$(1)/$(2).def EXTRACT_RULES=$(LAYOUT_RC_RULES) \
+	    EXTRACT_OUT=$(BUILD)/$(1)/parasitics/$(2) CORNERS="$(LAYOUT_CORNERS)" \
+	    $(EXTRACT_TOOL) -no_init -threads $(EXTRACT_THREADS) -exit flow/common/extract.tcl \
+	    > $(BUILD)/$(1)/logs/extract_$(2).log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/extract_$(2).log; exit 1; }
+endef
+
 define layout_level
 $(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(LAYOUT_SDC_$(1)) $(FLOORPLAN_INPUTS_$(1)))
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb)
@@ -62,7 +88,14 @@ $(call layout_stage,$(1),global,$(BUILD)/$(1)/stitch.odb)
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/global.odb)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
-$(call layout_stage,$(1),finish,$(BUILD)/$(1)/route.odb,final)
+
+# Timing ECO on the routed database, which it leaves as it is where nothing misses,
+# and the final database on the ECO's extracted wires
+$(call layout_extract,$(1),route)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(call corner_spefs,$(1),route) flow/common/eco.tcl $(LAYOUT_COMMON)
+	$$(call layout_run,$(1),flow/common/eco.tcl,eco,ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1)) ECO_REPAIR_OPTIONS="$(PNR_ECO_REPAIR)")
+$(call layout_extract,$(1),eco)
+$(call layout_stage,$(1),finish,$(BUILD)/$(1)/eco.odb $(call corner_spefs,$(1),eco),final)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 	@test -f $$@
@@ -79,14 +112,9 @@ endef
 
 $(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
 
-# Timing ECO on a routed level with the parasitics of its last sign-off run, then its
-# final database, GDS and views again
-ECO_TOP_LAYER_das_band := Metal5
-ECO_TOP_LAYER_das_top := TopMetal1
-eco-%: $(BUILD)/%/route.odb
-	$(call layout_run,$*,flow/common/eco.tcl,eco,ECO_SPEF_DIR=$(BUILD)/signoff/$*/parasitics ECO_TOP_LAYER=$(ECO_TOP_LAYER_$*))
-	$(call layout_run,$*,$(call layout_script,$*,finish),finish,FINISH_FROM=eco)
-	$(MAKE) layout-$*
+# The timing ECO of one level alone
+eco-%: $(BUILD)/%/eco.odb
+	@grep '^ECO' $(BUILD)/$*/logs/eco.log
 
 # The top's GDS already holds the copies' layout in place of their abstract, so the
 # assembled GDS of the block is that file under the name integration expects

@@ -52,5 +52,19 @@ proc read_modes {sdc} {
   }
 }
 
+# Extracted parasitics, PREFIX_CORNER.spef, on every scene of the session
+# Read once before the constraints and again after them, as sign-off reads them.
+# The port delays take their reference register from the clock arrivals that the
+# SDC sees, and on wires still unread it picked one 4 to 9 ps off on port paths.
+# read_spef -corner annotates only the scene of that name. Shift scenes left out
+# are timed without wires, which once read hold into the SRAM data pins 0.4 ns
+# worse than sign-off.
+proc read_scene_parasitics {prefix} {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    regsub {_shift$} $scene {} corner
+    read_spef -corner $scene ${prefix}_$corner.spef
+  }
+}
+
 # Cells kept out of repair
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_antennanp */sg13g2_fill_* */sg13g2_decap_*}]

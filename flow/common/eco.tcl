@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, with the parasitics that sign-off extracted
+# Timing ECO on the routed database, on wires extracted as sign-off extracts them
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -7,21 +7,36 @@ source $flow_dir/common/reports.tcl
 
 read_db $results/route.odb
 set ::clock_tree_built 1
+read_scene_parasitics $results/parasitics/route
 read_modes $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+read_scene_parasitics $results/parasitics/route
+
+proc eco_summary {label} {
+  set missed 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    lassign [slack_summary $scene max] setup_worst setup_total
+    lassign [slack_summary $scene min] hold_worst hold_total
+    puts [format "ECO %s %s: setup WNS %.4f ns TNS %.4f ns, hold worst %.4f ns TNS %.4f ns" \
+      $label $scene $setup_worst $setup_total $hold_worst $hold_total]
+    if {$setup_worst < 0 || $hold_worst < 0} {
+      set missed 1
+    }
+  }
+  return $missed
+}
+
+# A layout that meets timing goes on as it is
+if {![eco_summary before]} {
+  puts "ECO: no endpoint misses setup or hold in any scene, so the routed database is left unchanged"
+  foreach suffix {odb def} {
+    file copy -force $results/route.$suffix $results/eco.$suffix
+    file mtime $results/eco.$suffix [clock seconds]
+  }
+  exit
+}
 
 set block [ord::get_db_block]
-
-# Sign-off's parasitics
-# Sign-off takes the slow corner's capacitance 12% above the flow's own extraction,
-# which leaves a few register paths a few tens of ps short. Repair reads its SPEF,
-# so it sees the same wires as sign-off.
-set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
-report_worst_slack -max
-report_worst_slack -min
 
 # Cells as they stand, so that only the nets of changed cells are routed again
 array unset before
@@ -29,22 +44,34 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Repair
+# Nets that repair changes are timed on estimates until they are routed, which
+# the 20 ps margins cover. The tool layer adds its own options through
+# ECO_REPAIR_OPTIONS: hold repair stops at the margin, and neither the clock tree
+# nor the cells that stay are moved.
+set repair_options {}
+if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
+  set repair_options $::env(ECO_REPAIR_OPTIONS)
+}
+source $platform_dir/setRC.tcl
+file mkdir $results/reports
 remove_fillers
 global_route -start_incremental
-# Setup only: sign-off met hold at every corner, and this session's hold view of the
-# SRAM data inputs reads 0.4 ns worse than sign-off's, so hold repair would only add buffers.
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal {*}$repair_options
+eco_summary repaired
 detailed_placement
 check_placement -verbose
 
 # Nets of new, resized or moved cells lose their wires
 set rerouted 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[info exists before($name)] && $before($name) eq $now} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -57,7 +84,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: wires of $rerouted nets removed for routing"
+puts "ECO: $changed cells new, resized or moved; wires of $rerouted nets removed for routing"
 global_connect
 global_route -end_incremental
 

@@ -5,13 +5,14 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-# The routed database, or the one that a timing ECO left
-set source route
+# The database that the timing ECO left
+set source eco
 if {[info exists ::env(FINISH_FROM)]} {
   set source $::env(FINISH_FROM)
 }
 read_db $results/$source.odb
 set ::clock_tree_built 1
+read_scene_parasitics $results/parasitics/$source
 read_modes $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -29,7 +30,9 @@ write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# Finishing changes no wire, so the parasitics that were extracted from the ECO
+# stage's DEF stand for the final layout.
+read_scene_parasitics $results/parasitics/$source
 stage_reports final
 
 # Utilization
