@@ -87,11 +87,18 @@ Not checked
 -----------
 
 Which copy is the more accurate characterization was not judged: the project follows the copy that
-sign-off uses. The scan shift models are now written from the platform's slow Liberty, whose pin
-functions equal the kit's, and the latency simulation runs on the kit's Verilog cell models as before.
-Neither simulation was rerun here. The layouts that were signed off in the first pass came from the
-kit's synthesis, so the closure run will be the first to carry the platform's netlist through
-sign-off. The equivalence check reads the synthesis Liberty too and was not rerun.
+sign-off uses. ``make equiv`` reads the synthesis Liberty too, and on the placed partition of run
+strip_2 (commit 5e805b4, see the record utilization) it passed with the platform's copy:
+
+.. code-block:: none
+
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The scan shift models are now written from the platform's slow Liberty, whose pin functions equal the
+kit's, and they come out identical to those written from the kit's copy. Neither the scan shift nor the latency simulation (which
+runs on the kit's Verilog cell models) was rerun here. The layouts that were signed off in the first
+pass came from the kit's synthesis, so the closure run will be the first to carry the platform's
+netlist through sign-off.
 
 To repeat the comparison::
 
