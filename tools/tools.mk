@@ -25,10 +25,10 @@ grep -h 'FLOW-040' $(2)/synth.log
 endef
 
 # Timing ECO: options of laypnr's own repair_timing, which flow/common/eco.tcl appends.
-# Without -hold_missed_only, hold repair also pads ends above the margin: on the
-# tightened das_band of run eco_timing_2 it put in 88 hold buffers instead of 8
-# and took 0.1 ns of shift setup. -skip_cell_moves keeps the clock tree and the
-# cells that are not repaired where they stand.
+# -hold_missed_only stops hold repair at the margin, and -skip_cell_moves keeps the
+# clock tree and the cells that are not repaired where they stand. Without both, the
+# tightened das_band of run eco_timing_2 got 88 hold buffers instead of 8 and lost
+# 0.1 ns of shift setup.
 PNR_ECO_REPAIR := -hold_missed_only -skip_cell_moves
 
 # Simulation: the scripts in tests/ call $(SIM_RUN) $(SIM_TOP) TOP $(SIM_ARGS) FILES.f +plusargs
