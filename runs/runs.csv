@@ -29,3 +29,7 @@ das_band_signoff_4,2026-12-20,cd0537a,das_band,signoff,0.065,0.00,0.022,,0,46899
 das_top_route_6,2026-12-20,cd0537a,das_top,final,1.176,0.00,0.086,0,0,288016,56.4,das_top_signoff_1.rst
 flat_1,2026-12-20,cd0537a,das_top+4 das_band,flat,0.065,0.00,0.008,,,,,flat_1.rst
 das_top_signoff_4,2026-12-20,cd0537a,das_top,signoff,1.176,0.00,0.086,,0,287740,56.4,das_top_signoff_4.rst
+eco_timing_1,2026-12-20,cd0537a+d4a6823,das_band,eco,0.065,0.00,0.022,,,468990,61.1,eco_timing_1.rst
+eco_timing_2,2026-12-20,cd0537a+d4a6823,das_band,eco,0.028,0.00,0.020,,0,469066,61.1,eco_timing_1.rst
+eco_timing_2_signoff,2026-12-20,cd0537a+d4a6823,das_band,signoff,0.128,0.00,0.070,,,469066,61.1,eco_timing_1.rst
+eco_timing_3,2026-12-20,cd0537a+d4a6823,das_top,eco,1.174,0.00,0.086,,,287740,56.3,eco_timing_1.rst
