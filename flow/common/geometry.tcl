@@ -49,8 +49,8 @@ proc placed_cell_area {block {scan 1}} {
 }
 
 # Cell area of another level's netlist, read from its file, with flops as their
-# scan twins; hardened blocks named in skip count nothing
-proc netlist_cell_area {path skip} {
+# scan twins when scan is true; hardened blocks named in skip count nothing
+proc netlist_cell_area {path skip {scan 1}} {
   set db [ord::get_db]
   set stream [open $path r]
   set area 0.0
@@ -67,7 +67,7 @@ proc netlist_cell_area {path skip} {
       error "$path instantiates $name, which no LEF read here holds"
     }
     if {![$master isBlock]} {
-      set area [expr {$area + [master_area $master 1]}]
+      set area [expr {$area + [master_area $master $scan]}]
     }
   }
   close $stream
@@ -86,8 +86,8 @@ proc top_region_width {cell_area sram_width sram_height height} {
 }
 
 # Core utilization as the flow defines it: the cell area of the netlist that
-# enters the floorplan over the area of the free rows. The outline is sized with
-# every flop counted as its scan twin, which the second figure shows.
+# enters the floorplan over the area of the free rows. The second figure counts
+# every flop as the scan twin that the next stage swaps in.
 proc report_core_utilization {block cell_area scan_area} {
   set dbu [$block getDbUnitsPerMicron]
   set row_area 0.0

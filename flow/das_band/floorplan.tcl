@@ -73,18 +73,19 @@ set slot_count [llength $slots]
 # Core area
 # The core holds the cells at the target utilization plus the two SRAM rows with
 # their halos: core = cells / 0.56 + 2 x (834 um + 2 halos) x (SRAM height + halo).
-# Cells count as the scan stage will leave them, every flop as its scan twin.
+# Cells count as synthesis left them, as the flow's core utilization counts them;
+# the scan flop swap, the tree and repair come on top.
 set netlist_area [placed_cell_area $block 0]
 set cell_area [placed_cell_area $block]
 set macro_area [expr {2 * $sram_span * ($sram_height + $halo_y)}]
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+set core_area [expr {$netlist_area / $target_utilization + $macro_area}]
 
 # Top region
 # The strip also holds the top's region, whose width follows from the top's own
 # cells, read from its netlist beside this one, and its two-port SRAMs. A change
 # of the top's logic can therefore move the partition's outline.
 set top_netlist [file dirname $results]/das_top/synth.v
-set top_cell_area [netlist_cell_area $top_netlist das_band]
+set top_cell_area [netlist_cell_area $top_netlist das_band 0]
 set top_sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
 set top_sram_width [expr {double([$top_sram getWidth]) / $dbu}]
 set top_sram_height [expr {double([$top_sram getHeight]) / $dbu}]

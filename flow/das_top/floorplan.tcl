@@ -62,7 +62,7 @@ set sram_span [expr {2 * $sram_width + 2 * $halo_x}]
 # east edge and its pins, so no strip is kept east of the SRAMs.
 set netlist_area [placed_cell_area $block 0]
 set cell_area [placed_cell_area $block]
-set region_width [top_region_width $cell_area $sram_width $sram_height $copy_height]
+set region_width [top_region_width $netlist_area $sram_width $sram_height $copy_height]
 
 set copies_width [expr {4 * ($copy_width + $channel)}]
 set core_width [expr {$west_margin + $copies_width + $region_width}]
