@@ -207,7 +207,7 @@ band: ``first`` reference beat and bin 0 read     a beat that reaches the input 
 band: single mark before any switch mark          the band has no decimation grid yet and gives no bins for that shot
 U store: prefetch and a waiting write of one bin  the prefetch takes the waiting value, from the lane's own write register or
                                                   another lane's
-top: new ``W[k]`` and band k's last old results  the new value is taken at the announcement of band k's switch shot, so results of
+top: new ``W[k]`` and band k's last old results   the new value is taken at the announcement of band k's switch shot, so results of
                                                   its old shot that are still on the way use the old value
 U store: two bands on one bin                     results of one bin reach the top at least 12 clocks apart in band order, so
                                                   each update reads the one before it

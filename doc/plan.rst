@@ -90,6 +90,69 @@ top_ring   ring entry and exit registers,
            band shadows
 ========== ==============================
 
+Size
+~~~~
+
+Cells are counted as the sign-off command counts logic cells: every standard cell of the synthesized
+netlist except buffers and ties, with SRAMs and copies aside. The first synthesis came to 23,483 logic
+cells in the partition and 11,311 in the top, against the estimates of 17,000 and 13,000. The present
+design has 23,078 and 14,088, so the planned size is:
+
+================================= ============== ===================
+figure                            estimate       planned
+================================= ============== ===================
+partition, logic cells            17,000         23,100
+top's own logic, logic cells      13,000         14,100
+unique logic cells                30,000         37,200
+placed cells, whole block         81,000         132,000
+================================= ============== ===================
+
+Placed cells include scan, the clock tree, repair buffers, ties and diodes, and leave out fill. A copy
+places 28,492 cells and the top 18,109 (runs ``das_band_route_7`` and ``das_top_route_7``).
+
+The partition misses its estimate even with the shortest compensation filter (15 taps), because most of
+its cells sit in arithmetic that takes two samples per clock:
+
+============= ======= ======= =============================================================
+unit          cells   logic   reason
+============= ======= ======= =============================================================
+band_cic      6,182   5,997   five integrators for I and for Q, each adding both samples of
+                              a pair in every clock at 27 bits, skewed by a register per
+                              stage, and five combs
+band_cordic   5,367   5,323   16 iterations in 8 stages on 26-bit x and y and a 16-bit z,
+                              taking a sample in every clock
+band_comp_fir 5,133   5,012   15 taps for I and Q, a pipelined multiply-add with constant
+                              coefficients and the delay line of both channels
+band_nco_mix  4,352   4,075   the phase of both samples of a pair, table lookups for cosine
+                              and minus sine, and four 12 x 12 products
+band_ring     1,246   1,137   ring node, configuration registers and the commit crossing
+others        1,897   1,534   phase store control, realignment, result lanes, input
+                              registers, reset synchronizers
+total         24,177  23,078
+============= ======= ======= =============================================================
+
+The four data path units take 20,400 logic cells, 88% of the partition. The filter length is the only
+parameter left, and 15 taps is its lower end, so the sample rate and the CORDIC's pipeline fix the
+partition's size.
+
+The top was under its estimate in the first synthesis. The loop's own-step correction and the stagger
+weights then added about 2,800 logic cells, 800 in ``top_front`` and 1,900 in ``top_loop``:
+
+============= ======= ======= =============================================================
+unit          cells   logic   reason
+============= ======= ======= =============================================================
+top_front     6,296   6,057   configuration check in three stages over the four bands' bin
+                              timing and the running set, the stagger weights' divider, and
+                              the launch generator
+top_loop      4,399   4,214   four lanes with prefetch and write registers, the U update and
+                              the offset estimators with the W[k] x dphi correction
+top_ring      3,106   2,843   the top's registers, the band shadows and the commit crossing
+top_stream    580     524     interleaving and output registers
+top_merge     311     311     lane registers and bin counters
+others        199     139     reset synchronizers and port logic
+total         14,891  14,088
+============= ======= ======= =============================================================
+
 Interfaces
 ----------
 
@@ -434,11 +497,30 @@ copy sees the same latency.
 Floorplan
 ---------
 
-The die is a strip of 5184.0 x 1062.2 um (4.9:1). From west to east it holds a margin of 43.2 um for the
-ring and scan turn-back and band 0's result ties, the four copies with channels of 19.2 um between them,
-a channel of 19.2 um, the top's region of 820.8 um and all pins on the east edge. Channels hold no cells.
-All copies sit in orientation R0, so every west in-lane faces its neighbour's east out-lane at the same
-height.
+The die is a 5:1 strip of 5039.04 x 1005.48 um (5.012:1), set by the package cavity. From west to east it
+holds a margin of 38.4 um for the ring and scan turn-back and band 0's result ties, the four copies with
+channels of 19.2 um between them, a channel of 19.2 um, the top's region of 830.4 um and all pins on the
+east edge, inside a margin of 4.8 um across and one row along. Channels hold no cells. All copies sit in
+orientation R0, so every west in-lane faces its neighbour's east out-lane at the same height. The
+floorplan check holds the placed top to 5:1 within 0.5%.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the flow's core utilization: the cell area of the netlist that enters the floorplan, as
+synthesis left it, over the area of the free rows. Both levels are sized to 56%. The scan flop swap, the
+clock tree, repair and the diodes at the input pins add cells after that, so the rows fill further:
+
+======== ================ ================ ======== ========
+level    core utilization with scan flops  placed   routed
+======== ================ ================ ======== ========
+das_band 56.3%            64.3%            67.8%    70.5%
+das_top  55.2%            64.8%            68.8%    71.0%
+======== ================ ================ ======== ========
+
+The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
+cells`` and ``Final: cells``) of runs ``das_band_route_7`` and ``das_top_route_7``. The top stays under 56%
+because its region is rounded up to whole sites and is never narrower than its SRAM rows.
 
 Partition
 ~~~~~~~~~
@@ -449,9 +531,23 @@ The partition's core follows from its cells at the utilization target:
 
    A_{core} = \frac{A_{cells}}{0.56} + 2 \, (2 w_{SRAM} + 2 h_x)(h_{SRAM} + h_y)
 
-with the cells counted after the scan flop swap (431,270 um2 at the first synthesis with 15 taps), the
-SRAM's 416.64 x 191.34 um and halos of 4.8 um across and 3.78 um along the rows. This gives a core of
-1051.2 x 1047.1 um and a die of 1060.8 x 1054.6 um.
+with the SRAM's 416.64 x 191.34 um and halos of 4.8 um across and 3.78 um along the rows. Its shape comes
+from the strip. With a core of ``n`` rows of 3.78 um, the core is ``A_core / (3.78 n)`` wide, rounded up to
+a site, and the die adds a margin of 4.8 um across and one row along. The strip is then
+
+.. math::
+
+   W_{strip} = 2 m_x + w + 4 \, (W + c) + W_t, \qquad H_{strip} = H + 2 m
+
+where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78 um the top's margins, ``w``
+= 38.4 um the west margin, ``c`` = 19.2 um the channel and ``W_t`` the top's region. The partition takes
+the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
+about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
+
+At the present synthesis the cells take 376,450 um2 and the core 1,001,159 um2. With 262 rows the core is
+990.36 um high and 1011.36 um wide, the die 1020.96 x 997.92 um (1.019 mm2), and with the top's region the
+strip comes to 5.012:1. The partition's floorplan reads the top's netlist for that, so a change of the top's
+logic can move the partition's outline by a row.
 
 Two SRAMs sit along the north edge in R0 with their pins facing south, and two along the south edge in MX
 with their pins facing north, flush with the west and outer core edges. ``band_phase`` is placed between
@@ -467,9 +563,10 @@ Top
 ~~~
 
 The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
-region, with their pins facing the logic between them. Two SRAMs side by side are 805 um wide, which
-sets the region's width. The top routes signals up to TopMetal1, and TopMetal2 carries only the supply
-straps, which land on every copy's TopMetal1 straps.
+region, with their pins facing the logic between them. The region holds the top's own cells at 56% and
+its two SRAM rows with their halos over the copies' height, and is never narrower than two SRAMs side by
+side (814.8 um with halos). Its 259,904 um2 of cells give 830.4 um. The top routes signals up to
+TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
 
 Clocking
 ~~~~~~~~
