@@ -380,7 +380,8 @@ def all_cases():
         ], shots=12, event_shot=1, watchdog=60000),
         # one bin, every distance at 12 clocks including the wrap
         Case("min_stagger", [(ACCEPT, 0, config(1, 12, width=4))], shots=40),
-        # refusals, one rule each, while shots run; then a legal set. From shot 14 a switch that would
+        # refusals, one rule each, while shots run (band 2 ahead of band 1 at shot 9, so that its weight
+        # saturates); then a legal set. From shot 14 a switch that would
         # launch band 1 while its running strobe is still high is refused, and the same offsets pass once a
         # narrower strobe runs. Band 0's range zero of 24 keeps the first of these 12 clocks clear of the
         # wrap from the set before.
@@ -394,17 +395,20 @@ def all_cases():
             (REFUSE, 6, config(32, 100, width=0, offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))),
             (REFUSE, 7, config(32, 100, offsets=(12, 24, 160))),
             (REFUSE, 8, config(32, 100, offsets=(112, 124, 400), range_zero=(200, 0, 0, 0))),
+            (REFUSE, 9, config(32, 100, offsets=(112, 100, 399), range_zero=(200, 0, 0, 0))),
             (ACCEPT, 11, config(32, 100, offsets=(112, 124, 399), range_zero=(30, 0, 0, 0))),
             (ACCEPT, 14, config(8, 100, offsets=(300, 320, 340), width=255, range_zero=(24, 0, 0, 0))),
             (REFUSE, 16, config(8, 100, offsets=(12, 320, 340), width=255)),
             (ACCEPT, 18, config(8, 100, offsets=(300, 320, 340), width=100, range_zero=(24, 0, 0, 0))),
             (ACCEPT, 20, config(8, 100, offsets=(12, 320, 340), width=100)),
         ], shots=23),
-        # 1000 bins back to back; bands given 2000 bins while the top's part is refused
+        # 1000 bins back to back; bands given 2000 bins while the top's part is refused; then 1500 bins,
+        # whose last bin number has bit 10 set
         Case("bins1000", [
             (ACCEPT, 0, config(1000, 1011)),
             (REFUSE, 0, config(2000, 2050, offsets=(8, 16, 24))),
-        ], shots=2),
+            (ACCEPT, 2, config(1500, 1508)),
+        ], shots=4),
         # 2048 bins: periods of 8192, 8196 and 8216 clocks are refused, 8220 runs back to back
         Case("bins2048", [
             (REFUSE, -1, config(2048, 2048)),
@@ -412,8 +416,9 @@ def all_cases():
             (REFUSE, -1, config(2048, 2054)),
             (ACCEPT, 0, config(2048, 2055)),
         ], shots=2),
-        # a shot period of 8624 clocks
-        Case("period8624", [(ACCEPT, 0, config(64, 2156, offsets=(100, 200, 300), range_zero=(10, 30, 50, 70)))],
+        # a shot period of 8624 clocks; odd range zeros in bands 1 and 3 put their decimation instants on
+        # the earlier sample of a pair
+        Case("period8624", [(ACCEPT, 0, config(64, 2156, offsets=(100, 200, 300), range_zero=(10, 31, 50, 71)))],
              shots=3),
         # stagger from 12 to 13 clocks at shot 3, then 96 bins instead of 64 at shot 6 and 104 at shot 9,
         # the last one 3 samples before the next launch, so that bins of the old shot are still in the
