@@ -33,3 +33,7 @@ eco_timing_1,2026-12-20,cd0537a+d4a6823,das_band,eco,0.065,0.00,0.022,,,468990,6
 eco_timing_2,2026-12-20,cd0537a+d4a6823,das_band,eco,0.028,0.00,0.020,,0,469066,61.1,eco_timing_1.rst
 eco_timing_2_signoff,2026-12-20,cd0537a+d4a6823,das_band,signoff,0.128,0.00,0.070,,,469066,61.1,eco_timing_1.rst
 eco_timing_3,2026-12-20,cd0537a+d4a6823,das_top,eco,1.174,0.00,0.086,,,287740,56.3,eco_timing_1.rst
+das_band_bench_1,2026-12-20,a48265a,das_band,bench,,,,,,,,bench_drift_1.rst
+das_top_bench_1,2026-12-20,a48265a,das_top,bench,,,,,,,,bench_drift_1.rst
+das_band_bench_2,2026-12-20,71a43a6,das_band,bench,,,,,,,,bench_drift_1.rst
+das_top_bench_2,2026-12-20,71a43a6,das_top,bench,,,,,,,,bench_drift_1.rst
