@@ -3,7 +3,7 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who took no part in it and worked
 concrete cases through it. A second set of cases, found by reading the plan and the requirements, followed
-later. Each finding below was checked against the plan and the kit's data, and the specification carries
+later, and so did a review of the first signed-off design and of the change that it led to. Each finding below was checked against the plan and the kit's data, and the specification carries
 its fix. The last column names the testbench run (``+test=NAME`` of the top-level testbench), the project
 script or the sign-off check that covers it.
 
@@ -45,6 +45,9 @@ R10  Two 512x32 SRAMs side by side (833 um) did not fit the west  low      SRAM 
 Second review
 -------------
 
+A second set of cases came from reading the plan and the requirements once the first design was
+specified.
+
 ==== ============================================================ ======== ==================================================== ====================================
 id   failing case                                                 severity fix                                                  covered by
 ==== ============================================================ ======== ==================================================== ====================================
@@ -52,27 +55,27 @@ S1   With N_BINS = 2048 and back-to-back shots (P = 8192), an     high     The a
      announcement 8 clocks before bin 0 falls on bin 2046's beat,          on a bin's beat, and only bin 0's beat restarts the
      and it also restarted the top's bin counter, so bin 2047 was          top's bin counter.
      misnumbered.
-S2   The stagger check ignored range zero: a 12-clock stagger     igh T    he check compares the bands' bin 0 times, range zero un ``refused``
-     with range zero    h of 220 and 200 samples puts the bands'           included,   r and the top keeps shadows of every
-     bin 0 only 2 clocks apart, so references come late and U              band's range zero.
-     updates are lost.
-S3   A change of the top's stagger alone moved band 1's launch    igh E    very accepted set, the top's alone included, is      un ``switches``
-     phase while its   h decimation phase stayed, so bin 0 moved           applied with     r switch marks; a band sets its
-     by 2 or 6 samples with ``dok`` = 1.                                   decimation phase and clears its flags at a switch
+S2   The stagger check ignored range zero: a 12-clock stagger     high     The check compares the bands' bin 0 times, range     run ``refused``
+     with range zeros of 220 and 200 samples puts the bands' bin           zero included, and the top keeps shadows of every
+     0 only 2 clocks apart, so references come late and U updates          band's range zero.
+     are lost.
+S3   A change of the top's stagger alone moved band 1's launch    high     Every accepted set, the top's alone included, is     run ``switches``
+     phase while its decimation phase stayed, so bin 0 moved by 2          applied with switch marks; a band sets its
+     or 6 samples with ``dok`` = 1.                                        decimation phase and clears its flags at a switch
                                                                            mark.
-S4   Bands took a new N_BINS at their own commit while the top    edium B  ands hold a committed set as pending and apply it    un ``refused``
-     refused its part, m so shots were cut short or overlapped.            only at a      r switch mark, which the top sends
-                                                                           only for an accepted set.
-S5   ``ring_rst_n`` just before the core's capture let the        edium T  he core keeps a capture only if the synchronized     un ``ring_rst``
-     synchronized request  m stay high for two more edges, so the          request is      r still high three cycles later.
+S4   Bands took a new N_BINS at their own commit while the top    medium   Bands hold a committed set as pending and apply it   run ``refused``
+     refused its part, so shots were cut short or overlapped.              only at a switch mark, which the top sends only for
+                                                                           an accepted set.
+S5   ``ring_rst_n`` just before the core's capture let the        medium   The core keeps a capture only if the synchronized    run ``ring_rst``
+     synchronized request stay high for two more edges, so the             request is still high three cycles later.
      core took a torn set.
 ==== ============================================================ ======== ==================================================== ====================================
 
 Found while specifying
 ----------------------
 
-The model and the unit benches showed these cases while the specification was written. The
-specification carries each fix.
+The model and the unit benches showed these cases while the specification was written. The specification
+carries each fix.
 
 ==== ============================================================ ======== ==================================================== ====================================
 id   failing case                                                 severity fix                                                  covered by
@@ -80,13 +83,73 @@ id   failing case                                                 severity fix  
 F1   With the first reset values (2048 bins, P = 8224 clocks) the high     Every band's last bin must fall before its next      run ``bins2048`` (8192, 8196 and
      last bins of every shot fell after the next launch, so a              launch, which also bounds range zero; SHOT_PERIOD    8216 clocks refused, 8220 back to
      switch mark cut them.                                                 resets to 2064.                                      back)
-F2   A legal switch that lowers an offset restarts a band while   edium W  hile shots run, each band's last running bin must    un ``refused`` (record 3 and 7 of
-     its running      m shot still has bins to come.                       fall before    r its first new launch.               the case)
-F3   A switch that lowers an offset can launch a band while its   ow W     hile shots run, each band's running strobe must have un ``strobe_switch``
-     running strobe   l is high, so the strobe shows no new                fallen      r before its first new launch.
-     rising edge.
-F4   Across a switch the new band 0 can overtake the running band igh W    hile shots run, the new band 0's bin 0 must follow   un ``refused`` (record 7)
-     3 on a bin,    h so U updates arrive out of order or in one           the running   r band 3's by at least 12 clocks.
+F2   A legal switch that lowers an offset restarts a band while   medium   While shots run, each band's last running bin must   run ``refused`` (records 3 and 7 of
+     its running shot still has bins to come.                              fall before its first new launch.                    the case)
+F3   A switch that lowers an offset can launch a band while its   low      While shots run, each band's running strobe must     run ``refused`` (its sets from shot
+     running strobe is high, so the strobe shows no new rising             have fallen before its first new launch.             14 on)
+     edge.
+F4   Across a switch the new band 0 can overtake the running band high     While shots run, the new band 0's bin 0 must follow  run ``refused`` (record 7)
+     3 on a bin, so U updates arrive out of order or in one                the running band 3's by at least 12 clocks.
      clock.
 ==== ============================================================ ======== ==================================================== ====================================
 
+Review of the first sign-off
+----------------------------
+
+Reading the first signed-off design against the requirements found these. Each fix went through the
+whole flow again at both levels.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+C1   ``dphi`` and ``dok`` reached no output, because the loop     medium   The loop learns each offset from the cross-band step run ``drift``; mutants with it in
+     used only ``xphi`` and ``xok``, so the previous-shot half of          less ``W[k] * dphi / 256``, from live results only   (28 of 30 and 29 of 30); the mask
+     every band SRAM word served nothing, and a mutant in its bit          (specification, Own-step correction), with the       mutant of the top's draw sits in
+     mask survived.                                                        review S9 below.                                     band 0, whose own step the loop
+                                                                                                                                never uses (README, Known
+                                                                                                                                weaknesses)
+C2   The assembled block was 5184 x 1062 um, 4.88:1, against the  medium   The partition's height and width come from the strip floorplan check on the placed top
+     cavity's 5:1, because the partition was made square.                  on the row grid, the top's margins and region        (5.012:1 in run ``das_top_route_7``;
+                                                                           included, and the top follows.                       seen failing at 4.881:1 on the
+                                                                                                                                square partition)
+C3   The outline counted every flop as its scan twin, so the      low      Both levels are sized on the netlist as synthesized, floorplan, placement and final logs
+     synthesized netlist filled only 49.3% of the partition's              as the flow defines core utilization, with the       of runs ``das_band_route_7`` and
+     rows and 47.0% of the top's, and utilization was reported             placed and routed figures beside it; the             ``das_top_route_7`` (56.3% and
+     only as placed and routed figures.                                    specification gives the planned size per unit.       55.2%)
+C4   The timing ECO stage read hold into the SRAM data inputs 0.4 medium   The stage extracts every corner with sign-off's      run record ``eco_timing_1`` (within
+     ns worse than sign-off, because its shift-mode scenes had no          rules, reads each file into every scene of its       1 ps of sign-off in every corner and
+     wires, so it repaired setup only.                                     corner, repairs setup and hold, and leaves a         mode)
+                                                                           database that meets timing unchanged.
+C5   Synthesis read the kit's standard-cell Liberty while layout, low      Every stage reads the platform's standard-cell views run record ``cell_views``;
+     sign-off and flat timing read the flow platform's copy,               and the kit's SRAM views, as sign-off does.          equivalence of the placed partition
+     whose pin capacitance ranges differ on 394 of 412 pins.                                                                    on the platform's views
+==== ============================================================ ======== ==================================================== ====================================
+
+Review of the own-step correction
+---------------------------------
+
+The change of the loop (C1) was reviewed in the same way before it was specified, by a reviewer who had
+no part in it and read the requirements, the plan and the signed-off specification.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+S9-1 A disabled band left later bands live on a broken chain:     high     A reference beat to band 1, 2 or 3 carries ``first`` run ``disabled`` (band 1, then band
+     with band 1 disabled on a static fiber, band 3 settled live           = 1 on bin 0 only from a live result, and the one to 3 disabled); model tests of both
+     0.6 turn away from band 0, and with band 3 disabled, bands 1          band 0 always; a restart beat from each announcement cases
+     and 2 formed a loop with no anchor.                                   keeps the reference bins numbered.
+S9-2 The 5:1 equation left out the top's north and south margins, medium   The equation counts the margins, and the partition   floorplan check on the placed top
+     which gives 4.964:1, and neither 276 nor 277 rows came                takes the row count that brings the strip nearest    (5.012:1)
+     within 0.5%.                                                          5:1.
+S9-3 Once the own step aliases, the correction is worse than      low      Results with an own step of a quarter turn or more   run ``drift`` (its fast ramp leaves
+     none: 0.6 turn per period gives an own step of -0.4 turn and          leave the estimate alone; the specification states   every estimate still); model test of
+     a residual of 0.25 turn per band, and the stream runs                 the range in which the correction holds.             the ramp
+     backwards, live.
+S9-4 In the first shot with ``dok`` = 1 after a switch, bins 0 to low      ``dok`` is 0 in the switch shot and in the shot      runs ``switches`` and ``drift``
+     10 compared against the filter's restart transient, which             after it.                                            against the model
+     moved the estimate by about 350 LSB after every switch and
+     reset.
+S9-5 With the reset configuration every ``W[k]`` is 0, so the     low      The bench includes a wide-stagger drift case with W  mutant runs of both levels with run
+     previous-shot path reaches no port, and its mutants survive           = 64, 76 and 51.                                     ``drift`` in
+     any bench that runs only that configuration.
+==== ============================================================ ======== ==================================================== ====================================
