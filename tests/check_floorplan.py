@@ -10,7 +10,7 @@ import sys
 TARGET_UTILIZATION = 0.56
 STRIP_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.005
-UTILIZATION_BAND = (0.52, 0.62)
+UTILIZATION_BAND = (0.54, 0.58)
 HALO_UM = (4.80, 3.78)
 MAX_CHANNEL_UM = 30.0
 SCAN_CHAINS = 8
@@ -100,21 +100,27 @@ def placed_box(component, sizes):
     return x, y, x + width, y + height
 
 
-def check_utilization(check, level, components, sizes, classes, rows, units, die):
-    row_area = 0.0
-    for x, y, count_x, count_y, step_x, step_y in rows:
-        row_area += int(count_x) * int(step_x) / units * 3.78 * int(count_y)
-    cell_area = 0.0
-    for name, (master, x, y, orient) in components.items():
+def cell_area_of(components, sizes, classes):
+    area = 0.0
+    for master, x, y, orient in components.values():
         if classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             width, height = sizes[master]
-            cell_area += width * height
+            area += width * height
+    return area
+
+
+def check_utilization(check, level, netlist_components, components, sizes, classes, rows, units):
+    """Core utilization as the flow defines it: the netlist that enters the floorplan over the free rows.
+    The placed figure, with scan flops, tree and repair, is shown beside it."""
+    row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 * int(r[3]) for r in rows)
     if level == "das_top":
         row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 for r in rows)
-    utilization = cell_area / row_area if row_area else 0.0
+    utilization = cell_area_of(netlist_components, sizes, classes) / row_area if row_area else 0.0
+    placed = cell_area_of(components, sizes, classes) / row_area if row_area else 0.0
     low, high = UTILIZATION_BAND
     check.expect(low <= utilization <= high,
-                 f"utilization {utilization:.3f} of the rows lies in {low:.2f} to {high:.2f} (target {TARGET_UTILIZATION})")
+                 f"core utilization {utilization:.3f} of the rows lies in {low:.2f} to {high:.2f} "
+                 f"(target {TARGET_UTILIZATION}; placed {placed:.3f})")
 
 
 def check_outline(check, level, die):
@@ -318,6 +324,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", help="the netlist as it enters the floorplan (default: floorplan.def "
+                        "beside --def)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--no-chains", action="store_true")
@@ -325,7 +333,9 @@ def main():
 
     sizes, classes = read_lef_sizes(args.lef)
     units, die, components, pins, nets, rows = read_def(args.def_file)
-    unknown = {c[0] for c in components.values()} - set(sizes)
+    floorplan_def = args.floorplan_def or str(pathlib.Path(args.def_file).with_name("floorplan.def"))
+    netlist_components = read_def(floorplan_def)[2]
+    unknown = {c[0] for c in list(components.values()) + list(netlist_components.values())} - set(sizes)
     check = Checker()
     check.expect(not unknown, f"every master has a LEF size ({sorted(unknown)[:4]})")
     if unknown:
@@ -333,7 +343,7 @@ def main():
         print("FLOORPLAN FAIL")
         return 1
     check_outline(check, args.level, die)
-    check_utilization(check, args.level, components, sizes, classes, rows, units, die)
+    check_utilization(check, args.level, netlist_components, components, sizes, classes, rows, units)
     check_keepouts(check, components, sizes, classes)
     check_pins(check, args.level, pins, die)
     check_macros(check, args.level, components, sizes, classes, die)
