@@ -5,8 +5,8 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 
-# Every run is pinned to four threads
-THREADS := 4
+# Every run is pinned to eight threads, which the signed-off layouts were made with
+THREADS := 8
 
 # Synthesis
 # Usage: $(call synthesize,top,output folder,RTL files,extra words), writing synth.v,
