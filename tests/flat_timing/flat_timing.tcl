@@ -43,6 +43,7 @@ proc format_slack {slack} {
 
 set worst(setup) ""
 set worst(hold) ""
+set register_arrival {}
 set unannotated "?"
 set_thread_count 4
 
@@ -254,8 +255,144 @@ foreach clock {clk ring_clk} {
 }
 report_clock_latency -digits 3 > $out/clocks.rpt
 
+# Clock insertion delay at the registers of each level
+# A register's arrival is taken midway between its early and late arrival, as the
+# port budgets count it, so the 5% derates cancel. SRAMs are listed apart from the
+# flops.
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+set levels [concat top $copies]
+set insertion $out/insertion.rpt
+set file [open $insertion w]
+puts $file "Clock arrival at register clock pins, midway between early and late, in ns"
+close $file
+proc insertion_line {text} {
+  note $text
+  set file [open $::insertion a]
+  puts $file $text
+  close $file
+}
+proc spread_line {label arrivals} {
+  set count [llength $arrivals]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  format "%-28s %6d %8.3f %8.3f %8.3f %8.3f" $label $count $low \
+    [expr {[tcl::mathop::+ {*}$arrivals] / $count}] $high [expr {$high - $low}]
+}
+insertion_line [format "%-28s %6s %8s %8s %8s %8s" "clock, level, kind" count min mean max spread]
+foreach clock {clk ring_clk} {
+  foreach level $levels {
+    set arrivals($clock,$level,flops) {}
+    set arrivals($clock,$level,SRAMs) {}
+  }
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set level [expr {[regexp {^(u_band\d)/} $name -> copy] ? $copy : "top"}]
+    set kind [expr {[get_property $cell ref_name] in $srams ? "SRAMs" : "flops"}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      continue
+    }
+    set mid [expr {($early + $late) / 2.0}]
+    lappend arrivals($clock,$level,$kind) $mid
+    dict set register_arrival $name [list $clock $mid]
+  }
+  foreach level $levels {
+    if {![llength $arrivals($clock,$level,flops)]} {
+      fail "no $clock flops with an arrival in $level"
+      continue
+    }
+    foreach kind {flops SRAMs} {
+      if {[llength $arrivals($clock,$level,$kind)]} {
+        insertion_line [spread_line "$clock $level $kind" $arrivals($clock,$level,$kind)]
+      }
+    }
+  }
+}
+
+# Pass-through and the copy's tree
+# The step is the rise of the late arrival from band k+1's clock pin to band k's. The
+# copy's tree is its flops' mean arrival less the midway arrival at its clock pin.
+insertion_line [format "%-28s %8s %8s %8s" "clock, copy" "at pin" "step" "tree"]
+foreach clock {clk ring_clk} {
+  set east ""
+  foreach copy [lreverse $copies] {
+    set pin [get_pins $copy/$clock]
+    set late [get_property $pin arrival_max_rise]
+    set mid [expr {([get_property $pin arrival_min_rise] + $late) / 2.0}]
+    set flops $arrivals($clock,$copy,flops)
+    if {![llength $flops]} {
+      continue
+    }
+    set tree [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - $mid}]
+    insertion_line [format "%-28s %8.3f %8s %8.3f" "$clock $copy" $mid \
+      [expr {$east eq "" ? "-" : [format %.3f [expr {$late - $east}]]}] $tree]
+    set east $late
+  }
+}
+
+# Port registers
+# The registers that take the block's inputs are the ends of the timed paths from
+# them, and those that drive its outputs are the starts of the paths to them, up to
+# 100 paths an output. scan_in reaches band 0's first flops through the
+# feedthrough lanes of all four copies, and is left out of the top's spread.
+set port_groups {
+  adc     in  {adc_s0[*] adc_s1[*]}
+  ring    in  {ring_in[*]}
+  scan    in  {scan_in[*]}
+  stream  out {out_valid out_band[*] out_bin[*] out_phase[*]}
+  strobes out {launch_strobe[*]}
+  ring    out {ring_out[*]}
+  scan    out {scan_out[*]}
+}
+insertion_line [format "%-28s %6s %8s %8s %8s %8s" "port registers, clock" count min mean max spread]
+foreach clock {clk ring_clk} {
+  set port_arrivals($clock) {}
+}
+foreach {group direction names} $port_groups {
+  set ports [get_ports $names]
+  set registers {}
+  if {$direction eq "in"} {
+    foreach path_end [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      lappend registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+    }
+  } else {
+    set path_ends [find_timing_paths -to $ports -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint]
+    foreach path_end $path_ends {
+      set start [get_property $path_end startpoint]
+      if {![get_property $start is_port]} {
+        lappend registers [get_full_name [get_cells -of_objects $start]]
+      }
+    }
+  }
+  set by_clock {}
+  foreach name [lsort -unique $registers] {
+    if {[dict exists $register_arrival $name]} {
+      lassign [dict get $register_arrival $name] clock mid
+      dict lappend by_clock $clock $mid
+      if {![string match u_band* $name]} {
+        lappend port_arrivals($clock) $mid
+      }
+    }
+  }
+  if {![dict size $by_clock]} {
+    fail "no registers found on the $group ${direction}puts"
+    continue
+  }
+  dict for {clock mids} $by_clock {
+    insertion_line [spread_line "$group ${direction}puts $clock" $mids]
+  }
+}
+foreach clock {clk ring_clk} {
+  if {[llength $port_arrivals($clock)]} {
+    insertion_line [spread_line "top's port registers $clock" $port_arrivals($clock)]
+  }
+}
+
 # Report sections
-foreach section {annotation.rpt setup.rpt hold.rpt buses.rpt clocks.rpt} {
+foreach section {annotation.rpt setup.rpt hold.rpt buses.rpt clocks.rpt insertion.rpt} {
   if {![file exists $out/$section] || [file size $out/$section] == 0} {
     fail "report section $section missing"
   }

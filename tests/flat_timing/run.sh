@@ -14,7 +14,7 @@ CORNERS=${CORNERS:-slow fast}
 BUILD=${FLAT_BUILD:-$ROOT/build/flat_timing}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 export PDK_ROOT PLATFORM_DIR TOP_NETLIST BAND_NETLIST
-export TOP_SDC=$ROOT/constraints/das_top.sdc
+export TOP_SDC=${TOP_SDC:-$ROOT/constraints/das_top.sdc}
 export CLOCK_ARRIVAL_TCL=${CLOCK_ARRIVAL_TCL:-/opt/signoff/sdc.tcl}
 cd "$ROOT"
 mkdir -p "$BUILD"
