@@ -12,6 +12,26 @@ file mkdir $results/views
 # nothing of the top crosses a copy except through its pins.
 if {$::env(VIEW) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $results/views/das_band.lef
+} elseif {$::env(VIEW) eq "constraints"} {
+  # Constraints of one mode, with every value resolved, for the hand-off. The session
+  # loads the slow and the fast corner with the final stage's parasitics, so that the
+  # register that stands for the mean clock arrival is near the mean at both.
+  set ::clock_tree_built 1
+  read_scene_parasitics $results/parasitics/eco
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set sdc $results/views/das_band_$::env(TIMING_MODE).sdc
+  write_sdc -digits 6 $sdc
+
+  # write_sdc names the slow library in every driving cell, which a session at
+  # another corner cannot find, so the cell is left to be found by its name.
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
 } else {
   # Timing view of one corner, behind the tree and on extracted wires
   set ::clock_tree_built 1
