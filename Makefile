@@ -48,7 +48,6 @@ BAND_FINAL := $(addprefix $(BUILD)/das_band/final.,def gds v)
 TOP_FINAL := $(addprefix $(BUILD)/das_top/final.,def gds v)
 BAND_VIEWS := $(addprefix $(BUILD)/das_band/views/das_band,.lef _slow.lib _typ.lib _fast.lib)
 TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib _fast.lib)
-ASSEMBLED_GDS := $(BUILD)/das_top/assembled.gds
 
 -include flow/layout.mk
 
@@ -132,23 +131,84 @@ latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
 
 # Hand-off views
+# Every file comes from the databases of the last sign-off run: the levels' final
+# layouts, netlists and views, the parasitics that sign-off extracted, and each level's
+# constraints of each mode as written from its final database. The hand-off stops where
+# a level's GDS or DEF is not the one that its sign-off read. The top's GDS keeps the
+# copies as references to das_band, and the assembled GDS, built from those two files,
+# must equal the top's routed GDS cell by cell. MANIFEST is written last, so a hand-off
+# without one is incomplete.
 HANDOFF := $(BUILD)/handoff
-handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(ASSEMBLED_GDS)
+HANDOFF_LEVELS := das_band das_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(level)/report.json)
+
+# Constraints of a level in one mode, with the port delays resolved against its tree.
+# The committed SDC needs the sign-off helper and a mode variable, which an integrator lacks.
+define handoff_constraints
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) $(call layout_script,$(1),views) \
+    $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON)
+	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast")
+endef
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/views/$(level)_$(mode).sdc))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
+
+# Usage: $(call handoff_entry,file in the hand-off,what it was written from,what it holds)
+handoff_entry = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF)/sources.tsv
+
+handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(BUILD)/das_band/final.gds $(HANDOFF)/gds/das_band.gds
-	cp $(BUILD)/das_top/final.gds $(HANDOFF)/gds/das_top.gds
-	cp $(ASSEMBLED_GDS) $(HANDOFF)/gds/das_top_assembled.gds
-	cp $(filter %.lef,$(BAND_VIEWS) $(TOP_VIEWS)) $(HANDOFF)/lef/
-	cp $(filter %.lib,$(BAND_VIEWS) $(TOP_VIEWS)) $(HANDOFF)/lib/
-	cp $(BUILD)/das_band/final.v $(HANDOFF)/netlist/das_band.v
-	cp $(BUILD)/das_top/final.v $(HANDOFF)/netlist/das_top.v
-	for level in das_band das_top; do \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef) || exit 1; \
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist sdc $(addprefix spef/,$(HANDOFF_LEVELS)))
+	for level in $(HANDOFF_LEVELS); do \
+	  for layout in final.gds final.def; do \
+	    grep -q "$$(sha256sum < $(BUILD)/$$level/$$layout | cut -d' ' -f1)" $(BUILD)/signoff/$$level/report.json \
+	      || { echo "$(BUILD)/$$level/$$layout is not the layout that sign-off read"; exit 1; }; \
 	  done; \
 	done
-	cp $(BAND_SDC) $(TOP_SDC) $(HANDOFF)/sdc/
+
+	cp $(BUILD)/das_band/final.gds $(HANDOFF)/gds/das_band.gds
+	$(call handoff_entry,gds/das_band.gds,$(BUILD)/das_band/final.gds,das_band with the cell and SRAM layouts)
+	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(BUILD)/das_top/final.gds -rd top=das_top \
+	    -rd blocks=das_band -rd out=$(HANDOFF)/gds/das_top.gds
+	$(call handoff_entry,gds/das_top.gds,$(BUILD)/das_top/final.gds,das_top with its own cells and SRAMs; the copies reference das_band)
+	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=assembled -rd gds="$(HANDOFF)/gds/das_top.gds $(HANDOFF)/gds/das_band.gds" \
+	    -rd top=das_top -rd blocks=das_band -rd compare=$(BUILD)/das_top/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
+	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(BUILD)/das_top/final.gds)
+
+	for level in $(HANDOFF_LEVELS); do \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/ || exit 1; \
+	  $(call handoff_entry,lef/$$level.lef,$(BUILD)/$$level/views/$$level.lef,abstract of final.odb: pins and every used layer closed); \
+	  for corner in slow typ fast; do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
+	    $(call handoff_entry,lib/$${level}_$$corner.lib,$(BUILD)/$$level/views/$${level}_$$corner.lib,timing view of final.odb with the $$corner corner alone loaded and no driving cell); \
+	  done; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  $(call handoff_entry,netlist/$$level.v,$(BUILD)/$$level/final.v,final netlist without fill cells); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level/ || exit 1; \
+	    $(call handoff_entry,spef/$$level/$$corner.spef,$(BUILD)/signoff/$$level/parasitics/$$corner.spef,parasitics that sign-off extracted); \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; \
+	    $(call handoff_entry,sdc/$${level}_$$mode.sdc,$(BUILD)/$$level/views/$${level}_$$mode.sdc,constraints/$$level.sdc in mode $$mode with every value resolved (ns and pF) on final.odb at the slow and fast corners); \
+	  done; \
+	done
+
+	{ printf 'Iowa-DAS hand-off views, written by make handoff at commit %s%s\n' "$$(git rev-parse --short HEAD)" \
+	    "$$(git diff --quiet HEAD -- . || echo ', with local changes')"; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    printf '%s: SIGNOFF %s\n' $$level "$$(grep -o -m1 '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$level/report.json | cut -d'"' -f4)"; \
+	  done; \
+	  echo; \
+	  while IFS='	' read -r file source content; do \
+	    printf '%s  sha256 %s\n    %s\n    from %s\n' "$$file" "$$(sha256sum < $(HANDOFF)/$$file | cut -c1-16)" "$$content" "$$source"; \
+	  done < $(HANDOFF)/sources.tsv; } > $(HANDOFF)/MANIFEST.part
+	listed=$$(wc -l < $(HANDOFF)/sources.tsv); found=$$(find $(HANDOFF) -mindepth 2 -type f | wc -l); \
+	  test $$listed -eq $$found || { echo "$$found files in $(HANDOFF), $$listed in its manifest"; exit 1; }
+	rm $(HANDOFF)/sources.tsv
+	mv $(HANDOFF)/MANIFEST.part $(HANDOFF)/MANIFEST
+	@echo "$(HANDOFF): $$(grep -c '  sha256 ' $(HANDOFF)/MANIFEST) files; $$(sed -n 2,3p $(HANDOFF)/MANIFEST | tr '\n' ' ')"
 
 # Scan shift through every chain of both final netlists. The cells are simulated by
 # models written from the slow Liberty, without delays.
