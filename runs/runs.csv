@@ -37,3 +37,12 @@ das_band_bench_1,2026-12-20,a48265a,das_band,bench,,,,,,,,bench_drift_1.rst
 das_top_bench_1,2026-12-20,a48265a,das_top,bench,,,,,,,,bench_drift_1.rst
 das_band_bench_2,2026-12-20,71a43a6,das_band,bench,,,,,,,,bench_drift_1.rst
 das_top_bench_2,2026-12-20,71a43a6,das_top,bench,,,,,,,,bench_drift_1.rst
+strip_1,2026-12-20,26ebab7+5e805b4,das_band+das_top,final,,,,0,0,,,utilization.rst
+strip_2,2026-12-20,5e805b4,das_band,final,0.163,0.00,0.071,0,0,,61.8,utilization.rst
+strip_2_top,2026-12-20,5e805b4,das_top,final,1.203,0.00,0.085,0,0,,60.2,utilization.rst
+das_band_route_7,2026-12-20,e3f4b2f,das_band,final,0.036,0.00,0.067,0,0,470987,70.5,closure_1.rst
+das_top_route_7,2026-12-20,e3f4b2f,das_top,final,0.937,0.00,0.065,0,0,334303,71.0,closure_1.rst
+das_band_signoff_5,2026-12-20,e3f4b2f,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,closure_1.rst
+das_band_signoff_6,2026-12-20,e3f4b2f,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,closure_1.rst
+das_top_signoff_5,2026-12-20,e3f4b2f,das_top,signoff,0.937,0.00,0.066,,0,334303,71.0,closure_1.rst
+flat_2,2026-12-20,e3f4b2f,das_top+4 das_band,flat,0.036,0.00,0.039,,,,,closure_1.rst

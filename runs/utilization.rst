@@ -107,3 +107,10 @@ Not run
 Neither run went through sign-off, so the figures above are the flow's own. The closure run will
 replace them, and each figure can be found again on the log lines named above. The equivalence check,
 the bench on the netlists and the flat timing were not run on these layouts.
+
+Later
+-----
+
+Both runs sized the core with every flop counted as its scan twin, which leaves the synthesized netlist
+at 49.3% of the partition's rows and 47.0% of the top's, the figure by which the flow defines core
+utilization. Commit e3f4b2f sizes both levels on the netlist instead (``closure_1.rst``).
