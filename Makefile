@@ -99,11 +99,13 @@ early-das_top: $(TOP_SYNTH)
 equiv: $(BAND_PLACED_DB) $(BAND_SYNTH)
 	$(call equivalence,das_band,$(BAND_PLACED_NETLIST),$(BAND_RTL),scan_e)
 
-# Sign-off of every level, the partition first; a failing level does not stop the next
+# Sign-off of every level, the partition first; a failing level does not stop the next.
+# SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails.
+SIGNOFF_FLAGS ?=
 signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
 	status=0; \
-	$(SIGNOFF_RUN) signoff/das_band.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/das_top.toml || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_band.toml || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
