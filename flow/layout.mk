@@ -20,7 +20,7 @@ GDS_TOOL ?= klayout
 EXTRACT_TOOL ?= openroad
 EXTRACT_THREADS ?= $(or $(THREADS),4)
 LAYOUT_RC_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-LAYOUT_CORNERS := slow fast
+LAYOUT_CORNERS := slow typ fast
 
 SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -128,7 +128,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call layout_script,$(1),
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_abstract,VIEW=abstract CORNERS=slow)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call layout_script,$(1),views) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) $(call layout_script,$(1),views) $(LAYOUT_COMMON)
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1)
 

@@ -33,11 +33,13 @@ if {$::env(VIEW) eq "abstract"} {
   puts -nonewline $file $text
   close $file
 } else {
-  # Timing view of one corner, behind the tree and on extracted wires
+  # Timing view of one corner, behind the tree, on the wires that sign-off extracts
+  # (the final stage's parasitics), read before and after the constraints
   set ::clock_tree_built 1
+  read_scene_parasitics $results/parasitics/eco
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_scene_parasitics $results/parasitics/eco
   set corner [lindex $corners 0]
   write_timing_model -scene $corner -library_name das_band_$corner $results/views/das_band_$corner.lib
 }

@@ -30,13 +30,15 @@ if {$::env(VIEW) eq "abstract"} {
   puts -nonewline $file $text
   close $file
 } else {
+  # Timing view of one corner, behind the tree, on the wires that sign-off extracts
+  # (the final stage's parasitics), read before and after the constraints.
   # With a single corner loaded, the view gets that corner's clock-to-output and
   # not the slow one, which would hide hold misses in a design above this one.
   set ::clock_tree_built 1
+  read_scene_parasitics $results/parasitics/eco
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_scene_parasitics $results/parasitics/eco
   set corner [lindex $corners 0]
   write_timing_model -scene $corner -library_name das_top_$corner $results/views/das_top_$corner.lib
 }
