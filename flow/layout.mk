@@ -116,11 +116,6 @@ $(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
 eco-%: $(BUILD)/%/eco.odb
 	@grep '^ECO' $(BUILD)/$*/logs/eco.log
 
-# The top's GDS already holds the copies' layout in place of their abstract, so the
-# assembled GDS of the block is that file under the name integration expects
-$(BUILD)/das_top/assembled.gds: $(BUILD)/das_top/final.gds
-	cp $< $@
-
 # Views of a routed level for the level above: the abstract and one timing view
 # a corner, each written in a session of its own
 define layout_views
