@@ -46,3 +46,4 @@ das_band_signoff_5,2026-12-20,e3f4b2f,das_band,signoff,0.037,0.00,0.064,,0,47098
 das_band_signoff_6,2026-12-20,e3f4b2f,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,closure_1.rst
 das_top_signoff_5,2026-12-20,e3f4b2f,das_top,signoff,0.937,0.00,0.066,,0,334303,71.0,closure_1.rst
 flat_2,2026-12-20,e3f4b2f,das_top+4 das_band,flat,0.036,0.00,0.039,,,,,closure_1.rst
+signoff_clean_1,2026-12-20,dc195a2,das_band+das_top,signoff,0.037,0.00,0.064,,0,,,signoff_clean_1.rst
