@@ -8,6 +8,11 @@ import sys
 import klayout.db as db
 
 form = globals().get("form", "routed")
+
+# Files without time stamps, so that the same layout always gives the same bytes, which
+# the sign-off of the level above compares with the block's own sign-off
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 libraries = gds.split()
 blocks = globals().get("blocks", "").split()
 
@@ -33,7 +38,7 @@ if form == "reference":
         block.prune_subcells()
         block.clear()
         block.ghost_cell = True
-    layout.write(out)
+    layout.write(out, save)
     print(f"{out}: {len(design.called_cells())} cells under {top}, {' '.join(blocks)} by reference")
     sys.exit(0)
 
@@ -92,7 +97,7 @@ if form == "assembled":
             raise RuntimeError(f"{len(mismatches)} differences from {compare}, such as {mismatches[0]}")
         print(f"{out}: equal to {compare} cell by cell, shapes and instances")
 
-    layout.write(out)
+    layout.write(out, save)
     print(f"{out}: {count} cells under {top}, none empty; {len(dropped)} empty cells of the macros' layouts dropped")
     sys.exit(0)
 
@@ -150,5 +155,5 @@ if missing:
 keep = set(design.called_cells()) | {design.cell_index()}
 layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in keep])
 
-layout.write(out)
+layout.write(out, save)
 print(f"{out}: {len(keep) - 1} cells under {top}")
