@@ -19,12 +19,12 @@ das_top,core_area_um2,5.01898e+06
 das_top,die_area_um2,5.06665e+06
 das_top,excepted_endpoints,6708
 das_top,exceptions,10
-das_top,hold_slack_ns,0.065833
+das_top,hold_slack_ns,0.055393
 das_top,max_delays_ns,48.695
 das_top,multicycles,3
 das_top,period_ns,8.695
 das_top,power_mw,154.519
-das_top,setup_slack_ns,0.937385
+das_top,setup_slack_ns,1.2285
 das_top,synth_cells,14891
 das_top,timed_endpoints,19078
-das_top,wire_length_um,888088
+das_top,wire_length_um,827413
