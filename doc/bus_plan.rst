@@ -121,47 +121,61 @@ Flat timing
 
 ``make flat-timing`` times the assembled design flat: the top's final netlist with the partition's
 final netlist linked under ``u_band0`` to ``u_band3``, the top's extracted parasitics and the
-partition's once for each copy, the kit's Liberty and the top's constraints with their 5% derates.
-Each of ``func`` and ``shift`` runs at the slow corner (1.08 V, 125 C, maximum RC) and at the fast
-corner (1.32 V, -40 C, SRAMs at -55 C, minimum RC), one corner a session. A bus is found by the pin
-names on the copies, and its slack is the worst of the paths through any of its pins. The run writes
-its reports to ``build/flat_timing/MODE_CORNER/`` and fails on negative slack, on a parasitics file
-that was not read, on more than 10 drivers without parasitics on timed paths or on a missing report.
-Drivers that no timed path passes, such as the read data of the U store's write port, are listed
-but not counted.
+partition's once for each copy, the flow platform's cell views and the kit's SRAM views, and the top's
+constraints with their 5% derates. Each of ``func`` and ``shift`` runs at the slow corner (1.08 V,
+125 C, maximum RC) and at the fast corner (1.32 V, -40 C, SRAMs at -55 C, minimum RC), one corner a
+session. A bus is found by the pin names on the copies, and its slack is the worst of the paths through
+any of its pins. The run writes its reports to ``build/flat_timing/MODE_CORNER/`` and fails on negative
+slack, on a parasitics file that was not read, on more than 10 drivers without parasitics on timed
+paths, on a clock with no register at some level, or on a missing report. Drivers that no timed path
+passes, such as the read data of the U store's write port, are listed but not counted.
 
 Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ringft`` into band 0's
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the run flat_1 (``runs/flat_1.rst``): the final netlists of both levels at commit
-cd0537a with the parasitics that sign-off extracted from them, the worst over both modes and both
-corners. Setup is worst at the slow corner in ``func`` and hold at the fast corner.
+The table gives the flat run of the release run (``release_2``, commit d60b139): the final netlists of
+both levels with the parasitics that their sign-off extracted, as the hand-off carries them, the worst
+over both modes and both corners. Setup is worst at the slow corner in ``func`` and
+hold at the fast corner.
 
-========== ==================== ==================== ============================================
-bus        worst setup (ns)     worst hold (ns)      worst setup path
-========== ==================== ==================== ============================================
-smp        5.364                0.278                top launch register to band 0's input
-                                                     register
-lch        5.803                0.338                top launch register to band 1's input
-                                                     register
-ref        5.544                0.274                top reference register to band 0's input
-                                                     register
-res        4.100                0.176                band 0's result register to the top's lane
-                                                     register
-ringft     32.889               0.726                top ring entry register to band 0's ring
-                                                     node
-ring       32.889               0.334                as ringft, the same path through the
-                                                     turn-back
-scanft     9.727                0.597                ``scan_in`` to band 0's first scan flops
-scan       5.578                0.260                band 0's last scan flop to band 1's first
-clocks     no data path         no data path         step between neighbouring copies 0.29 to
-                                                     0.30 ns (slow), 0.13 ns (fast)
-resets     4.036                no hold check        ``rst_n`` to band 0's synchronizer
-test       none                 none                 held by case analysis in both modes
+========== ============ ============ ==================================================================
+bus        worst setup  worst hold   worst setup path
+           (ns)         (ns)
+========== ============ ============ ==================================================================
+smp        5.313        0.301        top launch register to band 0's input register
+lch        5.462        0.405        top launch register to band 0's input register (lane 3)
+ref        5.346        0.302        top reference register to band 0's input register
+res        4.371        0.157        band 0's result register to the top's lane register
+ringft     32.900       0.748        top ring entry register to band 0's ring node
+ring       32.900       0.308        as ringft, the same path through the turn-back
+scanft     9.323        0.688        ``scan_in`` to band 0's first scan flops (``func``, two cycles)
+scan       6.109        0.190        band 0's last scan flop to band 1's first
+clocks     no data path no data path step between neighbouring copies 0.295 to 0.304 ns (slow),
+                                     0.129 to 0.133 ns (fast)
+resets     4.730        no hold      ``rst_n`` to band 0's synchronizer
+                        check
+test       none         none         held by case analysis in both modes
 controls
-========== ==================== ==================== ============================================
+========== ============ ============ ==================================================================
 
-The worst setup of the whole flat run, +0.065 ns, is a register path inside band 3's compensation
-filter, and the worst hold, +0.008 ns, is the top's last flop of scan chain 4 to ``scan_out[4]`` at
-the fast corner.
+The worst setup of the whole flat run, +0.036 ns, is a register path inside a copy's compensation
+filter, and equals the partition's own sign-off figure. The worst hold, +0.031 ns, is the top's path from
+its ring output register to ``ring_out[1]`` at the fast corner.
+
+Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
+pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
+top:
+
+========================= ========================================= =========================================
+bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
+========================= ========================================= =========================================
+res                       0.157                                     0.469 to 1.135
+ring                      0.308                                     0.483 to 0.485
+scan                      0.190                                     0.483 to 0.484
+========================= ========================================= =========================================
+
+Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
+hops gain as hold and lose as setup. The pass-through measured in this run is 0.30 ns at the slow corner
+and 0.13 ns at the fast one, inside the budget of d = 0.5 ns that the port budgets above assume, and
+*Integration notes* gives the clock arrivals at every level.

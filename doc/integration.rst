@@ -2,73 +2,275 @@ Integration notes
 =================
 
 ``das_top`` is delivered as one hard block: a strip about five times as long as it is high, with four
-copies of the hardened partition ``das_band`` in a row and the top's own logic and SRAMs at the east end.
-Every signal pin is on the east edge, facing the converter interface and the packet engine. This note
-gives what the chip needs around the block. The ports, the ring protocol and the behaviour of each reset
-are in *DAS demodulator core interface*.
+copies of the hardened partition ``das_band`` in a row, band 0 farthest west, and the top's own logic
+and SRAMs at the east end. Every signal pin is on the east edge, facing the converter interface and the
+packet engine. This note gives what the chip needs around the block. The ports, the ring protocol and
+the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
+in *DAS demodulator core bus plan*.
 
-Views
------
+The figures below come from the release run (``release_2``, commit d60b139): ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from its
+flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted), the
+drop figures from its sign-off of both levels and from one IR run of the top with another feed (run
+``ir_east_1``).
 
-``make handoff`` collects the views into ``build/handoff/``:
+Outline
+-------
 
-========== ==================================================================================
-view       content
-========== ==================================================================================
-gds        ``das_band.gds``, ``das_top.gds`` (the copies as references) and the assembled GDS
-lef        abstracts of ``das_band`` and ``das_top``
-lib        timing views of both levels at the slow, typical and fast corners
-netlist    final netlists of both levels
-spef       extracted parasitics of both levels, per corner
-sdc        the constraints of both levels, with modes ``func`` and ``shift``
-========== ==================================================================================
+The block is 5039.04 um wide and 1005.48 um high (5.012:1, 5.067 mm2). Its origin is the lower left
+corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block is placed in
+orientation R0, with its pins facing east.
 
-Each timing view was written in a session with only its own corner loaded, from constraints without a
-driving cell on the inputs.
+========================== ======================= =================================================
+part                       x (um)                  content
+========================== ======================= =================================================
+west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
+band 0 to band 3           43.20 + k x 1040.16     one copy each, 1020.96 x 997.92 um, with a channel
+                                                   of 19.2 um east of each
+top region                 4203.84 to 5034.24      the top's logic and its four SRAMs
+east margin                5034.24 to 5039.04      signal pins
+========================== ======================= =================================================
 
-Clocks and resets
------------------
+The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
+place nothing inside the outline and route nothing across it, on any layer. The signal pins are reached
+from the east, and the supply straps end at both short edges, where the chip's supply ring meets them.
 
-``clk`` (115 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other and must be treated so in the
-chip's constraints. In scan shift ``clk`` runs at 25 MHz. ``rst_n`` and ``ring_rst_n`` may be asserted
-asynchronously in any order and are released through synchronizers inside the block, so the chip needs no
-reset synchronizer of its own for them. ``scan_mode`` bypasses those synchronizers and must be held at 0
-in functional use.
+Pins
+----
+
+All 97 signal pins stand on the east edge in one stack, from y = 380.52 um to 622.44 um, at a pitch of
+2.52 um. Each pin is a rectangle 0.72 um deep and 0.2 um high. The layers alternate, starting with
+Metal3 at the southmost pin (``adc_s0[0]``), so every second pin is on Metal5 and each layer has a pin
+every 5.04 um. Within a bus the bits rise from south to north, bit 0 first.
+
+================= ========= ==== =========================== ================ =============== ==============
+bus               direction bits clock                       first pin y (um) last pin y (um) layer of bit 0
+================= ========= ==== =========================== ================ =============== ==============
+``adc_s0``        in        12   ``clk``                     380.52           408.24          Metal3
+``adc_s1``        in        12   ``clk``                     410.76           438.48          Metal3
+``launch_strobe`` out       4    ``clk``                     441.00           448.56          Metal3
+``ring_in``       in        8    ``ring_clk``                451.08           468.72          Metal3
+``ring_out``      out       8    ``ring_clk``                471.24           488.88          Metal3
+``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 491.40           509.04          Metal3
+``clk``           in        1    clock                       511.56                           Metal3
+``ring_clk``      in        1    clock                       514.08                           Metal5
+``rst_n``         in        1    asynchronous                516.60                           Metal3
+``ring_rst_n``    in        1    asynchronous                519.12                           Metal5
+``scan_en``       in        1    static                      521.64                           Metal3
+``scan_mode``     in        1    static                      524.16                           Metal5
+``scan_out``      out       8    as ``scan_in``              526.68           544.32          Metal3
+``out_valid``     out       1    ``clk``                     546.84                           Metal3
+``out_band``      out       2    ``clk``                     549.36           551.88          Metal5
+``out_bin``       out       11   ``clk``                     554.40           579.60          Metal5
+``out_phase``     out       17   ``clk``                     582.12           622.44          Metal3
+================= ========= ==== =========================== ================ =============== ==============
+
+Clocks
+------
+
+``clk`` (115 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
+asynchronous to each other. The chip must treat them so in its constraints. The top's tree drives its
+own registers and SRAMs and band 3's clock pins. Each copy passes both clocks west to the next through a
+chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3.
+
+The table gives the clock arrival at the register clock pins of each level, counted from the block's
+clock pin, in mode ``func``. Each register's arrival is taken midway between its early and late
+arrival, as the port budgets count it. The copies' own registers are spread over 0.107 ns (slow) and
+0.069 ns (fast) of arrival, the top's over 0.103 ns and 0.049 ns.
+
+========== ======================== ============================ ============================
+clock      registers                slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
+                                    mean (min to max)            mean (min to max)
+========== ======================== ============================ ============================
+clk        top, 2632 flops          1.561 (1.507 to 1.610)       0.640 (0.611 to 0.660)
+clk        top, 4 SRAMs (8 ports)   1.507 (1.493 to 1.523)       0.615 (0.604 to 0.621)
+clk        band 3, 3447 flops       1.390 (1.339 to 1.446)       0.586 (0.557 to 0.625)
+clk        band 2                   1.669 (1.618 to 1.724)       0.708 (0.679 to 0.748)
+clk        band 1                   1.949 (1.898 to 2.005)       0.831 (0.802 to 0.871)
+clk        band 0                   2.230 (2.179 to 2.285)       0.954 (0.925 to 0.994)
+ring_clk   top, 487 flops           0.812 (0.799 to 0.825)       0.322 (0.314 to 0.329)
+ring_clk   band 3, 219 flops        0.775 (0.753 to 0.792)       0.329 (0.319 to 0.334)
+ring_clk   band 2                   1.059 (1.037 to 1.076)       0.455 (0.445 to 0.460)
+ring_clk   band 1                   1.345 (1.323 to 1.362)       0.582 (0.572 to 0.587)
+ring_clk   band 0                   1.631 (1.609 to 1.648)       0.709 (0.699 to 0.714)
+========== ======================== ============================ ============================
+
+At the slow corner band 3's registers are clocked 0.17 ns before the top's, and band 0's 0.67 ns after
+them. Each copy's own tree takes 0.96 ns (slow) and 0.42 ns (fast) of ``clk`` behind its clock pin, and
+0.46 to 0.48 ns and 0.21 ns of ``ring_clk``.
+
+The pass-through is the step in the late arrival from one copy's clock pin to its west neighbour's,
+the copy's inverter chain with the wire across the channel:
+
+=============================== =============== =============== =============== ===============
+step                            ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``
+                                                                slow            fast
+=============================== =============== =============== =============== ===============
+band 3 to band 2                0.304 ns        0.133 ns        0.315 ns        0.141 ns
+band 2 to band 1                0.295 ns        0.129 ns        0.301 ns        0.133 ns
+band 1 to band 0                0.295 ns        0.129 ns        0.301 ns        0.133 ns
+=============================== =============== =============== =============== ===============
+
+The partition's budgets allow 0.5 ns a copy at the slow corner.
+
+The port registers are the registers that take the block's inputs or drive its outputs. All of them
+stand in the top, except the first flops of the scan chains, which are band 0's, since ``scan_in``
+crosses all four copies on their feedthrough lanes before it enters a chain.
+
+======================================= ======== ================================ ================================
+port registers                          count    slow: min to max (spread), ns    fast: min to max (spread), ns
+======================================= ======== ================================ ================================
+``adc_s0``, ``adc_s1`` capture          24       1.526 to 1.609 (0.083)           0.622 to 0.659 (0.037)
+``out_*`` stream                        31       1.557 to 1.581 (0.023)           0.640 to 0.648 (0.008)
+``launch_strobe``                       4        1.546 to 1.564 (0.018)           0.633 to 0.641 (0.008)
+``scan_out``, chains 0 to 6             7        1.550 to 1.577 (0.027)           0.638 to 0.647 (0.009)
+all of the top's on ``clk``             66       1.526 to 1.609 (0.083)           0.622 to 0.659 (0.037)
+``ring_in``, ``ring_out``               16       0.807 to 0.814 (0.007)           0.318 to 0.325 (0.007)
+all of the top's on ``ring_clk``        17       0.807 to 0.814 (0.007)           0.318 to 0.325 (0.007)
+``scan_in``, band 0, chains 0 to 6      7        2.198 to 2.248 (0.050)           0.953 to 0.970 (0.017)
+======================================= ======== ================================ ================================
 
 Port timing
 -----------
 
-The block was closed against these external delays, counted from the mean clock arrival at the block's
-registers:
+The block was closed against these external delays. Each counts from the mean clock arrival at the
+block's registers, which the constraints take from the built tree. In the constraints of the hand-off
+that arrival is the clock pin of one register near the mean, named with ``-reference_pin``.
 
 ================================ ========================= ==========================
 ports                            functional mode           scan shift
 ================================ ========================= ==========================
 ``adc_s0``, ``adc_s1``           input 3.5 ns              input 10 ns
 ``out_*``                        output 3.9 ns             output 10 ns
-``launch_strobe``                output 4.3 ns, 60 fF      output 10 ns
+``launch_strobe``                output 4.3 ns             output 10 ns
 ``ring_in``, ``ring_out``        16 ns on ``ring_clk``     16 ns on ``ring_clk``
-other ports                      4.35 ns                   10 ns
+``scan_in``, ``scan_out``        4.35 ns                   10 ns
 ================================ ========================= ==========================
 
-Every input is assumed to be driven by a ``sg13g2_buf_4`` and every output to see 15 fF unless the
-table says otherwise.
+In functional mode ``scan_in`` gets two cycles, because the chains' inputs cross all four copies
+before band 0 takes them and no scan flop takes its scan input while ``scan_en`` is 0.
+
+Every input is assumed to be driven by a ``sg13g2_buf_4``, and every output to see 15 fF, except
+``launch_strobe``, which sees 60 fF (an output pad's input and its route).
+
+The whole block can be timed flat with ``make flat-timing``. It links the top's final netlist with the
+partition's netlist under ``u_band0`` to ``u_band3``, reads the top's parasitics and the partition's
+once for each copy, and times both modes at the slow and fast corners, one corner a session, with the
+top's constraints. It reports every bus between the levels and the clock arrivals above, and fails on
+negative slack or missing parasitics. To time the hand-off files instead of the build, give their
+paths:
+
+.. code-block:: sh
+
+   make flat-timing TOP_NETLIST=$PWD/build/handoff/netlist/das_top.v \
+       BAND_NETLIST=$PWD/build/handoff/netlist/das_band.v \
+       TOP_PARASITICS=$PWD/build/handoff/spef/das_top BAND_PARASITICS=$PWD/build/handoff/spef/das_band
+
+In the release run the flat timing met setup by 0.036 ns (inside a copy's compensation filter,
+``func`` at the slow corner) and hold by 0.031 ns (the top's ring output register to ``ring_out[1]``,
+at the fast corner).
 
 Power
 -----
 
-The block's supply is ``VDD`` and ``VSS`` on TopMetal2 straps, 12 um wide at a 40 um pitch, which carry
-power only and run the whole length of the strip. Signals of the top route up to TopMetal1. The chip
-must feed every strap at both ends, where each strap is a pin for 10 um at the west and the east die
-edge. The static IR drop limit of 3% per rail is shared out between the levels: 1.5% inside a partition
-and 1.5% in the top's own grid, since the two drops add. Fed at both ends, the top's grid dropped 0.39%
-in sign-off (run das_top-route-3). A feed at the east end alone was estimated by a line model of the
-straps at 4.0% at band 0, over the top's share, so it must not be used.
+The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry power only and run the
+whole length of the strip. Each net has 25 straps, 12 um wide at a pitch of 40 um, and the two nets
+alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
+land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
+Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 5029.04
+to 5039.04 um.
+
+The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
+partition and 1.5% in the top's grid. The chip should feed every strap at both ends, as sign-off judged
+the block:
+
+=============================== ==================================== ====================================
+feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
+=============================== ==================================== ====================================
+both ends of every strap        0.401% ``VDD``, 0.383% ``VSS``,      0.080% ``VDD``, 0.073% ``VSS``
+                                4.8 mV at band 2 (``release_2``)     (``release_2``)
+east ends only                  1.251% ``VDD``, 1.213% ``VSS``,      as above
+                                15.0 mV at band 0 (``ir_east_1``)
+=============================== ==================================== ====================================
+
+The east-end figure was measured with sign-off's own IR check (``--only ir``) on the top's final layout
+of the release run, from a copy of the top's configuration whose ``power.sources`` name the middle of
+the 25 east pins of each net, with nothing else changed. It
+stays inside the top's share by 0.25 points, so a chip that can only reach the east end may feed the
+block there, but the margin is small and both ends are preferred. Each copy draws 32.7 mW in the
+partition's workload and the block 154.3 mW in the top's (typical corner), and with the east feed the
+drop in the top's grid is worst at band 0, the copy farthest from it.
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``ring_rst_n`` (``ring_clk`` domain) may be asserted asynchronously in
+either order and are released through two-stage synchronizers inside the top and inside every copy, so
+the chip needs no reset synchronizer of its own for them. Each reset passes west through every copy
+beside the clocks, and the constraints hold it to one period of its own clock from the pin to every
+synchronizer. What a reset of one domain alone does is given in *DAS demodulator core interface*.
 
 Test
 ----
 
+``scan_mode`` bypasses the reset synchronizers, so that scan shift reaches every register. It must be
+held at 0 in functional use, together with ``scan_en``. For scan shift both are held at 1 and both
+clocks run at 25 MHz.
+
 Scan uses eight chains of mux-D scan flops. Chains 0 to 6 hold ``clk`` registers and chain 7 holds
-``ring_clk`` registers. Each chain enters at ``scan_in``, runs west through the top's feedthrough lane to
-band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``. Shift with
-``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
+``ring_clk`` registers. Each chain enters at ``scan_in``, runs west through the feedthrough lanes of all
+four copies to band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``.
+
+======= ============ ========== ============ ===========
+chain   clock        each copy  top          whole chain
+======= ============ ========== ============ ===========
+0       ``clk``      493        376          2348
+1       ``clk``      492        376          2344
+2       ``clk``      493        376          2348
+3       ``clk``      492        376          2344
+4       ``clk``      493        376          2348
+5       ``clk``      492        376          2344
+6       ``clk``      492        376          2344
+7       ``ring_clk`` 219        487          1363
+======= ============ ========== ============ ===========
+
+A full load therefore takes 2348 shift cycles. The lengths come from the floorplan check and the scan
+shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
+every chain of the final netlists.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
+and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
+GDS or DEF is not the one that its sign-off read.
+
+=================================================== ===============================================================
+file                                                content and source
+=================================================== ===============================================================
+``gds/das_band.gds``                                the partition with the kit's cell and SRAM layouts, as sign-off
+                                                    read it
+``gds/das_top.gds``                                 the top with its own cells and SRAMs, and the four copies as
+                                                    references to ``das_band``, which has no layout in this file
+``gds/das_top_assembled.gds``                       the two files above read into one, with every cell holding its
+                                                    layout (345 cells under ``das_top`` in the release run).
+                                                    It is checked cell by cell against the top's routed GDS that
+                                                    sign-off read. The kit's SRAM layouts carry 8 empty cells each,
+                                                    which this file leaves out.
+``lef/das_band.lef``, ``lef/das_top.lef``           abstracts of the final databases: pins on the layers that the
+                                                    floorplan gave them, supply pins, and every used layer closed
+                                                    over the outline
+``lib/LEVEL_slow.lib``, ``_typ``, ``_fast``         timing views of each level, each written in a session with only
+                                                    its own corner loaded, on the parasitics that sign-off extracts
+                                                    for that corner, from constraints without a driving cell
+``netlist/das_band.v``, ``netlist/das_top.v``       final netlists, without fill cells
+``spef/LEVEL/CORNER.spef``                          the parasitics that sign-off extracted, at
+                                                    ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``     each level's constraints in one mode, written from its final
+                                                    database with every value resolved (ns, pF), the driving cell and
+                                                    the loads included. The port delays name the clock pin of a
+                                                    register near the mean clock arrival at both the slow and the fast
+                                                    corner with ``-reference_pin``. Read back on the final layouts
+                                                    with sign-off's parasitics, they give each level's setup and hold
+                                                    slack within 25 ps of its sign-off.
+=================================================== ===============================================================

@@ -573,8 +573,10 @@ Clocking
 
 Each copy passes ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` west through a chain of four
 inverters placed at the pin's height, kept apart from the copy's own tree. At the slow corner the chain
-delays the clocks by d = 0.30 ns, within the 0.5 ns budget, so band 0's clock arrives 0.9 ns after band
-3's. The copy's own tree has a mean latency of 0.97 ns for ``clk`` at the slow corner.
+and the channel delay the clocks by d = 0.295 to 0.304 ns a copy, within the 0.5 ns budget, so band 0's
+registers are clocked 0.84 ns after band 3's. The copy's own tree takes 0.96 ns of ``clk`` at the slow
+corner behind the copy's clock pin. *Integration notes* gives the arrivals at every level from the
+release run.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
