@@ -179,3 +179,23 @@ Between copies the receiver is clocked one pass-through earlier than the sender,
 hops gain as hold and lose as setup. The pass-through measured in this run is 0.30 ns at the slow corner
 and 0.13 ns at the fast one, inside the budget of d = 0.5 ns that the port budgets above assume, and
 *Integration notes* gives the clock arrivals at every level.
+
+Latencies
+---------
+
+The latency bench (``make latency-netlist``) runs the top-level testbench's cases ``min_stagger`` and
+``bins1000`` on the assembled final netlists of both levels and counts ``clk`` edges at the registers
+named in the specification's latency table. In the release run:
+
+================ ================================================== ============ ===========
+path             cases and counts                                   measured     requirement
+================ ================================================== ============ ===========
+sample broadcast 2,533 and 20,757 cycles with a new pair, every     2 cycles in  at most 4,
+                 copy                                               bands 0 to 3 equal in all
+                                                                                 copies
+reference loop   161 loops (all of bin 0) and 20,007 loops (18 of   7 cycles,    at most 10
+                 bin 0), every band pair, band 3 to band 0 included every loop
+================ ================================================== ============ ===========
+
+The same bench on the RTL gives the same counts.
+

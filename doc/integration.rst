@@ -243,7 +243,8 @@ Views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
 and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
-GDS or DEF is not the one that its sign-off read.
+GDS or DEF is not the one that its sign-off read. In the release run it wrote the 23 files below, with
+both levels' sign-off verdicts in the manifest.
 
 =================================================== ===============================================================
 file                                                content and source

@@ -47,3 +47,11 @@ das_band_signoff_6,2026-12-20,e3f4b2f,das_band,signoff,0.037,0.00,0.064,,0,47098
 das_top_signoff_5,2026-12-20,e3f4b2f,das_top,signoff,0.937,0.00,0.066,,0,334303,71.0,closure_1.rst
 flat_2,2026-12-20,e3f4b2f,das_top+4 das_band,flat,0.036,0.00,0.039,,,,,closure_1.rst
 signoff_clean_1,2026-12-20,dc195a2,das_band+das_top,signoff,0.037,0.00,0.064,,0,,,signoff_clean_1.rst
+das_top_route_8,2026-12-20,018e407,das_top,final,1.221,0.00,0.056,0,0,332277,70.5,release_2.rst
+das_top_signoff_6,2026-12-20,018e407,das_top,signoff,,,,,,332277,70.5,release_2.rst
+release_1_band,2026-12-20,4065212,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,release_2.rst
+release_1_top,2026-12-20,4065212,das_top,signoff,1.228,0.00,0.055,,0,332277,70.5,release_2.rst
+ir_east_1,2026-12-20,4065212,das_top,ir,,,,,,,,release_2.rst
+release_2_band,2026-12-20,d60b139,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,release_2.rst
+release_2_top,2026-12-20,d60b139,das_top,signoff,1.228,0.00,0.055,,0,332277,70.5,release_2.rst
+flat_3,2026-12-20,d60b139,das_top+4 das_band,flat,0.036,0.00,0.031,,,,,release_2.rst
