@@ -108,7 +108,7 @@ placed cells, whole block         81,000         132,000
 ================================= ============== ===================
 
 Placed cells include scan, the clock tree, repair buffers, ties and diodes, and leave out fill. A copy
-places 28,492 cells and the top 18,109 (runs ``das_band_route_7`` and ``das_top_route_7``).
+places 28,492 cells and the top 17,978 (run ``release_2``).
 
 The partition misses its estimate even with the shortest compensation filter (15 taps), because most of
 its cells sit in arithmetic that takes two samples per clock:
@@ -515,11 +515,11 @@ clock tree, repair and the diodes at the input pins add cells after that, so the
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
 das_band 56.3%            64.3%            67.8%    70.5%
-das_top  55.2%            64.8%            68.8%    71.0%
+das_top  55.2%            64.8%            68.8%    70.5%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of runs ``das_band_route_7`` and ``das_top_route_7``. The top stays under 56%
+cells`` and ``Final: cells``) of the release run (``release_2``). The top stays under 56%
 because its region is rounded up to whole sites and is never narrower than its SRAM rows.
 
 Partition
