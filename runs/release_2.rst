@@ -173,5 +173,11 @@ On the top's layout of ``release_1``, which equals this run's, a copy of the top
    drop/VDD pass 1.2508 % (at most 1.5), 15 mV at u_band0 (553, 502.74)
    drop/VSS pass 1.2135 % (at most 1.5), 14.6 mV at u_band0 (553, 502.74)
 
-Not run here: the typical corner in flat timing, and the stricter antenna deck that the sign-off help
-names for a top's GDS.
+Antennas
+--------
+
+Sign-off counts a driver that only a higher metal joins, so a stricter copy of the kit's antenna deck,
+as the sign-off command's notes on closing give it (written to a scratch folder, not kept), was run on
+the top's final GDS of this run, copies included. It took 12 minutes and left no marker.
+
+Not run here: the typical corner in flat timing.

@@ -55,3 +55,4 @@ ir_east_1,2026-12-20,4065212,das_top,ir,,,,,,,,release_2.rst
 release_2_band,2026-12-20,d60b139,das_band,signoff,0.037,0.00,0.064,,0,470987,70.5,release_2.rst
 release_2_top,2026-12-20,d60b139,das_top,signoff,1.228,0.00,0.055,,0,332277,70.5,release_2.rst
 flat_3,2026-12-20,d60b139,das_top+4 das_band,flat,0.036,0.00,0.031,,,,,release_2.rst
+antenna_strict_1,2026-12-20,d60b139,das_top+4 das_band,antenna,,,,,0,,,release_2.rst
