@@ -1,7 +1,8 @@
-// Vectoring CORDIC from the FIR's I and Q to a phase in 2^-16 turn. The first stage folds the
-// left half plane onto the right (half a turn in z) and runs iteration 0, and every later stage
-// runs two iterations, the last one three. The pipeline takes a sample in every clock, so samples
-// may come at any spacing, and each leaves 8 clocks after it came.
+// Vectoring CORDIC from the FIR's I and Q to a phase in 2^-16 turn, folded to the bin rate.
+// A bin is folded into the right half plane (half a turn in z) and runs iteration 0 as it
+// is captured, and then two iterations a clock in one of two units, which take alternate
+// bins. Every decimation instant, bin or not, leaves 8 clocks after it came on a valid and
+// tag chain, and bins must come at least 4 clocks apart.
 module band_cordic
   import das_pkg::*;
   import band_tables_pkg::*;
@@ -17,7 +18,8 @@ module band_cordic
   output dec_tag_t           out_tag
 );
 
-  localparam int STAGES = 8;
+  localparam int LATENCY = 8;
+  localparam int STEPS = 7;
 
   // The arithmetic is defined on 26-bit x and y, but they never exceed 2^21.5 times the CORDIC
   // gain of 1.65, so we keep 24 bits and drop two bits that only ever copy the sign.
@@ -27,27 +29,43 @@ module band_cordic
     logic [15:0]        z;
   } vector_t;
 
-  function automatic vector_t rotate(input vector_t v, input int i);
+  function automatic vector_t rotate(input vector_t v, input logic signed [23:0] x_shifted,
+      input logic signed [23:0] y_shifted, input logic [15:0] angle);
     vector_t r;
     if (!v.y[23]) begin
-      r.x = v.x + (v.y >>> i);
-      r.y = v.y - (v.x >>> i);
-      r.z = v.z + CORDIC_ANGLE[i];
+      r.x = v.x + y_shifted;
+      r.y = v.y - x_shifted;
+      r.z = v.z + angle;
     end else begin
-      r.x = v.x - (v.y >>> i);
-      r.y = v.y + (v.x >>> i);
-      r.z = v.z - CORDIC_ANGLE[i];
+      r.x = v.x - y_shifted;
+      r.y = v.y + x_shifted;
+      r.z = v.z - angle;
     end
     return r;
   endfunction
 
-  // Stage 0 runs iteration 0, stage s runs 2s-1 and 2s, and the last stage adds 15
-  function automatic int first_iteration(input int stage);
-    return (stage == 0) ? 0 : 2 * stage - 1;
+  // Shift and angle of iteration 2k + offset, for the one-hot step k
+  function automatic logic signed [23:0] step_shift(input logic signed [23:0] v, input logic [6:0] step,
+      input int offset);
+    logic signed [23:0] r;
+    r = '0;
+    for (int k = 0; k < STEPS; k++) begin
+      if (step[k]) begin
+        r |= v >>> (2 * k + offset);
+      end
+    end
+    return r;
   endfunction
 
-  function automatic int last_iteration(input int stage);
-    return (stage == STAGES - 1) ? 15 : 2 * stage;
+  function automatic logic [15:0] step_angle(input logic [6:0] step, input int offset);
+    logic [15:0] r;
+    r = '0;
+    for (int k = 0; k < STEPS; k++) begin
+      if (step[k]) begin
+        r |= CORDIC_ANGLE[2 * k + offset];
+      end
+    end
+    return r;
   endfunction
 
   // Fold into the right half plane
@@ -68,57 +86,96 @@ module band_cordic
     folded.z = in_i[19] ? 16'h8000 : 16'h0000;
   end
 
-  // Iteration stages
-  vector_t stage_in [STAGES];
-  vector_t stage_out [STAGES];
-  vector_t stage_reg [STAGES-1];
+  // Capture with iteration 0
+  logic    start;
+  vector_t captured;
 
-  always_comb begin
-    stage_in[0] = folded;
-    for (int s = 1; s < STAGES; s++) begin
-      stage_in[s] = stage_reg[s-1];
+  assign start = in_valid && in_tag.bin_valid;
+  assign captured = rotate(folded, folded.x, folded.y, CORDIC_ANGLE[0]);
+
+  // Two units take alternate bins. Each runs two iterations a clock for seven clocks, step k
+  // running 2k + 1 and 2k + 2, and writes iterations 13 and 14 straight into the phase
+  // register, 8 clocks after its bin. The one-hot step selects shifts and angles.
+  logic       turn;
+  logic [6:0] step [2];
+  vector_t    work [2];
+  vector_t    halfway [2];
+  vector_t    stepped [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+    assign halfway[unit] = rotate(work[unit], step_shift(work[unit].x, step[unit], 1),
+      step_shift(work[unit].y, step[unit], 1), step_angle(step[unit], 1));
+    assign stepped[unit] = rotate(halfway[unit], step_shift(halfway[unit].x, step[unit], 2),
+      step_shift(halfway[unit].y, step[unit], 2), step_angle(step[unit], 2));
+
+    always_ff @(posedge clk) begin
+      if (start && turn == 1'(unit)) begin
+        work[unit] <= captured;
+      end else if (step[unit] != '0) begin
+        work[unit] <= stepped[unit];
+      end
     end
-  end
 
-  always_comb begin
-    for (int s = 0; s < STAGES; s++) begin
-      stage_out[s] = stage_in[s];
-      for (int i = first_iteration(s); i <= last_iteration(s); i++) begin
-        stage_out[s] = rotate(stage_out[s], i);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step[unit] <= '0;
+      end else if (start && turn == 1'(unit)) begin
+        step[unit] <= 7'd1;
+      end else begin
+        step[unit] <= step[unit] << 1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES - 1; s++) begin
-      stage_reg[s] <= stage_out[s];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (start) begin
+      turn <= !turn;
     end
   end
 
-  // Output, held between samples
-  logic     valid_pipe [STAGES-1];
-  dec_tag_t tag_pipe [STAGES-1];
+  // The unit of the previous bin must be past its first three steps, and this one idle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && (step[turn] != '0 || step[!turn][2:0] != '0)))
+        else $error("band_cordic: bins less than 4 clocks apart");
+    end
+  end
+
+  // Iteration 15's angle rounds to 0, so z after iteration 14 is the phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (step[0][STEPS-1]) begin
+      phase <= stepped[0].z;
+    end else if (step[1][STEPS-1]) begin
+      phase <= stepped[1].z;
+    end
+  end
+
+  // Valid and tag of every instant
+  logic     valid_pipe [LATENCY-1];
+  dec_tag_t tag_pipe [LATENCY-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < STAGES - 1; s++) begin
+      for (int s = 0; s < LATENCY - 1; s++) begin
         valid_pipe[s] <= 1'b0;
         tag_pipe[s] <= '0;
       end
       out_valid <= 1'b0;
-      phase <= '0;
       out_tag <= '0;
     end else begin
       valid_pipe[0] <= in_valid;
       tag_pipe[0] <= in_tag;
-      for (int s = 1; s < STAGES - 1; s++) begin
+      for (int s = 1; s < LATENCY - 1; s++) begin
         valid_pipe[s] <= valid_pipe[s-1];
         tag_pipe[s] <= tag_pipe[s-1];
       end
-      out_valid <= valid_pipe[STAGES-2];
-      if (valid_pipe[STAGES-2]) begin
-        phase <= stage_out[STAGES-1].z;
-        out_tag <= tag_pipe[STAGES-2];
+      out_valid <= valid_pipe[LATENCY-2];
+      if (valid_pipe[LATENCY-2]) begin
+        out_tag <= tag_pipe[LATENCY-2];
       end
     end
   end
