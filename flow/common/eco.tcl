@@ -46,7 +46,9 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Nets that repair changes are timed on estimates until they are routed, which
-# the 20 ps margins cover. The tool layer adds its own options through
+# the 20 ps hold margin covers. Setup aims 50 ps past zero, since the routed
+# result lands a few ps above the margin and the partition keeps release 1.0's
+# 37 ps at sign-off. The tool layer adds its own options through
 # ECO_REPAIR_OPTIONS: hold repair stops at the margin, and neither the clock tree
 # nor the cells that stay are moved.
 set repair_options {}
@@ -57,7 +59,7 @@ source $platform_dir/setRC.tcl
 file mkdir $results/reports
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.02 -skip_buffer_removal {*}$repair_options
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.02 -skip_buffer_removal {*}$repair_options
 eco_summary repaired
 detailed_placement
 check_placement -verbose
