@@ -54,7 +54,7 @@ TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib 
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top scan-shift xprop flat-timing latency latency-netlist
 
-.PHONY: all synth place check ci signoff handoff equiv own-checks xprop latency latency-netlist \
+.PHONY: all synth place check ci signoff handoff equiv own-checks xprop latency latency-netlist compare-release \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -131,6 +131,12 @@ latency:
 
 latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
+
+# Every output of the four copies, clock by clock, against release 1.0's RTL (build/compare_release).
+# COMPARE_RTL=DIR takes another RTL folder, and LATE_CORDIC=1 a copy with band_cordic one clock late,
+# which must fail.
+compare-release:
+	tests/compare_release/run.sh
 
 # Hand-off views
 # Every file comes from the databases of the last sign-off run: the levels' final

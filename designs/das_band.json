@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=rst",
       "+test=ring_rst",
-      "+test=min_stagger",
+      "+test=limits",
       "+test=refused",
       "+test=bins1000",
       "+test=bins2048",

@@ -360,6 +360,82 @@ def check_gaps(case, segments, stream, epoch):
         raise SystemExit(f"{case.name}: no disabled segment holds settled estimates")
 
 
+# Model checks of the limits run
+
+LAG = dm.group_delay(dm.COMP_TAPS) + 7
+
+
+def switch_view(epoch, segments, k, cycle):
+    """Band k at the switch that starts shot ``cycle``: samples from its last running bin to the switch
+    mark, the move of its decimation grid (-3 to 4 samples), and the pairs from the last instant of the old
+    grid to the first one after the restart."""
+    old, new = epoch.shots[k][cycle - 1], epoch.shots[k][cycle]
+    old_band = segments[old.segment].config.bands[k]
+    new_band = segments[new.segment].config.bands[k]
+    old_grid = 2 * old.mark + old_band.range_zero + LAG
+    new_grid = 2 * new.mark + new_band.range_zero + LAG
+    margin = 2 * new.mark - (old_grid + 8 * (old_band.n_bins - 1))
+    move = (new_grid - old_grid) % 8
+    last_old = old_grid + 8 * ((2 * new.mark - 1 - old_grid) // 8)
+    first_new = 2 * new.mark + (new_band.range_zero + LAG) % 8
+    return margin, move - 8 if move > 4 else move, first_new // 2 - last_old // 2
+
+
+def bin0_distances(epoch, cycle):
+    return [epoch.shots[k + 1][cycle].bin0 - epoch.shots[k][cycle].bin0 for k in range(3)]
+
+
+def check_limits(case, segments, stream, epoch):
+    """A switch with every band's last bin one sample before its new launch, a switch that moves every
+    band's grid by an odd number of samples, and one-clock moves of band 1 by its offset and of band 2 by
+    its range zero that end at the minimum reference distance, each restarting in the pair after the old
+    grid's last instant."""
+    switches = [shot.cycle for shot in epoch.shots[0] if shot.switch and shot.cycle > 0]
+    views = {cycle: [switch_view(epoch, segments, k, cycle) for k in range(4)] for cycle in switches}
+    configs = {cycle: (segments[epoch.shots[0][cycle - 1].segment].config,
+                       segments[epoch.shots[0][cycle].segment].config) for cycle in switches}
+
+    tight = [cycle for cycle in switches if all(view[0] == 1 for view in views[cycle])]
+    if not tight:
+        raise SystemExit(f"{case.name}: no switch at which every band's last bin falls one sample before "
+                         "its new launch")
+    print(f"{case.name}: shots {'/'.join(map(str, tight))}: last running bins 1 sample before the new launch "
+          "in bands 0 to 3")
+
+    odd = [cycle for cycle in switches if {view[1] % 8 for view in views[cycle]} == {1, 3, 5, 7}]
+    if not odd:
+        raise SystemExit(f"{case.name}: no switch that moves the four grids by 1, 3, 5 and 7 samples")
+    moves = "/".join(str(view[1]) for view in views[odd[0]])
+    pairs = "/".join(str(view[2]) for view in views[odd[0]])
+    print(f"{case.name}: shot {odd[0]}: grids move by {moves} samples, first instants {pairs} pairs after "
+          "the old grid's last")
+
+    def moved(cycle, k, by_offset):
+        old, new = configs[cycle]
+        step = (new.offset(k) - old.offset(k), new.bands[k].range_zero - old.bands[k].range_zero)
+        return step == ((1, 0) if by_offset else (0, 2)) and views[cycle][k][2] == 1
+
+    run = []
+    for cycle in switches:
+        run = run + [cycle] if moved(cycle, 1, True) else []
+        if len(run) >= 2 and bin0_distances(epoch, cycle)[1] == dm.MIN_DISTANCE:
+            break
+    else:
+        raise SystemExit(f"{case.name}: no two one-clock offset moves of band 1 in a row that end at a "
+                         f"bin-0 distance of {dm.MIN_DISTANCE} clocks to band 2")
+    start = bin0_distances(epoch, run[0] - 1)[1]
+    print(f"{case.name}: shots {'/'.join(map(str, run))}: band 1 one clock later each, bin-0 distance to "
+          f"band 2 from {start} to {dm.MIN_DISTANCE} clocks")
+
+    later = [cycle for cycle in switches if cycle > run[-1] and moved(cycle, 1, True) and moved(cycle, 2, False)
+             and bin0_distances(epoch, cycle)[1:] == [dm.MIN_DISTANCE, dm.MIN_DISTANCE]]
+    if not later:
+        raise SystemExit(f"{case.name}: no one-clock range zero move of band 2 at the minimum distance "
+                         "on both sides")
+    print(f"{case.name}: shot {later[0]}: bands 1 and 2 one clock later, by offset and by range zero, "
+          f"bin-0 distances {'/'.join(map(str, bin0_distances(epoch, later[0])))} clocks")
+
+
 def all_cases():
     staggered = dict(offsets=(40, 80, 120), range_zero=(64, 48, 32, 16), width=16)
     refusal_base = dict(offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))
@@ -443,6 +519,21 @@ def all_cases():
             (ACCEPT, 26, config(64, 200, enable=(1, 1, 1, 0), **tone_set)),
             (ACCEPT, 32, config(64, 200, enable=(1, 0, 1, 1), **tone_set)),
         ], shots=38, check=check_gaps, stimulus=Stimulus(tones(wide, 1, 0.0))),
+        # bin and instant spacing at its limits. Shot 3: offsets one to three clocks earlier, so that every
+        # band's last running bin falls one sample before its new launch. Shot 6: range zeros up by 1, 3, 5
+        # and 7, an odd grid move in every band, with every last bin again one sample before the launch.
+        # Shots 12 and 15: band 1 one clock later each time by its offset (range zero 1, so its first new
+        # instant falls on the mark's pair), from 14 to 12 clocks before band 2. Shot 18: band 1 once more,
+        # and band 2 one clock later by its range zero, which leaves both of band 2's distances at 12 clocks.
+        Case("limits", [
+            (ACCEPT, 0, config(104, 115, offsets=(13, 26, 39), range_zero=(32, 30, 28, 26))),
+            (ACCEPT, 3, config(104, 115, range_zero=(32, 32, 32, 32))),
+            (ACCEPT, 6, config(100, 115, range_zero=(33, 35, 37, 39))),
+            (ACCEPT, 9, config(100, 115, offsets=(27, 26, 39), range_zero=(32, 1, 32, 32))),
+            (ACCEPT, 12, config(100, 115, offsets=(28, 26, 39), range_zero=(32, 1, 32, 32))),
+            (ACCEPT, 15, config(100, 115, offsets=(29, 26, 39), range_zero=(32, 1, 32, 32))),
+            (ACCEPT, 18, config(100, 115, offsets=(30, 26, 39), range_zero=(32, 1, 34, 32))),
+        ], shots=22, check=check_limits),
         # register map; at the end a run with every band disabled, and both resets in scan mode
         Case("registers", [(ACCEPT, 0, config(8, 50, enable=(0, 0, 0, 0)))], shots=0, watchdog=30000),
     ]

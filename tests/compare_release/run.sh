@@ -1,0 +1,138 @@
+#!/bin/sh
+# Every das_band copy's outputs, clock by clock, against release 1.0's RTL on the bench's stimulus.
+# COMPARE_RTL=DIR takes another RTL folder (default rtl/), LATE_CORDIC=1 a copy of it with band_cordic one
+# clock late. SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
+set -eu
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+: "${SIM_RUN:?SIM_RUN is not set, run through make}"
+: "${SIM_TOP:?SIM_TOP is not set, run through make}"
+: "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
+RELEASE=d60b139
+RUNS="workload switches limits"
+BUILD=$ROOT/build/compare_release
+UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
+cd "$ROOT"
+mkdir -p "$BUILD"
+
+# Release 1.0's RTL from its commit
+rm -rf "$BUILD/release"
+mkdir -p "$BUILD/release"
+git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
+
+# A copy whose CORDIC outputs pass one more register. The copy's own unit is renamed and wrapped, so
+# the delay does not depend on how the unit is built inside.
+if [ "${LATE_CORDIC:-0}" = 1 ]; then
+  rm -rf "$BUILD/bad"
+  mkdir -p "$BUILD/bad"
+  cp -r "$UNDER_TEST" "$BUILD/bad/rtl"
+  UNDER_TEST=$BUILD/bad/rtl
+  sed -i 's/^module band_cordic\b/module band_cordic_on_time/' "$UNDER_TEST/das_band/band_cordic.sv"
+  cat > "$UNDER_TEST/das_band/band_cordic_late.sv" <<'EOF'
+module band_cordic
+  import das_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic signed [19:0] in_i,
+  input  logic signed [19:0] in_q,
+  input  dec_tag_t           in_tag,
+  output logic               out_valid,
+  output logic [15:0]        phase,
+  output dec_tag_t           out_tag
+);
+
+  logic        on_time_valid;
+  logic [15:0] on_time_phase;
+  dec_tag_t    on_time_tag;
+
+  band_cordic_on_time u_on_time (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_i(in_i),
+    .in_q(in_q),
+    .in_tag(in_tag),
+    .out_valid(on_time_valid),
+    .phase(on_time_phase),
+    .out_tag(on_time_tag)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      phase <= '0;
+      out_tag <= '0;
+    end else begin
+      out_valid <= on_time_valid;
+      phase <= on_time_phase;
+      out_tag <= on_time_tag;
+    end
+  end
+
+endmodule
+EOF
+  grep -q '^module band_cordic_on_time' "$UNDER_TEST/das_band/band_cordic.sv" \
+    || { echo "compare-release: no module band_cordic in $UNDER_TEST/das_band/band_cordic.sv"; exit 1; }
+fi
+
+# Argument files: packages first, then every other source of the folder, the kit's models, the bench
+# and the probe
+sources() {
+  files="$1/common/das_pkg.sv $1/das_band/band_tables_pkg.sv"
+  for file in "$1"/common/*.sv "$1"/das_band/*.sv "$1"/das_top/*.sv; do
+    case $file in
+      */das_pkg.sv|*/band_tables_pkg.sv) ;;
+      *) files="$files $file" ;;
+    esac
+  done
+  "$ROOT/tests/latency/sources.sh" "$files"
+  echo "$ROOT/tests/compare_release/compare_probe.sv"
+}
+sources "$BUILD/release/rtl" > "$BUILD/release.f"
+sources "$UNDER_TEST" > "$BUILD/test.f"
+
+# One simulation; a crash, a missing verdict or an empty output file fails the run
+simulate() {
+  side=$1
+  test=$2
+  case $side in
+    release) label="release's RTL" ;;
+    *) label="RTL under test" ;;
+  esac
+  log=$BUILD/$test.$side.log
+  outputs=$BUILD/$test.$side.txt
+  rm -f "$outputs"
+  if ! $SIM_RUN $SIM_TOP compare_probe $SIM_ARGS "$BUILD/$side.f" +test=$test +period_ns=8.695 \
+       +outputs="$outputs" > "$log" 2>&1; then
+    echo "simulator error on the $label, see $log"
+    return 1
+  fi
+  if ! grep -q "^BENCH \(PASS\|FAIL\)" "$log"; then
+    echo "no bench verdict from the $label, see $log"
+    return 1
+  fi
+  if [ ! -s "$outputs" ]; then
+    echo "no outputs from the $label in $outputs"
+    return 1
+  fi
+}
+
+echo "compare-release: $UNDER_TEST against release $RELEASE"
+status=0
+for test in $RUNS; do
+  rm -f "$BUILD/$test".*
+  if message=$(simulate release "$test") && message=$(simulate test "$test") \
+     && message=$(python3 "$ROOT/tests/compare_release/compare.py" \
+                  "$BUILD/$test.release.txt" "$BUILD/$test.test.txt" 2>&1); then
+    verdict=PASS
+  else
+    verdict=FAIL
+    status=1
+  fi
+  bench="bench: $(grep -h -m1 "^BENCH" "$BUILD/$test.release.log" 2>/dev/null || echo none) on the release,"
+  bench="$bench $(grep -h -m1 "^BENCH" "$BUILD/$test.test.log" 2>/dev/null || echo none) under test"
+  echo "compare-release $test: $verdict, $(echo "$message" | head -1) ($bench)"
+  echo "$message" | tail -n +2 | sed 's/^/    /'
+done
+exit $status
