@@ -231,6 +231,6 @@ scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 	CELL_MODELS=$(abspath $(SCAN_MODELS)) tests/scan_shift/run.sh
 
 # Flat timing of das_top with the four copies of das_band, each level with the
-# parasitics that the sign-off command extracted, in both modes at the slow and fast corners
+# parasitics that the sign-off command extracted, in both modes at the slow, typical and fast corners
 flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh

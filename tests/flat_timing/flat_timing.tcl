@@ -50,8 +50,10 @@ set_thread_count 4
 # Libraries of the corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_view(slow) sg13g2_stdcell_slow_1p08V_125C
+set stdcell_view(typ) sg13g2_stdcell_typ_1p20V_25C
 set stdcell_view(fast) sg13g2_stdcell_fast_1p32V_m40C
 set sram_view(slow) slow_1p08V_125C
+set sram_view(typ) typ_1p20V_25C
 set sram_view(fast) fast_1p32V_m55C
 if {![info exists stdcell_view($corner)]} {
   fail "no libraries for corner $corner"

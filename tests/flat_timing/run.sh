@@ -1,6 +1,6 @@
 #!/bin/sh
 # Flat timing of das_top and its four das_band copies with each level's extracted parasitics,
-# in each mode at the slow and the fast corner. PNR comes from tools/tools.mk (make flat-timing).
+# in each mode at the slow, typical and fast corners. PNR comes from tools/tools.mk (make flat-timing).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${PNR:?PNR is not set, run through make}"
@@ -10,7 +10,7 @@ BAND_NETLIST=${BAND_NETLIST:-$ROOT/build/das_band/final.v}
 TOP_PARASITICS=${TOP_PARASITICS:-$ROOT/build/signoff/das_top/parasitics}
 BAND_PARASITICS=${BAND_PARASITICS:-$ROOT/build/signoff/das_band/parasitics}
 MODES=${MODES:-func shift}
-CORNERS=${CORNERS:-slow fast}
+CORNERS=${CORNERS:-slow typ fast}
 BUILD=${FLAT_BUILD:-$ROOT/build/flat_timing}
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 export PDK_ROOT PLATFORM_DIR TOP_NETLIST BAND_NETLIST
@@ -28,6 +28,7 @@ for mode in $MODES; do
     # sign-off names its parasitics after the kit's corners
     case $corner in
       slow) spef=slow_1p08V_125C.spef ;;
+      typ) spef=typ_1p20V_25C.spef ;;
       fast) spef=fast_1p32V_m40C.spef ;;
       *) spef=$corner.spef ;;
     esac
