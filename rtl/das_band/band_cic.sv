@@ -7,6 +7,7 @@ module band_cic
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [11:0] i0,
   input  logic signed [11:0] q0,
   input  logic signed [11:0] i1,
@@ -128,9 +129,28 @@ module band_cic
     end
   end
 
+  // Comb storage loads through clock gates, which cost less than a load enable on every bit
+  logic clk_a;
+  logic clk_b;
+  logic clk_c;
+
+  lib_clock_gate u_gate_a (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (clk_a)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a <= 1'b0;
+    end else begin
+      valid_a <= take;
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge rst_n) begin
+    if (!rst_n) begin
       tag_a <= '0;
       for (int c = 0; c < 2; c++) begin
         delay1[c] <= '0;
@@ -138,14 +158,11 @@ module band_cic
         pair_a[c] <= '0;
       end
     end else begin
-      valid_a <= take;
-      if (take) begin
-        tag_a <= take_tag;
-        for (int c = 0; c < 2; c++) begin
-          delay1[c] <= take_sample[c];
-          delay2[c] <= comb1[c];
-          pair_a[c] <= comb2[c];
-        end
+      tag_a <= take_tag;
+      for (int c = 0; c < 2; c++) begin
+        delay1[c] <= take_sample[c];
+        delay2[c] <= comb1[c];
+        pair_a[c] <= comb2[c];
       end
     end
   end
@@ -166,9 +183,23 @@ module band_cic
     end
   end
 
+  lib_clock_gate u_gate_b (
+    .clk        (clk),
+    .enable     (valid_a),
+    .test_enable(scan_en),
+    .gated_clk  (clk_b)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_b <= 1'b0;
+    end else begin
+      valid_b <= valid_a;
+    end
+  end
+
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
       tag_b <= '0;
       for (int c = 0; c < 2; c++) begin
         delay3[c] <= '0;
@@ -176,14 +207,11 @@ module band_cic
         pair_b[c] <= '0;
       end
     end else begin
-      valid_b <= valid_a;
-      if (valid_a) begin
-        tag_b <= tag_a;
-        for (int c = 0; c < 2; c++) begin
-          delay3[c] <= pair_a[c];
-          delay4[c] <= comb3[c];
-          pair_b[c] <= comb4[c];
-        end
+      tag_b <= tag_a;
+      for (int c = 0; c < 2; c++) begin
+        delay3[c] <= pair_a[c];
+        delay4[c] <= comb3[c];
+        pair_b[c] <= comb4[c];
       end
     end
   end
@@ -202,10 +230,25 @@ module band_cic
     end
   end
 
+  lib_clock_gate u_gate_c (
+    .clk        (clk),
+    .enable     (valid_b),
+    .test_enable(scan_en),
+    .gated_clk  (clk_c)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
       out_wait <= 1'b0;
+    end else begin
+      dec_valid <= (valid_b && !dec_valid) || out_wait;
+      out_wait <= valid_b && dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk_c or negedge rst_n) begin
+    if (!rst_n) begin
       dec_i <= '0;
       dec_q <= '0;
       dec_tag <= '0;
@@ -213,15 +256,11 @@ module band_cic
         delay5[c] <= '0;
       end
     end else begin
-      dec_valid <= (valid_b && !dec_valid) || out_wait;
-      out_wait <= valid_b && dec_valid;
-      if (valid_b) begin
-        dec_i <= comb5[0][WIDTH-1:9];
-        dec_q <= comb5[1][WIDTH-1:9];
-        dec_tag <= tag_b;
-        for (int c = 0; c < 2; c++) begin
-          delay5[c] <= pair_b[c];
-        end
+      dec_i <= comb5[0][WIDTH-1:9];
+      dec_q <= comb5[1][WIDTH-1:9];
+      dec_tag <= tag_b;
+      for (int c = 0; c < 2; c++) begin
+        delay5[c] <= pair_b[c];
       end
     end
   end

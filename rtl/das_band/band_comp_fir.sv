@@ -1,5 +1,6 @@
 // Symmetric compensation FIR for I and Q at the decimated rate. The delay line moves only on a
-// decimated sample, through a clock gate, and a restart fills it with zeros behind the new sample.
+// decimated sample, through a clock gate. A restart clears a mask of valid taps behind the new
+// sample, and the channel select passes a masked tap as zero.
 // One pipelined multiply-add with constant coefficients serves both channels from the held line,
 // I in the clock after the line moves and Q in the next, so two samples never come back to back.
 module band_comp_fir
@@ -35,10 +36,11 @@ module band_comp_fir
   typedef logic signed [SUM_WIDTH-1:0] sum_t;
 
   // Delay line, channel 0 is I and channel 1 is Q
-  logic     line_clk;
-  sample_t  line [2][TAPS];
-  dec_tag_t line_tag;
-  logic     line_loaded;
+  logic            line_clk;
+  sample_t         line [2][TAPS];
+  logic [TAPS-1:1] line_valid;
+  dec_tag_t        line_tag;
+  logic            line_loaded;
 
   lib_clock_gate u_line_gate (
     .clk        (clk),
@@ -50,6 +52,7 @@ module band_comp_fir
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_tag <= '0;
+      line_valid <= '0;
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < TAPS; k++) begin
           line[c][k] <= '0;
@@ -57,11 +60,12 @@ module band_comp_fir
       end
     end else begin
       line_tag <= dec_tag;
+      line_valid <= dec_tag.restart ? '0 : {line_valid[TAPS-2:1], 1'b1};
       line[0][0] <= dec_i;
       line[1][0] <= dec_q;
       for (int c = 0; c < 2; c++) begin
         for (int k = 1; k < TAPS; k++) begin
-          line[c][k] <= dec_tag.restart ? '0 : line[c][k-1];
+          line[c][k] <= line[c][k-1];
         end
       end
     end
@@ -79,8 +83,9 @@ module band_comp_fir
   sample_t tap [TAPS];
 
   always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      tap[k] = line_loaded ? line[0][k] : line[1][k];
+    tap[0] = line_loaded ? line[0][0] : line[1][0];
+    for (int k = 1; k < TAPS; k++) begin
+      tap[k] = !line_valid[k] ? '0 : line_loaded ? line[0][k] : line[1][k];
     end
   end
 
@@ -154,18 +159,37 @@ module band_comp_fir
     end
   end
 
-  // Results, I one clock ahead of Q
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Results, I one clock ahead of Q, each behind its own clock gate
+  logic i_clk;
+  logic q_clk;
+
+  lib_clock_gate u_i_gate (
+    .clk        (clk),
+    .enable     (valid_partial),
+    .test_enable(scan_en),
+    .gated_clk  (i_clk)
+  );
+
+  lib_clock_gate u_q_gate (
+    .clk        (clk),
+    .enable     (valid_second),
+    .test_enable(scan_en),
+    .gated_clk  (q_clk)
+  );
+
+  always_ff @(posedge i_clk or negedge rst_n) begin
     if (!rst_n) begin
       fir_i <= '0;
+    end else begin
+      fir_i <= total[SUM_WIDTH-1:15];
+    end
+  end
+
+  always_ff @(posedge q_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fir_q <= '0;
     end else begin
-      if (valid_partial) begin
-        fir_i <= total[SUM_WIDTH-1:15];
-      end
-      if (valid_second) begin
-        fir_q <= total[SUM_WIDTH-1:15];
-      end
+      fir_q <= total[SUM_WIDTH-1:15];
     end
   end
 

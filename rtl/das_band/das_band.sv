@@ -154,6 +154,7 @@ module das_band
   band_cic u_cic (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .i0(i0),
     .q0(q0),
     .i1(i1),
