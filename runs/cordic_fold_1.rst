@@ -57,5 +57,32 @@ The unit loses 1,459 logic cells, against the plan's estimate of about 3,500. Th
 four iterations' worth of adders plus iteration 0 at the capture, and each iteration's shifts now pass a
 7-way select on 24 bits where release 1.0 only wired them. Its flip-flops fall from 579 to 287.
 
-Not checked here: routing and sign-off of any of the three (the committed form goes on through the whole
-flow), and a second seed of placement.
+Routed
+------
+
+The committed form went through the whole flow (``das_band_route_8``). Detailed routing took the slow
+corner from +0.162 ns at global route to -0.112 ns, and the ECO stage, which repaired to 20 ps past
+zero, left +0.027 ns, below release 1.0's +0.037 ns. The worst paths all start at a step register and
+run through the shift select, two adders and the second select:
+
+.. code-block:: none
+
+   Startpoint: u_cordic.step[0][6]$_DFF_PP0_   Endpoint: u_cordic.work[0][39]$_DFFE_PP_   0.03 (MET)
+   Startpoint: u_cordic.step[1][2]$_DFF_PP0_   Endpoint: u_cordic.work[1][39]$_DFFE_PP_   0.04 (MET)
+
+A trial took the first iteration's shifts with the vector, in 48 more registers a unit, so that the step's
+select tree left the path into the first adder (``das_band_route_9``). It cost 238 logic cells and ended
+at +0.026 ns, because the ECO stage again stopped 5 ps above its margin, and it was dropped. The ECO
+stage now repairs setup to 50 ps past zero (commit 50fd623): it resized or moved 4 cells, the flow read
++0.052 ns and sign-off's slack check +0.053 ns setup and +0.039 ns hold (``das_band_slack_1``).
+
+============================== ========== ========== ==========
+run                            setup (ns) hold (ns)  cells
+                                                     changed
+============================== ========== ========== ==========
+route_8, ECO margin 20 ps      +0.027     +0.039     3
+route_9, shifts registered     +0.026     +0.036
+route_10, ECO margin 50 ps     +0.052     +0.039     4
+============================== ========== ========== ==========
+
+Not checked here: a second seed of placement.

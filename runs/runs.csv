@@ -56,3 +56,33 @@ release_2_band,2026-12-20,d60b139,das_band,signoff,0.037,0.00,0.064,,0,470987,70
 release_2_top,2026-12-20,d60b139,das_top,signoff,1.228,0.00,0.055,,0,332277,70.5,release_2.rst
 flat_3,2026-12-20,d60b139,das_top+4 das_band,flat,0.036,0.00,0.031,,,,,release_2.rst
 antenna_strict_1,2026-12-20,d60b139,das_top+4 das_band,antenna,,,,,0,,,release_2.rst
+area_1_base,2026-12-21,d60b139,das_band,synth,-0.08,,,,,376367,,area_1.rst
+area_1_cic_gate,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,367325,,area_1.rst
+area_1_nco_address,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,379078,,area_1.rst
+area_1_nco_sign,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,378380,,area_1.rst
+area_1_nco_both,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,377499,,area_1.rst
+area_1_fir_mask,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,372120,,area_1.rst
+area_1_fir_mask_gate,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,371941,,area_1.rst
+area_1_combined,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,362285,,area_1.rst
+area_1_head,2026-12-21,873cdc9,das_band,synth,-0.08,,,,,349621,,area_1.rst
+area_1_head_candidates,2026-12-21,873cdc9+trial,das_band,synth,-0.08,,,,,334867,,area_1.rst
+fir_fold_a,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,387549,,fir_fold_trial.rst
+fir_fold_b,2026-12-21,d60b139+trial,das_band,synth,-0.08,,,,,385466,,fir_fold_trial.rst
+das_band_bench_3,2026-12-21,89a0e14,das_band,bench,,,,,,,,compare_release_1.rst
+das_band_bench_4,2026-12-21,89a0e14+tb,das_band,bench,,,,,,,,compare_release_1.rst
+das_band_bench_5,2026-12-21,873cdc9+tb,das_band,bench,,,,,,,,compare_release_1.rst
+das_band_bench_6,2026-12-21,873cdc9+tb,das_band,bench,,,,,,,,compare_release_1.rst
+compare_release_1,2026-12-21,873cdc9+tb,das_band,compare,,,,,,,,compare_release_1.rst
+compare_release_1_late,2026-12-21,873cdc9+tb,das_band,compare,,,,,,,,compare_release_1.rst
+cordic_four_place,2026-12-21,89a0e14+trial,das_band,place,-4.408,-279.98,,,,,,cordic_fold_1.rst
+cordic_four_cts,2026-12-21,89a0e14+trial,das_band,cts,-0.305,-6.02,0.091,,,,,cordic_fold_1.rst
+cordic_two_place,2026-12-21,873cdc9,das_band,place,-1.087,,,,,,,cordic_fold_1.rst
+cordic_two_cts,2026-12-21,873cdc9,das_band,cts,0.049,0.00,0.091,,,,,cordic_fold_1.rst
+cordic_base_cts,2026-12-21,89a0e14,das_band,cts,0.038,0.00,,,,,,cordic_fold_1.rst
+das_band_route_8,2026-12-21,873cdc9,das_band,final,0.027,0.00,0.039,0,0,,,cordic_fold_1.rst
+das_band_route_9,2026-12-21,873cdc9+trial,das_band,final,0.026,0.00,0.036,0,0,,,cordic_fold_1.rst
+das_band_route_10,2026-12-21,50fd623,das_band,final,0.052,0.00,0.039,0,0,,,cordic_fold_1.rst
+das_band_slack_1,2026-12-21,50fd623,das_band,signoff,0.053,,0.039,,,,,cordic_fold_1.rst
+das_top_route_9,2026-12-21,50fd623,das_top,final,1.144,0.00,0.065,0,0,,,cordic_fold_1.rst
+das_band_route_11,2026-12-21,1ada893,das_band,final,0.080,0.00,0.063,0,0,,,cordic_fold_1.rst
+das_top_route_10,2026-12-21,1ada893,das_top,final,1.100,0.00,0.068,0,0,,,cordic_fold_1.rst
