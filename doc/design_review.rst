@@ -2,10 +2,11 @@ Design review
 =============
 
 The architecture plan was reviewed before design work by reviewers who took no part in it and worked
-concrete cases through it. A second set of cases, found by reading the plan and the requirements, followed
-later, and so did a review of the first signed-off design and of the change that it led to. Each finding below was checked against the plan and the kit's data, and the specification carries
-its fix. The last column names the testbench run (``+test=NAME`` of the top-level testbench), the project
-script or the sign-off check that covers it.
+concrete cases through it. A second set of cases, found by reading the plan and the requirements,
+followed later, and so did reviews of the first signed-off design, of the change that it led to and of
+release 1.1's area recovery. Each finding below was checked against the plan, the kit's data or the RTL,
+and the specification carries its fix. The last column names the testbench run (``+test=NAME`` of the
+top-level testbench), the project script or the sign-off check that covers it.
 
 First review
 ------------
@@ -102,12 +103,12 @@ whole flow again at both levels.
 ==== ============================================================ ======== ==================================================== ====================================
 id   failing case                                                 severity fix                                                  covered by
 ==== ============================================================ ======== ==================================================== ====================================
-C1   ``dphi`` and ``dok`` reached no output, because the loop     medium   The loop learns each offset from the cross-band step run ``drift``; mutants with it in
-     used only ``xphi`` and ``xok``, so the previous-shot half of          less ``W[k] * dphi / 256``, from live results only   (28 of 30 and 29 of 30); the mask
-     every band SRAM word served nothing, and a mutant in its bit          (specification, Own-step correction), with the       mutant of the top's draw sits in
-     mask survived.                                                        review S9 below.                                     band 0, whose own step the loop
-                                                                                                                                never uses (README, Known
-                                                                                                                                weaknesses)
+C1   ``dphi`` and ``dok`` reached no output, because the loop     medium   The loop learns each offset from the cross-band step run ``drift`` and the mutant runs
+     used only ``xphi`` and ``xok``, so the previous-shot half of          less ``W[k] * dphi / 256``, from live results only   that include it (28 of 30 and 29 of
+     every band SRAM word served nothing, and a mutant in its bit          (specification, Own-step correction), reviewed as S9 30 caught). The mask mutant of the
+     mask survived.                                                        below.                                               top's draw sits in band 0, whose own
+                                                                                                                                step the loop never uses (README,
+                                                                                                                                Known weaknesses).
 C2   The assembled block was 5184 x 1062 um, 4.88:1, against the  medium   The partition's height and width come from the strip floorplan check on the placed top
      cavity's 5:1, because the partition was made square.                  on the row grid, the top's margins and region        (5.012:1 in run ``das_top_route_7``;
                                                                            included, and the top follows.                       seen failing at 4.881:1 on the
@@ -149,7 +150,48 @@ S9-4 In the first shot with ``dok`` = 1 after a switch, bins 0 to low      ``dok
      10 compared against the filter's restart transient, which             after it.                                            against the model
      moved the estimate by about 350 LSB after every switch and
      reset.
-S9-5 With the reset configuration every ``W[k]`` is 0, so the     low      The bench includes a wide-stagger drift case with W  mutant runs of both levels with run
-     previous-shot path reaches no port, and its mutants survive           = 64, 76 and 51.                                     ``drift`` in
+S9-5 With the reset configuration every ``W[k]`` is 0, so the     low      The bench includes a wide-stagger drift case with W  mutant runs of both levels, which
+     previous-shot path reaches no port, and its mutants survive           = 64, 76 and 51.                                     include run ``drift``
      any bench that runs only that configuration.
+==== ============================================================ ======== ==================================================== ====================================
+
+Review of release 1.1's area recovery
+-------------------------------------
+
+The plan for release 1.1, which folds the CORDIC to the bin rate and looks for area in the other data
+path units, was reviewed in the same way, by a reviewer who had no part in it and read the requirements,
+the plan, the specification and the RTL of the partition's filter chain and phase unit. Each finding was
+checked against the RTL lines that it cites before the plan was changed.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+A1   A CORDIC that took only bins would drop the instant before   high     Only bins run the arithmetic. Every instant keeps    every bench run on RTL and netlist,
+     bin 0 and the first instant after a restart, from which the           its valid bit and tag on a chain of one stage a      ``make compare-release`` (every
+     phase unit takes the shot announcement and the enable                 clock and leaves 8 clocks after it came, as in       output of the four copies equal to
+     change. No lane would restart its bin count, and the stream           release 1.0. The specification derives both spacing  release 1.0 on runs ``workload``,
+     would be wrong from the first shot. A unit that took every            bounds (bins 4 clocks, instants 2 clocks), and the   ``switches`` and ``limits``, seen
+     instant would meet instants 2 clocks apart after a switch,            unit asserts the bin bound.                          failing with the CORDIC one clock
+     inside a bin's 4 clocks of work.                                                                                           late), the CORDIC's spacing
+                                                                                                                                assertion
+A2   Combs shared by a unit that takes every instant but serves   high     A shared unit that takes every instant must serve    run ``limits`` (repeated one-clock
+     one in 4 clocks fall behind for good after the first close            one in at most 2 clocks, and every unit keeps the    offset moves at the minimum
+     pair at a switch, since instants then keep coming every 4             cycle timing of release 1.0. The combs stay          reference distance) and
+     clocks. With band 1 at range zero 1 and 14 clocks before              unshared.                                            ``make compare-release``
+     band 2, two one-clock moves of ``OFFSET1`` leave the combs 3
+     clocks late and the true reference distance at 6 clocks
+     against 12, so bands 2 and 3 lose ``xok``. After a single
+     move the stream words stay right, so the existing cases
+     would miss it.
+A3   The compensation filter already has one constant multiplier  medium   A folded filter is taken only if a trial synthesis   run record ``fir_fold_trial`` (folds
+     per distinct coefficient (8 at 15 taps), each used for I and          beats 5,012 logic cells. The saving is stated as the of 6,402 and 6,881 logic cells
+     then Q. A fold over 4 clocks needs multipliers with a choice          CORDIC's, and the planned size follows the           against 5,012, not taken), the
+     of coefficients, operand selects and held pre-adds, so it             synthesis.                                           per-unit size table of the
+     would not beat 5,012 logic cells. The CORDIC alone cannot                                                                  specification
+     bring the partition to 17,000, since 23,078 - 5,323 = 17,755
+     would remain even with no CORDIC at all.
+A4   A change of ``COMP_TAPS`` moves the group delay G that the   medium   ``COMP_TAPS`` stays at 15 in this release, the       cases regenerate without a diff, run
+     top's configuration check and bin timing use. At 17 taps an           length nearest the estimate.                         ``limits`` (last running bins one
+     unchanged top accepts a set whose last bin falls 7 samples                                                                 sample before the new launch)
+     after the next launch, and the switch cuts the shot.
 ==== ============================================================ ======== ==================================================== ====================================

@@ -19,7 +19,7 @@ follow the architecture plan.
 Structure
 ---------
 
-.. code-block:: none
+.. code-block:: text
 
    west                                                                        east
    +------+--------+---+--------+---+--------+---+--------+---+------------+------+
@@ -95,45 +95,55 @@ Size
 
 Cells are counted as the sign-off command counts logic cells: every standard cell of the synthesized
 netlist except buffers and ties, with SRAMs and copies aside. The first synthesis came to 23,483 logic
-cells in the partition and 11,311 in the top, against the estimates of 17,000 and 13,000. The present
-design has 23,078 and 14,088, so the planned size is:
+cells in the partition and 11,311 in the top, against the estimates of 17,000 and 13,000. Release 1.0
+has 23,078 and 14,088. Release 1.1 brings the partition to 20,181 and leaves the top as it was, so the
+planned size is:
 
 ================================= ============== ===================
 figure                            estimate       planned
 ================================= ============== ===================
-partition, logic cells            17,000         23,100
+partition, logic cells            17,000         20,200
 top's own logic, logic cells      13,000         14,100
-unique logic cells                30,000         37,200
+unique logic cells                30,000         34,300
 placed cells, whole block         81,000         132,000
 ================================= ============== ===================
 
 Placed cells include scan, the clock tree, repair buffers, ties and diodes, and leave out fill. A copy
 places 28,492 cells and the top 17,978 (run ``release_2``).
 
-The partition misses its estimate even with the shortest compensation filter (15 taps), because most of
-its cells sit in arithmetic that takes two samples per clock:
+Release 1.1 folds the CORDIC to the bin rate. It then puts the CIC's comb storage behind three clock
+gates in place of a load enable on every bit, and restarts the compensation filter by a mask of valid
+taps instead of zeroing its delay line, with the filter's result registers behind clock gates too. The
+partition's logic cells per unit in release 1.0, at the first synthesis after the fold (commit 873cdc9)
+and in release 1.1, with all cells of release 1.1 beside them:
 
-============= ======= ======= =============================================================
-unit          cells   logic   reason
-============= ======= ======= =============================================================
-band_cic      6,182   5,997   five integrators for I and for Q, each adding both samples of
-                              a pair in every clock at 27 bits, skewed by a register per
-                              stage, and five combs
-band_cordic   5,367   5,323   16 iterations in 8 stages on 26-bit x and y and a 16-bit z,
-                              taking a sample in every clock
-band_comp_fir 5,133   5,012   15 taps for I and Q, a pipelined multiply-add with constant
-                              coefficients and the delay line of both channels
-band_nco_mix  4,352   4,075   the phase of both samples of a pair, table lookups for cosine
-                              and minus sine, and four 12 x 12 products
-band_ring     1,246   1,137   ring node, configuration registers and the commit crossing
-others        1,897   1,534   phase store control, realignment, result lanes, input
-                              registers, reset synchronizers
-total         24,177  23,078
-============= ======= ======= =============================================================
+============= ======= ======= ======= ===========
+unit          1.0     CORDIC  1.1     1.1, all
+                      folded          cells
+============= ======= ======= ======= ===========
+band_cic      5,997   6,067   5,101   5,135
+band_comp_fir 5,012   5,073   4,466   4,547
+band_nco_mix  4,075   4,094   4,069   4,355
+band_cordic   5,323   3,864   3,862   3,961
+band_ring     1,137   1,147   1,146   1,254
+band_realign  581     558     581     595
+band_phase    546     544     539     629
+band_out      312     314     322     326
+band_in       69      69      69      69
+glue, resets  26      27      26      266
+total         23,078  21,757  20,181  21,137
+============= ======= ======= ======= ===========
 
-The four data path units take 20,400 logic cells, 88% of the partition. The filter length is the only
-parameter left, and 15 taps is its lower end, so the sample rate and the CORDIC's pipeline fix the
-partition's size.
+Synthesis optimizes across unit borders, so a unit that a change does not touch moves by up to about 60
+cells from one synthesis to the next.
+
+The partition still misses its estimate with the shortest compensation filter (15 taps). The CORDIC now
+computes only bins, and what remains runs at the sample rate or holds storage. The mixer reads its table
+four times and forms four products in every clock, and each of the CIC's integrators adds both samples of
+a pair in every clock at 27 bits. The combs, the filter's delay line and the pipeline registers hold what
+the integer result and the cycle timing need. The filter already shares each constant multiplier between
+I and Q, and a trial that folded it onto four multipliers came out larger (run records ``fir_fold_trial``
+and ``area_1``). The four data path units take 17,500 logic cells, 87% of the partition.
 
 The top was under its estimate in the first synthesis. The loop's own-step correction and the stagger
 weights then added about 2,800 logic cells, 800 in ``top_front`` and 1,900 in ``top_loop``:
@@ -276,12 +286,48 @@ The CORDIC turns the FIR outputs (I, Q) into a phase in turns (2^-16 turn per LS
 
 The magnitude (the final x) is not used.
 
+The unit runs this arithmetic for bins only. A bin is folded and takes iteration 0 in the clock in which
+it is captured. Two units then take alternate bins, and each runs two iterations a clock on its own
+registers, 1 and 2 first and 13 and 14 last. Iteration 15 is not built, since A[15] rounds to 0. The
+phase register is written 8 clocks after the bin came. A unit computes only from the operands that it
+captured with its bin, so a restart, or a later instant that comes while it works, changes nothing in
+flight.
+
+Every decimation instant, bin or not, passes through the unit on a chain of valid and tag registers, one
+stage a clock, and leaves 8 clocks after it came. The phase unit needs the instants between bins,
+because it takes the shot announcement from the instant before bin 0 and the enable change from the
+first instant after a restart. The phase output is defined only with the valid beat of a bin, and with
+any other beat it holds an older value.
+
 Bins
 ~~~~
 
 Bin b of a shot, for b from 0 to n_bins - 1, is the CORDIC phase of the FIR output at the decimation
 instant ``t = R + 7 + G + 8b``. The band drops every later instant of the shot. With the CIC's delay of
 17.5 samples, bin b is centred on sample R + 8b - 10.5, which the range-zero calibration absorbs.
+
+Instant spacing
+~~~~~~~~~~~~~~~
+
+The folded CORDIC depends on two bounds, which hold in every configuration that the top accepts. The
+filter passes each instant on after the same number of clocks, so the spacing that leaves the CIC is the
+spacing that reaches the CORDIC.
+
+Bins come at least 4 clocks apart, across a switch mark too. Between switch marks every instant lies on
+one grid of 8 samples, which is 4 clocks. At a switch mark the old shot's last bin falls before the new
+launch, by the last-bin rule of the configuration check. The new shot's bin 0 is sample R + 7 + G of its
+shot, so it comes at least (7 + G) / 2 clocks after the launch. With 15 taps, G = 4 (COMP_TAPS - 1) = 56
+samples, so bin 0 comes 63 samples, at least 31 clocks, after the launch. The CORDIC asserts this bound
+in simulation.
+
+Decimation instants come at least 2 clocks apart. At a switch mark the new grid can start one sample
+after the old grid's last instant, in the next clock. The CIC then holds the second of the two instants
+for one clock in its output register, because the filter takes a sample at most every other clock. The
+held instant is the new grid's first and never a bin, since bin 0 follows more than 30 clocks later.
+
+A shared unit that took every instant would therefore have to serve one in at most 2 clocks. A slower
+one would make the instants after a close pair late, and one that needed 4 clocks would never catch up,
+because the instants that follow keep coming every 4 clocks.
 
 Band phase store
 ~~~~~~~~~~~~~~~~
