@@ -32,7 +32,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
+
+# Outputs
+# Output budgets count from the mean clock arrival at the block's registers. The
+# copies' registers stand one to four pass-throughs behind band 3's clock pin and
+# pull that mean later than the top's own, which is all that the top's
+# constraints see: flat timing of the first layout of release 1.1 read 0.000 ns
+# of hold at ring_out and scan_out[7] at the fast corner, and 0.014 ns at
+# scan_out[4] once those two were repaired. Hold at every output is repaired against a reference 0.2 ns later in
+# mode func, which delays the same wires in shift, and the constraints are then
+# read again as they stand.
+set_output_delay {*}[at_mean_arrival clk] -min -0.2 -add_delay \
+  [get_ports {out_* launch_strobe* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min -0.2 -add_delay [get_ports {ring_out* scan_out[7]}]
 repair_timing -hold -hold_margin 0.10
+read_modes $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
