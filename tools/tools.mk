@@ -44,15 +44,17 @@ $(SYNTH) models $(addprefix --lib ,$(2)) -o $(1) > $(1).log 2>&1 || { cat $(1).l
 endef
 
 # Equivalence of a laid-out netlist with the RTL
-# Usage: $(call equivalence,LEVEL,netlist,RTL files,outputs that the flow adds or rewires).
-# eqcheck refuses paths through links and inputs in its working folder, so it runs in
-# the resolved folder with its inputs one level below. Scan outputs are taken off both
-# designs, and scan_en is held low by the job.
+# Usage: $(call equivalence,LEVEL,netlist,RTL files,outputs that the flow adds or rewires,
+# hardened blocks). eqcheck refuses paths through links and inputs in its working folder,
+# so it runs in the resolved folder with its inputs one level below. Scan outputs are
+# taken off both designs, scan_en is held low by the job, and a hardened block is a box
+# compared at its pins.
 EQCHECK_WALL := 1200
 define equivalence
 rm -rf $(BUILD)/$(1)/equiv
 mkdir -p $(BUILD)/$(1)/equiv/in
 $(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(4)) \
+    $(addprefix --blackbox ,$(5)) \
     --findings $(BUILD)/$(1)/equiv/in/ref.findings -o $(BUILD)/$(1)/equiv/in/ref.v $(3) \
     > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
 python3 tools/eqcheck/drop_outputs.py $(2) $(4) > $(BUILD)/$(1)/equiv/in/net.v
