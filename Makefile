@@ -52,9 +52,9 @@ TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib 
 -include flow/layout.mk
 
 # Own checks beside the sign-off command, with their scripts in tests/
-OWN_CHECKS := floorplan-check floorplan-check-top scan-shift xprop flat-timing latency latency-netlist
+OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist
 
-.PHONY: all synth place check ci signoff handoff equiv own-checks xprop latency latency-netlist compare-release \
+.PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -98,6 +98,11 @@ early-das_top: $(TOP_SYNTH)
 
 equiv: $(BAND_PLACED_DB) $(BAND_SYNTH)
 	$(call equivalence,das_band,$(BAND_PLACED_NETLIST),$(BAND_RTL),scan_e)
+
+# The top's final netlist against its RTL, with the copies as boxes. Sign-off's rtl check
+# leaves part of the continuity loop to random cycles, and this is a full proof.
+equiv-top: $(BUILD)/das_top/final.v $(TOP_SYNTH)
+	$(call equivalence,das_top,$(BUILD)/das_top/final.v,$(TOP_RTL),scan_out,das_band)
 
 # Sign-off of every level, the partition first; a failing level does not stop the next.
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails.
