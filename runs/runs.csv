@@ -86,3 +86,11 @@ das_band_slack_1,2026-12-21,50fd623,das_band,signoff,0.053,,0.039,,,,,cordic_fol
 das_top_route_9,2026-12-21,50fd623,das_top,final,1.144,0.00,0.065,0,0,,,cordic_fold_1.rst
 das_band_route_11,2026-12-21,1ada893,das_band,final,0.080,0.00,0.063,0,0,,,cordic_fold_1.rst
 das_top_route_10,2026-12-21,1ada893,das_top,final,1.100,0.00,0.068,0,0,,,cordic_fold_1.rst
+signoff_1_band,2026-12-21,3fd7779,das_band,signoff,0.081,0.00,0.063,,0,422459,71.1,closure_2.rst
+signoff_1_top,2026-12-21,3fd7779,das_top,signoff,1.100,0.00,0.067,,0,335417,,closure_2.rst
+flat_4,2026-12-21,3fd7779,das_top+4 das_band,flat,0.080,0.00,-0.000,,,,,closure_2.rst
+das_top_route_11,2026-12-21,3fd7779+flow,das_top,final,1.143,0.00,0.071,0,0,,,closure_2.rst
+flat_5,2026-12-21,3fd7779+flow,das_top+4 das_band,flat,,,0.014,,,,,closure_2.rst
+das_top_route_12,2026-12-21,253d5aa,das_top,final,1.118,0.00,0.071,0,0,335392,71.1,closure_2.rst
+das_top_slack_3,2026-12-21,253d5aa,das_top,signoff,1.119,,0.071,,,,,closure_2.rst
+flat_6,2026-12-21,253d5aa,das_top+4 das_band,flat,0.080,0.00,0.063,,,,,closure_2.rst

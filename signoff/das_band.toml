@@ -96,10 +96,10 @@ ports = ["scan_w*", "scan_e*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into the chains by the layout flow"
 
-# The register pairing of the rtl check reads the CORDIC's pipeline, held in unpacked arrays
-# of a packed struct, as different next states and finds no partner for bits that synthesis
-# drops as sign copies. The equivalence checker proves the placed netlist equal to the RTL
-# (make equiv), and gate simulation of the final netlist matches the model.
+# The register pairing of the rtl check reads the CORDIC's vector registers, held in unpacked
+# arrays of a packed struct, as different next states and finds no partner for bits that
+# synthesis drops as sign copies. The equivalence checker proves the placed netlist equal to
+# the RTL (make equiv), and gate simulation of the final netlist matches the model.
 [[retimed]]
 registers = ["u_cordic.*"]
-reason = "the CORDIC pipeline is proved equal to the RTL by the equivalence checker; the rtl check's random runs cannot pair its struct-array registers"
+reason = "the CORDIC's vector registers are proved equal to the RTL by the equivalence checker; the rtl check's random runs cannot pair its struct-array registers"
