@@ -105,11 +105,11 @@ figure                            estimate       planned
 partition, logic cells            17,000         20,200
 top's own logic, logic cells      13,000         14,100
 unique logic cells                30,000         34,300
-placed cells, whole block         81,000         132,000
+placed cells, whole block         81,000         119,500
 ================================= ============== ===================
 
 Placed cells include scan, the clock tree, repair buffers, ties and diodes, and leave out fill. A copy
-places 28,492 cells and the top 17,978 (run ``release_2``).
+places 25,323 cells and the top 18,222 (run ``release_3``).
 
 Release 1.1 folds the CORDIC to the bin rate. It then puts the CIC's comb storage behind three clock
 gates in place of a load enable on every bit, and restarts the compensation filter by a mask of valid
@@ -560,12 +560,12 @@ clock tree, repair and the diodes at the input pins add cells after that, so the
 ======== ================ ================ ======== ========
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
-das_band 56.3%            64.3%            67.8%    70.5%
-das_top  55.2%            64.8%            68.8%    70.5%
+das_band 56.4%            64.7%            68.4%    71.1%
+das_top  55.1%            64.7%            68.8%    71.1%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of the release run (``release_2``). The top stays under 56%
+cells`` and ``Final: cells``) of the release run (``release_3``). The top stays under 56%
 because its region is rounded up to whole sites and is never narrower than its SRAM rows.
 
 Partition
@@ -590,9 +590,9 @@ where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78
 the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
 about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
 
-At the present synthesis the cells take 376,450 um2 and the core 1,001,159 um2. With 262 rows the core is
-990.36 um high and 1011.36 um wide, the die 1020.96 x 997.92 um (1.019 mm2), and with the top's region the
-strip comes to 5.012:1. The partition's floorplan reads the top's netlist for that, so a change of the top's
+At the present synthesis the cells take 334,951 um2 and the core 927,245 um2. With 254 rows the core is
+960.12 um high and 965.76 um wide, the die 975.36 x 967.68 um (0.944 mm2), and with the top's region the
+strip comes to 5.009:1 (release 1.0: 1020.96 x 997.92 um, 1.019 mm2). The partition's floorplan reads the top's netlist for that, so a change of the top's
 logic can move the partition's outline by a row.
 
 Two SRAMs sit along the north edge in R0 with their pins facing south, and two along the south edge in MX
@@ -611,7 +611,9 @@ Top
 The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
 region, with their pins facing the logic between them. The region holds the top's own cells at 56% and
 its two SRAM rows with their halos over the copies' height, and is never narrower than two SRAMs side by
-side (814.8 um with halos). Its 259,904 um2 of cells give 830.4 um. The top routes signals up to
+side (814.8 um with halos). Its 259,904 um2 of cells give 859.2 um over the copies' height of 967.68 um.
+The two SRAM rows (219.77 um high) leave 528.1 um between them for the logic, and the top's 97 signal
+pins stand from y = 365.40 to 607.32 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
 
 Clocking
@@ -619,8 +621,8 @@ Clocking
 
 Each copy passes ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` west through a chain of four
 inverters placed at the pin's height, kept apart from the copy's own tree. At the slow corner the chain
-and the channel delay the clocks by d = 0.295 to 0.304 ns a copy, within the 0.5 ns budget, so band 0's
-registers are clocked 0.84 ns after band 3's. The copy's own tree takes 0.96 ns of ``clk`` at the slow
+and the channel delay the clocks by d = 0.280 to 0.307 ns a copy, within the 0.5 ns budget, so band 0's
+registers are clocked 0.82 ns after band 3's. The copy's own tree takes 0.91 to 0.93 ns of ``clk`` at the slow
 corner behind the copy's clock pin. *Integration notes* gives the arrivals at every level from the
 release run.
 
