@@ -68,4 +68,20 @@ flat path (+0.080 ns, the partition's own figure), and the typical corner, new i
 setup and +0.130 ns of hold.
 
 The whole sign-off then ran again with ``--record`` on these layouts (``signoff_2``), which writes the
-new figures to ``runs/signoff.csv``.
+new figures to ``runs/signoff.csv``. ``das_band`` passed every check and its figures were written. While
+the top was being judged, a make target run beside it wrote both levels' layouts again from the same
+inputs. The files came out the same to the byte, but the top's run no longer took the copies as the
+partition that its own run had judged:
+
+.. code-block:: text
+
+   fail das_band: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL das_top (not signed off): 27 passed; failed: drc, lvs, levels
+
+Its DRC therefore took the copies flat, 88 MB of GDS against 59 MB with the copies as black boxes. The
+main deck listed 8,192 ``metal1_pin_Offgrid`` markers, all inside the kit's single-port SRAMs of the
+copies (the first at 3855.639, 809.94, in band 3's north row), which every level takes as black boxes.
+Of the kit's six extra decks five finished with no marker, and the sixth was stopped after two hours.
+The top's placement, routing, power and slack figures were written by runs of those checks alone on
+the same layout instead, and the release run (``release_3``) judged both levels from a clean clone. The
+own checks of signoff_2 all passed.

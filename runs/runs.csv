@@ -94,3 +94,9 @@ flat_5,2026-12-21,3fd7779+flow,das_top+4 das_band,flat,,,0.014,,,,,closure_2.rst
 das_top_route_12,2026-12-21,253d5aa,das_top,final,1.118,0.00,0.071,0,0,335392,71.1,closure_2.rst
 das_top_slack_3,2026-12-21,253d5aa,das_top,signoff,1.119,,0.071,,,,,closure_2.rst
 flat_6,2026-12-21,253d5aa,das_top+4 das_band,flat,0.080,0.00,0.063,,,,,closure_2.rst
+release_3_band,2026-12-21,b719090,das_band,signoff,0.081,0.00,0.063,,0,422459,71.1,release_3.rst
+release_3_top,2026-12-21,b719090,das_top,signoff,1.119,0.00,0.071,,0,335392,71.1,release_3.rst
+flat_7,2026-12-21,b719090,das_top+4 das_band,flat,0.080,0.00,0.063,,,,,release_3.rst
+ci_1,2026-12-21,b719090,das_band+das_top,ci,,,,,,,,release_3.rst
+signoff_2_band,2026-12-21,253d5aa,das_band,signoff,0.081,0.00,0.063,,0,422459,71.1,closure_2.rst
+signoff_2_top,2026-12-21,253d5aa,das_top,signoff,1.119,0.00,0.071,,,335392,71.1,closure_2.rst
