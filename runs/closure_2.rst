@@ -84,4 +84,5 @@ copies (the first at 3855.639, 809.94, in band 3's north row), which every level
 Of the kit's six extra decks five finished with no marker, and the sixth was stopped after two hours.
 The top's placement, routing, power and slack figures were written by runs of those checks alone on
 the same layout instead, and the release run (``release_3``) judged both levels from a clean clone. The
-own checks of signoff_2 all passed.
+own checks of signoff_2 all passed. Its failed top run also wrote the top's power without the copies
+(23.9 mW) to ``runs/signoff.csv``, and the figure of the record runs (141.051 mW) was kept.
