@@ -123,45 +123,50 @@ Flat timing
 final netlist linked under ``u_band0`` to ``u_band3``, the top's extracted parasitics and the
 partition's once for each copy, the flow platform's cell views and the kit's SRAM views, and the top's
 constraints with their 5% derates. Each of ``func`` and ``shift`` runs at the slow corner (1.08 V,
-125 C, maximum RC) and at the fast corner (1.32 V, -40 C, SRAMs at -55 C, minimum RC), one corner a
-session. A bus is found by the pin names on the copies, and its slack is the worst of the paths through
-any of its pins. The run writes its reports to ``build/flat_timing/MODE_CORNER/`` and fails on negative
-slack, on a parasitics file that was not read, on more than 10 drivers without parasitics on timed
-paths, on a clock with no register at some level, or on a missing report. Drivers that no timed path
-passes, such as the read data of the U store's write port, are listed but not counted.
+125 C, maximum RC), the typical corner (1.20 V, 25 C, nominal RC) and the fast corner (1.32 V, -40 C,
+SRAMs at -55 C, minimum RC), one corner a session. A bus is found by the pin names on the copies, and
+its slack is the worst of the paths through any of its pins. The run writes its reports to
+``build/flat_timing/MODE_CORNER/`` and fails on negative slack, on a parasitics file that was not read,
+on more than 10 drivers without parasitics on timed paths, on a clock with no register at some level,
+or on a missing report. Drivers that no timed path passes, such as the read data of the U store's write
+port, are listed but not counted.
 
 Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ringft`` into band 0's
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat run of the release run (``release_2``, commit d60b139): the final netlists of
-both levels with the parasitics that their sign-off extracted, as the hand-off carries them, the worst
-over both modes and both corners. Setup is worst at the slow corner in ``func`` and
-hold at the fast corner.
+The table gives the flat timing of the release run (``release_3``, commit b719090): the final netlists of both
+levels with the parasitics that their sign-off extracted, as the hand-off carries them. The worst setup and
+hold are taken over both modes and all three corners. Setup is worst at the slow corner in ``func`` and
+hold at the fast corner, and the typical column gives the worst of both modes at the typical corner.
 
-========== ============ ============ ==================================================================
-bus        worst setup  worst hold   worst setup path
-           (ns)         (ns)
-========== ============ ============ ==================================================================
-smp        5.313        0.301        top launch register to band 0's input register
-lch        5.462        0.405        top launch register to band 0's input register (lane 3)
-ref        5.346        0.302        top reference register to band 0's input register
-res        4.371        0.157        band 0's result register to the top's lane register
-ringft     32.900       0.748        top ring entry register to band 0's ring node
-ring       32.900       0.308        as ringft, the same path through the turn-back
-scanft     9.323        0.688        ``scan_in`` to band 0's first scan flops (``func``, two cycles)
-scan       6.109        0.190        band 0's last scan flop to band 1's first
-clocks     no data path no data path step between neighbouring copies 0.295 to 0.304 ns (slow),
-                                     0.129 to 0.133 ns (fast)
-resets     4.730        no hold      ``rst_n`` to band 0's synchronizer
-                        check
-test       none         none         held by case analysis in both modes
+========== ============ ============ =============== ==================================================
+bus        worst setup  worst hold   typical setup,  worst setup path
+           (ns)         (ns)         hold (ns)
+========== ============ ============ =============== ==================================================
+smp        5.317        0.323        6.595, 0.569    top launch register to band 0's input register
+lch        5.945        0.384        6.986, 0.684    top launch register to band 1's input register
+                                                     (lane 2)
+ref        5.450        0.272        6.694, 0.487    top reference register to band 0's input register
+res        4.648        0.171        6.092, 0.243    band 0's result register to the top's lane register
+ringft     33.141       0.681        35.803, 1.188   top ring entry register to band 0's ring node
+ring       33.141       0.394        35.803, 0.604   as ringft, the same path through the turn-back
+scanft     9.384        0.675        10.744, 1.107   ``scan_in`` to band 0's first scan flops (``func``,
+                                                     two cycles)
+scan       6.090        0.221        7.019, 0.315    band 0's last scan flop to band 1's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.280 to
+                                                     0.300 ns (slow), 0.179 to 0.194 ns (typical),
+                                                     0.124 to 0.136 ns (fast)
+resets     4.648        no hold      6.147, no hold  ``rst_n`` to band 0's synchronizer
+                        check        check
+test       none         none         none            held by case analysis in both modes
 controls
-========== ============ ============ ==================================================================
+========== ============ ============ =============== ==================================================
 
-The worst setup of the whole flat run, +0.036 ns, is a register path inside a copy's compensation
-filter, and equals the partition's own sign-off figure. The worst hold, +0.031 ns, is the top's path from
-its ring output register to ``ring_out[1]`` at the fast corner.
+The worst setup of the whole flat run, +0.080 ns, is a register path inside a copy's CORDIC, and the
+worst hold, +0.063 ns, runs inside a copy from its reference input register to an SRAM's data input at
+the fast corner. Both equal the partition's own sign-off figures. At the typical corner the run met
+setup by 3.324 ns and hold by 0.130 ns.
 
 Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
 pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
@@ -170,15 +175,16 @@ top:
 ========================= ========================================= =========================================
 bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
 ========================= ========================================= =========================================
-res                       0.157                                     0.469 to 1.135
-ring                      0.308                                     0.483 to 0.485
-scan                      0.190                                     0.483 to 0.484
+res                       0.171                                     0.472 to 1.093
+ring                      0.394                                     0.524 to 0.525
+scan                      0.221                                     0.483 to 0.486
 ========================= ========================================= =========================================
 
 Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
-hops gain as hold and lose as setup. The pass-through measured in this run is 0.30 ns at the slow corner
-and 0.13 ns at the fast one, inside the budget of d = 0.5 ns that the port budgets above assume, and
-*Integration notes* gives the clock arrivals at every level.
+hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.28 to 0.30 ns
+at the slow corner, 0.18 to 0.19 ns at the typical and 0.12 to 0.14 ns at the fast one, inside the
+budget of d = 0.5 ns that the port budgets above assume, and *Integration notes* gives the clock
+arrivals at every level.
 
 Latencies
 ---------

@@ -8,16 +8,16 @@ packet engine. This note gives what the chip needs around the block. The ports, 
 the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
 in *DAS demodulator core bus plan*.
 
-The figures below come from the release run (``release_2``, commit d60b139): ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from its
-flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted), the
-drop figures from its sign-off of both levels and from one IR run of the top with another feed (run
-``ir_east_1``).
+The figures below come from the release run of release 1.1 (``release_3``, commit b719090): ``make
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from
+its flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted),
+the drop figures from its sign-off of both levels and from one IR run of the top with another feed (run
+``ir_east_2``).
 
 Outline
 -------
 
-The block is 5039.04 um wide and 1005.48 um high (5.012:1, 5.067 mm2). Its origin is the lower left
+The block is 4885.44 um wide and 975.24 um high (5.009:1, 4.764 mm2). Its origin is the lower left
 corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block is placed in
 orientation R0, with its pins facing east.
 
@@ -25,10 +25,10 @@ orientation R0, with its pins facing east.
 part                       x (um)                  content
 ========================== ======================= =================================================
 west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 1040.16     one copy each, 1020.96 x 997.92 um, with a channel
+band 0 to band 3           43.20 + k x 994.56      one copy each, 975.36 x 967.68 um, with a channel
                                                    of 19.2 um east of each
-top region                 4203.84 to 5034.24      the top's logic and its four SRAMs
-east margin                5034.24 to 5039.04      signal pins
+top region                 4021.44 to 4880.64      the top's logic and its four SRAMs
+east margin                4880.64 to 4885.44      signal pins
 ========================== ======================= =================================================
 
 The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
@@ -38,7 +38,7 @@ from the east, and the supply straps end at both short edges, where the chip's s
 Pins
 ----
 
-All 97 signal pins stand on the east edge in one stack, from y = 380.52 um to 622.44 um, at a pitch of
+All 97 signal pins stand on the east edge in one stack, from y = 365.40 um to 607.32 um, at a pitch of
 2.52 um. Each pin is a rectangle 0.72 um deep and 0.2 um high. The layers alternate, starting with
 Metal3 at the southmost pin (``adc_s0[0]``), so every second pin is on Metal5 and each layer has a pin
 every 5.04 um. Within a bus the bits rise from south to north, bit 0 first.
@@ -46,23 +46,23 @@ every 5.04 um. Within a bus the bits rise from south to north, bit 0 first.
 ================= ========= ==== =========================== ================ =============== ==============
 bus               direction bits clock                       first pin y (um) last pin y (um) layer of bit 0
 ================= ========= ==== =========================== ================ =============== ==============
-``adc_s0``        in        12   ``clk``                     380.52           408.24          Metal3
-``adc_s1``        in        12   ``clk``                     410.76           438.48          Metal3
-``launch_strobe`` out       4    ``clk``                     441.00           448.56          Metal3
-``ring_in``       in        8    ``ring_clk``                451.08           468.72          Metal3
-``ring_out``      out       8    ``ring_clk``                471.24           488.88          Metal3
-``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 491.40           509.04          Metal3
-``clk``           in        1    clock                       511.56                           Metal3
-``ring_clk``      in        1    clock                       514.08                           Metal5
-``rst_n``         in        1    asynchronous                516.60                           Metal3
-``ring_rst_n``    in        1    asynchronous                519.12                           Metal5
-``scan_en``       in        1    static                      521.64                           Metal3
-``scan_mode``     in        1    static                      524.16                           Metal5
-``scan_out``      out       8    as ``scan_in``              526.68           544.32          Metal3
-``out_valid``     out       1    ``clk``                     546.84                           Metal3
-``out_band``      out       2    ``clk``                     549.36           551.88          Metal5
-``out_bin``       out       11   ``clk``                     554.40           579.60          Metal5
-``out_phase``     out       17   ``clk``                     582.12           622.44          Metal3
+``adc_s0``        in        12   ``clk``                     365.40           393.12          Metal3
+``adc_s1``        in        12   ``clk``                     395.64           423.36          Metal3
+``launch_strobe`` out       4    ``clk``                     425.88           433.44          Metal3
+``ring_in``       in        8    ``ring_clk``                435.96           453.60          Metal3
+``ring_out``      out       8    ``ring_clk``                456.12           473.76          Metal3
+``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 476.28           493.92          Metal3
+``clk``           in        1    clock                       496.44                           Metal3
+``ring_clk``      in        1    clock                       498.96                           Metal5
+``rst_n``         in        1    asynchronous                501.48                           Metal3
+``ring_rst_n``    in        1    asynchronous                504.00                           Metal5
+``scan_en``       in        1    static                      506.52                           Metal3
+``scan_mode``     in        1    static                      509.04                           Metal5
+``scan_out``      out       8    as ``scan_in``              511.56           529.20          Metal3
+``out_valid``     out       1    ``clk``                     531.72                           Metal3
+``out_band``      out       2    ``clk``                     534.24           536.76          Metal5
+``out_bin``       out       11   ``clk``                     539.28           564.48          Metal5
+``out_phase``     out       17   ``clk``                     567.00           607.32          Metal3
 ================= ========= ==== =========================== ================ =============== ==============
 
 Clocks
@@ -75,29 +75,30 @@ chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3
 
 The table gives the clock arrival at the register clock pins of each level, counted from the block's
 clock pin, in mode ``func``. Each register's arrival is taken midway between its early and late
-arrival, as the port budgets count it. The copies' own registers are spread over 0.107 ns (slow) and
-0.069 ns (fast) of arrival, the top's over 0.103 ns and 0.049 ns.
+arrival, as the port budgets count it. The copies' own registers are spread over 0.121 ns (slow) and
+0.085 ns (fast) of arrival, the top's over 0.082 ns and 0.028 ns. The flat run's figures at the typical
+corner lie between the two.
 
 ========== ======================== ============================ ============================
 clock      registers                slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
                                     mean (min to max)            mean (min to max)
 ========== ======================== ============================ ============================
-clk        top, 2632 flops          1.561 (1.507 to 1.610)       0.640 (0.611 to 0.660)
-clk        top, 4 SRAMs (8 ports)   1.507 (1.493 to 1.523)       0.615 (0.604 to 0.621)
-clk        band 3, 3447 flops       1.390 (1.339 to 1.446)       0.586 (0.557 to 0.625)
-clk        band 2                   1.669 (1.618 to 1.724)       0.708 (0.679 to 0.748)
-clk        band 1                   1.949 (1.898 to 2.005)       0.831 (0.802 to 0.871)
-clk        band 0                   2.230 (2.179 to 2.285)       0.954 (0.925 to 0.994)
-ring_clk   top, 487 flops           0.812 (0.799 to 0.825)       0.322 (0.314 to 0.329)
-ring_clk   band 3, 219 flops        0.775 (0.753 to 0.792)       0.329 (0.319 to 0.334)
-ring_clk   band 2                   1.059 (1.037 to 1.076)       0.455 (0.445 to 0.460)
-ring_clk   band 1                   1.345 (1.323 to 1.362)       0.582 (0.572 to 0.587)
-ring_clk   band 0                   1.631 (1.609 to 1.648)       0.709 (0.699 to 0.714)
+clk        top, 2632 flops          1.397 (1.353 to 1.435)       0.548 (0.533 to 0.560)
+clk        top, 4 SRAMs (8 ports)   1.348 (1.324 to 1.373)       0.526 (0.521 to 0.532)
+clk        band 3, 3169 flops       1.243 (1.185 to 1.306)       0.538 (0.513 to 0.598)
+clk        band 2                   1.507 (1.449 to 1.570)       0.655 (0.630 to 0.714)
+clk        band 1                   1.774 (1.716 to 1.837)       0.773 (0.748 to 0.833)
+clk        band 0                   2.041 (1.983 to 2.104)       0.892 (0.866 to 0.951)
+ring_clk   top, 487 flops           0.864 (0.842 to 0.878)       0.342 (0.327 to 0.354)
+ring_clk   band 3, 219 flops        0.821 (0.814 to 0.827)       0.360 (0.356 to 0.365)
+ring_clk   band 2                   1.102 (1.095 to 1.109)       0.485 (0.481 to 0.490)
+ring_clk   band 1                   1.384 (1.377 to 1.391)       0.611 (0.607 to 0.616)
+ring_clk   band 0                   1.667 (1.659 to 1.673)       0.737 (0.732 to 0.741)
 ========== ======================== ============================ ============================
 
-At the slow corner band 3's registers are clocked 0.17 ns before the top's, and band 0's 0.67 ns after
-them. Each copy's own tree takes 0.96 ns (slow) and 0.42 ns (fast) of ``clk`` behind its clock pin, and
-0.46 to 0.48 ns and 0.21 ns of ``ring_clk``.
+At the slow corner band 3's registers are clocked 0.15 ns before the top's, and band 0's 0.64 ns after
+them. Each copy's own tree takes 0.91 to 0.93 ns (slow) and 0.41 to 0.42 ns (fast) of ``clk`` behind its
+clock pin, and 0.45 to 0.46 ns and 0.21 to 0.22 ns of ``ring_clk``.
 
 The pass-through is the step in the late arrival from one copy's clock pin to its west neighbour's,
 the copy's inverter chain with the wire across the channel:
@@ -106,9 +107,9 @@ the copy's inverter chain with the wire across the channel:
 step                            ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``
                                                                 slow            fast
 =============================== =============== =============== =============== ===============
-band 3 to band 2                0.304 ns        0.133 ns        0.315 ns        0.141 ns
-band 2 to band 1                0.295 ns        0.129 ns        0.301 ns        0.133 ns
-band 1 to band 0                0.295 ns        0.129 ns        0.301 ns        0.133 ns
+band 3 to band 2                0.300 ns        0.136 ns        0.307 ns        0.140 ns
+band 2 to band 1                0.280 ns        0.124 ns        0.296 ns        0.132 ns
+band 1 to band 0                0.280 ns        0.124 ns        0.296 ns        0.132 ns
 =============================== =============== =============== =============== ===============
 
 The partition's budgets allow 0.5 ns a copy at the slow corner.
@@ -120,14 +121,14 @@ crosses all four copies on their feedthrough lanes before it enters a chain.
 ======================================= ======== ================================ ================================
 port registers                          count    slow: min to max (spread), ns    fast: min to max (spread), ns
 ======================================= ======== ================================ ================================
-``adc_s0``, ``adc_s1`` capture          24       1.526 to 1.609 (0.083)           0.622 to 0.659 (0.037)
-``out_*`` stream                        31       1.557 to 1.581 (0.023)           0.640 to 0.648 (0.008)
-``launch_strobe``                       4        1.546 to 1.564 (0.018)           0.633 to 0.641 (0.008)
-``scan_out``, chains 0 to 6             7        1.550 to 1.577 (0.027)           0.638 to 0.647 (0.009)
-all of the top's on ``clk``             66       1.526 to 1.609 (0.083)           0.622 to 0.659 (0.037)
-``ring_in``, ``ring_out``               16       0.807 to 0.814 (0.007)           0.318 to 0.325 (0.007)
-all of the top's on ``ring_clk``        17       0.807 to 0.814 (0.007)           0.318 to 0.325 (0.007)
-``scan_in``, band 0, chains 0 to 6      7        2.198 to 2.248 (0.050)           0.953 to 0.970 (0.017)
+``adc_s0``, ``adc_s1`` capture          24       1.385 to 1.404 (0.019)           0.546 to 0.553 (0.007)
+``out_*`` stream                        31       1.393 to 1.415 (0.023)           0.544 to 0.553 (0.009)
+``launch_strobe``                       4        1.395 to 1.397 (0.003)           0.545 to 0.546 (0.001)
+``scan_out``, chains 0 to 6             7        1.380 to 1.393 (0.012)           0.542 to 0.547 (0.005)
+all of the top's on ``clk``             66       1.380 to 1.415 (0.035)           0.542 to 0.553 (0.011)
+``ring_in``, ``ring_out``               16       0.843 to 0.867 (0.024)           0.328 to 0.349 (0.021)
+all of the top's on ``ring_clk``        17       0.843 to 0.867 (0.024)           0.328 to 0.349 (0.021)
+``scan_in``, band 0, chains 0 to 6      7        2.009 to 2.039 (0.031)           0.883 to 0.904 (0.021)
 ======================================= ======== ================================ ================================
 
 Port timing
@@ -155,10 +156,10 @@ Every input is assumed to be driven by a ``sg13g2_buf_4``, and every output to s
 
 The whole block can be timed flat with ``make flat-timing``. It links the top's final netlist with the
 partition's netlist under ``u_band0`` to ``u_band3``, reads the top's parasitics and the partition's
-once for each copy, and times both modes at the slow and fast corners, one corner a session, with the
-top's constraints. It reports every bus between the levels and the clock arrivals above, and fails on
-negative slack or missing parasitics. To time the hand-off files instead of the build, give their
-paths:
+once for each copy, and times both modes at the slow, typical and fast corners, one corner a session,
+with the top's constraints. It reports every bus between the levels and the clock arrivals above, and
+fails on negative slack or missing parasitics. To time the hand-off files instead of the build, give
+their paths:
 
 .. code-block:: sh
 
@@ -166,19 +167,25 @@ paths:
        BAND_NETLIST=$PWD/build/handoff/netlist/das_band.v \
        TOP_PARASITICS=$PWD/build/handoff/spef/das_top BAND_PARASITICS=$PWD/build/handoff/spef/das_band
 
-In the release run the flat timing met setup by 0.036 ns (inside a copy's compensation filter,
-``func`` at the slow corner) and hold by 0.031 ns (the top's ring output register to ``ring_out[1]``,
-at the fast corner).
+In the release run the flat timing met setup by 0.080 ns (inside a copy's CORDIC, ``func`` at the
+slow corner) and hold by 0.063 ns (inside a copy, from its reference input register to an SRAM's data
+input, at the fast corner). Both equal the partition's own sign-off figures.
+
+Hold at the outputs needs care, because the output budgets count from the mean clock arrival at the
+block's registers. Flat, the copies' registers pull that mean later than the top's own registers, which
+are all that the top's constraints see. The top's tree stage therefore repairs hold at every output
+against a reference 0.2 ns later than its own mean. The first layout of release 1.1, built without that
+margin, read 0.000 ns of hold at ``ring_out`` and ``scan_out[7]`` at the fast corner.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry power only and run the
-whole length of the strip. Each net has 25 straps, 12 um wide at a pitch of 40 um, and the two nets
+whole length of the strip. Each net has 24 straps, 12 um wide at a pitch of 40 um, and the two nets
 alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
 land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
-Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 5029.04
-to 5039.04 um.
+Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4875.44
+to 4885.44 um.
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
 partition and 1.5% in the top's grid. The chip should feed every strap at both ends, as sign-off judged
@@ -187,19 +194,19 @@ the block:
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
 =============================== ==================================== ====================================
-both ends of every strap        0.401% ``VDD``, 0.383% ``VSS``,      0.080% ``VDD``, 0.073% ``VSS``
-                                4.8 mV at band 2 (``release_2``)     (``release_2``)
-east ends only                  1.251% ``VDD``, 1.213% ``VSS``,      as above
-                                15.0 mV at band 0 (``ir_east_1``)
+both ends of every strap        0.361% ``VDD``, 0.355% ``VSS``,      0.079% ``VDD``, 0.111% ``VSS``
+                                4.3 mV at band 2 (``release_3``)     (``release_3``)
+east ends only                  1.122% ``VDD``, 1.130% ``VSS``,      as above
+                                13.6 mV at band 0 (``ir_east_2``)
 =============================== ==================================== ====================================
 
-The east-end figure was measured with sign-off's own IR check (``--only ir``) on the top's final layout
-of the release run, from a copy of the top's configuration whose ``power.sources`` name the middle of
-the 25 east pins of each net, with nothing else changed. It
-stays inside the top's share by 0.25 points, so a chip that can only reach the east end may feed the
-block there, but the margin is small and both ends are preferred. Each copy draws 32.7 mW in the
-partition's workload and the block 154.3 mW in the top's (typical corner), and with the east feed the
-drop in the top's grid is worst at band 0, the copy farthest from it.
+The east-end figure was measured with sign-off's own IR check (``--only ir``) on the top's final layout,
+the same to the byte as the release run's, from a copy of the top's configuration whose ``power.sources`` name the middle of
+each of the 24 east pins of each net, with nothing else changed. It stays inside the top's share by
+0.37 points, so a chip that can only reach the east end may feed the block there, but the margin is
+small and both ends are preferred. Each copy draws 29.3 mW in the partition's workload and the block
+141.1 mW in the top's (typical corner), and with the east feed the drop in the top's grid is worst at
+band 0, the copy farthest from it.
 
 Resets
 ------
@@ -219,22 +226,25 @@ clocks run at 25 MHz.
 
 Scan uses eight chains of mux-D scan flops. Chains 0 to 6 hold ``clk`` registers and chain 7 holds
 ``ring_clk`` registers. Each chain enters at ``scan_in``, runs west through the feedthrough lanes of all
-four copies to band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``.
+four copies to band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``. Each
+copy clocks part of its registers through six clock gates (the CIC's comb storage and the compensation
+filter's delay line and results), and ``scan_en`` holds every gate open, so shift reaches those
+registers on every clock.
 
 ======= ============ ========== ============ ===========
 chain   clock        each copy  top          whole chain
 ======= ============ ========== ============ ===========
-0       ``clk``      493        376          2348
-1       ``clk``      492        376          2344
-2       ``clk``      493        376          2348
-3       ``clk``      492        376          2344
-4       ``clk``      493        376          2348
-5       ``clk``      492        376          2344
-6       ``clk``      492        376          2344
+0       ``clk``      453        376          2188
+1       ``clk``      453        376          2188
+2       ``clk``      453        377          2189
+3       ``clk``      453        375          2187
+4       ``clk``      452        376          2184
+5       ``clk``      453        376          2188
+6       ``clk``      452        376          2184
 7       ``ring_clk`` 219        487          1363
 ======= ============ ========== ============ ===========
 
-A full load therefore takes 2348 shift cycles. The lengths come from the floorplan check and the scan
+A full load therefore takes 2189 shift cycles. The lengths come from the floorplan check and the scan
 shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
 every chain of the final netlists.
 
@@ -254,7 +264,7 @@ file                                                content and source
 ``gds/das_top.gds``                                 the top with its own cells and SRAMs, and the four copies as
                                                     references to ``das_band``, which has no layout in this file
 ``gds/das_top_assembled.gds``                       the two files above read into one, with every cell holding its
-                                                    layout (345 cells under ``das_top`` in the release run).
+                                                    layout (344 cells under ``das_top`` in ``release_3``).
                                                     It is checked cell by cell against the top's routed GDS that
                                                     sign-off read. The kit's SRAM layouts carry 8 empty cells each,
                                                     which this file leaves out.
@@ -271,7 +281,8 @@ file                                                content and source
                                                     database with every value resolved (ns, pF), the driving cell and
                                                     the loads included. The port delays name the clock pin of a
                                                     register near the mean clock arrival at both the slow and the fast
-                                                    corner with ``-reference_pin``. Read back on the final layouts
-                                                    with sign-off's parasitics, they give each level's setup and hold
-                                                    slack within 25 ps of its sign-off.
+                                                    corner with ``-reference_pin``. In release 1.0, read back on
+                                                    the final layouts with sign-off's parasitics, they gave each
+                                                    level's setup and hold slack within 25 ps of its sign-off. This
+                                                    was not measured again in release 1.1.
 =================================================== ===============================================================

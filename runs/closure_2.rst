@@ -68,10 +68,12 @@ flat path (+0.080 ns, the partition's own figure), and the typical corner, new i
 setup and +0.130 ns of hold.
 
 The whole sign-off then ran again with ``--record`` on these layouts (``signoff_2``), which writes the
-new figures to ``runs/signoff.csv``. ``das_band`` passed every check and its figures were written. While
-the top was being judged, a make target run beside it wrote both levels' layouts again from the same
-inputs. The files came out the same to the byte, but the top's run no longer took the copies as the
-partition that its own run had judged:
+new figures to ``runs/signoff.csv``. ``das_band`` passed every check and its figures were written. Two
+commands run beside it then disturbed the top's run. ``make equiv-top`` wrote both levels' layouts
+again, since the tool layer had changed (the files came out the same to the byte), and a dry run of
+``make signoff`` started a second sign-off of ``das_band`` into the same folder, because make runs a
+recipe that calls ``$(MAKE)`` even under ``-n``. That emptied the partition's report, and the top's run
+no longer found the copies judged:
 
 .. code-block:: text
 

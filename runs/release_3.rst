@@ -156,6 +156,15 @@ The manifest opens with the commit and both verdicts:
    das_band: SIGNOFF PASS
    das_top: SIGNOFF PASS
 
+IR drop with the east feed
+--------------------------
+
+Sign-off's IR check alone (``--only ir``) ran on the top's final layout, the same to the byte as the
+release run's, from a copy of the top's configuration outside the repository whose ``power.sources``
+name the middle of each of the 24 east strap pins of each net (run ``ir_east_2``). It read 1.122% on
+``VDD`` and 1.130% on ``VSS``, 13.6 mV at band 0, against 0.361% and 0.355% with both ends fed. The same
+configuration with all 48 pins of each net as sources gave the both-ends figure within 0.002 points.
+
 CI
 --
 
