@@ -170,7 +170,9 @@ CI
 
 ``.ci/run`` ran from another clean clone of b719090 with an empty home folder and passed in 7 minutes 55
 seconds (run ``ci_1``): the bench, coverage and mutants of both levels, the early sign-off of both, the
-partition's flow through placement, its equivalence with the RTL and the floorplan check.
+partition's flow through placement, its equivalence with the RTL and the floorplan check. It passed
+again from a clean clone of dc27e5e, after the documents took the release run's figures, in 8 minutes
+46 seconds (run ``ci_2``).
 
 What was not run
 ----------------
