@@ -52,9 +52,10 @@ TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib 
 -include flow/layout.mk
 
 # Own checks beside the sign-off command, with their scripts in tests/
-OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist
+OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
+    compare-release-netlist
 
-.PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release \
+.PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release compare-release-netlist \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -142,6 +143,10 @@ latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 # which must fail.
 compare-release:
 	tests/compare_release/run.sh
+
+# The same comparison with the assembled final netlists of both levels under test
+compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
+	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
 
 # Hand-off views
 # Every file comes from the databases of the last sign-off run: the levels' final

@@ -18,7 +18,9 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("release", help="outputs of release 1.0's RTL")
-    parser.add_argument("candidate", help="outputs of the RTL under test")
+    parser.add_argument("candidate", help="outputs of the RTL or netlist under test")
+    parser.add_argument("--ignore", action="append", default=[], metavar="PORT",
+                        help="a port left out of the comparison (repeatable)")
     args = parser.parse_args()
 
     names, release = read(args.release)
@@ -27,6 +29,13 @@ def main():
         raise SystemExit("the two files name different ports")
     if not release or not candidate:
         raise SystemExit("no clock in one of the files")
+    unknown = [name for name in args.ignore if name not in names[2:]]
+    if unknown:
+        raise SystemExit(f"no port {', '.join(unknown)} in the files")
+    kept = [index for index, name in enumerate(names) if name not in args.ignore]
+    release = [" ".join(line.split()[i] for i in kept) for line in release]
+    candidate = [" ".join(line.split()[i] for i in kept) for line in candidate]
+    names = [names[i] for i in kept]
 
     clocks = set()
     first = []
@@ -41,8 +50,9 @@ def main():
             first.append(f"clock {old_fields[0]} copy {old_fields[1]}: {', '.join(changes)}")
 
     total = len(release) // 4
+    left_out = f" but {', '.join(args.ignore)}" if args.ignore else ""
     if not clocks and len(release) == len(candidate):
-        print(f"{total} clocks, every output of the four copies equal")
+        print(f"{total} clocks, every output of the four copies equal{left_out}")
         return 0
     summary = f"outputs differ in {len(clocks)} of {min(len(release), len(candidate)) // 4} clocks"
     if len(release) != len(candidate):

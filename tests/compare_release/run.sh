@@ -1,7 +1,10 @@
 #!/bin/sh
 # Every das_band copy's outputs, clock by clock, against release 1.0's RTL on the bench's stimulus.
 # COMPARE_RTL=DIR takes another RTL folder (default rtl/), LATE_CORDIC=1 a copy of it with band_cordic one
-# clock late. SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
+# clock late. NETLIST="FILE ..." puts the assembled netlists of das_top and das_band under test in place of
+# the RTL (make compare-release-netlist), into build/compare_release/netlist; the copies' scan_e then
+# carries the end of each scan chain, which the RTL ties low, and is left out of the comparison.
+# SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
@@ -11,6 +14,20 @@ RELEASE=d60b139
 RUNS="workload switches limits"
 BUILD=$ROOT/build/compare_release
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
+NETLIST=${NETLIST:-}
+IGNORE=
+if [ -n "$NETLIST" ]; then
+  BUILD=$BUILD/netlist
+  UNDER_TEST=$NETLIST
+  IGNORE="--ignore scan_e"
+  if [ "${LATE_CORDIC:-0}" = 1 ]; then
+    echo "compare-release: LATE_CORDIC applies to RTL, not to NETLIST"
+    exit 1
+  fi
+  for file in $NETLIST; do
+    [ -s "$file" ] || { echo "compare-release: no netlist $file"; exit 1; }
+  done
+fi
 cd "$ROOT"
 mkdir -p "$BUILD"
 
@@ -90,7 +107,12 @@ sources() {
   echo "$ROOT/tests/compare_release/compare_probe.sv"
 }
 sources "$BUILD/release/rtl" > "$BUILD/release.f"
-sources "$UNDER_TEST" > "$BUILD/test.f"
+if [ -n "$NETLIST" ]; then
+  "$ROOT/tests/latency/sources.sh" "$NETLIST" > "$BUILD/test.f"
+  echo "$ROOT/tests/compare_release/compare_probe.sv" >> "$BUILD/test.f"
+else
+  sources "$UNDER_TEST" > "$BUILD/test.f"
+fi
 
 # One simulation; a crash, a missing verdict or an empty output file fails the run
 simulate() {
@@ -98,7 +120,7 @@ simulate() {
   test=$2
   case $side in
     release) label="release's RTL" ;;
-    *) label="RTL under test" ;;
+    *) if [ -n "$NETLIST" ]; then label="netlist under test"; else label="RTL under test"; fi ;;
   esac
   log=$BUILD/$test.$side.log
   outputs=$BUILD/$test.$side.txt
@@ -123,7 +145,7 @@ status=0
 for test in $RUNS; do
   rm -f "$BUILD/$test".*
   if message=$(simulate release "$test") && message=$(simulate test "$test") \
-     && message=$(python3 "$ROOT/tests/compare_release/compare.py" \
+     && message=$(python3 "$ROOT/tests/compare_release/compare.py" $IGNORE \
                   "$BUILD/$test.release.txt" "$BUILD/$test.test.txt" 2>&1); then
     verdict=PASS
   else
