@@ -45,7 +45,7 @@ def comp_coeffs(taps):
     half = (taps - 1) // 2
 
     # The passband alone leaves the fit ill-posed, with coefficients far beyond 2^16 in
-    # absolute sum, so we also fit zero over the upper half of the band.
+    # absolute sum, so the fit also takes zero over the upper half of the band.
     pass_freq = np.arange(0, round(PASS_EDGE / GRID_STEP) + 1) * GRID_STEP
     stop_freq = np.arange(round(STOP_EDGE / GRID_STEP), round(0.5 / GRID_STEP) + 1) * GRID_STEP
     freq = np.concatenate([pass_freq, stop_freq])

@@ -1,7 +1,7 @@
 area_1: where the partition's cells go, and cheaper structures for the CIC, filter and mixer
 ============================================================================================
 
-We synthesized ``das_band`` from the release 1.0 RTL (commit d60b139, ``band_cordic.sv`` as of that
+``das_band`` was synthesized from the release 1.0 RTL (commit d60b139, ``band_cordic.sv`` as of that
 commit) with the committed synthesis script and settings, four threads, into a build folder of its own.
 The netlist has the same cell counts as ``make build/das_band/synth.v`` gave at that commit: 24,181
 cells with 4 SRAMs and 1,099 buffers and ties, so 23,078 logic cells as ``tests/count_cells.py`` counts
@@ -103,7 +103,7 @@ u_nco_mix  sample and tag pipeline                    99
 ========== ========================================== ===== ======================================
 
 As a second view, the synthesis estimate lists the 40 largest operators that were built whole, with
-their area as planned before mapping (``synth_estimate.txt`` of the run). We assigned them to units by
+their area as planned before mapping (``synth_estimate.txt`` of the run). They are assigned to units by
 their widths, which no other unit shares:
 
 ======================================== ===== ================ ====================================
@@ -138,9 +138,9 @@ needs multipliers with a choice of coefficients, which cost more than the consta
 (``fir_fold_trial.rst``). The combs take a sample once in 4 clocks, so in principle four 27-bit
 subtractors could serve all ten. A restart sample can follow the last sample of the old grid by one or
 two clocks, though, and while the shared subtractors still work on the old sample, the restart sample
-must pass its value to five registers past them. By our estimate the operand and pass-through selects
+must pass its value to five registers past them. Estimated, the operand and pass-through selects
 (about 400 select bits) would cost 800 to 1,000 gates against about 730 cells for the six subtractors
-that they save. We did not try it.
+that they save. It was not tried.
 
 The cheaper structures lie in the selects. A register with a load enable costs about two gates a bit
 (often an AND-OR-invert gate and an inverter), and 995 of the partition's 3,666 flip-flops have one.
@@ -148,7 +148,7 @@ Of these, 460 are in ``u_cic``, 328 in ``u_ring``, 81 in ``u_realign``, 54 in ``
 ``u_comp_fir``, 31 in ``u_cordic`` and 1 in ``u_out``. Putting the CIC's comb storage behind three
 clock gates removed 960 cells, about 2.1 a bit. The same change in the ring node and the configuration
 crossing would save about 700 cells by that rate, and in the realignment's configuration copy and
-counters about 170, but we did not try these. The filter's restart zeroing is a second case. It clears
+counters about 170, but these were not tried. The filter's restart zeroing is a second case. It clears
 14 taps of both channels (504 gates), where a mask of valid taps can ride on the channel select that
 every tap already has, which saved 446 cells.
 
@@ -192,7 +192,7 @@ Mixer. The table read at the mirrored address (``NCO_TABLE[a ^ {8{~index[8]}}]``
 replaces two reads and a select by one read per output. Taking the sign into the product registers the
 table's magnitude (11 bits, since the table holds 6 to 2047) and its sign, and forms x times minus m as
 (not x) times m plus m. Both came out larger in cells, and together they saved 500 um2 of area but
-added 61 cells, which is at the edge of the run-to-run spread. We found no structure that beats the
+added 61 cells, which is at the edge of the run-to-run spread. No structure was found that beats the
 committed mixer.
 
 Filter mask. A restart no longer clears the line. It clears a 14-bit mask of valid taps instead, which

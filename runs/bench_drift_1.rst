@@ -3,8 +3,8 @@ bench_drift_1: bench runs for the own-step correction
 
 The continuity loop now learns each offset estimate from the cross-band step less
 ``W[k] * dphi / 256``, keeps ``dok`` at 0 for two shots after a switch and sends ``first`` to bands 1 to 3
-only from a live result (RTL at commit 26ebab7). We wrote every bench case again from the model and added
-two runs for the correction, ``drift`` and ``disabled`` (commits 619c9ab, a48265a and 71a43a6). The
+only from a live result (RTL at commit 26ebab7). Every bench case was written again from the model, and
+two runs were added for the correction, ``drift`` and ``disabled`` (commits 619c9ab, a48265a and 71a43a6). The
 bench stays at twelve runs because the strobe-switch run was folded into ``refused``. Its four sets
 (strobe width 255, the lower offset refused, width 100, then the lower offset accepted) now follow the
 refused run's last set from shot 14 on, with the same checks. Band 0's range zero is 24 in the two sets

@@ -16,7 +16,7 @@ fast     ``sg13g2_stdcell_fast_1p32V_m40C.lib``     ``*_fast_1p32V_m55C.lib``
 ======== ========================================= ============================================
 
 with the platform's technology and cell LEF and the kit's SRAM LEF. The platform holds no view of
-our two SRAMs, so every stage already read the kit's for them. The layout stages, the timing views
+the design's two SRAMs, so every stage already read the kit's for them. The layout stages, the timing views
 and the flat timing run read the platform's standard cells as well. Synthesis, the RTL reference of
 the equivalence check and the cell models of the scan shift simulation read the kit's copy, and
 synthesis also read the kit's technology and cell LEF. The Makefile now gives all of them the

@@ -4,8 +4,8 @@ compare_release_1: bin timing at its limits, and the clock-by-clock comparison w
 Release 1.1 folds ``band_cordic`` to the bin rate, and every output of the partition must stay exactly
 as in release 1.0, clock by clock. The bench alone cannot show that. It checks the stream words and the
 launches, but not the clock at which a result leaves a copy, and none of its cases placed bins and
-decimation instants at the spacing limits that the folded unit must serve. We added the case ``limits``
-through the case generator and a comparison of every copy's outputs with release 1.0's RTL (``make
+decimation instants at the spacing limits that the folded unit must serve. The case ``limits`` came in
+through the case generator, with a comparison of every copy's outputs with release 1.0's RTL (``make
 compare-release``). The bench stays at twelve runs per design file, so ``limits`` takes the place of
 ``min_stagger`` in ``das_band``'s list, and ``das_top``'s list is unchanged.
 
@@ -84,7 +84,7 @@ words still arrive in order, so only the comparison sees it. A broken source fil
 Which run gave way
 ------------------
 
-We judged the twelve runs on release 1.0's RTL with ``signoff run signoff/das_band.toml --only
+The twelve runs were judged on release 1.0's RTL with ``signoff run signoff/das_band.toml --only
 lock,design,bench,coverage,mutants`` (28 of 30 mutants caught, 17 of 20 in control logic, lines 621 of 621,
 branches 222 of 222), then ran each judged mutant of that draw against every run, ``limits`` included,
 with sign-off's mutated bench, and read each run's coverage data for the points in ``das_band``'s RTL:
@@ -112,7 +112,7 @@ limits      36              (new)         (new)           280            0
 other runs, and none of its coverage points is rare. ``limits`` catches all 29 and 7 more, among them the
 decimation-sample mutant that only ``period8624`` caught before. ``workload`` and ``drift`` also add
 nothing of their own, but ``workload`` gives the throughput figure and the power activity, and ``drift``
-covers two more points. We took ``min_stagger`` out of ``das_band``'s list. It stays in ``das_top``'s
+covers two more points. ``min_stagger`` left ``das_band``'s list. It stays in ``das_top``'s
 list and in the latency bench, which runs it on its own:
 
 =============================== ================== ================== ==================

@@ -22,7 +22,7 @@ delay.
 The reset chains showed what the chain itself costs: 0.78 ns for ``rst_n`` to ``rst_n_w`` with five
 buffers at the slow corner (placement estimate), against the 0.5 ns limit on d.
 
-We then timed chain variants on the same placement, the tree kept apart (slow corner, placement
+Chain variants were then timed on the same placement, the tree kept apart (slow corner, placement
 estimate, ``clk`` to ``clk_w``):
 
 ================================ ==========

@@ -32,7 +32,7 @@ database with sign-off's own SPEF of each corner and repairs setup only:
    ECO: wires of 7 nets removed for routing
 
 A first version also repaired hold and inserted 228 hold buffers, against a hold view of the SRAM
-data inputs that read -0.40 ns where sign-off read +0.038 ns. We did not find the cause in this
+data inputs that read -0.40 ns where sign-off read +0.038 ns. The cause was not found in this
 session; the stage now repairs setup only, since sign-off meets hold at every corner.
 
 ================ =============== =============== =========

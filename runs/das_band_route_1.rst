@@ -43,7 +43,7 @@ Diagnosis
   the routed one and on the RTL as Yosys reads it (after the first switch, bin 0 of band 0 shows the
   live bit and a wrong phase, cycle 9499). The test and its cases were being extended in the same
   checkout while this run went on (commit 71765b8 landed two minutes after it ended), and on
-  das_band_route_4 both checks passed. We take these two failures as the bench's state during the
+  das_band_route_4 both checks passed. These two failures are taken as the bench's state during the
   run, not as the design's.
 * ``rtl``: the registers that differ all sit in ``u_cordic``, and synthesis dropped 13 bits of
   ``u_cordic.stage_reg[6]``, which are already missing from ``synth.v``. The same list shows on

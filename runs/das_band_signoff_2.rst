@@ -31,7 +31,7 @@ pass-through d, ``ring_clk`` (ns)       0.303        0.191        0.130
 ======================================= ============ ============ ============
 
 Shift mode reads the same, with recovery through the synchronizer bypass at +1.69 ns (slow). The
-worst hold is at an SRAM data input. The pass-through delays come from our own timing session on
+worst hold is at an SRAM data input. The pass-through delays come from the project's own timing session on
 sign-off's extracted SPEF of each corner, with the SDC's derates; sign-off itself times them only as
 part of ``set_max_delay``, where the sample feedthrough hides them.
 
@@ -56,5 +56,5 @@ sign-off takes 12% more capacitance at that corner, so the repair on global rout
 zero to cover it.
 
 What was not checked: the density rules, which the run leaves out, and the SRAM macros inside, which
-are the kit's black boxes. The pass-through figures come from our own session, not from a sign-off
+are the kit's black boxes. The pass-through figures come from the project's own session, not from a sign-off
 item.

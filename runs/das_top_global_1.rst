@@ -15,7 +15,7 @@ unconstrained, whatever path delay covers it, so all eight reset pins of the cop
      u_band3/rst_n
 
 A ``set_max_delay -to`` on the copies' pins (with or without ``-from`` the port) leaves the
-same eight pins listed, in the router and in openroad alike. We tried it first and dropped it.
+same eight pins listed, in the router and in openroad alike. It was tried first and dropped.
 
 Fix
 ---
@@ -24,7 +24,7 @@ Each reset port now gets a zero input delay on its own clock, which only names t
 the copies' checks are read against. The bound stays a ``set_max_delay -ignore_clock_latency``
 from the port, with ``set_false_path -hold``. The bound is now one period of the reset's own
 clock, because the start-up clears allow the copies a one-cycle difference in their reset
-release. While checking the functional mode we also found the scan inputs timed there at the
+release. The same look at the functional mode also found the scan inputs timed there at the
 4.35 ns port budget through all four copies to band 0's ``scan_w`` (slack -1.98 ns on placed
 views). As in the partition's constraints, the chain inputs keep their shift mode bound in
 functional mode, since no scan flop takes scan data while ``scan_en`` is low.

@@ -8,7 +8,7 @@ with their halos. The committed floorplan added a 60 um strip east of them, whic
 region 878.4 um wide. With the present netlist (261,903 um2 of cells, flops counted as their
 scan twins) the area alone asks for 789 um at 56%.
 
-We looked for an arrangement that keeps every SRAM's pins facing the logic and needs less
+The search was for an arrangement that keeps every SRAM's pins facing the logic and needs less
 width:
 
 - One SRAM to a row in four rows. The pins of the two middle SRAMs then face each other across

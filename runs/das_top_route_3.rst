@@ -3,8 +3,8 @@ das_top_route_3: where the top's grid is fed
 
 The top's grid was drawn with ``-pins TopMetal2``, which makes every TopMetal2 strap a block pin,
 so a sign-off run would feed the grid over the whole length of every strap. The chip will feed it
-only where its power ring meets the straps. We first made only the straps' east ends pins, and
-estimated the drop before running it: with 13 straps a net, 8 um wide and 5.2 mm long
+only where its power ring meets the straps. A first version made only the straps' east ends pins, with
+the drop estimated before running it: with 13 straps a net, 8 um wide and 5.2 mm long
 (0.0145 ohm a square), and each copy drawing the 33 mW of its own run, a line model of the strip
 gives 48 mV (4.0%) at band 0 when it is fed from the east end alone, and 12.6 mV (1.05%) when it
 is fed from both ends. The top's share of the drop is 1.5%, so an east-end feed cannot meet it

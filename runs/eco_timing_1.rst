@@ -2,9 +2,9 @@ eco_timing_1: the timing ECO stage times as sign-off does
 =========================================================
 
 The ECO stage of commit cd0537a read hold into the SRAM data pins about 0.4 ns worse than sign-off
-on the same layout, so it had been left to repair setup only. We timed the routed partition of
-das_band_route_6, the layout that das_band_signoff_4 passed, in the stage's own session and compared
-it with that sign-off run endpoint by endpoint. The stage now lives in the layout chain (route, ECO,
+on the same layout, so it had been left to repair setup only. The routed partition of
+das_band_route_6, the layout that das_band_signoff_4 passed, was timed in the stage's own session and
+compared with that sign-off run endpoint by endpoint. The stage now lives in the layout chain (route, ECO,
 finish) from commit d4a6823, with its repair options from fb2b49a.
 
 Cause
@@ -103,7 +103,7 @@ address pins). The stage resized four cells and put in eight hold buffers, 12 ce
    ECO repaired fast: setup WNS 0.3473 ns TNS 0.0000 ns, hold worst 0.0204 ns TNS 0.0000 ns
 
 After routing and a fresh extraction the finish stage read 0.028 ns and 0.020 ns against the
-tightened constraints, so the 20 ps margins held. We then signed off the repaired DEF with the
+tightened constraints, so the 20 ps margins held. The repaired DEF was then signed off with the
 committed constraints (``--only slack,electrical``, both passed):
 
 ========================= =============== =============== ===============

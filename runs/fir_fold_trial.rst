@@ -3,7 +3,7 @@ fir_fold_trial: the compensation filter folded onto four multipliers
 
 The committed ``band_comp_fir`` builds one constant multiplier for each of its 8 distinct coefficients
 (15 taps) and uses each one for I in the clock after the line moves and for Q in the next. Those
-multipliers idle in the other two clocks of a bin, so we tried a fold that keeps four multipliers busy
+multipliers idle in the other two clocks of a bin, so a trial folded it onto four multipliers that are busy
 in all four. The trial has the committed filter's ports, integer result and cycle timing at every port.
 
 Structure of the trial
