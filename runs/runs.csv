@@ -102,3 +102,4 @@ signoff_2_band,2026-12-21,253d5aa,das_band,signoff,0.081,0.00,0.063,,0,422459,71
 signoff_2_top,2026-12-21,253d5aa,das_top,signoff,1.119,0.00,0.071,,,335392,71.1,closure_2.rst
 ir_east_2,2026-12-21,b719090,das_top,ir,,,,,,,,release_3.rst
 ci_2,2026-12-21,dc27e5e,das_band+das_top,ci,,,,,,,,release_3.rst
+compare_release_2,2026-12-21,aa58889,das_band+das_top,compare,,,,,,,,compare_release_2.rst
