@@ -56,6 +56,7 @@ OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop fla
     compare-release-netlist
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release compare-release-netlist \
+    probe-power-copies probe-density drc-extra-top \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -147,6 +148,22 @@ compare-release:
 # The same comparison with the assembled final netlists of both levels under test
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
+
+# Figures that the project's configuration leaves out, from sign-off runs on configuration copies
+# (tests/probes/run.sh): das_band's power with each copy's activity, and the kit's density rules on
+# das_band's GDS. Neither judges the design.
+probe-power-copies: $(BAND_FINAL)
+	tests/probes/run.sh power-copies 4
+
+probe-density: $(BAND_FINAL)
+	tests/probes/run.sh density 4
+
+# The top's DRC with the kit's extra rules, which a release run of over 10,000 cells leaves out. It
+# takes the copies as black boxes only beside a passing run of das_band in build/signoff/das_band,
+# as make signoff leaves it.
+drc-extra-top: $(TOP_FINAL)
+	test -s $(BUILD)/signoff/das_band/report.json || { echo "drc-extra-top: run make signoff first"; exit 1; }
+	$(SIGNOFF_RUN) signoff/das_top.toml --only drc --out $(BUILD)/signoff/das_top-drc-extra
 
 # Hand-off views
 # Every file comes from the databases of the last sign-off run: the levels' final
