@@ -208,6 +208,23 @@ small and both ends are preferred. Each copy draws 29.3 mW in the partition's wo
 141.1 mW in the top's (typical corner), and with the east feed the drop in the top's grid is worst at
 band 0, the copy farthest from it.
 
+Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
+workload (run ``power_copies_1``), the copies draw 29.29, 29.41, 29.48 and 29.43 mW (bands 0 to 3), and
+the block 141.5 mW. Both are zero-delay estimates without glitch power.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill. Its abstract closes every layer that it uses over its whole
+area, so the chip's fill must run on the merged GDS, where it sees the real shapes, to fill inside the
+block. Measured with the kit's density rules (run ``density_1``), a copy of the partition reads 36.1%
+Activ and 19.7% GatPoly, which pass, and 34.1% Metal1, 19.1% Metal2, 23.4% Metal3, 19.6% Metal4, 18.8%
+Metal5, 5.8% TopMetal1 and 0% TopMetal2, each under its global minimum (35% on Metal1 to Metal5, 25% on
+the top metals). Metal2 to Metal5 also fall under the 25% minimum in some 800 x 800 um windows (lowest
+15.0%). TopMetal2 over the copies holds only the top's power straps. The top's own region and the
+assembled block were not measured. Timing was signed off without fill, so the coupling of fill to the
+routed nets is not in the figures.
+
 Resets
 ------
 

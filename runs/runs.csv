@@ -103,3 +103,6 @@ signoff_2_top,2026-12-21,253d5aa,das_top,signoff,1.119,0.00,0.071,,,335392,71.1,
 ir_east_2,2026-12-21,b719090,das_top,ir,,,,,,,,release_3.rst
 ci_2,2026-12-21,dc27e5e,das_band+das_top,ci,,,,,,,,release_3.rst
 compare_release_2,2026-12-21,aa58889,das_band+das_top,compare,,,,,,,,compare_release_2.rst
+drc_extra_1,2026-12-21,e82cc1e,das_top,drc,,,,,0,,,drc_extra_1.rst
+density_1,2026-12-21,e82cc1e,das_band,density,,,,,,,,density_1.rst
+power_copies_1,2026-12-21,e82cc1e,das_band,power,,,,,,,,power_copies_1.rst
