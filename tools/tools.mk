@@ -37,6 +37,13 @@ SIM_TOP := --top
 SIM_ARGS := --threads $(THREADS) --build-threads $(THREADS) -f
 export SIM_RUN SIM_TOP SIM_ARGS
 
+# Simulation with delays: $(SIM_SDF_ARGS)SCOPE=FILE annotates typical values, and $(SIM_TCHK_ARGS) FILE
+# reports timing-check violations without acting on them, a header line and then one a line, with its
+# time in ps first
+SIM_SDF_ARGS := -sdf_mtm typ -sdf typ:
+SIM_TCHK_ARGS := -tchk_report
+export SIM_SDF_ARGS SIM_TCHK_ARGS
+
 # Cell models without delays, written from Liberty, for netlist simulation
 # Usage: $(call cell_models,output file,Liberty files)
 define cell_models
