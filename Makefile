@@ -56,7 +56,7 @@ OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop fla
     compare-release-netlist
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release compare-release-netlist \
-    probe-power-copies probe-density drc-extra-top \
+    probe-power-copies probe-density drc-extra-top glitch-power \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -157,6 +157,11 @@ probe-power-copies: $(BAND_FINAL)
 
 probe-density: $(BAND_FINAL)
 	tests/probes/run.sh density 4
+
+# Copy 0's power with cell and wire delays in simulation against its power without them, on the
+# assembled final netlists (glitch power, which sign-off's zero-delay activity leaves out)
+glitch-power: $(TOP_FINAL) $(BAND_FINAL)
+	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/glitch_power/run.sh
 
 # The top's DRC with the kit's extra rules, which a release run of over 10,000 cells leaves out. It
 # takes the copies as black boxes only beside a passing run of das_band in build/signoff/das_band,

@@ -1,0 +1,16 @@
+// Value changes of das_band copy 0 under the locked testbench
+`timescale 1ns/1ps
+
+module dump_probe;
+
+  das_top_tb bench ();
+
+  string path = "band0.vcd";
+
+  initial begin
+    void'($value$plusargs("dump=%s", path));
+    $dumpfile(path);
+    $dumpvars(0, bench.dut.u_band0);
+  end
+
+endmodule
