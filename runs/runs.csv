@@ -106,3 +106,4 @@ compare_release_2,2026-12-21,aa58889,das_band+das_top,compare,,,,,,,,compare_rel
 drc_extra_1,2026-12-21,e82cc1e,das_top,drc,,,,,0,,,drc_extra_1.rst
 density_1,2026-12-21,e82cc1e,das_band,density,,,,,,,,density_1.rst
 power_copies_1,2026-12-21,e82cc1e,das_band,power,,,,,,,,power_copies_1.rst
+glitch_power_1,2026-12-21,9f70da6,das_band,power,,,,,,,,glitch_power_1.rst

@@ -1,0 +1,58 @@
+glitch_power_1: the partition's power with cell and wire delays in simulation
+=============================================================================
+
+Sign-off's power check takes its activity from a run without cell delays, so it leaves glitch power out
+(its note in run ``release_3``). ``make glitch-power`` (``tests/glitch_power/run.sh``) estimates what that
+leaves out for ``das_band``. It writes the typical-corner delays of the assembled block as SDF, from the
+final netlists of both levels and each level's extracted parasitics (the final stage's, which time within
+1 ps of sign-off's), and simulates the locked testbench's ``workload`` run on the two netlists twice: once
+with the delays annotated and once without. Each run dumps copy 0, and a power session of the
+partition's netlist and parasitics reads each dump. The layouts are those of the release run
+(``release_3``, equal to the byte). The script ran at commit 9f70da6 (eight threads, 14.6 minutes):
+
+.. code-block:: none
+
+   glitch-power: timing check violations with delays: 563, the last at 6.0 ns
+   glitch-power: without delays: total 24.130 mW (internal 16.371, switching 7.753), 88519 pins from the dump
+   glitch-power: with delays: total 33.807 mW (internal 21.482, switching 12.320), 88519 pins from the dump
+   glitch-power: delays add 9.677 mW, +40.1% of the power without them
+
+
+=========================== =============== ============ =========
+das_band copy 0, typical    without delays  with delays  change
+=========================== =============== ============ =========
+sequential                  10.533 mW       12.708 mW    +2.175
+combinational               6.500 mW        14.029 mW    +7.529
+clock                       4.368 mW        4.368 mW     0.000
+SRAMs                       2.729 mW        2.702 mW     -0.027
+total                       24.130 mW       33.807 mW    +9.677
+=========================== =============== ============ =========
+
+Both sessions took their activity from the dump for all 88,519 pins, with none left to a default.
+Both simulations passed the bench (``BENCH PASS``, 5,357 cycles, no stream, launch or ring error). The
+SDF matched all 114,132 cells of the block. With delays, 563 timing checks were reported on 530
+instances, all in the first 6.0 ns of the run, at the first clock edge while the reset is held (asserted at 2 ns,
+released after 100 ns). They only report, so that
+no unknown value follows them.
+
+The delays add 9.7 mW to the copy, 40% of the power without them. Nearly all of it is in the arithmetic
+(combinational logic more than doubles) and in the registers' data pins behind it. The clock tree does
+not change.
+
+The session without delays reads 24.13 mW, where sign-off's check reads 29.29 mW for the same copy, run
+and layout. Sign-off's per-instance figures hold 15.6 mW in the registers against this session's 10.5
+mW, and agree within 0.1 mW on the combinational logic, the clock tree and the SRAMs. The cause of that
+difference, which lies in the registers' clock pins and not in their data, was not looked into. The
+glitch estimate is therefore taken as the difference between the two sessions, 9.7 mW, and added to
+sign-off's figure: about 39.0 mW a copy.
+
+What was not measured: the top's own logic and the other three copies with delays, the slow and fast
+corners, and the drop in the grid with the added current. Scaled from sign-off's drop (which follows the
+current), four copies at 39 mW would raise the top's worst rail from 0.361% to about 0.46% with the
+strip fed at both ends, and from 1.13% to about 1.4% fed from the east end alone. These are estimates, not
+runs.
+
+The script fails where a session takes its activity from anything but the dump. A first session read
+the simulator's SAIF file, whose net names did not match the netlist's, and took 528 pins from it and
+the rest from defaults (81.7 mW). Given those counts, the comparison stops with ``glitch-power: FAIL,
+without delays: 528 pins with activity from the dump, 87991 without`` and exits 1.
