@@ -6,6 +6,16 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# Content stamps
+# A rule that depends on $(call content,FILES) runs again when one of the files changes its content,
+# not its date, so a fresh checkout beside a kept build folder rebuilds only what changed.
+content = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
+$(BUILD)/stamps/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+.PHONY: FORCE
+FORCE:
 SIGNOFF := signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 CLOCK_ARRIVAL_TCL := /opt/signoff/sdc.tcl
@@ -66,16 +76,16 @@ all: signoff handoff
 # for sizing the partition; the committed design keeps the RTL's default.
 synth: $(BAND_SYNTH) $(TOP_SYNTH)
 
-$(BAND_SYNTH): $(BAND_DESIGN) $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(BAND_SYNTH): $(call content,$(BAND_DESIGN) $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,das_band,$(@D),$(BAND_RTL))
 
-$(TOP_SYNTH): $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(TOP_SYNTH): $(call content,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,das_top,$(@D),$(TOP_RTL),blackbox=das_band)
 
 ifneq ($(COMP_TAPS),)
 synth: $(BUILD)/das_band-taps$(COMP_TAPS)/synth.v
 
-$(BUILD)/das_band-taps$(COMP_TAPS)/synth.v: $(BAND_DESIGN) $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT)
+$(BUILD)/das_band-taps$(COMP_TAPS)/synth.v: $(call content,$(BAND_DESIGN) $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT))
 	$(call synthesize,das_band,$(@D),$(BAND_RTL),parameters=COMP_TAPS=$(COMP_TAPS))
 endif
 
@@ -187,8 +197,8 @@ SIGNOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(level)/r
 # Constraints of a level in one mode, with the port delays resolved against its tree.
 # The committed SDC needs the sign-off helper and a mode variable, which an integrator lacks.
 define handoff_constraints
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) $(call layout_script,$(1),views) \
-    $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) \
+    $(call content,$(call layout_script,$(1),views) $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON))
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast")
 endef
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/views/$(level)_$(mode).sdc))
@@ -254,7 +264,7 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 # models written from the slow Liberty, without delays.
 .PHONY: scan-shift flat-timing
 SCAN_MODELS := $(BUILD)/scan_shift/cells.v
-$(SCAN_MODELS): tools/tools.mk
+$(SCAN_MODELS): $(call content,tools/tools.mk)
 	mkdir -p $(@D)
 	$(call cell_models,$@,$(STDCELL_SLOW))
 	test -s $@ || { echo "no cell models in $@: tools/tools.mk gives cell_models"; exit 1; }

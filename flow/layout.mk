@@ -12,6 +12,9 @@ LAYOUT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 
 LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl
+
+# Sources by content where the Makefile gives content stamps, else by date
+content ?= $(1)
 GDS_TOOL ?= klayout
 
 # Extraction for the timing ECO and the final timing runs in the open timer, whose
@@ -61,7 +64,7 @@ endef
 # Stage rules: each stage reads the database of the one before and writes its own
 # .odb and .def, named after the stage unless a fourth argument names them
 define layout_stage
-$(BUILD)/$(1)/$(or $(4),$(2)).odb: $(3) $(call layout_script,$(1),$(2)) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/$(or $(4),$(2)).odb: $(3) $(call content,$(call layout_script,$(1),$(2)) $(LAYOUT_COMMON))
 	$$(call layout_run,$(1),$(call layout_script,$(1),$(2)),$(2))
 endef
 
@@ -71,7 +74,7 @@ corner_spefs = $(foreach corner,$(LAYOUT_CORNERS),$(BUILD)/$(1)/parasitics/$(2)_
 layout_lefs = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(filter %.lef,$(FLOORPLAN_INPUTS_$(1)))
 define layout_extract
-$(call corner_spefs,$(1),$(2)) &: $(BUILD)/$(1)/$(2).odb flow/common/extract.tcl
+$(call corner_spefs,$(1),$(2)) &: $(BUILD)/$(1)/$(2).odb $(call content,flow/common/extract.tcl)
 	mkdir -p $(BUILD)/$(1)/parasitics $(BUILD)/$(1)/logs
 	EXTRACT_LEFS="$(call layout_lefs,$(1))" EXTRACT_DEF=$(BUILD)/$(1)/$(2).def EXTRACT_RULES=$(LAYOUT_RC_RULES) \
 	    EXTRACT_OUT=$(BUILD)/$(1)/parasitics/$(2) CORNERS="$(LAYOUT_CORNERS)" \
@@ -80,7 +83,7 @@ $(call corner_spefs,$(1),$(2)) &: $(BUILD)/$(1)/$(2).odb flow/common/extract.tcl
 endef
 
 define layout_level
-$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(LAYOUT_SDC_$(1)) $(FLOORPLAN_INPUTS_$(1)))
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(call content,$(LAYOUT_SDC_$(1))) $(FLOORPLAN_INPUTS_$(1)))
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/pdn.odb)
@@ -92,7 +95,8 @@ $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
 # Timing ECO on the routed database, which it leaves as it is where nothing misses,
 # and the final database on the ECO's extracted wires
 $(call layout_extract,$(1),route)
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(call corner_spefs,$(1),route) flow/common/eco.tcl $(LAYOUT_COMMON)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(call corner_spefs,$(1),route) \
+    $(call content,flow/common/eco.tcl $(LAYOUT_COMMON))
 	$$(call layout_run,$(1),flow/common/eco.tcl,eco,ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1)) ECO_REPAIR_OPTIONS="$(PNR_ECO_REPAIR)")
 $(call layout_extract,$(1),eco)
 $(call layout_stage,$(1),finish,$(BUILD)/$(1)/eco.odb $(call corner_spefs,$(1),eco),final)
@@ -101,7 +105,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 	@test -f $$@
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.py $(GDS_BLOCKS_$(1))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call content,flow/common/gds.py) $(GDS_BLOCKS_$(1))
 	$(GDS_TOOL) -zz -r flow/common/gds.py -rd def=$$< -rd top=$(1) -rd map=$(LAYOUT_PLATFORM)/sg13g2.map \
 	    -rd lefs="$(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	        $(foreach macro,$(SRAM_MACROS_$(1)),$(LAYOUT_SRAM_DIR)/lef/$(macro).lef) $(abspath $(filter %.lef,$(FLOORPLAN_INPUTS_$(1))))" \
@@ -119,11 +123,12 @@ eco-%: $(BUILD)/%/eco.odb
 # Views of a routed level for the level above: the abstract and one timing view
 # a corner, each written in a session of its own
 define layout_views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call layout_script,$(1),views) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON))
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_abstract,VIEW=abstract CORNERS=slow)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) $(call layout_script,$(1),views) $(LAYOUT_COMMON)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) \
+    $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON))
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1)
 
@@ -137,7 +142,7 @@ $(foreach level,das_band das_top,$(eval $(call layout_views,$(level))))
 # Pictures of the placed and the routed levels, cut to 16 colours to stay small
 # Usage: $(call layout_picture,STAGE,DEF)
 define layout_picture
-runs/%_$(1).png: $(BUILD)/%/$(2).def flow/common/picture.tcl
+runs/%_$(1).png: $(BUILD)/%/$(2).def $(call content,flow/common/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(BUILD)/$$*/$(2).def \
 	    PICTURE_LEFS="$(LAYOUT_SRAM_DIR)/lef/$$(SRAM_MACROS_$$*).lef $$(filter %.lef,$$(FLOORPLAN_INPUTS_$$*))" \
 	    PICTURE_WIDTH=$$(if $$(filter das_top,$$*),1600,800) PICTURE_FILE=$$@ \
