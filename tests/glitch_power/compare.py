@@ -1,51 +1,72 @@
 #!/usr/bin/env python3
-"""Power of das_band copy 0 with and without delays in simulation, from the two power sessions."""
+"""Power of das_band copy 0 and of the top's own logic with and without delays in simulation."""
 
 import argparse
 import json
 import sys
 
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro")
 
-def read(prefix):
-    with open(prefix) as stream:
+
+def read(path):
+    with open(path) as stream:
         groups = json.load(stream)
-    with open(prefix + ".pins") as stream:
+    with open(path + ".pins") as stream:
         annotated, unannotated = (int(word) for word in stream.read().split())
     return groups, annotated, unannotated
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("zero", help="power report (json) from the dump without delays")
-    parser.add_argument("delays", help="power report (json) from the dump with delays")
-    args = parser.parse_args()
-
+def level(name, zero_path, delays_path):
+    """Prints one level's figures; returns the power without and with delays in mW, or None."""
     runs = {}
-    for name, path in (("without delays", args.zero), ("with delays", args.delays)):
+    for run, path in (("without delays", zero_path), ("with delays", delays_path)):
         try:
-            runs[name] = read(path)
+            runs[run] = read(path)
         except (OSError, ValueError, KeyError) as error:
-            print(f"glitch-power: FAIL, {path}: {error}")
-            return 1
+            print(f"glitch-power: FAIL, {name}, {path}: {error}")
+            return None
 
-    status = 0
-    for name, (groups, annotated, unannotated) in runs.items():
+    failed = False
+    for run, (groups, annotated, unannotated) in runs.items():
         if annotated == 0 or unannotated != 0:
-            print(f"glitch-power: FAIL, {name}: {annotated} pins with activity from the dump, {unannotated} without")
-            status = 1
+            print(f"glitch-power: FAIL, {name} {run}: {annotated} pins with activity from the dump, "
+                  f"{unannotated} without")
+            failed = True
         total = groups["Total"]
-        print(f"glitch-power: {name}: total {1e3 * total['total']:.3f} mW (internal {1e3 * total['internal']:.3f}, "
-              f"switching {1e3 * total['switching']:.3f}), {annotated} pins from the dump")
-    if status:
-        return status
+        print(f"glitch-power: {name} {run}: total {1e3 * total['total']:.3f} mW (internal "
+              f"{1e3 * total['internal']:.3f}, switching {1e3 * total['switching']:.3f}), {annotated} pins "
+              f"from the dump")
+    if failed:
+        return None
 
     zero = runs["without delays"][0]
     delays = runs["with delays"][0]
-    for group in ("Sequential", "Combinational", "Clock", "Macro"):
+    for group in GROUPS:
         before, after = 1e3 * zero[group]["total"], 1e3 * delays[group]["total"]
-        print(f"glitch-power: {group.lower()}: {before:.3f} -> {after:.3f} mW")
-    before, after = zero["Total"]["total"], delays["Total"]["total"]
-    print(f"glitch-power: delays add {1e3 * (after - before):.3f} mW, {100 * (after / before - 1):+.1f}% of the power without them")
+        print(f"glitch-power: {name} {group.lower()}: {before:.3f} -> {after:.3f} mW")
+    before, after = 1e3 * zero["Total"]["total"], 1e3 * delays["Total"]["total"]
+    print(f"glitch-power: {name}: delays add {after - before:.3f} mW, {100 * (after / before - 1):+.1f}% of the "
+          f"power without them")
+    return before, after
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("band_zero", help="das_band power report (json) from the dump without delays")
+    parser.add_argument("band_delays", help="das_band power report (json) from the dump with delays")
+    parser.add_argument("top_zero", help="das_top power report (json) from the dump without delays")
+    parser.add_argument("top_delays", help="das_top power report (json) from the dump with delays")
+    args = parser.parse_args()
+
+    band = level("das_band copy 0", args.band_zero, args.band_delays)
+    top = level("das_top own", args.top_zero, args.top_delays)
+    if band is None or top is None:
+        return 1
+
+    # Every copy is counted as copy 0
+    added = 4 * (band[1] - band[0]) + (top[1] - top[0])
+    print(f"glitch-power: block, four copies as copy 0: delays add {added:.3f} mW "
+          f"({4 * band[0] + top[0]:.3f} -> {4 * band[1] + top[1]:.3f} mW)")
     return 0
 
 

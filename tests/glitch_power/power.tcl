@@ -1,5 +1,7 @@
-# Power of the partition at the typical corner from one copy's activity
+# Power of one level at the typical corner from a dump of its activity. At the top the copies are
+# their timing views, which carry no power, so the figure is the top's own logic and SRAMs.
 
+set level $::env(LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 4
 
@@ -7,12 +9,15 @@ read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
-read_verilog $::env(BAND_NETLIST)
-link_design das_band
-read_spef $::env(BAND_SPEF)
+if {$level eq "das_top"} {
+  read_liberty $::env(BAND_VIEWS)/das_band_typ.lib
+}
+read_verilog $::env(NETLIST)
+link_design $level
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
-read_sdc $::env(BAND_SDC)
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 read_vcd -nets -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)

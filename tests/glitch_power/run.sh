@@ -1,6 +1,6 @@
 #!/bin/sh
-# Glitch power of das_band: copy 0's power from a simulation of the assembled final netlists with cell
-# and wire delays (typical corner), against the same simulation without delays.
+# Glitch power: copy 0's power and the top's own from a simulation of the assembled final netlists with
+# cell and wire delays (typical corner), against the same simulation without delays.
 # PNR, SIM_RUN, SIM_TOP, SIM_ARGS, SIM_SDF_ARGS and SIM_TCHK_ARGS come from tools/tools.mk (make glitch-power).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,7 +18,7 @@ export CLOCK_ARRIVAL_TCL=${CLOCK_ARRIVAL_TCL:-/opt/signoff/sdc.tcl} TIMING_MODE=
 cd "$ROOT"
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
-for file in "$TOP_NETLIST" "$BAND_NETLIST" "$TOP_SPEF" "$BAND_SPEF"; do
+for file in "$TOP_NETLIST" "$BAND_NETLIST" "$TOP_SPEF" "$BAND_SPEF" "$ROOT/build/das_band/views/das_band_typ.lib"; do
   [ -s "$file" ] || { echo "glitch-power: FAIL, no $file"; exit 1; }
 done
 
@@ -29,7 +29,7 @@ if ! GLITCH_OUT=$BUILD TOP_SDC=$ROOT/constraints/das_top.sdc $PNR -exit -no_init
   exit 1
 fi
 
-# Two simulations of the same run, each dumping copy 0
+# Two simulations of the same run, each dumping copy 0 and the top's own nets
 "$ROOT/tests/latency/sources.sh" "$TOP_NETLIST $BAND_NETLIST" | grep -v das_top_tb.sv > "$BUILD/sources.f"
 echo "$ROOT/tb/das_top_tb.sv" >> "$BUILD/sources.f"
 echo "$ROOT/tests/glitch_power/dump_probe.sv" >> "$BUILD/sources.f"
@@ -51,14 +51,23 @@ checks=$(awk -F'\t' 'NR > 1 { count++; if ($1 > last) last = $1 } END { printf "
          "$BUILD/timing_checks.txt")
 echo "glitch-power: timing check violations with delays: ${checks% *}, the last at ${checks#* } ns"
 
-# Power of copy 0 from each dump, on the partition's own netlist and parasitics
+# Power from each dump: copy 0 on the partition's own netlist and parasitics, and the top's own logic
+# on its netlist and parasitics with the copies as their views
 for run in zero delays; do
-  if ! ACTIVITY=$BUILD/$run.vcd ACTIVITY_SCOPE=dump_probe/bench/dut/u_band0 POWER_OUT=$BUILD/$run.power.json \
-       BAND_SDC=$ROOT/constraints/das_band.sdc $PNR -exit -no_init tests/glitch_power/power.tcl \
-       > "$BUILD/$run.power.log" 2>&1; then
-    echo "glitch-power: FAIL, no power from the $run dump, see $BUILD/$run.power.log"
+  if ! LEVEL=das_band NETLIST=$BAND_NETLIST SPEF=$BAND_SPEF SDC=$ROOT/constraints/das_band.sdc \
+       ACTIVITY=$BUILD/$run.vcd ACTIVITY_SCOPE=dump_probe/bench/dut/u_band0 POWER_OUT=$BUILD/$run.das_band.json \
+       $PNR -exit -no_init tests/glitch_power/power.tcl > "$BUILD/$run.das_band.log" 2>&1; then
+    echo "glitch-power: FAIL, no power of das_band from the $run dump, see $BUILD/$run.das_band.log"
+    exit 1
+  fi
+  if ! LEVEL=das_top NETLIST=$TOP_NETLIST SPEF=$TOP_SPEF SDC=$ROOT/constraints/das_top.sdc \
+       BAND_VIEWS=$ROOT/build/das_band/views \
+       ACTIVITY=$BUILD/$run.vcd ACTIVITY_SCOPE=dump_probe/bench/dut POWER_OUT=$BUILD/$run.das_top.json \
+       $PNR -exit -no_init tests/glitch_power/power.tcl > "$BUILD/$run.das_top.log" 2>&1; then
+    echo "glitch-power: FAIL, no power of das_top from the $run dump, see $BUILD/$run.das_top.log"
     exit 1
   fi
   rm -f "$BUILD/$run.vcd"
 done
-python3 tests/glitch_power/compare.py "$BUILD/zero.power.json" "$BUILD/delays.power.json"
+python3 tests/glitch_power/compare.py "$BUILD/zero.das_band.json" "$BUILD/delays.das_band.json" \
+    "$BUILD/zero.das_top.json" "$BUILD/delays.das_top.json"
