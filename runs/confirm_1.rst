@@ -38,3 +38,9 @@ exit 0) and ``make handoff`` (28 seconds, exit 0).
 Both levels' GDS came out the same to the byte as in the release run (SHA-256 ``99d56dd1d66c1463`` and
 ``b1c39ebbbea39cbd``), and sign-off's figures are those of ``release_3``: setup +0.081 and +1.119 ns,
 hold +0.063 and +0.071 ns, power 29.288 and 141.05 mW. The mutant runs left the same survivors.
+
+CI
+--
+
+``.ci/run`` (``make -k check``) then ran from a clean clone of commit b1ee5a5 with an empty home folder
+and an empty build folder, and passed in 8 minutes 58 seconds (run ``ci_3``).
