@@ -213,8 +213,8 @@ workload (run ``power_copies_1``), the copies draw 29.29, 29.41, 29.48 and 29.43
 the block 141.5 mW. Both are zero-delay estimates without glitch power.
 
 Glitches add to that. Simulated with typical cell and wire delays, a copy draws 9.7 mW more than
-without them (run ``glitch_power_1``), so about 39 mW. The block then needs about 180 mW, with the top's
-own 23.9 mW still counted without delays. The drop follows the current, so at that power the top's grid
+without them (run ``glitch_power_1``), so about 39 mW, and the top's own logic 0.6 mW more (run
+``glitch_power_2``). The block then needs about 180 mW. The drop follows the current, so at that power the top's grid
 would drop about 0.46% fed at both ends and about 1.4% fed from the east end alone, close to its 1.5%
 share. These two drops are scaled from sign-off's, not run.
 

@@ -46,11 +46,31 @@ difference, which lies in the registers' clock pins and not in their data, was n
 glitch estimate is therefore taken as the difference between the two sessions, 9.7 mW, and added to
 sign-off's figure: about 39.0 mW a copy.
 
-What was not measured: the top's own logic and the other three copies with delays, the slow and fast
-corners, and the drop in the grid with the added current. Scaled from sign-off's drop (which follows the
-current), four copies at 39 mW would raise the top's worst rail from 0.361% to about 0.46% with the
-strip fed at both ends, and from 1.13% to about 1.4% fed from the east end alone. These are estimates, not
-runs.
+The top's own logic
+-------------------
+
+Run ``glitch_power_2`` (commit d8cd351, ``make glitch-power``, 16 minutes) dumps the top's own nets as
+well, and a second power session per dump reads the top's final netlist and parasitics with the copies
+as their typical timing views, which carry no power. Copy 0's figures came out as above.
+
+.. code-block:: none
+
+   glitch-power: das_top own without delays: total 18.380 mW (internal 13.943, switching 4.433), 67137 pins from the dump
+   glitch-power: das_top own with delays: total 19.014 mW (internal 14.218, switching 4.791), 67137 pins from the dump
+   glitch-power: das_top own: delays add 0.634 mW, +3.4% of the power without them
+   glitch-power: block, four copies as copy 0: delays add 39.342 mW (114.900 -> 154.242 mW)
+
+The top's own logic glitches little (+0.6 mW, mostly combinational, 1.36 to 1.95 mW), since it holds
+few wide adders. As in the partition, the session reads less than sign-off without delays (18.4 mW
+against the 23.9 mW that sign-off's 141.05 mW leaves after four copies at 29.288 mW). With the four
+copies counted as copy 0, delays add 39.3 mW to the block, which puts it at about 180 mW on sign-off's
+figures.
+
+What was not measured: the other three copies with delays (their power without delays is within 0.6%
+of copy 0's, run ``power_copies_1``), the slow and fast corners, and the drop in the grid with the added
+current. Scaled from sign-off's drop (which follows the current), 180 mW would raise the top's worst rail
+from 0.361% to about 0.46% with the strip fed at both ends, and from 1.13% to about 1.4% fed from the
+east end alone. These are estimates, not runs.
 
 The script fails where a session takes its activity from anything but the dump. A first session read
 the simulator's SAIF file, whose net names did not match the netlist's, and took 528 pins from it and
