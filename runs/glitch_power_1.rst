@@ -49,7 +49,7 @@ sign-off's figure: about 39.0 mW a copy.
 The top's own logic
 -------------------
 
-Run ``glitch_power_2`` (commit d8cd351, ``make glitch-power``, 16 minutes) dumps the top's own nets as
+Run ``glitch_power_2`` (commit d8cd351, ``make glitch-power``, 15 minutes) dumps the top's own nets as
 well, and a second power session per dump reads the top's final netlist and parasitics with the copies
 as their typical timing views, which carry no power. Copy 0's figures came out as above.
 
