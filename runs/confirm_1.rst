@@ -39,6 +39,15 @@ Both levels' GDS came out the same to the byte as in the release run (SHA-256 ``
 ``b1c39ebbbea39cbd``), and sign-off's figures are those of ``release_3``: setup +0.081 and +1.119 ns,
 hold +0.063 and +0.071 ns, power 29.288 and 141.05 mW. The mutant runs left the same survivors.
 
+Content stamps
+--------------
+
+In the working build folder, whose layouts are the release's, touching every RTL file, constraint,
+layout script and ``tools/tools.mk`` and then running ``make layout-das_band layout-das_top`` rebuilt
+nothing. A blank line appended to ``flow/common/gds.py`` rebuilt the partition's GDS (5 s), restoring the
+file rebuilt it once more, and a third call did nothing; the GDS and then the top's, which reads it,
+came out as before (MD5 ``2fbfbddc29ea348b`` and ``e632d074d47d7598``).
+
 CI
 --
 
