@@ -35,8 +35,9 @@ instances, all in the first 6.0 ns of the run, at the first clock edge while the
 released after 100 ns). They only report, so that
 no unknown value follows them.
 
-The delays add 9.7 mW to the copy, 40% of the power without them. Nearly all of it is in the arithmetic
-(combinational logic more than doubles) and in the registers' data pins behind it. The clock tree does
+The delays add 9.7 mW to the copy, 40% of the power without them. Most of it is in the combinational logic,
+which more than doubles, and the rest in the registers (their data pins toggle with the glitches that
+reach them). Which units glitch most was not measured. The clock tree does
 not change.
 
 The session without delays reads 24.13 mW, where sign-off's check reads 29.29 mW for the same copy, run
