@@ -61,8 +61,7 @@ as their typical timing views, which carry no power. Copy 0's figures came out a
    glitch-power: das_top own: delays add 0.634 mW, +3.4% of the power without them
    glitch-power: block, four copies as copy 0: delays add 39.342 mW (114.900 -> 154.242 mW)
 
-The top's own logic glitches little (+0.6 mW, mostly combinational, 1.36 to 1.95 mW), since it holds
-few wide adders. As in the partition, the session reads less than sign-off without delays (18.4 mW
+The top's own logic glitches little (+0.6 mW, mostly combinational, 1.36 to 1.95 mW). As in the partition, the session reads less than sign-off without delays (18.4 mW
 against the 23.9 mW that sign-off's 141.05 mW leaves after four copies at 29.288 mW). With the four
 copies counted as copy 0, delays add 39.3 mW to the block, which puts it at about 180 mW on sign-off's
 figures.
