@@ -16,6 +16,18 @@ def read(path):
     return groups, annotated, unannotated
 
 
+def units(path):
+    """Total power in mW per unit of the partition, by the instance path that starts each cell's name."""
+    with open(path) as stream:
+        cells = json.load(stream)
+    totals = {}
+    for cell in cells:
+        name = cell["name"]
+        unit = name.split(".", 1)[0] if name.startswith("u_") and "." in name else "other"
+        totals[unit] = totals.get(unit, 0.0) + 1e3 * cell["total"]
+    return totals
+
+
 def level(name, zero_path, delays_path):
     """Prints one level's figures; returns the power without and with delays in mW, or None."""
     runs = {}
@@ -62,6 +74,19 @@ def main():
     top = level("das_top own", args.top_zero, args.top_delays)
     if band is None or top is None:
         return 1
+
+    # Units of the partition by the power that delays add, cells outside a unit (the flow's buffers and
+    # the partition's own glue) as other
+    try:
+        before, after = units(args.band_zero + ".instances"), units(args.band_delays + ".instances")
+    except (OSError, ValueError, KeyError) as error:
+        print(f"glitch-power: FAIL, das_band cells: {error}")
+        return 1
+    if abs(sum(before.values()) - band[0]) > 0.01 or abs(sum(after.values()) - band[1]) > 0.01:
+        print("glitch-power: FAIL, das_band cells do not add up to the partition's total")
+        return 1
+    for unit in sorted(after, key=lambda unit: before.get(unit, 0.0) - after[unit]):
+        print(f"glitch-power: das_band copy 0 {unit}: {before.get(unit, 0.0):.3f} -> {after[unit]:.3f} mW")
 
     # Every copy is counted as copy 0
     added = 4 * (band[1] - band[0]) + (top[1] - top[0])

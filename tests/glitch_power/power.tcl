@@ -38,3 +38,8 @@ close $file
 
 report_power -digits 4 -format json > $out
 report_power -digits 4
+
+# Every cell of the partition, for the figures per unit
+if {$level eq "das_band"} {
+  report_power -instances [get_cells *] -digits 6 -format json > $out.instances
+}
