@@ -37,7 +37,7 @@ no unknown value follows them.
 
 The delays add 9.7 mW to the copy, 40% of the power without them. Most of it is in the combinational logic,
 which more than doubles, and the rest in the registers (their data pins toggle with the glitches that
-reach them). Which units glitch most was not measured. The clock tree does
+reach them). Run ``glitch_power_3`` (below) splits it by unit. The clock tree does
 not change.
 
 The session without delays reads 24.13 mW, where sign-off's check reads 29.29 mW for the same copy, run
@@ -65,6 +65,32 @@ The top's own logic glitches little (+0.6 mW, mostly combinational, 1.36 to 1.95
 against the 23.9 mW that sign-off's 141.05 mW leaves after four copies at 29.288 mW). With the four
 copies counted as copy 0, delays add 39.3 mW to the block, which puts it at about 180 mW on sign-off's
 figures.
+
+By unit
+-------
+
+Run ``glitch_power_3`` (commit 8f30133, 14 minutes) lists every cell of the partition in both sessions
+and sums them by the unit that starts the cell's name. Cells outside a unit, the flow's clock, repair
+and hold buffers and the partition's own glue, count as other. The sums equal the totals above within
+0.01 mW, and the other figures came out as in the runs before.
+
+=================== =============== ============ =========
+unit of copy 0      without delays  with delays  change
+=================== =============== ============ =========
+``u_cordic``        1.919 mW        5.128 mW     +3.209
+``u_cic``           5.812 mW        8.123 mW     +2.311
+``u_nco_mix``       2.461 mW        4.257 mW     +1.796
+``u_comp_fir``      3.146 mW        4.881 mW     +1.735
+other               5.751 mW        6.326 mW     +0.575
+``u_phase``         3.503 mW        3.523 mW     +0.020
+``u_realign``       0.545 mW        0.560 mW     +0.015
+``u_out``           0.188 mW        0.204 mW     +0.016
+``u_ring``, ``u_in``  0.798 mW      0.798 mW     0.000
+=================== =============== ============ =========
+
+The folded CORDIC glitches most, and its power rises 2.7 times. Each of its clocks chains two
+iterations of adders behind the shift select, where glitches are to be expected, but its cells were not
+split further. The CIC, the mixer and the filter follow.
 
 What was not measured: the other three copies with delays (their power without delays is within 0.6%
 of copy 0's, run ``power_copies_1``), the slow and fast corners, and the drop in the grid with the added
