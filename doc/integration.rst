@@ -201,22 +201,22 @@ east ends only                  1.122% ``VDD``, 1.130% ``VSS``,      as above
 =============================== ==================================== ====================================
 
 The east-end figure was measured with sign-off's own IR check (``--only ir``) on the top's final layout,
-the same to the byte as the release run's, from a copy of the top's configuration whose ``power.sources`` name the middle of
-each of the 24 east pins of each net, with nothing else changed. It stays inside the top's share by
-0.37 points at sign-off's power, but glitch power (below) takes most of that margin, so the chip should
-feed both ends. Each copy draws 29.3 mW in the partition's workload and the block
-141.1 mW in the top's (typical corner), and with the east feed the drop in the top's grid is worst at
-band 0, the copy farthest from it.
+the same to the byte as the release run's, from a copy of the top's configuration whose
+``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed. It
+stays inside the top's share by 0.37 points at sign-off's power, but glitch power (below) takes most of
+that margin, so the chip should feed both ends. Each copy draws 29.3 mW in the partition's workload and
+the block 141.1 mW in the top's (typical corner), and with the east feed the drop in the top's grid is
+worst at band 0, the copy farthest from it.
 
 Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
 workload (run ``power_copies_1``), the copies draw 29.29, 29.41, 29.48 and 29.43 mW (bands 0 to 3), and
 the block 141.5 mW. Both are zero-delay estimates without glitch power.
 
-Glitches add to that. Simulated with typical cell and wire delays, a copy draws 9.7 mW more than
-without them (run ``glitch_power_1``), so about 39 mW, and the top's own logic 0.6 mW more (run
-``glitch_power_2``). The block then needs about 180 mW. The drop follows the current, so at that power the top's grid
-would drop about 0.46% fed at both ends and about 1.4% fed from the east end alone, close to its 1.5%
-share. These two drops are scaled from sign-off's, not run.
+Glitches add to that. Simulated with typical cell and wire delays, a copy draws 9.7 mW more than without
+them (run ``glitch_power_1``), so about 39 mW, and the top's own logic 0.6 mW more (run
+``glitch_power_2``). The block then needs about 180 mW. The drop follows the current, so at that power
+the top's grid would drop about 0.46% fed at both ends and about 1.4% fed from the east end alone, close
+to its 1.5% share. These two drops are scaled from sign-off's, not run.
 
 Fill and density
 ----------------
