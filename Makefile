@@ -66,7 +66,7 @@ OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop fla
     compare-release-netlist
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release compare-release-netlist \
-    probe-power-copies probe-density drc-extra-top glitch-power \
+    probe-power-copies probe-density probe-ir drc-extra-top glitch-power \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -167,6 +167,11 @@ probe-power-copies: $(BAND_FINAL)
 
 probe-density: $(BAND_FINAL)
 	tests/probes/run.sh density 4
+
+# The top's static drop at both strip ends and at the east end alone, with the copies at their own
+# run's power and at COPY_MW (the glitch power estimate)
+probe-ir: $(TOP_FINAL) $(BAND_FINAL)
+	tests/probes/run.sh ir 8
 
 # Copy 0's power with cell and wire delays in simulation against its power without them, on the
 # assembled final netlists (glitch power, which sign-off's zero-delay activity leaves out)

@@ -4,7 +4,9 @@
 #   power-copies  das_band's power with the activity of each copy in turn (u_band0 to u_band3); the
 #                 project's configuration takes band 0's for all four
 #   density       the kit's density rules on das_band's final GDS, the main deck alone
-# Usage: tests/probes/run.sh power-copies|density [THREADS]   (from make probe-power-copies, probe-density)
+#   ir            the top's static drop fed at both strip ends and at the east end alone, each with the
+#                 copies at their own run's power and at a given one (COPY_MW, default 38.97)
+# Usage: tests/probes/run.sh power-copies|density|ir [THREADS]   (make probe-power-copies, probe-density, probe-ir)
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 THREADS=${2:-4}
@@ -56,8 +58,54 @@ PY
     fi
     echo "$table" | sed 's/^/probe density: /'
     ;;
+  ir)
+    copy_mw=${COPY_MW:-38.97}
+    # East pins of each supply net from the top's final DEF: the single-shape ports east of the middle
+    python3 - "$ROOT/build/das_top/final.def" "$OUT" "$copy_mw" <<'PY'
+import re
+import sys
+
+def_path, out, copy_mw = sys.argv[1:]
+text = open(def_path).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+width = int(re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1))
+pins = text[text.index("\nPINS "):text.index("\nEND PINS")]
+east = {}
+for net in ("VDD", "VSS"):
+    block = re.search(rf"- {net} \+ NET {net} .*?;", pins, re.S).group(0)
+    points = []
+    for port in block.split("+ PORT")[1:]:
+        shapes = re.findall(r"\+ LAYER (\S+) ", port)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", port)
+        if len(shapes) == 1 and place and int(place.group(1)) > width // 2:
+            points.append((shapes[0], int(place.group(1)) / units, int(place.group(2)) / units))
+    if len(points) != 24:
+        sys.exit(f"probe ir: {len(points)} east pins of {net} in {def_path}, expected 24")
+    east[net] = points
+
+sources = "\n".join(
+    f"sources.{net} = [" + ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in points) + "]"
+    for net, points in east.items())
+for name, power in (("both", ""), ("both_mw", f"macro_mw.das_band = {copy_mw}\n"),
+                    ("east", sources + "\n"), ("east_mw", sources + f"\nmacro_mw.das_band = {copy_mw}\n")):
+    with open(f"{out}/ir_{name}.toml", "w") as stream:
+        stream.write(f'include = "signoff/das_top.toml"\n[power]\n{power}')
+PY
+    status=0
+    for name in both both_mw east east_mw; do
+      log=$OUT/ir_$name.log
+      signoff run -v -j "$THREADS" "build/probe/ir_$name.toml" --only ir --out "build/probe/ir_$name" > "$log" 2>&1 || true
+      if grep -q '^\(PASS\|FAIL\)  ir' "$log" && grep -q 'drop/VDD' "$log"; then
+        grep 'drop/V\|power_mw\|ir_drop' "$log" | sed "s/^ */probe ir $name: /"
+      else
+        echo "probe ir $name: FAIL, no drop figures, see $log"
+        status=1
+      fi
+    done
+    exit $status
+    ;;
   *)
-    echo "usage: tests/probes/run.sh power-copies|density [THREADS]"
+    echo "usage: tests/probes/run.sh power-copies|density|ir [THREADS]"
     exit 2
     ;;
 esac
