@@ -188,7 +188,7 @@ Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 1
 to 4885.44 um.
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
-partition and 1.5% in the top's grid. The chip should feed every strap at both ends, as sign-off judged
+partition and 1.5% in the top's grid. The chip must feed every strap at both ends, as sign-off judged
 the block:
 
 =============================== ==================================== ====================================
@@ -198,13 +198,18 @@ both ends of every strap        0.361% ``VDD``, 0.355% ``VSS``,      0.079% ``VD
                                 4.3 mV at band 2 (``release_3``)     (``release_3``)
 east ends only                  1.122% ``VDD``, 1.130% ``VSS``,      as above
                                 13.6 mV at band 0 (``ir_east_2``)
+both ends, copies at 38.97 mW   0.474% ``VDD``, 0.466% ``VSS``       not run
+(glitch power estimate)         (``ir_glitch_1``)
+east ends only, copies at       1.480% ``VDD``, 1.491% ``VSS``,      not run
+38.97 mW                        17.9 mV at band 0 (``ir_glitch_1``)
 =============================== ==================================== ====================================
 
 The east-end figure was measured with sign-off's own IR check (``--only ir``) on the top's final layout,
 the same to the byte as the release run's, from a copy of the top's configuration whose
-``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed. It
-stays inside the top's share by 0.37 points at sign-off's power, but glitch power (below) takes most of
-that margin, so the chip should feed both ends. Each copy draws 29.3 mW in the partition's workload and
+``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed
+(``make probe-ir`` runs it again). It
+stays inside the top's share by 0.37 points at sign-off's power, but glitch power (below) takes that
+margin, so the chip must feed both ends. Each copy draws 29.3 mW in the partition's workload and
 the block 141.1 mW in the top's (typical corner), and with the east feed the drop in the top's grid is
 worst at band 0, the copy farthest from it.
 
@@ -214,9 +219,9 @@ the block 141.5 mW. Both are zero-delay estimates without glitch power.
 
 Glitches add to that. Simulated with typical cell and wire delays, a copy draws 9.7 mW more than without
 them (run ``glitch_power_1``), so about 39 mW, and the top's own logic 0.6 mW more (run
-``glitch_power_2``). The block then needs about 180 mW. The drop follows the current, so at that power
-the top's grid would drop about 0.46% fed at both ends and about 1.4% fed from the east end alone, close
-to its 1.5% share. These two drops are scaled from sign-off's, not run.
+``glitch_power_2``). The block then needs about 180 mW. With every copy at 38.97 mW, sign-off's IR check
+reads 0.474% in the top's grid fed at both ends and 1.491% fed from the east end alone (run
+``ir_glitch_1``), which leaves the east feed no margin. The chip must feed both ends of the strip.
 
 Fill and density
 ----------------

@@ -96,7 +96,8 @@ What was not measured: the other three copies with delays (their power without d
 of copy 0's, run ``power_copies_1``), the slow and fast corners, and the drop in the grid with the added
 current. Scaled from sign-off's drop (which follows the current), 180 mW would raise the top's worst rail
 from 0.361% to about 0.46% with the strip fed at both ends, and from 1.13% to about 1.4% fed from the
-east end alone. These are estimates, not runs.
+east end alone. Run ``ir_glitch_1`` later measured these drops with sign-off's IR check, at 0.474% and
+1.491%.
 
 The script fails where a session takes its activity from anything but the dump. A first session read
 the simulator's SAIF file, whose net names did not match the netlist's, and took 528 pins from it and

@@ -111,3 +111,4 @@ confirm_1,2026-12-21,191dadb,das_band+das_top,signoff,0.081,0.00,0.063,,0,422459
 ci_3,2026-12-21,b1ee5a5,das_band+das_top,ci,,,,,,,,confirm_1.rst
 glitch_power_2,2026-12-21,d8cd351,das_band+das_top,power,,,,,,,,glitch_power_1.rst
 glitch_power_3,2026-12-21,8f30133,das_band+das_top,power,,,,,,,,glitch_power_1.rst
+ir_glitch_1,2026-12-21,df00aab,das_top,ir,,,,,,,,ir_glitch_1.rst
