@@ -11,8 +11,9 @@ in *DAS demodulator core bus plan*.
 The figures below come from the release run of release 1.1 (``release_3``, commit b719090): ``make
 signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from
 its flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted),
-the drop figures from its sign-off of both levels and from one IR run of the top with another feed (run
-``ir_east_2``).
+the drop figures from its sign-off of both levels and from IR runs of the top with another feed or power
+(runs ``ir_east_2`` and ``ir_glitch_1``). The power per copy, glitch power and density come from the runs
+that the sections below name.
 
 Outline
 -------
