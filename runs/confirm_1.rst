@@ -53,3 +53,5 @@ CI
 
 ``.ci/run`` (``make -k check``) then ran from a clean clone of commit b1ee5a5 with an empty home folder
 and an empty build folder, and passed in 8 minutes 58 seconds (run ``ci_3``).
+It passed again from a clean clone of 9cf89e0, after the probes and the glitch power estimate were
+added, in 8 minutes 58 seconds (run ``ci_4``).

@@ -112,3 +112,4 @@ ci_3,2026-12-21,b1ee5a5,das_band+das_top,ci,,,,,,,,confirm_1.rst
 glitch_power_2,2026-12-21,d8cd351,das_band+das_top,power,,,,,,,,glitch_power_1.rst
 glitch_power_3,2026-12-21,8f30133,das_band+das_top,power,,,,,,,,glitch_power_1.rst
 ir_glitch_1,2026-12-21,df00aab,das_top,ir,,,,,,,,ir_glitch_1.rst
+ci_4,2026-12-21,9cf89e0,das_band+das_top,ci,,,,,,,,confirm_1.rst
