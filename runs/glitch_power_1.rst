@@ -74,19 +74,19 @@ and sums them by the unit that starts the cell's name. Cells outside a unit, the
 and hold buffers and the partition's own glue, count as other. The sums equal the totals above within
 0.01 mW, and the other figures came out as in the runs before.
 
-=================== =============== ============ =========
-unit of copy 0      without delays  with delays  change
-=================== =============== ============ =========
-``u_cordic``        1.919 mW        5.128 mW     +3.209
-``u_cic``           5.812 mW        8.123 mW     +2.311
-``u_nco_mix``       2.461 mW        4.257 mW     +1.796
-``u_comp_fir``      3.146 mW        4.881 mW     +1.735
-other               5.751 mW        6.326 mW     +0.575
-``u_phase``         3.503 mW        3.523 mW     +0.020
-``u_realign``       0.545 mW        0.560 mW     +0.015
-``u_out``           0.188 mW        0.204 mW     +0.016
-``u_ring``, ``u_in``  0.798 mW      0.798 mW     0.000
-=================== =============== ============ =========
+==================== ============== =========== ======
+unit of copy 0       without delays with delays change
+==================== ============== =========== ======
+``u_cordic``         1.919 mW       5.128 mW    +3.209
+``u_cic``            5.812 mW       8.123 mW    +2.311
+``u_nco_mix``        2.461 mW       4.257 mW    +1.796
+``u_comp_fir``       3.146 mW       4.881 mW    +1.735
+other                5.751 mW       6.326 mW    +0.575
+``u_phase``          3.503 mW       3.523 mW    +0.020
+``u_realign``        0.545 mW       0.560 mW    +0.015
+``u_out``            0.188 mW       0.204 mW    +0.016
+``u_ring``, ``u_in`` 0.798 mW       0.798 mW    0.000
+==================== ============== =========== ======
 
 The folded CORDIC glitches most, and its power rises 2.7 times. Each of its clocks chains two
 iterations of adders behind the shift select, where glitches are to be expected, but its cells were not
