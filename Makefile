@@ -66,7 +66,7 @@ OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop fla
     compare-release-netlist
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top own-checks xprop latency latency-netlist compare-release compare-release-netlist \
-    probe-power-copies probe-density probe-ir drc-extra-top glitch-power \
+    probe-power-copies probe-density probe-ir probe-clock-pins drc-extra-top glitch-power \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
 all: signoff handoff
@@ -172,6 +172,9 @@ probe-density: $(BAND_FINAL)
 # run's power and at COPY_MW (the glitch power estimate)
 probe-ir: $(TOP_FINAL) $(BAND_FINAL)
 	tests/probes/run.sh ir 8
+
+probe-clock-pins: $(BAND_FINAL)
+	PNR=$(PNR) tests/probes/run.sh clock-pins
 
 # Copy 0's power with cell and wire delays in simulation against its power without them, on the
 # assembled final netlists (glitch power, which sign-off's zero-delay activity leaves out)

@@ -6,7 +6,11 @@
 #   density       the kit's density rules on das_band's final GDS, the main deck alone
 #   ir            the top's static drop fed at both strip ends and at the east end alone, each with the
 #                 copies at their own run's power and at a given one (COPY_MW, default 38.97)
-# Usage: tests/probes/run.sh power-copies|density|ir [THREADS]   (make probe-power-copies, probe-density, probe-ir)
+#   clock-pins    one register's clock-pin power in the timing engine of sign-off's power check (OpenROAD)
+#                 and in the project's power session, on the kit's Liberty and on a run-time copy without
+#                 the cell's default clock-pin group (judges nothing, like the rest)
+# Usage: tests/probes/run.sh power-copies|density|ir|clock-pins [THREADS]
+#   (make probe-power-copies, probe-density, probe-ir, probe-clock-pins)
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 THREADS=${2:-4}
@@ -104,8 +108,93 @@ PY
     done
     exit $status
     ;;
+  clock-pins)
+    : "${PNR:?PNR is not set, run through make}"
+    export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
+    export DEF=$ROOT/build/das_band/final.def SPEF=$ROOT/build/das_band/parasitics/eco_typ.spef
+    export FLOP=${FLOP:-u_phase.read_data\\[2\\]\\[15\\]\$_DFF_P_}
+    kit_lib=$PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    cell=sg13g2_sdfrbpq_1
+    for file in "$DEF" "$SPEF" "$kit_lib"; do
+      [ -s "$file" ] || { echo "probe clock-pins: FAIL, no $file"; exit 1; }
+    done
+
+    # The same Liberty without the internal_power group of the cell's CLK pin that has no 'when'
+    python3 - "$kit_lib" "$cell" "$OUT/no_default.lib" <<'PY'
+import re
+import sys
+
+source, cell, target = sys.argv[1:]
+lines = open(source).read().split("\n")
+kept = []
+in_cell = in_clock = False
+removed = 0
+index = 0
+while index < len(lines):
+    line = lines[index]
+    if re.match(r'\s*cell \("?' + cell + r'"?\)', line):
+        in_cell = True
+    elif in_cell and re.match(r"\s*cell \(", line):
+        in_cell = False
+    if in_cell and re.match(r"\s*pin \(", line):
+        in_clock = re.match(r"\s*pin \(CLK\)", line) is not None
+    if in_clock and re.match(r"\s*internal_power \(\) \{", line):
+        depth = 0
+        group = []
+        while True:
+            group.append(lines[index])
+            depth += lines[index].count("{") - lines[index].count("}")
+            index += 1
+            if depth == 0:
+                break
+        if not any("when" in text for text in group):
+            removed += 1
+            continue
+        kept.extend(group)
+        continue
+    kept.append(line)
+    index += 1
+if removed != 1:
+    sys.exit(f"probe clock-pins: {removed} default CLK groups in {cell}, expected 1")
+open(target, "w").write("\n".join(kept))
+PY
+
+    status=0
+    for engine in signoff project; do
+      case $engine in
+        signoff) command="openroad -no_splash -no_init -threads 1 -exit" ;;
+        project) command="$PNR -no_init -exit" ;;
+      esac
+      for library in kit no_default; do
+        case $library in
+          kit) lib=$kit_lib ;;
+          no_default) lib=$OUT/no_default.lib ;;
+        esac
+        for clock in running stopped; do
+          density=0
+          [ $clock = running ] && density=0.23
+          out=$OUT/clock_pins_${engine}_${library}_$clock.json
+          rm -f "$out"
+          LIBERTY=$lib CLOCK_DENSITY=$density POWER_OUT=$out $command tests/probes/clock_pin_power.tcl \
+              > "$out.log" 2>&1 || true
+          # The report keeps the escapes of the cell's name, which JSON does not allow, so they are doubled
+          if ! total=$(python3 -c 'import json, sys; print(json.loads(open(sys.argv[1]).read().replace("\\", "\\\\"))[0]["total"] * 1e6)' \
+                       "$out" 2>/dev/null); then
+            echo "probe clock-pins: FAIL, no power from $engine on $library, see $out.log"
+            status=1
+            continue
+          fi
+          eval "total_$clock=$total"
+        done
+        [ $status = 0 ] || continue
+        echo "probe clock-pins: $engine engine, $library Liberty: $cell total $(printf '%.3f' "$total_running") uW," \
+             "clock pin $(python3 -c "print(f'{$total_running - $total_stopped:.3f}')") uW"
+      done
+    done
+    exit $status
+    ;;
   *)
-    echo "usage: tests/probes/run.sh power-copies|density|ir [THREADS]"
+    echo "usage: tests/probes/run.sh power-copies|density|ir|clock-pins [THREADS]"
     exit 2
     ;;
 esac
