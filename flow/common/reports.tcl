@@ -59,7 +59,22 @@ proc stage_reports {stage} {
     }
   }
   puts $summary [format "%s: cell area %.0f um2" $stage [cell_area]]
+  puts $summary [format "%s: clock tree %d buffers, %d clock gates" $stage \
+    [llength [get_cells -quiet clkbuf*]] [llength [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *]]]
   close $summary
+
+  # Enable of every clock gate, worst setup at the slow corner
+  set gates [open $results/reports/${stage}_gates_slow.txt w]
+  foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
+    set path [lindex [find_timing_paths -to [get_pins [get_full_name $gate]/GATE] -scenes slow -path_delay max] 0]
+    if {$path eq ""} {
+      puts $gates [format "%s: no timed path to GATE" [get_full_name $gate]]
+      continue
+    }
+    puts $gates [format "%-40s slack %7.3f ns from %s" [get_full_name $gate] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  close $gates
   puts [exec cat $results/reports/${stage}_summary.txt]
 }
 
