@@ -149,9 +149,10 @@ latency:
 latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
 
-# Every output of the four copies, clock by clock, against release 1.0's RTL (build/compare_release).
-# COMPARE_RTL=DIR takes another RTL folder, and LATE_CORDIC=1 a copy with band_cordic one clock late,
-# which must fail.
+# Every output of das_top and of its four copies, clock by clock, against release 1.1's RTL
+# (build/compare_release). COMPARE_RTL=DIR takes another RTL folder and COMPARE_RUNS="NAME ..." fewer
+# runs. LATE_GATE=1 (clock gates one clock late) or LATE_CORDIC=1 (band_cordic one clock late) puts a
+# bad copy under test, which must fail.
 compare-release:
 	tests/compare_release/run.sh
 

@@ -1,17 +1,17 @@
 #!/bin/sh
-# Every das_band copy's outputs, clock by clock, against release 1.0's RTL on the bench's stimulus.
-# COMPARE_RTL=DIR takes another RTL folder (default rtl/), LATE_CORDIC=1 a copy of it with band_cordic one
-# clock late. NETLIST="FILE ..." puts the assembled netlists of das_top and das_band under test in place of
-# the RTL (make compare-release-netlist), into build/compare_release/netlist; the copies' scan_e then
-# carries the end of each scan chain, which the RTL ties low, and is left out of the comparison.
+# Every output of das_top and of its four das_band copies, clock by clock, against release 1.1's RTL.
+# COMPARE_RTL=DIR takes another RTL folder (default rtl/), and COMPARE_RUNS="NAME ..." fewer bench runs.
+# LATE_GATE=1 (every clock gate's enable one clock late) or LATE_CORDIC=1 (band_cordic one clock late)
+# puts a bad copy of that RTL under test, in build/compare_release/bad, which must fail.
+# NETLIST="FILE ..." puts the assembled netlists of das_top and das_band under test in place of the RTL
+# (make compare-release-netlist), into build/compare_release/netlist.
 # SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
-RELEASE=d60b139
-RUNS="workload switches limits"
+RELEASE=b719090
 BUILD=$ROOT/build/compare_release
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
 NETLIST=${NETLIST:-}
@@ -19,31 +19,42 @@ IGNORE=
 if [ -n "$NETLIST" ]; then
   BUILD=$BUILD/netlist
   UNDER_TEST=$NETLIST
-  IGNORE="--ignore scan_e"
-  if [ "${LATE_CORDIC:-0}" = 1 ]; then
-    echo "compare-release: LATE_CORDIC applies to RTL, not to NETLIST"
+  # The layout flow stitches the ends of the scan chains to each copy's scan_e and to the top's scan_out,
+  # which the RTL ties low, so both are left out
+  IGNORE="--ignore scan_e --ignore scan_out"
+  if [ "${LATE_CORDIC:-0}" = 1 ] || [ "${LATE_GATE:-0}" = 1 ]; then
+    echo "compare-release: LATE_CORDIC and LATE_GATE apply to RTL, not to NETLIST"
     exit 1
   fi
   for file in $NETLIST; do
     [ -s "$file" ] || { echo "compare-release: no netlist $file"; exit 1; }
   done
+elif [ ! -s "$UNDER_TEST/das_top/das_top.sv" ] || [ ! -s "$UNDER_TEST/das_band/das_band.sv" ]; then
+  echo "compare-release: no RTL of das_top and das_band in $UNDER_TEST"
+  exit 1
 fi
 cd "$ROOT"
 mkdir -p "$BUILD"
 
-# Release 1.0's RTL from its commit
+# Release 1.1's RTL from its commit
 rm -rf "$BUILD/release"
 mkdir -p "$BUILD/release"
 git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
 
-# A copy whose CORDIC outputs pass one more register. The copy's own unit is renamed and wrapped, so
-# the delay does not depend on how the unit is built inside.
-if [ "${LATE_CORDIC:-0}" = 1 ]; then
+# Bad inputs
+if [ "${LATE_CORDIC:-0}" = 1 ] || [ "${LATE_GATE:-0}" = 1 ]; then
   rm -rf "$BUILD/bad"
   mkdir -p "$BUILD/bad"
   cp -r "$UNDER_TEST" "$BUILD/bad/rtl"
   UNDER_TEST=$BUILD/bad/rtl
+fi
+
+# A copy whose CORDIC outputs pass one more register. The copy's own unit is renamed and wrapped, so
+# the delay does not depend on how the unit is built inside.
+if [ "${LATE_CORDIC:-0}" = 1 ]; then
   sed -i 's/^module band_cordic\b/module band_cordic_on_time/' "$UNDER_TEST/das_band/band_cordic.sv"
+  grep -q '^module band_cordic_on_time' "$UNDER_TEST/das_band/band_cordic.sv" \
+    || { echo "compare-release: no module band_cordic in $UNDER_TEST/das_band/band_cordic.sv"; exit 1; }
   cat > "$UNDER_TEST/das_band/band_cordic_late.sv" <<'EOF'
 module band_cordic
   import das_pkg::*;
@@ -89,8 +100,36 @@ module band_cordic
 
 endmodule
 EOF
-  grep -q '^module band_cordic_on_time' "$UNDER_TEST/das_band/band_cordic.sv" \
-    || { echo "compare-release: no module band_cordic in $UNDER_TEST/das_band/band_cordic.sv"; exit 1; }
+fi
+
+# A copy in which every clock gate wrapper registers its enable once before the gate, so each gated
+# bank loads one clock after its enable. The wrapper is renamed and wrapped, as the CORDIC above.
+if [ "${LATE_GATE:-0}" = 1 ]; then
+  sed -i 's/^module lib_clock_gate\b/module lib_clock_gate_on_time/' "$UNDER_TEST/common/lib_clock_gate.sv"
+  grep -q '^module lib_clock_gate_on_time' "$UNDER_TEST/common/lib_clock_gate.sv" \
+    || { echo "compare-release: no module lib_clock_gate in $UNDER_TEST/common/lib_clock_gate.sv"; exit 1; }
+  cat > "$UNDER_TEST/common/lib_clock_gate_late.sv" <<'EOF'
+module lib_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Starts low, so that the gates are closed, not unknown, before the first edge
+  logic late_enable = 1'b0;
+
+  always @(posedge clk) late_enable <= enable;
+
+  lib_clock_gate_on_time u_on_time (
+    .clk(clk),
+    .enable(late_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
+endmodule
+EOF
 fi
 
 # Argument files: packages first, then every other source of the folder, the kit's models, the bench
@@ -114,7 +153,33 @@ else
   sources "$UNDER_TEST" > "$BUILD/test.f"
 fi
 
-# One simulation; a crash, a missing verdict or an empty output file fails the run
+# Output ports that each side declares, as "LEVEL PORT" lines. The probe's columns must name exactly
+# these, so that a port added to either level cannot go uncompared.
+declared() {
+  for level in das_band das_top; do
+    awk -v level=$level '
+      $1 == "module" { inside = ($2 == level || index($2, level "(") == 1) }
+      inside && $1 == "output" {
+        line = $0
+        sub(/\/\/.*/, "", line)
+        sub(/;.*/, "", line)
+        gsub(/\[[^]]*\]|,/, " ", line)
+        count = split(line, word, " ")
+        for (i = 2; i <= count; i++) if (word[i] != "logic" && word[i] != "wire") print level, word[i]
+      }
+      inside && $1 == "endmodule" { inside = 0 }
+    ' "$@"
+  done | sort
+}
+declared "$BUILD/release/rtl/das_band/das_band.sv" "$BUILD/release/rtl/das_top/das_top.sv" > "$BUILD/release.ports"
+if [ -n "$NETLIST" ]; then
+  declared $NETLIST > "$BUILD/test.ports"
+else
+  declared "$UNDER_TEST/das_band/das_band.sv" "$UNDER_TEST/das_top/das_top.sv" > "$BUILD/test.ports"
+fi
+
+# One simulation; a crash, a missing verdict, an empty output file or columns that miss a port fail
+# the run
 simulate() {
   side=$1
   test=$2
@@ -138,8 +203,19 @@ simulate() {
     echo "no outputs from the $label in $outputs"
     return 1
   fi
+  columns=$(awk '$1 != "ports" { exit } { for (i = 3; i <= NF; i++) if ($i != "clock" && $i != "copy") \
+            print ($2 == "band" ? "das_band" : "das_top"), $i }' "$outputs" | sort)
+  if [ "$columns" != "$(cat "$BUILD/$side.ports")" ]; then
+    mismatch=$(echo "$columns" | diff - "$BUILD/$side.ports" \
+               | sed -n 's/^< \(.*\)/\1 is no port/p; s/^> \(.*\)/\1 has no column/p' | paste -sd, - | sed 's/,/, /g')
+    echo "the probe's columns do not match the output ports of the $label: $mismatch"
+    return 1
+  fi
 }
 
+# Every run of both design files' bench lists
+RUNS=${COMPARE_RUNS:-"workload switches limits rst ring_rst registers refused min_stagger bins1000 bins2048 \
+period8624 drift disabled"}
 echo "compare-release: $UNDER_TEST against release $RELEASE"
 status=0
 for test in $RUNS; do
