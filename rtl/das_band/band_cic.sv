@@ -2,6 +2,8 @@
 // both samples of a pair in one clock, and the stages are skewed by one register each, with the
 // pair's tag beside the data. The tag marks the decimation instant, where the even or odd sum
 // enters the five combs (two, two and one per clock), and a restart zeroes every stage's history.
+// Between instants the combs' input is held at zero, so that combs 1 and 2 do not follow the
+// integrators in every clock.
 module band_cic
   import das_pkg::*;
 (
@@ -97,9 +99,10 @@ module band_cic
     take_tag.shot_switch = last_tag.shot_switch;
   end
 
+  // Comb input, zero between instants
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      take_sample[c] = last_tag.take_odd ? sum_odd[STAGES-1][c] : sum_even[STAGES-1][c];
+      take_sample[c] = !take ? '0 : last_tag.take_odd ? sum_odd[STAGES-1][c] : sum_even[STAGES-1][c];
     end
   end
 
