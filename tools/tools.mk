@@ -82,3 +82,9 @@ define unit_equivalence
 SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) "SYNTH_LIBS=$(SYNTH_LIBS)" "SYNTH_LEFS=$(SYNTH_LEFS)" THREADS=$(THREADS) \
     tools/eqcheck/unit_equiv.sh $(1) $(2)
 endef
+
+# Power from a part of a dump: the power session's options of read_vcd that bound the window, each
+# followed by a time in the dump's own steps
+VCD_BEGIN_OPTION := -begin_time
+VCD_END_OPTION := -end_time
+export VCD_BEGIN_OPTION VCD_END_OPTION
