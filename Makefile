@@ -183,10 +183,14 @@ probe-ir: $(TOP_FINAL) $(BAND_FINAL)
 probe-clock-pins: $(BAND_FINAL)
 	PNR=$(PNR) tests/probes/run.sh clock-pins
 
-# Copy 0's power with cell and wire delays in simulation against its power without them, on the
-# assembled final netlists (glitch power, which sign-off's zero-delay activity leaves out)
-glitch-power: $(TOP_FINAL) $(BAND_FINAL)
-	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/glitch_power/run.sh
+# Copy 0's power and the top's own by unit and group, with cell and wire delays in simulation and
+# without (glitch power, which sign-off's zero-delay activity leaves out), on the whole workload run and
+# its steady window, beside sign-off's own per-cell figures, which a sign-off run must have left.
+# GLITCH_BUILD=DIR measures another build folder's final layouts, which are then not rebuilt, into
+# DIR/glitch_power.
+GLITCH_BUILD ?= $(BUILD)
+glitch-power: $(if $(filter $(abspath $(BUILD)),$(abspath $(GLITCH_BUILD))),$(TOP_FINAL) $(BAND_FINAL))
+	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) GLITCH_BUILD=$(GLITCH_BUILD) tests/glitch_power/run.sh
 
 # The top's DRC with the kit's extra rules, which a release run of over 10,000 cells leaves out. It
 # takes the copies as black boxes only beside a passing run of das_band in build/signoff/das_band,

@@ -1,38 +1,53 @@
 #!/bin/sh
 # Glitch power: copy 0's power and the top's own from a simulation of the assembled final netlists with
-# cell and wire delays (typical corner), against the same simulation without delays.
-# PNR, SIM_RUN, SIM_TOP, SIM_ARGS, SIM_SDF_ARGS and SIM_TCHK_ARGS come from tools/tools.mk (make glitch-power).
+# cell and wire delays (typical corner), against the same simulation without delays, by unit and group on
+# the whole workload run and on its steady window (shots 1 to 3).
+# PNR, SIM_RUN, SIM_TOP, SIM_ARGS, SIM_SDF_ARGS, SIM_TCHK_ARGS, VCD_BEGIN_OPTION and VCD_END_OPTION come from
+# tools/tools.mk (make glitch-power).
+# GLITCH_BUILD names the build folder to measure (default build/), so that a variant in another worktree
+# can be measured with this checkout's testbench and constraints; the results go to its glitch_power/.
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${PNR:?PNR is not set, run through make}"
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_SDF_ARGS:?SIM_SDF_ARGS is not set, run through make}"
 : "${SIM_TCHK_ARGS:?SIM_TCHK_ARGS is not set, run through make}"
+: "${VCD_BEGIN_OPTION:?VCD_BEGIN_OPTION is not set, run through make}"
+: "${VCD_END_OPTION:?VCD_END_OPTION is not set, run through make}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-BUILD=$ROOT/build/glitch_power
+SOURCE=$(cd "${GLITCH_BUILD:-$ROOT/build}" 2> /dev/null && pwd) || { echo "glitch-power: FAIL, no build folder"; exit 1; }
+BUILD=$SOURCE/glitch_power
 TEST=workload
+TOOL=tests/glitch_power
+
+# Four power sessions run side by side, at two threads each
+export POWER_THREADS=${POWER_THREADS:-2}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
-export TOP_NETLIST=$ROOT/build/das_top/final.v BAND_NETLIST=$ROOT/build/das_band/final.v
-export TOP_SPEF=$ROOT/build/das_top/parasitics/eco_typ.spef BAND_SPEF=$ROOT/build/das_band/parasitics/eco_typ.spef
+export TOP_NETLIST=$SOURCE/das_top/final.v BAND_NETLIST=$SOURCE/das_band/final.v
+export TOP_SPEF=$SOURCE/das_top/parasitics/eco_typ.spef BAND_SPEF=$SOURCE/das_band/parasitics/eco_typ.spef
 export CLOCK_ARRIVAL_TCL=${CLOCK_ARRIVAL_TCL:-/opt/signoff/sdc.tcl} TIMING_MODE=func
 cd "$ROOT"
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
-for file in "$TOP_NETLIST" "$BAND_NETLIST" "$TOP_SPEF" "$BAND_SPEF" "$ROOT/build/das_band/views/das_band_typ.lib"; do
+for file in "$TOP_NETLIST" "$BAND_NETLIST" "$TOP_SPEF" "$BAND_SPEF" "$SOURCE/das_band/views/das_band_typ.lib" \
+            "$SOURCE/signoff/das_band/power/instances.tsv" "$SOURCE/signoff/das_top/power/instances.tsv"; do
   [ -s "$file" ] || { echo "glitch-power: FAIL, no $file"; exit 1; }
 done
 
+# The dumps are large, so none is left behind
+trap 'rm -f "$BUILD/zero.vcd" "$BUILD/delays.vcd"' EXIT
+
 # Delays of the whole block, the copies with their own parasitics
-if ! GLITCH_OUT=$BUILD TOP_SDC=$ROOT/constraints/das_top.sdc $PNR -exit -no_init tests/glitch_power/sdf.tcl \
+if ! GLITCH_OUT=$BUILD TOP_SDC=$ROOT/constraints/das_top.sdc $PNR -exit -no_init $TOOL/sdf.tcl \
      > "$BUILD/sdf.log" 2>&1 || [ ! -s "$BUILD/block_typ.sdf" ]; then
   echo "glitch-power: FAIL, no delay file, see $BUILD/sdf.log"
   exit 1
 fi
 
-# Two simulations of the same run, each dumping copy 0 and the top's own nets
+# Two simulations of the same run, each dumping copy 0 and the top's own nets, and the windows in each dump
 "$ROOT/tests/latency/sources.sh" "$TOP_NETLIST $BAND_NETLIST" | grep -v das_top_tb.sv > "$BUILD/sources.f"
 echo "$ROOT/tb/das_top_tb.sv" >> "$BUILD/sources.f"
-echo "$ROOT/tests/glitch_power/dump_probe.sv" >> "$BUILD/sources.f"
+echo "$ROOT/$TOOL/dump_probe.sv" >> "$BUILD/sources.f"
 for run in zero delays; do
   words=
   if [ $run = delays ]; then
@@ -44,6 +59,10 @@ for run in zero delays; do
     echo "glitch-power: FAIL, the $run simulation did not pass the bench, see $BUILD/$run.sim.log"
     exit 1
   fi
+  if ! python3 $TOOL/dump.py windows "$BUILD/$run.vcd" > "$BUILD/$run.windows.txt"; then
+    echo "glitch-power: FAIL, no steady window in the $run dump, see above"
+    exit 1
+  fi
 done
 
 # Timing checks only report, so that a start-up violation leaves no unknown behind
@@ -52,22 +71,49 @@ checks=$(awk -F'\t' 'NR > 1 { count++; if ($1 > last) last = $1 } END { printf "
 echo "glitch-power: timing check violations with delays: ${checks% *}, the last at ${checks#* } ns"
 
 # Power from each dump: copy 0 on the partition's own netlist and parasitics, and the top's own logic
-# on its netlist and parasitics with the copies as their views
-for run in zero delays; do
-  if ! LEVEL=das_band NETLIST=$BAND_NETLIST SPEF=$BAND_SPEF SDC=$ROOT/constraints/das_band.sdc \
-       ACTIVITY=$BUILD/$run.vcd ACTIVITY_SCOPE=dump_probe/bench/dut/u_band0 POWER_OUT=$BUILD/$run.das_band.json \
-       $PNR -exit -no_init tests/glitch_power/power.tcl > "$BUILD/$run.das_band.log" 2>&1; then
-    echo "glitch-power: FAIL, no power of das_band from the $run dump, see $BUILD/$run.das_band.log"
-    exit 1
+# on its netlist and parasitics with the copies as their views. The steady window comes from the
+# dump that the session reads.
+session() {
+  run=$1
+  level=$2
+  if [ "$level" = das_band ]; then
+    set -- NETLIST="$BAND_NETLIST" SPEF="$BAND_SPEF" ACTIVITY_SCOPE=dump_probe/bench/dut/u_band0
+  else
+    set -- NETLIST="$TOP_NETLIST" SPEF="$TOP_SPEF" ACTIVITY_SCOPE=dump_probe/bench/dut BAND_VIEWS="$SOURCE/das_band/views"
   fi
-  if ! LEVEL=das_top NETLIST=$TOP_NETLIST SPEF=$TOP_SPEF SDC=$ROOT/constraints/das_top.sdc \
-       BAND_VIEWS=$ROOT/build/das_band/views \
-       ACTIVITY=$BUILD/$run.vcd ACTIVITY_SCOPE=dump_probe/bench/dut POWER_OUT=$BUILD/$run.das_top.json \
-       $PNR -exit -no_init tests/glitch_power/power.tcl > "$BUILD/$run.das_top.log" 2>&1; then
-    echo "glitch-power: FAIL, no power of das_top from the $run dump, see $BUILD/$run.das_top.log"
-    exit 1
+  begin=$(awk '$1 == "steady_begin" { print $2 }' "$BUILD/$run.windows.txt")
+  end=$(awk '$1 == "steady_end" { print $2 }' "$BUILD/$run.windows.txt")
+  if ! env "$@" LEVEL="$level" SDC="$ROOT/constraints/$level.sdc" ACTIVITY="$BUILD/$run.vcd" \
+       STEADY_BEGIN="$begin" STEADY_END="$end" POWER_OUT="$BUILD/$run.$level" \
+       $PNR -exit -no_init $TOOL/power.tcl > "$BUILD/$run.$level.log" 2>&1; then
+    echo "glitch-power: FAIL, no power of $level from the $run dump, see $BUILD/$run.$level.log"
+    return 1
   fi
-  rm -f "$BUILD/$run.vcd"
-done
-python3 tests/glitch_power/compare.py "$BUILD/zero.das_band.json" "$BUILD/delays.das_band.json" \
-    "$BUILD/zero.das_top.json" "$BUILD/delays.das_top.json"
+}
+
+session zero das_band & zero_band=$!
+session zero das_top & zero_top=$!
+session delays das_band & delays_band=$!
+session delays das_top & delays_top=$!
+failed=0
+wait $zero_band || failed=1
+wait $zero_top || failed=1
+
+# Register changes in the steady window, from the dump without delays
+if [ $failed = 0 ]; then
+  python3 $TOOL/dump.py changes "$BUILD/zero.vcd" dump_probe.bench.dut.u_band0 "$BUILD/zero.das_band.registers.tsv" \
+      "$BUILD/zero.windows.txt" > "$BUILD/das_band.changes.tsv" & band_changes=$!
+  python3 $TOOL/dump.py changes "$BUILD/zero.vcd" dump_probe.bench.dut "$BUILD/zero.das_top.registers.tsv" \
+      "$BUILD/zero.windows.txt" > "$BUILD/das_top.changes.tsv" & top_changes=$!
+  wait $band_changes || failed=1
+  wait $top_changes || failed=1
+fi
+rm -f "$BUILD/zero.vcd"
+wait $delays_band || failed=1
+wait $delays_top || failed=1
+rm -f "$BUILD/delays.vcd"
+[ $failed = 0 ] || exit 1
+
+python3 $TOOL/compare.py "$BUILD/zero.das_band.whole.json" "$BUILD/delays.das_band.whole.json" \
+    "$BUILD/zero.das_top.whole.json" "$BUILD/delays.das_top.whole.json"
+python3 $TOOL/breakdown.py "$BUILD" "$SOURCE"
