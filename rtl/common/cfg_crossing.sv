@@ -15,6 +15,7 @@ module cfg_crossing #(
   output logic             busy,
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   output logic [WIDTH-1:0] pending,
   output logic             taken
 );
@@ -36,6 +37,10 @@ module cfg_crossing #(
   core_state_t      state;
   logic [1:0]       hold_count;
   logic [WIDTH-1:0] capture;
+  logic             capture_clk;
+  logic             pending_clk;
+  logic             capture_load;
+  logic             pending_load;
 
   // Ring side
   assign busy = request || acknowledge_ring;
@@ -75,9 +80,35 @@ module cfg_crossing #(
     .q(request_core)
   );
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_core) begin
-      capture <= commit;
+  // The capture and the pending set are clocked only on their loads, and their gates hold them in
+  // between. The pending gate is also open during reset, so that a simulation whose reset starts low
+  // still clears the pending set.
+  assign capture_load = state == IDLE && request_core;
+  assign pending_load = state == TEST && request_core && hold_count == 2'd2;
+
+  lib_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_load),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  lib_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (pending_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture <= commit;
+  end
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= RESET;
+    end else begin
+      pending <= capture;
     end
   end
 
@@ -88,7 +119,6 @@ module cfg_crossing #(
       acknowledge <= 1'b0;
       want <= 1'b1;
       taken <= 1'b0;
-      pending <= RESET;
     end else begin
       taken <= 1'b0;
       case (state)
@@ -107,7 +137,6 @@ module cfg_crossing #(
             acknowledge <= 1'b1;
             want <= 1'b0;
             taken <= 1'b1;
-            pending <= capture;
           end
         end
         default: begin

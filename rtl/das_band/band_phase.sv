@@ -8,6 +8,7 @@ module band_phase
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_phase,
   input  dec_tag_t    in_tag,
@@ -69,14 +70,29 @@ module band_phase
   logic [3:0]  sram_ren;
   logic [31:0] sram_dout [4];
   logic [31:0] read_data [4];
+  logic        clear_clk;
+  logic        ref_clk;
+  logic        ref_enable;
+  logic        ref_hold;
+  logic        read_bin_clk;
+  logic        diff_bin_clk;
 
   // Start-up clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates are held open during reset, so that a simulation whose reset starts low still
+  // clears the registers behind them.
+  lib_clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (clearing || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_count <= 9'd0;
       clear_done <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_count <= clear_count + 9'd1;
       if (clear_count == 9'd511) begin
         clearing <= 1'b0;
@@ -108,11 +124,21 @@ module band_phase
   assign ref_now = ref_slot && (ref_wait || ref_arrive);
   assign ref_write_bin = ref_wait ? ref_wait_bin : ref_bin;
   assign ref_write_phase = ref_wait ? ref_wait_phase : ref_phase;
+  assign ref_hold = ref_arrive && (ref_wait || !ref_slot);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bin count and the wait register load only on a beat
+  assign ref_enable = ref_arrive || ref_restart;
+
+  lib_clock_gate u_ref_gate (
+    .clk        (clk),
+    .enable     (ref_enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (ref_clk)
+  );
+
+  always_ff @(posedge ref_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_next_bin <= 11'd0;
-      ref_wait <= 1'b0;
       ref_wait_bin <= 11'd0;
       ref_wait_phase <= 16'd0;
     end else begin
@@ -121,13 +147,20 @@ module band_phase
       end else if (ref_restart) begin
         ref_next_bin <= 11'd0;
       end
-      if (ref_arrive && (ref_wait || !ref_slot)) begin
-        ref_wait <= 1'b1;
+      if (ref_hold) begin
         ref_wait_bin <= ref_bin;
         ref_wait_phase <= ref_phase;
-      end else if (ref_slot) begin
-        ref_wait <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_wait <= 1'b0;
+    end else if (ref_hold) begin
+      ref_wait <= 1'b1;
+    end else if (ref_slot) begin
+      ref_wait <= 1'b0;
     end
   end
 
@@ -192,7 +225,11 @@ module band_phase
     end
   end
 
+  // A bank's read data are used only in the clock after its read, so the read-data
+  // register loads only then.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic read_clk;
+
     sram_1p_512x32 u_sram (
       .clk(clk),
       .men(sram_men[bank]),
@@ -204,20 +241,35 @@ module band_phase
       .dout(sram_dout[bank])
     );
 
+    lib_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_valid && read_bin[10:9] == bank),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
     // Read-data register at the macro pins
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       read_data[bank] <= sram_dout[bank];
     end
   end
 
   // Read stage
+  // The bin tags are read only beside a valid bin, so they load only then. The phases
+  // load in every clock, because diff_phase drives the SRAM data pins in every clock.
+  lib_clock_gate u_read_bin_gate (
+    .clk        (clk),
+    .enable     (read_now || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (read_bin_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_dok <= 1'b0;
       read_xok <= 1'b0;
-      read_bin <= 11'd0;
       read_phase <= 16'd0;
       read_restart <= 1'b0;
     end else begin
@@ -225,20 +277,33 @@ module band_phase
       read_first <= first_read;
       read_dok <= first_read ? first_dok : shot_dok;
       read_xok <= first_read ? first_xok : shot_xok;
-      read_bin <= in_tag.bin;
       read_phase <= in_phase;
       read_restart <= in_valid && in_tag.restart;
     end
   end
 
+  always_ff @(posedge read_bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bin <= 11'd0;
+    end else begin
+      read_bin <= in_tag.bin;
+    end
+  end
+
   // Difference stage, beside the registered read data
+  lib_clock_gate u_diff_bin_gate (
+    .clk        (clk),
+    .enable     (read_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (diff_bin_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       diff_valid <= 1'b0;
       diff_first <= 1'b0;
       diff_dok <= 1'b0;
       diff_xok <= 1'b0;
-      diff_bin <= 11'd0;
       diff_phase <= 16'd0;
       diff_restart <= 1'b0;
     end else begin
@@ -246,9 +311,16 @@ module band_phase
       diff_first <= read_first;
       diff_dok <= read_dok;
       diff_xok <= read_xok;
-      diff_bin <= read_bin;
       diff_phase <= read_phase;
       diff_restart <= read_restart;
+    end
+  end
+
+  always_ff @(posedge diff_bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff_bin <= 11'd0;
+    end else begin
+      diff_bin <= read_bin;
     end
   end
 

@@ -10,6 +10,7 @@ module band_realign
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [11:0]      x0_in,
   input  logic [11:0]      x1_in,
   input  logic             mark,
@@ -71,29 +72,81 @@ module band_realign
   assign bin_next_valid = bin_first || (bins_running && take && !switch_mark);
   assign bin_next = bin_first ? 11'd0 : bin + 11'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock gates
+  // Gates are held open during reset, so that a simulation whose reset starts low still
+  // clears the registers behind them. The wait count is read only while waiting, so it
+  // stops between shots. Without a switch mark a take comes with grid 3, so the bin
+  // registers change only at such a take while a shot waits or runs, or at a switch mark.
+  logic config_clk;
+  logic wait_clk;
+  logic bin_clk;
+  logic wait_enable;
+  logic bin_enable;
+
+  assign wait_enable = mark || waiting;
+  assign bin_enable = switch_mark || (grid == 2'd3 && (waiting || bins_running));
+
+  lib_clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (switch_mark || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  lib_clock_gate u_wait_gate (
+    .clk        (clk),
+    .enable     (wait_enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (wait_clk)
+  );
+
+  lib_clock_gate u_bin_gate (
+    .clk        (clk),
+    .enable     (bin_enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (bin_clk)
+  );
+
+  // Configuration taken at a switch mark
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= BAND_CFG_RESET;
       last_bin <= 11'd2047;
+    end else begin
+      active <= pending;
+      last_bin <= pending.n_bins[11] ? 11'd2047 : pending.n_bins[10:0] - 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       applied <= 1'b0;
       grid <= 2'd0;
-      wait_count <= 16'd0;
       waiting <= 1'b0;
+    end else begin
+      applied <= switch_mark;
+      grid <= grid_next;
+      waiting <= waiting_next;
+    end
+  end
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= 16'd0;
       wait_switch <= 1'b0;
+    end else begin
+      wait_count <= wait_next;
+      wait_switch <= shot_switch_next;
+    end
+  end
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bin <= 11'd0;
       bins_left <= 11'd0;
       bins_running <= 1'b0;
       bins_switch <= 1'b0;
     end else begin
-      if (switch_mark) begin
-        active <= pending;
-        last_bin <= pending.n_bins[11] ? 11'd2047 : pending.n_bins[10:0] - 11'd1;
-      end
-      applied <= switch_mark;
-      grid <= grid_next;
-      wait_count <= wait_next;
-      waiting <= waiting_next;
-      wait_switch <= shot_switch_next;
       if (bin_first) begin
         bin <= 11'd0;
         bins_left <= last_bin;

@@ -8,6 +8,7 @@ module band_ring
   input  logic       ring_rst_n,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
   output band_cfg_t  pending,
@@ -81,6 +82,7 @@ module band_ring
     .busy(),
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pending(pending),
     .taken(taken)
   );

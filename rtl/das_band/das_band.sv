@@ -124,6 +124,7 @@ module das_band
   ) u_realign (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .x0_in(edge_x0),
     .x1_in(edge_x1),
     .mark(mark),
@@ -195,6 +196,7 @@ module das_band
   band_phase u_phase (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(phase_valid),
     .in_phase(phase),
     .in_tag(phase_tag),
@@ -222,6 +224,7 @@ module das_band
     .ring_rst_n(ring_core_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ring_in(ring_w),
     .ring_out(ring_e),
     .pending(pending),

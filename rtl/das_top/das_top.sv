@@ -61,6 +61,7 @@ module das_top (
   top_front u_front (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .adc_s0           (adc_s0),
     .adc_s1           (adc_s1),
     .smp              (smp),
@@ -98,6 +99,7 @@ module das_top (
   top_merge u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .res           (res),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
@@ -113,6 +115,7 @@ module das_top (
   top_loop u_loop (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
     .beat_announce  (beat_announce),
@@ -134,6 +137,7 @@ module das_top (
   top_stream u_stream (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .slot         (slot),
     .update_valid (update_valid),
     .update_live  (update_live),
@@ -151,6 +155,7 @@ module das_top (
     .ring_rst_n       (ring_core_rst_n),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .ring_west        (ring_west),

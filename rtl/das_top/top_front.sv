@@ -8,6 +8,7 @@ module top_front #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [11:0]      adc_s0,
   input  logic [11:0]      adc_s1,
   output logic [23:0]      smp,
@@ -53,12 +54,22 @@ module top_front #(
 
   // start-up wait, which covers the SRAM clears of the top and the bands
   logic [9:0] startup_count;
+  logic       startup_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gates are held open during reset, so that a simulation whose reset starts low still
+  // clears the registers behind them
+  lib_clock_gate u_startup_gate (
+    .clk        (clk),
+    .enable     (~clears_done | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (startup_clk)
+  );
+
+  always_ff @(posedge startup_clk or negedge rst_n) begin
     if (!rst_n) begin
       startup_count <= 10'd0;
       clears_done <= 1'b0;
-    end else if (!clears_done) begin
+    end else begin
       startup_count <= startup_count + 10'd1;
       clears_done <= startup_count == 10'd527;
     end
@@ -120,10 +131,27 @@ module top_front #(
   logic             width_ok;
   logic [3:0][16:0] check_bin0;
   logic [17:0]      check_period;
+  logic             check_clk;
+
+  // The first stage is read only from the clock after set_taken on, and the crossing holds its set
+  // still from there, so the stage loads only at set_taken.
+  lib_clock_gate u_check_gate (
+    .clk        (clk),
+    .enable     (set_taken | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (check_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+    end else begin
+      check_valid <= set_taken | ((check_valid | check_done) & apply);
+    end
+  end
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bins_ok <= 1'b0;
       last_bins_ok <= 1'b0;
       offsets_ok <= 1'b0;
@@ -131,7 +159,6 @@ module top_front #(
       check_bin0 <= '0;
       check_period <= 18'd0;
     end else begin
-      check_valid <= set_taken | ((check_valid | check_done) & apply);
       bins_ok <= (set_n_bins[0] == set_n_bins[1]) & (set_n_bins[1] == set_n_bins[2])
                  & (set_n_bins[2] == set_n_bins[3]) & (set_n_bins[0] != 12'd0) & (set_n_bins[0] <= 12'd2048);
       last_bins_ok <= &last_bin_ok;
@@ -148,7 +175,7 @@ module top_front #(
   logic signed [21:0] check_cut_base [4];
   logic signed [21:0] check_strobe_base [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         check_offset_2x[k] <= 22'sd0;
@@ -234,14 +261,39 @@ module top_front #(
   logic signed [21:0] staged_cut_base [4];
   logic signed [21:0] staged_strobe_base [4];
   logic             apply;
+  logic             staged_clk;
+  logic             age_clk;
+  logic             active_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // staged and active sets load only at a take or an apply, and the age only until it stands
+  lib_clock_gate u_staged_gate (
+    .clk        (clk),
+    .enable     (take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (staged_clk)
+  );
+
+  lib_clock_gate u_age_gate (
+    .clk        (clk),
+    .enable     (take | apply | ~staged_age[6] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (age_clk)
+  );
+
+  lib_clock_gate u_active_gate (
+    .clk        (clk),
+    .enable     (apply | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         staged_cut_base[k] <= 22'sd0;
         staged_strobe_base[k] <= 22'sd0;
       end
-    end else if (take) begin
+    end else begin
       for (int k = 0; k < 4; k++) begin
         staged_cut_base[k] <= check_cut_base[k];
         staged_strobe_base[k] <= check_strobe_base[k];
@@ -249,13 +301,13 @@ module top_front #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         active_cut_base[k] <= 22'sd0;
         active_strobe_base[k] <= 22'sd0;
       end
-    end else if (apply) begin
+    end else begin
       for (int k = 0; k < 4; k++) begin
         active_cut_base[k] <= staged_cut_base[k];
         active_strobe_base[k] <= staged_strobe_base[k];
@@ -263,14 +315,14 @@ module top_front #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_shot_period <= 16'd0;
       staged_offset <= '0;
       staged_strobe_width <= 8'd0;
       staged_run <= 1'b0;
       staged_bin0_last <= 17'd0;
-    end else if (take) begin
+    end else begin
       staged_shot_period <= set_shot_period;
       staged_offset <= set_offset;
       staged_strobe_width <= set_strobe_width;
@@ -279,7 +331,7 @@ module top_front #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge age_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
       staged_age <= 7'd0;
@@ -299,10 +351,12 @@ module top_front #(
   logic            divided;
   logic            weight_wanted;
   logic [3:1][7:0] staged_weight;
+  logic            weight_clk;
 
   top_weights u_weights (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en(scan_en),
     .start  (check_valid),
     .bin0   (check_bin0),
     .period (check_period),
@@ -310,7 +364,14 @@ module top_front #(
     .done   (divided)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lib_clock_gate u_weight_gate (
+    .clk        (clk),
+    .enable     (take | (divided & weight_wanted) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_wanted <= 1'b0;
       staged_weight <= '0;
@@ -322,10 +383,10 @@ module top_front #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       stagger_weight <= '0;
-    end else if (apply) begin
+    end else begin
       stagger_weight <= staged_weight;
     end
   end
@@ -341,13 +402,13 @@ module top_front #(
   assign shot_end = running & at_last;
   assign apply = staged_valid & staged_age[6] & (shot_end | (~running & clears_done));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       shot_last <= 18'd0;
       active_offset <= '0;
       active_strobe_width <= 8'd0;
       active_bin0_last <= 17'd0;
-    end else if (apply) begin
+    end else begin
       shot_last <= {staged_shot_period - 16'd1, 2'b11};
       active_offset <= staged_offset;
       active_strobe_width <= staged_strobe_width;
@@ -401,17 +462,33 @@ module top_front #(
       end
     end
 
+    // the strobe count is clocked only from its launch until it runs out
+    logic strobe_clk;
+
+    lib_clock_gate u_strobe_gate (
+      .clk        (clk),
+      .enable     (launch[k] | (strobe_left[k] != 8'd0) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (strobe_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         launch_strobe[k] <= 1'b0;
-        strobe_left[k] <= 8'd0;
       end else if (launch[k]) begin
         launch_strobe[k] <= 1'b1;
-        strobe_left[k] <= active_strobe_width - 8'd1;
-      end else if (strobe_left[k] != 8'd0) begin
-        strobe_left[k] <= strobe_left[k] - 8'd1;
-      end else begin
+      end else if (strobe_left[k] == 8'd0) begin
         launch_strobe[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge strobe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        strobe_left[k] <= 8'd0;
+      end else if (launch[k]) begin
+        strobe_left[k] <= active_strobe_width - 8'd1;
+      end else begin
+        strobe_left[k] <= strobe_left[k] - 8'd1;
       end
     end
 

@@ -7,6 +7,7 @@
 module top_loop (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       beat_valid,
   input  logic [3:0]       beat_first,
   input  logic [3:0]       beat_announce,
@@ -37,12 +38,22 @@ module top_loop (
   // U store clear through port B after reset
   logic [8:0] clear_address;
   logic       clear_done;
+  logic       clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gates are held open during reset, so that a simulation whose reset starts low still
+  // clears the registers behind them
+  lib_clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (~clear_done | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_address <= 9'd0;
       clear_done <= 1'b0;
-    end else if (!clear_done) begin
+    end else begin
       clear_address <= clear_address + 9'd1;
       clear_done <= clear_address == 9'd511;
     end
@@ -56,6 +67,7 @@ module top_loop (
   logic [3:0][10:0] read_bin;
 
   for (genvar m = 0; m < 4; m++) begin : g_prefetch
+    logic prefetch_clk;
 
     // bin 0 is read in the first slot after the announcement, each later bin one frame after
     assign read_bin[m] = beat_announce[m] ? 11'd0 : prefetch_bin[m];
@@ -82,12 +94,19 @@ module top_loop (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lib_clock_gate u_prefetch_gate (
+      .clk        (clk),
+      .enable     (read_request[m] | beat_announce[m] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk or negedge rst_n) begin
       if (!rst_n) begin
         prefetch_bin[m] <= 11'd0;
       end else if (read_request[m]) begin
         prefetch_bin[m] <= read_bin[m] + 11'd1;
-      end else if (beat_announce[m]) begin
+      end else begin
         prefetch_bin[m] <= 11'd0;
       end
     end
@@ -174,7 +193,11 @@ module top_loop (
   assign port_b_address = clear_done ? port_b_bin[8:0] : clear_address;
   assign port_b_data = clear_done ? write_value[slot] : 16'd0;
 
+  // A bank's read data are used only in the clock after its read, so the read-data register
+  // loads only then.
   for (genvar j = 0; j < 4; j++) begin : g_bank
+    logic read_clk;
+
     assign bank_read[j] = port_a_read & (port_a_bin[10:9] == j);
     assign bank_write[j] = ~clear_done | (|write_now & (port_b_bin[10:9] == j));
 
@@ -191,8 +214,15 @@ module top_loop (
       .b_bm   (16'hffff)
     );
 
+    lib_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     ((read_valid[0] & (read_bank[0] == j)) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
     // read-data register at the macro pins
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_data[j] <= 16'd0;
       end else begin
@@ -213,11 +243,20 @@ module top_loop (
   logic [3:0][15:0] ref_phase;
 
   for (genvar m = 0; m < 4; m++) begin : g_update
+    logic prefetch_value_clk;
+    logic write_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lib_clock_gate u_prefetch_value_gate (
+      .clk        (clk),
+      .enable     ((read_valid[1] & (read_lane[1] == m)) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (prefetch_value_clk)
+    );
+
+    always_ff @(posedge prefetch_value_clk or negedge rst_n) begin
       if (!rst_n) begin
         prefetch_value[m] <= 16'd0;
-      end else if (read_valid[1] & (read_lane[1] == m)) begin
+      end else begin
         prefetch_value[m] <= bypass_hit ? bypass_value : read_data[read_bank[1]];
       end
     end
@@ -234,14 +273,26 @@ module top_loop (
       logic [15:0]        learn_error;
       logic signed [24:0] learn_advance;
       logic [15:0]        learn_step;
+      logic               weight_clk;
+      logic               learn_clk;
+      logic               step_clk;
+      logic               accumulator_clk;
+      logic               step_nonzero;
 
       assign offset[m] = accumulator[m][23:8];
 
       // the band's weight changes with the announcement of its switch shot
-      always_ff @(posedge clk or negedge rst_n) begin
+      lib_clock_gate u_weight_gate (
+        .clk        (clk),
+        .enable     (beat_switch[m] | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (weight_clk)
+      );
+
+      always_ff @(posedge weight_clk or negedge rst_n) begin
         if (!rst_n) begin
           weight <= 8'd0;
-        end else if (beat_switch[m]) begin
+        end else begin
           weight <= stagger_weight[3-m];
         end
       end
@@ -250,21 +301,52 @@ module top_loop (
       assign quarter = (beat_dphi[m][15:14] == 2'b00) | ((beat_dphi[m][15:14] == 2'b11) & (beat_dphi[m][13:0] != 14'd0));
       assign learn = beat_valid[m] & live[m] & quarter;
 
+      // The error and the advance are read only after a learning beat, so they load only then. The
+      // learning step and the accumulator are clocked only while the step is not zero or about to change.
+      assign step_nonzero = learn_step != 16'd0;
+
+      lib_clock_gate u_learn_gate (
+        .clk        (clk),
+        .enable     (learn | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (learn_clk)
+      );
+
+      lib_clock_gate u_step_gate (
+        .clk        (clk),
+        .enable     (learn_valid | step_nonzero | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (step_clk)
+      );
+
+      lib_clock_gate u_accumulator_gate (
+        .clk        (clk),
+        .enable     (step_nonzero | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (accumulator_clk)
+      );
+
       // The band's next beat comes 4 clocks later, so the estimate may take three cycles:
       // the advance W * dphi, the learning step, and the accumulator.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           learn_valid <= 1'b0;
+        end else begin
+          learn_valid <= learn;
+        end
+      end
+
+      always_ff @(posedge learn_clk or negedge rst_n) begin
+        if (!rst_n) begin
           learn_error <= 16'd0;
           learn_advance <= 25'sd0;
         end else begin
-          learn_valid <= learn;
           learn_error <= step[m];
           learn_advance <= $signed({1'b0, weight}) * $signed(beat_dphi[m]);
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
           learn_step <= 16'd0;
         end else begin
@@ -272,7 +354,7 @@ module top_loop (
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge accumulator_clk or negedge rst_n) begin
         if (!rst_n) begin
           accumulator[m] <= 24'd0;
         end else begin
@@ -285,12 +367,19 @@ module top_loop (
     assign new_phase[m] = prefetch_value[m] + step[m];
 
     // write register, held until the lane's write slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    lib_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (beat_valid[m] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_bin[m] <= 11'd0;
         write_value[m] <= 16'd0;
         update_live[m] <= 1'b0;
-      end else if (beat_valid[m]) begin
+      end else begin
         write_bin[m] <= beat_bin[m];
         write_value[m] <= new_phase[m];
         update_live[m] <= live[m];

@@ -2,6 +2,7 @@
 module top_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [143:0]     res,
   output logic [3:0]       beat_valid,
   output logic [3:0]       beat_first,
@@ -44,12 +45,23 @@ module top_merge (
     end
 
     // bin numbering restarts at bin 0's beat
+    logic bin_clk;
+
     assign beat_bin[m] = lane_first[m] ? 11'd0 : next_bin[m];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // gates are held open during reset, so that a simulation whose reset starts low still
+    // clears the registers behind them
+    lib_clock_gate u_bin_gate (
+      .clk        (clk),
+      .enable     (lane_valid[m] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
       if (!rst_n) begin
         next_bin[m] <= 11'd0;
-      end else if (lane_valid[m]) begin
+      end else begin
         next_bin[m] <= beat_bin[m] + 11'd1;
       end
     end

@@ -8,6 +8,7 @@ module top_ring
   input  logic             ring_rst_n,
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       ring_in,
   output logic [7:0]       ring_out,
   output logic [7:0]       ring_west,
@@ -197,6 +198,7 @@ module top_ring
     .busy       (commit_busy),
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .pending    (core_set),
     .taken      (set_taken)
   );

@@ -2,6 +2,7 @@
 module top_stream (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       slot,
   input  logic [3:0]       update_valid,
   input  logic [3:0]       update_live,
@@ -22,6 +23,8 @@ module top_stream (
   logic [3:0]       pass;
 
   for (genvar m = 0; m < 4; m++) begin : g_buffer
+    logic buffer_clk;
+
     assign drain[m] = (slot == m) & buffer_full[m];
     assign pass[m] = (slot == m) & ~buffer_full[m] & update_valid[m];
 
@@ -33,12 +36,21 @@ module top_stream (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // gates are held open during reset, so that a simulation whose reset starts low still
+    // clears the registers behind them
+    lib_clock_gate u_buffer_gate (
+      .clk        (clk),
+      .enable     ((update_valid[m] & ~pass[m]) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
         buffer_live[m] <= 1'b0;
         buffer_bin[m] <= 11'd0;
         buffer_phase[m] <= 16'd0;
-      end else if (update_valid[m] & ~pass[m]) begin
+      end else begin
         buffer_live[m] <= update_live[m];
         buffer_bin[m] <= update_bin[m];
         buffer_phase[m] <= update_phase[m];

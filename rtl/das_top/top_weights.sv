@@ -5,6 +5,7 @@
 module top_weights (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [3:0][16:0] bin0,
   input  logic [17:0]      period,
@@ -24,6 +25,8 @@ module top_weights (
   logic [18:0] doubled;
   logic        fits;
   logic        last_step;
+  logic        divider_clk;
+  logic        weight_clk;
 
   // step 0 loads the band's distance, steps 1 to 8 find its bits
   assign distance = {1'b0, bin0[band]} - {1'b0, bin0[band-2'd1]};
@@ -32,7 +35,17 @@ module top_weights (
   assign fits = doubled >= {1'b0, divisor};
   assign last_step = step == 4'd8;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // divider clocked only while it works
+  // gates are held open during reset, so that a simulation whose reset starts low still
+  // clears the registers behind them
+  lib_clock_gate u_divider_gate (
+    .clk        (clk),
+    .enable     (start | busy | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       band <= 2'd1;
       step <= 4'd0;
@@ -44,7 +57,7 @@ module top_weights (
         step <= 4'd0;
         busy <= 1'b1;
         divisor <= period;
-      end else if (busy) begin
+      end else begin
         step <= last_step ? 4'd0 : step + 4'd1;
         if (last_step) begin
           band <= band + 2'd1;
@@ -54,7 +67,7 @@ module top_weights (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= 18'd0;
       quotient <= 8'd0;
@@ -87,8 +100,15 @@ module top_weights (
     end
   end
 
+  lib_clock_gate u_weight_gate (
+    .clk        (clk),
+    .enable     (store | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (weight_clk)
+  );
+
   for (genvar k = 1; k < 4; k++) begin : g_weight
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge weight_clk or negedge rst_n) begin
       if (!rst_n) begin
         weight[k] <= 8'd0;
       end else if (store & (store_band == k)) begin
