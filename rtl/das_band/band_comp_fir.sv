@@ -3,6 +3,7 @@
 // sample, and the channel select passes a masked tap as zero.
 // One pipelined multiply-add with constant coefficients serves both channels from the held line,
 // I in the clock after the line moves and Q in the next, so two samples never come back to back.
+// Every pipeline register loads only in the clocks that carry a sample.
 module band_comp_fir
   import das_pkg::*;
   import band_tables_pkg::*;
@@ -89,10 +90,38 @@ module band_comp_fir
     end
   end
 
+  // Valid and tag beside the pipeline
+  logic     valid_pre;
+  logic     valid_partial;
+  logic     valid_second;
+  dec_tag_t tag_pre;
+  dec_tag_t tag_partial;
+  dec_tag_t tag_second;
+
+  // Pipeline clocks
+  // The pre-adds and products load only in the I and Q clocks of a sample. Between samples the
+  // taps hold, so the registers would only load the values they hold.
+  logic pre_clk;
+  logic partial_clk;
+
+  lib_clock_gate u_pre_gate (
+    .clk        (clk),
+    .enable     (line_loaded || valid_pre),
+    .test_enable(scan_en),
+    .gated_clk  (pre_clk)
+  );
+
+  lib_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (valid_pre || valid_partial),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
   // Pre-adds of symmetric taps
   pre_t pre [TERMS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pre_clk) begin
     for (int k = 0; k < HALF; k++) begin
       pre[k] <= pre_t'(tap[k]) + pre_t'(tap[TAPS-1-k]);
     end
@@ -113,7 +142,7 @@ module band_comp_fir
     return sum;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       partial[g] <= group_sum(pre, g);
     end
@@ -129,32 +158,84 @@ module band_comp_fir
     end
   end
 
-  // Valid and tag beside the pipeline
-  logic     valid_pre;
-  logic     valid_partial;
-  logic     valid_second;
-  dec_tag_t tag_pre;
-  dec_tag_t tag_partial;
-  dec_tag_t tag_second;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pre <= 1'b0;
       valid_partial <= 1'b0;
       valid_second <= 1'b0;
       fir_valid <= 1'b0;
-      tag_pre <= '0;
-      tag_partial <= '0;
-      tag_second <= '0;
-      fir_tag <= '0;
     end else begin
       valid_pre <= line_loaded;
       valid_partial <= valid_pre;
       valid_second <= valid_partial;
       fir_valid <= valid_second;
+    end
+  end
+
+  // Tag stages
+  // A tag changes only with its sample, so each stage loads in the clock that carries a sample
+  // into it. The gates are held open in reset, so that the stages clear with no clock edge.
+  logic tag_pre_clk;
+  logic tag_partial_clk;
+  logic tag_second_clk;
+  logic fir_tag_clk;
+
+  lib_clock_gate u_tag_pre_gate (
+    .clk        (clk),
+    .enable     (line_loaded || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (tag_pre_clk)
+  );
+
+  lib_clock_gate u_tag_partial_gate (
+    .clk        (clk),
+    .enable     (valid_pre || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (tag_partial_clk)
+  );
+
+  lib_clock_gate u_tag_second_gate (
+    .clk        (clk),
+    .enable     (valid_partial || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (tag_second_clk)
+  );
+
+  lib_clock_gate u_fir_tag_gate (
+    .clk        (clk),
+    .enable     (valid_second || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (fir_tag_clk)
+  );
+
+  always_ff @(posedge tag_pre_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_pre <= '0;
+    end else begin
       tag_pre <= line_tag;
+    end
+  end
+
+  always_ff @(posedge tag_partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_partial <= '0;
+    end else begin
       tag_partial <= tag_pre;
+    end
+  end
+
+  always_ff @(posedge tag_second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_second <= '0;
+    end else begin
       tag_second <= tag_partial;
+    end
+  end
+
+  always_ff @(posedge fir_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fir_tag <= '0;
+    end else begin
       fir_tag <= tag_second;
     end
   end

@@ -11,6 +11,7 @@ module band_cordic
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [19:0] in_i,
   input  logic signed [19:0] in_q,
@@ -197,39 +198,87 @@ module band_cordic
   end
 
   // Iteration 15's angle rounds to 0, so z after iteration 14 is the phase
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic phase_clk;
+
+  lib_clock_gate u_phase_gate (
+    .clk        (clk),
+    .enable     (step[0][STEPS-1] || step[1][STEPS-1] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (step[0][STEPS-1]) begin
       phase <= stepped[0].z;
-    end else if (step[1][STEPS-1]) begin
+    end else begin
       phase <= stepped[1].z;
     end
   end
 
   // Valid and tag of every instant
+  // A tag changes only in the clock that brings its instant, so each tag stage loads only when
+  // the stage before it holds a valid instant. The gates are held open in reset, so that the
+  // stages clear with no clock edge.
   logic     valid_pipe [LATENCY-1];
   dec_tag_t tag_pipe [LATENCY-1];
+  logic     tag_load [LATENCY];
+  logic     tag_clk [LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < LATENCY - 1; s++) begin
         valid_pipe[s] <= 1'b0;
-        tag_pipe[s] <= '0;
       end
       out_valid <= 1'b0;
-      out_tag <= '0;
     end else begin
       valid_pipe[0] <= in_valid;
-      tag_pipe[0] <= in_tag;
       for (int s = 1; s < LATENCY - 1; s++) begin
         valid_pipe[s] <= valid_pipe[s-1];
-        tag_pipe[s] <= tag_pipe[s-1];
       end
       out_valid <= valid_pipe[LATENCY-2];
-      if (valid_pipe[LATENCY-2]) begin
-        out_tag <= tag_pipe[LATENCY-2];
+    end
+  end
+
+  assign tag_load[0] = in_valid;
+
+  for (genvar s = 1; s < LATENCY; s++) begin : g_tag_load
+    assign tag_load[s] = valid_pipe[s-1];
+  end
+
+  for (genvar s = 0; s < LATENCY; s++) begin : g_tag_gate
+    lib_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (tag_load[s] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (tag_clk[s])
+    );
+  end
+
+  always_ff @(posedge tag_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_pipe[0] <= '0;
+    end else begin
+      tag_pipe[0] <= in_tag;
+    end
+  end
+
+  for (genvar s = 1; s < LATENCY - 1; s++) begin : g_tag_stage
+    always_ff @(posedge tag_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_pipe[s] <= '0;
+      end else begin
+        tag_pipe[s] <= tag_pipe[s-1];
       end
+    end
+  end
+
+  always_ff @(posedge tag_clk[LATENCY-1] or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tag <= '0;
+    end else begin
+      out_tag <= tag_pipe[LATENCY-2];
     end
   end
 

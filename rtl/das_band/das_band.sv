@@ -184,6 +184,7 @@ module das_band
   band_cordic u_cordic (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(fir_valid),
     .in_i(fir_i),
     .in_q(fir_q),
