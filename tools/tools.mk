@@ -79,7 +79,7 @@ comma := ,
 # Equivalence of one unit of das_band with release 1.1's RTL of it
 # Usage: $(call unit_equivalence,UNIT,parameters that das_band gives it)
 define unit_equivalence
-SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) "SYNTH_LIBS=$(SYNTH_LIBS)" "SYNTH_LEFS=$(SYNTH_LEFS)" THREADS=$(THREADS) \
+SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" THREADS=$(THREADS) \
     tools/eqcheck/unit_equiv.sh $(1) $(2)
 endef
 
