@@ -72,7 +72,15 @@ for level in $LEVELS; do
   if $SIM_RUN $SIM_TOP scan_shift_tb $SIM_ARGS "$sources" +flops=$flops > "$log" 2>&1 \
      && grep -q "^SCAN PASS" "$log"; then
     grep "^SCAN" "$log" | sed "s/^/$level: /"
-    passed="$passed $level"
+    # Every scan flop shifted its pattern bit, those behind clock gates too
+    if [ "$level" = das_top ]; then own=$TOP_NETLIST; else own=$BAND_NETLIST; fi
+    if gated=$(python3 "$ROOT/tests/scan_shift/gated_flops.py" "$own"); then
+      echo "$level: own netlist: $gated, and every one shifted its pattern"
+      passed="$passed $level"
+    else
+      echo "scan-shift $level: FAIL, $gated"
+      status=1
+    fi
   else
     echo "scan-shift $level: FAIL, see $log"
     grep "^SCAN\|rror" "$log" | head -30
