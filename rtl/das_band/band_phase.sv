@@ -69,7 +69,7 @@ module band_phase
   logic [3:0]  sram_wen;
   logic [3:0]  sram_ren;
   logic [31:0] sram_dout [4];
-  logic [31:0] read_data [4];
+  logic [3:0][31:0] read_data;
   logic        clear_clk;
   logic        ref_clk;
   logic        ref_enable;
