@@ -195,3 +195,43 @@ A4   A change of ``COMP_TAPS`` moves the group delay G that the   medium   ``COM
      unchanged top accepts a set whose last bin falls 7 samples                                                                 sample before the new launch)
      after the next launch, and the switch cuts the shot.
 ==== ============================================================ ======== ==================================================== ====================================
+
+Review of release 1.2's power recovery
+--------------------------------------
+
+The plan for release 1.2, which takes power out of both levels with the function and the cycle timing of
+release 1.1, was reviewed by a reviewer who had no part in it and read the requirements, the whole plan,
+the earlier findings, and the RTL, specification and run records of release 1.1. Each finding was checked
+against the RTL lines and run figures that it cites before the plan was changed.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+P1   Two levers save nothing. A CORDIC unit captures its bin at   high     The CORDIC's work registers and the SRAM enables     run ``power_breakdown_1`` (each
+     edge t, steps at t+1 to t+7 and takes its next bin at t+8,            leave the levers. Each lever gets an estimate from   lever's estimate) and the release
+     so its 128 work flops load in every clock of a shot. The              the breakdown before any RTL change, and the         run's tables (each lever's
+     phase unit and the top's loop already enable an SRAM only             targets are shares of release 1.1's figures (10% a   measured saving)
+     for the addressed bank on an access clock. The remaining              copy, 8% the block).
+     gating candidates drew 2.4 mW with delays, so a cut of 6 mW
+     a copy was not shown to be reachable.
+P2   A register between the CORDIC's two iterations of a clock    medium   Only a sign look-ahead or a carry-save form on       ``make compare-release`` on RTL and
+     puts iteration 14 at t+14, seven clocks late, and the unit            registered operands, within the 8-clock latency, is  ``make compare-release-netlist``
+     can then not take a bin every 4 clocks. The second                    allowed, priced against the cell allowance. The      (every output of both levels equal
+     iteration's direction is ``halfway.y[23]``, the last bit of           unit takes the look-ahead.                           to release 1.1 in every clock), the
+     the first sum to settle.                                                                                                   unit's spacing assertion, ``make
+                                                                                                                                unit-equiv`` for the CORDIC
+P3   Four copies at 33 mW, the top's own 23.9 mW and 0.6 mW of    medium   The copy's target is stated for the worst copy, and  power of every copy and of the block
+     glitch power give 156.5 mW, above a block target of 155 mW,           the block's as its own share (8%) of release 1.1's   on the same window, release 1.1
+     and copies 1 to 3 draw up to 0.6% more than copy 0.                   figure.                                              against 1.2, in the release record
+P4   The workload's 5,356 clocks hold 956 of reset,               medium   Every power figure is taken for both releases on     run ``power_breakdown_1`` and the
+     configuration and SRAM clear, in which each band writes all           the whole run and on a steady window from the start  release record, both windows
+     four macros in every clock. Gating a register that loads on           of shot 1 to the end of shot 3, and levers are
+     every bin clock shows a saving on 23.5% of the run, but on            judged on the steady window.
+     0.8% of the clocks with the reset configuration's 2,048
+     bins.
+==== ============================================================ ======== ==================================================== ====================================
+
+The reviewer found no failing case in the timing of the clock-gate enables, in sign-off's crossing check
+with a configuration capture behind a gate, in scan shift with gated registers, or in the drop at the
+planned power. The 5 mW by which sign-off's registers exceed the project's power session lay in their
+clock pins, where gating acts, and run ``clock_pins_1`` later traced it to sign-off's power session.
