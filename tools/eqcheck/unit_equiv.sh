@@ -58,15 +58,24 @@ if ! (cd "$OUT/release/rtl" && $SYNTH ref --top "$UNIT" --threads "$THREADS" $op
   exit 1
 fi
 
-# The checker refuses inputs in its working folder and paths through links
-cp "$OUT/synth/synth.v" "$OUT/in/net.v"
+# The checker refuses inputs in its working folder and paths through links. A scan enable that the
+# unit gained for its clock gates is tied low, as functional mode holds it. The job then holds no
+# input and takes no hints, since synthesis's stages still have the port.
+held=
+if grep -q '^ *input scan_en;' "$OUT/synth/synth.v" && ! grep -qw scan_en "$OUT/release/rtl/das_band/$UNIT.sv"; then
+  python3 tools/eqcheck/tie_inputs.py "$OUT/synth/synth.v" scan_en > "$OUT/in/net.v"
+  held="-e /^constants:/d -e /^hints:/d"
+else
+  cp "$OUT/synth/synth.v" "$OUT/in/net.v"
+fi
 cp -r "$OUT/synth/stages" "$OUT/in/stages"
 liberty=$(echo $SYNTH_LIBS | sed 's/ /, /g')
 
 # Register by register first, then with the registers free, for a unit whose gated registers see
 # other data on the clocks where their gate is closed
 for claim in paired free; do
-  sed -e "s|@TOP@|$UNIT|" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL@|$WALL|" \
+  # shellcheck disable=SC2086
+  sed $held -e "s|@TOP@|$UNIT|" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL@|$WALL|" \
       "tools/eqcheck/unit_$claim.yaml" > "$OUT/job_$claim.yaml"
   status=0
   (cd "$OUT" && $EQCHECK --config "job_$claim.yaml" > "eqcheck_$claim.log" 2>&1) || status=$?
