@@ -195,6 +195,32 @@ Each level synchronizes each reset in each domain with a ``lib_reset_sync`` (two
 asynchronously, released on the second rising edge). In ``shift`` the synchronizers are bypassed by
 ``scan_mode``. The raw resets pass west through every copy beside the clocks.
 
+Clock gates
+~~~~~~~~~~~
+
+A register bank of 8 bits or more that loads on fewer than half the clocks of normal operation sits
+behind ``lib_clock_gate``, the library's latch-based gate. Its enable is the bank's own load condition,
+taken from registers or a short decode of them, and ``scan_en`` holds every gate open in ``shift``, so
+each chain clocks every flop. In the partition these are the configuration captures of the ring crossing
+and of the realignment, the realignment's wait and bin counters, the phase unit's clear counter,
+reference registers and read data (one gate a bank), the CIC's comb storage, the filter's delay line,
+pre-adds, products, results and tag stages, and the CORDIC's tag stages and phase register. In the top
+they are the front end's configuration check, staged and active sets and strobe counters, the weight
+divider, the merge's bin counters, the loop's per-lane prefetch, read, write and estimator registers,
+the stream's buffers and the ring's commit captures. The CIC's integrators, the mixer, the CORDIC's work
+registers and the port registers load in every clock and stay ungated.
+
+A bank whose value matters only with a valid beat loads only with it. A tag stage, for example, loads
+only when the stage before it holds a valid instant, since a tag changes only with its instant. The
+ports show the same value in every clock as release 1.1.
+
+Gates whose registers have a reset other than zero are also held open while the core reset is asserted.
+The registers are cleared asynchronously either way, but a simulation whose reset is low from time 0
+sees no reset edge, and only a clock edge then applies the reset to a register behind a closed gate.
+
+The tree builder balances the gated branches with the free ones. Every gate's enable is timed at the
+slow corner and has more than 3 ns of slack in both levels (``final_gates_slow.txt`` of each layout).
+
 Data path arithmetic
 --------------------
 
@@ -240,7 +266,8 @@ CIC decimator
 Five integrators run at the sample rate and five combs (differential delay 1) at the decimated rate, all
 27 bits wide and wrapping. The integrators take both samples of a pair in one clock. The CIC output is the
 fifth comb's output ``>>> 9``, 18 bits. The gain is 8^5 = 2^15, so a full-scale 12-bit input comes out at
-about 2^17.
+about 2^17. The combs' input is held at zero between decimation instants, so that the first two combs,
+whose storage loads only at an instant, do not follow the integrators in every clock.
 
 Decimation instants fall on samples t with ``t = R + 7 + G + 8m``, where R is the band's range zero in
 samples, ``G = 4 * (COMP_TAPS - 1)`` is the compensation filter's group delay in samples and m is an
@@ -287,8 +314,14 @@ The CORDIC turns the FIR outputs (I, Q) into a phase in turns (2^-16 turn per LS
 The magnitude (the final x) is not used.
 
 The unit runs this arithmetic for bins only. A bin is folded and takes iteration 0 in the clock in which
-it is captured. Two units then take alternate bins, and each runs two iterations a clock on its own
-registers, 1 and 2 first and 13 and 14 last. Iteration 15 is not built, since A[15] rounds to 0. The
+it is captured. Iteration 0 then gives ``x = |I| + |Q|`` and ``y = |Q| - |I|`` (negated when the folded
+``y`` is negative), which the unit forms directly from the input's signs. Two units then take alternate bins, and each runs two iterations a clock on its own
+registers, 1 and 2 first and 13 and 14 last. The second iteration of a clock needs the sign of the
+first one's ``y``, which is the last bit of that sum to settle. The unit finds it from the registered
+operands instead, as ``y[23] ^ s[23] ^ c``, where ``s`` is the shifted ``x`` and ``c`` is the carry into
+bit 23, a comparison of the low 23 bits of ``s`` with those of ``y`` (inverted when ``y`` is negative)
+in a tree beside the first adders. The second adders then switch direction only once. Iteration 15 is
+not built, since A[15] rounds to 0. The
 phase register is written 8 clocks after the bin came. A unit computes only from the operands that it
 captured with its bin, so a restart, or a later instant that comes while it works, changes nothing in
 flight.
