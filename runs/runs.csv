@@ -113,3 +113,16 @@ glitch_power_2,2026-12-21,d8cd351,das_band+das_top,power,,,,,,,,glitch_power_1.r
 glitch_power_3,2026-12-21,8f30133,das_band+das_top,power,,,,,,,,glitch_power_1.rst
 ir_glitch_1,2026-12-21,df00aab,das_top,ir,,,,,,,,ir_glitch_1.rst
 ci_4,2026-12-21,9cf89e0,das_band+das_top,ci,,,,,,,,confirm_1.rst
+clock_pins_1,2026-12-21,d4082c6,das_band,power,,,,,,,,clock_pins_1.rst
+power_breakdown_1,2026-12-21,d4082c6,das_band+das_top,power,,,,,,,,power_breakdown_1.rst
+gating_only_1,2026-12-21,9b7867d gating on d4082c6,das_band+das_top,power,,,,,,,,power_release_1.rst
+levers_all_1,2026-12-21,9b7867d,das_band+das_top,power,0.072,0.00,0.069,,,424539,,power_release_1.rst
+signoff_r12_1,2026-12-21,ae8c772,das_band+das_top,signoff,0.053,0.00,0.052,,0,422730,,clock_gates_1.rst
+signoff_r12_2_band,2026-12-21,cc0e817,das_band,signoff,0.080,0.00,0.064,,0,422311,,release_4.rst
+signoff_r12_2_top,2026-12-21,cc0e817,das_top,signoff,1.017,0.00,0.070,,0,313632,,release_4.rst
+power_release_1,2026-12-21,3b906e2,das_band+das_top,power,,,,,,,,power_release_1.rst
+ir_glitch_2,2026-12-21,3b906e2,das_top,ir,,,,,,,,ir_glitch_2.rst
+compare_release_3,2026-12-21,3b906e2,das_band+das_top,compare,,,,,,,,compare_release_3.rst
+release_4_band,2026-12-21,3b906e2,das_band,signoff,0.080,0.00,0.064,,0,422311,,release_4.rst
+release_4_top,2026-12-21,3b906e2,das_top,signoff,1.017,0.00,0.070,,0,313632,,release_4.rst
+flat_8,2026-12-21,3b906e2,das_top+4 das_band,flat,0.080,0.00,0.064,,,,,release_4.rst
