@@ -126,3 +126,4 @@ compare_release_3,2026-12-21,3b906e2,das_band+das_top,compare,,,,,,,,compare_rel
 release_4_band,2026-12-21,3b906e2,das_band,signoff,0.080,0.00,0.064,,0,422311,,release_4.rst
 release_4_top,2026-12-21,3b906e2,das_top,signoff,1.017,0.00,0.070,,0,313632,,release_4.rst
 flat_8,2026-12-21,3b906e2,das_top+4 das_band,flat,0.080,0.00,0.064,,,,,release_4.rst
+power_copies_2,2026-12-21,3b906e2,das_band,power,,,,,,,,power_copies_2.rst
