@@ -135,38 +135,39 @@ Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ri
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat timing of the release run (``release_3``, commit b719090): the final netlists of both
-levels with the parasitics that their sign-off extracted, as the hand-off carries them. The worst setup and
-hold are taken over both modes and all three corners. Setup is worst at the slow corner in ``func`` and
-hold at the fast corner, and the typical column gives the worst of both modes at the typical corner.
+The table gives the flat timing of the release run of release 1.2 (``release_4``, commit 3b906e2): the
+final netlists of both levels with the parasitics that their sign-off extracted, as the hand-off carries
+them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
+slow corner in ``func`` and hold at the fast corner, and the typical column gives the worst of both
+modes at the typical corner.
 
 ========== ============ ============ =============== ==================================================
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        5.317        0.323        6.595, 0.569    top launch register to band 0's input register
-lch        5.945        0.384        6.986, 0.684    top launch register to band 1's input register
-                                                     (lane 2)
-ref        5.450        0.272        6.694, 0.487    top reference register to band 0's input register
-res        4.648        0.171        6.092, 0.243    band 0's result register to the top's lane register
-ringft     33.141       0.681        35.803, 1.188   top ring entry register to band 0's ring node
-ring       33.141       0.394        35.803, 0.604   as ringft, the same path through the turn-back
-scanft     9.384        0.675        10.744, 1.107   ``scan_in`` to band 0's first scan flops (``func``,
+smp        5.511        0.302        6.718, 0.530    top launch register to band 0's input register
+lch        5.623        0.367        6.796, 0.633    top launch register to band 0's input register
+                                                     (lane 3)
+ref        5.495        0.264        6.710, 0.446    top reference register to band 0's input register
+res        4.468        0.163        5.986, 0.278    band 0's result register to the top's lane register
+ringft     33.171       0.773        35.837, 1.287   top ring entry register to band 0's ring node
+ring       33.171       0.259        35.837, 0.417   as ringft, the same path through the turn-back
+scanft     9.397        0.611        10.773, 1.018   ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       6.090        0.221        7.019, 0.315    band 0's last scan flop to band 1's first
-clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.280 to
-                                                     0.300 ns (slow), 0.179 to 0.194 ns (typical),
-                                                     0.124 to 0.136 ns (fast)
-resets     4.648        no hold      6.147, no hold  ``rst_n`` to band 0's synchronizer
+scan       5.814        0.263        6.850, 0.443    band 1's last scan flop to band 2's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.300 to
+                                                     0.317 ns (slow), 0.191 to 0.204 ns (typical),
+                                                     0.133 to 0.143 ns (fast)
+resets     3.881        no hold      5.716, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-The worst setup of the whole flat run, +0.080 ns, is a register path inside a copy's CORDIC, and the
-worst hold, +0.063 ns, runs inside a copy from its reference input register to an SRAM's data input at
-the fast corner. Both equal the partition's own sign-off figures. At the typical corner the run met
-setup by 3.324 ns and hold by 0.130 ns.
+The worst setup of the whole flat run, +0.080 ns, is a register path inside a copy's compensation
+filter, and the worst hold, +0.064 ns, runs inside a copy from the phase unit's difference bin register
+to an SRAM's address input at the fast corner. Both equal the partition's own sign-off figures. At the
+typical corner the run met setup by 3.286 ns and hold by 0.103 ns.
 
 Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
 pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
@@ -175,14 +176,14 @@ top:
 ========================= ========================================= =========================================
 bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
 ========================= ========================================= =========================================
-res                       0.171                                     0.472 to 1.093
-ring                      0.394                                     0.524 to 0.525
-scan                      0.221                                     0.483 to 0.486
+res                       0.163                                     0.487 to 1.097
+ring                      0.259                                     0.489
+scan                      0.263                                     0.525 to 0.528
 ========================= ========================================= =========================================
 
 Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
-hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.28 to 0.30 ns
-at the slow corner, 0.18 to 0.19 ns at the typical and 0.12 to 0.14 ns at the fast one, inside the
+hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.30 to 0.32 ns
+at the slow corner, 0.19 to 0.20 ns at the typical and 0.13 to 0.14 ns at the fast one, inside the
 budget of d = 0.5 ns that the port budgets above assume, and *Integration notes* gives the clock
 arrivals at every level.
 

@@ -96,43 +96,50 @@ Size
 Cells are counted as the sign-off command counts logic cells: every standard cell of the synthesized
 netlist except buffers and ties, with SRAMs and copies aside. The first synthesis came to 23,483 logic
 cells in the partition and 11,311 in the top, against the estimates of 17,000 and 13,000. Release 1.0
-has 23,078 and 14,088. Release 1.1 brings the partition to 20,181 and leaves the top as it was, so the
-planned size is:
+has 23,078 and 14,088. Release 1.1 brings the partition to 20,181 and leaves the top as it was. Release
+1.2 puts the register banks that load on few clocks behind clock gates, which replace their load-enable
+multiplexers. Most of those banks are in the top, which falls from 14,088 to 11,713 logic cells, while
+the partition moves from 20,181 to 20,057:
 
-================================= ============== ===================
-figure                            estimate       planned
-================================= ============== ===================
-partition, logic cells            17,000         20,200
-top's own logic, logic cells      13,000         14,100
-unique logic cells                30,000         34,300
-placed cells, whole block         81,000         119,500
-================================= ============== ===================
+================================= ============== =================== ===================
+figure                            estimate       release 1.1         release 1.2
+================================= ============== =================== ===================
+partition, logic cells            17,000         20,181              20,057
+top's own logic, logic cells      13,000         14,088              11,713
+unique logic cells                30,000         34,269              31,770
+placed cells, whole block         81,000         119,514             115,236
+================================= ============== =================== ===================
 
-Placed cells include scan, the clock tree, repair buffers, ties and diodes, and leave out fill. A copy
-places 25,323 cells and the top 18,222 (run ``release_3``).
+Placed cells are the components of the final DEF without fill cells and SRAMs. They include scan, the
+clock tree, repair buffers, ties and diodes. A copy places 25,323 cells and the top 18,222 in release
+1.1 (run ``release_3``), and 24,969 and 15,360 in release 1.2 (run ``release_4``).
 
 Release 1.1 folds the CORDIC to the bin rate. It then puts the CIC's comb storage behind three clock
 gates in place of a load enable on every bit, and restarts the compensation filter by a mask of valid
 taps instead of zeroing its delay line, with the filter's result registers behind clock gates too. The
-partition's logic cells per unit in release 1.0, at the first synthesis after the fold (commit 873cdc9)
-and in release 1.1, with all cells of release 1.1 beside them:
+partition's logic cells per unit in release 1.0, at the first synthesis after the fold (commit 873cdc9),
+in release 1.1 and in release 1.2, with all cells of releases 1.1 and 1.2 beside them:
 
-============= ======= ======= ======= ===========
-unit          1.0     CORDIC  1.1     1.1, all
-                      folded          cells
-============= ======= ======= ======= ===========
-band_cic      5,997   6,067   5,101   5,135
-band_comp_fir 5,012   5,073   4,466   4,547
-band_nco_mix  4,075   4,094   4,069   4,355
-band_cordic   5,323   3,864   3,862   3,961
-band_ring     1,137   1,147   1,146   1,254
-band_realign  581     558     581     595
-band_phase    546     544     539     629
-band_out      312     314     322     326
-band_in       69      69      69      69
-glue, resets  26      27      26      266
-total         23,078  21,757  20,181  21,137
-============= ======= ======= ======= ===========
+============= ======= ======= ======= =========== ======= ===========
+unit          1.0     CORDIC  1.1     1.1, all    1.2     1.2, all
+                      folded          cells               cells
+============= ======= ======= ======= =========== ======= ===========
+band_cic      5,997   6,067   5,101   5,135       5,120   5,157
+band_comp_fir 5,012   5,073   4,466   4,547       4,469   4,555
+band_nco_mix  4,075   4,094   4,069   4,355       4,050   4,347
+band_cordic   5,323   3,864   3,862   3,961       4,087   4,169
+band_ring     1,137   1,147   1,146   1,254       906     965
+band_realign  581     558     581     595         452     472
+band_phase    546     544     539     629         561     651
+band_out      312     314     322     326         317     327
+band_in       69      69      69      69          69      69
+glue, resets  26      27      26      266         26      272
+total         23,078  21,757  20,181  21,137      20,057  20,984
+============= ======= ======= ======= =========== ======= ===========
+
+In release 1.2 the units whose banks went behind clock gates lose their load-enable multiplexers, most
+visibly ``band_ring`` (240 fewer logic cells) and ``band_realign`` (129 fewer), while ``band_cordic``
+grows by 225 with its sign look-ahead.
 
 Synthesis optimizes across unit borders, so a unit that a change does not touch moves by up to about 60
 cells from one synthesis to the next.
@@ -143,25 +150,31 @@ four times and forms four products in every clock, and each of the CIC's integra
 a pair in every clock at 27 bits. The combs, the filter's delay line and the pipeline registers hold what
 the integer result and the cycle timing need. The filter already shares each constant multiplier between
 I and Q, and a trial that folded it onto four multipliers came out larger (run records ``fir_fold_trial``
-and ``area_1``). The four data path units take 17,500 logic cells, 87% of the partition.
+and ``area_1``). The four data path units take 17,500 logic cells in release 1.1 and 17,700 in
+release 1.2, 87% and 88% of the partition.
 
 The top was under its estimate in the first synthesis. The loop's own-step correction and the stagger
-weights then added about 2,800 logic cells, 800 in ``top_front`` and 1,900 in ``top_loop``:
+weights then added about 2,800 logic cells, 800 in ``top_front`` and 1,900 in ``top_loop``. Release 1.2
+takes 2,375 out again, most of them load-enable multiplexers that the clock gates replace: 1,156 in
+``top_front``, 740 in ``top_ring`` and 225 in ``top_stream``.
 
-============= ======= ======= =============================================================
-unit          cells   logic   reason
-============= ======= ======= =============================================================
-top_front     6,296   6,057   configuration check in three stages over the four bands' bin
-                              timing and the running set, the stagger weights' divider, and
-                              the launch generator
-top_loop      4,399   4,214   four lanes with prefetch and write registers, the U update and
-                              the offset estimators with the W[k] x dphi correction
-top_ring      3,106   2,843   the top's registers, the band shadows and the commit crossing
-top_stream    580     524     interleaving and output registers
-top_merge     311     311     lane registers and bin counters
-others        199     139     reset synchronizers and port logic
-total         14,891  14,088
-============= ======= ======= =============================================================
+============= ======= ======= ======= ======= =====================================================
+unit          1.1     1.1     1.2     1.2     reason
+              cells   logic   cells   logic
+============= ======= ======= ======= ======= =====================================================
+top_front     6,296   6,057   5,014   4,901   configuration check in three stages over the four
+                                              bands' bin timing and the running set, the stagger
+                                              weights' divider, and the launch generator
+top_loop      4,399   4,214   4,140   3,998   four lanes with prefetch and write registers, the U
+                                              update and the offset estimators with the W[k] x
+                                              dphi correction
+top_ring      3,106   2,843   2,239   2,103   the top's registers, the band shadows and the commit
+                                              crossing
+top_stream    580     524     320     299     interleaving and output registers
+top_merge     311     311     256     256     lane registers and bin counters
+others        199     139     201     156     reset synchronizers and port logic
+total         14,891  14,088  12,170  11,713
+============= ======= ======= ======= ======= =====================================================
 
 Interfaces
 ----------
