@@ -6,6 +6,7 @@
 # tools/tools.mk (make glitch-power).
 # GLITCH_BUILD names the build folder to measure (default build/), so that a variant in another worktree
 # can be measured with this checkout's testbench and constraints; the results go to its glitch_power/.
+# GLITCH_COPIES="1 2 3" also dumps those copies and gives each one's totals on both windows.
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${PNR:?PNR is not set, run through make}"
@@ -48,10 +49,12 @@ fi
 "$ROOT/tests/latency/sources.sh" "$TOP_NETLIST $BAND_NETLIST" | grep -v das_top_tb.sv > "$BUILD/sources.f"
 echo "$ROOT/tb/das_top_tb.sv" >> "$BUILD/sources.f"
 echo "$ROOT/$TOOL/dump_probe.sv" >> "$BUILD/sources.f"
+COPIES=${GLITCH_COPIES:-}
 for run in zero delays; do
   words=
+  [ -z "$COPIES" ] || words=+all_copies
   if [ $run = delays ]; then
-    words="${SIM_SDF_ARGS}dump_probe.bench.dut=$BUILD/block_typ.sdf $SIM_TCHK_ARGS $BUILD/timing_checks.txt"
+    words="$words ${SIM_SDF_ARGS}dump_probe.bench.dut=$BUILD/block_typ.sdf $SIM_TCHK_ARGS $BUILD/timing_checks.txt"
   fi
   # shellcheck disable=SC2086
   if ! $SIM_RUN $SIM_TOP dump_probe $SIM_ARGS "$BUILD/sources.f" $words +test=$TEST +period_ns=8.695 \
@@ -76,17 +79,20 @@ echo "glitch-power: timing check violations with delays: ${checks% *}, the last 
 session() {
   run=$1
   level=$2
+  copy=${3:-0}
+  out=$BUILD/$run.$level
+  [ "$copy" = 0 ] || out=$BUILD/$run.${level}_u$copy
   if [ "$level" = das_band ]; then
-    set -- NETLIST="$BAND_NETLIST" SPEF="$BAND_SPEF" ACTIVITY_SCOPE=dump_probe/bench/dut/u_band0
+    set -- NETLIST="$BAND_NETLIST" SPEF="$BAND_SPEF" ACTIVITY_SCOPE=dump_probe/bench/dut/u_band$copy
   else
     set -- NETLIST="$TOP_NETLIST" SPEF="$TOP_SPEF" ACTIVITY_SCOPE=dump_probe/bench/dut BAND_VIEWS="$SOURCE/das_band/views"
   fi
   begin=$(awk '$1 == "steady_begin" { print $2 }' "$BUILD/$run.windows.txt")
   end=$(awk '$1 == "steady_end" { print $2 }' "$BUILD/$run.windows.txt")
   if ! env "$@" LEVEL="$level" SDC="$ROOT/constraints/$level.sdc" ACTIVITY="$BUILD/$run.vcd" \
-       STEADY_BEGIN="$begin" STEADY_END="$end" POWER_OUT="$BUILD/$run.$level" \
-       $PNR -exit -no_init $TOOL/power.tcl > "$BUILD/$run.$level.log" 2>&1; then
-    echo "glitch-power: FAIL, no power of $level from the $run dump, see $BUILD/$run.$level.log"
+       STEADY_BEGIN="$begin" STEADY_END="$end" POWER_OUT="$out" \
+       $PNR -exit -no_init $TOOL/power.tcl > "$out.log" 2>&1; then
+    echo "glitch-power: FAIL, no power of $level copy $copy from the $run dump, see $out.log"
     return 1
   fi
 }
@@ -108,11 +114,36 @@ if [ $failed = 0 ]; then
   wait $band_changes || failed=1
   wait $top_changes || failed=1
 fi
-rm -f "$BUILD/zero.vcd"
 wait $delays_band || failed=1
 wait $delays_top || failed=1
-rm -f "$BUILD/delays.vcd"
+
+# The other copies, two sessions at a time
+for copy in $COPIES; do
+  session zero das_band "$copy" & zero_copy=$!
+  session delays das_band "$copy" & delays_copy=$!
+  wait $zero_copy || failed=1
+  wait $delays_copy || failed=1
+done
+rm -f "$BUILD/zero.vcd" "$BUILD/delays.vcd"
 [ $failed = 0 ] || exit 1
+for copy in $COPIES; do
+  python3 - "$BUILD" "$copy" <<'PY' || exit 1
+import json
+import sys
+
+build, copy = sys.argv[1:]
+figures = []
+for window in ("whole", "steady"):
+    for run in ("zero", "delays"):
+        path = f"{build}/{run}.das_band_u{copy}.{window}.json"
+        try:
+            figures.append(json.load(open(path))["Total"]["total"] * 1e3)
+        except (OSError, KeyError, ValueError) as error:
+            sys.exit(f"glitch-power: FAIL, no total in {path}: {error}")
+print(f"glitch-power: das_band copy {copy}: whole run {figures[0]:.3f} mW without delays, {figures[1]:.3f} with; "
+      f"steady window {figures[2]:.3f} without, {figures[3]:.3f} with")
+PY
+done
 
 python3 $TOOL/compare.py "$BUILD/zero.das_band.whole.json" "$BUILD/delays.das_band.whole.json" \
     "$BUILD/zero.das_top.whole.json" "$BUILD/delays.das_top.whole.json"
