@@ -173,3 +173,10 @@ Not run in this run: the kit's extra DRC rules (a release of over 10,000 cells l
 (open, see the integration notes), glitch power and the drop at it (runs ``power_release_1`` and
 ``ir_glitch_2`` on the same layouts), and power of each copy with its own activity (run
 ``power_copies_2``).
+
+CI
+--
+
+``.ci/run`` (``make -k check``) ran from a clean clone of commit 6cb26cc, which adds only records and
+documents to 3b906e2, with ``build/`` a link to an empty folder and an empty home folder. It passed in 11
+minutes 17 seconds (run ``ci_5``, exit 0).
