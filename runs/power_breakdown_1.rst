@@ -120,9 +120,9 @@ inputs recorded from the RTL run, against release 1.1's unit on the same inputs.
 ==================================================== ========================= ===================
 lever                                                estimate                  source
 ==================================================== ========================= ===================
-gating of banks that change on under half the clocks up to 1.58 mW of clock pins, register table above
-                                                     plus their share of the
-                                                     tree
+gating of banks that change on under half the        up to 1.58 mW of clock    register table above
+clocks                                               pins, plus their share of
+                                                     the tree
 CORDIC sign look-ahead                               0.22 to 0.26 mW, +192     unit level
                                                      cells
 CIC carry-save integrators                           +0.35 mW (a loss),        unit level
@@ -132,8 +132,8 @@ filter as a compressed tree (Dadda, Wallace)         -0.06 to +0.08 mW,        u
                                                      +500 to +860 cells
 filter pre-adds and products behind gates            0.19 mW, -18 cells        unit level
 filter tag stages behind gates                       0.07 mW                   unit level
-mixer                                                no cause found: registered
-                                                     operands, registered
+mixer                                                none: no cause found,
+                                                     registered operands and
                                                      products
 ==================================================== ========================= ===================
 

@@ -93,7 +93,7 @@ gating of the configuration, phase,     up to 1.58 mW of    -1.49 mW in the part
 realignment and ring banks, both        clock pins in the   to 33.892), -8.66 mW in the top's -2,375
 levels (a layout of this lever alone:   partition and 4.93  own logic (20.602 to 11.947)
 the gating of commit 9b7867d on         in the top, plus
-release 1.1's other units)             the tree's share
+release 1.1's other units)              the tree's share
 CIC comb input held at zero, and the    0.21 and 0.22 to    -1.21 mW together (33.892 to      +72 together
 CORDIC's sign look-ahead (layout of the 0.26 mW at unit     32.687): CIC -0.23, CORDIC -0.53  (+38 and +192
 two on top of the gating, commit        level                                                 at unit level)
