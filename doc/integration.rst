@@ -217,7 +217,10 @@ the east feed the drop in the top's grid is worst at band 0, the copy farthest f
 
 Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
 workload (run ``power_copies_2``), the copies draw 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3), and
-the block 114.05 mW. Both are zero-delay estimates without glitch power.
+the block 114.05 mW. Both are zero-delay estimates without glitch power. Sign-off's power check also
+counts each register's clock pin about twice, because it adds the Liberty's default clock group to the
+one that matches (run ``clock_pins_1``). A copy's registers draw 8.8 mW in the project's power session
+against 12.6 mW in sign-off's, so its figures, and the drops above, carry that much margin.
 
 Glitches add to that. Simulated with typical cell and wire delays over the whole workload run, a copy
 draws 9.50 mW more than without them, so about 35.10 mW, and the top's own logic 0.56 mW more (run
