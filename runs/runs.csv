@@ -129,3 +129,4 @@ flat_8,2026-12-21,3b906e2,das_top+4 das_band,flat,0.080,0.00,0.064,,,,,release_4
 power_copies_2,2026-12-21,3b906e2,das_band,power,,,,,,,,power_copies_2.rst
 ci_5,2026-12-21,6cb26cc,das_band+das_top,ci,,,,,,,,release_4.rst
 drc_extra_2,2026-12-21,3b906e2,das_top,drc,,,,,0,,,drc_extra_2.rst
+clock_pins_2,2026-12-21,81903e7,das_band+das_top,power,,,,,,,,clock_pins_2.rst
