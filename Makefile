@@ -65,7 +65,7 @@ TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib 
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
     compare-release-netlist
 
-.PHONY: all synth place check ci signoff handoff equiv equiv-top unit-equiv own-checks xprop latency latency-netlist compare-release compare-release-netlist \
+.PHONY: all synth place check ci signoff handoff equiv equiv-top unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
     probe-power-copies probe-density probe-ir probe-clock-pins drc-extra-top glitch-power \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
@@ -154,6 +154,11 @@ unit-equiv:
 	$(call unit_equivalence,band_cic)
 	$(call unit_equivalence,band_comp_fir,TAPS=15)
 	$(call unit_equivalence,band_cordic)
+
+# band_cic clock by clock against release 1.1's unit on random legal stimulus (build/unit_compare);
+# BAD=1 puts a bad copy under test, which must fail
+unit-compare:
+	tests/unit_compare/run.sh
 
 # Every output of das_top and of its four copies, clock by clock, against release 1.1's RTL
 # (build/compare_release). COMPARE_RTL=DIR takes another RTL folder and COMPARE_RUNS="NAME ..." fewer

@@ -276,11 +276,20 @@ For a sample ``x`` (12 bits) the mixer gives ``I = (x * cos) >>> 11`` and ``Q = 
 CIC decimator
 ~~~~~~~~~~~~~
 
-Five integrators run at the sample rate and five combs (differential delay 1) at the decimated rate, all
-27 bits wide and wrapping. The integrators take both samples of a pair in one clock. The CIC output is the
-fifth comb's output ``>>> 9``, 18 bits. The gain is 8^5 = 2^15, so a full-scale 12-bit input comes out at
-about 2^17. The combs' input is held at zero between decimation instants, so that the first two combs,
-whose storage loads only at an instant, do not follow the integrators in every clock.
+The response is that of five integrators at the sample rate and five combs (differential delay 1) at the
+decimated rate, 27 bits wide and wrapping: ``((1 - z^-8) / (1 - z^-1))^5``. The CIC output is the fifth
+comb's output ``>>> 9``, 18 bits. The gain is 8^5 = 2^15, so a full-scale 12-bit input comes out at about
+2^17.
+
+Since release 1.2 the response is split as ``(1 + z^-1)^5`` times ``((1 - z^-8) / (1 - z^-2))^5``. A first
+stage forms the binomial sum (taps 1, 5, 10, 10, 5, 1, 17 bits) of the sample stream at one sample of each
+pair, the one of the decimation grid's parity, from the pair and the last two and a half pairs. Five
+integrators then add that one sample a clock, 27 bits wide and wrapping, and the five combs take their
+differences over four pairs (eight samples). In modular arithmetic this gives the same word at every
+instant as integrators that take both samples of a pair, with half their registers and adders. The
+parity changes only at a restart, where the first stage's earlier samples count as zero. The combs' input
+is held at zero between decimation instants, so that the first two combs, whose storage loads only at an
+instant, do not follow the integrators in every clock.
 
 Decimation instants fall on samples t with ``t = R + 7 + G + 8m``, where R is the band's range zero in
 samples, ``G = 4 * (COMP_TAPS - 1)`` is the compensation filter's group delay in samples and m is an

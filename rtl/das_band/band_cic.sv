@@ -1,7 +1,11 @@
-// Fifth-order CIC decimator for I and Q, two samples in per clock. Each integrator stage adds
-// both samples of a pair in one clock, and the stages are skewed by one register each, with the
-// pair's tag beside the data. The tag marks the decimation instant, where the even or odd sum
-// enters the five combs (two, two and one per clock), and a restart zeroes every stage's history.
+// Fifth-order CIC decimator for I and Q, two samples in per clock. A first stage forms the
+// response (1 + z^-1)^5 of the sample stream at one sample of each pair, the one on the grid's
+// parity, so that the five integrators that follow add one 17-bit sample a clock, not two. Their
+// differences over four pairs give the same response as five integrators of single samples and
+// their combs over eight samples, in the same modular words. The integrator stages are skewed by
+// one register each, with the pair's tag beside the data. The tag marks the decimation instant,
+// where the last integrator's word enters the five combs (two, two and one per clock), and a
+// restart zeroes every stage's history and the first stage's earlier samples.
 // Between instants the combs' input is held at zero, so that combs 1 and 2 do not follow the
 // integrators in every clock.
 module band_cic
@@ -23,28 +27,99 @@ module band_cic
 
   localparam int STAGES = 5;
   localparam int WIDTH = 27;
+  localparam int FIRST_WIDTH = 17;
 
   typedef logic signed [WIDTH-1:0] word_t;
+  typedef logic signed [11:0] sample_t;
+  typedef logic signed [FIRST_WIDTH-1:0] first_t;
 
-  // Integrators, channel 0 is I and channel 1 is Q
-  word_t     in_even [STAGES][2];
-  word_t     in_odd [STAGES][2];
+  // First stage, channel 0 is I and channel 1 is Q
+  // The last three pairs' samples are kept, the oldest pair's odd sample only. The grid's
+  // parity (take_odd) changes only at a restart, where the earlier samples count as zero.
+  // On the odd sample 2p+1 of pair p the six taps are o(p), e(p), o(p-1), e(p-1), o(p-2),
+  // e(p-2), and on the even sample 2p they are e(p), o(p-1), e(p-1), o(p-2), e(p-2), o(p-3).
+  sample_t even_in [2];
+  sample_t odd_in [2];
+  sample_t even_1 [2];
+  sample_t odd_1 [2];
+  sample_t even_2 [2];
+  sample_t odd_2 [2];
+  sample_t odd_3 [2];
+  sample_t past_even_1 [2];
+  sample_t past_odd_1 [2];
+  sample_t past_even_2 [2];
+  sample_t past_odd_2 [2];
+  sample_t past_odd_3 [2];
+  sample_t tap [2][6];
+  first_t  first [2];
+
+  assign even_in[0] = i0;
+  assign even_in[1] = q0;
+  assign odd_in[0] = i1;
+  assign odd_in[1] = q1;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      past_even_1[c] = tag_in.restart ? '0 : even_1[c];
+      past_odd_1[c] = tag_in.restart ? '0 : odd_1[c];
+      past_even_2[c] = tag_in.restart ? '0 : even_2[c];
+      past_odd_2[c] = tag_in.restart ? '0 : odd_2[c];
+      past_odd_3[c] = tag_in.restart ? '0 : odd_3[c];
+      if (tag_in.take_odd) begin
+        tap[c][0] = odd_in[c];
+        tap[c][1] = even_in[c];
+        tap[c][2] = past_odd_1[c];
+        tap[c][3] = past_even_1[c];
+        tap[c][4] = past_odd_2[c];
+        tap[c][5] = past_even_2[c];
+      end else begin
+        tap[c][0] = even_in[c];
+        tap[c][1] = past_odd_1[c];
+        tap[c][2] = past_even_1[c];
+        tap[c][3] = past_odd_2[c];
+        tap[c][4] = past_even_2[c];
+        tap[c][5] = past_odd_3[c];
+      end
+      // Binomial taps 1, 5, 10, 10, 5, 1, summed in symmetric pairs
+      first[c] = FIRST_WIDTH'(tap[c][0]) + FIRST_WIDTH'(tap[c][5])
+               + 5 * (FIRST_WIDTH'(tap[c][1]) + FIRST_WIDTH'(tap[c][4]))
+               + 10 * (FIRST_WIDTH'(tap[c][2]) + FIRST_WIDTH'(tap[c][3]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        even_1[c] <= '0;
+        odd_1[c] <= '0;
+        even_2[c] <= '0;
+        odd_2[c] <= '0;
+        odd_3[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        even_1[c] <= even_in[c];
+        odd_1[c] <= odd_in[c];
+        even_2[c] <= past_even_1[c];
+        odd_2[c] <= past_odd_1[c];
+        odd_3[c] <= past_odd_2[c];
+      end
+    end
+  end
+
+  // Integrators, one sample a clock
+  word_t     stage_in [STAGES][2];
   word_t     history [STAGES][2];
-  word_t     next_even [STAGES][2];
-  word_t     sum_even [STAGES][2];
-  word_t     sum_odd [STAGES][2];
+  word_t     sum [STAGES][2];
   pair_tag_t in_tag [STAGES];
   pair_tag_t stage_tag [STAGES];
 
   always_comb begin
-    in_even[0][0] = WIDTH'(i0);
-    in_even[0][1] = WIDTH'(q0);
-    in_odd[0][0] = WIDTH'(i1);
-    in_odd[0][1] = WIDTH'(q1);
+    stage_in[0][0] = WIDTH'(first[0]);
+    stage_in[0][1] = WIDTH'(first[1]);
     in_tag[0] = tag_in;
     for (int s = 1; s < STAGES; s++) begin
-      in_even[s] = sum_even[s-1];
-      in_odd[s] = sum_odd[s-1];
+      stage_in[s] = sum[s-1];
       in_tag[s] = stage_tag[s-1];
     end
   end
@@ -52,8 +127,7 @@ module band_cic
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
       for (int c = 0; c < 2; c++) begin
-        history[s][c] = in_tag[s].restart ? '0 : sum_odd[s][c];
-        next_even[s][c] = history[s][c] + in_even[s][c];
+        history[s][c] = in_tag[s].restart ? '0 : sum[s][c];
       end
     end
   end
@@ -62,16 +136,14 @@ module band_cic
     if (!rst_n) begin
       for (int s = 0; s < STAGES; s++) begin
         for (int c = 0; c < 2; c++) begin
-          sum_even[s][c] <= '0;
-          sum_odd[s][c] <= '0;
+          sum[s][c] <= '0;
         end
         stage_tag[s] <= '0;
       end
     end else begin
       for (int s = 0; s < STAGES; s++) begin
         for (int c = 0; c < 2; c++) begin
-          sum_even[s][c] <= next_even[s][c];
-          sum_odd[s][c] <= next_even[s][c] + in_odd[s][c];
+          sum[s][c] <= history[s][c] + stage_in[s][c];
         end
         stage_tag[s] <= in_tag[s];
       end
@@ -102,7 +174,7 @@ module band_cic
   // Comb input, zero between instants
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      take_sample[c] = !take ? '0 : last_tag.take_odd ? sum_odd[STAGES-1][c] : sum_even[STAGES-1][c];
+      take_sample[c] = !take ? '0 : sum[STAGES-1][c];
     end
   end
 
