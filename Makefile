@@ -149,11 +149,16 @@ latency:
 latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
 
-# The partition's units that release 1.2 restructures, each proved equal to release 1.1's
+# The partition's units that release 1.2 restructures, each proved equal to release 1.1's, all three
+# tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the
+# realignment gives (an instant every fourth pair, its parity moved only by a restart), which a proof
+# of the unit alone does not assume, so it fails here and make unit-compare stands in.
 unit-equiv:
-	$(call unit_equivalence,band_cic)
-	$(call unit_equivalence,band_comp_fir,TAPS=15)
-	$(call unit_equivalence,band_cordic)
+	status=0; \
+	$(call unit_equivalence,band_cic) || status=1; \
+	$(call unit_equivalence,band_comp_fir,TAPS=15) || status=1; \
+	$(call unit_equivalence,band_cordic) || status=1; \
+	exit $$status
 
 # band_cic clock by clock against release 1.1's unit on random legal stimulus (build/unit_compare);
 # BAD=1 puts a bad copy under test, which must fail
