@@ -11,13 +11,15 @@ As for ``release_3``: a clean clone beside the locked limits, ``build/`` a link 
 empty home folder, then ``make signoff SIGNOFF_FLAGS=--release`` (22 minutes 11 seconds on eight threads,
 exit 0) and ``make handoff`` (28 seconds, exit 0).
 
+``make equiv-top`` proved the routed top equal to its RTL, with the copies and SRAMs as boxes; the
+equivalence checker's verdict line is in ``tools/logs/equivalence_verdicts.txt``.
+
 .. code-block:: text
 
    SIGNOFF PASS das_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS das_top: 31 passed; not applicable: frozen, rebuilt, faults
    FLOORPLAN PASS
    FLOORPLAN PASS
-   Verdict: EQUIVALENT (exit 0)                         (make equiv-top)
    das_band: SCAN PASS: 8 chains, 3388 flops, 565 shifts
    das_top: SCAN PASS: 8 chains, 16671 flops, 2301 shifts
    xprop rst: XPROP PASS: 6095 cycles checked (BENCH PASS)

@@ -5,11 +5,10 @@ The first clock tree stage built the ``clk`` and ``ring_clk`` pass-throughs as b
 (``sg13g2_buf_16`` every 260 um, five buffers from the east pin to the west pin) and connected the
 first buffer to the clock port's net, beside the registers. The tree builder took that buffer for a
 sink and hung it under a leaf of the tree, so the pass-through delay d carried the whole insertion
-delay.
+delay. The worst path after the tree ran from ``clk`` to ``clk_w`` with a slack of -1.278 ns (the
+place-and-route tool's line is in ``tools/logs/das_band_cts_1.txt``), with these arrivals (ns):
 
 .. code-block:: none
-
-   [INFO LPN-0116] The worst path runs from clk to clk_w, with slack -1.278.
 
    clk (in)                          0.06
    clkbuf_0_clk/X (sg13g2_buf_16)    0.25

@@ -110,11 +110,13 @@ of 20). The survivors and why no port shows them are in the README's weaknesses.
 Own checks
 ----------
 
+``make equiv-top`` proved the routed top equal to its RTL, with the copies and SRAMs as boxes; the
+equivalence checker's verdict line is in ``tools/logs/equivalence_verdicts.txt``.
+
 .. code-block:: text
 
    FLOORPLAN PASS
    FLOORPLAN PASS
-   make equiv-top: Verdict: EQUIVALENT (exit 0), 8 boxes compared at their pins
    das_band: SCAN PASS: 8 chains, 3388 flops, 565 shifts
    das_top: SCAN PASS: 8 chains, 16671 flops, 2301 shifts
    xprop rst: XPROP PASS: 6095 cycles checked (BENCH PASS)
