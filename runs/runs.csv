@@ -130,3 +130,14 @@ power_copies_2,2026-12-21,3b906e2,das_band,power,,,,,,,,power_copies_2.rst
 ci_5,2026-12-21,6cb26cc,das_band+das_top,ci,,,,,,,,release_4.rst
 drc_extra_2,2026-12-21,3b906e2,das_top,drc,,,,,0,,,drc_extra_2.rst
 clock_pins_2,2026-12-21,81903e7,das_band+das_top,power,,,,,,,,clock_pins_2.rst
+cic_binomial_1,2026-12-21,e369c4d,das_band+das_top,signoff,0.061,0.00,0.069,,0,415788,,cic_binomial_1.rst
+unit_compare_1,2026-12-21,e369c4d,das_band,compare,,,,,,,,cic_binomial_1.rst
+signoff_r12_3_band,2026-12-21,cdf81ff,das_band,signoff,0.061,0.00,0.069,,0,415788,,release_5.rst
+signoff_r12_3_top,2026-12-21,cdf81ff,das_top,signoff,1.296,0.00,0.085,,0,312550,,release_5.rst
+release_5_band,2026-12-21,6aad8a1,das_band,signoff,0.061,0.00,0.069,,0,415788,,release_5.rst
+release_5_top,2026-12-21,6aad8a1,das_top,signoff,1.296,0.00,0.085,,0,312550,,release_5.rst
+flat_9,2026-12-21,6aad8a1,das_top+4 das_band,flat,0.061,0.00,0.069,,,,,release_5.rst
+ci_6,2026-12-21,6aad8a1,das_band+das_top,ci,,,,,,,,release_5.rst
+drc_extra_3,2026-12-21,6aad8a1,das_top,drc,,,,,0,,,drc_extra_3.rst
+ir_glitch_3,2026-12-21,6aad8a1,das_top,ir,,,,,,,,ir_glitch_3.rst
+power_release_2,2026-12-21,e369c4d,das_band+das_top,power,,,,,,,,power_release_2.rst
