@@ -98,21 +98,22 @@ netlist except buffers and ties, with SRAMs and copies aside. The first synthesi
 cells in the partition and 11,311 in the top, against the estimates of 17,000 and 13,000. Release 1.0
 has 23,078 and 14,088. Release 1.1 brings the partition to 20,181 and leaves the top as it was. Release
 1.2 puts the register banks that load on few clocks behind clock gates, which replace their load-enable
-multiplexers. Most of those banks are in the top, which falls from 14,088 to 11,713 logic cells, while
-the partition moves from 20,181 to 20,057:
+multiplexers, and gives the CIC a binomial first stage that halves its integrators. Most of the gated
+banks are in the top, which falls from 14,088 to 11,713 logic cells, while the partition moves from
+20,181 to 19,979:
 
 ================================= ============== =================== ===================
 figure                            estimate       release 1.1         release 1.2
 ================================= ============== =================== ===================
-partition, logic cells            17,000         20,181              20,057
+partition, logic cells            17,000         20,181              19,979
 top's own logic, logic cells      13,000         14,088              11,713
-unique logic cells                30,000         34,269              31,770
-placed cells, whole block         81,000         119,514             115,236
+unique logic cells                30,000         34,269              31,692
+placed cells, whole block         81,000         119,514             115,550
 ================================= ============== =================== ===================
 
 Placed cells are the components of the final DEF without fill cells and SRAMs. They include scan, the
 clock tree, repair buffers, ties and diodes. A copy places 25,323 cells and the top 18,222 in release
-1.1 (run ``release_3``), and 24,969 and 15,360 in release 1.2 (run ``release_4``).
+1.1 (run ``release_3``), and 25,051 and 15,346 in release 1.2 (run ``release_5``).
 
 Release 1.1 folds the CORDIC to the bin rate. It then puts the CIC's comb storage behind three clock
 gates in place of a load enable on every bit, and restarts the compensation filter by a mask of valid
@@ -124,33 +125,36 @@ in release 1.1 and in release 1.2, with all cells of releases 1.1 and 1.2 beside
 unit          1.0     CORDIC  1.1     1.1, all    1.2     1.2, all
                       folded          cells               cells
 ============= ======= ======= ======= =========== ======= ===========
-band_cic      5,997   6,067   5,101   5,135       5,120   5,157
-band_comp_fir 5,012   5,073   4,466   4,547       4,469   4,555
-band_nco_mix  4,075   4,094   4,069   4,355       4,050   4,347
-band_cordic   5,323   3,864   3,862   3,961       4,087   4,169
-band_ring     1,137   1,147   1,146   1,254       906     965
-band_realign  581     558     581     595         452     472
-band_phase    546     544     539     629         561     651
-band_out      312     314     322     326         317     327
+band_cic      5,997   6,067   5,101   5,135       5,009   5,040
+band_comp_fir 5,012   5,073   4,466   4,547       4,542   4,606
+band_nco_mix  4,075   4,094   4,069   4,355       4,094   4,351
+band_cordic   5,323   3,864   3,862   3,961       3,993   4,080
+band_ring     1,137   1,147   1,146   1,254       914     975
+band_realign  581     558     581     595         453     469
+band_phase    546     544     539     629         562     652
+band_out      312     314     322     326         309     319
 band_in       69      69      69      69          69      69
-glue, resets  26      27      26      266         26      272
-total         23,078  21,757  20,181  21,137      20,057  20,984
+glue, resets  26      27      26      266         34      279
+total         23,078  21,757  20,181  21,137      19,979  20,840
 ============= ======= ======= ======= =========== ======= ===========
 
 In release 1.2 the units whose banks went behind clock gates lose their load-enable multiplexers, most
-visibly ``band_ring`` (240 fewer logic cells) and ``band_realign`` (129 fewer), while ``band_cordic``
-grows by 225 with its sign look-ahead.
+visibly ``band_ring`` (232 fewer logic cells) and ``band_realign`` (128 fewer), while ``band_cordic``
+grows by 131 with its sign look-ahead. ``band_cic`` loses 92: its binomial first stage adds six-term
+sums of 12-bit samples, and the integrators keep one adder and one register of 27 bits where they had
+two (150 fewer registers). The 1.2 columns are release run ``release_5``'s synthesis
+(``tests/count_cells.py``).
 
-Synthesis optimizes across unit borders, so a unit that a change does not touch moves by up to about 60
-cells from one synthesis to the next.
+Synthesis optimizes across unit borders, so a unit that a change does not touch moves by up to about 100
+cells from one synthesis to the next (the filter by 73 and the CORDIC by 94 with the CIC's change).
 
 The partition still misses its estimate with the shortest compensation filter (15 taps). The CORDIC now
 computes only bins, and what remains runs at the sample rate or holds storage. The mixer reads its table
-four times and forms four products in every clock, and each of the CIC's integrators adds both samples of
-a pair in every clock at 27 bits. The combs, the filter's delay line and the pipeline registers hold what
+four times and forms four products in every clock, and the CIC forms a six-term sum and five 27-bit
+integrator sums in every clock. The combs, the filter's delay line and the pipeline registers hold what
 the integer result and the cycle timing need. The filter already shares each constant multiplier between
 I and Q, and a trial that folded it onto four multipliers came out larger (run records ``fir_fold_trial``
-and ``area_1``). The four data path units take 17,500 logic cells in release 1.1 and 17,700 in
+and ``area_1``). The four data path units take 17,500 logic cells in release 1.1 and 17,600 in
 release 1.2, 87% and 88% of the partition.
 
 The top was under its estimate in the first synthesis. The loop's own-step correction and the stagger
