@@ -135,7 +135,7 @@ Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ri
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat timing of the release run of release 1.2 (``release_4``, commit 3b906e2): the
+The table gives the flat timing of the release run of release 1.2 (``release_5``, commit 6aad8a1): the
 final netlists of both levels with the parasitics that their sign-off extracted, as the hand-off carries
 them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
 slow corner in ``func`` and hold at the fast corner, and the typical column gives the worst of both
@@ -145,20 +145,20 @@ modes at the typical corner.
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        5.511        0.302        6.718, 0.530    top launch register to band 0's input register
-lch        5.623        0.367        6.796, 0.633    top launch register to band 0's input register
+smp        5.167        0.325        6.504, 0.570    top launch register to band 0's input register
+lch        5.520        0.369        6.727, 0.645    top launch register to band 0's input register
                                                      (lane 3)
-ref        5.495        0.264        6.710, 0.446    top reference register to band 0's input register
-res        4.468        0.163        5.986, 0.278    band 0's result register to the top's lane register
-ringft     33.171       0.773        35.837, 1.287   top ring entry register to band 0's ring node
-ring       33.171       0.259        35.837, 0.417   as ringft, the same path through the turn-back
-scanft     9.397        0.611        10.773, 1.018   ``scan_in`` to band 0's first scan flops (``func``,
+ref        5.151        0.288        6.507, 0.517    top reference register to band 0's input register
+res        4.696        0.161        6.103, 0.241    band 0's result register to the top's lane register
+ringft     31.722       0.790        34.922, 1.359   top ring entry register to band 0's ring node
+ring       31.722       0.268        34.922, 0.415   as ringft, the same path through the turn-back
+scanft     9.777        0.597        10.988, 0.976   ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       5.814        0.263        6.850, 0.443    band 1's last scan flop to band 2's first
-clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.300 to
-                                                     0.317 ns (slow), 0.191 to 0.204 ns (typical),
-                                                     0.133 to 0.143 ns (fast)
-resets     3.881        no hold      5.716, no hold  ``rst_n`` to band 0's synchronizer
+scan       5.952        0.216        6.954, 0.321    band 1's last scan flop to band 2's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.295 to
+                                                     0.328 ns (slow), 0.187 to 0.213 ns (typical),
+                                                     0.129 to 0.150 ns (fast)
+resets     3.861        no hold      5.698, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls

@@ -208,10 +208,10 @@ against the RTL lines and run figures that it cites before the plan was changed.
 id   failing case                                                 severity fix                                                  covered by
 ==== ============================================================ ======== ==================================================== ====================================
 P1   Two levers save nothing. A CORDIC unit captures its bin at   high     The CORDIC's work registers and the SRAM enables     run ``power_breakdown_1`` (each
-     edge t, steps at t+1 to t+7 and takes its next bin at t+8,            leave the levers. Each lever gets an estimate from   lever's estimate) and the release
-     so its 128 work flops load in every clock of a shot. The              the breakdown before any RTL change, and the         run's tables (each lever's
-     phase unit and the top's loop already enable an SRAM only             targets are shares of release 1.1's figures (10% a   measured saving)
-     for the addressed bank on an access clock. The remaining              copy, 8% the block).
+     edge t, steps at t+1 to t+7 and takes its next bin at t+8,            leave the levers. Each lever gets an estimate from   lever's estimate), runs
+     so its 128 work flops load in every clock of a shot. The              the breakdown before any RTL change, and the         ``power_release_1`` and
+     phase unit and the top's loop already enable an SRAM only             targets are shares of release 1.1's figures (10% a   ``cic_binomial_1`` (each lever's
+     for the addressed bank on an access clock. The remaining              copy, 8% the block).                                 measured saving)
      gating candidates drew 2.4 mW with delays, so a cut of 6 mW
      a copy was not shown to be reachable.
 P2   A register between the CORDIC's two iterations of a clock    medium   Only a sign look-ahead or a carry-save form on       ``make compare-release`` on RTL and
@@ -220,12 +220,13 @@ P2   A register between the CORDIC's two iterations of a clock    medium   Only 
      iteration's direction is ``halfway.y[23]``, the last bit of           unit takes the look-ahead.                           to release 1.1 in every clock), the
      the first sum to settle.                                                                                                   unit's spacing assertion, ``make
                                                                                                                                 unit-equiv`` for the CORDIC
-P3   Four copies at 33 mW, the top's own 23.9 mW and 0.6 mW of    medium   The copy's target is stated for the worst copy, and  power of every copy and of the block
-     glitch power give 156.5 mW, above a block target of 155 mW,           the block's as its own share (8%) of release 1.1's   on the same window, release 1.1
-     and copies 1 to 3 draw up to 0.6% more than copy 0.                   figure.                                              against 1.2, in the release record
+P3   Four copies at 33 mW, the top's own 23.9 mW and 0.6 mW of    medium   The copy's target is stated for the worst copy, and  power of every copy and of the
+     glitch power give 156.5 mW, above a block target of 155 mW,           the block's as its own share (8%) of release 1.1's   block on the same window, release
+     and copies 1 to 3 draw up to 0.6% more than copy 0.                   figure.                                              1.1 against 1.2 (run
+                                                                                                                                ``power_release_2``)
 P4   The workload's 5,356 clocks hold 956 of reset,               medium   Every power figure is taken for both releases on     run ``power_breakdown_1`` and the
-     configuration and SRAM clear, in which each band writes all           the whole run and on a steady window from the start  release record, both windows
-     four macros in every clock. Gating a register that loads on           of shot 1 to the end of shot 3, and levers are
+     configuration and SRAM clear, in which each band writes all           the whole run and on a steady window from the start  release record (run
+     four macros in every clock. Gating a register that loads on           of shot 1 to the end of shot 3, and levers are       ``power_release_2``), both windows
      every bin clock shows a saving on 23.5% of the run, but on            judged on the steady window.
      0.8% of the clocks with the reset configuration's 2,048
      bins.

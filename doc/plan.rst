@@ -602,7 +602,7 @@ copy sees the same latency.
 Floorplan
 ---------
 
-The die is a 5:1 strip of 5039.04 x 1005.48 um (5.012:1), set by the package cavity. From west to east it
+The die is a 5:1 strip, set by the package cavity, of 4833.60 x 963.90 um (5.015:1) in release 1.2. From west to east it
 holds a margin of 38.4 um for the ring and scan turn-back and band 0's result ties, the four copies with
 channels of 19.2 um between them, a channel of 19.2 um, the top's region of 830.4 um and all pins on the
 east edge, inside a margin of 4.8 um across and one row along. Channels hold no cells. All copies sit in
@@ -619,13 +619,14 @@ clock tree, repair and the diodes at the input pins add cells after that, so the
 ======== ================ ================ ======== ========
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
-das_band 56.4%            64.7%            68.4%    71.1%
-das_top  55.1%            64.7%            68.8%    71.1%
+das_band 56.4%            64.5%            68.3%    72.0%
+das_top  54.6%            65.0%            69.3%    71.7%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of the release run (``release_3``). The top stays under 56%
-because its region is rounded up to whole sites and is never narrower than its SRAM rows.
+cells`` and ``Final: cells``) of the release run of release 1.2 (``release_5``). The top stays under 56%
+because its region is rounded up to ten sites (4.8 um), and the derivation reserves a little more for its
+SRAMs and their halos than they take from the rows.
 
 Partition
 ~~~~~~~~~
@@ -649,9 +650,10 @@ where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78
 the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
 about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
 
-At the present synthesis the cells take 334,951 um2 and the core 927,245 um2. With 254 rows the core is
-960.12 um high and 965.76 um wide, the die 975.36 x 967.68 um (0.944 mm2), and with the top's region the
-strip comes to 5.009:1 (release 1.0: 1020.96 x 997.92 um, 1.019 mm2). The partition's floorplan reads the top's netlist for that, so a change of the top's
+At the synthesis of release 1.2 the cells take 325,750 um2 and the SRAMs with their halos 328,925 um2.
+With 251 rows the core is 948.78 um high and 960.00 um wide, the die 969.60 x 956.34 um (0.927 mm2), and
+with the top's region of 830.40 um the strip comes to 4833.60 x 963.90 um, 5.015:1 (release 1.1: 975.36
+x 967.68 um, 0.944 mm2; release 1.0: 1020.96 x 997.92 um, 1.019 mm2). The partition's floorplan reads the top's netlist for that, so a change of the top's
 logic can move the partition's outline by a row.
 
 Two SRAMs sit along the north edge in R0 with their pins facing south, and two along the south edge in MX
