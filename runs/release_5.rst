@@ -202,6 +202,18 @@ test   16   none / none    none / none    none / none    none / none    none / n
 The clock steps from copy to copy at the slow corner, from the same run, are 0.295 to 0.328 ns on
 ``clk`` and 0.308 to 0.313 ns on ``ring_clk``, within the 0.5 ns that each copy may add.
 
+Clock gates and scan
+--------------------
+
+The clock gates' enables have 4.600 to 7.190 ns of slack at the slow corner in the partition (34 gates,
+the worst ``u_realign.u_bin_gate`` from ``u_in.lch_align``) and 4.177 to 6.851 ns in the top (51 gates,
+the worst ``u_loop.g_prefetch[0].u_prefetch_gate`` from the core reset's synchronizer), in each level's
+``final_gates_slow.txt``. The trees hold 590 buffers in the partition (610 before the CIC's change, 545
+in release 1.1) and 608 in the top (640 before, 585 in release 1.1). Scan shift passed both final
+netlists with 8 chains each: 3,233 flops in the partition (3,388 in releases 1.1 and 1.2 before the
+change), 1,920 of them behind its 34 gates, and 16,051 in the block, of whose own 3,119 flops 2,211 sit
+behind the top's 51 gates. Every gated flop shifted its pattern.
+
 ``make handoff`` wrote 23 files with both verdicts in the manifest:
 
 .. code-block:: text
