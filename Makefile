@@ -95,7 +95,7 @@ place: place-das_band place-das_top
 # Checks on every landing (the README's test command)
 ci: check
 
-check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check
+check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check unit-compare
 
 CHECK_GROUPS := lock,design,bench,coverage,mutants
 bench-das_band bench-das_top: bench-%:
