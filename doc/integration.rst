@@ -8,17 +8,19 @@ packet engine. This note gives what the chip needs around the block. The ports, 
 the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
 in *DAS demodulator core bus plan*.
 
-The figures below come from the release run of release 1.2 (``release_4``, commit 3b906e2): ``make
+The figures below come from the release run of release 1.2 (``release_5``, commit 6aad8a1): ``make
 signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from
 its flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted),
 the drop figures from its sign-off of both levels and from IR runs of the top on the same layouts with
-another feed or power (run ``ir_glitch_2``). The power per copy and glitch power come from the runs that
-the sections below name. Density was measured on release 1.1's layout and not again.
+another feed or power (run ``ir_glitch_3``). The power per copy and glitch power come from the runs that
+the sections below name. Density was measured on release 1.1's layout and not again. Commit 6aad8a1
+holds the CIC's binomial first stage (run ``cic_binomial_1``), which made the partition, and with it the
+strip, smaller than in the earlier release run ``release_4``.
 
 Outline
 -------
 
-The block is 4860.48 um wide and 971.46 um high (5.003:1, 4.722 mm2). Its origin is the lower left
+The block is 4833.60 um wide and 963.90 um high (5.015:1, 4.659 mm2). Its origin is the lower left
 corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block is placed in
 orientation R0, with its pins facing east.
 
@@ -26,10 +28,10 @@ orientation R0, with its pins facing east.
 part                       x (um)                  content
 ========================== ======================= =================================================
 west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 997.92      one copy each, 978.72 x 963.90 um, with a channel
+band 0 to band 3           43.20 + k x 988.80      one copy each, 969.60 x 956.34 um, with a channel
                                                    of 19.2 um east of each
-top region                 4034.88 to 4855.68      the top's logic and its four SRAMs
-east margin                4855.68 to 4860.48      signal pins
+top region                 3998.40 to 4828.80      the top's logic and its four SRAMs
+east margin                4828.80 to 4833.60      signal pins
 ========================== ======================= =================================================
 
 The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
@@ -39,32 +41,33 @@ from the east, and the supply straps end at both short edges, where the chip's s
 Pins
 ----
 
-All 97 signal pins stand on the east edge in one stack, from y = 362.88 um to 604.80 um, at a pitch of
+All 97 signal pins stand on the east edge in one stack, from y = 360.36 um to 602.28 um, at a pitch of
 2.52 um. Each pin is a rectangle 0.72 um deep and 0.2 um high. The layers alternate, starting with
 Metal3 at the southmost pin (``adc_s0[0]``), so every second pin is on Metal5 and each layer has a pin
-every 5.04 um. Within a bus the bits rise from south to north, bit 0 first. The stack stands 2.52 um
-lower than in release 1.1, because the block is 3.78 um lower.
+every 5.04 um. Within a bus the bits rise from south to north, bit 0 first. The stack is centred on the
+block's height to the nearest 2.52 um, so it stands 2.52 um lower than in ``release_4`` and 5.04 um lower
+than in release 1.1, where the block was 7.56 um and 11.34 um higher.
 
 ================= ========= ==== =========================== ================ =============== ==============
 bus               direction bits clock                       first pin y (um) last pin y (um) layer of bit 0
 ================= ========= ==== =========================== ================ =============== ==============
-``adc_s0``        in        12   ``clk``                     362.88           390.60          Metal3
-``adc_s1``        in        12   ``clk``                     393.12           420.84          Metal3
-``launch_strobe`` out       4    ``clk``                     423.36           430.92          Metal3
-``ring_in``       in        8    ``ring_clk``                433.44           451.08          Metal3
-``ring_out``      out       8    ``ring_clk``                453.60           471.24          Metal3
-``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 473.76           491.40          Metal3
-``clk``           in        1    clock                       493.92                           Metal3
-``ring_clk``      in        1    clock                       496.44                           Metal5
-``rst_n``         in        1    asynchronous                498.96                           Metal3
-``ring_rst_n``    in        1    asynchronous                501.48                           Metal5
-``scan_en``       in        1    static                      504.00                           Metal3
-``scan_mode``     in        1    static                      506.52                           Metal5
-``scan_out``      out       8    as ``scan_in``              509.04           526.68          Metal3
-``out_valid``     out       1    ``clk``                     529.20                           Metal3
-``out_band``      out       2    ``clk``                     531.72           534.24          Metal5
-``out_bin``       out       11   ``clk``                     536.76           561.96          Metal5
-``out_phase``     out       17   ``clk``                     564.48           604.80          Metal3
+``adc_s0``        in        12   ``clk``                     360.36           388.08          Metal3
+``adc_s1``        in        12   ``clk``                     390.60           418.32          Metal3
+``launch_strobe`` out       4    ``clk``                     420.84           428.40          Metal3
+``ring_in``       in        8    ``ring_clk``                430.92           448.56          Metal3
+``ring_out``      out       8    ``ring_clk``                451.08           468.72          Metal3
+``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 471.24           488.88          Metal3
+``clk``           in        1    clock                       491.40                           Metal3
+``ring_clk``      in        1    clock                       493.92                           Metal5
+``rst_n``         in        1    asynchronous                496.44                           Metal3
+``ring_rst_n``    in        1    asynchronous                498.96                           Metal5
+``scan_en``       in        1    static                      501.48                           Metal3
+``scan_mode``     in        1    static                      504.00                           Metal5
+``scan_out``      out       8    as ``scan_in``              506.52           524.16          Metal3
+``out_valid``     out       1    ``clk``                     526.68                           Metal3
+``out_band``      out       2    ``clk``                     529.20           531.72          Metal5
+``out_bin``       out       11   ``clk``                     534.24           559.44          Metal5
+``out_phase``     out       17   ``clk``                     561.96           602.28          Metal3
 ================= ========= ==== =========================== ================ =============== ==============
 
 Clocks
@@ -77,30 +80,30 @@ chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3
 
 The table gives the clock arrival at the register clock pins of each level, counted from the block's
 clock pin, in mode ``func``. Each register's arrival is taken midway between its early and late
-arrival, as the port budgets count it. The copies' own registers are spread over 0.142 ns (slow) and
-0.053 ns (fast) of arrival, the top's over 0.103 ns and 0.058 ns. The flat run's figures at the typical
+arrival, as the port budgets count it. The copies' own registers are spread over 0.123 ns (slow) and
+0.042 ns (fast) of arrival, the top's over 0.090 ns and 0.046 ns. The flat run's figures at the typical
 corner lie between the two.
 
 ========== ======================== ============================ ============================
 clock      registers                slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
                                     mean (min to max)            mean (min to max)
 ========== ======================== ============================ ============================
-clk        top, 2632 flops          1.412 (1.367 to 1.470)       0.583 (0.553 to 0.611)
-clk        top, 4 SRAMs (8 ports)   1.336 (1.311 to 1.404)       0.555 (0.542 to 0.592)
-clk        band 3, 3169 flops       1.354 (1.277 to 1.419)       0.571 (0.543 to 0.595)
-clk        band 2                   1.638 (1.561 to 1.703)       0.696 (0.668 to 0.721)
-clk        band 1                   1.925 (1.847 to 1.989)       0.823 (0.794 to 0.847)
-clk        band 0                   2.211 (2.133 to 2.275)       0.949 (0.921 to 0.973)
-ring_clk   top, 487 flops           1.094 (1.053 to 1.124)       0.452 (0.435 to 0.462)
-ring_clk   band 3, 219 flops        0.937 (0.932 to 0.945)       0.402 (0.400 to 0.406)
-ring_clk   band 2                   1.219 (1.213 to 1.226)       0.527 (0.524 to 0.531)
-ring_clk   band 1                   1.499 (1.494 to 1.507)       0.651 (0.649 to 0.655)
-ring_clk   band 0                   1.779 (1.774 to 1.787)       0.775 (0.773 to 0.779)
+clk        top, 2632 flops          1.697 (1.649 to 1.740)       0.680 (0.660 to 0.705)
+clk        top, 4 SRAMs (8 ports)   1.567 (1.533 to 1.663)       0.632 (0.617 to 0.665)
+clk        band 3, 3014 flops       1.491 (1.435 to 1.558)       0.643 (0.624 to 0.666)
+clk        band 2                   1.767 (1.711 to 1.834)       0.763 (0.743 to 0.785)
+clk        band 1                   2.048 (1.991 to 2.114)       0.885 (0.866 to 0.907)
+clk        band 0                   2.328 (2.272 to 2.395)       1.008 (0.988 to 1.030)
+ring_clk   top, 487 flops           0.974 (0.934 to 0.993)       0.379 (0.362 to 0.390)
+ring_clk   band 3, 219 flops        0.798 (0.789 to 0.805)       0.337 (0.333 to 0.340)
+ring_clk   band 2                   1.092 (1.083 to 1.098)       0.466 (0.463 to 0.469)
+ring_clk   band 1                   1.385 (1.376 to 1.392)       0.596 (0.592 to 0.598)
+ring_clk   band 0                   1.679 (1.670 to 1.686)       0.725 (0.722 to 0.728)
 ========== ======================== ============================ ============================
 
-At the slow corner band 3's registers are clocked 0.06 ns before the top's, and band 0's 0.80 ns after
-them. Each copy's own tree takes 1.05 to 1.07 ns (slow) and 0.45 to 0.47 ns (fast) of ``clk`` behind its
-clock pin, and 0.41 to 0.42 ns and 0.19 ns of ``ring_clk``.
+At the slow corner band 3's registers are clocked 0.21 ns before the top's, and band 0's 0.63 ns after
+them. Each copy's own tree takes 1.08 to 1.11 ns (slow) and 0.48 to 0.50 ns (fast) of ``clk`` behind its
+clock pin, and 0.44 to 0.45 ns and 0.20 ns of ``ring_clk``.
 
 The pass-through is the step in the late arrival from one copy's clock pin to its west neighbour's,
 the copy's inverter chain with the wire across the channel:
@@ -109,9 +112,9 @@ the copy's inverter chain with the wire across the channel:
 step                            ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``
                                                                 slow            fast
 =============================== =============== =============== =============== ===============
-band 3 to band 2                0.317 ns        0.143 ns        0.290 ns        0.129 ns
-band 2 to band 1                0.300 ns        0.133 ns        0.294 ns        0.130 ns
-band 1 to band 0                0.300 ns        0.133 ns        0.294 ns        0.130 ns
+band 3 to band 2                0.328 ns        0.150 ns        0.313 ns        0.139 ns
+band 2 to band 1                0.295 ns        0.129 ns        0.308 ns        0.136 ns
+band 1 to band 0                0.295 ns        0.129 ns        0.308 ns        0.136 ns
 =============================== =============== =============== =============== ===============
 
 The partition's budgets allow 0.5 ns a copy at the slow corner.
@@ -123,14 +126,14 @@ crosses all four copies on their feedthrough lanes before it enters a chain.
 ======================================= ======== ================================ ================================
 port registers                          count    slow: min to max (spread), ns    fast: min to max (spread), ns
 ======================================= ======== ================================ ================================
-``adc_s0``, ``adc_s1`` capture          24       1.423 to 1.434 (0.011)           0.582 to 0.589 (0.007)
-``out_*`` stream                        31       1.381 to 1.448 (0.067)           0.582 to 0.594 (0.012)
-``launch_strobe``                       4        1.381 to 1.382 (0.002)           0.582 to 0.583 (0.001)
-``scan_out``, chains 0 to 6             7        1.399 to 1.419 (0.020)           0.575 to 0.594 (0.019)
-all of the top's on ``clk``             66       1.381 to 1.448 (0.067)           0.575 to 0.594 (0.019)
-``ring_in``, ``ring_out``               16       1.053 to 1.108 (0.055)           0.435 to 0.457 (0.022)
-all of the top's on ``ring_clk``        17       1.053 to 1.108 (0.055)           0.435 to 0.457 (0.022)
-``scan_in``, band 0, chains 0 to 6      7        2.189 to 2.240 (0.051)           0.936 to 0.958 (0.022)
+``adc_s0``, ``adc_s1`` capture          24       1.661 to 1.708 (0.047)           0.673 to 0.694 (0.022)
+``out_*`` stream                        31       1.660 to 1.703 (0.042)           0.672 to 0.684 (0.013)
+``launch_strobe``                       4        1.654 to 1.661 (0.008)           0.668 to 0.672 (0.005)
+``scan_out``, chains 0 to 6             7        1.690 to 1.706 (0.016)           0.678 to 0.685 (0.007)
+all of the top's on ``clk``             66       1.654 to 1.708 (0.055)           0.668 to 0.694 (0.027)
+``ring_in``, ``ring_out``               16       0.959 to 0.969 (0.010)           0.366 to 0.376 (0.010)
+all of the top's on ``ring_clk``        17       0.959 to 0.969 (0.010)           0.366 to 0.376 (0.010)
+``scan_in``, band 0, chains 0 to 6      7        2.285 to 2.372 (0.087)           1.001 to 1.020 (0.019)
 ======================================= ======== ================================ ================================
 
 Port timing
@@ -169,10 +172,10 @@ their paths:
        BAND_NETLIST=$PWD/build/handoff/netlist/das_band.v \
        TOP_PARASITICS=$PWD/build/handoff/spef/das_top BAND_PARASITICS=$PWD/build/handoff/spef/das_band
 
-In the release run the flat timing met setup by 0.080 ns (inside a copy's compensation filter, from a
-pre-add register to ``u_comp_fir.partial[0][31]``, ``func`` at the slow corner) and hold by 0.064 ns
-(inside a copy, from the phase unit's difference bin register to an SRAM's address input, at the fast
-corner). Both equal the partition's own sign-off figures.
+In the release run the flat timing met setup by 0.061 ns (inside band 3's compensation filter, from a
+pre-add register to ``u_comp_fir.partial[0][30]``, ``func`` at the slow corner) and hold by 0.069 ns
+(inside band 0, from the phase unit's held reference phase ``u_phase.ref_wait_phase[4]`` to an SRAM's
+data input, at the fast corner). Both equal the partition's own sign-off figures.
 
 Hold at the outputs needs care, because the output budgets count from the mean clock arrival at the
 block's registers. Flat, the copies' registers pull that mean later than the top's own registers, which
@@ -187,8 +190,8 @@ The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry po
 whole length of the strip. Each net has 24 straps, 12 um wide at a pitch of 40 um, and the two nets
 alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
 land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
-Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4850.48
-to 4860.48 um.
+Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4823.60
+to 4833.60 um.
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
 partition and 1.5% in the top's grid. The chip must feed every strap at both ends, as sign-off judged
@@ -197,37 +200,44 @@ the block:
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
 =============================== ==================================== ====================================
-both ends of every strap        0.307% ``VDD``, 0.304% ``VSS``,      0.089% ``VDD``, 0.099% ``VSS``
-                                3.7 mV at band 2 (``release_4``)     (``release_4``)
-east ends only                  0.963% ``VDD``, 0.973% ``VSS``,      as above
-                                11.7 mV at band 0 (``ir_glitch_2``)
-both ends, copies at 35.10 mW   0.417% ``VDD``, 0.413% ``VSS``       not run
-(glitch power estimate)         (``ir_glitch_2``)
-east ends only, copies at       1.312% ``VDD``, 1.326% ``VSS``,      not run
-35.10 mW                        15.9 mV at band 0 (``ir_glitch_2``)
+both ends of every strap        0.292% ``VDD``, 0.291% ``VSS``,      0.074% ``VDD``, 0.085% ``VSS``
+                                3.5 mV at band 2 (``release_5``)     (``release_5``)
+east ends only                  0.913% ``VDD``, 0.928% ``VSS``,      as above
+                                11.1 mV at band 0 (``ir_glitch_3``)
+both ends, copies at 32.97 mW   0.389% ``VDD``, 0.389% ``VSS``       not run
+(glitch power estimate)         (``ir_glitch_3``)
+east ends only, copies at       1.223% ``VDD``, 1.243% ``VSS``,      not run
+32.97 mW                        14.9 mV at band 0 (``ir_glitch_3``)
 =============================== ==================================== ====================================
 
 The east-end figures were measured with sign-off's own IR check (``--only ir``) on the top's final
 layout, the same to the byte as the release run's, from a copy of the top's configuration whose
 ``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed
-(``make probe-ir`` runs it again). At sign-off's power the east feed stays inside the top's share by 0.53
-points, but with glitch power (below) by only 0.17 points, so the chip must feed both ends. Each copy
-draws 25.6 mW in the partition's workload and the block 113.6 mW in the top's (typical corner), and with
+(``make probe-ir`` runs it again). At sign-off's power the east feed stays inside the top's share by 0.57
+points, but with glitch power (below) by only 0.26 points, so the chip must feed both ends. Each copy
+draws 24.5 mW in the partition's workload and the block 108.9 mW in the top's (typical corner), and with
 the east feed the drop in the top's grid is worst at band 0, the copy farthest from it.
 
 Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
-workload (run ``power_copies_2``), the copies draw 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3), and
-the block 114.05 mW. Both are zero-delay estimates without glitch power. Sign-off's power check also
-counts each register's clock pin about twice, because it adds the Liberty's default clock group to the
-one that matches (run ``clock_pins_1``). A copy's registers draw 8.8 mW in the project's power session
-against 12.6 mW in sign-off's, so its figures, and the drops above, carry that much margin.
+workload, in sign-off's power check on the layouts before the CIC change (run ``power_copies_2``), the
+copies drew 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3) and the block 114.05 mW, where the sign-off
+of those layouts read 25.61 and 113.64 mW. This was not measured again on the release layouts, for
+which the project's power session gives the copies 20.92, 21.10, 21.18 and 21.18 mW (run
+``power_release_2``). Both sets are zero-delay estimates without glitch power. Sign-off's power check
+also counts each register's clock pin about twice, because it adds the Liberty's default clock group to
+the one that matches (runs ``clock_pins_1`` and ``clock_pins_2``). A copy's registers draw 8.1 mW in the
+project's power session against 11.6 mW in sign-off's, so its figures, and the drops above, carry that
+much margin.
 
-Glitches add to that. Simulated with typical cell and wire delays over the whole workload run, a copy
-draws 9.50 mW more than without them, so about 35.10 mW, and the top's own logic 0.56 mW more (run
-``power_release_1``). The block then needs about 152 mW (113.64 + 4 x 9.50 + 0.56). With every copy at
-35.10 mW and the top's own logic at its sign-off power, sign-off's IR check reads 0.417% in the top's
-grid fed at both ends and 1.326% fed from the east end alone (run ``ir_glitch_2``). The partition's own
-drop was not run at that power.
+Glitches add to that. Simulated with typical cell and wire delays over the whole workload run, band 0
+draws 8.505 mW more than without them, which puts a copy at about 32.97 mW. Bands 1 to 3 draw 8.53 to
+8.66 mW more, and the top's own logic 0.41 mW more (run ``power_release_2``). The block then needs about
+144 mW (108.90 + 34.32 for the four copies + 0.41). The project's power session, which counts each
+clock pin once, gives 128.99 mW for the block with delays. With every copy at 32.97 mW and the top's own
+logic at its sign-off power, sign-off's IR check reads 0.389% in the top's grid fed at both ends and
+1.243% fed from the east end alone (run ``ir_glitch_3``). Counted the same way, bands 1 to 3 come to
+33.00 to 33.12 mW, up to 0.15 mW more than these runs assume. The partition's own drop was not run at
+that power.
 
 Fill and density
 ----------------
@@ -261,23 +271,23 @@ clocks run at 25 MHz.
 Scan uses eight chains of mux-D scan flops. Chains 0 to 6 hold ``clk`` registers and chain 7 holds
 ``ring_clk`` registers. Each chain enters at ``scan_in``, runs west through the feedthrough lanes of all
 four copies to band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``. Each
-copy clocks 1,920 of its 3,388 scan flops through 34 clock gates, and the top 2,211 of its own 3,119
+copy clocks 1,920 of its 3,233 scan flops through 34 clock gates, and the top 2,211 of its own 3,119
 through 51. ``scan_en`` holds every gate open, so shift reaches those registers on every clock.
 
 ======= ============ ========== ============ ===========
 chain   clock        each copy  top          whole chain
 ======= ============ ========== ============ ===========
-0       ``clk``      453        376          2188
-1       ``clk``      453        376          2188
-2       ``clk``      453        376          2188
-3       ``clk``      467        376          2244
-4       ``clk``      450        376          2176
-5       ``clk``      441        376          2140
-6       ``clk``      452        376          2184
+0       ``clk``      431        376          2100
+1       ``clk``      431        376          2100
+2       ``clk``      430        377          2097
+3       ``clk``      435        376          2116
+4       ``clk``      426        375          2079
+5       ``clk``      431        376          2100
+6       ``clk``      430        376          2096
 7       ``ring_clk`` 219        487          1363
 ======= ============ ========== ============ ===========
 
-A full load therefore takes 2244 shift cycles. The lengths come from the floorplan check and the scan
+A full load therefore takes 2116 shift cycles. The lengths come from the floorplan check and the scan
 shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
 every chain of the final netlists.
 
@@ -297,7 +307,7 @@ file                                                content and source
 ``gds/das_top.gds``                                 the top with its own cells and SRAMs, and the four copies as
                                                     references to ``das_band``, which has no layout in this file
 ``gds/das_top_assembled.gds``                       the two files above read into one, with every cell holding its
-                                                    layout (344 cells under ``das_top`` in ``release_4``).
+                                                    layout (345 cells under ``das_top`` in ``release_5``).
                                                     It is checked cell by cell against the top's routed GDS that
                                                     sign-off read. The kit's SRAM layouts carry 8 empty cells each,
                                                     which this file leaves out.

@@ -6,7 +6,8 @@ more than without over the whole ``workload`` run (29.423 against 20.918 mW, run
 which puts a copy at about 32.97 mW against the 24.469 mW of its sign-off run. ``COPY_MW=32.97
 tests/probes/run.sh ir 4`` (the script of ``make probe-ir``, as run ``ir_glitch_1`` describes) ran
 sign-off's IR check on four configuration copies of the top, fed over all its pins or over the middle of
-the 24 east pins of each net, with each copy at its own run's power or at 32.97 mW. Four threads:
+the 24 east pins of each net, with each copy at its own run's power or at 32.97 mW. Its layouts are those of the release run
+``release_5`` to the byte (SHA-256 ``b9f653cfd713a926`` and ``f27f57159484855f``). Four threads:
 
 .. code-block:: none
 
