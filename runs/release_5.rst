@@ -230,4 +230,6 @@ CI
 --
 
 ``.ci/run`` (``make -k check``) ran from a clean clone of commit 6aad8a1 with an empty home folder. It
-passed in 11 minutes 18 seconds (run ``ci_6``, exit 0).
+passed in 11 minutes 18 seconds (run ``ci_6``, exit 0). From a clean clone of commit 036c966, which adds
+records, documents and ``make unit-compare`` to ``make check``, it passed in 12 minutes 35 seconds (run
+``ci_7``, exit 0), with the CIC's comparison at 2,000,000 clocks and no mismatch.

@@ -141,3 +141,4 @@ ci_6,2026-12-21,6aad8a1,das_band+das_top,ci,,,,,,,,release_5.rst
 drc_extra_3,2026-12-21,6aad8a1,das_top,drc,,,,,0,,,drc_extra_3.rst
 ir_glitch_3,2026-12-21,6aad8a1,das_top,ir,,,,,,,,ir_glitch_3.rst
 power_release_2,2026-12-21,e369c4d,das_band+das_top,power,,,,,,,,power_release_2.rst
+ci_7,2026-12-21,036c966,das_band+das_top,ci,,,,,,,,release_5.rst
