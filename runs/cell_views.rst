@@ -63,8 +63,8 @@ Synthesis before and after
 
 Both levels were synthesized with each copy, on the RTL of the first synthesis (commit cd0537a) and
 on the present RTL (commit 26ebab7), from clean exports of those commits, ``das_top`` with
-``das_band`` as a black box. Cells and area are the synthesis totals (``FLOW-040``), SRAMs and copies
-included. Logic cells are counted as sign-off counts them, all standard cells but buffers and ties
+``das_band`` as a black box. Cells and area are the totals that each synthesis run reports, SRAMs and
+copies included. Logic cells are counted as sign-off counts them, all standard cells but buffers and ties
 (``tests/count_cells.py``).
 
 ======== ======== ========== ======= ====== ============ ========== ======= ====== ============
@@ -88,11 +88,9 @@ Not checked
 
 Which copy is the more accurate characterization was not judged: the project follows the copy that
 sign-off uses. ``make equiv`` reads the synthesis Liberty too, and on the placed partition of run
-strip_2 (commit 5e805b4, see the record utilization) it passed with the platform's copy:
-
-.. code-block:: none
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+strip_2 (commit 5e805b4, see the record utilization) it passed with the platform's copy: the
+equivalence checker proved the placed netlist equal to the RTL, and its verdict line is in
+``tools/logs/cell_views.txt``.
 
 The scan shift models are now written from the platform's slow Liberty, whose pin functions equal the
 kit's, and they come out identical to those written from the kit's copy. Neither the scan shift nor the latency simulation (which

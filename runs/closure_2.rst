@@ -33,12 +33,11 @@ The own checks stopped at flat timing, which failed hold at the fast corner in b
 .. code-block:: none
 
    FLAT func fast: FAIL, setup 3.657 ns, hold -0.000 ns, negative hold slack
-   Startpoint: u_ring.ring_out[7]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by ring_clk)
-   Endpoint: scan_out[7] (output port clocked by ring_clk)
-      0.548 ^ u_band2/u_ring.u_crossing.commit[54]$_DFFE_PP0P_/CLK
-      0.548   data required time
-     -0.548   data arrival time
-      0.000   slack (VIOLATED)
+
+The worst path ran from ``u_ring.ring_out[7]`` (on ``ring_clk``) to the output ``scan_out[7]``. Its
+hold requirement counted from the clock arrival at ``u_band2/u_ring.u_crossing.commit[54]``, 0.548 ns,
+and the data arrived at the same 0.548 ns (the place-and-route tool's path report is in
+``tools/logs/closure_2.txt``).
 
 The top's own sign-off had passed the same path at +0.067 ns. Output budgets count from the mean clock
 arrival at the block's registers. The top's sign-off sees only the top's registers, with the copies as

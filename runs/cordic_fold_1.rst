@@ -35,13 +35,9 @@ u_cic, after the tree    +0.170       +0.097       +0.313
 
 Four iterations in a row are four carry chains of 24 bits, each deciding the next one's direction. The
 synthesizer built them from its fastest adders, so the unit grew past release 1.0's, and still placed
-4.4 ns short, with 0.3 ns left after the tree stage's repair:
-
-.. code-block:: none
-
-   Startpoint: u_cordic.group[1]$_DFFE_PP0P_
-   Endpoint: u_cordic.work[34]$_DFFE_PP_
-                                    -0.31   slack (VIOLATED)
+4.4 ns short, with 0.31 ns left after the tree stage's repair on the path from
+``u_cordic.group[1]`` to ``u_cordic.work[34]`` (the place-and-route tool's lines are in
+``tools/logs/cordic_fold_1.txt``).
 
 The two units keep two iterations in a row, as release 1.0's stages did, and close with margin after
 the repair. They are the committed form.
@@ -63,12 +59,9 @@ Routed
 The committed form went through the whole flow (``das_band_route_8``). Detailed routing took the slow
 corner from +0.162 ns at global route to -0.112 ns, and the ECO stage, which repaired to 20 ps past
 zero, left +0.027 ns, below release 1.0's +0.037 ns. The worst paths all start at a step register and
-run through the shift select, two adders and the second select:
-
-.. code-block:: none
-
-   Startpoint: u_cordic.step[0][6]$_DFF_PP0_   Endpoint: u_cordic.work[0][39]$_DFFE_PP_   0.03 (MET)
-   Startpoint: u_cordic.step[1][2]$_DFF_PP0_   Endpoint: u_cordic.work[1][39]$_DFFE_PP_   0.04 (MET)
+run through the shift select, two adders and the second select: +0.03 ns from ``u_cordic.step[0][6]``
+to ``u_cordic.work[0][39]`` and +0.04 ns from ``u_cordic.step[1][2]`` to ``u_cordic.work[1][39]``
+(the place-and-route tool's lines are in ``tools/logs/cordic_fold_1.txt``).
 
 A trial took the first iteration's shifts with the vector, in 48 more registers a unit, so that the step's
 select tree left the path into the first adder (``das_band_route_9``). It cost 238 logic cells and ended

@@ -5,15 +5,10 @@ With the inverter chains and a root buffer beside each clock pin, the tree staye
 things were still off.
 
 * The reset pins are bounded to their synchronizers by 1.0 ns, and the synchronizers sat near the
-  middle of the registers that they release:
-
-  .. code-block:: none
-
-     Startpoint: rst_n (input port)
-     Endpoint: u_core_reset.stage2$_DFF_PN0_ (recovery check against rising-edge clock clk)
-     ... nine buffers ...                         1.18   data arrival time
-     max_delay 1.00, library recovery time -0.20  0.80   data required time
-                                                 -0.38   slack (VIOLATED)
+  middle of the registers that they release. The recovery check of ``u_core_reset.stage2`` against
+  ``clk`` read the reset from ``rst_n`` through nine buffers at 1.18 ns, where the bound less the
+  library's recovery time of 0.20 ns required 0.80 ns: a slack of -0.38 ns (the place-and-route tool's
+  path report is in ``tools/logs/das_band_cts_2.txt``).
 
   The place stage now moves every register whose reset pin an input port reaches through repeaters
   alone beside that port (das_band_cts_3 below: recovery slack +0.72 ns).

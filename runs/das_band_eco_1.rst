@@ -22,13 +22,13 @@ The second is a configuration fault: ``smp_w`` now has an output delay and needs
 
 The first comes from extraction. The flow's own extraction read +0.078 ns on the same layout, and
 sign-off takes the slow corner's capacitance 12% higher. The new ``eco`` stage reads the routed
-database with sign-off's own SPEF of each corner and repairs setup only:
+database with sign-off's own SPEF of each corner and repairs setup only. In one pass its repair
+resized two cells and inserted none, and the worst setup slack went from -0.027 ns, with 4 endpoints
+missing, to 0.065 ns, with none (the place-and-route tool's repair table is in
+``tools/logs/das_band_eco_1.txt``). The stage then printed:
 
 .. code-block:: none
 
-   Iter | Resized | Inserted |  WNS   |  TNS | Viol
-      0 |       0 |        0 | -0.027 | -0.3 |    4
-     1c |       2 |        0 |  0.065 |  0.0 |    0
    ECO: wires of 7 nets removed for routing
 
 A first version also repaired hold and inserted 228 hold buffers, against a hold view of the SRAM

@@ -5,14 +5,9 @@ The top's global placement stage stopped on its constrained-endpoint check. The 
 views check ``rst_n`` and ``ring_rst_n`` against their own clock (a setup arc, the partition's
 1.0 ns reset bound), and the top bounded both resets only by a ``set_max_delay`` from ports that
 had no input delay. OpenSTA counts a setup check that only an unclocked input reaches as
-unconstrained, whatever path delay covers it, so all eight reset pins of the copies were listed::
-
-   Error: global.tcl, 38 unconstrained endpoints after global placement:
-   Warning: There are 8 unconstrained endpoints.
-     u_band0/ring_rst_n
-     u_band0/rst_n
-     ...
-     u_band3/rst_n
+unconstrained, whatever path delay covers it, so the stage listed all eight reset pins of the
+copies, ``rst_n`` and ``ring_rst_n`` of ``u_band0`` to ``u_band3``, as unconstrained endpoints and
+stopped. The place-and-route tool's error and warning lines are in ``tools/logs/das_top_global_1.txt``.
 
 A ``set_max_delay -to`` on the copies' pins (with or without ``-from`` the port) leaves the
 same eight pins listed, in the router and in openroad alike. It was tried first and dropped.

@@ -19,10 +19,13 @@ endpoint in both timers:
 .. code-block:: none
 
    old stage, slow_shift   u_in.ref_edge[13]/Q to u_phase.g_bank[3].u_sram.u_macro/A_DIN[13]
-                           library hold time 0.8938, slack -0.3823 (VIOLATED)
+                           library hold time 0.8938 ns, slack -0.3823 ns, missed
    sign-off, shift slow    slack min hold 0 0.515885 u_phase.g_bank[3].u_sram.u_macro/A_DIN[13]
                            u_phase.ref_wait_phase[13]$_DFFE_PP0P_/Q
-   new stage, slow_shift   u_phase.ref_wait_phase[13]/Q to the same pin, slack 0.5161 (MET)
+   new stage, slow_shift   u_phase.ref_wait_phase[13]/Q to the same pin, slack 0.5161 ns, met
+
+The place-and-route tool's path reports of the old and the new stage are in
+``tools/logs/eco_timing_1.txt``.
 
 The functional scenes already matched sign-off within 0.5 ps, so the Liberty copies, the macro's
 derate, the 5% derates and clock propagation were ruled out. Loading both corners in one session
