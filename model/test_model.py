@@ -261,6 +261,19 @@ class EpochTest(unittest.TestCase):
         self.assertEqual(len(failed), 1)
         self.assertIn("band 1's running strobe", failed[0])
 
+    def test_running_strobe_of_later_bands(self):
+        # band 2's running strobe, 255 clocks from its launch at 320, would fall at 575 = 400 + 175, so a
+        # launch at 175 shows no rising edge and one at 176 does; band 3's likewise at 195 and 196
+        short = (m.BandConfig(n_bins=8),) * 4
+        running = m.Config(shot_period=100, offsets=(300, 320, 340), strobe_width=255, bands=short)
+        for k, offsets in ((2, (160, 175, 340)), (3, (160, 176, 195))):
+            new = m.Config(shot_period=100, offsets=offsets, strobe_width=255, bands=short)
+            self.assertEqual(m.check_config(new), [])
+            self.assertEqual(m.check_config(new, running=running),
+                             [f"switch: band {k}'s running strobe still high at its first new launch"])
+        later = m.Config(shot_period=100, offsets=(160, 176, 340), strobe_width=255, bands=short)
+        self.assertEqual(m.check_config(later, running=running), [])
+
     def test_order_across_switch(self):
         def ranged(zeros, offsets):
             return m.Config(bands=tuple(m.BandConfig(range_zero=r, n_bins=100) for r in zeros), offsets=offsets)

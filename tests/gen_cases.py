@@ -4,6 +4,7 @@
 import argparse
 import math
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -360,6 +361,27 @@ def check_gaps(case, segments, stream, epoch):
         raise SystemExit(f"{case.name}: no disabled segment holds settled estimates")
 
 
+# Model check of the refused run
+
+def check_strobe_refusals(case, segments, stream, epoch):
+    """Bands 1 and 2 each have a refused set that fails only their own running-strobe rule, so that a
+    check that lost either band's rule would take that set."""
+    running = None
+    alone = set()
+    for kind, _, cfg in case.records:
+        failed = dm.check_config(cfg, running=running)
+        strobe = re.fullmatch(r"switch: band (\d)'s running strobe still high at its first new launch",
+                              failed[0]) if kind == REFUSE and len(failed) == 1 else None
+        if strobe:
+            alone.add(int(strobe.group(1)))
+        if kind in ACCEPTED:
+            running = cfg
+    if not {1, 2} <= alone:
+        raise SystemExit(f"{case.name}: no set refused for the running strobe of band "
+                         f"{' or '.join(str(k) for k in sorted({1, 2} - alone))} alone")
+    print(f"{case.name}: sets refused for the running strobe alone of bands {'/'.join(map(str, sorted(alone)))}")
+
+
 # Model checks of the limits run
 
 LAG = dm.group_delay(dm.COMP_TAPS) + 7
@@ -460,7 +482,9 @@ def all_cases():
         # saturates); then a legal set. From shot 14 a switch that would
         # launch band 1 while its running strobe is still high is refused, and the same offsets pass once a
         # narrower strobe runs. Band 0's range zero of 24 keeps the first of these 12 clocks clear of the
-        # wrap from the set before.
+        # wrap from the set before. At shot 15 band 2 alone would launch in the clock in which its running
+        # strobe falls (offset 175 = 320 + 255 - 400), so that no rising edge would show; band 1 is five
+        # clocks clear of its own. A check that lost band 2's strobe rule would take that set.
         Case("refused", [
             (ACCEPT, 0, config(32, 100, **refusal_base)),
             (REFUSE, 1, config(32, 100, offsets=(111, 124, 399), range_zero=(200, 0, 0, 0))),
@@ -474,10 +498,11 @@ def all_cases():
             (REFUSE, 9, config(32, 100, offsets=(112, 100, 399), range_zero=(200, 0, 0, 0))),
             (ACCEPT, 11, config(32, 100, offsets=(112, 124, 399), range_zero=(30, 0, 0, 0))),
             (ACCEPT, 14, config(8, 100, offsets=(300, 320, 340), width=255, range_zero=(24, 0, 0, 0))),
+            (REFUSE, 15, config(8, 100, offsets=(160, 175, 340), width=255, range_zero=(24, 0, 0, 0))),
             (REFUSE, 16, config(8, 100, offsets=(12, 320, 340), width=255)),
             (ACCEPT, 18, config(8, 100, offsets=(300, 320, 340), width=100, range_zero=(24, 0, 0, 0))),
             (ACCEPT, 20, config(8, 100, offsets=(12, 320, 340), width=100)),
-        ], shots=23),
+        ], shots=23, check=check_strobe_refusals),
         # 1000 bins back to back; bands given 2000 bins while the top's part is refused; then 1500 bins,
         # whose last bin number has bit 10 set
         Case("bins1000", [
