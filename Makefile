@@ -226,7 +226,7 @@ SIGNOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(level)/r
 # Constraints of a level in one mode, with the port delays resolved against its tree.
 # The committed SDC needs the sign-off helper and a mode variable, which an integrator lacks.
 define handoff_constraints
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) \
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),spare) \
     $(call content,$(call layout_script,$(1),views) $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON))
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast")
 endef

@@ -9,6 +9,15 @@ synth = "build/das_top/synth.v"
 def = "build/das_top/final.def"
 gds = "build/das_top/final.gds"
 
+
+# The spare stage adds clusters to the routed database and routes only their ties.
+# Fill under the new cells is taken out and the gaps are filled again.
+[frozen]
+start = "build/das_top/eco.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "fill cells give way to the spare clusters; no other cell of the routed database moves"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/das_top.sdc"]

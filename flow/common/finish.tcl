@@ -5,8 +5,8 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-# The database that the timing ECO left
-set source eco
+# The database that the spare stage left
+set source spare
 if {[info exists ::env(FINISH_FROM)]} {
   set source $::env(FINISH_FROM)
 }
@@ -30,7 +30,7 @@ write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
 
 # Timing on extracted wires
-# Finishing changes no wire, so the parasitics that were extracted from the ECO
+# Finishing changes no wire, so the parasitics that were extracted from the spare
 # stage's DEF stand for the final layout.
 read_scene_parasitics $results/parasitics/$source
 stage_reports final

@@ -4,20 +4,32 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 
-read_db $results/final.odb
-file mkdir $results/views
+# The final database with the spare stage's parasitics, or another stage's
+# database with its own (VIEW_SOURCE)
+set source final
+set parasitics spare
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set source $::env(VIEW_SOURCE)
+  set parasitics $::env(VIEW_SOURCE)
+}
+set view_dir $results/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+read_db $results/$source.odb
+file mkdir $view_dir
 
 if {$::env(VIEW) eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/das_top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/das_top.lef
 } elseif {$::env(VIEW) eq "constraints"} {
   # Constraints of one mode, with every value resolved, for the hand-off. The session
   # loads the slow and the fast corner with the final stage's parasitics, so that the
   # register that stands for the mean clock arrival is near the mean at both.
   set ::clock_tree_built 1
-  read_scene_parasitics $results/parasitics/eco
+  read_scene_parasitics $results/parasitics/$parasitics
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  set sdc $results/views/das_top_$::env(TIMING_MODE).sdc
+  set sdc $view_dir/das_top_$::env(TIMING_MODE).sdc
   write_sdc -digits 6 $sdc
 
   # write_sdc names the slow library in every driving cell, which a session at
@@ -35,10 +47,10 @@ if {$::env(VIEW) eq "abstract"} {
   # With a single corner loaded, the view gets that corner's clock-to-output and
   # not the slow one, which would hide hold misses in a design above this one.
   set ::clock_tree_built 1
-  read_scene_parasitics $results/parasitics/eco
+  read_scene_parasitics $results/parasitics/$parasitics
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  read_scene_parasitics $results/parasitics/eco
+  read_scene_parasitics $results/parasitics/$parasitics
   set corner [lindex $corners 0]
-  write_timing_model -scene $corner -library_name das_top_$corner $results/views/das_top_$corner.lib
+  write_timing_model -scene $corner -library_name das_top_$corner $view_dir/das_top_$corner.lib
 }
