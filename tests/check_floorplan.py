@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed level and the flow's settings to the floorplan and scan targets.
+
+--def takes the placed DEF (place.def) or the final DEF (final.def), which also holds
+the spare clusters of the spare stage (flow/common/spare.tcl). An unused spare
+flip-flop, one named spare_* whose CLK is on a net that a tie cell drives, is no
+register and need not sit on a chain; a spare that an ECO has put to use (a real
+clock on CLK) is held to the chains like any register.
+"""
 
 import argparse
 import collections
@@ -18,6 +25,8 @@ RING_CHAIN = 7
 TOP_LAYER = {"das_band": "Metal5", "das_top": "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 BUFFER_PINS = {"A": "X"}
+SPARE_PREFIX = "spare_"
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 CLOCK_GATE_PINS = {"CLK": "GCLK"}
 
 
@@ -48,6 +57,10 @@ def statements(text, section):
     return [item.strip() for item in body.group(1).split(";") if item.strip().startswith("-")]
 
 
+ROUTING = re.compile(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT|PROPERTY|SHIELDNET|VPIN|SUBNET|"
+                     r"XTALK|NONDEFAULTRULE|FIXEDBUMP|FREQUENCY|ORIGINAL|PATTERN|ESTCAP)\b")
+
+
 def read_def(path):
     text = pathlib.Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -74,7 +87,9 @@ def read_def(path):
     nets = {}
     for item in statements(text, "NETS"):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", item)
+        # the connections come before the wiring of a routed net, whose points look alike
+        connections = ROUTING.split(item, maxsplit=1)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", connections)
     core = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     return units, die, components, pins, nets, core
 
@@ -231,14 +246,26 @@ def driver_of(nets, net_of_pin, pin_key, components):
     return None, net
 
 
+def unused_spares(flops, components, nets, net_of_pin):
+    """Spare flip-flops still unused: named spare_* with CLK on a net that a tie cell drives."""
+    tie_nets = {net for net, members in nets.items()
+                if any(inst != "PIN" and TIE_PINS.get(components.get(inst, ("",))[0]) == pin for inst, pin in members)}
+    return {name for name in flops if name.startswith(SPARE_PREFIX) and net_of_pin.get((name, "CLK")) in tie_nets}
+
+
 def check_chains(check, level, components, pins, nets):
     net_of_pin = {}
     for net, members in nets.items():
         for inst, pin in members:
             net_of_pin[(inst, pin)] = net
-    scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdfrbp")}
+    all_scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdfrbp")}
+    spares = unused_spares(all_scan_flops, components, nets, net_of_pin)
+    used_spares = {name for name in all_scan_flops - spares if name.startswith(SPARE_PREFIX)}
+    # the flops that the chains must hold: every scan flop but the unused spares
+    scan_flops = all_scan_flops - spares
     plain_flops = [name for name, c in components.items() if re.match(r"sg13g2_dfrbp|sg13g2_dfrbpq", c[0])]
-    check.expect(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain, {len(scan_flops)} scan)")
+    check.expect(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain, {len(scan_flops)} scan, "
+                 f"{len(used_spares)} of them used spares; {len(spares)} unused spares with a tied clock aside)")
 
     def clock_root(inst):
         key = (inst, "CLK")
@@ -287,7 +314,7 @@ def check_chains(check, level, components, pins, nets):
                 reached_start = driver[1] == start
                 break
             master = components[driver[0]][0]
-            if driver[0] in scan_flops:
+            if driver[0] in all_scan_flops:
                 members.append(driver[0])
                 key = (driver[0], "SCD")
             elif master == "das_band":
@@ -308,8 +335,9 @@ def check_chains(check, level, components, pins, nets):
                      f"chain {chain} runs from {start} to {end} through {len(members)} flops, all on {want} ({dict(domains)})"
                      + (f", and through copies {sorted(copies)}" if want_copies else ""))
         seen.update(members)
-    missing = len(scan_flops - seen)
-    check.expect(missing == 0, f"every scan flop sits on a chain ({missing} left out)")
+    missing = sorted(scan_flops - seen)
+    check.expect(not missing, f"every scan flop sits on a chain ({len(missing)} left out{': ' if missing else ''}"
+                 f"{', '.join(missing[:4])}{' ...' if len(missing) > 4 else ''})")
 
 
 def check_settings(check, level, flow_dir):
@@ -323,7 +351,8 @@ def check_settings(check, level, flow_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="the placed DEF (place.def) or the final DEF with its spares (final.def)")
     parser.add_argument("--floorplan-def", help="the netlist as it enters the floorplan (default: floorplan.def "
                         "beside --def)")
     parser.add_argument("--lef", action="append", required=True)
