@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Counts the scan flops of a netlist whose clock comes through a clock gate."""
+"""Counts the scan flops of a netlist whose clock comes through a clock gate.
+Unused spare flip-flops, which hold no chain place (scan_flops.py), are left out."""
 
 import argparse
-import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+from scan_flops import instances, scan_flops
+
 PASSING = ("sg13g2_buf_", "sg13g2_inv_")
 
 
@@ -19,13 +19,13 @@ def main():
     driver = {}
     flops = []
     gates = 0
-    for cell, name, body in INSTANCE.findall(text):
-        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        if cell.startswith("sg13g2_sdf"):
-            if "CLK" not in pins:
-                sys.exit(f"gated-flops: no clock pin on {name}")
-            flops.append(pins["CLK"])
-        elif cell.startswith("sg13g2_slgcp"):
+    chained, unused, used = scan_flops(text)
+    for name, pins in chained:
+        if "CLK" not in pins:
+            sys.exit(f"gated-flops: no clock pin on {name}")
+        flops.append(pins["CLK"])
+    for cell, name, pins in instances(text):
+        if cell.startswith("sg13g2_slgcp"):
             gates += 1
             driver[pins["GCLK"]] = ("gate", pins["CLK"])
         elif cell.startswith(PASSING):

@@ -21,9 +21,10 @@ if [ ! -s "$CELL_MODELS" ]; then
   exit 1
 fi
 
-# Scan flop instances of one netlist file
+# Scan flop instances of one netlist file that the chains must hold: every sg13g2_sdf* cell
+# but the unused spare flip-flops (spare_*, clock on a tie net), which hold no chain place
 scan_flops() {
-  awk '$1 ~ /^sg13g2_sdf/ { count++ } END { print count + 0 }' "$1"
+  python3 "$ROOT/tests/scan_shift/scan_flops.py" "$1"
 }
 
 status=0
@@ -51,6 +52,10 @@ for level in $LEVELS; do
   fi
 
   # Flops that the chains must hold: the top's own and four copies of the partition's
+  for netlist in $netlists; do
+    echo "$level: $(basename "$(dirname "$netlist")")/$(basename "$netlist"):" \
+      "$(python3 "$ROOT/tests/scan_shift/scan_flops.py" --describe "$netlist")"
+  done
   if [ "$level" = das_top ]; then
     flops=$(( $(scan_flops "$TOP_NETLIST") + 4 * $(scan_flops "$BAND_NETLIST") ))
     echo "+define+SCAN_TOP" > "$sources"
