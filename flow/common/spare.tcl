@@ -278,7 +278,7 @@ foreach point [lsort -dictionary [dict keys $points]] {
   set tie_index 0
   foreach {master pins} $groups {
     set tie [odb::dbInst_create $block $master ${name}_tie$tie_index]
-    set net [odb::dbNet_create $block ${name}_tie$tie_index]
+    set net [odb::dbNet_create $block ${name}_constant$tie_index]
     set sx 0
     set sy 0
     foreach pin $pins {

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Every output of das_top and of its four das_band copies, clock by clock, against release 1.1's RTL.
+# Every output of das_top and of its four das_band copies, clock by clock, against an earlier release's RTL
+# (COMPARE_RELEASE, a commit: release 1.2's by default).
 # COMPARE_RTL=DIR takes another RTL folder (default rtl/), and COMPARE_RUNS="NAME ..." fewer bench runs.
 # LATE_GATE=1 (every clock gate's enable one clock late) or LATE_CORDIC=1 (band_cordic one clock late)
 # puts a bad copy of that RTL under test, in build/compare_release/bad, which must fail.
@@ -11,7 +12,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
-RELEASE=b719090
+RELEASE=${COMPARE_RELEASE:-6aad8a1}
 BUILD=$ROOT/build/compare_release
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
 NETLIST=${NETLIST:-}
@@ -36,7 +37,7 @@ fi
 cd "$ROOT"
 mkdir -p "$BUILD"
 
-# Release 1.1's RTL from its commit
+# The release's RTL from its commit
 rm -rf "$BUILD/release"
 mkdir -p "$BUILD/release"
 git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
