@@ -63,7 +63,7 @@ TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib 
 
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
-    compare-release-netlist
+    compare-release-netlist spare-reach
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
     probe-power-copies probe-density probe-ir probe-clock-pins drc-extra-top glitch-power \
@@ -137,6 +137,15 @@ floorplan-check: $(BAND_PLACED_DB)
 floorplan-check-top: $(BUILD)/das_top/place.odb
 	python3 tests/check_floorplan.py --level das_top --def $(BUILD)/das_top/place.def \
 	    $(addprefix --lef ,$(LAYOUT_LEFS) $(BUILD)/das_band/views/das_band.lef)
+
+# Every logic cell within 150 um (Manhattan) of a full spare cluster, at both levels' final layouts
+.PHONY: spare-reach
+spare-reach: $(BUILD)/das_band/final.def $(BUILD)/das_top/final.def
+	status=0; \
+	for level in das_band das_top; do \
+	  python3 tests/spare_reach.py --def $(BUILD)/$$level/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) || status=1; \
+	done; \
+	exit $$status
 
 # Four-state simulation: no control output is unknown after each reset alone
 xprop:
