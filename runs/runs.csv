@@ -142,3 +142,9 @@ drc_extra_3,2026-12-21,6aad8a1,das_top,drc,,,,,0,,,drc_extra_3.rst
 ir_glitch_3,2026-12-21,6aad8a1,das_top,ir,,,,,,,,ir_glitch_3.rst
 power_release_2,2026-12-21,e369c4d,das_band+das_top,power,,,,,,,,power_release_2.rst
 ci_7,2026-12-21,036c966,das_band+das_top,ci,,,,,,,,release_5.rst
+das_top_bench_3,2026-12-21,43026ef,das_top,bench,,,,,,,,refused_bit11.rst
+das_band_bench_7,2026-12-21,43026ef,das_band,bench,,,,,,,,refused_bit11.rst
+refused_bit11_mutant_old,2026-12-21,0de1a1f+mutant,das_top,bench,,,,,,,,refused_bit11.rst
+refused_bit11_mutant_new,2026-12-21,43026ef+mutant,das_top,bench,,,,,,,,refused_bit11.rst
+refused_bit11_band1,2026-12-21,0de1a1f+mutant,das_top,bench,,,,,,,,refused_bit11.rst
+refused_bit11,2026-12-21,43026ef,das_top,mutants,,,,,,,,refused_bit11.rst
