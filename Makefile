@@ -174,8 +174,9 @@ unit-equiv:
 unit-compare:
 	tests/unit_compare/run.sh
 
-# Every output of das_top and of its four copies, clock by clock, against release 1.1's RTL
-# (build/compare_release). COMPARE_RTL=DIR takes another RTL folder and COMPARE_RUNS="NAME ..." fewer
+# Every output of das_top and of its four copies, clock by clock, against release 1.2's RTL
+# (build/compare_release). COMPARE_RELEASE=COMMIT takes another release (1.1 is b719090),
+# COMPARE_RTL=DIR another RTL folder under test and COMPARE_RUNS="NAME ..." fewer
 # runs. LATE_GATE=1 (clock gates one clock late) or LATE_CORDIC=1 (band_cordic one clock late) puts a
 # bad copy under test, which must fail.
 compare-release:

@@ -10,13 +10,10 @@ gds = "build/das_band/final.gds"
 # a block, as the top's TopMetal2 straps land on them every 40 um in integration.
 
 
-# The spare stage adds clusters to the routed database and routes only their ties.
-# Fill under the new cells is taken out and the gaps are filled again.
+# The spare stage adds clusters to the routed database and routes only their ties
 [frozen]
 start = "build/das_band/eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the spare clusters; no other cell of the routed database moves"
 
 [[mode]]
 name = "func"
