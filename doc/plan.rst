@@ -677,6 +677,85 @@ The two SRAM rows (219.77 um high) leave 528.1 um between them for the logic, an
 pins stand from y = 365.40 to 607.32 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late change can be made in metal and vias alone. They sit in
+clusters of fourteen cells, each with its inputs tied:
+
+============================== ====== ================================================
+cell                           count  use in a change
+============================== ====== ================================================
+``sg13g2_sdfrbp_1``            2      a new register bit, with reset and scan
+``sg13g2_mux2_1``              2      a load enable for each flip-flop of the cluster
+``sg13g2_nand2_1``             2      decoding and gating
+``sg13g2_nor2_1``              2      decoding and gating
+``sg13g2_inv_1``               2      polarity
+``sg13g2_a21oi_1``             1      an AND term merged into an existing OR
+``sg13g2_o21ai_1``             1      an OR term merged into an existing AND
+``sg13g2_xor2_1``              1      a parity or compare bit
+``sg13g2_buf_2``               1      a repeater or a hold delay on a new net
+============================== ====== ================================================
+
+The cluster has two multiplexers rather than one, because a new register bit usually needs a load enable
+and both flip-flops of a cluster should be usable without taking a second cluster. The flip-flop is the
+scan flop with both outputs, so a change can take either polarity without an inverter.
+
+Every logic cell should lie within 150 um (Manhattan) of a whole cluster, each of its fourteen cells
+included, so that a new gate or register never needs a long wire. The spares are added to the routed
+layout without moving any cell, so they can take only the sites that fill cells held, and that decides
+where clusters can go. A flip-flop needs a run of 38 free sites (18.24 um). At 72% routed utilization
+such runs are few (255 in the partition, 461 in the top) and unevenly spread, so a fixed lattice of
+cluster points does not work: on a 120 um checkerboard some clusters had to stretch up to 365 um to
+find room for their flip-flops.
+
+The clusters are therefore chosen from a grid of candidate points 20 um apart. A point is a candidate
+if all fourteen cells of a cluster find free sites within 40 um of it. Logic cells are counted in bins
+of 10 um, and a cluster covers a bin if every cell of the cluster lies within 140 um of the bin's
+centre, which keeps each logic cell in the bin within 150 um of the whole cluster. The stage then takes
+the candidate that covers the most uncovered logic cells, plans its cluster again on the sites that are
+left, and repeats until no candidate covers any more. Bins that no candidate can cover are served
+first: the bin farthest from every cluster chosen so far gets a cluster of its own, with the gates near
+it and the flip-flops in the nearest free runs, as long as that brings a whole cluster at least 30 um
+nearer.
+
+A 150 um reach covers a square of 45,000 um2 turned by 45 degrees, so the partition's rows (about 0.58
+mm2 between the SRAMs) would need at least 13 clusters even if the squares tiled them exactly. Since
+candidates exist only where free runs are, the cover takes more:
+
+======== ======== ====== ===== ============== ======================= ========================
+level    clusters spares ties  logic cells    spares over logic cells largest reach
+======== ======== ====== ===== ============== ======================= ========================
+das_band 50       700    300   19,979         3.5%                    350.8 um
+das_top  34       476    204   11,713         4.1%                    146.8 um
+======== ======== ====== ===== ============== ======================= ========================
+
+Logic cells are counted as sign-off counts them (every standard cell but buffers and ties). The count
+is well above the 1% that the plan estimated, because the estimate did not allow for the reach or for
+where free sites lie. The spares take no area of their own, since they stand on sites that fill held.
+The largest reach is measured by ``make spare-reach`` (``tests/spare_reach.py``) on the final DEFs.
+The top meets the 150 um target. The partition misses it in its south-east corner, east of the south
+SRAM row, where the CORDIC packs its rows so that no free run for a flip-flop lies nearer than 241 um and 345
+um to the corner. Of the partition's logic cells 2,386 lie beyond 150 um, 2,150 of them in the column east of the south SRAM row.
+Only a layout that reserves spare sites before placement could close it, and that would lay the
+partition out anew.
+
+Spares are named ``spare_cNN_KIND`` (``spare_c07_flop1``, ``spare_c07_mux0``), their ties
+``spare_cNN_tieK`` and the tie nets ``spare_cNN_constantK``. Every input is tied by a tie cell of at most
+eight loads: D, SCD, SCE, CLK and every gate input low, RESET_B high. Outputs are open. The spare gates
+are marked do-not-touch, and the flip-flops are not, because a kept flip-flop stops the clock tree
+builder in any later stage. An unused spare flip-flop is off the clock tree and off the chains. The
+floorplan check and the scan shift run skip it (prefix, and its clock on a tie net) and count a used one
+like any register.
+
+The spare stage (``flow/common/spare.tcl``) runs on the routed database after the timing ECO. Every
+other cell stays where it is. The spares take only sites that fill cells held, away from placement
+blockages (the channels), the repeater stations of the feedthrough corridor and any Metal1 shape of a
+signal net (with 0.18 um of spacing), and SRAM halos hold no rows. Fill under the new cells is taken out
+and the gaps are filled again, and only the tie nets are routed. Each level's sign-off configuration has
+a [frozen] table whose start is the routed database before the stage (``eco.def``), so sign-off shows
+that no cell but fill moved.
+
 Clocking
 ~~~~~~~~
 

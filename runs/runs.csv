@@ -148,3 +148,5 @@ refused_bit11_mutant_old,2026-12-21,0de1a1f+mutant,das_top,bench,,,,,,,,refused_
 refused_bit11_mutant_new,2026-12-21,43026ef+mutant,das_top,bench,,,,,,,,refused_bit11.rst
 refused_bit11_band1,2026-12-21,0de1a1f+mutant,das_top,bench,,,,,,,,refused_bit11.rst
 refused_bit11,2026-12-21,43026ef,das_top,mutants,,,,,,,,refused_bit11.rst
+spare_stage_1,2026-12-21,4f05a47,das_band,spare,,,,,0,,,spare_stage_1.rst
+spare_stage_1_top,2026-12-21,4f05a47,das_top,spare,,,,,0,,,spare_stage_1.rst
