@@ -53,6 +53,30 @@ routing in the spare stage's DEF differs from ``eco.def``, counted by comparing 
 sections. The router's detailed route started from 310 (partition) and 270 (top) violations around
 the new cells and ended with none.
 
+Fewer rerouted nets
+-------------------
+
+Sign-off's power of the partition rose from 24.469 to 24.480 mW, 11 uW, against 0.18 uW of leakage in
+the spares and their ties (typical corner, the Liberty's cell leakage). Per instance, against release
+1.2's run, almost all of it is switching power on nets that the router moved around the new cells:
+4.1 uW on clock buffers alone, whose leaf and trunk nets came out slightly longer. Two more versions of
+the stage tried to move fewer wires:
+
+================================================ ======== ============== ============== ===========
+version                                          clusters nets rerouted  nets rerouted  first DRC
+                                                 band/top band           top            pass, band
+================================================ ======== ============== ============== ===========
+clear sites first, fill under wires if need be   50 / 34  206            100            310
+clear sites only (flip-flops of starved bins     57 / 38  215            96             740
+aside), ties shared by eight loads
+clear sites only, a tie for each spare cell      57 / 38  246            112            783
+================================================ ======== ============== ============== ===========
+
+Neither helped. Most moved wires come from the tie nets, whose Metal2 crosses the signal wires above
+the rows, not from wires over the spares' sites, and a tie for each cell only adds pins to reach. The
+first version stays, with fewer clusters. The excess over the spares' leakage stands as a miss in the
+README.
+
 What is left
 ------------
 
