@@ -57,20 +57,24 @@ endef
 # taken off both designs, scan_en is held low by the job, and a hardened block is a box
 # compared at its pins.
 EQCHECK_WALL := 1200
-define equivalence
-rm -rf $(BUILD)/$(1)/equiv
-mkdir -p $(BUILD)/$(1)/equiv/in
-$(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(4)) \
-    $(addprefix --blackbox ,$(5)) \
-    --findings $(BUILD)/$(1)/equiv/in/ref.findings -o $(BUILD)/$(1)/equiv/in/ref.v $(3) \
-    > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
-python3 tools/eqcheck/drop_outputs.py $(2) $(4) > $(BUILD)/$(1)/equiv/in/net.v
-cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/equiv/in/stages
+equivalence = $(call equivalence_in,$(1),$(BUILD)/$(1)/equiv,$(2),$(3),$(4),$(5),$(BUILD)/$(1)/stages)
+
+# The same in a folder of its own, with the synthesis stages of another run
+# Usage: $(call equivalence_in,TOP,folder,netlist,RTL files,outputs,blocks,stages folder)
+define equivalence_in
+rm -rf $(2)
+mkdir -p $(2)/in
+$(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) \
+    $(addprefix --blackbox ,$(6)) \
+    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) \
+    > $(2)/ref.log 2>&1 || { tail -n 30 $(2)/ref.log; exit 1; }
+python3 tools/eqcheck/drop_outputs.py $(3) $(5) > $(2)/in/net.v
+cp -r $(7) $(2)/in/stages
 sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
-    -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck/$(1).yaml > $(BUILD)/$(1)/equiv/job.yaml
-cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+    -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck/$(1).yaml > $(2)/job.yaml
+cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -n 40 eqcheck.log; exit 1; }
-tail -n 5 $(BUILD)/$(1)/equiv/eqcheck.log
+tail -n 5 $(2)/eqcheck.log
 endef
 empty :=
 space := $(empty) $(empty)
