@@ -60,6 +60,7 @@ BAND_VIEWS := $(addprefix $(BUILD)/das_band/views/das_band,.lef _slow.lib _typ.l
 TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib _fast.lib)
 
 -include flow/layout.mk
+-include flow/eco.mk
 
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
@@ -95,7 +96,7 @@ place: place-das_band place-das_top
 # Checks on every landing (the README's test command)
 ci: check
 
-check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check unit-compare
+check: bench-das_band bench-das_top bench-das_top_eco early-das_band early-das_top equiv floorplan-check unit-compare
 
 CHECK_GROUPS := lock,design,bench,coverage,mutants
 bench-das_band bench-das_top: bench-%:
@@ -116,7 +117,8 @@ equiv: $(BAND_PLACED_DB) $(BAND_SYNTH)
 equiv-top: $(BUILD)/das_top/final.v $(TOP_SYNTH)
 	$(call equivalence,das_top,$(BUILD)/das_top/final.v,$(TOP_RTL),scan_out,das_band)
 
-# Sign-off of every level, the partition first; a failing level does not stop the next.
+# Sign-off of every level, the partition first, then the ECO of release 1.3 on the top; a failing
+# level does not stop the next.
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails.
 SIGNOFF_FLAGS ?=
 signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
@@ -124,6 +126,7 @@ signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_band.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -315,3 +318,44 @@ scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 # parasitics that the sign-off command extracted, in both modes at the slow, typical and fast corners
 flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh
+
+# Release 1.3's change: sign-off of the ECO's top, and the own checks on its final netlist and DEF
+# with the base partition (flow/eco.mk builds them)
+ECO_FINAL := $(addprefix $(ECO_BUILD)/final.,def gds v)
+ECO_OWN_CHECKS := floorplan-check-eco equiv-top-eco scan-shift-eco xprop-eco flat-timing-eco latency-eco
+.PHONY: signoff-eco own-checks-eco bench-das_top_eco $(ECO_OWN_CHECKS)
+
+signoff-eco: $(ECO_FINAL) $(BAND_VIEWS)
+	status=0; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top_eco.toml || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	exit $$status
+
+own-checks-eco: $(ECO_OWN_CHECKS)
+
+bench-das_top_eco: eco-copy
+	$(SIGNOFF_RUN) signoff/das_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/das_top_eco-bench
+
+floorplan-check-eco: $(ECO_BUILD)/final.def
+	python3 tests/check_floorplan.py --level das_top --def $< \
+	    $(addprefix --lef ,$(LAYOUT_LEFS) $(BUILD)/das_band/views/das_band.lef)
+
+equiv-top-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
+	$(call equivalence_in,das_top,$(ECO_BUILD)/equiv,$(ECO_BUILD)/final.v,$(ECO_TOP_RTL),scan_out,das_band,$(ECO_BUILD)/stages)
+
+scan-shift-eco: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(ECO_BUILD)/final.v
+	CELL_MODELS=$(abspath $(SCAN_MODELS)) TOP_NETLIST=$(abspath $(ECO_BUILD)/final.v) \
+	    SCAN_BUILD=$(abspath $(BUILD)/scan_shift_eco) tests/scan_shift/run.sh
+
+xprop-eco: $(ECO_FINAL) $(BAND_FINAL)
+	NETLIST="$(abspath $(ECO_BUILD)/final.v $(BUILD)/das_band/final.v)" XPROP_BUILD=$(abspath $(BUILD)/xprop_eco) \
+	    tests/xprop/run.sh
+
+flat-timing-eco: $(BUILD)/das_band/final.v $(ECO_BUILD)/final.v
+	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) TOP_NETLIST=$(abspath $(ECO_BUILD)/final.v) \
+	    TOP_PARASITICS=$(abspath $(BUILD)/signoff/das_top_eco/parasitics) FLAT_BUILD=$(abspath $(BUILD)/flat_timing_eco) \
+	    tests/flat_timing/run.sh
+
+latency-eco: $(ECO_FINAL) $(BAND_FINAL)
+	VIEW=netlist NETLIST="$(ECO_BUILD)/final.v $(BUILD)/das_band/final.v" LATENCY_BUILD=$(abspath $(BUILD)/latency_eco) \
+	    tests/latency/run.sh

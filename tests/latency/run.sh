@@ -10,7 +10,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
 VIEW=${VIEW:-rtl}
 PROBES=$ROOT/tests/latency/$VIEW
-BUILD=$ROOT/build/latency/$VIEW
+BUILD=${LATENCY_BUILD:-$ROOT/build/latency/$VIEW}
 if [ ! -f "$PROBES/probes.svh" ]; then
   echo "latency: no probe file $PROBES/probes.svh for view $VIEW"
   exit 1

@@ -1,16 +1,17 @@
 #!/bin/sh
 # Four-state simulation of das_top: no control output of das_top or of its copies is unknown after reset.
+# NETLIST="FILE ..." (das_top and das_band) simulates those netlists in place of the RTL, into XPROP_BUILD.
 # SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make xprop).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
-BUILD=$ROOT/build/xprop
+BUILD=${XPROP_BUILD:-$ROOT/build/xprop}
 mkdir -p "$BUILD"
 cd "$ROOT"
 
-"$ROOT/tests/latency/sources.sh" rtl > "$BUILD/sources.f"
+"$ROOT/tests/latency/sources.sh" "${NETLIST:-rtl}" > "$BUILD/sources.f"
 echo "$ROOT/tests/xprop/xprop_tb.sv" >> "$BUILD/sources.f"
 
 # each reset alone, in the middle of traffic
