@@ -452,11 +452,34 @@ foreach register $eco_registers {
   set chain_net [[$next findITerm SCD] getNet]
   set output [[$inst findITerm Q] getNet]
   reconnect [$inst findITerm SCD] $chain_net
-  reconnect [$next findITerm SCD] $output
+
+  # The new register's clock branch is not its chain neighbour's, so the link passes
+  # a spare buffer beside the neighbour, which holds the scan data past the skew.
+  lassign [centre $next] nx ny
+  set buffer {}
+  set buffer_distance inf
+  foreach spare [dict get $free sg13g2_buf_2] {
+    lassign [centre $spare] bx by
+    set distance [expr {abs($bx - $nx) + abs($by - $ny)}]
+    if {$distance < $buffer_distance} {
+      set buffer_distance $distance
+      set buffer $spare
+    }
+  }
+  if {$buffer eq ""} {
+    error "no free spare buffer is left for the scan link of $name"
+  }
+  dict set free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_2] $buffer]
+  $buffer setDoNotTouch 0
+  set link [odb::dbNet_create $block ${name}_scan]
+  reconnect [$buffer findITerm A] $output
+  reconnect [$buffer findITerm X] $link
+  reconnect [$next findITerm SCD] $link
+  dict set spare_of ${name}_scan $buffer
   set chain_links [lsearch -all -inline -not -exact $chain_links $best]
   lappend chain_links [list $next $inst]
-  puts [format "ECO scan: %s joins the %s chain between %s and %s" [$inst getName] $domain \
-    [$previous getName] [$next getName]]
+  puts [format "ECO scan: %s joins the %s chain between %s and %s, through %s" [$inst getName] $domain \
+    [$previous getName] [$next getName] [$buffer getName]]
 }
 
 # Only the touched nets lose their wires
