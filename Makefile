@@ -234,64 +234,79 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := das_band das_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(level)/report.json)
+
+# The build folder and sign-off run of each level in the hand-off: the top that goes to masks is the
+# one with release 1.3's metal-only change (das_top_eco), on the base's layers
+HANDOFF_SOURCE_das_band := das_band
+HANDOFF_SOURCE_das_top := das_top_eco
+export HANDOFF_SOURCE_das_band HANDOFF_SOURCE_das_top
+HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE_$(level)))
+SIGNOFF_REPORTS := $(foreach source,$(HANDOFF_SOURCES),$(BUILD)/signoff/$(source)/report.json)
 
 # Constraints of a level in one mode, with the port delays resolved against its tree.
 # The committed SDC needs the sign-off helper and a mode variable, which an integrator lacks.
+# Usage: $(call handoff_constraints,LEVEL,MODE,build folder,views script,stage parasitics)
 define handoff_constraints
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),spare) \
-    $(call content,$(call layout_script,$(1),views) $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON))
-	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast")
+$(BUILD)/$(3)/views/$(1)_$(2).sdc: $(BUILD)/$(3)/final.odb $(call corner_spefs,$(3),$(5)) \
+    $(call content,$(4) $(LAYOUT_SDC_$(1)) $(LAYOUT_COMMON))
+	$$(call layout_run,$(3),$(4),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast" VIEW_PARASITICS=$(5))
 endef
-HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/views/$(level)_$(mode).sdc))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(HANDOFF_SOURCE_$(level))/views/$(level)_$(mode).sdc))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_band,$(mode),das_band,$(call layout_script,das_band,views),spare)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top,$(call layout_script,das_top,views),spare)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top_eco,flow/das_top/views.tcl,change)))
 
 # Usage: $(call handoff_entry,file in the hand-off,what it was written from,what it holds)
 handoff_entry = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF)/sources.tsv
 
-handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
+handoff: $(BAND_FINAL) $(ECO_FINAL) $(BAND_VIEWS) $(ECO_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist sdc $(addprefix spef/,$(HANDOFF_LEVELS)))
-	for level in $(HANDOFF_LEVELS); do \
+	for source in $(HANDOFF_SOURCES); do \
 	  for layout in final.gds final.def; do \
-	    grep -q "$$(sha256sum < $(BUILD)/$$level/$$layout | cut -d' ' -f1)" $(BUILD)/signoff/$$level/report.json \
-	      || { echo "$(BUILD)/$$level/$$layout is not the layout that sign-off read"; exit 1; }; \
+	    grep -q "$$(sha256sum < $(BUILD)/$$source/$$layout | cut -d' ' -f1)" $(BUILD)/signoff/$$source/report.json \
+	      || { echo "$(BUILD)/$$source/$$layout is not the layout that sign-off read"; exit 1; }; \
 	  done; \
 	done
 
 	cp $(BUILD)/das_band/final.gds $(HANDOFF)/gds/das_band.gds
 	$(call handoff_entry,gds/das_band.gds,$(BUILD)/das_band/final.gds,das_band with the cell and SRAM layouts)
-	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(BUILD)/das_top/final.gds -rd top=das_top \
+	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(ECO_BUILD)/final.gds -rd top=das_top \
 	    -rd blocks=das_band -rd out=$(HANDOFF)/gds/das_top.gds
-	$(call handoff_entry,gds/das_top.gds,$(BUILD)/das_top/final.gds,das_top with its own cells and SRAMs; the copies reference das_band)
+	$(call handoff_entry,gds/das_top.gds,$(ECO_BUILD)/final.gds,das_top after release 1.3's metal-only change with its own cells and SRAMs; the copies reference das_band)
 	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=assembled -rd gds="$(HANDOFF)/gds/das_top.gds $(HANDOFF)/gds/das_band.gds" \
-	    -rd top=das_top -rd blocks=das_band -rd compare=$(BUILD)/das_top/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
-	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(BUILD)/das_top/final.gds)
+	    -rd top=das_top -rd blocks=das_band -rd compare=$(ECO_BUILD)/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
+	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(ECO_BUILD)/final.gds)
 
 	for level in $(HANDOFF_LEVELS); do \
-	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/ || exit 1; \
-	  $(call handoff_entry,lef/$$level.lef,$(BUILD)/$$level/views/$$level.lef,abstract of final.odb: pins and every used layer closed); \
+	  eval "source=\$$HANDOFF_SOURCE_$$level"; \
+	  cp $(BUILD)/$$source/views/$$level.lef $(HANDOFF)/lef/ || exit 1; \
+	  $(call handoff_entry,lef/$$level.lef,$(BUILD)/$$source/views/$$level.lef,abstract of final.odb: pins and every used layer closed); \
 	  for corner in slow typ fast; do \
-	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
-	    $(call handoff_entry,lib/$${level}_$$corner.lib,$(BUILD)/$$level/views/$${level}_$$corner.lib,timing view of final.odb with the $$corner corner alone loaded and no driving cell); \
+	    cp $(BUILD)/$$source/views/$${level}_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
+	    $(call handoff_entry,lib/$${level}_$$corner.lib,$(BUILD)/$$source/views/$${level}_$$corner.lib,timing view of final.odb with the $$corner corner alone loaded and no driving cell); \
 	  done; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
-	  $(call handoff_entry,netlist/$$level.v,$(BUILD)/$$level/final.v,final netlist without fill cells); \
+	  cp $(BUILD)/$$source/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  $(call handoff_entry,netlist/$$level.v,$(BUILD)/$$source/final.v,final netlist without fill cells); \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level/ || exit 1; \
-	    $(call handoff_entry,spef/$$level/$$corner.spef,$(BUILD)/signoff/$$level/parasitics/$$corner.spef,parasitics that sign-off extracted); \
+	    cp $(BUILD)/signoff/$$source/parasitics/$$corner.spef $(HANDOFF)/spef/$$level/ || exit 1; \
+	    $(call handoff_entry,spef/$$level/$$corner.spef,$(BUILD)/signoff/$$source/parasitics/$$corner.spef,parasitics that sign-off extracted); \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
-	    cp $(BUILD)/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; \
-	    $(call handoff_entry,sdc/$${level}_$$mode.sdc,$(BUILD)/$$level/views/$${level}_$$mode.sdc,constraints/$$level.sdc in mode $$mode with every value resolved (ns and pF) on final.odb at the slow and fast corners); \
+	    cp $(BUILD)/$$source/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; \
+	    $(call handoff_entry,sdc/$${level}_$$mode.sdc,$(BUILD)/$$source/views/$${level}_$$mode.sdc,constraints/$$level.sdc in mode $$mode with every value resolved (ns and pF) on final.odb at the slow and fast corners); \
 	  done; \
 	done
 
 	{ printf 'Iowa-DAS hand-off views, written by make handoff at commit %s%s\n' "$$(git rev-parse --short HEAD)" \
 	    "$$(git diff --quiet HEAD -- . || echo ', with local changes')"; \
 	  for level in $(HANDOFF_LEVELS); do \
-	    printf '%s: SIGNOFF %s\n' $$level "$$(grep -o -m1 '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$level/report.json | cut -d'"' -f4)"; \
+	    eval "source=\$$HANDOFF_SOURCE_$$level"; \
+	    printf '%s (%s): SIGNOFF %s\n' $$level $$source "$$(grep -o -m1 '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$source/report.json | cut -d'"' -f4)"; \
 	  done; \
+	  printf 'Masks: gds/das_band.gds, and gds/das_top.gds, whose base layers are those of release 1.3 base top\n'; \
+	  printf '(%s) and whose metal and via layers but %s carry the change\n' $(BUILD)/das_top/final.gds \
+	    "$$(sed -n '/^layers/s/[^"]*"\([^"]*\)"/\1 /gp' signoff/das_top_eco.toml)"; \
 	  echo; \
 	  while IFS='	' read -r file source content; do \
 	    printf '%s  sha256 %s\n    %s\n    from %s\n' "$$file" "$$(sha256sum < $(HANDOFF)/$$file | cut -c1-16)" "$$content" "$$source"; \
@@ -300,7 +315,7 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 	  test $$listed -eq $$found || { echo "$$found files in $(HANDOFF), $$listed in its manifest"; exit 1; }
 	rm $(HANDOFF)/sources.tsv
 	mv $(HANDOFF)/MANIFEST.part $(HANDOFF)/MANIFEST
-	@echo "$(HANDOFF): $$(grep -c '  sha256 ' $(HANDOFF)/MANIFEST) files; $$(sed -n 2,3p $(HANDOFF)/MANIFEST | tr '\n' ' ')"
+	@echo "$(HANDOFF): $$(grep -c '  sha256 ' $(HANDOFF)/MANIFEST) files; $$(sed -n 2,4p $(HANDOFF)/MANIFEST | tr '\n' ' ')"
 
 # Scan shift through every chain of both final netlists. The cells are simulated by
 # models written from the slow Liberty, without delays.
@@ -321,7 +336,6 @@ flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 
 # Release 1.3's change: sign-off of the ECO's top, and the own checks on its final netlist and DEF
 # with the base partition (flow/eco.mk builds them)
-ECO_FINAL := $(addprefix $(ECO_BUILD)/final.,def gds v)
 ECO_OWN_CHECKS := floorplan-check-eco equiv-top-eco scan-shift-eco xprop-eco flat-timing-eco latency-eco
 .PHONY: signoff-eco own-checks-eco bench-das_top_eco $(ECO_OWN_CHECKS)
 

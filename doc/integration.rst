@@ -291,6 +291,47 @@ A full load therefore takes 2116 shift cycles. The lengths come from the floorpl
 shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
 every chain of the final netlists.
 
+Spare cells and later changes
+-----------------------------
+
+Both levels carry spare cells for changes in metal and vias alone (specification, section Spare cells).
+Every spare is named ``spare_cNN_KIND`` and its ties ``spare_cNN_tieK``. A cluster holds two
+``sg13g2_sdfrbp_1``, two each of ``mux2_1``, ``nand2_1``, ``nor2_1`` and ``inv_1``, and one each of
+``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``buf_2``, with every input tied low but the flip-flops'
+``RESET_B``, which is tied high.
+
+========== ======== ============= =============================================================
+level      clusters spare cells   largest distance from a logic cell to a whole cluster
+========== ======== ============= =============================================================
+das_band   50       700           350.8 um (the south-east corner, east of the south SRAM row;
+                                  2,386 logic cells lie beyond 150 um)
+das_top    34       476           146.8 um
+========== ======== ============= =============================================================
+
+``make spare-reach`` gives the clusters, the unused spares by kind and the reach of each level from its
+final DEF. In the partition's south-east corner a change that needs a new register must run a longer
+wire, about 350 um.
+
+A later change is made like this:
+
+1. The change's RTL and test edits are written as patches in ``eco/``, against the frozen sources. The
+   frozen design's files are never edited, so ``make`` still rebuilds the base.
+2. ``make eco-patch`` applies the patches to a copy of the sources (``build/eco/src``), synthesizes the
+   copy's top as the reference, and derives the patch (``flow/das_top/eco_patch.py``). The patch is the
+   least logic on the base's existing nets that makes the base equal to the reference: new registers
+   with their load enables, and gates where existing nets take a new function. It is proved equal to
+   the changed RTL before any layout.
+3. ``make layout-das_top_eco`` runs the ECO stage (``flow/das_top/eco_change.tcl``) on the top's final
+   database. It builds the patch from the nearest free spares, hangs each new register on the branch of
+   its own clock gate or port, reset and scan enable, joins it to a chain of its own clock domain, and
+   routes only the nets that it touched.
+4. ``make signoff-eco`` signs off ``das_top_eco`` with the same limits as ``das_top`` and a [frozen]
+   table that allows no cell to be added, removed or moved and keeps the layers that the ECO must not
+   change, then runs the own checks on the ECO's netlist and DEF.
+
+A change inside the partition takes the same steps with the partition's database, a stage and a
+sign-off configuration of its own.
+
 Views
 -----
 

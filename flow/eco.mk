@@ -62,4 +62,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call content,flow/common/gds.py
 	        $(foreach macro,$(SRAM_MACROS_das_top),$(LAYOUT_SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS_das_top)" \
 	    -rd out=$@ > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 
-layout-das_top_eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
+ECO_FINAL := $(addprefix $(ECO_BUILD)/final.,def gds v)
+
+# Views of the changed top for the hand-off, each written in a session of its own
+ECO_VIEWS := $(addprefix $(ECO_BUILD)/views/das_top,.lef _slow.lib _typ.lib _fast.lib)
+$(ECO_BUILD)/views/das_top.lef: $(ECO_BUILD)/final.odb $(call content,flow/das_top/views.tcl $(LAYOUT_COMMON))
+	$(call layout_run,das_top_eco,flow/das_top/views.tcl,views_abstract,VIEW=abstract CORNERS=slow VIEW_PARASITICS=change)
+$(ECO_BUILD)/views/das_top_%.lib: $(ECO_BUILD)/final.odb $(call corner_spefs,das_top_eco,change) \
+    $(call content,flow/das_top/views.tcl $(LAYOUT_COMMON)) $(BUILD)/das_band/views/das_band_%.lib
+	$(call layout_run,das_top_eco,flow/das_top/views.tcl,views_$*,VIEW=timing CORNERS=$* TIMING_VIEW=1 VIEW_PARASITICS=change)
+
+layout-das_top_eco: $(ECO_FINAL) $(ECO_VIEWS)

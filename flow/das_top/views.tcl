@@ -5,12 +5,15 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 
 # The final database with the spare stage's parasitics, or another stage's
-# database with its own (VIEW_SOURCE)
+# database with its own (VIEW_SOURCE), or other parasitics (VIEW_PARASITICS)
 set source final
 set parasitics spare
 if {[info exists ::env(VIEW_SOURCE)]} {
   set source $::env(VIEW_SOURCE)
   set parasitics $::env(VIEW_SOURCE)
+}
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  set parasitics $::env(VIEW_PARASITICS)
 }
 set view_dir $results/views
 if {[info exists ::env(VIEW_DIR)]} {
