@@ -150,3 +150,5 @@ refused_bit11_band1,2026-12-21,0de1a1f+mutant,das_top,bench,,,,,,,,refused_bit11
 refused_bit11,2026-12-21,43026ef,das_top,mutants,,,,,,,,refused_bit11.rst
 spare_stage_1,2026-12-21,4f05a47,das_band,spare,,,,,0,,,spare_stage_1.rst
 spare_stage_1_top,2026-12-21,4f05a47,das_top,spare,,,,,0,,,spare_stage_1.rst
+release_6,2026-12-21,8c44f1a,das_band,signoff,0.055,0,0.069,0,0,430757,,release_6.rst
+release_6_top,2026-12-21,8c44f1a,das_top,signoff,1.296,0,0.085,0,0,322729,,release_6.rst

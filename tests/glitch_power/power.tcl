@@ -66,6 +66,10 @@ foreach flop $flops {
   set clock -
   set clock_net -
   foreach pin [get_pins -of_objects $flop] {
+    # an unused spare's outputs are open
+    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+      continue
+    }
     if {[get_property $pin is_clock]} {
       set names {}
       foreach found [get_property $pin clocks] {
