@@ -110,6 +110,40 @@ streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in t
 When ``out_valid`` is 0 the other stream outputs are 0. The order of words of different bands
 is free within the slot rule, so a checker should compare each band's words in order on their own.
 
+Live words only
+~~~~~~~~~~~~~~~
+
+CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps results that are not live out of the stream. A word is
+live when its result's ``dok`` and ``xok`` are both 1, which the stream shows as ``out_phase[16]``. While
+``LIVE_ONLY`` is in force, a word whose live bit is 0 is not sent: in the clock in which it would have
+left, ``out_valid`` is 0 and ``out_phase``, ``out_bin`` and ``out_band`` are 0. A live word leaves in the
+same clock as it would with ``LIVE_ONLY`` = 0, so the words that remain keep their timing and order, and
+the stream then carries fewer than one word a clock. Nothing else depends on the bit: the continuity
+loop, the references, the strobes and the bands run exactly as they would without it.
+
+Like every top register, the bit takes effect only through a commit, and it is applied with the rest of
+its set. The top applies an accepted set in the clock in which the running shot ends (or, when no shot
+runs, once the clears are done), and the active set loads at the next rising edge of ``clk``. With
+``RUN`` = 1 in the set, that is the edge at which the first shot of the new set starts, and
+``launch_strobe[0]`` rises one clock later. The stream's output registers load from the active set from
+the edge after that, so the first word judged by a new ``LIVE_ONLY`` value is the one that leaves in the
+clock in which ``launch_strobe[0]`` rises for the set's first shot. Setting and clearing act the same
+way: a set with ``LIVE_ONLY`` = 0 lets every word through from that clock on. A refused set changes
+nothing. A commit that the ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
+
+The bit reads back at CONTROL bit 1 as written into the ring node, whether or not a commit has carried
+it yet.
+
+==================== ====================================================================================
+event                ``LIVE_ONLY``
+==================== ====================================================================================
+``rst_n`` alone      The active set returns to its reset value, so ``LIVE_ONLY`` is out of force from the
+                     assertion. The ring node keeps the written value, and the core's own request after
+                     the release brings it back into force with the first set that the core applies.
+``ring_rst_n`` alone The ring node's bit returns to 0 and reads 0. The core keeps the bit in force as
+                     committed until the next accepted commit.
+==================== ====================================================================================
+
 Ring
 ----
 
@@ -166,7 +200,7 @@ addr   name          bits  type  reset      function
 0x02   OFFSET2       16    RW    24         band 2 launch offset in clocks
 0x03   OFFSET3       16    RW    36         band 3 launch offset in clocks
 0x04   STROBE_WIDTH  8     RW    8          strobe width in clocks
-0x05   CONTROL       1     RW    0          bit 0: RUN
+0x05   CONTROL       2     RW    0          bit 0: RUN, bit 1: LIVE_ONLY
 0x06   STATUS        4     RO    0          bit 0: REFUSED, bit 1: clears done,
                                             bit 2: running, bit 3: commit busy
 0x10+k RANGE_ZERO_k  16    RO    0          shadow of band k's RANGE_ZERO
@@ -212,6 +246,10 @@ top: new ``W[k]`` and band k's last old results   the new value is taken at the 
 U store: two bands on one bin                     results of one bin reach the top at least 12 clocks apart in band order, so
                                                   each update reads the one before it
 stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped
+stream: a word of live = 0 with ``LIVE_ONLY`` in   dropped in the clock in which it would have left, with every stream
+force                                             output 0; a live word in the same or the next slot leaves as before
+ring: COMMIT with ``LIVE_ONLY`` and ``ring_rst_n`` as any commit: dropped whole or taken whole, so the bit in force is
+                                                  either the old or the new value, never torn from its set
 ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
 ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
                                                   passed before the reset, never taken torn
