@@ -44,6 +44,8 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(BUILD)/das_top/final.v $(call con
 LAYOUT_SDC_das_top_eco := $(TOP_SDC)
 SRAM_MACROS_das_top_eco := $(SRAM_MACROS_das_top)
 BLOCK_VIEWS_das_top_eco := $(BUILD)/das_band/views
+# The ECO has no floorplan of its own: this only gives extraction and pictures the partition's abstract
+FLOORPLAN_INPUTS_das_top_eco := $(BUILD)/das_band/views/das_band.lef
 ECO_ROUTE_TOP := Metal4
 $(ECO_BUILD)/change.odb: $(BUILD)/das_top/final.odb $(ECO_BUILD)/patch.tcl $(call content,flow/das_top/eco_change.tcl $(LAYOUT_COMMON))
 	$(call layout_run,das_top_eco,flow/das_top/eco_change.tcl,change,ECO_BASE=$(BUILD)/das_top/final.odb \
