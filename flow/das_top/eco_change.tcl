@@ -482,6 +482,72 @@ foreach register $eco_registers {
     [$previous getName] [$next getName] [$buffer getName]]
 }
 
+# Fanout
+# A gate that takes over the loads of a buffered net can drive more than the
+# Liberty's limit of 8. It keeps the seven nearest loads and passes the others to
+# spare buffers placed among them, seven a buffer.
+proc take_buffer {x y} {
+  set best {}
+  set best_distance inf
+  foreach spare [dict get $::free sg13g2_buf_2] {
+    lassign [centre $spare] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $spare
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare buffer is left"
+  }
+  dict set ::free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $::free sg13g2_buf_2] $best]
+  $best setDoNotTouch 0
+  return $best
+}
+
+set split 0
+dict for {name inst} $spare_of {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [centre $inst] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lassign [centre [$iterm getInst]] lx ly
+        lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads 7 end]
+    for {set first 0} {$first < [llength $far]} {incr first 7} {
+      set group [lrange $far $first [expr {$first + 6}]]
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        lassign [centre [[lindex $entry 1] getInst]] lx ly
+        incr sx $lx
+        incr sy $ly
+      }
+      set buffer [take_buffer [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      set branch [odb::dbNet_create $block ${name}_fanout$first]
+      reconnect [$buffer findITerm A] $net
+      reconnect [$buffer findITerm X] $branch
+      foreach entry $group {
+        reconnect [lindex $entry 1] $branch
+      }
+      dict set spare_of ${name}_fanout$first $buffer
+      incr split
+    }
+    puts "ECO fanout: [$inst getName] keeps 7 of [llength $loads] loads, the others through spare buffers"
+  }
+}
+
 # Only the touched nets lose their wires
 set rerouted 0
 dict for {name net} $touched {
