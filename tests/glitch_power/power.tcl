@@ -67,7 +67,7 @@ foreach flop $flops {
   set clock_net -
   foreach pin [get_pins -of_objects $flop] {
     # an unused spare's outputs are open
-    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    if {[get_nets -quiet -of_objects $pin] in {{} NULL}} {
       continue
     }
     if {[get_property $pin is_clock]} {
