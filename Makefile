@@ -336,8 +336,9 @@ flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 
 # Release 1.3's change: sign-off of the ECO's top, and the own checks on its final netlist and DEF
 # with the base partition (flow/eco.mk builds them)
-ECO_OWN_CHECKS := floorplan-check-eco equiv-top-eco scan-shift-eco xprop-eco flat-timing-eco latency-eco
-.PHONY: signoff-eco own-checks-eco bench-das_top_eco $(ECO_OWN_CHECKS)
+ECO_OWN_CHECKS := floorplan-check-eco equiv-top-eco scan-shift-eco xprop-eco flat-timing-eco latency-eco \
+    compare-release-eco-netlist
+.PHONY: signoff-eco own-checks-eco bench-das_top_eco compare-release-eco $(ECO_OWN_CHECKS)
 
 signoff-eco: $(ECO_FINAL) $(BAND_VIEWS)
 	status=0; \
@@ -351,7 +352,7 @@ bench-das_top_eco: eco-copy
 	$(SIGNOFF_RUN) signoff/das_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/das_top_eco-bench
 
 floorplan-check-eco: $(ECO_BUILD)/final.def
-	python3 tests/check_floorplan.py --level das_top --def $< \
+	python3 tests/check_floorplan.py --level das_top --def $< --floorplan-def $(BUILD)/das_top/floorplan.def \
 	    $(addprefix --lef ,$(LAYOUT_LEFS) $(BUILD)/das_band/views/das_band.lef)
 
 equiv-top-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
@@ -369,6 +370,19 @@ flat-timing-eco: $(BUILD)/das_band/final.v $(ECO_BUILD)/final.v
 	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) TOP_NETLIST=$(abspath $(ECO_BUILD)/final.v) \
 	    TOP_PARASITICS=$(abspath $(BUILD)/signoff/das_top_eco/parasitics) FLAT_BUILD=$(abspath $(BUILD)/flat_timing_eco) \
 	    tests/flat_timing/run.sh
+
+# Every output of das_top and of its four copies, clock by clock, against release 1.2's RTL, with the
+# bench and cases of the patched copy on both sides (build/compare_release_eco). Only the change's own
+# differences, predicted from release 1.2's outputs, may appear. INVERTED_LIVE=1 (the word-valid gate
+# takes the live bit inverted) or UNGATED_LIVE=1 (the active LIVE_ONLY register on the ungated clock)
+# puts a bad copy of the change under test, which must fail.
+ECO_COMPARE := COMPARE_BUILD=$(BUILD)/compare_release_eco COMPARE_BENCH=$(ECO_SRC) COMPARE_CHANGE=live_only
+compare-release-eco: eco-copy
+	$(ECO_COMPARE) COMPARE_RTL=$(ECO_SRC)/rtl tests/compare_release/run.sh
+
+# The same with the ECO's final netlist of the top and the partition's
+compare-release-eco-netlist: eco-copy $(ECO_FINAL) $(BAND_FINAL)
+	$(ECO_COMPARE) NETLIST="$(ECO_BUILD)/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
 
 latency-eco: $(ECO_FINAL) $(BAND_FINAL)
 	VIEW=netlist NETLIST="$(ECO_BUILD)/final.v $(BUILD)/das_band/final.v" LATENCY_BUILD=$(abspath $(BUILD)/latency_eco) \

@@ -236,3 +236,45 @@ The reviewer found no failing case in the timing of the clock-gate enables, in s
 with a configuration capture behind a gate, in scan shift with gated registers, or in the drop at the
 planned power. The 5 mW by which sign-off's registers exceed the project's power session lay in their
 clock pins, where gating acts, and run ``clock_pins_1`` later traced it to sign-off's power session.
+
+Review of release 1.3's metal-only change
+-----------------------------------------
+
+The plan for release 1.3, which gives both levels spare cells and then makes one change in the top in
+metal and vias alone, was reviewed by a reviewer who had no part in it and read the requirements, the
+whole plan, and the project's RTL, specification, flow, own checks and release records of 1.2, with
+sign-off's help on frozen designs, locks and ECOs. Each finding was checked against the RTL, test and
+script lines that it cites before the plan was changed.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+E1   With the stream's other outputs 0 while a word is dropped,   high     The patch is the least logic on the base's existing  sign-off's equiv of ``das_top_eco``
+     all 31 output registers of ``top_stream`` change their next           nets, derived by script from the two netlists and    against the resynthesized copy,
+     state, and ``ring_out`` changes through the CONTROL                   proved equal to the changed RTL before layout,       ``make eco-patch`` (the patched
+     read-back. Copying each changed register's cone from the              built from spares alone, with nothing swept. The     netlist proved equal to the changed
+     resynthesized netlist takes about 230 cells, against about            base has no single word-valid net, so the patch      RTL), and the frozen goals of no
+     117 spares in the top, and sweeping the old cones removes             gates six stream nets and one read-back net.         cell added, removed or moved
+     base cells.
+E2   Two new flip-flops are on ``ring_clk``, but the nearest      high     Each new flip-flop joins a chain of its own clock    ``make scan-shift-eco`` and ``make
+     chain to them can be a ``clk`` chain. A new flip-flop left            domain, with its scan enable on ``scan_en``'s tree.  floorplan-check-eco`` on the ECO's
+     with its scan enable on the spare's tie, or a next flop's             The scan shift run and the floorplan check's chain   final netlist and DEF
+     scan input never moved to it, passes equivalence, the                 rules run on the ECO's final netlist and DEF.
+     release comparison and sign-off, because the own scan
+     checks run on the base.
+E3   The floorplan check counts every scan flop as one that must  medium   Spares carry one prefix. The own checks skip an      both checks on the base, each seen
+     be on a chain, and the scan shift bench expects every scan            unused spare (clock on a tie net) and count a used   to fail on an unchained functional
+     cell on a chain, so some 30 unchained spare flip-flops a              one like any register. Only the spare gates are      flip-flop (run ``spare_checks``)
+     level fail both. A spare flip-flop kept from optimization             kept from optimization.
+     before the tree stops the tree builder.
+E4   Adding spares after global placement redoes placement, the   medium   Spares go into free sites after routing, with        both levels' [frozen] tables (run
+     tree and routing at both levels, and the worst copy's                 every other cell held and only their ties routed.    ``release_6``), and power and timing
+     power margin (0.38 mW) is below the 0.5 mW that layouts of            A [frozen] table in each level's configuration       beside release 1.2's (runs
+     the same logic differ by, so the base could fail on noise.            shows that no functional cell moved.                 ``release_6`` and ``power_base_1``)
+E5   ``capture`` in the commit crossing has no reset, so wiring   medium   Each new flip-flop gets its clock branch, reset or   sign-off's equiv of ``das_top_eco``;
+     every new flip-flop to its domain's reset fails equivalence.          none, and enable exactly as the reference has them.  the patch ties the capture's reset
+E6   The bench run ``registers`` writes CONTROL with bit 1 set,   low      The comparison with release 1.2 allows only the      the comparison with release 1.2 on
+     so after the change its read-back differs from 1.2's, and a           differences that the change defines, predicts them   all bench runs, seen to fail on a
+     plain comparison with ``LIVE_ONLY`` = 0 fails on a correct            from 1.2's outputs and checks them exactly.          wrong ECO (run ``live_only_bench_1``)
+     ECO.
+==== ============================================================ ======== ==================================================== ====================================

@@ -25,9 +25,12 @@ $(ECO_STAMP): FORCE
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv $(BUILD)/eco/src.new.sha256 $@; \
 	fi
 
-# The changed top, synthesized as the base's top was: the ECO's reference
+# The changed top, synthesized as the base's top was: the ECO's reference. It follows the content
+# of the copy's RTL, so that a change of the copy's tests alone leaves it as it is.
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-$(ECO_BUILD)/synth.v: $(ECO_STAMP) $(call content,$(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+$(ECO_TOP_RTL): $(ECO_STAMP)
+	@test -f $@
+$(ECO_BUILD)/synth.v: $(call content,$(ECO_TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,das_top,$(@D),$(ECO_TOP_RTL),blackbox=das_band)
 
 # The patch: the smallest logic on the base's nets that makes the base equal to the reference,
