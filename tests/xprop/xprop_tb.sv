@@ -28,6 +28,10 @@ module xprop_tb;
     return mask;
   endfunction
 
+  // In a netlist the chains end on registers, some of them without reset, so the scan outputs
+  // are left out there. They carry nothing in functional use, and the scan shift run tests them.
+  bit scan_outputs = !$test$plusargs("netlist");
+
   task automatic check(string name, logic [143:0] value, logic [143:0] mask);
     if ($isunknown(value & mask)) report(name, value, mask);
   endtask
@@ -39,7 +43,7 @@ module xprop_tb;
     check(`"u_band``k``.lch_w`", bench.dut.u_band``k``.lch_w, 4'hF); \
     check(`"u_band``k``.ref_w`", bench.dut.u_band``k``.ref_w, reference_control(4)); \
     check(`"u_band``k``.res_e`", bench.dut.u_band``k``.res_e, result_control(4)); \
-    check(`"u_band``k``.scan_e`", bench.dut.u_band``k``.scan_e, 8'hFF); \
+    if (scan_outputs) check(`"u_band``k``.scan_e`", bench.dut.u_band``k``.scan_e, 8'hFF); \
     check(`"u_band``k``.scanft_w`", bench.dut.u_band``k``.scanft_w, 8'hFF); \
     if (bench.dut.u_band``k``.res_e[35] === 1'b1) check(`"u_band``k``.res_e lane 0 data`", bench.dut.u_band``k``.res_e, 36'hF_FFFF_FFFF); \
     if (bench.dut.u_band``k``.ref_w[17] === 1'b1) check(`"u_band``k``.ref_w lane 0 data`", bench.dut.u_band``k``.ref_w, 18'h3_FFFF);
@@ -54,7 +58,7 @@ module xprop_tb;
       samples++;
       check("launch_strobe", bench.launch_strobe, 4'hF);
       check("out_valid", bench.out_valid, 1'b1);
-      check("scan_out", bench.scan_out, 8'hFF);
+      if (scan_outputs) check("scan_out", bench.scan_out, 8'hFF);
       if (bench.out_valid === 1'b1) check("out_phase, out_bin, out_band", {bench.out_phase, bench.out_bin, bench.out_band}, 30'h3FFF_FFFF);
       `CHECK_BAND(0)
       `CHECK_BAND(1)
