@@ -64,18 +64,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=rst",
-      "+test=ring_rst",
-      "+test=min_stagger",
-      "+test=refused",
-      "+test=bins1000",
-      "+test=bins2048",
-      "+test=period8624",
-      "+test=switches",
-      "+test=drift",
-      "+test=disabled",
-      "+test=registers"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=rst +cases=build/eco/src/tests/cases",
+      "+test=ring_rst +cases=build/eco/src/tests/cases",
+      "+test=min_stagger +cases=build/eco/src/tests/cases",
+      "+test=refused +cases=build/eco/src/tests/cases",
+      "+test=bins1000 +cases=build/eco/src/tests/cases",
+      "+test=switches +cases=build/eco/src/tests/cases",
+      "+test=drift +cases=build/eco/src/tests/cases",
+      "+test=disabled +cases=build/eco/src/tests/cases",
+      "+test=registers +cases=build/eco/src/tests/cases",
+      "+test=live_only +cases=build/eco/src/tests/cases",
+      "+test=live_rst +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
