@@ -6,6 +6,12 @@
 # puts a bad copy of that RTL under test, in build/compare_release/bad, which must fail.
 # NETLIST="FILE ..." puts the assembled netlists of das_top and das_band under test in place of the RTL
 # (make compare-release-netlist), into build/compare_release/netlist.
+# COMPARE_BENCH=DIR runs the bench and cases of another source tree on both sides (the ECO's copy), and
+# COMPARE_BUILD=DIR writes there instead of build/compare_release.
+# COMPARE_CHANGE=live_only allows exactly the differences of release 1.3's change, predicted from the
+# release's outputs (make compare-release-eco). INVERTED_LIVE=1 (the word-valid gate takes the live bit
+# inverted) or UNGATED_LIVE=1 (the active LIVE_ONLY register on the ungated clock) puts a bad copy of the
+# change's RTL under test, which must fail.
 # SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,18 +19,37 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
 RELEASE=${COMPARE_RELEASE:-6aad8a1}
-BUILD=$ROOT/build/compare_release
+mkdir -p "${COMPARE_BUILD:-$ROOT/build/compare_release}"
+BUILD=$(cd "${COMPARE_BUILD:-$ROOT/build/compare_release}" && pwd)
+BENCH=$(cd "${COMPARE_BENCH:-$ROOT}" && pwd)
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
 NETLIST=${NETLIST:-}
-IGNORE=
+CHANGE=${COMPARE_CHANGE:-}
+BAD=
+for flag in LATE_CORDIC LATE_GATE INVERTED_LIVE UNGATED_LIVE; do
+  eval "value=\${$flag:-0}"
+  if [ "$value" = 1 ]; then
+    BAD="$BAD $flag"
+  fi
+done
+OPTIONS=
+case $CHANGE in
+  '') ;;
+  live_only) OPTIONS="--change live_only" ;;
+  *) echo "compare-release: no change $CHANGE"; exit 1 ;;
+esac
+if [ ! -s "$BENCH/tb/das_top_tb.sv" ] || [ ! -d "$BENCH/tests/cases" ]; then
+  echo "compare-release: no bench and cases in $BENCH"
+  exit 1
+fi
 if [ -n "$NETLIST" ]; then
   BUILD=$BUILD/netlist
   UNDER_TEST=$NETLIST
   # The layout flow stitches the ends of the scan chains to each copy's scan_e and to the top's scan_out,
   # which the RTL ties low, so both are left out
-  IGNORE="--ignore scan_e --ignore scan_out"
-  if [ "${LATE_CORDIC:-0}" = 1 ] || [ "${LATE_GATE:-0}" = 1 ]; then
-    echo "compare-release: LATE_CORDIC and LATE_GATE apply to RTL, not to NETLIST"
+  OPTIONS="$OPTIONS --ignore scan_e --ignore scan_out"
+  if [ -n "$BAD" ]; then
+    echo "compare-release:$BAD apply to RTL, not to NETLIST"
     exit 1
   fi
   for file in $NETLIST; do
@@ -42,12 +67,31 @@ rm -rf "$BUILD/release"
 mkdir -p "$BUILD/release"
 git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
 
-# Bad inputs
-if [ "${LATE_CORDIC:-0}" = 1 ] || [ "${LATE_GATE:-0}" = 1 ]; then
-  rm -rf "$BUILD/bad"
-  mkdir -p "$BUILD/bad"
-  cp -r "$UNDER_TEST" "$BUILD/bad/rtl"
-  UNDER_TEST=$BUILD/bad/rtl
+# The bench, its cases and the RTL or netlists under test are copied first, because make replaces the
+# ECO's source copy whenever the sources change, which may happen while the runs go on
+SOURCE=$UNDER_TEST
+rm -rf "$BUILD/bench" "$BUILD/test" "$BUILD/bad"
+mkdir -p "$BUILD/bench/tb" "$BUILD/bench/tests"
+cp "$BENCH/tb/das_top_tb.sv" "$BUILD/bench/tb/"
+cp -r "$BENCH/tests/cases" "$BUILD/bench/tests/"
+if [ -n "$NETLIST" ]; then
+  mkdir -p "$BUILD/test"
+  copies=
+  number=0
+  for file in $NETLIST; do
+    number=$((number + 1))
+    cp "$file" "$BUILD/test/$number.$(basename "$file")"
+    copies="$copies $BUILD/test/$number.$(basename "$file")"
+  done
+  NETLIST=${copies# }
+else
+  copy=$BUILD/test
+  if [ -n "$BAD" ]; then
+    copy=$BUILD/bad
+  fi
+  mkdir -p "$copy"
+  cp -r "$UNDER_TEST" "$copy/rtl"
+  UNDER_TEST=$copy/rtl
 fi
 
 # A copy whose CORDIC outputs pass one more register. The copy's own unit is renamed and wrapped, so
@@ -133,6 +177,31 @@ endmodule
 EOF
 fi
 
+# A copy of the change whose word-valid gate drops the live words instead of the others
+if [ "${INVERTED_LIVE:-0}" = 1 ]; then
+  sed -i 's/& (word_live | ~live_only);/\& (~word_live | ~live_only);/' "$UNDER_TEST/das_top/top_stream.sv"
+  grep -q '(~word_live | ~live_only);' "$UNDER_TEST/das_top/top_stream.sv" \
+    || { echo "compare-release: no LIVE_ONLY gate in $UNDER_TEST/das_top/top_stream.sv"; exit 1; }
+fi
+
+# A copy whose active LIVE_ONLY register hangs on the ungated clock instead of the apply's gated branch,
+# so that it follows the staged set from the take on
+if [ "${UNGATED_LIVE:-0}" = 1 ]; then
+  file=$UNDER_TEST/das_top/top_front.sv
+  count=$(grep -c -E "^ +live_only <= (1'b0|staged_live_only);" "$file" || true)
+  [ "$count" = 2 ] || { echo "compare-release: no active LIVE_ONLY register in $file"; exit 1; }
+  sed -i -E "/^ +live_only <= (1'b0|staged_live_only);/d" "$file"
+  sed -i 's/^endmodule/  always_ff @(posedge clk or negedge rst_n) begin\
+    if (!rst_n) begin\
+      live_only <= 1'"'"'b0;\
+    end else begin\
+      live_only <= staged_live_only;\
+    end\
+  end\
+\
+endmodule/' "$file"
+fi
+
 # Argument files: packages first, then every other source of the folder, the kit's models, the bench
 # and the probe
 sources() {
@@ -143,12 +212,13 @@ sources() {
       *) files="$files $file" ;;
     esac
   done
-  "$ROOT/tests/latency/sources.sh" "$files"
+  "$ROOT/tests/latency/sources.sh" "$files" | sed "s|^$ROOT/tb/das_top_tb.sv\$|$BUILD/bench/tb/das_top_tb.sv|"
   echo "$ROOT/tests/compare_release/compare_probe.sv"
 }
 sources "$BUILD/release/rtl" > "$BUILD/release.f"
 if [ -n "$NETLIST" ]; then
-  "$ROOT/tests/latency/sources.sh" "$NETLIST" > "$BUILD/test.f"
+  "$ROOT/tests/latency/sources.sh" "$NETLIST" | sed "s|^$ROOT/tb/das_top_tb.sv\$|$BUILD/bench/tb/das_top_tb.sv|" \
+    > "$BUILD/test.f"
   echo "$ROOT/tests/compare_release/compare_probe.sv" >> "$BUILD/test.f"
 else
   sources "$UNDER_TEST" > "$BUILD/test.f"
@@ -204,7 +274,7 @@ simulate() {
     echo "no outputs from the $label in $outputs"
     return 1
   fi
-  columns=$(awk '$1 != "ports" { exit } { for (i = 3; i <= NF; i++) if ($i != "clock" && $i != "copy") \
+  columns=$(awk '$1 != "ports" { exit } $2 != "bench" { for (i = 3; i <= NF; i++) if ($i != "clock" && $i != "copy") \
             print ($2 == "band" ? "das_band" : "das_top"), $i }' "$outputs" | sort)
   if [ "$columns" != "$(cat "$BUILD/$side.ports")" ]; then
     mismatch=$(echo "$columns" | diff - "$BUILD/$side.ports" \
@@ -214,15 +284,20 @@ simulate() {
   fi
 }
 
-# Every run of both design files' bench lists
-RUNS=${COMPARE_RUNS:-"workload switches limits rst ring_rst registers refused min_stagger bins1000 bins2048 \
-period8624 drift disabled"}
-echo "compare-release: $UNDER_TEST against release $RELEASE"
+# Every run of both design files' bench lists, and the change's own
+RUNS="workload switches limits rst ring_rst registers refused min_stagger bins1000 bins2048 period8624 drift disabled"
+if [ "$CHANGE" = live_only ]; then
+  RUNS="$RUNS live_only live_rst"
+fi
+RUNS=${COMPARE_RUNS:-$RUNS}
+echo "compare-release: $SOURCE against release $RELEASE${CHANGE:+ with the change $CHANGE}"
+[ "$BENCH" = "$ROOT" ] || echo "compare-release: the bench and cases of $BENCH on both sides"
+cd "$BUILD/bench"
 status=0
 for test in $RUNS; do
   rm -f "$BUILD/$test".*
   if message=$(simulate release "$test") && message=$(simulate test "$test") \
-     && message=$(python3 "$ROOT/tests/compare_release/compare.py" $IGNORE \
+     && message=$(python3 "$ROOT/tests/compare_release/compare.py" $OPTIONS \
                   "$BUILD/$test.release.txt" "$BUILD/$test.test.txt" 2>&1); then
     verdict=PASS
   else
