@@ -152,3 +152,6 @@ spare_stage_1,2026-12-21,4f05a47,das_band,spare,,,,,0,,,spare_stage_1.rst
 spare_stage_1_top,2026-12-21,4f05a47,das_top,spare,,,,,0,,,spare_stage_1.rst
 release_6,2026-12-21,8c44f1a,das_band,signoff,0.055,0,0.069,0,0,430757,,release_6.rst
 release_6_top,2026-12-21,8c44f1a,das_top,signoff,1.296,0,0.085,0,0,322729,,release_6.rst
+das_top_eco_bench_1,2026-12-21,925a2f1+eco,das_top_eco,bench,,,,,,,,live_only_bench_1.rst
+compare_release_eco_1,2026-12-21,925a2f1+eco,das_band+das_top_eco,compare,,,,,,,,live_only_bench_1.rst
+compare_release_eco_netlist_1,2026-12-21,925a2f1+eco,das_band+das_top_eco,compare,,,,,,,,live_only_bench_1.rst
