@@ -84,6 +84,10 @@ foreach flop $flops {
       set net [get_full_name [get_nets -of_objects $pin]]
     }
   }
+  # an unused spare's clock pin sits on a tie and carries no clock
+  if {$clock in {{} -}} {
+    continue
+  }
   puts $file "[get_full_name $flop]\t$net\t$clock\t$clock_net"
 }
 close $file
