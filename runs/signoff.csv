@@ -28,3 +28,18 @@ das_top,setup_slack_ns,1.2959
 das_top,synth_cells,12170
 das_top,timed_endpoints,19176
 das_top,wire_length_um,763403
+das_top_eco,bench_bins_per_kcycle,1000
+das_top_eco,cell_area_um2,322729
+das_top_eco,core_area_um2,4.61338e+06
+das_top_eco,die_area_um2,4.65911e+06
+das_top_eco,excepted_endpoints,6822
+das_top_eco,exceptions,10
+das_top_eco,hold_slack_ns,0.060911
+das_top_eco,max_delays_ns,48.695
+das_top_eco,multicycles,3
+das_top_eco,period_ns,8.695
+das_top_eco,power_mw,108.961
+das_top_eco,setup_slack_ns,1.29586
+das_top_eco,synth_cells,12146
+das_top_eco,timed_endpoints,19210
+das_top_eco,wire_length_um,767503
