@@ -67,7 +67,7 @@
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=rst +cases=build/eco/src/tests/cases",
       "+test=ring_rst +cases=build/eco/src/tests/cases",
-      "+test=min_stagger +cases=build/eco/src/tests/cases",
+      "+test=bins2048 +cases=build/eco/src/tests/cases",
       "+test=refused +cases=build/eco/src/tests/cases",
       "+test=bins1000 +cases=build/eco/src/tests/cases",
       "+test=switches +cases=build/eco/src/tests/cases",

@@ -18,9 +18,11 @@ the copy in ``build/eco/src``:
   runs ``live_only`` and ``live_rst`` are added. ``+cases=DIR`` points the bench at the copy's cases,
   since sign-off runs every bench from the project's root.
 
-``designs/das_top_eco.json`` lists twelve runs, so it takes the two new runs in place of ``bins2048``
-and ``period8624``. The cases' README in the copy gives the reason, and both stay in ``das_top``'s list
-and in the comparison.
+``designs/das_top_eco.json`` lists twelve runs, so it takes the two new runs in place of two others.
+It first left out ``bins2048`` and ``period8624``, but sign-off's mutant draw of ``das_top_eco`` then
+kept two survivors that only ``bins2048`` catches (a read enable of band 2's last SRAM bank and the
+top's U store bank selects by bin bits 10 and 9), so ``min_stagger`` leaves the list in its place. The cases'
+README in the copy gives the reason, and both runs stay in ``das_top``'s list and in the comparison.
 
 The comparison with release 1.2
 -------------------------------
