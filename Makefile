@@ -306,7 +306,7 @@ handoff: $(BAND_FINAL) $(ECO_FINAL) $(BAND_VIEWS) $(ECO_VIEWS) $(HANDOFF_SDC) $(
 	  done; \
 	  printf 'Masks: gds/das_band.gds, and gds/das_top.gds, whose base layers are those of release 1.3 base top\n'; \
 	  printf '(%s) and whose metal and via layers but %s carry the change\n' $(BUILD)/das_top/final.gds \
-	    "$$(sed -n '/^layers/s/[^"]*"\([^"]*\)"/\1 /gp' signoff/das_top_eco.toml)"; \
+	    "$$(sed -n '/^layers/{s/[^"]*"\([^"]*\)"/\1 /g;s/ *\]$$//;p}' signoff/das_top_eco.toml)"; \
 	  echo; \
 	  while IFS='	' read -r file source content; do \
 	    printf '%s  sha256 %s\n    %s\n    from %s\n' "$$file" "$$(sha256sum < $(HANDOFF)/$$file | cut -c1-16)" "$$content" "$$source"; \

@@ -335,6 +335,12 @@ sign-off configuration of its own.
 Views
 -----
 
+Release 1.3 hands off the top with its metal-only change (``das_top_eco``) beside the base partition.
+``gds/das_top.gds`` is that top: its base layers are those of the base top, and of its metal and via
+layers only Metal1 to Metal5 and Via1 to Via4 differ from the base top's, so a chip that already holds
+the base top's masks needs those nine new. ``gds/das_band.gds`` is the base partition, whose spares stay
+free for a later change. The manifest names the masks in its first lines.
+
 ``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
 and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
 GDS or DEF is not the one that its sign-off read. In the release run it wrote the 23 files below, with
