@@ -157,3 +157,4 @@ compare_release_eco_1,2026-12-21,925a2f1+eco,das_band+das_top_eco,compare,,,,,,,
 compare_release_eco_netlist_1,2026-12-21,925a2f1+eco,das_band+das_top_eco,compare,,,,,,,,live_only_bench_1.rst
 eco_mutants_1,2026-12-21,20476a8,das_top_eco,mutants,,,,,,,,eco_mutants_1.rst
 eco_change_1,2026-12-21,d4f9db7,das_top_eco,eco,1.296,0,0.061,0,0,322729,,eco_change_1.rst
+power_base_1,2026-12-21,8c44f1a,das_band,power,,,,,,,,power_base_1.rst

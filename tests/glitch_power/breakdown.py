@@ -68,7 +68,7 @@ def read_lines(path, header):
 def read_cells(path):
     cells = {}
     for name, cell, kind in read_lines(path, ["instance", "cell", "class"]):
-        if kind not in ("clock", "register", "combinational", "sram", "partition"):
+        if kind not in ("clock", "register", "spare", "combinational", "sram", "partition"):
             raise BreakdownError(f"unknown class {kind} in {path}")
         cells[plain(name)] = kind
     return cells
@@ -113,6 +113,9 @@ def session(folder, run, level, window, cells):
                 raise BreakdownError(f"{base}: {name} draws less than its clock pin alone")
             row["register clock pins"] += clock
             row["register data"] += internal + switching - clock
+        elif kind == "spare":
+            if internal + switching > 1e-5:
+                raise BreakdownError(f"{base}: unused spare {name} draws more than its leakage")
         elif kind == "sram":
             row["SRAMs"] += internal + switching
         elif kind == "combinational":

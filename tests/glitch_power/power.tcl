@@ -27,6 +27,7 @@ set out $::env(POWER_OUT)
 #   sram           memories
 #   partition      the copies' timing views at the top, which carry no power
 #   register       the other sequential cells, all of them flip-flops except the clock gates
+#   spare          unused spare flip-flops, whose clock pins sit on a tie: leakage alone
 #   clock          clock gates, and every other cell whose output carries a clock (in these netlists the
 #                  tree's buffers and inverters), so the clock nets' switching counts here
 #   combinational  the rest
@@ -43,8 +44,16 @@ foreach cell $cells {
   } elseif {[get_property $cell is_clock_gate]} {
     set class clock
   } elseif {[get_property $cell is_sequential]} {
-    set class register
-    lappend flops $cell
+    # an unused spare's clock pin sits on a tie and carries no clock
+    set class spare
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock] && [llength [get_property $pin clocks]] > 0} {
+        set class register
+      }
+    }
+    if {$class eq "register"} {
+      lappend flops $cell
+    }
   } else {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       if {[llength [get_property $pin clocks]] > 0} {
@@ -83,10 +92,6 @@ foreach flop $flops {
     if {[get_property $pin direction] eq "output"} {
       set net [get_full_name [get_nets -of_objects $pin]]
     }
-  }
-  # an unused spare's clock pin sits on a tie and carries no clock
-  if {$clock in {{} -}} {
-    continue
   }
   puts $file "[get_full_name $flop]\t$net\t$clock\t$clock_net"
 }
