@@ -233,50 +233,45 @@ proc loads_of {net} {
   return $count
 }
 
-# A leaf branch drives a register or a gate rather than more buffers, and is
-# taken first, since a trunk's load moves every branch below it
+# A leaf branch drives flip-flops or clock gates of the top, not buffers and not a
+# copy's pass-through, and is taken first: a trunk's load moves every branch below
+# it, and a branch that feeds a copy sits near the root, so a register there would
+# be clocked far earlier than its bank.
 proc leaf_of {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
-        return 1
-      }
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(s?df|s?lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
     }
   }
   return 0
 }
 
 # The polarity of a branch counts its inverters from the root
-proc branch_for {root inst} {
-  lassign [centre $inst] x y
+proc inverted_from {net root} {
+  set inverted 0
+  set walk $net
+  while {$walk ne $root} {
+    set driver [driver_of $walk]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set walk [$iterm getNet]
+      }
+    }
+  }
+  return $inverted
+}
+
+proc nearest_net {nets x y} {
   set best NULL
   set best_distance inf
-  set nets [tree_nets $root]
-  set leaves [lmap net $nets {expr {[leaf_of $net] ? $net : [continue]}}]
-  if {[llength $leaves]} {
-    set nets $leaves
-  }
   foreach net $nets {
-    if {[loads_of $net] >= 8} {
-      continue
-    }
-    set inverted 0
-    set walk $net
-    while {$walk ne $root} {
-      set driver [driver_of $walk]
-      set master [[[$driver getInst] getMaster] getName]
-      if {[string match sg13g2_inv_* $master]} {
-        set inverted [expr {!$inverted}]
-      }
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal]} {
-          set walk [$iterm getNet]
-        }
-      }
-    }
-    if {$inverted} {
-      continue
-    }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
@@ -288,10 +283,75 @@ proc branch_for {root inst} {
       set best $net
     }
   }
-  if {$best eq "NULL"} {
+  return $best
+}
+
+proc take_buffer {x y} {
+  set best {}
+  set best_distance inf
+  foreach spare [dict get $::free sg13g2_buf_2] {
+    lassign [centre $spare] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $spare
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare buffer is left"
+  }
+  dict set ::free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $::free sg13g2_buf_2] $best]
+  $best setDoNotTouch 0
+  return $best
+}
+
+# Where every leaf is full, the new load takes a spare buffer of its own on the
+# net that drives the nearest leaf buffers, so that it sits one buffer below the
+# trunk like its bank.
+proc branch_for {root inst} {
+  lassign [centre $inst] x y
+  set nets [tree_nets $root]
+  set leaves {}
+  set parents {}
+  foreach net $nets {
+    if {[inverted_from $net $root]} {
+      continue
+    }
+    if {[leaf_of $net]} {
+      if {[loads_of $net] < 8} {
+        lappend leaves $net
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [leaf_of [$output getNet]]} {
+          if {[loads_of $net] < 8 && $net ni $parents} {
+            lappend parents $net
+          }
+        }
+      }
+    }
+  }
+  set best [nearest_net $leaves $x $y]
+  if {$best ne "NULL"} {
+    return $best
+  }
+  set parent [nearest_net $parents $x $y]
+  if {$parent eq "NULL"} {
     error "no branch of [$root getName] has room for [$inst getName]"
   }
-  return $best
+  set buffer [take_buffer $x $y]
+  set branch [odb::dbNet_create $::block [$inst getName]_branch]
+  reconnect [$buffer findITerm A] $parent
+  reconnect [$buffer findITerm X] $branch
+  dict set ::spare_of [$inst getName]_branch $buffer
+  puts "ECO branch: [$inst getName] on a spare buffer [$buffer getName] below [$parent getName]"
+  return $branch
 }
 
 # Spare gates lose their do-not-touch once used, like any other cell
@@ -486,24 +546,6 @@ foreach register $eco_registers {
 # A gate that takes over the loads of a buffered net can drive more than the
 # Liberty's limit of 8. It keeps the seven nearest loads and passes the others to
 # spare buffers placed among them, seven a buffer.
-proc take_buffer {x y} {
-  set best {}
-  set best_distance inf
-  foreach spare [dict get $::free sg13g2_buf_2] {
-    lassign [centre $spare] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $spare
-    }
-  }
-  if {$best eq ""} {
-    error "no free spare buffer is left"
-  }
-  dict set ::free sg13g2_buf_2 [lsearch -all -inline -not -exact [dict get $::free sg13g2_buf_2] $best]
-  $best setDoNotTouch 0
-  return $best
-}
 
 set split 0
 dict for {name inst} $spare_of {
