@@ -158,3 +158,7 @@ compare_release_eco_netlist_1,2026-12-21,925a2f1+eco,das_band+das_top_eco,compar
 eco_mutants_1,2026-12-21,20476a8,das_top_eco,mutants,,,,,,,,eco_mutants_1.rst
 eco_change_1,2026-12-21,d4f9db7,das_top_eco,eco,1.296,0,0.061,0,0,322729,,eco_change_1.rst
 power_base_1,2026-12-21,8c44f1a,das_band,power,,,,,,,,power_base_1.rst
+release_7,2026-12-21,4047ac7,das_band,signoff,0.055,0,0.069,0,0,430757,,release_7.rst
+release_7_top,2026-12-21,4047ac7,das_top,signoff,1.296,0,0.085,0,0,322729,,release_7.rst
+release_7_eco,2026-12-21,4047ac7,das_top_eco,signoff,1.296,0,0.061,0,0,322729,,release_7.rst
+ci_8,2026-12-21,4047ac7,,ci,,,,,,,,release_7.rst
