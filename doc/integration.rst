@@ -8,14 +8,12 @@ packet engine. This note gives what the chip needs around the block. The ports, 
 the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
 in *DAS demodulator core bus plan*.
 
-The figures below come from the release run of release 1.2 (``release_5``, commit 6aad8a1): ``make
-signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout. The timing figures are from
-its flat run (``make flat-timing`` on the final netlists and the parasitics that sign-off extracted),
-the drop figures from its sign-off of both levels and from IR runs of the top on the same layouts with
-another feed or power (run ``ir_glitch_3``). The power per copy and glitch power come from the runs that
-the sections below name. Density was measured on release 1.1's layout and not again. Commit 6aad8a1
-holds the CIC's binomial first stage (run ``cic_binomial_1``), which made the partition, and with it the
-strip, smaller than in the earlier release run ``release_4``.
+The figures below come from the release run of release 1.3 (``release_8``, commit 7e987ec): ``make
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of
+both levels (release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change.
+Where a figure is the base's, it holds for release 1.2 too unless the text says otherwise, since the
+spare stage moved no functional cell. The power per copy and glitch power come from the runs that the
+sections below name. Density was measured on release 1.1's layout and not again.
 
 Outline
 -------

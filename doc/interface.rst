@@ -246,10 +246,10 @@ top: new ``W[k]`` and band k's last old results   the new value is taken at the 
 U store: two bands on one bin                     results of one bin reach the top at least 12 clocks apart in band order, so
                                                   each update reads the one before it
 stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped
-stream: a word of live = 0 with ``LIVE_ONLY`` in   dropped in the clock in which it would have left, with every stream
-force                                             output 0; a live word in the same or the next slot leaves as before
-ring: COMMIT with ``LIVE_ONLY`` and ``ring_rst_n`` as any commit: dropped whole or taken whole, so the bit in force is
-                                                  either the old or the new value, never torn from its set
+stream: a word of live = 0 while ``LIVE_ONLY``    dropped in the clock in which it would have left, with every stream
+is in force                                       output 0; a live word in the same or the next slot leaves as before
+ring: COMMIT with ``LIVE_ONLY`` and               as any commit: dropped whole or taken whole, so the bit in force is
+``ring_rst_n``                                    either the old or the new value, never torn from its set
 ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
 ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
                                                   passed before the reset, never taken torn

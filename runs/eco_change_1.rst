@@ -1,7 +1,7 @@
 eco_change_1: LIVE_ONLY as a metal-only ECO on release 1.3's base top
 =====================================================================
 
-``make layout-das_top_eco`` at commit d4f9db7 applied ``eco/rtl.patch`` to a copy of the sources,
+``make layout-das_top_eco`` applied ``eco/rtl.patch`` to a copy of the sources,
 synthesized the copy's top as the reference, derived the patch from the base top's final netlist and the
 reference (``make eco-patch``), and ran the ECO stage on the base top's final database (release 1.3's
 base, run ``release_6``).
@@ -40,27 +40,43 @@ The layout
 The stage took the nearest free spare of each kind, in clusters 21, 22, 24, 26, 27, 29, 31 and 33 of the
 top's region, 3 to 107 um from the mean of each cell's base neighbours. Each new register hangs on a
 leaf of its own gate's or port's tree with room under the fanout limit, and joins a chain of its own
-clock domain: the two ``ring_clk`` registers chain 7, the four others ``clk`` chains. A first layout
-missed hold by 37 ps at the fast corner on a new register's scan link into its neighbour, which sits on
-another clock leaf, so every link now passes a spare ``buf_2``. A second sign-off run found one gate
-driving 14 loads against the Liberty's limit of 8, so a gate over the limit keeps its seven nearest
-loads and passes the others through a spare buffer. The patch then used 26 spares: 19 for the logic,
-six scan buffers and one fanout buffer.
+clock domain: the two ``ring_clk`` registers chain 7 (489 flops), the four others chains 5 and 6 (378
+each). Three layouts of the stage failed a check before the last:
+
+================================================ ===========================================================
+what was found                                   change to the stage
+================================================ ===========================================================
+hold missed by 37 ps at the fast corner on a new the link now passes a spare ``buf_2`` beside the
+register's scan link to its neighbour, which     neighbour
+sits on another clock leaf
+one gate drove 14 loads against the Liberty's    a gate over the limit keeps its seven nearest loads and
+limit of 8 (sign-off's electrical check)         passes the others through a spare buffer
+``commit[185]`` was clocked 0.56 ns before its    only leaves that drive the top's own flip-flops or gates
+bank, on the ring clock's branch into band 3     count as branches, and where all are full (as every
+(flat run of ``release_7``)                      ``ring_clk`` leaf of the top is) the register takes a
+                                                 spare buffer below the leaves' parent
+================================================ ===========================================================
+
+The patch then uses 27 spares: 19 for the logic, six scan-link buffers, one fanout buffer and one clock
+branch buffer. The ``ring_clk`` arrivals at the top's registers spread over 0.080 ns (base 0.059 ns).
 
 Only touched nets were routed again, their global routes on Metal2 to Metal4. Detailed routing kept
 the whole stack and ended with no violation. Routing that was confined to Metal4 did not finish: with
-the base's wires above it in place, the router could not clear 484 violations. Sign-off's frozen check
-of ``das_top_eco`` reads 0 cells added, removed, resized or moved and 115 nets rerouted. Against the base
-top's final DEF, the wires of 60 to 111 nets changed on Metal1 to Metal4, of 20 nets on Metal5, and
-vias on Via1 to Via4, so the change needs nine new masks (Metal1 to Metal5, Via1 to Via4). TopVia1,
-TopMetal1, TopVia2 and TopMetal2 are unchanged, and the frozen table holds them.
+the base's wires above it in place, the router could not clear 484 violations. In the release run
+(``release_8``) sign-off's frozen check of ``das_top_eco`` reads 0 cells added, removed, resized or
+moved and 106 nets rerouted. Against the base top's final DEF the wires of 52 to 106 nets changed on
+Metal1 to Metal4, of 20 nets on Metal5, and vias on Via1 to Via4, so the change needs nine new masks
+(Metal1 to Metal5, Via1 to Via4). TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and the
+frozen table holds them.
 
 =================================== ============ ============
-figure                              base top     ECO top
+figure (run ``release_8``)          base top     ECO top
 =================================== ============ ============
 setup, worst, slow corner           +1.296 ns    +1.296 ns
-hold, worst                         +0.085 ns    +0.061 ns
-sign-off power                      108.948 mW   108.961 mW
+hold, worst                         +0.085 ns    +0.085 ns
+sign-off power                      108.948 mW   108.959 mW
+flat timing, setup and hold         +0.054,      +0.054,
+                                    +0.076 ns    +0.076 ns
 =================================== ============ ============
 
 What is open

@@ -1,5 +1,5 @@
 eco_mutants_1: sign-off's mutant draw of das_top_eco
-===================================================
+====================================================
 
 Sign-off's mutant check of ``das_top_eco`` draws its mutants from the changed RTL, the partition's
 included, and runs the ECO's twelve bench runs on each. The first run (the ``--record`` run of the

@@ -1,5 +1,5 @@
 power_base_1: power of release 1.3's base beside release 1.2
-===========================================================
+============================================================
 
 ``make glitch-power GLITCH_COPIES="1 2 3"`` measured the base's layouts, whose GDS equal those of the
 release run ``release_6`` (commit 8c44f1a), with the same bench run, windows and corner as run

@@ -162,3 +162,7 @@ release_7,2026-12-21,4047ac7,das_band,signoff,0.055,0,0.069,0,0,430757,,release_
 release_7_top,2026-12-21,4047ac7,das_top,signoff,1.296,0,0.085,0,0,322729,,release_7.rst
 release_7_eco,2026-12-21,4047ac7,das_top_eco,signoff,1.296,0,0.061,0,0,322729,,release_7.rst
 ci_8,2026-12-21,4047ac7,,ci,,,,,,,,release_7.rst
+release_8,2026-12-21,7e987ec,das_band,signoff,0.055,0,0.069,0,0,430757,,release_8.rst
+release_8_top,2026-12-21,7e987ec,das_top,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
+release_8_eco,2026-12-21,7e987ec,das_top_eco,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
+ci_9,2026-12-21,7e987ec,,ci,,,,,,,,release_8.rst
