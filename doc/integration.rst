@@ -285,7 +285,9 @@ chain   clock        each copy  top          whole chain
 7       ``ring_clk`` 219        487          1363
 ======= ============ ========== ============ ===========
 
-A full load therefore takes 2116 shift cycles. The lengths come from the floorplan check and the scan
+With release 1.3's change the top holds six more registers on its chains: two on chain 7 (489 of the
+top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the top's). Unused spare
+flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The lengths come from the floorplan check and the scan
 shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
 every chain of the final netlists.
 
