@@ -79,6 +79,17 @@ flat timing, setup and hold         +0.054,      +0.054,
                                     +0.076 ns    +0.076 ns
 =================================== ============ ============
 
+Power
+-----
+
+``make glitch-power`` on the release run's layouts, with the ECO's top in place of the base's
+(``GLITCH_BUILD`` naming a folder that links the release run's partition and the ECO's top), passed in
+8 min 48 s. The copies are the base's. The top's own logic draws 9.899 and 10.346 mW on the whole run
+without and with delays (base 9.889 and 10.300) and 11.382 and 11.906 mW on the steady window (base
+11.370 and 11.852), so the block with the ECO draws 136.96 mW on the steady window with delays, 15.5%
+below release 1.1's 162.13 mW. ``LIVE_ONLY`` stays 0 in this bench run, so the figure is that of the
+patch's logic at rest and its moved wires.
+
 What is open
 ------------
 

@@ -7,8 +7,9 @@ release run ``release_6`` (commit 8c44f1a), with the same bench run, windows and
 the unused spares: their open outputs read as no net in the timer, and their clock pins carry no
 clock. The session now classes a flip-flop whose clock pin carries no clock as a spare, counted for its
 leakage alone, and the totals below come from the sessions' reports of the third try. The register
-breakdown of that try did not run: it ended on the spares before the fix for the change count (the
-fixed session then passed on the ECO's top, run ``eco_change_1``).
+breakdown of that try did not run: it ended on the spares before the fix for the change count. The
+fixed session and breakdown then passed whole on the ECO's top with the same partition (run
+``eco_change_1``).
 
 Each copy and the top's own logic (mW, typical corner):
 

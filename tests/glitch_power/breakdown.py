@@ -149,7 +149,7 @@ def signoff(path, level, cells):
         kind = cells[name]
         row = table.setdefault(unit_of(level, name), dict.fromkeys(GROUPS, 0.0))
         row["leakage"] += leakage
-        key = {"clock": "clock tree", "register": "register data", "sram": "SRAMs",
+        key = {"clock": "clock tree", "register": "register data", "spare": "register data", "sram": "SRAMs",
                "combinational": "combinational", "partition": "copies' outputs"}[kind]
         row[key] += internal + switching
     if not table:
