@@ -60,7 +60,6 @@ BAND_VIEWS := $(addprefix $(BUILD)/das_band/views/das_band,.lef _slow.lib _typ.l
 TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib _fast.lib)
 
 -include flow/layout.mk
--include flow/eco.mk
 
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
@@ -96,7 +95,7 @@ place: place-das_band place-das_top
 # Checks on every landing (the README's test command)
 ci: check
 
-check: bench-das_band bench-das_top bench-das_top_eco early-das_band early-das_top equiv floorplan-check unit-compare
+check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check unit-compare
 
 CHECK_GROUPS := lock,design,bench,coverage,mutants
 bench-das_band bench-das_top: bench-%:
@@ -117,8 +116,7 @@ equiv: $(BAND_PLACED_DB) $(BAND_SYNTH)
 equiv-top: $(BUILD)/das_top/final.v $(TOP_SYNTH)
 	$(call equivalence,das_top,$(BUILD)/das_top/final.v,$(TOP_RTL),scan_out,das_band)
 
-# Sign-off of every level, the partition first, then the ECO of release 1.3 on the top; a failing
-# level does not stop the next.
+# Sign-off of every level, the partition first; a failing level does not stop the next.
 # SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails.
 SIGNOFF_FLAGS ?=
 signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
@@ -126,7 +124,6 @@ signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_band.toml || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -235,10 +232,9 @@ HANDOFF_LEVELS := das_band das_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The build folder and sign-off run of each level in the hand-off: the top that goes to masks is the
-# one with release 1.3's metal-only change (das_top_eco), on the base's layers
+# The build folder and sign-off run of each level in the hand-off
 HANDOFF_SOURCE_das_band := das_band
-HANDOFF_SOURCE_das_top := das_top_eco
+HANDOFF_SOURCE_das_top := das_top
 export HANDOFF_SOURCE_das_band HANDOFF_SOURCE_das_top
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE_$(level)))
 SIGNOFF_REPORTS := $(foreach source,$(HANDOFF_SOURCES),$(BUILD)/signoff/$(source)/report.json)
@@ -254,12 +250,11 @@ endef
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(HANDOFF_SOURCE_$(level))/views/$(level)_$(mode).sdc))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_band,$(mode),das_band,$(call layout_script,das_band,views),spare)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top,$(call layout_script,das_top,views),spare)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top_eco,flow/das_top/views.tcl,change)))
 
 # Usage: $(call handoff_entry,file in the hand-off,what it was written from,what it holds)
 handoff_entry = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF)/sources.tsv
 
-handoff: $(BAND_FINAL) $(ECO_FINAL) $(BAND_VIEWS) $(ECO_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
+handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist sdc $(addprefix spef/,$(HANDOFF_LEVELS)))
 	for source in $(HANDOFF_SOURCES); do \
@@ -271,12 +266,12 @@ handoff: $(BAND_FINAL) $(ECO_FINAL) $(BAND_VIEWS) $(ECO_VIEWS) $(HANDOFF_SDC) $(
 
 	cp $(BUILD)/das_band/final.gds $(HANDOFF)/gds/das_band.gds
 	$(call handoff_entry,gds/das_band.gds,$(BUILD)/das_band/final.gds,das_band with the cell and SRAM layouts)
-	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(ECO_BUILD)/final.gds -rd top=das_top \
+	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(BUILD)/das_top/final.gds -rd top=das_top \
 	    -rd blocks=das_band -rd out=$(HANDOFF)/gds/das_top.gds
-	$(call handoff_entry,gds/das_top.gds,$(ECO_BUILD)/final.gds,das_top after release 1.3's metal-only change with its own cells and SRAMs; the copies reference das_band)
+	$(call handoff_entry,gds/das_top.gds,$(BUILD)/das_top/final.gds,das_top with its own cells and SRAMs; the copies reference das_band)
 	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=assembled -rd gds="$(HANDOFF)/gds/das_top.gds $(HANDOFF)/gds/das_band.gds" \
-	    -rd top=das_top -rd blocks=das_band -rd compare=$(ECO_BUILD)/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
-	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(ECO_BUILD)/final.gds)
+	    -rd top=das_top -rd blocks=das_band -rd compare=$(BUILD)/das_top/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
+	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(BUILD)/das_top/final.gds)
 
 	for level in $(HANDOFF_LEVELS); do \
 	  eval "source=\$$HANDOFF_SOURCE_$$level"; \
@@ -304,9 +299,7 @@ handoff: $(BAND_FINAL) $(ECO_FINAL) $(BAND_VIEWS) $(ECO_VIEWS) $(HANDOFF_SDC) $(
 	    eval "source=\$$HANDOFF_SOURCE_$$level"; \
 	    printf '%s (%s): SIGNOFF %s\n' $$level $$source "$$(grep -o -m1 '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$source/report.json | cut -d'"' -f4)"; \
 	  done; \
-	  printf 'Masks: gds/das_band.gds, and gds/das_top.gds, whose base layers are those of release 1.3 base top\n'; \
-	  printf '(%s) and whose metal and via layers but %s carry the change\n' $(BUILD)/das_top/final.gds \
-	    "$$(sed -n '/^layers/{s/[^"]*"\([^"]*\)"/\1 /g;s/ *\]$$//;p}' signoff/das_top_eco.toml)"; \
+	  printf 'Masks: gds/das_band.gds and gds/das_top.gds\n'; \
 	  echo; \
 	  while IFS='	' read -r file source content; do \
 	    printf '%s  sha256 %s\n    %s\n    from %s\n' "$$file" "$$(sha256sum < $(HANDOFF)/$$file | cut -c1-16)" "$$content" "$$source"; \
@@ -333,57 +326,3 @@ scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 # parasitics that the sign-off command extracted, in both modes at the slow, typical and fast corners
 flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
 	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh
-
-# Release 1.3's change: sign-off of the ECO's top, and the own checks on its final netlist and DEF
-# with the base partition (flow/eco.mk builds them)
-ECO_OWN_CHECKS := floorplan-check-eco equiv-top-eco scan-shift-eco xprop-eco flat-timing-eco latency-eco \
-    compare-release-eco-netlist
-.PHONY: signoff-eco own-checks-eco bench-das_top_eco compare-release-eco $(ECO_OWN_CHECKS)
-
-signoff-eco: $(ECO_FINAL) $(BAND_VIEWS)
-	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top_eco.toml || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	exit $$status
-
-own-checks-eco: $(ECO_OWN_CHECKS)
-
-bench-das_top_eco: eco-copy
-	$(SIGNOFF_RUN) signoff/das_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/das_top_eco-bench
-
-floorplan-check-eco: $(ECO_BUILD)/final.def
-	python3 tests/check_floorplan.py --level das_top --def $< --floorplan-def $(BUILD)/das_top/floorplan.def \
-	    $(addprefix --lef ,$(LAYOUT_LEFS) $(BUILD)/das_band/views/das_band.lef)
-
-equiv-top-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
-	$(call equivalence_in,das_top,$(ECO_BUILD)/equiv,$(ECO_BUILD)/final.v,$(ECO_TOP_RTL),scan_out,das_band,$(ECO_BUILD)/stages)
-
-scan-shift-eco: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(ECO_BUILD)/final.v
-	CELL_MODELS=$(abspath $(SCAN_MODELS)) TOP_NETLIST=$(abspath $(ECO_BUILD)/final.v) \
-	    SCAN_BUILD=$(abspath $(BUILD)/scan_shift_eco) tests/scan_shift/run.sh
-
-xprop-eco: $(ECO_FINAL) $(BAND_FINAL)
-	NETLIST="$(abspath $(ECO_BUILD)/final.v $(BUILD)/das_band/final.v)" XPROP_BUILD=$(abspath $(BUILD)/xprop_eco) \
-	    tests/xprop/run.sh
-
-flat-timing-eco: $(BUILD)/das_band/final.v $(ECO_BUILD)/final.v
-	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) TOP_NETLIST=$(abspath $(ECO_BUILD)/final.v) \
-	    TOP_PARASITICS=$(abspath $(BUILD)/signoff/das_top_eco/parasitics) FLAT_BUILD=$(abspath $(BUILD)/flat_timing_eco) \
-	    tests/flat_timing/run.sh
-
-# Every output of das_top and of its four copies, clock by clock, against release 1.2's RTL, with the
-# bench and cases of the patched copy on both sides (build/compare_release_eco). Only the change's own
-# differences, predicted from release 1.2's outputs, may appear. INVERTED_LIVE=1 (the word-valid gate
-# takes the live bit inverted) or UNGATED_LIVE=1 (the active LIVE_ONLY register on the ungated clock)
-# puts a bad copy of the change under test, which must fail.
-ECO_COMPARE := COMPARE_BUILD=$(BUILD)/compare_release_eco COMPARE_BENCH=$(ECO_SRC) COMPARE_CHANGE=live_only
-compare-release-eco: eco-copy
-	$(ECO_COMPARE) COMPARE_RTL=$(ECO_SRC)/rtl tests/compare_release/run.sh
-
-# The same with the ECO's final netlist of the top and the partition's
-compare-release-eco-netlist: eco-copy $(ECO_FINAL) $(BAND_FINAL)
-	$(ECO_COMPARE) NETLIST="$(ECO_BUILD)/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
-
-latency-eco: $(ECO_FINAL) $(BAND_FINAL)
-	VIEW=netlist NETLIST="$(ECO_BUILD)/final.v $(BUILD)/das_band/final.v" LATENCY_BUILD=$(abspath $(BUILD)/latency_eco) \
-	    tests/latency/run.sh

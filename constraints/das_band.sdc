@@ -14,7 +14,7 @@ proc bus_bits {name low high} {
 # Clocks
 set shift_period 40.0
 set uncertainty 0.26
-set core_period [expr {$mode eq "shift" ? $shift_period : 8.695}]
+set core_period [expr {$mode eq "shift" ? $shift_period : 8.0}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup $uncertainty [all_clocks]

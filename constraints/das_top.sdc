@@ -7,7 +7,7 @@ if {[info exists ::env(CLOCK_ARRIVAL_TCL)]} { set clock_arrival $::env(CLOCK_ARR
 set shift [expr {$mode eq "shift"}]
 
 # Clocks
-set core_period [expr {$shift ? 40.0 : 8.695}]
+set core_period [expr {$shift ? 40.0 : 8.0}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
@@ -54,7 +54,7 @@ set_output_delay {*}$ring -max 16.0 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out*]
 
 # Scan chains: chain 7 holds ring clock registers, chains 0 to 6 core clock registers
-set other_port [expr {$shift ? 10.0 : 4.35}]
+set other_port [expr {$shift ? 10.0 : 4.0}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $other_port $core_scan_in

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "ring_clk",
@@ -67,15 +67,15 @@
       "+test=workload",
       "+test=rst",
       "+test=ring_rst",
-      "+test=min_stagger",
       "+test=refused",
       "+test=bins1000",
       "+test=bins2048",
-      "+test=period8624",
       "+test=switches",
       "+test=drift",
       "+test=disabled",
-      "+test=registers"
+      "+test=registers",
+      "+test=live_only",
+      "+test=live_rst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,7 +20,7 @@ TOP_REGISTERS = (
     Register("OFFSET2", 0x02, 16, "RW", 24),
     Register("OFFSET3", 0x03, 16, "RW", 36),
     Register("STROBE_WIDTH", 0x04, 8, "RW", 8),
-    Register("CONTROL", 0x05, 1, "RW", 0),
+    Register("CONTROL", 0x05, 2, "RW", 0),
     Register("STATUS", 0x06, 4, "RO", 0),
     *(Register(f"RANGE_ZERO_{k}", 0x10 + k, 16, "RO", 0) for k in range(4)),
     *(Register(f"N_BINS_{k}", 0x14 + k, 12, "RO", 2048) for k in range(4)),

@@ -302,6 +302,34 @@ class EpochTest(unittest.TestCase):
         self.assertEqual([s.xok for s in epoch.shots[0]], [0, 1, 1, 1, 1, 1, 1])
         self.assertEqual([s.dok for s in epoch.shots[0]], [0, 0, 1, 0, 0, 1, 1])
 
+    def test_live_only(self):
+        plain = short_config(shot_period=120)
+        live_only = short_config(shot_period=120, live_only=True)
+        segments = [m.Segment(plain, 3), m.Segment(live_only, 3), m.Segment(plain, 3)]
+        samples = random_samples(segments)
+        epoch = m.run_epoch(samples, segments)
+        every = m.run_epoch(samples, [m.Segment(plain, 3), m.Segment(plain, 3), m.Segment(plain, 3)])
+        for k in range(4):
+            kept = [w for w in every.words[k] if not 3 <= w[0] < 6 or w[2] >> 16]
+            self.assertEqual(epoch.words[k], kept)
+            self.assertEqual(len(epoch.words[k]), 9 * 64 - 2 * 64)
+        self.assertEqual(epoch.acc, every.acc)
+
+    def test_live_only_within_slot_wait(self):
+        # Band 0's last word of shot 1 (not live) may leave 318 to 321 clocks into that shot, across the
+        # next launch at 320. With range zeros of 3 every word leaves 4 clocks apart from the launch, and
+        # the last ones of shot 1 leave after it, so the new value judges them.
+        plain = short_config()
+        samples = random_samples([m.Segment(plain, 4)])
+        with self.assertRaises(m.ModelError):
+            m.run_epoch(samples, [m.Segment(plain, 2), m.Segment(short_config(live_only=True), 2)])
+        bands = (m.BandConfig(n_bins=64, range_zero=3),) * 4
+        segments = [m.Segment(short_config(bands=bands), 2), m.Segment(short_config(bands=bands, live_only=True), 2)]
+        epoch = m.run_epoch(random_samples(segments), segments)
+        kept = [len([w for w in epoch.words[k] if w[0] == 1]) for k in range(4)]
+        self.assertEqual(kept, [63, 60, 57, 54])
+        self.assertEqual([len(words) for words in epoch.words], [64 + count for count in kept])
+
     def test_refused_segment(self):
         segments = [m.Segment(short_config(offsets=(12, 23, 36)), 2)]
         with self.assertRaises(m.ModelError):
@@ -444,6 +472,11 @@ class RingTest(unittest.TestCase):
         bands, top = ring.committed()
         config = m.Config.from_registers(bands, top)
         self.assertEqual(config.bands[0].range_zero, 300)
+        self.assertFalse(config.live_only)
+        ring.send(m.encode_frame(True, m.TOP_TARGET, 0x05, 0x7))
+        self.assertEqual(m.decode_frame(ring.send(m.encode_frame(False, m.TOP_TARGET, 0x05))).data, 3)
+        ring.send(m.encode_frame(True, m.TOP_TARGET, 0x7F))
+        self.assertTrue(m.Config.from_registers(*ring.committed()).live_only)
         self.assertEqual(top["RANGE_ZERO_3"], 300)
         ring.reset()
         self.assertEqual(ring.top["SHOT_PERIOD"], 2064)

@@ -1,5 +1,6 @@
 # das_band: the band partition, four identical copies in das_top.
-# Limits from the requirements. Port budgets of the partition are the project's own
+# Limits from the requirements, with the core clock of the 125 MHz grade (release 2.0).
+# Port budgets of the partition are the project's own
 # and stand in signoff/das_band.toml, not here.
 kind = "block"
 kit = "ihp-sg13g2"
@@ -19,7 +20,7 @@ uncertainty_ns = [0.05, 0.26]    # hold 50 ps, setup 0.26 ns
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695                # core clock, 115 MHz at slow, 1.08 V, 125 C
+period_ns = 8.0                  # core clock, 125 MHz at slow, 1.08 V, 125 C (release 2.0's grade)
 
 [[timing.clock]]
 name = "clk"

@@ -1,5 +1,5 @@
 # das_top: the block, with four copies of das_band as a hardened partition.
-# Limits from the requirements.
+# Limits from the requirements, with the core clock of the 125 MHz grade (release 2.0).
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 26000                    # ceiling: twice the planned 13,000 cells of the top's own logic
@@ -18,7 +18,7 @@ uncertainty_ns = [0.05, 0.26]    # hold 50 ps, setup 0.26 ns
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695                # core clock, 115 MHz at slow, 1.08 V, 125 C
+period_ns = 8.0                  # core clock, 125 MHz at slow, 1.08 V, 125 C (release 2.0's grade)
 
 [[timing.clock]]
 name = "clk"
@@ -62,8 +62,8 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 4.35]           # any other port in functional use: half the period
-output_ns = [0.0, 4.35]
+input_ns = [0.0, 4.0]            # any other port in functional use: half the period
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]

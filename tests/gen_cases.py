@@ -2,6 +2,7 @@
 """Writes the testbench's cases (tests/cases/) from the reference model."""
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import re
@@ -27,6 +28,8 @@ ACCEPT = 0
 REFUSE = 1
 ALTERNATE = 2
 CUT = 3
+DROP = 4
+RESTART = 5
 ACCEPTED = (ACCEPT, CUT)
 
 # Stream words that may still arrive after the last required one: the bench waits 16 clocks, a word can
@@ -120,6 +123,10 @@ def tones(cfg, periods, rate):
     return np.round(signal).astype(np.int64)
 
 
+def with_live_only(cfg):
+    return dataclasses.replace(cfg, live_only=True)
+
+
 def config(n_bins, shot_period, offsets=(12, 24, 36), range_zero=(0, 0, 0, 0), width=8, enable=(1, 1, 1, 1),
            freq=None):
     freq = [nco_word(f) for f in BAND_FREQ] if freq is None else freq
@@ -133,7 +140,7 @@ class Case:
     """One bench run: configuration records, the shots that must stream and run-specific words."""
 
     def __init__(self, name, records, shots, event_shot=0, restart=False, watchdog=None, stimulus=None,
-                 check=None):
+                 check=None, timed=False):
         self.name = name
         self.records = records
         self.shots = shots
@@ -142,6 +149,7 @@ class Case:
         self.watchdog = watchdog
         self.stimulus = stimulus
         self.check = check
+        self.timed = timed
 
 
 def record_words(kind, shot, cfg):
@@ -151,7 +159,7 @@ def record_words(kind, shot, cfg):
     words[2] = cfg.shot_period
     words[3:6] = list(cfg.offsets)
     words[6] = cfg.strobe_width
-    words[7] = 1
+    words[7] = 1 | int(cfg.live_only) << 1
     for k, band in enumerate(cfg.bands):
         words[8 + k] = band.freq
         words[12 + k] = band.range_zero
@@ -184,26 +192,37 @@ def check_records(case):
             running = cfg
         if kind == REFUSE and not failed:
             raise SystemExit(f"{case.name}: refused record at shot {shot} passes the check")
+        if kind == DROP and (running is None or failed or dm.switch_hazards(running, cfg)
+                             or dataclasses.replace(cfg, live_only=not cfg.live_only) != running):
+            raise SystemExit(f"{case.name}: the set dropped at shot {shot} must pass the check and differ from "
+                             "the running set in LIVE_ONLY alone, so that taking it would show")
         if kind == ALTERNATE:
             for old, new in ((running, cfg), (cfg, running)):
                 if dm.check_config(new, running=old) or dm.switch_hazards(old, new):
                     raise SystemExit(f"{case.name}: alternate set does not switch cleanly")
+        if kind == RESTART and dm.check_config(cfg):
+            raise SystemExit(f"{case.name}: the set that the core requests after rst_n fails the check")
         if kind == REFUSE:
             print(f"{case.name}: record at shot {shot} is refused for: {'; '.join(failed)}")
 
 
-def expected_words(case, stimulus):
-    """Per band: every word up to the last required one, plus those that can follow before the bench ends."""
+def expected_words(case, stimulus, restarted=False):
+    """Per band: every word up to the last required one, plus those that can follow before the bench ends,
+    and the bin time of the last required word. With ``restarted``, those of an epoch after a reset of
+    ``rst_n`` in which the core runs the set that the ring holds (the RESTART record)."""
     check_records(case)
     if not any(kind in ACCEPTED for kind, _, _ in case.records) or case.shots == 0:
-        return [[] for _ in range(4)], [0] * 4, 0
+        return [[] for _ in range(4)], [0] * 4, 0, 0
 
-    segments = segments_of(case, case.shots + 1)
+    records = case.records
+    if restarted:
+        records = [(ACCEPT, 0, cfg) for kind, _, cfg in case.records if kind == RESTART]
+    segments = segments_of(Case(case.name, records, case.shots), case.shots + 1)
     stream = stimulus.samples(dm.samples_needed(segments))
     epoch = dm.run_epoch(stream, segments, trace=case.check is not None)
     if not epoch.order_follows_cycles:
         raise SystemExit(f"{case.name}: results do not reach the top in shot-cycle order")
-    if case.check:
+    if case.check and not restarted:
         case.check(case, segments, stream, epoch)
 
     timed = []
@@ -225,7 +244,7 @@ def expected_words(case, stimulus):
             raise SystemExit(f"{case.name}: band {k} has {len(keep)} words, more than the bench holds")
         words.append(keep)
     end = last + 4 * max(cfg.shot_period for _, _, cfg in case.records)
-    return words, required, end
+    return words, required, end, last
 
 
 def write_hex(path, values, digits):
@@ -237,7 +256,15 @@ def write_hex(path, values, digits):
 
 def write_case(case, shared):
     stimulus = case.stimulus or shared
-    words, required, end = expected_words(case, stimulus)
+    words, required, end, last = expected_words(case, stimulus)
+    restart_first = [0] * 4
+    restart_required = required
+    if any(kind == RESTART for kind, _, _ in case.records):
+        later, restart_required, later_end, later_last = expected_words(case, stimulus, restarted=True)
+        restart_first = [len(band) for band in words]
+        words = [band + more for band, more in zip(words, later)]
+        end = max(end, later_end)
+        last = max(last, later_last)
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     head = [0] * RECORD_BASE
@@ -248,11 +275,13 @@ def write_case(case, shared):
     for k in range(4):
         head[4 + k] = len(words[k])
         head[8 + k] = required[k]
-        head[12 + k] = required[k] if case.restart else 0
+        head[12 + k] = restart_required[k] if case.restart else 0
+        head[20 + k] = restart_first[k]
     head[16] = case.event_shot
     head[17] = int(case.stimulus is not None)
     head[18] = stimulus.loop
     head[19] = stimulus.switch
+    head[24] = last + dm.STREAM_DELAY + dm.SLOT_WAIT + 1 if case.timed else 0
     if stimulus.pairs > STIMULUS_DEPTH or len(case.records) > MAX_RECORDS:
         raise SystemExit(f"{case.name}: {stimulus.pairs} pairs and {len(case.records)} records, "
                          "more than the bench holds")
@@ -458,12 +487,55 @@ def check_limits(case, segments, stream, epoch):
           f"bin-0 distances {'/'.join(map(str, bin0_distances(epoch, later[0])))} clocks")
 
 
+# Model check of the live-only run
+
+def check_live_only(case, segments, stream, epoch):
+    """Words of live = 0 are dropped in every segment in which LIVE_ONLY is in force, and live words still
+    pass. The shot before each change of the bit holds words of live = 0, so a bit that acted from its
+    commit rather than from the set's first launch would show, and at a set and at a clear some of them
+    leave after the launch and take the new value."""
+    every = dm.run_epoch(stream, [dm.Segment(dataclasses.replace(segment.config, live_only=False), segment.cycles)
+                                  for segment in segments])
+    sent = [{(word[0], word[1]) for word in epoch.words[k]} for k in range(4)]
+    crossing = {True: 0, False: 0}
+    first = 0
+    previous = False
+    for segment in segments:
+        last = first + segment.cycles
+        live_only = segment.config.live_only
+        if live_only:
+            dropped = sum(1 for k in range(4) for word in every.words[k]
+                          if first <= word[0] < last and (word[0], word[1]) not in sent[k])
+            passed = sum(1 for k in range(4) for word in epoch.words[k] if first <= word[0] < last)
+            if not dropped or not passed:
+                raise SystemExit(f"{case.name}: shots {first} to {last - 1} drop {dropped} words and pass {passed}")
+            print(f"{case.name}: shots {first} to {last - 1} with LIVE_ONLY: {dropped} words dropped, {passed} passed")
+        if first and live_only != previous:
+            launch = epoch.shots[0][first].mark
+            before = [(k, word[1]) for k in range(4) for word in every.words[k]
+                      if word[0] == first - 1 and not word[2] >> 16]
+            late = [(k, b) for k, b in before
+                    if epoch.shots[k][first - 1].bin0 + 4 * b + dm.STREAM_DELAY >= launch]
+            if not before:
+                raise SystemExit(f"{case.name}: the shot before shot {first} has no word of live = 0")
+            crossing[live_only] += len(late)
+            print(f"{case.name}: LIVE_ONLY {int(live_only)} from shot {first}: {len(before)} words of live = 0 "
+                  f"in shot {first - 1}, {len(late)} of which leave after its launch")
+        previous = live_only
+        first = last
+    if not crossing[True] or not crossing[False]:
+        raise SystemExit(f"{case.name}: no set and no clear at which words of the shot before leave after the launch")
+
+
 def all_cases():
     staggered = dict(offsets=(40, 80, 120), range_zero=(64, 48, 32, 16), width=16)
     refusal_base = dict(offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))
     long_bins = config(104, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30))
     tone_set = dict(offsets=(200, 440, 600), freq=TONE_FREQ)
     wide = config(64, 200, **tone_set)
+    paced = config(64, 150, range_zero=(40, 40, 40, 40))
+    gapped = config(64, 150, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))
+    dense = config(64, 80, range_zero=(60, 60, 60, 60), enable=(1, 1, 0, 1))
     return [
         # all four bands streaming back to back, shot 2 gives the throughput figure
         Case("workload", [(ACCEPT, 0, config(256, 275, **staggered))], shots=4, event_shot=2),
@@ -496,7 +568,7 @@ def all_cases():
             (REFUSE, 7, config(32, 100, offsets=(12, 24, 160))),
             (REFUSE, 8, config(32, 100, offsets=(112, 124, 400), range_zero=(200, 0, 0, 0))),
             (REFUSE, 9, config(32, 100, offsets=(112, 100, 399), range_zero=(200, 0, 0, 0))),
-            (ACCEPT, 11, config(32, 100, offsets=(112, 124, 399), range_zero=(30, 0, 0, 0))),
+            (ACCEPT, 12, config(32, 100, offsets=(112, 124, 399), range_zero=(30, 0, 0, 0))),
             (ACCEPT, 14, config(8, 100, offsets=(300, 320, 340), width=255, range_zero=(24, 0, 0, 0))),
             (REFUSE, 15, config(8, 100, offsets=(160, 175, 340), width=255, range_zero=(24, 0, 0, 0))),
             (REFUSE, 16, config(8, 100, offsets=(12, 320, 340), width=255)),
@@ -561,6 +633,25 @@ def all_cases():
         ], shots=22, check=check_limits),
         # register map; at the end a run with every band disabled, and both resets in scan mode
         Case("registers", [(ACCEPT, 0, config(8, 50, enable=(0, 0, 0, 0)))], shots=0, watchdog=30000),
+        # LIVE_ONLY set and cleared in mid-stream. Band 2 is disabled, so band 3's words are never live and
+        # every shot has some to drop. A ring reset alone in shot 4, commits that carry a new LIVE_ONLY cut
+        # by the ring reset in shots 6 and 11, and from shot 14 short shots whose last words leave after
+        # the next launch.
+        Case("live_only", [
+            (ACCEPT, 0, gapped),
+            (ACCEPT, 2, with_live_only(gapped)),
+            (DROP, 6, gapped),
+            (ACCEPT, 9, gapped),
+            (DROP, 11, with_live_only(gapped)),
+            (ACCEPT, 14, dense),
+            (ACCEPT, 16, with_live_only(dense)),
+            (ACCEPT, 19, dense),
+        ], shots=21, event_shot=4, check=check_live_only, timed=True),
+        # LIVE_ONLY in force from the first set, a ring reset alone in shot 0 and the set written again
+        # with LIVE_ONLY = 0 but not committed, then rst_n alone in shot 2. The core's request after the
+        # release takes the written set, so the second epoch sends every word.
+        Case("live_rst", [(ACCEPT, 0, with_live_only(paced)), (RESTART, 0, paced)], shots=3, event_shot=2,
+             restart=True, watchdog=30000, timed=True),
     ]
 
 

@@ -51,6 +51,8 @@ module das_top (
   logic [3:1][15:0] set_offset;
   logic [7:0]       set_strobe_width;
   logic             set_run;
+  logic             set_live_only;
+  logic             live_only;
   logic [3:0][15:0] set_range_zero;
   logic [3:0][11:0] set_n_bins;
   logic             refused;
@@ -72,11 +74,13 @@ module das_top (
     .set_offset       (set_offset),
     .set_strobe_width (set_strobe_width),
     .set_run          (set_run),
+    .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running),
+    .live_only        (live_only),
     .stagger_weight   (stagger_weight)
   );
 
@@ -138,6 +142,7 @@ module das_top (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .live_only    (live_only),
     .slot         (slot),
     .update_valid (update_valid),
     .update_live  (update_live),
@@ -165,6 +170,7 @@ module das_top (
     .set_offset       (set_offset),
     .set_strobe_width (set_strobe_width),
     .set_run          (set_run),
+    .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
     .refused          (refused),

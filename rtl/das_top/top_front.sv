@@ -19,11 +19,13 @@ module top_front #(
   input  logic [3:1][15:0] set_offset,
   input  logic [7:0]       set_strobe_width,
   input  logic             set_run,
+  input  logic             set_live_only,
   input  logic [3:0][15:0] set_range_zero,
   input  logic [3:0][11:0] set_n_bins,
   output logic             refused,
   output logic             clears_done,
   output logic             running,
+  output logic             live_only,
   output logic [3:1][7:0]  stagger_weight
 );
 
@@ -257,6 +259,7 @@ module top_front #(
   logic [3:1][15:0] staged_offset;
   logic [7:0]       staged_strobe_width;
   logic             staged_run;
+  logic             staged_live_only;
   logic [16:0]      staged_bin0_last;
   logic signed [21:0] staged_cut_base [4];
   logic signed [21:0] staged_strobe_base [4];
@@ -321,12 +324,14 @@ module top_front #(
       staged_offset <= '0;
       staged_strobe_width <= 8'd0;
       staged_run <= 1'b0;
+      staged_live_only <= 1'b0;
       staged_bin0_last <= 17'd0;
     end else begin
       staged_shot_period <= set_shot_period;
       staged_offset <= set_offset;
       staged_strobe_width <= set_strobe_width;
       staged_run <= set_run;
+      staged_live_only <= set_live_only;
       staged_bin0_last <= check_bin0[3];
     end
   end
@@ -408,11 +413,13 @@ module top_front #(
       active_offset <= '0;
       active_strobe_width <= 8'd0;
       active_bin0_last <= 17'd0;
+      live_only <= 1'b0;
     end else begin
       shot_last <= {staged_shot_period - 16'd1, 2'b11};
       active_offset <= staged_offset;
       active_strobe_width <= staged_strobe_width;
       active_bin0_last <= staged_bin0_last;
+      live_only <= staged_live_only;
     end
   end
 

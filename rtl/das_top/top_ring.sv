@@ -18,6 +18,7 @@ module top_ring
   output logic [3:1][15:0] set_offset,
   output logic [7:0]       set_strobe_width,
   output logic             set_run,
+  output logic             set_live_only,
   output logic [3:0][15:0] set_range_zero,
   output logic [3:0][11:0] set_n_bins,
   input  logic             refused,
@@ -82,6 +83,7 @@ module top_ring
   logic [3:1][15:0] offset;
   logic [7:0]       strobe_width;
   logic             run;
+  logic             live_only;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -91,6 +93,7 @@ module top_ring
       offset[3] <= 16'd36;
       strobe_width <= 8'd8;
       run <= 1'b0;
+      live_only <= 1'b0;
     end else if (write) begin
       case (addr)
         TOP_SHOT_PERIOD: shot_period <= data[15:0];
@@ -98,7 +101,10 @@ module top_ring
         TOP_OFFSET2: offset[2] <= data[15:0];
         TOP_OFFSET3: offset[3] <= data[15:0];
         TOP_STROBE_WIDTH: strobe_width <= data[7:0];
-        TOP_CONTROL: run <= data[0];
+        TOP_CONTROL: begin
+          run <= data[0];
+          live_only <= data[1];
+        end
         default: ;
       endcase
     end
@@ -164,7 +170,7 @@ module top_ring
       TOP_OFFSET2: read_data[15:0] = offset[2];
       TOP_OFFSET3: read_data[15:0] = offset[3];
       TOP_STROBE_WIDTH: read_data[7:0] = strobe_width;
-      TOP_CONTROL: read_data[0] = run;
+      TOP_CONTROL: read_data[1:0] = {live_only, run};
       TOP_STATUS: read_data[3:0] = {commit_busy, running_ring, clears_done_ring, refused_ring};
       default: ;
     endcase
@@ -179,14 +185,14 @@ module top_ring
   end
 
   // commit crossing
-  localparam int SET_BITS = 185;
+  localparam int SET_BITS = 186;
 
   logic                commit_start;
   logic [SET_BITS-1:0] ring_set;
   logic [SET_BITS-1:0] core_set;
 
   assign commit_start = write & (addr == REG_COMMIT);
-  assign ring_set = {run, strobe_width, offset, shot_period, range_zero, n_bins};
+  assign ring_set = {live_only, run, strobe_width, offset, shot_period, range_zero, n_bins};
 
   cfg_crossing #(
     .WIDTH (SET_BITS)
@@ -203,6 +209,6 @@ module top_ring
     .taken      (set_taken)
   );
 
-  assign {set_run, set_strobe_width, set_offset, set_shot_period, set_range_zero, set_n_bins} = core_set;
+  assign {set_live_only, set_run, set_strobe_width, set_offset, set_shot_period, set_range_zero, set_n_bins} = core_set;
 
 endmodule

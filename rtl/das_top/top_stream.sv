@@ -3,6 +3,7 @@ module top_stream (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             live_only,
   input  logic [1:0]       slot,
   input  logic [3:0]       update_valid,
   input  logic [3:0]       update_live,
@@ -64,7 +65,7 @@ module top_stream (
   logic [10:0] word_bin;
   logic [15:0] word_phase;
 
-  assign word_valid = buffer_full[slot] | update_valid[slot];
+  assign word_valid = (buffer_full[slot] | update_valid[slot]) & (word_live | ~live_only);
   assign word_live = buffer_full[slot] ? buffer_live[slot] : update_live[slot];
   assign word_bin = buffer_full[slot] ? buffer_bin[slot] : update_bin[slot];
   assign word_phase = buffer_full[slot] ? buffer_phase[slot] : update_phase[slot];

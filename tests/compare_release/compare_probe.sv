@@ -32,7 +32,7 @@ module compare_probe;
 
   // Taken 1 ns after the falling edge, so that the clock pass-through is read after it settles and no
   // output is read in the same time step as an edge that changes it. The ring clock's edges never fall
-  // on that instant at the bench's 8.695 ns period, so ring_out is read the same way.
+  // on that instant at the comparison's 8.000 ns period, so ring_out is read the same way.
   always @(negedge bench.clk) begin
     #1;
     `COPY_LINE(bench.dut.u_band0, 0);

@@ -261,7 +261,7 @@ simulate() {
   log=$BUILD/$test.$side.log
   outputs=$BUILD/$test.$side.txt
   rm -f "$outputs"
-  if ! $SIM_RUN $SIM_TOP compare_probe $SIM_ARGS "$BUILD/$side.f" +test=$test +period_ns=8.695 \
+  if ! $SIM_RUN $SIM_TOP compare_probe $SIM_ARGS "$BUILD/$side.f" +test=$test +period_ns=8.000 \
        +outputs="$outputs" > "$log" 2>&1; then
     echo "simulator error on the $label, see $log"
     return 1

@@ -57,7 +57,7 @@ for run in zero delays; do
     words="$words ${SIM_SDF_ARGS}dump_probe.bench.dut=$BUILD/block_typ.sdf $SIM_TCHK_ARGS $BUILD/timing_checks.txt"
   fi
   # shellcheck disable=SC2086
-  if ! $SIM_RUN $SIM_TOP dump_probe $SIM_ARGS "$BUILD/sources.f" $words +test=$TEST +period_ns=8.695 \
+  if ! $SIM_RUN $SIM_TOP dump_probe $SIM_ARGS "$BUILD/sources.f" $words +test=$TEST +period_ns=8.000 \
        +dump="$BUILD/$run.vcd" > "$BUILD/$run.sim.log" 2>&1 || ! grep -q '^BENCH PASS' "$BUILD/$run.sim.log"; then
     echo "glitch-power: FAIL, the $run simulation did not pass the bench, see $BUILD/$run.sim.log"
     exit 1

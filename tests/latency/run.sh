@@ -31,7 +31,7 @@ echo "$ROOT/tests/latency/latency_tb.sv" >> "$BUILD/sources.f"
 status=0
 for test in min_stagger bins1000; do
   log=$BUILD/$test.log
-  if $SIM_RUN $SIM_TOP latency_tb $SIM_ARGS "$BUILD/sources.f" +test=$test +period_ns=8.695 > "$log" 2>&1 \
+  if $SIM_RUN $SIM_TOP latency_tb $SIM_ARGS "$BUILD/sources.f" +test=$test +period_ns=8.000 > "$log" 2>&1 \
      && grep -q "^LATENCY PASS" "$log"; then
     grep "^LATENCY" "$log" | sed "s/^/$VIEW $test: /"
   else

@@ -1,6 +1,6 @@
 # One unit of the band partition alone, on the core clock at the slow corner
 
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -19,7 +19,7 @@ status=0
 for test in rst ring_rst; do
   log=$BUILD/$test.log
   # the functional verdict is the bench's own and is only shown here
-  if $SIM_RUN $SIM_TOP xprop_tb $SIM_ARGS "$BUILD/sources.f" +test=$test +period_ns=8.695 ${NETLIST:++netlist} > "$log" 2>&1 \
+  if $SIM_RUN $SIM_TOP xprop_tb $SIM_ARGS "$BUILD/sources.f" +test=$test +period_ns=8.000 ${NETLIST:++netlist} > "$log" 2>&1 \
      && grep -q "^XPROP PASS" "$log"; then
     echo "xprop $test: $(grep '^XPROP' "$log") ($(grep -m1 '^BENCH' "$log" || echo 'no bench verdict'))"
   else
