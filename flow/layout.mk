@@ -11,7 +11,7 @@ LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 LAYOUT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 
-LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl
+LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl flow/common/gated_branches.tcl
 
 # Sources by content where the Makefile gives content stamps, else by date
 content ?= $(1)

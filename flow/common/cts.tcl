@@ -172,8 +172,17 @@ check_placement -verbose
 # capacitance 12% higher, which the setup margin covers.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin 0.1 -setup_margin 0.15
+repair_timing -setup -hold -hold_margin 0.1 -setup_margin 0.3
 detailed_placement
+
+estimate_parasitics -placement
+source $flow_dir/common/gated_branches.tcl
+if {$balanced} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -hold -hold_margin 0.1 -setup_margin 0.3
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

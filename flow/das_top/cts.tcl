@@ -33,6 +33,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 
+estimate_parasitics -placement
+source $flow_dir/common/gated_branches.tcl
+if {$balanced} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05
+}
+
 # Outputs
 # Output budgets count from the mean clock arrival at the block's registers. The
 # copies' registers stand one to four pass-throughs behind band 3's clock pin and
