@@ -285,11 +285,11 @@ chain   clock        each copy  top          whole chain
 7       ``ring_clk`` 219        487          1363
 ======= ============ ========== ============ ===========
 
-With release 1.3's change the top holds six more registers on its chains: two on chain 7 (489 of the
-top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the top's). Unused spare
-flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The lengths come from the floorplan check and the scan
-shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
-every chain of the final netlists.
+The table is release 1.3's base. Its change put the six ``LIVE_ONLY`` registers on the top's chains:
+two on chain 7 (489 of the top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the
+top's). Unused spare flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The
+lengths come from the floorplan check and the scan shift simulation (``make scan-shift``) of the release
+run, which shifted a 96-bit pattern through every chain of the final netlists.
 
 Spare cells and later changes
 -----------------------------
@@ -312,34 +312,14 @@ das_top    34       476           146.8 um
 final DEF. In the partition's south-east corner a change that needs a new register must run a longer
 wire, about 350 um.
 
-A later change is made like this:
-
-1. The change's RTL and test edits are written as patches in ``eco/``, against the frozen sources. The
-   frozen design's files are never edited, so ``make`` still rebuilds the base.
-2. ``make eco-patch`` applies the patches to a copy of the sources (``build/eco/src``), synthesizes the
-   copy's top as the reference, and derives the patch (``flow/das_top/eco_patch.py``). The patch is the
-   least logic on the base's existing nets that makes the base equal to the reference: new registers
-   with their load enables, and gates where existing nets take a new function. It is proved equal to
-   the changed RTL before any layout.
-3. ``make layout-das_top_eco`` runs the ECO stage (``flow/das_top/eco_change.tcl``) on the top's final
-   database. It builds the patch from the nearest free spares, hangs each new register on the branch of
-   its own clock gate or port, reset and scan enable, joins it to a chain of its own clock domain, and
-   routes only the nets that it touched.
-4. ``make signoff-eco`` signs off ``das_top_eco`` with the same limits as ``das_top`` and a [frozen]
-   table that allows no cell to be added, removed or moved and keeps the layers that the ECO must not
-   change, then runs the own checks on the ECO's netlist and DEF.
-
-A change inside the partition takes the same steps with the partition's database, a stage and a
-sign-off configuration of its own.
+A later change in metal and vias alone follows release 1.3's procedure (section Metal-only changes).
 
 Views
 -----
 
-Release 1.3 hands off the top with its metal-only change (``das_top_eco``) beside the base partition.
-``gds/das_top.gds`` is that top: its base layers are those of the base top, and of its metal and via
-layers only Metal1 to Metal5 and Via1 to Via4 differ from the base top's, so a chip that already holds
-the base top's masks needs those nine new. ``gds/das_band.gds`` is the base partition, whose spares stay
-free for a later change. The manifest names the masks in its first lines.
+Both levels are handed off as laid out and signed off: ``gds/das_band.gds`` is the partition and
+``gds/das_top.gds`` the top, each with its spares free for a later change. The manifest names both as
+the files that go to masks in its first lines.
 
 ``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
 and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
@@ -376,3 +356,49 @@ file                                                content and source
                                                     level's setup and hold slack within 25 ps of its sign-off. This
                                                     was not measured again in release 1.1 or 1.2.
 =================================================== ===============================================================
+
+Metal-only changes
+------------------
+
+Release 1.3 added ``LIVE_ONLY`` (CONTROL bit 1 of the top) as a change in metal and vias alone, made as it
+would be once the base masks are out, on release 1.2's layouts with spare cells. Since release
+2.0 the bit is part of the sources and is laid out with the rest of the top. The procedure stays for the
+next change of that kind. Its scripts remain in the flow (``flow/das_top/eco_patch.py`` and
+``flow/das_top/eco_change.tcl``) and were last run at release 1.3. The make rules that ran them,
+``flow/eco.mk`` as it stood at commit 7e987ec, were removed with the change's patches, and a
+new change restores them (``git show 7e987ec:flow/eco.mk``) beside its own patches and sign-off
+configuration. At 7e987ec the steps were these:
+
+1. The change's RTL and test edits are written as patches in ``eco/`` against the frozen sources, which
+   are never edited, so ``make`` still rebuilds the base.
+2. ``make eco-patch`` applies the patches to a copy of the sources (``build/eco/src``), synthesizes the
+   copy's top as the reference and derives the patch (``eco_patch.py``). No tool computes a functional
+   patch, and copying the cone of every changed register from the reference would not fit in the spares.
+   The script simulates the base top's final netlist and the reference on the same 65,536 random
+   patterns, with registers paired by name and ``scan_en`` at 0, and takes every reference net whose
+   patterns equal a base net's (or their complement) as that net. A register that only the reference has
+   gets the clock gate or port that drives it there, its reset or a tie, and its next state as the least
+   logic over matched nets, found by an exhaustive search over one or two spare gates. Where a register
+   of both netlists changes its next state, the script gates the base net at which the difference first
+   appears and moves the loads that take the new function to the gate. Nothing is removed. The patched
+   netlist is proved equal to the changed RTL before any layout.
+3. ``make layout-das_top_eco`` runs the ECO stage (``eco_change.tcl``) on the top's final database. It
+   builds every patch cell from the nearest free spare of its kind and hangs each new register on a leaf
+   of its own clock gate or port, reset and scan enable trees with room under the fanout limit of 8. A
+   leaf that feeds a copy never counts, and where every leaf is full the register takes a spare buffer
+   below the leaves' parent. Each new register joins the chain of its own clock domain beside its nearest
+   chain neighbour, never inside a synchronizer, through a spare buffer that holds the link's hold time.
+   Only the touched nets are routed again, and no cell moves.
+4. ``make signoff-eco`` signs off the changed top (``das_top_eco``) with the same limits as ``das_top`` and
+   a [frozen] table that allows no cell to be added, removed or moved and keeps the layers that the change
+   must not touch, then runs the own checks on its netlist and DEF.
+
+A change inside the partition takes the same steps with the partition's database, a stage and a sign-off
+configuration of its own.
+
+In release 1.3 the patch came to six registers and thirteen gates. Synthesis had merged the word's valid
+into the stream's per-slot selects, so no single base net carried it, and the patch gated six stream nets
+and the read-back of CONTROL bit 1. With scan-link, fanout and clock buffers it used 27 spares of the
+top, and it changed Metal1 to Metal5 and Via1 to Via4 while TopMetal1 and TopMetal2 stayed (runs
+``eco_change_1`` and ``release_8``). Release 1.3 handed off that top beside the base partition, and a
+chip that held the base top's masks needed those nine new.

@@ -132,17 +132,7 @@ way: a set with ``LIVE_ONLY`` = 0 lets every word through from that clock on. A 
 nothing. A commit that the ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
 
 The bit reads back at CONTROL bit 1 as written into the ring node, whether or not a commit has carried
-it yet.
-
-==================== ====================================================================================
-event                ``LIVE_ONLY``
-==================== ====================================================================================
-``rst_n`` alone      The active set returns to its reset value, so ``LIVE_ONLY`` is out of force from the
-                     assertion. The ring node keeps the written value, and the core's own request after
-                     the release brings it back into force with the first set that the core applies.
-``ring_rst_n`` alone The ring node's bit returns to 0 and reads 0. The core keeps the bit in force as
-                     committed until the next accepted commit.
-==================== ====================================================================================
+it yet. What each reset does to it is in section Resets.
 
 Ring
 ----
@@ -248,11 +238,10 @@ U store: two bands on one bin                     results of one bin reach the t
 stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped
 stream: a word of live = 0 while ``LIVE_ONLY``    dropped in the clock in which it would have left, with every stream
 is in force                                       output 0; a live word in the same or the next slot leaves as before
-ring: COMMIT with ``LIVE_ONLY`` and               as any commit: dropped whole or taken whole, so the bit in force is
-``ring_rst_n``                                    either the old or the new value, never torn from its set
 ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
 ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
-                                                  passed before the reset, never taken torn
+                                                  passed before the reset, never taken torn, so ``LIVE_ONLY`` in force is
+                                                  the old or the new set's bit
 top: a refused set                                ``REFUSED`` is set, launches and every band's running set stay as they were,
                                                   and the bands' pending sets wait for the next accepted commit
 top: REFUSED and the busy bit                     the check runs when the handshake ends, and ``REFUSED`` reads valid from 4
@@ -271,9 +260,12 @@ event                behaviour
                      are ignored. After release the core requests the ring's configuration again, runs
                      the clears and then starts with switch marks if ``RUN`` is 1. The ring keeps
                      working throughout, and the band STATUS bits read 0 until the clears are done.
+                     ``LIVE_ONLY`` is out of force from the assertion. The ring node keeps the written
+                     bit, and it takes force again with the first set that the core applies.
 ``ring_rst_n`` alone The ring nodes, their registers and shadows return to their reset values, and
-                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration.
-                     A commit whose handshake is cut is dropped whole and never taken torn.
+                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration,
+                     so CONTROL bit 1 reads 0 while ``LIVE_ONLY`` stays in force until the next accepted
+                     commit. A commit whose handshake is cut is dropped whole and never taken torn.
 ==================== ===================================================================================
 
 Bytes at ``ring_in`` before the third rising edge of ``ring_clk`` after ``ring_rst_n`` is released are

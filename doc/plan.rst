@@ -602,52 +602,32 @@ copy sees the same latency.
 Live words only
 ---------------
 
-Release 1.3 adds one function to the top, as a change in metal and vias on the base's layers: CONTROL
-bit 1, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream (*DAS demodulator
-core interface*, section Live words only). The frozen RTL is release 1.2's, so the change's RTL stands
-as a patch in ``eco/``, and so do the model, the cases and the testbench that go with it.
-
-In the RTL the bit takes the same way as ``RUN``. The ring node keeps it beside ``RUN`` and reads it back
-at CONTROL bit 1. The commit register grows from 185 to 186 bits, with the bit on top, so the capture
-and the pending set carry it through the crossing. The front end keeps it in its staged set, loaded at
-a take, and in its active set, loaded at the apply, both on their existing clock gates. The stream
-gates each word's valid with it:
+CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream
+(*DAS demodulator core interface*, section Live words only). It is a top register like ``RUN`` and takes
+the same way. The ring node keeps it beside ``RUN`` and reads it back at CONTROL bit 1. It is the top bit
+of the 186-bit commit register, so the capture and the pending set carry it through the crossing with the
+rest of the set. The front end keeps it in its staged set, loaded at a take, and in its active set, loaded
+at the apply, both behind the sets' own clock gates. The stream gates each word's valid with the active
+bit:
 
 .. code-block:: systemverilog
 
    assign word_valid = (buffer_full[slot] | update_valid[slot]) & (word_live | ~live_only);
 
-The output registers already give 0 on every output when ``word_valid`` is 0, so a dropped word leaves
-nothing behind, and a live word leaves in the same clock as before. The change adds six registers:
-``live_only`` and ``commit[185]`` on ``ring_clk``, ``capture[185]`` (without reset, like the rest of the
-capture), ``pending[185]``, ``staged_live_only`` and the active ``live_only`` on ``clk``.
+The output registers give 0 on every output when ``word_valid`` is 0, so a dropped word leaves nothing
+behind, and a live word leaves in the same clock whatever the bit. The loop, the references, the lanes and
+the strobes never see the bit. Six registers hold it:
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
-
-No tool computes a functional patch, and copying the cones of every changed register from the
-resynthesized netlist would not fit in the spares, since all 31 stream output registers change. The
-patch is derived from two netlists instead (``flow/das_top/eco_patch.py``): the base top's final
-netlist and the synthesis of the changed RTL. Both are simulated on the same 65,536 random patterns,
-with registers paired by name and ``scan_en`` held at 0, and every net of the reference whose
-patterns equal a base net's (or their complement) is taken as that net. Registers that only the
-reference has are new. Each gets the clock gate or clock port that drives it there, its reset (or a
-tie where the reference ties it, as for the capture), and its next state as the least logic over
-matched nets, found by an exhaustive search over one or two spare gates. Registers of both netlists
-whose next state differs are mended at the nets where the difference first appears: the script picks
-the reference net that removes most mismatching patterns, gates the matching base net with the new
-registers, and moves to the gate the loads that take the new function. Nothing is removed.
-
-Synthesis merged the word's valid into the stream's per-slot selects, so no single base net carries
-``word_valid``: the patch gates six nets of the stream and one of the ring node's read-back, rather than
-one gate at one driver. The patched netlist is proved equal to the changed RTL before any layout.
-
-The ECO stage (``flow/das_top/eco_change.tcl``) runs on the top's final database. It builds every patch
-cell from the nearest free spare of its kind, hangs each new register on the nearest branch of its own
-clock gate or port, reset and scan enable trees that has room under the fanout limit of 8, and joins it
-to the chain of its own clock domain beside its nearest chain neighbour (never inside a synchronizer),
-through a spare buffer that holds the link's hold time across the two clock branches. Only the touched
-nets are routed again, their global routes below Metal5. No cell moves, so fill stays where it was.
+====================== ============ ========== ====================================================
+register               clock        reset      loads
+====================== ============ ========== ====================================================
+``live_only``          ``ring_clk`` 0          a write of CONTROL in the top's ring node
+``commit[185]``        ``ring_clk`` 0          a write of COMMIT
+``capture[185]``       ``clk``      none       the core's capture, like the rest of the capture
+``pending[185]``       ``clk``      0          a capture that passes the hold test
+``staged_live_only``   ``clk``      0          a take of the pending set by the configuration check
+``live_only``          ``clk``      0          the apply, with the rest of the active set
+====================== ============ ========== ====================================================
 
 Floorplan
 ---------
