@@ -110,6 +110,22 @@ streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in t
 When ``out_valid`` is 0 the other stream outputs are 0. The order of words of different bands
 is free within the slot rule, so a checker should compare each band's words in order on their own.
 
+A word leaves a fixed number of clocks after its bin, plus the wait for its lane's slot. For bin b of a
+shot of band k, with R the band's ``RANGE_ZERO`` for that shot:
+
+========================= =============================================================================
+clock                     value
+========================= =============================================================================
+L                         the clock in which ``launch_strobe[k]`` rises for the shot
+bin time T                L + floor((R + 63) / 2) + 4b
+the word leaves           in one of the clocks T + 35 to T + 38
+========================= =============================================================================
+
+The 63 samples are the decimation offset of 7 and the compensation filter's group delay of 56 samples
+(*DAS demodulator core specification*, section Bins). The last 3 clocks are the slot wait. The slot
+counter's phase against the launches is left open, so a checker should accept any of the four clocks. With
+R = 0, for example, bin 0 leaves 66 to 69 clocks after its band's strobe rises.
+
 Live words only
 ~~~~~~~~~~~~~~~
 
@@ -126,10 +142,28 @@ its set. The top applies an accepted set in the clock in which the running shot 
 runs, once the clears are done), and the active set loads at the next rising edge of ``clk``. With
 ``RUN`` = 1 in the set, that is the edge at which the first shot of the new set starts, and
 ``launch_strobe[0]`` rises one clock later. The stream's output registers load from the active set from
-the edge after that, so the first word judged by a new ``LIVE_ONLY`` value is the one that leaves in the
-clock in which ``launch_strobe[0]`` rises for the set's first shot. Setting and clearing act the same
-way: a set with ``LIVE_ONLY`` = 0 lets every word through from that clock on. A refused set changes
-nothing. A commit that the ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
+the edge after that. A new ``LIVE_ONLY`` value therefore judges every word that leaves in or after the
+clock C in which ``launch_strobe[0]`` rises for the set's first shot (with ``RUN`` = 0, the clock in which
+it would rise). Setting and clearing act the same way. A refused set changes nothing. A commit that the
+ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
+
+Counted from the word's bin time T (section Output stream), a word is judged as follows:
+
+========================= =============================================================================
+word                      judged by
+========================= =============================================================================
+T + 35 >= C               the new value
+T + 38 < C                the old value
+T + 35 < C <= T + 38      either, depending on the slot wait, which is left open
+========================= =============================================================================
+
+Only a word of live = 0 shows the difference, and a checker must accept either outcome for such a word
+in the last case. For example, take ``SHOT_PERIOD`` = 80 (P = 320 clocks), the reset offsets (band 3
+launches 36 clocks after band 0), ``RANGE_ZERO`` = 0 and ``N_BINS`` = 64, and a set that changes
+``LIVE_ONLY`` at the next shot start C. Band 3's last shot under the old set launched at L = C - 284, so
+its bin b has T = C - 253 + 4b and leaves from C - 218 + 4b to C - 215 + 4b. Bins 0 to 53 are judged by
+the old value and bins 55 to 63 by the new one, although their shot ran on the old set. Bin 54 can leave
+from C - 2 to C + 1, so it can go either way.
 
 The bit reads back at CONTROL bit 1 as written into the ring node, whether or not a commit has carried
 it yet. What each reset does to it is in section Resets.
