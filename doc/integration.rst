@@ -8,12 +8,51 @@ packet engine. This note gives what the chip needs around the block. The ports, 
 the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
 in *DAS demodulator core bus plan*.
 
-The figures below come from the release run of release 1.3 (``release_8``, commit 7e987ec): ``make
-signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of
-both levels (release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change.
-Where a figure is the base's, it holds for release 1.2 too unless the text says otherwise, since the
-spare stage moved no functional cell. The power per copy and glitch power come from the runs that the
-sections below name. Density was measured on release 1.1's layout and not again.
+The block is built in two speed grades, release 1.3 at 115 MHz and release 2.0 at 125 MHz. The layout
+figures below are release 1.3's, from its release run (``release_8``, commit 7e987ec): ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of both levels
+(release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change. Where a figure
+is the base's, it holds for release 1.2 too unless the text says otherwise, since the spare stage moved
+no functional cell. The power per copy and glitch power come from the runs that the sections below name.
+Density was measured on release 1.1's layout and not again. Release 2.0 lays both levels out anew, and
+section Speed grades says which of its figures will stand in its release record.
+
+Speed grades
+------------
+
+The two grades have the same ports, pins, registers and behaviour in clocks and samples. What changes
+for the chip is the clock and the converter, and with them what a count means in time and in fiber.
+The specification (section Speed grades) derives the conversions, with a fiber group index of 1.468.
+
+=================================== =============================== ===============================
+item                                115 MHz grade (release 1.3)     125 MHz grade (release 2.0)
+=================================== =============================== ===============================
+``clk`` at the slow corner          115 MHz, 8.695 ns               125 MHz, 8.000 ns
+converter                           230 MS/s, two samples a clock   250 MS/s, two samples a clock
+range bin (8 samples)               3.55 m                          3.27 m
+fiber covered by 2,048 bins         about 7.3 km                    about 6.7 km
+NCO word for an offset of f hertz   f 2^32 / 230e6                  f 2^32 / 250e6, 0.92 times
+                                                                    1.3's word
+range zero (``RANGE_ZERO``)         calibrated against the          calibrated again against the
+                                    230 MS/s converter              new converter's own pipeline
+                                                                    latency
+port budgets of the ADC, stream,    3.5, 3.9, 4.3 and 16 ns         the same, in ns
+strobes and ring
+``scan_in`` and ``scan_out`` in     4.35 ns                         4.0 ns (half the period)
+functional mode
+``ring_clk`` and scan shift         25 MHz                          25 MHz
+outline and pins                    section Outline and Pins        see the release 2.0 record in
+                                                                    ``runs/``
+power                               section Power                   see the release 2.0 record in
+                                                                    ``runs/``
+static drop, both feeds             section Power                   see the release 2.0 record in
+                                                                    ``runs/``
+spare cells                         added after routing, section    placed on a grid before
+                                    Spare cells and later changes   placement; see the release 2.0
+                                                                    record in ``runs/``
+=================================== =============================== ===============================
+
+Release 1.3 stays buildable from its commit as the 115 MHz grade (README, section Release).
 
 Outline
 -------

@@ -212,6 +212,46 @@ Each level synchronizes each reset in each domain with a ``lib_reset_sync`` (two
 asynchronously, released on the second rising edge). In ``shift`` the synchronizers are bypassed by
 ``scan_mode``. The raw resets pass west through every copy beside the clocks.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades that differ only in the core clock and the converter they serve.
+Release 1.3 (commit 7e987ec) is the 115 MHz grade and release 2.0 the 125 MHz grade. The function and
+every count in clocks and samples are the same in both, so the registers and the firmware's sequences
+carry over. What a count means in time and in fiber changes with the sample rate f_s.
+
+A range bin is 8 samples, and the light travels the fiber out and back in that time, so a bin spans
+
+.. math::
+
+   \Delta z = \frac{8 \, c}{2 \, n_g \, f_s}
+
+with c = 299,792,458 m/s and the fiber's group index n_g, taken as 1.468 (standard single-mode fiber near
+1550 nm). At 230 MS/s a bin lasts 34.78 ns and spans 3.55 m, at 250 MS/s 32.00 ns and 3.27 m. A fiber
+with another index scales both by 1.468 / n_g. The NCO word advances the phase by F per sample (section
+Mixer), so an offset of f hertz takes F = f 2^32 / f_s, rounded to an integer. The word for a given
+offset is therefore 230/250 = 0.92 times the 115 MHz grade's.
+
+=================================== =========================== ===========================
+figure                              115 MHz grade (release 1.3) 125 MHz grade (release 2.0)
+=================================== =========================== ===========================
+core clock at the slow corner       115 MHz, 8.695 ns           125 MHz, 8.000 ns
+sample rate                         230 MS/s                    250 MS/s
+one sample                          4.348 ns, 0.444 m of fiber  4.000 ns, 0.408 m of fiber
+range bin (8 samples)               3.55 m                      3.27 m
+fiber covered by 2,048 bins         about 7.3 km                about 6.7 km
+NCO word per hertz of offset        2^32 / 230e6 = 18.674       2^32 / 250e6 = 17.180
+NCO word for a 20 MHz offset        373,475,417                 343,597,384
+shot at the reset ``SHOT_PERIOD``   8,256 clocks, 71.79 us      8,256 clocks, 66.05 us
+range zero                          calibrated against the      calibrated again against
+                                    230 MS/s converter          the 250 MS/s converter
+=================================== =========================== ===========================
+
+``RANGE_ZERO`` counts samples from the launch mark, and the converter's own pipeline latency lies inside
+those samples. Range zero must therefore be calibrated again against the new converter. Neither release
+1.3's value nor that value scaled by 250/230 places the bins right, and a firmware that kept 1.3's
+constants would put every bin about 8% off in distance.
+
 Clock gates
 ~~~~~~~~~~~
 
