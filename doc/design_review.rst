@@ -4,9 +4,9 @@ Design review
 The architecture plan was reviewed before design work by reviewers who took no part in it and worked
 concrete cases through it. A second set of cases, found by reading the plan and the requirements,
 followed later, and so did reviews of the first signed-off design, of the change that it led to and of
-release 1.1's area recovery. Each finding below was checked against the plan, the kit's data or the RTL,
-and the specification carries its fix. The last column names the testbench run (``+test=NAME`` of the
-top-level testbench), the project script or the sign-off check that covers it.
+the plan of each later release. Each finding below was checked against the plan, the kit's data or the
+RTL, and the specification carries its fix. The last column names the testbench run (``+test=NAME`` of
+the top-level testbench), the project script or the sign-off check that covers it.
 
 First review
 ------------
@@ -278,3 +278,46 @@ E6   The bench run ``registers`` writes CONTROL with bit 1 set,   low      The c
      plain comparison with ``LIVE_ONLY`` = 0 fails on a correct            from 1.2's outputs and checks them exactly.          wrong ECO (run ``live_only_bench_1``)
      ECO.
 ==== ============================================================ ======== ==================================================== ====================================
+
+Review of release 2.0's speed grade
+-----------------------------------
+
+The plan for release 2.0, which runs the same function at 125 MHz for a 250 MS/s converter, was reviewed
+by a reviewer who had no part in it and read the requirements, the whole plan, the earlier findings, and
+release 1.3's specification, filter and realignment RTL, constraints, sign-off configurations, bench and
+run records, with the SRAM's slow-corner Liberty. The review ended at three faults that it could show
+with a concrete case. Each was checked against the RTL and specification lines that it cites before the
+plan was changed.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+V1   The plan let the bin-rate units spread their work over a     high     The bin-rate units balance their work within the     the starting record at 8.000 ns with
+     4-clock frame. At a switch mark two decimation instants come          clock: the filter's constant products split 4 + 4    the failing endpoints by unit, and
+     only 2 clocks apart, the filter's ``pre`` register loads I            between its groups instead of 6 + 2, and adder       ``make compare-release`` against
+     and then Q in consecutive clocks with ``partial`` a clock             trees, carry structure and the CORDIC's select are   release 1.3 on the bench runs with
+     later, and each CORDIC unit works in every clock of its 8. A          the other levers. A register moves between stages    switch marks
+     two-cycle constraint on the worst path (pre-add to                    only where the unit's clock count stays.
+     ``partial[0][30]``) would be wrong in every bin, and a
+     stretched stage loses the restart instant after a switch.
+V2   The plan's example paid for a mixer or CIC stage with a      high     A stage on the sample path is added only where a     ``make compare-release`` and
+     shorter realignment count. That moves every decimation                pure delay register on the same data and tag path is ``compare-release-netlist`` against
+     instant 2 samples earlier, so range zero moves and every              taken out, such as the realignment's pair and tag    release 1.3 at both levels' ports,
+     ``dphi`` and ``xphi`` differs from release 1.3's. Lowering            register.                                            on the RTL and the final netlists
+     only the wait count stops ``bin_first`` from firing, and the
+     shot carries no bins.
+V3   The plan kept release 1.3's range calibration. At 250 MS/s a medium   Counts in clocks and samples stay. The specification the grade tables of the
+     bin is 3.27 m of fiber instead of 3.55 m, 2,048 bins cover            and the integration notes give each grade's          specification and of the integration
+     about 6.7 km, an NCO word for a given offset in hertz scales          conversions (metres per bin, the NCO word's scale,   notes (section Speed grades of each)
+     by 230/250, and the new converter brings its own pipeline             the fiber covered), and range zero is calibrated
+     latency. Firmware that kept 1.3's constants would place               again against the new converter.
+     every bin about 8% off.
+==== ============================================================ ======== ==================================================== ====================================
+
+The reviewer found no failing case in the energy bounds of 35.93 and 156.31 mW, the drop fed from the
+east end at the new copy power (about 1.35% against the top's 1.5%), the partition's port budgets at
+8.000 ns, the result crossing (about 6.6 ns with derates against 7.74 ns), the SRAM read data with derate,
+setup and uncertainty, the top's ports with their budgets kept in nanoseconds, the bench's period taken
+from sign-off's first clock, or the lock. Three risks could not be made concrete: the locked bench had
+run only at 8.695 ns and times some ring events in nanoseconds, ``das_top``'s bench list is full at
+twelve runs, and the metal-only change's scripts are kept but not run on release 2.0's layouts.
