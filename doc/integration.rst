@@ -110,7 +110,7 @@ bus               direction bits clock                       first pin y (um) la
 Clocks
 ------
 
-``clk`` (115 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
+``clk`` (125 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
 asynchronous to each other. The chip must treat them so in its constraints. The top's tree drives its
 own registers and SRAMs and band 3's clock pins. Each copy passes both clocks west to the next through a
 chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3.
@@ -176,7 +176,7 @@ all of the top's on ``ring_clk``        17       0.959 to 0.969 (0.010)         
 Port timing
 -----------
 
-The block was closed against these external delays. Each counts from the mean clock arrival at the
+The block is closed against these external delays. Each counts from the mean clock arrival at the
 block's registers, which the constraints take from the built tree. In the constraints of the hand-off
 that arrival is the clock pin of one register near the mean, named with ``-reference_pin``.
 
@@ -187,11 +187,12 @@ ports                            functional mode           scan shift
 ``out_*``                        output 3.9 ns             output 10 ns
 ``launch_strobe``                output 4.3 ns             output 10 ns
 ``ring_in``, ``ring_out``        16 ns on ``ring_clk``     16 ns on ``ring_clk``
-``scan_in``, ``scan_out``        4.35 ns                   10 ns
+``scan_in``, ``scan_out``        4.0 ns                    10 ns
 ================================ ========================= ==========================
 
-In functional mode ``scan_in`` gets two cycles, because the chains' inputs cross all four copies
-before band 0 takes them and no scan flop takes its scan input while ``scan_en`` is 0.
+In functional mode the scan ports take half the period (4.35 ns in the 115 MHz grade), and ``scan_in``
+gets two cycles, because the chains' inputs cross all four copies before band 0 takes them and no scan
+flop takes its scan input while ``scan_en`` is 0.
 
 Every input is assumed to be driven by a ``sg13g2_buf_4``, and every output to see 15 fF, except
 ``launch_strobe``, which sees 60 fF (an output pad's input and its route).

@@ -7,10 +7,11 @@ per shot, each on its own frequency band. Each band is demodulated in its own co
 partition (``das_band``), and the top (``das_top``) joins the four results into one stream in which every
 bin carries a phase that stays continuous from band to band.
 
-The block runs at 115 MHz (``clk``, 8.695 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
-(230 MS/s). Each band decimates by 8, which gives one bin per 4 clocks per band. With four bands the output
-stream carries one bin per clock. The customer's requirements stand above this document, and the names here
-follow the architecture plan.
+The block runs at 125 MHz (``clk``, 8.000 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
+(250 MS/s). Release 1.3 is the same block at 115 MHz (section Speed grades). Each band decimates by 8,
+which gives one bin per 4 clocks per band. With four bands the output stream carries one bin per clock.
+The customer's requirements stand above this document, and the names here follow the architecture
+plan.
 
 .. contents::
    :local:
@@ -193,7 +194,7 @@ Clocks, resets and modes
 ======== ======== =========== ==============================
 clock    period   modes       notes
 ======== ======== =========== ==============================
-clk      8.695 ns func        core, 115 MHz at slow, 1.08 V,
+clk      8.000 ns func        core, 125 MHz at slow, 1.08 V,
                               125 C
 clk      40 ns    shift       scan shift at 25 MHz
 ring_clk 40 ns    func, shift ring, asynchronous to ``clk``
