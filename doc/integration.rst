@@ -8,12 +8,51 @@ packet engine. This note gives what the chip needs around the block. The ports, 
 the behaviour of each reset are in *DAS demodulator core interface*, and the buses between the levels
 in *DAS demodulator core bus plan*.
 
-The figures below come from the release run of release 1.3 (``release_8``, commit 7e987ec): ``make
-signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of
-both levels (release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change.
-Where a figure is the base's, it holds for release 1.2 too unless the text says otherwise, since the
-spare stage moved no functional cell. The power per copy and glitch power come from the runs that the
-sections below name. Density was measured on release 1.1's layout and not again.
+The block is built in two speed grades, release 1.3 at 115 MHz and release 2.0 at 125 MHz. The layout
+figures below are release 1.3's, from its release run (``release_8``, commit 7e987ec): ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of both levels
+(release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change. Where a figure
+is the base's, it holds for release 1.2 too unless the text says otherwise, since the spare stage moved
+no functional cell. The power per copy and glitch power come from the runs that the sections below name.
+Density was measured on release 1.1's layout and not again. Release 2.0 lays both levels out anew, and
+section Speed grades says which of its figures will stand in its release record.
+
+Speed grades
+------------
+
+The two grades have the same ports, pins, registers and behaviour in clocks and samples. What changes
+for the chip is the clock and the converter, and with them what a count means in time and in fiber.
+The specification (section Speed grades) derives the conversions, with a fiber group index of 1.468.
+
+=================================== =============================== ===============================
+item                                115 MHz grade (release 1.3)     125 MHz grade (release 2.0)
+=================================== =============================== ===============================
+``clk`` at the slow corner          115 MHz, 8.695 ns               125 MHz, 8.000 ns
+converter                           230 MS/s, two samples a clock   250 MS/s, two samples a clock
+range bin (8 samples)               3.55 m                          3.27 m
+fiber covered by 2,048 bins         about 7.3 km                    about 6.7 km
+NCO word for an offset of f hertz   f 2^32 / 230e6                  f 2^32 / 250e6, 0.92 times
+                                                                    1.3's word
+range zero (``RANGE_ZERO``)         calibrated against the          calibrated again against the
+                                    230 MS/s converter              new converter's own pipeline
+                                                                    latency
+port budgets of the ADC, stream,    3.5, 3.9, 4.3 and 16 ns         the same, in ns
+strobes and ring
+``scan_in`` and ``scan_out`` in     4.35 ns                         4.0 ns (half the period)
+functional mode
+``ring_clk`` and scan shift         25 MHz                          25 MHz
+outline and pins                    section Outline and Pins        see the release 2.0 record in
+                                                                    ``runs/``
+power                               section Power                   see the release 2.0 record in
+                                                                    ``runs/``
+static drop, both feeds             section Power                   see the release 2.0 record in
+                                                                    ``runs/``
+spare cells                         added after routing, section    placed on a grid before
+                                    Spare cells and later changes   placement; see the release 2.0
+                                                                    record in ``runs/``
+=================================== =============================== ===============================
+
+Release 1.3 stays buildable from its commit as the 115 MHz grade (README, section Release).
 
 Outline
 -------
@@ -71,7 +110,7 @@ bus               direction bits clock                       first pin y (um) la
 Clocks
 ------
 
-``clk`` (115 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
+``clk`` (125 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
 asynchronous to each other. The chip must treat them so in its constraints. The top's tree drives its
 own registers and SRAMs and band 3's clock pins. Each copy passes both clocks west to the next through a
 chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3.
@@ -137,7 +176,7 @@ all of the top's on ``ring_clk``        17       0.959 to 0.969 (0.010)         
 Port timing
 -----------
 
-The block was closed against these external delays. Each counts from the mean clock arrival at the
+The block is closed against these external delays. Each counts from the mean clock arrival at the
 block's registers, which the constraints take from the built tree. In the constraints of the hand-off
 that arrival is the clock pin of one register near the mean, named with ``-reference_pin``.
 
@@ -148,11 +187,12 @@ ports                            functional mode           scan shift
 ``out_*``                        output 3.9 ns             output 10 ns
 ``launch_strobe``                output 4.3 ns             output 10 ns
 ``ring_in``, ``ring_out``        16 ns on ``ring_clk``     16 ns on ``ring_clk``
-``scan_in``, ``scan_out``        4.35 ns                   10 ns
+``scan_in``, ``scan_out``        4.0 ns                    10 ns
 ================================ ========================= ==========================
 
-In functional mode ``scan_in`` gets two cycles, because the chains' inputs cross all four copies
-before band 0 takes them and no scan flop takes its scan input while ``scan_en`` is 0.
+In functional mode the scan ports take half the period (4.35 ns in the 115 MHz grade), and ``scan_in``
+gets two cycles, because the chains' inputs cross all four copies before band 0 takes them and no scan
+flop takes its scan input while ``scan_en`` is 0.
 
 Every input is assumed to be driven by a ``sg13g2_buf_4``, and every output to see 15 fF, except
 ``launch_strobe``, which sees 60 fF (an output pad's input and its route).
@@ -285,11 +325,11 @@ chain   clock        each copy  top          whole chain
 7       ``ring_clk`` 219        487          1363
 ======= ============ ========== ============ ===========
 
-With release 1.3's change the top holds six more registers on its chains: two on chain 7 (489 of the
-top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the top's). Unused spare
-flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The lengths come from the floorplan check and the scan
-shift simulation (``make scan-shift``) of the release run, which shifted a 96-bit pattern through
-every chain of the final netlists.
+The table is release 1.3's base. Its change put the six ``LIVE_ONLY`` registers on the top's chains:
+two on chain 7 (489 of the top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the
+top's). Unused spare flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The
+lengths come from the floorplan check and the scan shift simulation (``make scan-shift``) of the release
+run, which shifted a 96-bit pattern through every chain of the final netlists.
 
 Spare cells and later changes
 -----------------------------
@@ -312,34 +352,14 @@ das_top    34       476           146.8 um
 final DEF. In the partition's south-east corner a change that needs a new register must run a longer
 wire, about 350 um.
 
-A later change is made like this:
-
-1. The change's RTL and test edits are written as patches in ``eco/``, against the frozen sources. The
-   frozen design's files are never edited, so ``make`` still rebuilds the base.
-2. ``make eco-patch`` applies the patches to a copy of the sources (``build/eco/src``), synthesizes the
-   copy's top as the reference, and derives the patch (``flow/das_top/eco_patch.py``). The patch is the
-   least logic on the base's existing nets that makes the base equal to the reference: new registers
-   with their load enables, and gates where existing nets take a new function. It is proved equal to
-   the changed RTL before any layout.
-3. ``make layout-das_top_eco`` runs the ECO stage (``flow/das_top/eco_change.tcl``) on the top's final
-   database. It builds the patch from the nearest free spares, hangs each new register on the branch of
-   its own clock gate or port, reset and scan enable, joins it to a chain of its own clock domain, and
-   routes only the nets that it touched.
-4. ``make signoff-eco`` signs off ``das_top_eco`` with the same limits as ``das_top`` and a [frozen]
-   table that allows no cell to be added, removed or moved and keeps the layers that the ECO must not
-   change, then runs the own checks on the ECO's netlist and DEF.
-
-A change inside the partition takes the same steps with the partition's database, a stage and a
-sign-off configuration of its own.
+A later change in metal and vias alone follows release 1.3's procedure (section Metal-only changes).
 
 Views
 -----
 
-Release 1.3 hands off the top with its metal-only change (``das_top_eco``) beside the base partition.
-``gds/das_top.gds`` is that top: its base layers are those of the base top, and of its metal and via
-layers only Metal1 to Metal5 and Via1 to Via4 differ from the base top's, so a chip that already holds
-the base top's masks needs those nine new. ``gds/das_band.gds`` is the base partition, whose spares stay
-free for a later change. The manifest names the masks in its first lines.
+Both levels are handed off as laid out and signed off: ``gds/das_band.gds`` is the partition and
+``gds/das_top.gds`` the top, each with its spares free for a later change. The manifest names both as
+the files that go to masks in its first lines.
 
 ``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
 and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
@@ -376,3 +396,49 @@ file                                                content and source
                                                     level's setup and hold slack within 25 ps of its sign-off. This
                                                     was not measured again in release 1.1 or 1.2.
 =================================================== ===============================================================
+
+Metal-only changes
+------------------
+
+Release 1.3 added ``LIVE_ONLY`` (CONTROL bit 1 of the top) as a change in metal and vias alone, made as it
+would be once the base masks are out, on release 1.2's layouts with spare cells. Since release
+2.0 the bit is part of the sources and is laid out with the rest of the top. The procedure stays for the
+next change of that kind. Its scripts remain in the flow (``flow/das_top/eco_patch.py`` and
+``flow/das_top/eco_change.tcl``) and were last run at release 1.3. The make rules that ran them,
+``flow/eco.mk`` as it stood at commit 7e987ec, were removed with the change's patches, and a
+new change restores them (``git show 7e987ec:flow/eco.mk``) beside its own patches and sign-off
+configuration. At 7e987ec the steps were these:
+
+1. The change's RTL and test edits are written as patches in ``eco/`` against the frozen sources, which
+   are never edited, so ``make`` still rebuilds the base.
+2. ``make eco-patch`` applies the patches to a copy of the sources (``build/eco/src``), synthesizes the
+   copy's top as the reference and derives the patch (``eco_patch.py``). No tool computes a functional
+   patch, and copying the cone of every changed register from the reference would not fit in the spares.
+   The script simulates the base top's final netlist and the reference on the same 65,536 random
+   patterns, with registers paired by name and ``scan_en`` at 0, and takes every reference net whose
+   patterns equal a base net's (or their complement) as that net. A register that only the reference has
+   gets the clock gate or port that drives it there, its reset or a tie, and its next state as the least
+   logic over matched nets, found by an exhaustive search over one or two spare gates. Where a register
+   of both netlists changes its next state, the script gates the base net at which the difference first
+   appears and moves the loads that take the new function to the gate. Nothing is removed. The patched
+   netlist is proved equal to the changed RTL before any layout.
+3. ``make layout-das_top_eco`` runs the ECO stage (``eco_change.tcl``) on the top's final database. It
+   builds every patch cell from the nearest free spare of its kind and hangs each new register on a leaf
+   of its own clock gate or port, reset and scan enable trees with room under the fanout limit of 8. A
+   leaf that feeds a copy never counts, and where every leaf is full the register takes a spare buffer
+   below the leaves' parent. Each new register joins the chain of its own clock domain beside its nearest
+   chain neighbour, never inside a synchronizer, through a spare buffer that holds the link's hold time.
+   Only the touched nets are routed again, and no cell moves.
+4. ``make signoff-eco`` signs off the changed top (``das_top_eco``) with the same limits as ``das_top`` and
+   a [frozen] table that allows no cell to be added, removed or moved and keeps the layers that the change
+   must not touch, then runs the own checks on its netlist and DEF.
+
+A change inside the partition takes the same steps with the partition's database, a stage and a sign-off
+configuration of its own.
+
+In release 1.3 the patch came to six registers and thirteen gates. Synthesis had merged the word's valid
+into the stream's per-slot selects, so no single base net carried it, and the patch gated six stream nets
+and the read-back of CONTROL bit 1. With scan-link, fanout and clock buffers it used 27 spares of the
+top, and it changed Metal1 to Metal5 and Via1 to Via4 while TopMetal1 and TopMetal2 stayed (runs
+``eco_change_1`` and ``release_8``). Release 1.3 handed off that top beside the base partition, and a
+chip that held the base top's masks needed those nine new.

@@ -110,6 +110,22 @@ streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in t
 When ``out_valid`` is 0 the other stream outputs are 0. The order of words of different bands
 is free within the slot rule, so a checker should compare each band's words in order on their own.
 
+A word leaves a fixed number of clocks after its bin, plus the wait for its lane's slot. For bin b of a
+shot of band k, with R the band's ``RANGE_ZERO`` for that shot:
+
+========================= =============================================================================
+clock                     value
+========================= =============================================================================
+L                         the clock in which ``launch_strobe[k]`` rises for the shot
+bin time T                L + floor((R + 63) / 2) + 4b
+the word leaves           in one of the clocks T + 35 to T + 38
+========================= =============================================================================
+
+The 63 samples are the decimation offset of 7 and the compensation filter's group delay of 56 samples
+(*DAS demodulator core specification*, section Bins). The last 3 clocks are the slot wait. The slot
+counter's phase against the launches is left open, so a checker should accept any of the four clocks. With
+R = 0, for example, bin 0 leaves 66 to 69 clocks after its band's strobe rises.
+
 Live words only
 ~~~~~~~~~~~~~~~
 
@@ -126,23 +142,31 @@ its set. The top applies an accepted set in the clock in which the running shot 
 runs, once the clears are done), and the active set loads at the next rising edge of ``clk``. With
 ``RUN`` = 1 in the set, that is the edge at which the first shot of the new set starts, and
 ``launch_strobe[0]`` rises one clock later. The stream's output registers load from the active set from
-the edge after that, so the first word judged by a new ``LIVE_ONLY`` value is the one that leaves in the
-clock in which ``launch_strobe[0]`` rises for the set's first shot. Setting and clearing act the same
-way: a set with ``LIVE_ONLY`` = 0 lets every word through from that clock on. A refused set changes
-nothing. A commit that the ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
+the edge after that. A new ``LIVE_ONLY`` value therefore judges every word that leaves in or after the
+clock C in which ``launch_strobe[0]`` rises for the set's first shot (with ``RUN`` = 0, the clock in which
+it would rise). Setting and clearing act the same way. A refused set changes nothing. A commit that the
+ring reset cuts is dropped whole, so ``LIVE_ONLY`` keeps its value.
+
+Counted from the word's bin time T (section Output stream), a word is judged as follows:
+
+========================= =============================================================================
+word                      judged by
+========================= =============================================================================
+T + 35 >= C               the new value
+T + 38 < C                the old value
+T + 35 < C <= T + 38      either, depending on the slot wait, which is left open
+========================= =============================================================================
+
+Only a word of live = 0 shows the difference, and a checker must accept either outcome for such a word
+in the last case. For example, take ``SHOT_PERIOD`` = 80 (P = 320 clocks), the reset offsets (band 3
+launches 36 clocks after band 0), ``RANGE_ZERO`` = 0 and ``N_BINS`` = 64, and a set that changes
+``LIVE_ONLY`` at the next shot start C. Band 3's last shot under the old set launched at L = C - 284, so
+its bin b has T = C - 253 + 4b and leaves from C - 218 + 4b to C - 215 + 4b. Bins 0 to 53 are judged by
+the old value and bins 55 to 63 by the new one, although their shot ran on the old set. Bin 54 can leave
+from C - 2 to C + 1, so it can go either way.
 
 The bit reads back at CONTROL bit 1 as written into the ring node, whether or not a commit has carried
-it yet.
-
-==================== ====================================================================================
-event                ``LIVE_ONLY``
-==================== ====================================================================================
-``rst_n`` alone      The active set returns to its reset value, so ``LIVE_ONLY`` is out of force from the
-                     assertion. The ring node keeps the written value, and the core's own request after
-                     the release brings it back into force with the first set that the core applies.
-``ring_rst_n`` alone The ring node's bit returns to 0 and reads 0. The core keeps the bit in force as
-                     committed until the next accepted commit.
-==================== ====================================================================================
+it yet. What each reset does to it is in section Resets.
 
 Ring
 ----
@@ -248,11 +272,10 @@ U store: two bands on one bin                     results of one bin reach the t
 stream: words of several lanes in one cycle       each lane waits for its own slot, at most 3 clocks, none is dropped
 stream: a word of live = 0 while ``LIVE_ONLY``    dropped in the clock in which it would have left, with every stream
 is in force                                       output 0; a live word in the same or the next slot leaves as before
-ring: COMMIT with ``LIVE_ONLY`` and               as any commit: dropped whole or taken whole, so the bit in force is
-``ring_rst_n``                                    either the old or the new value, never torn from its set
 ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
 ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
-                                                  passed before the reset, never taken torn
+                                                  passed before the reset, never taken torn, so ``LIVE_ONLY`` in force is
+                                                  the old or the new set's bit
 top: a refused set                                ``REFUSED`` is set, launches and every band's running set stay as they were,
                                                   and the bands' pending sets wait for the next accepted commit
 top: REFUSED and the busy bit                     the check runs when the handshake ends, and ``REFUSED`` reads valid from 4
@@ -271,9 +294,12 @@ event                behaviour
                      are ignored. After release the core requests the ring's configuration again, runs
                      the clears and then starts with switch marks if ``RUN`` is 1. The ring keeps
                      working throughout, and the band STATUS bits read 0 until the clears are done.
+                     ``LIVE_ONLY`` is out of force from the assertion. The ring node keeps the written
+                     bit, and it takes force again with the first set that the core applies.
 ``ring_rst_n`` alone The ring nodes, their registers and shadows return to their reset values, and
-                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration.
-                     A commit whose handshake is cut is dropped whole and never taken torn.
+                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration,
+                     so CONTROL bit 1 reads 0 while ``LIVE_ONLY`` stays in force until the next accepted
+                     commit. A commit whose handshake is cut is dropped whole and never taken torn.
 ==================== ===================================================================================
 
 Bytes at ``ring_in`` before the third rising edge of ``ring_clk`` after ``ring_rst_n`` is released are

@@ -7,10 +7,11 @@ per shot, each on its own frequency band. Each band is demodulated in its own co
 partition (``das_band``), and the top (``das_top``) joins the four results into one stream in which every
 bin carries a phase that stays continuous from band to band.
 
-The block runs at 115 MHz (``clk``, 8.695 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
-(230 MS/s). Each band decimates by 8, which gives one bin per 4 clocks per band. With four bands the output
-stream carries one bin per clock. The customer's requirements stand above this document, and the names here
-follow the architecture plan.
+The block runs at 125 MHz (``clk``, 8.000 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
+(250 MS/s). Release 1.3 is the same block at 115 MHz (section Speed grades). Each band decimates by 8,
+which gives one bin per 4 clocks per band. With four bands the output stream carries one bin per clock.
+The customer's requirements stand above this document, and the names here follow the architecture
+plan.
 
 .. contents::
    :local:
@@ -193,7 +194,7 @@ Clocks, resets and modes
 ======== ======== =========== ==============================
 clock    period   modes       notes
 ======== ======== =========== ==============================
-clk      8.695 ns func        core, 115 MHz at slow, 1.08 V,
+clk      8.000 ns func        core, 125 MHz at slow, 1.08 V,
                               125 C
 clk      40 ns    shift       scan shift at 25 MHz
 ring_clk 40 ns    func, shift ring, asynchronous to ``clk``
@@ -211,6 +212,46 @@ result crossing loses up to 3 d of setup, and its budget carries that.
 Each level synchronizes each reset in each domain with a ``lib_reset_sync`` (two stages, asserted
 asynchronously, released on the second rising edge). In ``shift`` the synchronizers are bypassed by
 ``scan_mode``. The raw resets pass west through every copy beside the clocks.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades that differ only in the core clock and the converter they serve.
+Release 1.3 (commit 7e987ec) is the 115 MHz grade and release 2.0 the 125 MHz grade. The function and
+every count in clocks and samples are the same in both, so the registers and the firmware's sequences
+carry over. What a count means in time and in fiber changes with the sample rate f_s.
+
+A range bin is 8 samples, and the light travels the fiber out and back in that time, so a bin spans
+
+.. math::
+
+   \Delta z = \frac{8 \, c}{2 \, n_g \, f_s}
+
+with c = 299,792,458 m/s and the fiber's group index n_g, taken as 1.468 (standard single-mode fiber near
+1550 nm). At 230 MS/s a bin lasts 34.78 ns and spans 3.55 m, at 250 MS/s 32.00 ns and 3.27 m. A fiber
+with another index scales both by 1.468 / n_g. The NCO word advances the phase by F per sample (section
+Mixer), so an offset of f hertz takes F = f 2^32 / f_s, rounded to an integer. The word for a given
+offset is therefore 230/250 = 0.92 times the 115 MHz grade's.
+
+=================================== =========================== ===========================
+figure                              115 MHz grade (release 1.3) 125 MHz grade (release 2.0)
+=================================== =========================== ===========================
+core clock at the slow corner       115 MHz, 8.695 ns           125 MHz, 8.000 ns
+sample rate                         230 MS/s                    250 MS/s
+one sample                          4.348 ns, 0.444 m of fiber  4.000 ns, 0.408 m of fiber
+range bin (8 samples)               3.55 m                      3.27 m
+fiber covered by 2,048 bins         about 7.3 km                about 6.7 km
+NCO word per hertz of offset        2^32 / 230e6 = 18.674       2^32 / 250e6 = 17.180
+NCO word for a 20 MHz offset        373,475,417                 343,597,384
+shot at the reset ``SHOT_PERIOD``   8,256 clocks, 71.79 us      8,256 clocks, 66.05 us
+range zero                          calibrated against the      calibrated again against
+                                    230 MS/s converter          the 250 MS/s converter
+=================================== =========================== ===========================
+
+``RANGE_ZERO`` counts samples from the launch mark, and the converter's own pipeline latency lies inside
+those samples. Range zero must therefore be calibrated again against the new converter. Neither release
+1.3's value nor that value scaled by 250/230 places the bins right, and a firmware that kept 1.3's
+constants would put every bin about 8% off in distance.
 
 Clock gates
 ~~~~~~~~~~~
@@ -602,52 +643,32 @@ copy sees the same latency.
 Live words only
 ---------------
 
-Release 1.3 adds one function to the top, as a change in metal and vias on the base's layers: CONTROL
-bit 1, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream (*DAS demodulator
-core interface*, section Live words only). The frozen RTL is release 1.2's, so the change's RTL stands
-as a patch in ``eco/``, and so do the model, the cases and the testbench that go with it.
-
-In the RTL the bit takes the same way as ``RUN``. The ring node keeps it beside ``RUN`` and reads it back
-at CONTROL bit 1. The commit register grows from 185 to 186 bits, with the bit on top, so the capture
-and the pending set carry it through the crossing. The front end keeps it in its staged set, loaded at
-a take, and in its active set, loaded at the apply, both on their existing clock gates. The stream
-gates each word's valid with it:
+CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream
+(*DAS demodulator core interface*, section Live words only). It is a top register like ``RUN`` and takes
+the same way. The ring node keeps it beside ``RUN`` and reads it back at CONTROL bit 1. It is the top bit
+of the 186-bit commit register, so the capture and the pending set carry it through the crossing with the
+rest of the set. The front end keeps it in its staged set, loaded at a take, and in its active set, loaded
+at the apply, both behind the sets' own clock gates. The stream gates each word's valid with the active
+bit:
 
 .. code-block:: systemverilog
 
    assign word_valid = (buffer_full[slot] | update_valid[slot]) & (word_live | ~live_only);
 
-The output registers already give 0 on every output when ``word_valid`` is 0, so a dropped word leaves
-nothing behind, and a live word leaves in the same clock as before. The change adds six registers:
-``live_only`` and ``commit[185]`` on ``ring_clk``, ``capture[185]`` (without reset, like the rest of the
-capture), ``pending[185]``, ``staged_live_only`` and the active ``live_only`` on ``clk``.
+The output registers give 0 on every output when ``word_valid`` is 0, so a dropped word leaves nothing
+behind, and a live word leaves in the same clock whatever the bit. The loop, the references, the lanes and
+the strobes never see the bit. Six registers hold it:
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
-
-No tool computes a functional patch, and copying the cones of every changed register from the
-resynthesized netlist would not fit in the spares, since all 31 stream output registers change. The
-patch is derived from two netlists instead (``flow/das_top/eco_patch.py``): the base top's final
-netlist and the synthesis of the changed RTL. Both are simulated on the same 65,536 random patterns,
-with registers paired by name and ``scan_en`` held at 0, and every net of the reference whose
-patterns equal a base net's (or their complement) is taken as that net. Registers that only the
-reference has are new. Each gets the clock gate or clock port that drives it there, its reset (or a
-tie where the reference ties it, as for the capture), and its next state as the least logic over
-matched nets, found by an exhaustive search over one or two spare gates. Registers of both netlists
-whose next state differs are mended at the nets where the difference first appears: the script picks
-the reference net that removes most mismatching patterns, gates the matching base net with the new
-registers, and moves to the gate the loads that take the new function. Nothing is removed.
-
-Synthesis merged the word's valid into the stream's per-slot selects, so no single base net carries
-``word_valid``: the patch gates six nets of the stream and one of the ring node's read-back, rather than
-one gate at one driver. The patched netlist is proved equal to the changed RTL before any layout.
-
-The ECO stage (``flow/das_top/eco_change.tcl``) runs on the top's final database. It builds every patch
-cell from the nearest free spare of its kind, hangs each new register on the nearest branch of its own
-clock gate or port, reset and scan enable trees that has room under the fanout limit of 8, and joins it
-to the chain of its own clock domain beside its nearest chain neighbour (never inside a synchronizer),
-through a spare buffer that holds the link's hold time across the two clock branches. Only the touched
-nets are routed again, their global routes below Metal5. No cell moves, so fill stays where it was.
+====================== ============ ========== ====================================================
+register               clock        reset      loads
+====================== ============ ========== ====================================================
+``live_only``          ``ring_clk`` 0          a write of CONTROL in the top's ring node
+``commit[185]``        ``ring_clk`` 0          a write of COMMIT
+``capture[185]``       ``clk``      none       the core's capture, like the rest of the capture
+``pending[185]``       ``clk``      0          a capture that passes the hold test
+``staged_live_only``   ``clk``      0          a take of the pending set by the configuration check
+``live_only``          ``clk``      0          the apply, with the rest of the active set
+====================== ============ ========== ====================================================
 
 Floorplan
 ---------
