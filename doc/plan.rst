@@ -358,6 +358,12 @@ up to exactly 2^15. The stopband term keeps the fit well posed, since the passba
 coefficients far beyond 2^16 in absolute sum. Their absolute sum stays below 2^16, so the output never overflows.
 ``model/gen_tables.py`` computes them and writes the package ``rtl/das_band/band_tables_pkg.sv``.
 
+The filter serves I in the clock after the delay line moves and Q in the next, through one pipeline: the
+pre-adds of symmetric taps, then partial sums of at most four constant products each (two groups of
+four at 15 taps, one clock), then their total with the rounding constant. Since release 2.0 the groups
+take four products each instead of six and two, so that both partial sums fit one clock at 8.000 ns. The
+clocks from a decimated sample to its result are those of release 1.3.
+
 Restart
 ~~~~~~~
 

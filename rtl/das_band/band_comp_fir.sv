@@ -25,7 +25,8 @@ module band_comp_fir
 
   localparam int HALF = (TAPS - 1) / 2;
   localparam int TERMS = HALF + 1;
-  localparam int GROUP = 6;
+  // Four products a group, so that each partial sum fits one clock at 8.000 ns (4 + 4 at 15 taps)
+  localparam int GROUP = 4;
   localparam int GROUPS = (TERMS + GROUP - 1) / GROUP;
   // Coefficients add up to less than 2^16 in magnitude, so every sum stays below 2^33
   localparam int SUM_WIDTH = 35;
