@@ -1,5 +1,4 @@
-// Every output port of das_top and of its four das_band copies, and the bench's resets and ring edge count,
-// written once a clock for the release comparison
+// Every output port of das_top and of its four das_band copies, written once a clock for the release comparison
 `timescale 1ns/1ps
 
 module compare_probe;
@@ -9,9 +8,6 @@ module compare_probe;
   string path = "outputs.txt";
   int file;
   int clock = 0;
-  int ring_edge = 0;
-
-  always @(posedge bench.ring_clk) ring_edge <= ring_edge + 1;
 
   `define COPY_LINE(copy, index) \
     $fwrite(file, "band %0d %0d %h %h %h %h %h %h %h %h %b %b %b %b %b %b\n", clock, index, \
@@ -27,7 +23,6 @@ module compare_probe;
     $fwrite(file, "ports band clock copy res_e ref_w lch_w smp_w ring_e ringft_w scanft_w scan_e clk_w ring_clk_w ");
     $fwrite(file, "rst_n_w ring_rst_n_w scan_en_w scan_mode_w\n");
     $fwrite(file, "ports top clock launch_strobe out_valid out_phase out_bin out_band ring_out scan_out\n");
-    $fwrite(file, "ports bench clock ring_edge rst_n ring_rst_n\n");
   end
 
   // Taken 1 ns after the falling edge, so that the clock pass-through is read after it settles and no
@@ -41,7 +36,6 @@ module compare_probe;
     `COPY_LINE(bench.dut.u_band3, 3);
     $fwrite(file, "top %0d %h %b %h %h %h %h %h\n", clock, bench.dut.launch_strobe, bench.dut.out_valid,
             bench.dut.out_phase, bench.dut.out_bin, bench.dut.out_band, bench.dut.ring_out, bench.dut.scan_out);
-    $fwrite(file, "bench %0d %0d %b %b\n", clock, ring_edge, bench.rst_n, bench.ring_rst_n);
     clock++;
   end
 

@@ -1,30 +1,21 @@
 #!/bin/sh
-# Every output of das_top and of its four das_band copies, clock by clock, against an earlier release's RTL
-# (COMPARE_RELEASE, a commit: release 1.2's by default).
-# COMPARE_RTL=DIR takes another RTL folder (default rtl/), and COMPARE_RUNS="NAME ..." fewer bench runs.
-# LATE_GATE=1 (every clock gate's enable one clock late) or LATE_CORDIC=1 (band_cordic one clock late)
-# puts a bad copy of that RTL under test, in build/compare_release/bad, which must fail.
-# NETLIST="FILE ..." puts the assembled netlists of das_top and das_band under test in place of the RTL
-# (make compare-release-netlist), into build/compare_release/netlist.
-# COMPARE_BENCH=DIR runs the bench and cases of another source tree on both sides (the ECO's copy), and
-# COMPARE_BUILD=DIR writes there instead of build/compare_release.
-# COMPARE_CHANGE=live_only allows exactly the differences of release 1.3's change, predicted from the
-# release's outputs (make compare-release-eco). INVERTED_LIVE=1 (the word-valid gate takes the live bit
-# inverted) or UNGATED_LIVE=1 (the active LIVE_ONLY register on the ungated clock) puts a bad copy of the
-# change's RTL under test, which must fail.
-# SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make compare-release).
+# Every output of das_top and of its four das_band copies, clock by clock, against release 1.3's RTL
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
+
+# Release 1.3's RTL is release 1.2's (6aad8a1) with the change's patch as it stood at 7e987ec.
+# COMPARE_RELEASE=COMMIT and COMPARE_PATCH=COMMIT:PATH take another reference, and an empty
+# COMPARE_PATCH takes the commit's RTL as it stands.
 RELEASE=${COMPARE_RELEASE:-6aad8a1}
+PATCH=${COMPARE_PATCH-7e987ec:eco/rtl.patch}
 mkdir -p "${COMPARE_BUILD:-$ROOT/build/compare_release}"
 BUILD=$(cd "${COMPARE_BUILD:-$ROOT/build/compare_release}" && pwd)
-BENCH=$(cd "${COMPARE_BENCH:-$ROOT}" && pwd)
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
 NETLIST=${NETLIST:-}
-CHANGE=${COMPARE_CHANGE:-}
+OPTIONS=
 BAD=
 for flag in LATE_CORDIC LATE_GATE INVERTED_LIVE UNGATED_LIVE; do
   eval "value=\${$flag:-0}"
@@ -32,22 +23,12 @@ for flag in LATE_CORDIC LATE_GATE INVERTED_LIVE UNGATED_LIVE; do
     BAD="$BAD $flag"
   fi
 done
-OPTIONS=
-case $CHANGE in
-  '') ;;
-  live_only) OPTIONS="--change live_only" ;;
-  *) echo "compare-release: no change $CHANGE"; exit 1 ;;
-esac
-if [ ! -s "$BENCH/tb/das_top_tb.sv" ] || [ ! -d "$BENCH/tests/cases" ]; then
-  echo "compare-release: no bench and cases in $BENCH"
-  exit 1
-fi
 if [ -n "$NETLIST" ]; then
   BUILD=$BUILD/netlist
   UNDER_TEST=$NETLIST
   # The layout flow stitches the ends of the scan chains to each copy's scan_e and to the top's scan_out,
   # which the RTL ties low, so both are left out
-  OPTIONS="$OPTIONS --ignore scan_e --ignore scan_out"
+  OPTIONS="--ignore scan_e --ignore scan_out"
   if [ -n "$BAD" ]; then
     echo "compare-release:$BAD apply to RTL, not to NETLIST"
     exit 1
@@ -62,18 +43,48 @@ fi
 cd "$ROOT"
 mkdir -p "$BUILD"
 
-# The release's RTL from its commit
+# Bench runs: both design files' lists, then the runs that neither list holds
+RUNS=$(python3 - designs/das_band.json designs/das_top.json <<'EOF'
+import json
+import sys
+
+for path in sys.argv[1:]:
+    for entry in json.load(open(path))["bench"]["plusargs"]:
+        words = entry.split()
+        if len(words) != 1 or not words[0].startswith("+test="):
+            sys.exit(f"{path}: bench run '{entry}' is not a plain +test=NAME")
+        print(words[0][len("+test="):])
+print("min_stagger")
+print("period8624")
+EOF
+)
+RUNS=$(echo "$RUNS" | awk '!seen[$0]++' | paste -sd' ' -)
+[ -n "$RUNS" ] || { echo "compare-release: no bench runs"; exit 1; }
+RUNS=${COMPARE_RUNS:-$RUNS}
+
+# The reference from git
 rm -rf "$BUILD/release"
 mkdir -p "$BUILD/release"
 git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
+REFERENCE="release $RELEASE"
+if [ -n "$PATCH" ]; then
+  git show "$PATCH" > "$BUILD/release.patch"
+  patch -s -p1 -d "$BUILD/release" < "$BUILD/release.patch" \
+    || { echo "compare-release: $PATCH does not apply to the RTL of $RELEASE"; exit 1; }
+  REFERENCE="$REFERENCE with $PATCH"
+fi
+if [ ! -s "$BUILD/release/rtl/das_top/das_top.sv" ] || [ ! -s "$BUILD/release/rtl/das_band/das_band.sv" ]; then
+  echo "compare-release: no RTL of das_top and das_band in $RELEASE"
+  exit 1
+fi
 
-# The bench, its cases and the RTL or netlists under test are copied first, because make replaces the
-# ECO's source copy whenever the sources change, which may happen while the runs go on
+# Both sides run the same bench and cases. They and the RTL or netlists under test are copied first, so
+# that an edit in the tree while the runs go on cannot reach one side alone.
 SOURCE=$UNDER_TEST
 rm -rf "$BUILD/bench" "$BUILD/test" "$BUILD/bad"
 mkdir -p "$BUILD/bench/tb" "$BUILD/bench/tests"
-cp "$BENCH/tb/das_top_tb.sv" "$BUILD/bench/tb/"
-cp -r "$BENCH/tests/cases" "$BUILD/bench/tests/"
+cp tb/das_top_tb.sv "$BUILD/bench/tb/"
+cp -r tests/cases "$BUILD/bench/tests/"
 if [ -n "$NETLIST" ]; then
   mkdir -p "$BUILD/test"
   copies=
@@ -106,6 +117,7 @@ module band_cordic
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [19:0] in_i,
   input  logic signed [19:0] in_q,
@@ -122,6 +134,7 @@ module band_cordic
   band_cordic_on_time u_on_time (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_i(in_i),
     .in_q(in_q),
@@ -177,7 +190,7 @@ endmodule
 EOF
 fi
 
-# A copy of the change whose word-valid gate drops the live words instead of the others
+# A copy whose word-valid gate drops the live words instead of the others
 if [ "${INVERTED_LIVE:-0}" = 1 ]; then
   sed -i 's/& (word_live | ~live_only);/\& (~word_live | ~live_only);/' "$UNDER_TEST/das_top/top_stream.sv"
   grep -q '(~word_live | ~live_only);' "$UNDER_TEST/das_top/top_stream.sv" \
@@ -223,6 +236,8 @@ if [ -n "$NETLIST" ]; then
 else
   sources "$UNDER_TEST" > "$BUILD/test.f"
 fi
+grep -qFx "$BUILD/bench/tb/das_top_tb.sv" "$BUILD/release.f" && grep -qFx "$BUILD/bench/tb/das_top_tb.sv" "$BUILD/test.f" \
+  || { echo "compare-release: the argument files do not name the copied bench"; exit 1; }
 
 # Output ports that each side declares, as "LEVEL PORT" lines. The probe's columns must name exactly
 # these, so that a port added to either level cannot go uncompared.
@@ -249,13 +264,13 @@ else
   declared "$UNDER_TEST/das_band/das_band.sv" "$UNDER_TEST/das_top/das_top.sv" > "$BUILD/test.ports"
 fi
 
-# One simulation; a crash, a missing verdict, an empty output file or columns that miss a port fail
-# the run
+# One simulation. A crash, a missing verdict, an empty output file or columns that miss a port fail
+# the run.
 simulate() {
   side=$1
   test=$2
   case $side in
-    release) label="release's RTL" ;;
+    release) label="reference" ;;
     *) if [ -n "$NETLIST" ]; then label="netlist under test"; else label="RTL under test"; fi ;;
   esac
   log=$BUILD/$test.$side.log
@@ -274,7 +289,7 @@ simulate() {
     echo "no outputs from the $label in $outputs"
     return 1
   fi
-  columns=$(awk '$1 != "ports" { exit } $2 != "bench" { for (i = 3; i <= NF; i++) if ($i != "clock" && $i != "copy") \
+  columns=$(awk '$1 != "ports" { exit } { for (i = 3; i <= NF; i++) if ($i != "clock" && $i != "copy") \
             print ($2 == "band" ? "das_band" : "das_top"), $i }' "$outputs" | sort)
   if [ "$columns" != "$(cat "$BUILD/$side.ports")" ]; then
     mismatch=$(echo "$columns" | diff - "$BUILD/$side.ports" \
@@ -284,28 +299,35 @@ simulate() {
   fi
 }
 
-# Every run of both design files' bench lists, and the change's own
-RUNS="workload switches limits rst ring_rst registers refused min_stagger bins1000 bins2048 period8624 drift disabled"
-if [ "$CHANGE" = live_only ]; then
-  RUNS="$RUNS live_only live_rst"
-fi
-RUNS=${COMPARE_RUNS:-$RUNS}
-echo "compare-release: $SOURCE against release $RELEASE${CHANGE:+ with the change $CHANGE}"
-[ "$BENCH" = "$ROOT" ] || echo "compare-release: the bench and cases of $BENCH on both sides"
+# The bench passes when its last verdict line is BENCH PASS and no BENCH FAIL came before it
+last_verdict() {
+  verdict_line=$(grep -h '^BENCH ' "$1" 2>/dev/null | tail -n 1 || true)
+  echo "${verdict_line:-none}"
+}
+
+bench_passed() {
+  [ "$(last_verdict "$1")" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$1"
+}
+
+echo "compare-release: $SOURCE against $REFERENCE"
 cd "$BUILD/bench"
 status=0
 for test in $RUNS; do
   rm -f "$BUILD/$test".*
-  if message=$(simulate release "$test") && message=$(simulate test "$test") \
-     && message=$(python3 "$ROOT/tests/compare_release/compare.py" $OPTIONS \
-                  "$BUILD/$test.release.txt" "$BUILD/$test.test.txt" 2>&1); then
-    verdict=PASS
-  else
-    verdict=FAIL
-    status=1
+  verdict=FAIL
+  if message=$(simulate release "$test") && message=$(simulate test "$test"); then
+    if message=$(python3 "$ROOT/tests/compare_release/compare.py" $OPTIONS \
+                 "$BUILD/$test.release.txt" "$BUILD/$test.test.txt" 2>&1); then
+      verdict=PASS
+    fi
+    if ! bench_passed "$BUILD/$test.test.log"; then
+      verdict=FAIL
+      message="the bench does not end in BENCH PASS under test, $message"
+    fi
   fi
-  bench="bench: $(grep -h -m1 "^BENCH" "$BUILD/$test.release.log" 2>/dev/null || echo none) on the release,"
-  bench="$bench $(grep -h -m1 "^BENCH" "$BUILD/$test.test.log" 2>/dev/null || echo none) under test"
+  [ "$verdict" = PASS ] || status=1
+  bench="bench: $(last_verdict "$BUILD/$test.release.log") on the reference,"
+  bench="$bench $(last_verdict "$BUILD/$test.test.log") under test"
   echo "compare-release $test: $verdict, $(echo "$message" | head -1) ($bench)"
   echo "$message" | tail -n +2 | sed 's/^/    /'
 done
