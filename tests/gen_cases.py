@@ -527,6 +527,33 @@ def check_live_only(case, segments, stream, epoch):
         raise SystemExit(f"{case.name}: no set and no clear at which words of the shot before leave after the launch")
 
 
+# Model check of the refused live-only run
+
+def check_refused_live(case, segments, stream, epoch):
+    """Every refused set carries a LIVE_ONLY other than the running set's, and the shots from the one after
+    its commit to the next accepted set hold words of live = 0, so a refused bit that took force would add
+    or drop words there."""
+    every = dm.run_epoch(stream, [dm.Segment(dataclasses.replace(segment.config, live_only=False), segment.cycles)
+                                  for segment in segments])
+    accepted = [shot for kind, shot, _ in case.records if kind in ACCEPTED]
+    running = None
+    for kind, shot, cfg in case.records:
+        if kind in ACCEPTED:
+            running = cfg
+            continue
+        if kind != REFUSE:
+            continue
+        if running is None or cfg.live_only == running.live_only:
+            raise SystemExit(f"{case.name}: the set refused at shot {shot} carries the running LIVE_ONLY")
+        end = min([later for later in accepted if later > shot] + [case.shots])
+        words = sum(1 for k in range(4) for word in every.words[k] if shot < word[0] < end and not word[2] >> 16)
+        if not words:
+            raise SystemExit(f"{case.name}: shots {shot + 1} to {end - 1} after the refusal at shot {shot} hold "
+                             "no word of live = 0")
+        print(f"{case.name}: LIVE_ONLY {int(cfg.live_only)} refused at shot {shot}: {words} words of live = 0 "
+              f"in shots {shot + 1} to {end - 1}, all {'dropped' if running.live_only else 'sent'}")
+
+
 def all_cases():
     staggered = dict(offsets=(40, 80, 120), range_zero=(64, 48, 32, 16), width=16)
     refusal_base = dict(offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))
@@ -652,6 +679,22 @@ def all_cases():
         # release takes the written set, so the second epoch sends every word.
         Case("live_rst", [(ACCEPT, 0, with_live_only(paced)), (RESTART, 0, paced)], shots=3, event_shot=2,
              restart=True, watchdog=30000, timed=True),
+        # Sets refused by the top's check while they carry a new LIVE_ONLY: three that would set it, each
+        # breaking another rule (band 1's bin 0 11 clocks after band 0's, n_bins that differ between bands,
+        # offset 3 not below the period), and one that would clear it (strobe width 0). Band 2 is disabled,
+        # so band 3's words are never live, and the bit must keep its running value through every refusal.
+        Case("live_refused", [
+            (ACCEPT, 0, gapped),
+            (REFUSE, 2, with_live_only(config(64, 150, offsets=(11, 24, 36), range_zero=(40, 40, 40, 40),
+                                              enable=(1, 1, 0, 1)))),
+            (REFUSE, 4, with_live_only(config((64, 65, 64, 64), 150, range_zero=(40, 40, 40, 40),
+                                              enable=(1, 1, 0, 1)))),
+            (REFUSE, 6, with_live_only(config(64, 150, offsets=(12, 24, 600), range_zero=(40, 40, 40, 40),
+                                              enable=(1, 1, 0, 1)))),
+            (ACCEPT, 9, with_live_only(gapped)),
+            (REFUSE, 11, config(64, 150, width=0, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))),
+            (ACCEPT, 14, gapped),
+        ], shots=16, check=check_refused_live, timed=True),
     ]
 
 

@@ -17,7 +17,7 @@ UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
 NETLIST=${NETLIST:-}
 OPTIONS=
 BAD=
-for flag in LATE_CORDIC LATE_GATE INVERTED_LIVE UNGATED_LIVE; do
+for flag in LATE_CORDIC LATE_GATE INVERTED_LIVE UNGATED_LIVE UNCHECKED_LIVE; do
   eval "value=\${$flag:-0}"
   if [ "$value" = 1 ]; then
     BAD="$BAD $flag"
@@ -56,6 +56,7 @@ for path in sys.argv[1:]:
         print(words[0][len("+test="):])
 print("min_stagger")
 print("period8624")
+print("live_refused")
 EOF
 )
 RUNS=$(echo "$RUNS" | awk '!seen[$0]++' | paste -sd' ' -)
@@ -209,6 +210,28 @@ if [ "${UNGATED_LIVE:-0}" = 1 ]; then
       live_only <= 1'"'"'b0;\
     end else begin\
       live_only <= staged_live_only;\
+    end\
+  end\
+\
+endmodule/' "$file"
+fi
+
+# A copy in which LIVE_ONLY skips the check: the bit is kept from every set that crosses, refused or
+# not, and takes force at the next shot end
+if [ "${UNCHECKED_LIVE:-0}" = 1 ]; then
+  file=$UNDER_TEST/das_top/top_front.sv
+  count=$(grep -c -E "^ +live_only <= (1'b0|staged_live_only);" "$file" || true)
+  [ "$count" = 2 ] || { echo "compare-release: no active LIVE_ONLY register in $file"; exit 1; }
+  sed -i -E "/^ +live_only <= (1'b0|staged_live_only);/d" "$file"
+  sed -i 's/^endmodule/  logic crossed_live_only;\
+\
+  always_ff @(posedge clk or negedge rst_n) begin\
+    if (!rst_n) begin\
+      crossed_live_only <= 1'"'"'b0;\
+      live_only <= 1'"'"'b0;\
+    end else begin\
+      if (set_taken) crossed_live_only <= set_live_only;\
+      if (shot_end | apply) live_only <= crossed_live_only;\
     end\
   end\
 \
