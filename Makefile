@@ -161,7 +161,8 @@ latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 # The partition's units that release 1.2 restructures, each proved equal to release 1.1's, all three
 # tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the
 # realignment gives (an instant every fourth pair, its parity moved only by a restart), which a proof
-# of the unit alone does not assume, so it fails here and make unit-compare stands in.
+# of the unit alone does not assume, so it fails here. make unit-compare compares the units with
+# release 1.3's by simulation instead.
 unit-equiv:
 	status=0; \
 	$(call unit_equivalence,band_cic) || status=1; \
@@ -169,8 +170,12 @@ unit-equiv:
 	$(call unit_equivalence,band_cordic) || status=1; \
 	exit $$status
 
-# band_cic clock by clock against release 1.1's unit on random legal stimulus (build/unit_compare);
-# BAD=1 puts a bad copy under test, which must fail
+# The das_band units whose registers may change (band_nco_mix, band_cic, band_comp_fir, band_cordic and
+# band_phase) clock by clock against release 1.3's, into build/unit_compare. The release's unit, renamed,
+# is bound beside every instance and fed its inputs on every bench run of the release comparison, and
+# the CIC also runs on random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench
+# runs, and UNIT_CLOCKS and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of
+# each unit under test whose outputs are one clock late, which must fail.
 unit-compare:
 	tests/unit_compare/run.sh
 

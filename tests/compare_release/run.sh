@@ -44,40 +44,12 @@ cd "$ROOT"
 mkdir -p "$BUILD"
 
 # Bench runs: both design files' lists, then the runs that neither list holds
-RUNS=$(python3 - designs/das_band.json designs/das_top.json <<'EOF'
-import json
-import sys
-
-for path in sys.argv[1:]:
-    for entry in json.load(open(path))["bench"]["plusargs"]:
-        words = entry.split()
-        if len(words) != 1 or not words[0].startswith("+test="):
-            sys.exit(f"{path}: bench run '{entry}' is not a plain +test=NAME")
-        print(words[0][len("+test="):])
-print("min_stagger")
-print("period8624")
-print("live_refused")
-EOF
-)
-RUNS=$(echo "$RUNS" | awk '!seen[$0]++' | paste -sd' ' -)
-[ -n "$RUNS" ] || { echo "compare-release: no bench runs"; exit 1; }
-RUNS=${COMPARE_RUNS:-$RUNS}
+RUNS=${COMPARE_RUNS:-$(python3 tests/compare_release/runs.py)}
 
 # The reference from git
 rm -rf "$BUILD/release"
-mkdir -p "$BUILD/release"
-git archive "$RELEASE" rtl | tar -x -C "$BUILD/release"
-REFERENCE="release $RELEASE"
-if [ -n "$PATCH" ]; then
-  git show "$PATCH" > "$BUILD/release.patch"
-  patch -s -p1 -d "$BUILD/release" < "$BUILD/release.patch" \
-    || { echo "compare-release: $PATCH does not apply to the RTL of $RELEASE"; exit 1; }
-  REFERENCE="$REFERENCE with $PATCH"
-fi
-if [ ! -s "$BUILD/release/rtl/das_top/das_top.sv" ] || [ ! -s "$BUILD/release/rtl/das_band/das_band.sv" ]; then
-  echo "compare-release: no RTL of das_top and das_band in $RELEASE"
-  exit 1
-fi
+tests/compare_release/reference.sh "$BUILD/release" "$RELEASE" "$PATCH"
+REFERENCE="release $RELEASE${PATCH:+ with $PATCH}"
 
 # Both sides run the same bench and cases. They and the RTL or netlists under test are copied first, so
 # that an edit in the tree while the runs go on cannot reach one side alone.

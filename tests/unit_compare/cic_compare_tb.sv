@@ -1,12 +1,10 @@
-// Clock-by-clock comparison of band_cic with release 1.1's unit (band_cic_release) on random
+// Clock-by-clock comparison of band_cic with release 1.3's unit (band_cic_release) on random
 // samples and tags that keep the realignment's rules: an instant every fourth pair on a grid
 // that only a restart moves, a parity (take_odd) that only a restart changes, and restarts that
 // may come in close succession or fall on a pair without an instant. Samples mix uniform values
 // with runs at both extremes, where the words reach their full growth, and reset pulses are drawn
-// at random as well. Every output is compared after every rising edge. Scan enable stays low: in
-// the RTL it only opens the comb gates, so that the combs take the integrators' words between
-// instants, and those words differ from release 1.1's by design (only their differences over
-// eight samples are equal). In the netlist scan enable shifts the chains instead.
+// at random as well. Every output is compared after every rising edge. Scan enable stays low, as in
+// functional operation, since in the RTL it only opens the comb gates.
 `timescale 1ns / 1ps
 module cic_compare_tb;
   import das_pkg::*;
