@@ -166,3 +166,10 @@ release_8,2026-12-21,7e987ec,das_band,signoff,0.055,0,0.069,0,0,430757,,release_
 release_8_top,2026-12-21,7e987ec,das_top,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
 release_8_eco,2026-12-21,7e987ec,das_top_eco,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
 ci_9,2026-12-21,7e987ec,,ci,,,,,,,,release_8.rst
+das_band_bench_8,2026-12-21,add04cd,das_band,bench,,,,,,,,compare_release_4.rst
+das_band_bench_9,2026-12-21,887f528+list,das_band,bench,,,,,,,,compare_release_4.rst
+compare_release_4,2026-12-21,9c9d817,das_band+das_top,compare,,,,,,,,compare_release_4.rst
+compare_release_4_bad,2026-12-21,887f528,das_band+das_top,compare,,,,,,,,compare_release_4.rst
+compare_release_4_netlist,2026-12-21,9c9d817,das_band+das_top_eco,compare,,,,,,,,compare_release_4.rst
+unit_compare_2,2026-12-21,9c9d817,das_band,compare,,,,,,,,compare_release_4.rst
+unit_compare_2_bad,2026-12-21,9c9d817,das_band,compare,,,,,,,,compare_release_4.rst
