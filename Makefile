@@ -161,7 +161,8 @@ latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 # The partition's units that release 1.2 restructures, each proved equal to release 1.1's, all three
 # tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the
 # realignment gives (an instant every fourth pair, its parity moved only by a restart), which a proof
-# of the unit alone does not assume, so it fails here and make unit-compare stands in.
+# of the unit alone does not assume, so it fails here. make unit-compare compares the units with
+# release 1.3's by simulation instead.
 unit-equiv:
 	status=0; \
 	$(call unit_equivalence,band_cic) || status=1; \
@@ -169,20 +170,29 @@ unit-equiv:
 	$(call unit_equivalence,band_cordic) || status=1; \
 	exit $$status
 
-# band_cic clock by clock against release 1.1's unit on random legal stimulus (build/unit_compare);
-# BAD=1 puts a bad copy under test, which must fail
+# The das_band units whose registers may change (band_nco_mix, band_cic, band_comp_fir, band_cordic and
+# band_phase) clock by clock against release 1.3's, into build/unit_compare. The release's unit, renamed,
+# is bound beside every instance and fed its inputs on every bench run of the release comparison, and
+# the CIC also runs on random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench
+# runs, and UNIT_CLOCKS and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of
+# each unit under test whose outputs are one clock late, which must fail.
 unit-compare:
 	tests/unit_compare/run.sh
 
-# Every output of das_top and of its four copies, clock by clock, against release 1.2's RTL
-# (build/compare_release). COMPARE_RELEASE=COMMIT takes another release (1.1 is b719090),
-# COMPARE_RTL=DIR another RTL folder under test and COMPARE_RUNS="NAME ..." fewer
-# runs. LATE_GATE=1 (clock gates one clock late) or LATE_CORDIC=1 (band_cordic one clock late) puts a
-# bad copy under test, which must fail.
+# Every output of das_top and of its four copies, clock by clock, against release 1.3's RTL (release
+# 1.2's RTL at 6aad8a1 with 7e987ec's eco/rtl.patch, taken from git) on every run of both design files'
+# bench lists and min_stagger, period8624 and live_refused, into build/compare_release. A run passes only when every
+# output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT with COMPARE_PATCH=COMMIT:FILE,
+# or empty, takes another reference, COMPARE_RTL=DIR another RTL folder under test, COMPARE_RUNS="NAME ..."
+# other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one clock late), LATE_CORDIC=1
+# (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate drops the live words),
+# UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1 (LIVE_ONLY of a refused
+# set in force from the next shot) puts a bad copy under test, which must fail.
 compare-release:
 	tests/compare_release/run.sh
 
-# The same comparison with the assembled final netlists of both levels under test
+# The same comparison with the assembled final netlists of both levels under test, into
+# build/compare_release/netlist. Both levels' scan outputs are left out, since only the netlists link the chains.
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
 
