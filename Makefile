@@ -248,8 +248,8 @@ $(BUILD)/$(3)/views/$(1)_$(2).sdc: $(BUILD)/$(3)/final.odb $(call corner_spefs,$
 	$$(call layout_run,$(3),$(4),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast" VIEW_PARASITICS=$(5))
 endef
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(HANDOFF_SOURCE_$(level))/views/$(level)_$(mode).sdc))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_band,$(mode),das_band,$(call layout_script,das_band,views),spare)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top,$(call layout_script,das_top,views),spare)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_band,$(mode),das_band,$(call layout_script,das_band,views),eco)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top,$(call layout_script,das_top,views),eco)))
 
 # Usage: $(call handoff_entry,file in the hand-off,what it was written from,what it holds)
 handoff_entry = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF)/sources.tsv

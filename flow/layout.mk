@@ -27,11 +27,8 @@ LAYOUT_CORNERS := slow typ fast
 
 SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
-# The top is laid out against the partition as routed before its spare stage. Spares
-# change the partition's timing views by a few femtofarads on some port nets, and the
-# top is not laid out again for them: sign-off times it with the final views.
-BLOCK_VIEWS_das_top := $(BUILD)/das_band/views_routed
-FINAL_BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
+# The top is laid out against the partition's final views
+BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
 GDS_BLOCKS_das_top := $(BUILD)/das_band/final.gds
 BAND_VIEW_FILES := $(addprefix $(BLOCK_VIEWS_das_top)/,das_band.lef das_band_slow.lib das_band_typ.lib das_band_fast.lib)
 FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
@@ -87,7 +84,7 @@ $(call corner_spefs,$(1),$(2)) &: $(BUILD)/$(1)/$(2).odb $(call content,flow/com
 endef
 
 define layout_level
-$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(call content,$(LAYOUT_SDC_$(1))) $(FLOORPLAN_INPUTS_$(1)))
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v $(call content,$(LAYOUT_SDC_$(1)) flow/common/spare.tcl) $(FLOORPLAN_INPUTS_$(1)))
 $(call layout_stage,$(1),scan,$(BUILD)/$(1)/floorplan.odb)
 $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/pdn.odb)
@@ -103,12 +100,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(call corner_spefs,$(1),route) \
     $(call content,flow/common/eco.tcl $(LAYOUT_COMMON))
 	$$(call layout_run,$(1),flow/common/eco.tcl,eco,ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1)) ECO_REPAIR_OPTIONS="$(PNR_ECO_REPAIR)")
 $(call layout_extract,$(1),eco)
-
-# Spare clusters in the free sites of the ECO's database, with only their tie nets routed
-$(BUILD)/$(1)/spare.odb: $(BUILD)/$(1)/eco.odb $(call content,flow/common/spare.tcl $(LAYOUT_COMMON))
-	$$(call layout_run,$(1),flow/common/spare.tcl,spare,ECO_TOP_LAYER=$(ECO_TOP_LAYER_$(1)))
-$(call layout_extract,$(1),spare)
-$(call layout_stage,$(1),finish,$(BUILD)/$(1)/spare.odb $(call corner_spefs,$(1),spare),final)
+$(call layout_stage,$(1),finish,$(BUILD)/$(1)/eco.odb $(call corner_spefs,$(1),eco),final)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 	@test -f $$@
@@ -136,11 +128,10 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call content,$(call layo
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_abstract,VIEW=abstract CORNERS=slow)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),spare) \
-    $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON)) $(if $(FINAL_BLOCK_VIEWS_$(1)),$(FINAL_BLOCK_VIEWS_$(1))/das_band_%.lib)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) \
+    $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON)) $(if $(BLOCK_VIEWS_$(1)),$(BLOCK_VIEWS_$(1))/das_band_%.lib)
 	mkdir -p $$(dir $$@)
-	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1 \
-	    $(if $(FINAL_BLOCK_VIEWS_$(1)),BLOCK_VIEWS=$(FINAL_BLOCK_VIEWS_$(1))))
+	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1)
 
 # The routed level with its GDS, netlist and views
 layout-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
@@ -148,14 +139,6 @@ layout-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
 endef
 
 $(foreach level,das_band das_top,$(eval $(call layout_views,$(level))))
-
-# Views of the partition from the timing ECO's database, for the top's layout
-$(BLOCK_VIEWS_das_top)/das_band.lef: $(BUILD)/das_band/eco.odb $(call content,flow/das_band/views.tcl $(LAYOUT_COMMON))
-	$(call layout_run,das_band,flow/das_band/views.tcl,views_routed_abstract,VIEW=abstract CORNERS=slow VIEW_SOURCE=eco VIEW_DIR=$(@D))
-
-$(BLOCK_VIEWS_das_top)/das_band_%.lib: $(BUILD)/das_band/eco.odb $(call corner_spefs,das_band,eco) \
-    $(call content,flow/das_band/views.tcl $(LAYOUT_COMMON))
-	$(call layout_run,das_band,flow/das_band/views.tcl,views_routed_$*,VIEW=timing CORNERS=$* TIMING_VIEW=1 VIEW_SOURCE=eco VIEW_DIR=$(@D))
 
 # Pictures of the placed and the routed levels, cut to 16 colours to stay small
 # Usage: $(call layout_picture,STAGE,DEF)

@@ -5,14 +5,10 @@ set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-# The database that the spare stage left
-set source spare
-if {[info exists ::env(FINISH_FROM)]} {
-  set source $::env(FINISH_FROM)
-}
-read_db $results/$source.odb
+# The timing ECO's database, on its extracted wires
+read_db $results/eco.odb
 set ::clock_tree_built 1
-read_scene_parasitics $results/parasitics/$source
+read_scene_parasitics $results/parasitics/eco
 read_modes $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -30,9 +26,9 @@ write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
 
 # Timing on extracted wires
-# Finishing changes no wire, so the parasitics that were extracted from the spare
-# stage's DEF stand for the final layout.
-read_scene_parasitics $results/parasitics/$source
+# Finishing changes no wire, so the parasitics that were extracted from the timing
+# ECO's DEF stand for the final layout.
+read_scene_parasitics $results/parasitics/eco
 stage_reports final
 
 # Utilization

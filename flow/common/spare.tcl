@@ -1,19 +1,11 @@
-# Spare cell clusters in the free sites of the routed database
+# Spare clusters on a grid, fixed in the rows before placement
 
-set flow_dir [file normalize [file dirname [info script]]/..]
-set results $::env(RESULTS_DIR)
-source $flow_dir/common/corners.tcl
-source $flow_dir/common/reports.tcl
+# Sourced at the end of a level's floorplan, once the rows, blockages and ties
+# stand. Every logic cell can only stand in a row, so the clusters are placed to
+# bring every point of every row within the reach of a whole cluster.
 
-read_db $results/eco.odb
-set ::clock_tree_built 1
-read_modes $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set spare_reach 150.0
+set spare_prefix spare_
 
 # Cluster mix
 # Two MUX2 rather than one, so that both flip-flops of a cluster can take a load
@@ -29,461 +21,455 @@ set cluster_mix {
 }
 set tie_high_pins {RESET_B}
 set tie_fanout 8
-set spare_prefix spare_
 
-# Logic cells
-# Every standard cell that carries function counts: fill, ties, antenna diodes and
-# the spares themselves aside. They are counted in bins of 10 um.
-set bin [expr {10 * $dbu}]
-proc is_logic_cell {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    return 0
-  }
-  set name [$master getName]
-  if {[string match sg13g2_fill_* $name] || [string match sg13g2_tie* $name] || $name eq "sg13g2_antennanp"} {
-    return 0
-  }
-  return [expr {![string match $::spare_prefix* [$inst getName]]}]
-}
+set spare_db [ord::get_db]
+set spare_block [ord::get_db_block]
+set spare_dbu [$spare_block getDbUnitsPerMicron]
 
-set logic_bins [dict create]
-set logic_cells 0
-foreach inst [$block getInsts] {
-  if {![is_logic_cell $inst]} {
-    continue
-  }
-  incr logic_cells
-  set box [$inst getBBox]
-  dict incr logic_bins [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
-}
-puts "Spare reach: $logic_cells logic cells in [dict size $logic_bins] bins of 10 um"
-
-# Free sites
-# Fill cells mark every free site of the routed rows. Blockages, which keep the
-# channels free, and the repeater stations of the feedthrough corridor take none.
-set keep_out {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set station_property [odb::dbStringProperty_find $block repeater_stations]
-if {$station_property ne "NULL"} {
-  foreach station [$station_property getValue] {
-    lappend keep_out [lmap value $station {expr {round($value * $dbu)}}]
+# Ties of a cluster
+# Low inputs share ties of at most eight loads, evenly, and the resets one tie high.
+set low_inputs 0
+foreach {kind master_name} $cluster_mix {
+  foreach mterm [[$spare_db findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni $tie_high_pins} {
+      incr low_inputs
+    }
   }
 }
-
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend fillers [list [$box yMin] [$box xMin] [$box xMax] [$box yMax] $inst]
-  }
+set cluster_cells $cluster_mix
+set low_ties [expr {($low_inputs + $tie_fanout - 1) / $tie_fanout}]
+for {set index 0} {$index < $low_ties} {incr index} {
+  lappend cluster_cells tie$index sg13g2_tielo
 }
-set fillers [lsort -integer -index 0 [lsort -integer -index 1 $fillers]]
+lappend cluster_cells tie$low_ties sg13g2_tiehi
 
-# A gap is a run of abutting fill cells in one row: {y0 x0 x1 y1 orient}
+# Rows
+# Free spans of each row height, less every blockage: the channels, and in the
+# partition the corridor's repeater stations. SRAM halos hold no rows.
+set row_step 0
 set row_orient [dict create]
-foreach row [$block getRows] {
+set row_spans [dict create]
+foreach row [$spare_block getRows] {
   set box [$row getBBox]
+  set row_step [$box dy]
+  set site_step [[$row getSite] getWidth]
+  set site_origin [expr {[$box xMin] % $site_step}]
   dict set row_orient [$box yMin] [$row getOrient]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set gaps {}
-set open {}
-foreach filler $fillers {
-  lassign $filler y0 x0 x1 y1
-  if {[llength $open] && [lindex $open 0] == $y0 && [lindex $open 2] == $x0} {
-    lset open 2 $x1
-  } else {
-    if {[llength $open]} {
-      lappend gaps $open
-    }
-    set open [list $y0 $x0 $x1 $y1]
+
+# Rows of the level's own logic
+# Where a region holds the logic, as in the top, only its rows need spares. The
+# top's west margin keeps the ties of band 0's unused inputs and nothing else.
+set region_boxes {}
+foreach region [$spare_block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-lappend gaps $open
-
-# Metal1 of the routed signal nets
-# A spare's own Metal1 would short or crowd a signal wire that crosses its site,
-# and the router would then move that wire, so such sites are kept out too.
-set metal1_spacing [expr {round(0.18 * $dbu)}]
-set shape_iterator [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set metal1_boxes {}
-set wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $shape_iterator begin [$net getWire]
-  while {[$shape_iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getName] eq "Metal1"} {
-      lappend metal1_boxes [list [expr {[$shape xMin] - $metal1_spacing}] [expr {[$shape yMin] - $metal1_spacing}] \
-        [expr {[$shape xMax] + $metal1_spacing}] [expr {[$shape yMax] + $metal1_spacing}]]
-      incr wires
-    }
-  }
-}
-puts "Spare sites: $wires Metal1 shapes of signal nets kept out"
-
-# Gaps less the boxes that they cross, row by row
-set row_height [expr {[lindex $gaps 0 3] - [lindex $gaps 0 0]}]
-set row_base [expr {[lindex $gaps 0 0] % $row_height}]
-
-proc cut_gaps {gaps boxes} {
-  set row_cuts [dict create]
-  foreach box $boxes {
-    lassign $box kx0 ky0 kx1 ky1
-    for {set row [expr {($ky0 - $::row_base) / $::row_height}]} {$row * $::row_height + $::row_base < $ky1} {incr row} {
-      dict lappend row_cuts [expr {$row * $::row_height + $::row_base}] [list $kx0 $kx1]
-    }
-  }
-  set result {}
-  foreach gap $gaps {
-    lassign $gap y0 x0 x1 y1
-    set pieces [list [list $x0 $x1]]
-    if {[dict exists $row_cuts $y0]} {
-      foreach cut [dict get $row_cuts $y0] {
-        lassign $cut kx0 kx1
-        set next {}
-        foreach piece $pieces {
-          lassign $piece px0 px1
-          if {$px1 <= $kx0 || $px0 >= $kx1} {
-            lappend next $piece
-            continue
-          }
-          if {$px0 < $kx0} {
-            lappend next [list $px0 [expr {$px0 + ($kx0 - $px0) / $::site_width * $::site_width}]]
-          }
-          if {$px1 > $kx1} {
-            lappend next [list [expr {$px1 - ($px1 - $kx1) / $::site_width * $::site_width}] $px1]
-          }
+if {[llength $region_boxes]} {
+  dict for {y spans} $row_spans {
+    set kept {}
+    foreach box $region_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $y + $row_step > $y1} {
+        continue
+      }
+      foreach span $spans {
+        lassign $span a b
+        if {min($b, $x1) > max($a, $x0)} {
+          lappend kept [list [expr {max($a, $x0)}] [expr {min($b, $x1)}]]
         }
-        set pieces $next
       }
     }
-    foreach piece $pieces {
-      lassign $piece px0 px1
-      if {$px1 > $px0} {
-        lappend result [list $y0 $px0 $px1 $y1]
-      }
+    if {[llength $kept]} {
+      dict set row_spans $y $kept
+    } else {
+      dict unset row_spans $y
+    }
+  }
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+
+# Span list less one box in x
+proc cut_spans {spans x0 x1} {
+  set result {}
+  foreach span $spans {
+    lassign $span a b
+    if {$b <= $x0 || $a >= $x1} {
+      lappend result $span
+      continue
+    }
+    if {$a < $x0} {
+      lappend result [list $a $x0]
+    }
+    if {$b > $x1} {
+      lappend result [list $x1 $b]
     }
   }
   return $result
 }
 
-# Two sets of places: fill sites clear of the keep-outs, and of those the ones that
-# no Metal1 signal wire crosses
-set fill_gaps [cut_gaps $gaps $keep_out]
-set clean_gaps [cut_gaps $fill_gaps $metal1_boxes]
-puts "Spare sites: [llength $fill_gaps] free runs in the rows, [llength $clean_gaps] clear of Metal1 wires"
+set free_spans $row_spans
+foreach blockage [$spare_block getBlockages] {
+  set box [$blockage getBBox]
+  foreach y $row_ys {
+    if {$y < [$box yMax] && $y + $row_step > [$box yMin]} {
+      dict set free_spans $y [cut_spans [dict get $free_spans $y] [$box xMin] [$box xMax]]
+    }
+  }
+}
 
-# Nearest place in a set of gaps within a reach, as {distance index x}
-proc nearest_place {gaps gx gy width reach} {
-  set best {}
-  set best_distance $reach
-  set index 0
-  foreach gap $gaps {
-    lassign $gap y0 x0 x1 y1
-    if {$x1 - $x0 >= $width && abs(($y0 + $y1) / 2.0 - $gy) < $best_distance} {
-      set x [expr {min(max($gx - $width / 2.0, $x0), $x1 - $width)}]
-      set x [expr {$x0 + round(($x - $x0) / $::site_width) * $::site_width}]
-      set x [expr {min(max($x, $x0), $x1 - $width)}]
-      set distance [expr {abs($x + $width / 2.0 - $gx) + abs(($y0 + $y1) / 2.0 - $gy)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $distance $index $x]
+# Cluster shapes
+# The cells of a cluster, ties included, are packed into a block of 2 to 8 rows,
+# each row as short as the flip-flops allow. A shape is {width height radius
+# cells}, with every cell as {kind master row x}. The radius is the largest
+# Manhattan distance from the block's centre to a cell's centre.
+proc cluster_shape {rows} {
+  set widths {}
+  foreach {kind master_name} $::cluster_cells {
+    lappend widths [list $kind $master_name [[$::spare_db findMaster $master_name] getWidth]]
+  }
+  set widths [lsort -integer -decreasing -index 2 $widths]
+  set total 0
+  foreach item $widths {
+    incr total [lindex $item 2]
+  }
+  set capacity [expr {max([lindex $widths 0 2], ($total + $rows - 1) / $rows)}]
+  while 1 {
+    set fill [lrepeat $rows 0]
+    set cells {}
+    set fits 1
+    foreach item $widths {
+      lassign $item kind master_name width
+      set row [lsearch -exact $fill [tcl::mathfunc::min {*}$fill]]
+      if {[lindex $fill $row] + $width > $capacity} {
+        set fits 0
+        break
+      }
+      lappend cells [list $kind $master_name $row [lindex $fill $row] $width]
+      lset fill $row [expr {[lindex $fill $row] + $width}]
+    }
+    if {$fits} {
+      break
+    }
+    incr capacity $::site_step
+  }
+  set width [tcl::mathfunc::max {*}$fill]
+  set height [expr {$rows * $::row_step}]
+  set radius 0
+  foreach cell $cells {
+    lassign $cell kind master_name row x cell_width
+    set dx [expr {abs(2 * $x + $cell_width - $width) / 2.0}]
+    set dy [expr {abs((2 * $row + 1) * $::row_step - $height) / 2.0}]
+    set radius [expr {max($radius, $dx + $dy)}]
+  }
+  return [list $width $height $radius [lmap cell $cells {lrange $cell 0 3}]]
+}
+
+set cluster_shapes {}
+for {set rows 2} {$rows <= 8} {incr rows} {
+  lappend cluster_shapes [cluster_shape $rows]
+}
+set cluster_shapes [lsort -real -index 2 $cluster_shapes]
+set least_radius [lindex $cluster_shapes 0 2]
+
+# Grid pitch
+# A point of a checkerboard grid of pitch p (points p apart in x and y, every
+# other one taken) lies within p, Manhattan, of every point of the plane. A
+# block centred within half a row and half a site of its grid point reaches
+# every point of the plane within p + radius + 2.1 um. A whole row is allowed
+# for that and for the 1 um that the sampling of the rows below keeps.
+set reach_limit [expr {$spare_reach * $spare_dbu}]
+set grid_pitch [expr {int(($reach_limit - $least_radius - $row_step) / $spare_dbu) * $spare_dbu}]
+lassign [lindex $cluster_shapes 0] width height
+puts [format "Spare grid: %d cells a cluster with %d ties, at best a block of %.2f x %.2f um with radius %.2f um, pitch %.0f um" \
+  [expr {[llength $cluster_cells] / 2}] [expr {$low_ties + 1}] [expr {double($width) / $spare_dbu}] \
+  [expr {double($height) / $spare_dbu}] [expr {$least_radius / $spare_dbu}] [expr {double($grid_pitch) / $spare_dbu}]]
+
+# Span of x on which a block of a given width fits in rows y .. y + rows
+proc block_spans {first rows width} {
+  set spans {}
+  for {set index 0} {$index < $rows} {incr index} {
+    set y [expr {$first + $index * $::row_step}]
+    if {![dict exists $::free_spans $y]} {
+      return {}
+    }
+    if {$index == 0} {
+      set spans [dict get $::free_spans $y]
+      continue
+    }
+    set next {}
+    foreach span $spans {
+      lassign $span a b
+      foreach other [dict get $::free_spans $y] {
+        lassign $other c d
+        if {min($b, $d) > max($a, $c)} {
+          lappend next [list [expr {max($a, $c)}] [expr {min($b, $d)}]]
+        }
       }
     }
-    incr index
+    set spans $next
+  }
+  set result {}
+  foreach span $spans {
+    lassign $span a b
+    set a [expr {$a + (($::site_origin - $a) % $::site_step + $::site_step) % $::site_step}]
+    set b [expr {$b - $width}]
+    set b [expr {$b - (($b - $::site_origin) % $::site_step + $::site_step) % $::site_step}]
+    if {$b >= $a} {
+      lappend result [list $a $b]
+    }
+  }
+  return $result
+}
+
+# Best place for a cluster near a point, as {cost x y shape}, where the cost is
+# the distance from the point to the block's centre plus the shape's radius
+proc place_cluster {px py} {
+  set best {}
+  set best_cost inf
+  foreach shape $::cluster_shapes {
+    lassign $shape width height radius
+    if {$radius >= $best_cost} {
+      continue
+    }
+    foreach y $::row_ys {
+      set dy [expr {abs($y + $height / 2.0 - $py)}]
+      if {$dy + $radius >= $best_cost} {
+        continue
+      }
+      set rows [expr {$height / $::row_step}]
+      foreach span [block_spans $y $rows $width] {
+        lassign $span a b
+        set x [expr {round($px - $width / 2.0)}]
+        set x [expr {$x - (($x - $::site_origin) % $::site_step + $::site_step) % $::site_step}]
+        set x [expr {min(max($x, $a), $b)}]
+        set cost [expr {abs($x + $width / 2.0 - $px) + $dy + $radius}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $cost $x $y $shape]
+        }
+      }
+    }
   }
   return $best
 }
 
-# A span taken out of every gap that holds it
-proc take_span {gaps y x width} {
-  set result {}
-  foreach gap $gaps {
-    lassign $gap y0 x0 x1 y1
-    if {$y0 != $y || $x1 <= $x || $x0 >= $x + $width} {
-      lappend result $gap
-      continue
-    }
-    if {$x > $x0} {
-      lappend result [list $y0 $x0 $x $y1]
-    }
-    if {$x + $width < $x1} {
-      lappend result [list $y0 [expr {$x + $width}] $x1 $y1]
-    }
-  }
-  return $result
-}
-
-# Places for a whole cluster within the spread of a point, taken from copies of
-# both gap lists, or none if a cell finds no place there. Each cell prefers a site
-# clear of Metal1 and else takes a fill site, whose crossing wires the router moves.
-set cluster_spread [expr {round(40.0 * $dbu)}]
-proc plan_cluster {gx gy {flop_reach {}}} {
-  set clean $::clean_gaps
-  set fill $::fill_gaps
-  set places {}
-  set crossed 0
-  foreach {kind master_name} $::cluster_mix {
-    set width [[$::db findMaster $master_name] getWidth]
-    set reach $::cluster_spread
-    if {$flop_reach ne "" && [string match flop* $kind]} {
-      set reach $flop_reach
-    }
-    set place [nearest_place $clean $gx $gy $width $::cluster_spread]
-    set gaps $clean
-    if {$place eq ""} {
-      set place [nearest_place $fill $gx $gy $width $reach]
-      set gaps $fill
-      incr crossed
-    }
-    if {$place eq ""} {
-      return {}
-    }
-    lassign $place distance index x
-    set y [lindex $gaps $index 0]
-    set clean [take_span $clean $y $x $width]
-    set fill [take_span $fill $y $x $width]
-    lappend places $kind $master_name $x $y
-  }
-  return [list $places $clean $fill $crossed]
-}
-
-# Place for a tie near its loads, anywhere if need be
-proc take_place {gx gy width} {
-  set place [nearest_place $::clean_gaps $gx $gy $width inf]
-  if {$place eq ""} {
-    error "no free run of [expr {double($width) / $::dbu}] um is left for a tie"
-  }
-  lassign $place distance index x
-  set y [lindex $::clean_gaps $index 0]
-  set ::clean_gaps [take_span $::clean_gaps $y $x $width]
-  set ::fill_gaps [take_span $::fill_gaps $y $x $width]
-  return [list $x $y]
-}
-
-# Centres of a planned cluster's cells
-proc plan_centres {places} {
+# Cell centres of a placed shape
+proc cluster_centres {x y shape} {
   set centres {}
-  foreach {kind master_name x y} $places {
-    set master [$::db findMaster $master_name]
-    lappend centres [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+  foreach cell [lindex $shape 3] {
+    lassign $cell kind master_name row offset
+    set master [$::spare_db findMaster $master_name]
+    lappend centres [expr {$x + $offset + [$master getWidth] / 2.0}] \
+      [expr {$y + $row * $::row_step + $::row_step / 2.0}]
   }
   return $centres
 }
 
-# Bins of logic cells within the reach of every cell of a cluster, judged at the
-# bin's centre with 10 um kept for the cells inside the bin
-set reach [expr {140 * $dbu}]
-proc covered_bins {centres} {
+# Points of the rows
+# Logic cell centres lie on the middle line of a row. The lines are sampled every
+# 2 um, and each sample keeps its distance to the nearest whole cluster. Between
+# two samples that distance can rise by half a step, so the samples are held to
+# the reach less 1 um.
+set sample_step [expr {2 * $spare_dbu}]
+set sample_limit [expr {$reach_limit - $sample_step / 2}]
+set samples [dict create]
+foreach y $row_ys {
   set xs {}
-  set ys {}
-  foreach {x y} $centres {
-    lappend xs $x
-    lappend ys $y
-  }
-  set found {}
-  for {set bx [expr {([tcl::mathfunc::max {*}$xs] - $::reach) / $::bin}]} {$bx * $::bin <= [tcl::mathfunc::min {*}$xs] + $::reach} {incr bx} {
-    for {set by [expr {([tcl::mathfunc::max {*}$ys] - $::reach) / $::bin}]} {$by * $::bin <= [tcl::mathfunc::min {*}$ys] + $::reach} {incr by} {
-      if {![dict exists $::logic_bins [list $bx $by]]} {
-        continue
-      }
-      set x [expr {($bx + 0.5) * $::bin}]
-      set y [expr {($by + 0.5) * $::bin}]
-      set far 0
-      foreach {cx cy} $centres {
-        set far [expr {max($far, abs($cx - $x) + abs($cy - $y))}]
-      }
-      if {$far <= $::reach} {
-        lappend found [list $bx $by]
-      }
+  foreach span [lsort -integer -index 0 [dict get $row_spans $y]] {
+    lassign $span a b
+    for {set x $a} {$x < $b} {incr x $sample_step} {
+      lappend xs $x
     }
+    lappend xs $b
   }
-  return $found
+  dict set samples [expr {$y + $row_step / 2}] [list $xs [lrepeat [llength $xs] inf]]
+}
+set sample_count 0
+dict for {y entry} $samples {
+  incr sample_count [llength [lindex $entry 0]]
 }
 
-# Candidate points
-# Points of a 20 um grid over the core at which a whole cluster fits within 40 um,
-# each with the bins that it would cover. A flip-flop needs a run of 38 free sites,
-# and such runs are few in the routed rows, so the test starts with them.
-set step [expr {20 * $dbu}]
-set core [$block getCoreArea]
-set flop_width [[$db findMaster sg13g2_sdfrbp_1] getWidth]
-set flop_runs {}
-foreach gap $fill_gaps {
-  lassign $gap y0 x0 x1 y1
-  if {$x1 - $x0 >= $flop_width} {
-    lappend flop_runs [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {($x1 - $x0) / $flop_width}]]
-  }
-}
-set candidates {}
-for {set gx [expr {[$core xMin] + $step / 2}]} {$gx < [$core xMax]} {incr gx $step} {
-  for {set gy [expr {[$core yMin] + $step / 2}]} {$gy < [$core yMax]} {incr gy $step} {
-    set slots 0
-    foreach run $flop_runs {
-      lassign $run rx ry count
-      if {abs($rx - $gx) + abs($ry - $gy) <= $cluster_spread + $flop_width / 2} {
-        incr slots $count
-      }
+# Samples that a cluster would bring within reach, or with apply, the new
+# distances kept. The largest Manhattan distance to a set of points is, over the
+# four diagonal directions (a, b), a x + b y less the least a cx + b cy of the points.
+proc cover {centres apply} {
+  set lows {}
+  foreach {a b} {1 1 1 -1 -1 1 -1 -1} {
+    set low inf
+    foreach {cx cy} $centres {
+      set low [expr {min($low, $a * $cx + $b * $cy)}]
     }
-    if {$slots < 2} {
+    lappend lows $low
+  }
+  lassign $lows low_pp low_pm low_mp low_mm
+  set xs [lmap {cx cy} $centres {set cx}]
+  set ys [lmap {cx cy} $centres {set cy}]
+  set x0 [expr {[tcl::mathfunc::max {*}$xs] - $::reach_limit}]
+  set x1 [expr {[tcl::mathfunc::min {*}$xs] + $::reach_limit}]
+  set y0 [expr {[tcl::mathfunc::max {*}$ys] - $::reach_limit}]
+  set y1 [expr {[tcl::mathfunc::min {*}$ys] + $::reach_limit}]
+  set gained 0
+  dict for {y entry} $::samples {
+    if {$y < $y0 || $y > $y1} {
       continue
     }
-    set plan [plan_cluster $gx $gy]
-    if {$plan ne ""} {
-      lappend candidates [list $gx $gy [covered_bins [plan_centres [lindex $plan 0]]]]
+    lassign $entry xs distances
+    set index 0
+    set changed 0
+    foreach x $xs {
+      if {$x >= $x0 && $x <= $x1} {
+        set distance [expr {max($x + $y - $low_pp, $x - $y - $low_pm, $y - $x - $low_mp, -$x - $y - $low_mm)}]
+        set old [lindex $distances $index]
+        if {$distance < $old} {
+          if {$old > $::sample_limit && $distance <= $::sample_limit} {
+            incr gained
+          }
+          if {$apply} {
+            lset distances $index $distance
+            set changed 1
+          }
+        }
+      }
+      incr index
+    }
+    if {$changed} {
+      dict set ::samples $y [list $xs $distances]
     }
   }
+  return $gained
 }
-puts "Spare reach: [llength $candidates] points on a 20 um grid hold a whole cluster"
 
-# Reach of the nearest whole cluster chosen so far from a bin's centre
-proc cluster_reach {key} {
-  lassign $key bx by
-  set x [expr {($bx + 0.5) * $::bin}]
-  set y [expr {($by + 0.5) * $::bin}]
-  set nearest inf
-  foreach entry $::chosen {
-    set far 0
-    foreach {cx cy} [lindex $entry 4] {
-      set far [expr {max($far, abs($cx - $x) + abs($cy - $y))}]
+# Block of a cluster taken out of the free spans
+proc take_block {x y shape} {
+  lassign $shape width height
+  for {set row_y $y} {$row_y < $y + $height} {incr row_y $::row_step} {
+    dict set ::free_spans $row_y [cut_spans [dict get $::free_spans $row_y] $x [expr {$x + $width}]]
+  }
+}
+
+set clusters {}
+proc add_cluster {plan} {
+  lassign $plan cost x y shape
+  set centres [cluster_centres $x $y $shape]
+  cover $centres 1
+  take_block $x $y $shape
+  lappend ::clusters [list $x $y $shape]
+}
+
+# Grid points
+# The grid starts half a pitch inside the core's south-east corner, where the
+# rows are densest. A point counts where a row lies within a pitch of it, and
+# its cluster takes the nearest place that a whole block fits.
+set core [$spare_block getCoreArea]
+set grid_x [expr {[$core xMax] - $grid_pitch / 2}]
+set grid_y [expr {[$core yMin] + $grid_pitch / 2}]
+set row_boxes {}
+dict for {y spans} $row_spans {
+  foreach span $spans {
+    lappend row_boxes [list {*}$span $y [expr {$y + $row_step}]]
+  }
+}
+set grid_points {}
+for {set i [expr {-int(($grid_x - [$core xMin]) / $grid_pitch) - 1}]} {$grid_x + $i * $grid_pitch <= [$core xMax] + $grid_pitch} {incr i} {
+  for {set j -1} {$grid_y + $j * $grid_pitch <= [$core yMax] + $grid_pitch} {incr j} {
+    if {($i + $j) % 2} {
+      continue
     }
-    set nearest [expr {min($nearest, $far)}]
-  }
-  return $nearest
-}
-
-proc take_plan {gx gy plan} {
-  lassign $plan places ::clean_gaps ::fill_gaps crossed
-  set centres [plan_centres $places]
-  lappend ::chosen [list $gx $gy $places $crossed $centres]
-  foreach key [covered_bins $centres] {
-    dict unset ::uncovered $key
-  }
-}
-
-set uncovered $logic_bins
-set chosen {}
-
-# Starved bins
-# Where no compact cluster reaches, no run for a flip-flop lies near. Such bins
-# are served first, before compact clusters take the runs nearest to them: the bin
-# farthest from its nearest whole cluster gets a cluster of its own, with the gates
-# near it and the flip-flops in the nearest runs, while that brings a whole cluster
-# at least 30 um nearer to it.
-set starved $logic_bins
-foreach candidate $candidates {
-  foreach key [lindex $candidate 2] {
-    dict unset starved $key
-  }
-}
-puts "Spare reach: [dict size $starved] bins of logic cells lie beyond 140 um of every compact cluster"
-set stretched 0
-while {[dict size $starved] > 0} {
-  set worst {}
-  set worst_reach -1
-  foreach key [dict keys $starved] {
-    set distance [cluster_reach $key]
-    if {$distance > $worst_reach} {
-      set worst_reach $distance
-      set worst $key
-    }
-  }
-  lassign $worst bx by
-  set gx [expr {round(($bx + 0.5) * $bin)}]
-  set gy [expr {round(($by + 0.5) * $bin)}]
-  set plan [plan_cluster $gx $gy inf]
-  set far inf
-  if {$plan ne ""} {
-    set far 0
-    foreach {cx cy} [plan_centres [lindex $plan 0]] {
-      set far [expr {max($far, abs($cx - $gx) + abs($cy - $gy))}]
-    }
-  }
-  if {$plan eq "" || $far > $worst_reach - 30 * $dbu} {
-    dict unset starved $worst
-    continue
-  }
-  take_plan $gx $gy $plan
-  incr stretched
-}
-
-# Cover
-# The compact point that covers the most uncovered logic cells is taken next,
-# while any point covers more. Its cluster is planned again on the sites left, and
-# only what that plan covers counts.
-while {[dict size $uncovered] > 0} {
-  set best -1
-  set best_weight 0
-  set index 0
-  foreach candidate $candidates {
-    set weight 0
-    foreach key [lindex $candidate 2] {
-      if {[dict exists $uncovered $key]} {
-        incr weight [dict get $uncovered $key]
+    set px [expr {$grid_x + $i * $grid_pitch}]
+    set py [expr {$grid_y + $j * $grid_pitch}]
+    set near 0
+    foreach box $row_boxes {
+      lassign $box a b c d
+      if {max($a - $px, $px - $b, 0) + max($c - $py, $py - $d, 0) <= $grid_pitch} {
+        set near 1
+        break
       }
     }
-    if {$weight > $best_weight} {
-      set best_weight $weight
-      set best $index
+    if {$near} {
+      set plan [place_cluster $px $py]
+      if {$plan ne ""} {
+        lappend grid_points [list [lindex $plan 0] $px $py]
+      }
     }
-    incr index
   }
-  if {$best < 0} {
+}
+
+# Points whose block sits nearest to them go first. A point whose block would
+# bring no row point within reach that the clusters before it left out, as where
+# an SRAM pushed it aside, is left empty.
+foreach point [lsort -real -index 0 $grid_points] {
+  lassign $point cost px py
+  set plan [place_cluster $px $py]
+  if {$plan eq "" || [cover [cluster_centres {*}[lrange $plan 1 3]] 0] == 0} {
+    continue
+  }
+  add_cluster $plan
+}
+set grid_clusters [llength $clusters]
+
+# Row points still beyond reach
+# Each of them, worst first, gets a cluster of its own at the nearest place.
+proc worst_sample {} {
+  set worst {-1 0 0}
+  dict for {y entry} $::samples {
+    lassign $entry xs distances
+    foreach x $xs distance $distances {
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $x $y]
+      }
+    }
+  }
+  return $worst
+}
+while 1 {
+  lassign [worst_sample] distance x y
+  if {$distance <= $sample_limit} {
     break
   }
-  lassign [lindex $candidates $best] gx gy
-  set candidates [lreplace $candidates $best $best]
-  set plan [plan_cluster $gx $gy]
-  if {$plan ne ""} {
-    take_plan $gx $gy $plan
+  set plan [place_cluster $x $y]
+  if {$plan eq "" || [cover [cluster_centres {*}[lrange $plan 1 3]] 0] == 0} {
+    error [format "no whole cluster can reach the row point (%.2f, %.2f) um, %.1f um from the nearest" \
+      [expr {double($x) / $spare_dbu}] [expr {double($y) / $spare_dbu}] [expr {double($distance) / $spare_dbu}]]
   }
+  add_cluster $plan
 }
-set worst_reach 0
-foreach key [dict keys $logic_bins] {
-  set worst_reach [expr {max($worst_reach, [cluster_reach $key])}]
-}
-puts [format "Spare reach: %d clusters, %d of them with their flip-flops stretched, %d bins left beyond 140 um, every bin within %.0f um of a whole cluster" \
-  [llength $chosen] $stretched [dict size $uncovered] [expr {$worst_reach / $dbu}]]
+lassign [worst_sample] distance x y
+puts [format "Spare grid: %d clusters, on %d of %d grid points and %d more; %d row points, all within %.1f um of a whole cluster (worst at %.2f, %.2f um)" \
+  [llength $clusters] $grid_clusters [llength $grid_points] [expr {[llength $clusters] - $grid_clusters}] $sample_count \
+  [expr {double($distance) / $spare_dbu}] [expr {double($x) / $spare_dbu}] [expr {double($y) / $spare_dbu}]]
 
-# Clusters, named from south-west to north-east
-# Global routing is opened before the netlist changes, so that only the tie nets
-# are routed again.
-set_routing_layers -signal Metal2-$::env(ECO_TOP_LAYER)
-global_route -start_incremental
-
-set tie_low [$db findMaster sg13g2_tielo]
-set tie_high [$db findMaster sg13g2_tiehi]
-set spares {}
-set ties {}
-set crossed_places 0
-set cluster 0
-foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
-  lassign $entry gx gy places crossed centres
-  set name [format "%sc%02d" $spare_prefix $cluster]
-  incr crossed_places $crossed
-
+# Cells
+# Clusters are named from south-west to north-east. Every cell is fixed, and every
+# input sits on a tie. The gates are kept from optimization; the flip-flops stay
+# free, because a kept flip-flop stops the clock tree builder.
+set number 0
+set spare_cells 0
+set kept_gates {}
+foreach cluster [lsort -integer -index 0 [lsort -integer -index 1 $clusters]] {
+  lassign $cluster x y shape
+  set name [format "%sc%02d" $spare_prefix $number]
   set low_pins {}
   set high_pins {}
-  foreach {kind master_name x y} $places {
-    set master [$db findMaster $master_name]
-    set inst [odb::dbInst_create $block $master ${name}_$kind]
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend spares $inst
+  set ties {}
+  foreach cell [lindex $shape 3] {
+    lassign $cell kind master_name row offset
+    set master [$spare_db findMaster $master_name]
+    set cell_y [expr {$y + $row * $row_step}]
+    set inst [odb::dbInst_create $spare_block $master ${name}_$kind]
+    $inst setOrient [dict get $row_orient $cell_y]
+    $inst setLocation [expr {$x + $offset}] $cell_y
+    $inst setPlacementStatus FIRM
+    if {[string match tie* $kind]} {
+      dict set ties $kind $inst
+      continue
+    }
+    incr spare_cells
+    if {![string match sg13g2_sdf* $master_name]} {
+      lappend kept_gates $inst
+    }
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
@@ -496,79 +482,24 @@ foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
     }
   }
 
-  # Ties
-  # Low inputs share a tie of at most eight loads, the resets one tie high.
   set groups {}
-  for {set first 0} {$first < [llength $low_pins]} {incr first $tie_fanout} {
-    lappend groups $tie_low [lrange $low_pins $first [expr {$first + $tie_fanout - 1}]]
+  set share [expr {([llength $low_pins] + $low_ties - 1) / $low_ties}]
+  for {set first 0} {$first < [llength $low_pins]} {incr first $share} {
+    lappend groups [lrange $low_pins $first [expr {$first + $share - 1}]]
   }
-  lappend groups $tie_high $high_pins
-  set tie_index 0
-  foreach {master pins} $groups {
-    set tie [odb::dbInst_create $block $master ${name}_tie$tie_index]
-    set net [odb::dbNet_create $block ${name}_constant$tie_index]
-    set sx 0
-    set sy 0
-    foreach pin $pins {
-      set box [[$pin getInst] getBBox]
-      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    lassign [take_place [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}] [$master getWidth]] x y
-    $tie setOrient [dict get $row_orient $y]
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    [$tie findITerm [expr {$master eq $tie_low ? "L_LO" : "L_HI"}]] connect $net
+  lappend groups $high_pins
+  foreach pins $groups index [lsort -dictionary [dict keys $ties]] {
+    set tie [dict get $ties $index]
+    set net [odb::dbNet_create $spare_block ${name}_constant[string range $index 3 end]]
+    set output [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    [$tie findITerm $output] connect $net
     foreach pin $pins {
       $pin connect $net
     }
-    lappend ties $tie
-    incr tie_index
   }
-  incr cluster
+  incr number
 }
-puts "Spare clusters: $cluster, [llength $spares] spare cells and [llength $ties] ties, $crossed_places spare cells on sites that Metal1 wires cross"
-
-# Fill under the new cells goes, and the rest of each gap is filled again
-set row_fill [dict create]
-foreach filler $fillers {
-  lassign $filler y0 x0 x1 y1 inst
-  dict lappend row_fill $y0 [list $x0 $x1 $inst]
+foreach inst $kept_gates {
+  $inst setDoNotTouch 1
 }
-set removed 0
-foreach inst [concat $spares $ties] {
-  set box [$inst getBBox]
-  set row [$box yMin]
-  set kept {}
-  foreach filler [dict get $row_fill $row] {
-    lassign $filler x0 x1 filler_inst
-    if {$x1 > [$box xMin] && $x0 < [$box xMax]} {
-      odb::dbInst_destroy $filler_inst
-      incr removed
-    } else {
-      lappend kept $filler
-    }
-  }
-  dict set row_fill $row $kept
-}
-puts "Spare fill: $removed fill cells removed"
-filler_placement -prefix FILLER_SPARE_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Spare gates are kept from optimization. The flip-flops stay free, since a kept
-# flip-flop stops the tree builder in any later stage.
-foreach inst $spares {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
-# Tie nets alone
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(ECO_TOP_LAYER) \
-  -output_drc $results/reports/spare_drc.rpt -verbose 1
-check_antennas -report_file $results/reports/spare_antennas.rpt
-
-write_db $results/spare.odb
-write_def $results/spare.def
+puts "Spare clusters: $number, $spare_cells spare cells and [expr {$number * ($low_ties + 1)}] ties"

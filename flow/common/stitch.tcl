@@ -60,9 +60,20 @@ proc clock_port {iterm} {
 # Chains 0 to 6 hold the clk registers, chain 7 the ring_clk registers.
 set flops(clk) {}
 set flops(ring_clk) {}
+set unused_spares 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     continue
+  }
+
+  # An unused spare flip-flop is clocked by a tie and holds no place on a chain
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && $clock_net ne "NULL"} {
+    set driver [driver_of $clock_net]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      incr unused_spares
+      continue
+    }
   }
   set clock [clock_port [$inst findITerm CLK]]
   if {![info exists flops($clock)]} {
@@ -219,6 +230,7 @@ proc split_into_bands {runs band_count} {
 
 set chains [split_into_bands [runs_of $flops(clk)] 7]
 lappend chains [lindex [split_into_bands [runs_of $flops(ring_clk)] 1] 0]
+puts "Scan flops: [llength $flops(clk)] on clk, [llength $flops(ring_clk)] on ring_clk, $unused_spares unused spares left out"
 
 # Chain ends
 # A partition's chains enter on scan_w and leave on scan_e. The top's chains

@@ -205,5 +205,9 @@ odb::dbStringProperty_create $block repeater_stations $stations
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# Spare clusters
+# After the ties, whose repair would split the spares' shared tie nets
+source $flow_dir/common/spare.tcl
+
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

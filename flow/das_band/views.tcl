@@ -4,22 +4,13 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
 
-# The final database with the spare stage's parasitics, or another stage's
-# database with its own (VIEW_SOURCE), or other parasitics (VIEW_PARASITICS)
-set source final
-set parasitics spare
-if {[info exists ::env(VIEW_SOURCE)]} {
-  set source $::env(VIEW_SOURCE)
-  set parasitics $::env(VIEW_SOURCE)
-}
+# The final database on the timing ECO's parasitics, or others (VIEW_PARASITICS)
+set parasitics eco
 if {[info exists ::env(VIEW_PARASITICS)]} {
   set parasitics $::env(VIEW_PARASITICS)
 }
 set view_dir $results/views
-if {[info exists ::env(VIEW_DIR)]} {
-  set view_dir $::env(VIEW_DIR)
-}
-read_db $results/$source.odb
+read_db $results/final.odb
 file mkdir $view_dir
 
 # Abstract

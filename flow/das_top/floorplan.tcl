@@ -207,5 +207,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare clusters
+# After the ties, whose repair would split the spares' shared tie nets
+source $flow_dir/common/spare.tcl
+
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

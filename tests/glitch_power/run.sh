@@ -25,7 +25,7 @@ TOOL=tests/glitch_power
 export POWER_THREADS=${POWER_THREADS:-2}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 export TOP_NETLIST=$SOURCE/das_top/final.v BAND_NETLIST=$SOURCE/das_band/final.v
-export TOP_SPEF=$SOURCE/das_top/parasitics/spare_typ.spef BAND_SPEF=$SOURCE/das_band/parasitics/spare_typ.spef
+export TOP_SPEF=$SOURCE/das_top/parasitics/eco_typ.spef BAND_SPEF=$SOURCE/das_band/parasitics/eco_typ.spef
 export CLOCK_ARRIVAL_TCL=${CLOCK_ARRIVAL_TCL:-/opt/signoff/sdc.tcl} TIMING_MODE=func
 cd "$ROOT"
 rm -rf "$BUILD"

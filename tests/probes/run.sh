@@ -111,7 +111,7 @@ PY
   clock-pins)
     : "${PNR:?PNR is not set, run through make}"
     export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
-    export DEF=$ROOT/build/das_band/final.def SPEF=$ROOT/build/das_band/parasitics/spare_typ.spef
+    export DEF=$ROOT/build/das_band/final.def SPEF=$ROOT/build/das_band/parasitics/eco_typ.spef
     export FLOP=${FLOP:-u_phase.read_data\\[79\\]\$_DFF_P_}
     kit_lib=$PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     cell=sg13g2_sdfrbpq_1
