@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Hold a placed level and the flow's settings to the floorplan and scan targets.
 
---def takes the placed DEF (place.def) or the final DEF (final.def), which also holds
-the spare clusters of the spare stage (flow/common/spare.tcl). An unused spare
-flip-flop, one named spare_* whose CLK is on a net that a tie cell drives, is no
-register and need not sit on a chain; a spare that an ECO has put to use (a real
-clock on CLK) is held to the chains like any register.
+--def takes the placed DEF (place.def) or the final DEF (final.def). Both hold the
+spare clusters that the floorplan fixes in the rows (flow/common/spare.tcl). An unused
+spare flip-flop, one named spare_* whose CLK is on a net that a tie cell drives, is no
+register and need not sit on a chain; a spare that an ECO has put to use (a real clock
+on CLK) is held to the chains like any register. The outline is sized from the
+synthesized netlist alone, so the spares and their ties stand outside the core
+utilization, like the scan flops, the tree and repair, and are shown beside it.
 """
 
 import argparse
@@ -115,9 +117,12 @@ def placed_box(component, sizes):
     return x, y, x + width, y + height
 
 
-def cell_area_of(components, sizes, classes):
+def cell_area_of(components, sizes, classes, spares=False):
+    """Cell area of the standard cells, fill aside; of the spares and their ties alone when spares is true"""
     area = 0.0
-    for master, x, y, orient in components.values():
+    for name, (master, x, y, orient) in components.items():
+        if name.startswith(SPARE_PREFIX) != spares:
+            continue
         if classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             width, height = sizes[master]
             area += width * height
@@ -125,17 +130,19 @@ def cell_area_of(components, sizes, classes):
 
 
 def check_utilization(check, level, netlist_components, components, sizes, classes, rows, units):
-    """Core utilization as the flow defines it: the netlist that enters the floorplan over the free rows.
-    The placed figure, with scan flops, tree and repair, is shown beside it."""
+    """Core utilization as the flow defines it: the synthesized netlist that enters the floorplan over the
+    free rows, spares aside. The spares and the placed figure, with scan flops, tree, repair and spares,
+    are shown beside it."""
     row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 * int(r[3]) for r in rows)
     if level == "das_top":
         row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 for r in rows)
     utilization = cell_area_of(netlist_components, sizes, classes) / row_area if row_area else 0.0
-    placed = cell_area_of(components, sizes, classes) / row_area if row_area else 0.0
+    spares = cell_area_of(components, sizes, classes, spares=True) / row_area if row_area else 0.0
+    placed = (cell_area_of(components, sizes, classes) / row_area if row_area else 0.0) + spares
     low, high = UTILIZATION_BAND
     check.expect(low <= utilization <= high,
                  f"core utilization {utilization:.3f} of the rows lies in {low:.2f} to {high:.2f} "
-                 f"(target {TARGET_UTILIZATION}; placed {placed:.3f})")
+                 f"(target {TARGET_UTILIZATION}; spares {spares:.3f}; placed {placed:.3f})")
 
 
 def check_outline(check, level, die):

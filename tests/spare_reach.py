@@ -49,7 +49,7 @@ def is_tie(master):
 
 
 def is_logic(name, master, classes):
-    """As the spare stage places its lattice (flow/common/spare.tcl, is_logic_cell)"""
+    """Any standard cell that carries function or drives a net, buffers included"""
     if classes.get(master) != "CORE":
         return False
     if master.startswith(("sg13g2_fill_", "sg13g2_tie")) or master == "sg13g2_antennanp":

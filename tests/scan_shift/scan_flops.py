@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Counts the scan flops of a netlist that the chains must hold.
 
-Every sg13g2_sdf* cell counts but an unused spare flip-flop of the spare stage
-(flow/common/spare.tcl): one named spare_* whose CLK is on a net that a tie cell
-drives. A spare that an ECO has put to use, with a real clock, counts like any register.
+Every sg13g2_sdf* cell counts but an unused spare flip-flop of the floorplan's spare
+clusters (flow/common/spare.tcl): one named spare_* whose CLK is on a net that a tie
+cell drives. A spare that an ECO has put to use, with a real clock, counts like any register.
 Prints the count alone, or with --describe a line on the spares.
 """
 
