@@ -9,12 +9,6 @@ gds = "build/das_band/final.gds"
 # Supplies are fed over the partition's TopMetal1 supply pins, sign-off's default for
 # a block, as the top's TopMetal2 straps land on them every 40 um in integration.
 
-
-# The spare stage adds clusters to the routed database and routes only their ties
-[frozen]
-start = "build/das_band/eco.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/das_band.sdc"]

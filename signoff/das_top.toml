@@ -9,12 +9,6 @@ synth = "build/das_top/synth.v"
 def = "build/das_top/final.def"
 gds = "build/das_top/final.gds"
 
-
-# The spare stage adds clusters to the routed database and routes only their ties
-[frozen]
-start = "build/das_top/eco.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/das_top.sdc"]
