@@ -298,19 +298,19 @@ Both levels carry spare cells for changes in metal and vias alone (specification
 Every spare is named ``spare_cNN_KIND`` and its ties ``spare_cNN_tieK``. A cluster holds two
 ``sg13g2_sdfrbp_1``, two each of ``mux2_1``, ``nand2_1``, ``nor2_1`` and ``inv_1``, and one each of
 ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``buf_2``, with every input tied low but the flip-flops'
-``RESET_B``, which is tied high.
+``RESET_B``, which is tied high. From release 2.0 the clusters are fixed on a grid in the floorplan,
+before placement, so every logic cell of both levels lies within 150 um of a whole cluster. Run
+``spare_grid_1`` gave:
 
 ========== ======== ============= =============================================================
 level      clusters spare cells   largest distance from a logic cell to a whole cluster
 ========== ======== ============= =============================================================
-das_band   50       700           350.8 um (the south-east corner, east of the south SRAM row;
-                                  2,386 logic cells lie beyond 150 um)
-das_top    34       476           146.8 um
+das_band   29       406           143.6 um
+das_top    22       308           143.3 um
 ========== ======== ============= =============================================================
 
 ``make spare-reach`` gives the clusters, the unused spares by kind and the reach of each level from its
-final DEF. In the partition's south-east corner a change that needs a new register must run a longer
-wire, about 350 um.
+final DEF.
 
 A later change is made like this:
 

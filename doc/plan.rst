@@ -663,8 +663,10 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is the flow's core utilization: the cell area of the netlist that enters the floorplan, as
-synthesis left it, over the area of the free rows. Both levels are sized to 56%. The scan flop swap, the
-clock tree, repair and the diodes at the input pins add cells after that, so the rows fill further:
+synthesis left it, over the area of the free rows. Both levels are sized to 56%. The spare clusters,
+the scan flop swap, the clock tree, repair and the diodes at the input pins add cells after that, so the
+rows fill further. The spares are counted with these and not in the 56%, and the floorplan check does the
+same, showing them beside it (section Spare cells):
 
 ======== ================ ================ ======== ========
 level    core utilization with scan flops  placed   routed
@@ -752,59 +754,64 @@ and both flip-flops of a cluster should be usable without taking a second cluste
 scan flop with both outputs, so a change can take either polarity without an inverter.
 
 Every logic cell should lie within 150 um (Manhattan) of a whole cluster, each of its fourteen cells
-included, so that a new gate or register never needs a long wire. The spares are added to the routed
-layout without moving any cell, so they can take only the sites that fill cells held, and that decides
-where clusters can go. A flip-flop needs a run of 38 free sites (18.24 um). At 72% routed utilization
-such runs are few (255 in the partition, 461 in the top) and unevenly spread, so a fixed lattice of
-cluster points does not work: on a 120 um checkerboard some clusters had to stretch up to 365 um to
-find room for their flip-flops.
+included, so that a new gate or register never needs a long wire. The floorplan stage places the
+clusters as fixed cells on a grid before any standard cell is placed (``flow/common/spare.tcl``, sourced at
+the end of each level's floorplan). Placement then works around them, so the dense corners get their
+spares like any other part of the rows.
 
-The clusters are therefore chosen from a grid of candidate points 20 um apart. A point is a candidate
-if all fourteen cells of a cluster find free sites within 40 um of it. Logic cells are counted in bins
-of 10 um, and a cluster covers a bin if every cell of the cluster lies within 140 um of the bin's
-centre, which keeps each logic cell in the bin within 150 um of the whole cluster. The stage then takes
-the candidate that covers the most uncovered logic cells, plans its cluster again on the sites that are
-left, and repeats until no candidate covers any more. Bins that no candidate can cover are served
-first: the bin farthest from every cluster chosen so far gets a cluster of its own, with the gates near
-it and the flip-flops in the nearest free runs, as long as that brings a whole cluster at least 30 um
-nearer.
+A cluster and its six ties (33 inputs held low share five tie-low cells, the two resets one tie-high
+cell) take 79.2 um of row. They are packed into one block of two to eight rows. Five rows give the
+smallest radius r, the distance from the block's centre to the farthest cell centre: each flip-flop
+takes a row of its own, the block is 18.24 x 18.90 um and r = 14.76 um. Four rows (20.16 x 15.12 um)
+come to 14.79 um and three rows (27.36 x 11.34 um) to 16.74 um. On a checkerboard grid of pitch ``p``
+(points ``p`` apart in x and y, every other one taken) every point of the plane lies within ``p`` of a
+grid point, Manhattan. A block sits on the rows within half a row and half a site (2.1 um) of its point,
+so every row point is within ``p + r + 2.1`` um of its whole cluster. The script allows a full row
+(3.78 um) for that and for 1 um of its own sampling of the rows:
 
-A 150 um reach covers a square of 45,000 um2 turned by 45 degrees, so the partition's rows (about 0.58
-mm2 between the SRAMs) would need at least 13 clusters even if the squares tiled them exactly. Since
-candidates exist only where free runs are, the cover takes more:
+.. math::
 
-======== ======== ====== ===== ============== ======================= ========================
-level    clusters spares ties  logic cells    spares over logic cells largest reach
-======== ======== ====== ===== ============== ======================= ========================
-das_band 50       700    300   19,979         3.5%                    350.8 um
-das_top  34       476    204   11,713         4.1%                    146.8 um
-======== ======== ====== ===== ============== ======================= ========================
+   p = \lfloor 150 - r - 3.78 \rfloor = 131 \text{ um}
 
-Logic cells are counted as sign-off counts them (every standard cell but buffers and ties). The count
-is well above the 1% that the plan estimated, because the estimate did not allow for the reach or for
-where free sites lie. The spares take no area of their own, since they stand on sites that fill held.
-The largest reach is measured by ``make spare-reach`` (``tests/spare_reach.py``) on the final DEFs.
-The top meets the 150 um target. The partition misses it in its south-east corner, east of the south
-SRAM row, where the CORDIC packs its rows so that no free run for a flip-flop lies nearer than 241 um and 345
-um to the corner. Of the partition's logic cells 2,386 lie beyond 150 um, 2,150 of them in the column east of the south SRAM row.
-Only a layout that reserves spare sites before placement could close it, and that would lay the
-partition out anew.
+A grid point serves a square of ``2 p^2`` = 34,322 um2 turned by 45 degrees. The grid starts half a pitch
+inside the core's south-east corner, where the rows are densest, and a point counts if a row lies
+within a pitch of it. The count therefore follows from the area that the rows span:
 
-Spares are named ``spare_cNN_KIND`` (``spare_c07_flop1``, ``spare_c07_mux0``), their ties
-``spare_cNN_tieK`` and the tie nets ``spare_cNN_constantK``. Every input is tied by a tie cell of at most
-eight loads: D, SCD, SCE, CLK and every gate input low, RESET_B high. Outputs are open. The spare gates
-are marked do-not-touch, and the flip-flops are not, because a kept flip-flop stops the clock tree
-builder in any later stage. An unused spare flip-flop is off the clock tree and off the chains. The
-floorplan check and the scan shift run skip it (prefix, and its clock on a tie net) and count a used one
-like any register.
+======== ======================= =========== ========= ============= ====== ===== ================
+level    area the rows span      area / 2p^2 points    clusters      spares ties  spares over
+                                                                                  logic cells
+======== ======================= =========== ========= ============= ====== ===== ================
+das_band core, 958.08 x 952.56   26.6        31        29            406    174   2.0% of 20,188
+das_top  region, 825.60 x 960.12 23.1        23        22            308    132   2.6% of 11,687
+======== ======================= =========== ========= ============= ====== ===== ================
 
-The spare stage (``flow/common/spare.tcl``) runs on the routed database after the timing ECO. Every
-other cell stays where it is. The spares take only sites that fill cells held, away from placement
-blockages (the channels), the repeater stations of the feedthrough corridor and any Metal1 shape of a
-signal net (with 0.18 um of spacing), and SRAM halos hold no rows. Fill under the new cells is taken out
-and the gaps are filled again, and only the tie nets are routed. Each level's sign-off configuration has
-a [frozen] table whose start is the routed database before the stage (``eco.def``), so sign-off shows
-that no cell but fill moved.
+Points on the edges of the area add a few more than the quotient. Logic cells are counted as sign-off
+counts them, at synthesis.
+
+Keep-outs are handled through the rows. SRAM halos hold no rows, and the channels and the partition's
+two repeater stations are placement blockages, so a block is only placed where all of its rows are free
+over its whole width. A grid point that falls on an SRAM or a blockage takes the nearest place
+where a block fits, in whichever shape brings the whole cluster nearest. Points are
+filled nearest first, and a point whose block would bring no row point within reach that the blocks
+before it left out stays empty (two points in the partition and one in the top). The script then
+samples the middle line of every row every 2 um, on which every logic cell's centre lies, and gives any
+point still beyond 149 um a cluster of its own. The current outlines need none. In the top only the rows
+of the region that holds the top's logic count, because the west margin keeps nothing but the ties of
+band 0's unused inputs.
+
+The largest reach is measured by ``make spare-reach`` (``tests/spare_reach.py``) on the final DEFs, at
+143.6 um in the partition and 143.3 um in the top in run ``spare_grid_1``.
+
+Spares are named ``spare_cNN_KIND`` (``spare_c07_flop1``, ``spare_c07_mux0``), from south-west to
+north-east, their ties ``spare_cNN_tieK`` and the tie nets ``spare_cNN_constantK``. Every input is tied by
+a tie cell of at most eight loads: D, SCD, SCE, CLK and every gate input low, RESET_B high. Outputs are
+open. The spare gates are marked do-not-touch, and the flip-flops are not, because a kept flip-flop
+stops the clock tree builder. An unused spare flip-flop is off the clock tree and off the chains: the
+stitch stage leaves it out, and the floorplan check and the scan shift run skip it (prefix, and its
+clock on a tie net) and count a used one like any register.
+
+The spares are not part of the utilization figure, since the outline is sized before they are placed
+(section Utilization). They add 1.5 points at both levels, 299 um2 a cluster with its ties.
 
 Clocking
 ~~~~~~~~
