@@ -166,3 +166,7 @@ release_8,2026-12-21,7e987ec,das_band,signoff,0.055,0,0.069,0,0,430757,,release_
 release_8_top,2026-12-21,7e987ec,das_top,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
 release_8_eco,2026-12-21,7e987ec,das_top_eco,signoff,1.296,0,0.085,0,0,322729,,release_8.rst
 ci_9,2026-12-21,7e987ec,,ci,,,,,,,,release_8.rst
+spare_grid_1_base,2026-12-21,add04cd,das_band,eco,0.062,0,0.061,0,0,414761,71.6,spare_grid_1.rst
+spare_grid_1_base_top,2026-12-21,add04cd,das_top,eco,0.586,0,0.064,,0,311741,71.4,spare_grid_1.rst
+spare_grid_1,2026-12-21,22710f7,das_band,final,0.040,0,0.055,1,0,424111,73.2,spare_grid_1.rst
+spare_grid_1_top,2026-12-21,22710f7,das_top,final,0.619,0,0.056,,0,318498,72.9,spare_grid_1.rst
