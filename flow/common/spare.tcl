@@ -1,9 +1,5 @@
 # Spare clusters on a grid, fixed in the rows before placement
 
-# Sourced at the end of a level's floorplan, once the rows, blockages and ties
-# stand. Every logic cell can only stand in a row, so the clusters are placed to
-# bring every point of every row within the reach of a whole cluster.
-
 set spare_reach 150.0
 set spare_prefix spare_
 
