@@ -10,10 +10,11 @@ views.
 
 We laid out both levels with ``make layout-das_band layout-das_top`` at the RTL of commit add04cd (core
 clock 8.000 ns) and the flow of commit 22710f7, in one build folder. The final DEFs have the SHA-256
-prefixes ``aca93e494bd40acb`` (das_band) and ``2fc346ac7a0c9aee`` (das_top). The run without spares is
-commit add04cd's own flow, built from a copy of that commit in a build folder of its own through the
-timing ECO (``make build/das_band/eco.odb build/das_top/eco.odb``), whose database is the routed layout
-before that flow's spare stage.
+prefixes ``aca93e494bd40acb`` (das_band) and ``2fc346ac7a0c9aee`` (das_top), and the flow of commit
+85c56e6, which changes only a comment of the spare script, rebuilt both levels to the same DEFs. The run
+without spares is commit add04cd's own flow, built from a copy of that commit in a build folder of its
+own through the timing ECO (``make build/das_band/eco.odb build/das_top/eco.odb``), whose database is
+the routed layout before that flow's spare stage.
 
 Grid
 ----
