@@ -119,10 +119,19 @@ both directions, and both levels still meet 8.000 ns. The partition's global rou
 overflow on Metal5 (``Total 472795 158069 33.43% 1 / 0 / 1``), where the run without spares had none.
 Detailed routing left no violation at either level in either run (``reports/route_drc.rpt`` empty).
 
+Sign-off's slack and electrical checks on the final layouts with spares
+(``signoff run --only slack,electrical``, each into its own folder under ``build/signoff/``) passed and
+agree with the flow's figures:
+
+.. code-block:: none
+
+   das_band: figures: period_ns=8 setup_slack_ns=0.040523 hold_slack_ns=0.055104
+   das_top:  figures: period_ns=8 setup_slack_ns=0.61867 hold_slack_ns=0.056741
+
 What was not run
 ----------------
 
-No sign-off run was made on these layouts, so the figures above are the flow's own timing and not
-sign-off's. Power was not measured with the spares in place. The top's timing in the two runs also
+No whole sign-off run was made on these layouts, and none on the layouts without spares, whose figures
+are the flow's alone. Power was not measured with the spares in place. The top's timing in the two runs also
 differs by the partition's views, which changed with the partition's layout. The checks on a layout
 with a real metal-only change were not run: every used spare here is a hand edit of a copy.
