@@ -173,3 +173,7 @@ compare_release_4_bad,2026-12-21,887f528,das_band+das_top,compare,,,,,,,,compare
 compare_release_4_netlist,2026-12-21,9c9d817,das_band+das_top_eco,compare,,,,,,,,compare_release_4.rst
 unit_compare_2,2026-12-21,9c9d817,das_band,compare,,,,,,,,compare_release_4.rst
 unit_compare_2_bad,2026-12-21,9c9d817,das_band,compare,,,,,,,,compare_release_4.rst
+spare_grid_1_base,2026-12-21,add04cd,das_band,eco,0.062,0,0.061,0,0,414761,71.6,spare_grid_1.rst
+spare_grid_1_base_top,2026-12-21,add04cd,das_top,eco,0.586,0,0.064,,0,311741,71.4,spare_grid_1.rst
+spare_grid_1,2026-12-21,22710f7,das_band,final,0.040,0,0.055,1,0,424111,73.2,spare_grid_1.rst
+spare_grid_1_top,2026-12-21,22710f7,das_top,final,0.619,0,0.056,,0,318498,72.9,spare_grid_1.rst
