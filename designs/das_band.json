@@ -74,7 +74,7 @@
       "+test=bins2048",
       "+test=period8624",
       "+test=switches",
-      "+test=drift",
+      "+test=live_refused",
       "+test=disabled",
       "+test=registers"
     ]
