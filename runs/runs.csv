@@ -177,3 +177,9 @@ spare_grid_1_base,2026-12-21,add04cd,das_band,eco,0.062,0,0.061,0,0,414761,71.6,
 spare_grid_1_base_top,2026-12-21,add04cd,das_top,eco,0.586,0,0.064,,0,311741,71.4,spare_grid_1.rst
 spare_grid_1,2026-12-21,22710f7,das_band,final,0.040,0,0.055,1,0,424111,73.2,spare_grid_1.rst
 spare_grid_1_top,2026-12-21,22710f7,das_top,final,0.619,0,0.056,,0,318498,72.9,spare_grid_1.rst
+start_8000_band,2026-12-21,add04cd,das_band,signoff-timing,0.046,0,0.060,0,,415285,,start_8000.rst
+start_8000_top,2026-12-21,add04cd,das_top,final,0.586,0,0.064,,,,,start_8000.rst
+clock_8000_gates,2026-12-21,add04cd+flow,das_band,signoff-timing,0.091,0,0.064,,,,,clock_8000.rst
+clock_8000_fir,2026-12-21,11c99fe~+rtl,das_band,signoff-timing,0.055,0,0.046,,,412825,,clock_8000.rst
+clock_8000_margin,2026-12-21,90822e4,das_band,signoff-timing,0.110,0,0.050,,,411257,,clock_8000.rst
+clock_8000_top,2026-12-21,90822e4,das_top,signoff-timing,0.618,0,0.061,,,,,clock_8000.rst

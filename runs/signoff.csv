@@ -5,11 +5,11 @@ das_band,core_area_um2,910829
 das_band,die_area_um2,927267
 das_band,excepted_endpoints,6112
 das_band,exceptions,17
-das_band,hold_slack_ns,0.069217
-das_band,max_delays_ns,94.935
-das_band,period_ns,8.695
-das_band,power_mw,24.4801
-das_band,setup_slack_ns,0.055074
+das_band,hold_slack_ns,0.041701
+das_band,max_delays_ns,94.24
+das_band,period_ns,8
+das_band,power_mw,26.4846
+das_band,setup_slack_ns,0.084101
 das_band,synth_cells,20840
 das_band,timed_endpoints,19526
 das_band,wire_length_um,1.16387e+06
@@ -17,14 +17,14 @@ das_top,bench_bins_per_kcycle,1000
 das_top,cell_area_um2,322729
 das_top,core_area_um2,4.61338e+06
 das_top,die_area_um2,4.65911e+06
-das_top,excepted_endpoints,6808
+das_top,excepted_endpoints,6822
 das_top,exceptions,10
-das_top,hold_slack_ns,0.084669
-das_top,max_delays_ns,48.695
+das_top,hold_slack_ns,0.072652
+das_top,max_delays_ns,48
 das_top,multicycles,3
-das_top,period_ns,8.695
-das_top,power_mw,108.948
-das_top,setup_slack_ns,1.2959
+das_top,period_ns,8
+das_top,power_mw,117.69
+das_top,setup_slack_ns,0.64073
 das_top,synth_cells,12170
 das_top,timed_endpoints,19176
 das_top,wire_length_um,763403
