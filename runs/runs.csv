@@ -183,3 +183,4 @@ clock_8000_gates,2026-12-21,add04cd+flow,das_band,signoff-timing,0.091,0,0.064,,
 clock_8000_fir,2026-12-21,11c99fe~+rtl,das_band,signoff-timing,0.055,0,0.046,,,412825,,clock_8000.rst
 clock_8000_margin,2026-12-21,90822e4,das_band,signoff-timing,0.110,0,0.050,,,411257,,clock_8000.rst
 clock_8000_top,2026-12-21,90822e4,das_top,signoff-timing,0.618,0,0.061,,,,,clock_8000.rst
+clock_pins_3,2026-12-22,b911a29,das_band,probe,,,,,,,,clock_pins_3.rst
