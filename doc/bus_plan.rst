@@ -76,25 +76,26 @@ Budgets
 
 The partition's port delays are one set that holds in all four copies, written per lane. A lane's
 budget comes from the copies in which it carries data. The figures below follow the comments in the
-partition's constraints, with the slow corner's core clock of 8.695 ns and 0.26 ns of setup
-uncertainty.
+partition's constraints, with the slow corner's core clock of 8.000 ns and 0.26 ns of setup
+uncertainty. The budgets are the same in nanoseconds as at 8.695 ns, and only the port delays that
+count back from the period moved.
 
 The top launches the westward lanes 0.8 ns before band 3's east port, and each copy passes them on
 in at most 1.0 ns. At a copy's east edge lane L carries data only in copies L to 3, so it arrives by
 0.8 + (3 - L) x 1.0 ns, which is worst in copy L. An eastward result on top lane m was sent by band
 3 - m and crosses m copies. Each crossing costs 1.0 ns plus the clock pass-through d = 0.5 ns, since
 the sender is clocked d later per copy, and the top adds 0.8 ns to its lane register. The band keeps
-1.0 ns between its own registers and its east port, so its port delays are 8.695 - 0.26 - 1.0 =
-7.435 ns, which covers every lane.
+1.0 ns between its own registers and its east port, so its port delays are 8.000 - 0.26 - 1.0 =
+6.74 ns, which covers every lane.
 
 ========== ================================================================ ========================================
 bus        per-lane budget                                                  limit in the partition's constraints
 ========== ================================================================ ========================================
-smp        arrives at band k's east port by 0.8 + (3 - k) x 1.0 ns (3.8 ns  input delay 7.435 ns, ``smp_e`` to
+smp        arrives at band k's east port by 0.8 + (3 - k) x 1.0 ns (3.8 ns  input delay 6.74 ns, ``smp_e`` to
            at band 0)                                                       ``smp_w`` 1.0 ns beyond it
-lch, ref   lane L arrives at the copy that uses it by 0.8 + (3 - L) x 1.0   input delay 7.435 ns on lane 0, 1.0 ns
+lch, ref   lane L arrives at the copy that uses it by 0.8 + (3 - L) x 1.0   input delay 6.74 ns on lane 0, 1.0 ns
            ns: 3.8, 2.8, 1.8 and 0.8 ns for lanes 0 to 3                    port to port on lanes 1 to 3
-res        top lane m reaches the top's register 1.0 + m x 1.5 + 0.8 ns     output delay 7.435 ns on lane 0, 1.0 ns
+res        top lane m reaches the top's register 1.0 + m x 1.5 + 0.8 ns     output delay 6.74 ns on lane 0, 1.0 ns
            after its sender's clock: 1.8, 3.3, 4.8 and 6.3 ns               port to port on ``res_w`` to lanes 1 to
                                                                             3
 ringft     1.0 ns a copy; band 0's ring input by 1.2 + 4 x 1.0 + 0.2 = 5.4  1.0 ns port to port
@@ -114,7 +115,7 @@ controls
 ========== ================================================================ ========================================
 
 The longest crossing, band 0's result to the top's lane register, adds up to 1.0 + 3 x 1.0 + 0.8 + 3 d
-= 6.3 ns, inside 8.435 ns before derates.
+= 6.3 ns, inside 7.74 ns before derates.
 
 Flat timing
 -----------
@@ -135,39 +136,40 @@ Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ri
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat timing of the release run of release 1.2 (``release_5``, commit 6aad8a1): the
-final netlists of both levels with the parasitics that their sign-off extracted, as the hand-off carries
+The table gives the flat timing of release 2.0's release run (``release_9``) at 8.000 ns: the final
+netlists of both levels with the parasitics that their sign-off extracted, as the hand-off carries
 them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
 slow corner in ``func`` and hold at the fast corner, and the typical column gives the worst of both
-modes at the typical corner.
+modes at the typical corner. Every bus keeps more than 4 ns of setup, so the shorter period does not
+touch the bus plan.
 
 ========== ============ ============ =============== ==================================================
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        5.167        0.325        6.504, 0.570    top launch register to band 0's input register
-lch        5.520        0.369        6.727, 0.645    top launch register to band 0's input register
+smp        4.534        0.392        5.822, 0.683    top launch register to band 0's input register
+lch        4.743        0.393        5.969, 0.685    top launch register to band 0's input register
                                                      (lane 3)
-ref        5.151        0.288        6.507, 0.517    top reference register to band 0's input register
-res        4.696        0.161        6.103, 0.241    band 0's result register to the top's lane register
-ringft     31.722       0.790        34.922, 1.359   top ring entry register to band 0's ring node
-ring       31.722       0.268        34.922, 0.415   as ringft, the same path through the turn-back
-scanft     9.777        0.597        10.988, 0.976   ``scan_in`` to band 0's first scan flops (``func``,
+ref        4.950        0.253        6.071, 0.438    top reference register to band 0's input register
+res        4.036        0.123        5.470, 0.217    band 0's result register to the top's lane register
+ringft     33.343       0.818        35.931, 1.378   top ring entry register to band 0's ring node
+ring       33.343       0.341        35.931, 0.541   as ringft, the same path through the turn-back
+scanft     8.476        0.677        9.779, 1.139    ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       5.952        0.216        6.954, 0.321    band 1's last scan flop to band 2's first
-clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.295 to
-                                                     0.328 ns (slow), 0.187 to 0.213 ns (typical),
-                                                     0.129 to 0.150 ns (fast)
-resets     3.861        no hold      5.698, no hold  ``rst_n`` to band 0's synchronizer
+scan       5.392        0.191        6.321, 0.312    band 0's last scan flop to band 1's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.298 to
+                                                     0.324 ns (slow), 0.189 to 0.204 ns (typical),
+                                                     0.131 to 0.139 ns (fast)
+resets     2.683        no hold      4.698, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-The worst setup of the whole flat run, +0.080 ns, is a register path inside a copy's compensation
-filter, and the worst hold, +0.064 ns, runs inside a copy from the phase unit's difference bin register
-to an SRAM's address input at the fast corner. Both equal the partition's own sign-off figures. At the
-typical corner the run met setup by 3.286 ns and hold by 0.103 ns.
+The worst setup of the whole flat run, +0.083 ns, is a register path inside band 2's CORDIC, and the
+worst hold, +0.070 ns, lies inside a copy at the fast corner. Both are the partition's own paths, which
+its sign-off times at +0.084 and +0.042 ns. At the typical corner the run met setup by 2.596 ns and hold
+by 0.160 ns.
 
 Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
 pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
@@ -176,28 +178,28 @@ top:
 ========================= ========================================= =========================================
 bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
 ========================= ========================================= =========================================
-res                       0.163                                     0.487 to 1.097
-ring                      0.259                                     0.489
-scan                      0.263                                     0.525 to 0.528
+res                       0.123                                     0.413 to 1.052
+ring                      0.341                                     0.555 to 0.556
+scan                      0.191                                     0.486 to 0.489
 ========================= ========================================= =========================================
 
 Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
 hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.30 to 0.32 ns
 at the slow corner, 0.19 to 0.20 ns at the typical and 0.13 to 0.14 ns at the fast one, inside the
-budget of d = 0.5 ns that the port budgets above assume, and *Integration notes* gives the clock
-arrivals at every level.
+budget of d = 0.5 ns that the port budgets above assume, as at 8.695 ns, and *Integration notes* gives
+the clock arrivals at every level.
 
 Latencies
 ---------
 
 The latency bench (``make latency-netlist``) runs the top-level testbench's cases ``min_stagger`` and
 ``bins1000`` on the assembled final netlists of both levels and counts ``clk`` edges at the registers
-named in the specification's latency table. In the release run:
+named in the specification's latency table. In the release run at 8.000 ns:
 
 ================ ================================================== ============ ===========
 path             cases and counts                                   measured     requirement
 ================ ================================================== ============ ===========
-sample broadcast 2,533 and 20,757 cycles with a new pair, every     2 cycles in  at most 4,
+sample broadcast 2,578 and 20,782 cycles with a new pair, every     2 cycles in  at most 4,
                  copy                                               bands 0 to 3 equal in all
                                                                                  copies
 reference loop   161 loops (all of bin 0) and 20,007 loops (18 of   7 cycles,    at most 10

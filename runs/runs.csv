@@ -184,3 +184,6 @@ clock_8000_fir,2026-12-21,11c99fe~+rtl,das_band,signoff-timing,0.055,0,0.046,,,4
 clock_8000_margin,2026-12-21,90822e4,das_band,signoff-timing,0.110,0,0.050,,,411257,,clock_8000.rst
 clock_8000_top,2026-12-21,90822e4,das_top,signoff-timing,0.618,0,0.061,,,,,clock_8000.rst
 clock_pins_3,2026-12-22,b911a29,das_band,probe,,,,,,,,clock_pins_3.rst
+release_9_band,2026-12-22,c4dfe21,das_band,signoff,0.084,0,0.042,0,0,425747,57.1,release_9.rst
+release_9_top,2026-12-22,c4dfe21,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,release_9.rst
+ci_10,2026-12-22,c4dfe21,,ci,,,,,,,,release_9.rst
