@@ -293,19 +293,19 @@ plan was changed.
 id   failing case                                                 severity fix                                                  covered by
 ==== ============================================================ ======== ==================================================== ====================================
 V1   The plan let the bin-rate units spread their work over a     high     The bin-rate units balance their work within the     the starting record at 8.000 ns with
-     4-clock frame. At a switch mark two decimation instants come          clock: the filter's constant products split 4 + 4    the failing endpoints by unit, and
-     only 2 clocks apart, the filter's ``pre`` register loads I            between its groups instead of 6 + 2, and adder       ``make compare-release`` against
-     and then Q in consecutive clocks with ``partial`` a clock             trees, carry structure and the CORDIC's select are   release 1.3 on the bench runs with
-     later, and each CORDIC unit works in every clock of its 8. A          the other levers. A register moves between stages    switch marks
-     two-cycle constraint on the worst path (pre-add to                    only where the unit's clock count stays.
-     ``partial[0][30]``) would be wrong in every bin, and a
+     4-clock frame. At a switch mark two decimation instants come          clock: the filter's constant products split 4 + 4    the failing endpoints by unit (run
+     only 2 clocks apart, the filter's ``pre`` register loads I            between its groups instead of 6 + 2, and adder       ``start_8000``), the split (run
+     and then Q in consecutive clocks with ``partial`` a clock             trees, carry structure and the CORDIC's select are   ``clock_8000``), and ``make
+     later, and each CORDIC unit works in every clock of its 8. A          the other levers. A register moves between stages    compare-release`` against release
+     two-cycle constraint on the worst path (pre-add to                    only where the unit's clock count stays.             1.3 on the bench runs with switch
+     ``partial[0][30]``) would be wrong in every bin, and a                                                                     marks (run ``release_9``)
      stretched stage loses the restart instant after a switch.
 V2   The plan's example paid for a mixer or CIC stage with a      high     A stage on the sample path is added only where a     ``make compare-release`` and
      shorter realignment count. That moves every decimation                pure delay register on the same data and tag path is ``compare-release-netlist`` against
      instant 2 samples earlier, so range zero moves and every              taken out, such as the realignment's pair and tag    release 1.3 at both levels' ports,
      ``dphi`` and ``xphi`` differs from release 1.3's. Lowering            register.                                            on the RTL and the final netlists
-     only the wait count stops ``bin_first`` from firing, and the
-     shot carries no bins.
+     only the wait count stops ``bin_first`` from firing, and the                                                               (run ``release_9``); no stage was
+     shot carries no bins.                                                                                                      added
 V3   The plan kept release 1.3's range calibration. At 250 MS/s a medium   Counts in clocks and samples stay. The specification the grade tables of the
      bin is 3.27 m of fiber instead of 3.55 m, 2,048 bins cover            and the integration notes give each grade's          specification and of the integration
      about 6.7 km, an NCO word for a given offset in hertz scales          conversions (metres per bin, the NCO word's scale,   notes (section Speed grades of each)
@@ -320,4 +320,6 @@ east end at the new copy power (about 1.35% against the top's 1.5%), the partiti
 setup and uncertainty, the top's ports with their budgets kept in nanoseconds, the bench's period taken
 from sign-off's first clock, or the lock. Three risks could not be made concrete: the locked bench had
 run only at 8.695 ns and times some ring events in nanoseconds, ``das_top``'s bench list is full at
-twelve runs, and the metal-only change's scripts are kept but not run on release 2.0's layouts.
+twelve runs, and the metal-only change's scripts are kept but not run on release 2.0's layouts. The
+first of them showed at 8.000 ns: the run ``refused`` took its legal set a shot late, and its case now
+commits that set at shot 12. The README lists all three among the known weaknesses.
