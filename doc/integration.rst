@@ -9,13 +9,12 @@ the behaviour of each reset are in *DAS demodulator core interface*, and the bus
 in *DAS demodulator core bus plan*.
 
 The block is built in two speed grades, release 1.3 at 115 MHz and release 2.0 at 125 MHz. The layout
-figures below are release 1.3's, from its release run (``release_8``, commit 7e987ec): ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which built the base of both levels
-(release 1.2's layouts with spare cells) and the top with release 1.3's metal-only change. Where a figure
-is the base's, it holds for release 1.2 too unless the text says otherwise, since the spare stage moved
-no functional cell. The power per copy and glitch power come from the runs that the sections below name.
-Density was measured on release 1.1's layout and not again. Release 2.0 lays both levels out anew, and
-section Speed grades says which of its figures will stand in its release record.
+figures below are release 2.0's, from its release run (``release_9``, commit c4dfe21): ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which laid out both levels anew at
+8.000 ns with the spare clusters placed in the floorplans. Release 1.3's figures (run ``release_8``)
+appear only where a section compares the two. The power and static drop figures in section Power are
+still those of earlier layouts, from the runs that it names. Density was measured on release 1.1's layout and not
+again.
 
 Speed grades
 ------------
@@ -41,15 +40,18 @@ strobes and ring
 ``scan_in`` and ``scan_out`` in     4.35 ns                         4.0 ns (half the period)
 functional mode
 ``ring_clk`` and scan shift         25 MHz                          25 MHz
-outline and pins                    section Outline and Pins        see the release 2.0 record in
-                                                                    ``runs/``
+outline and pins                    4833.60 x 963.90 um, copies     4835.52 x 963.90 um, copies
+                                    969.60 x 956.34 um, 97 pins on  970.08 x 956.34 um, the same
+                                    the east edge (``release_8``)   pins (``release_9``), sections
+                                                                    Outline and Pins
 power                               section Power                   see the release 2.0 record in
                                                                     ``runs/``
 static drop, both feeds             section Power                   see the release 2.0 record in
                                                                     ``runs/``
-spare cells                         added after routing, section    placed on a grid before
-                                    Spare cells and later changes   placement; see the release 2.0
-                                                                    record in ``runs/``
+spare cells                         added after routing, 50         placed on a 131 um grid in the
+                                    clusters a copy and 34 in the   floorplan, 29 clusters a copy
+                                    top, reach 350.8 and 146.8 um   and 20 in the top, reach 143.8
+                                    (``release_8``)                 and 145.7 um (``release_9``)
 =================================== =============================== ===============================
 
 Release 1.3 stays buildable from its commit as the 115 MHz grade (README, section Release).
@@ -57,19 +59,23 @@ Release 1.3 stays buildable from its commit as the 115 MHz grade (README, sectio
 Outline
 -------
 
-The block is 4833.60 um wide and 963.90 um high (5.015:1, 4.659 mm2). Its origin is the lower left
-corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block is placed in
-orientation R0, with its pins facing east.
+The block is 4835.52 um wide and 963.90 um high (5.017:1, 4.661 mm2) in run ``release_9``. Its origin
+is the lower left corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block
+is placed in orientation R0, with its pins facing east.
 
 ========================== ======================= =================================================
 part                       x (um)                  content
 ========================== ======================= =================================================
 west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 988.80      one copy each, 969.60 x 956.34 um, with a channel
-                                                   of 19.2 um east of each
-top region                 3998.40 to 4828.80      the top's logic and its four SRAMs
-east margin                4828.80 to 4833.60      signal pins
+band 0 to band 3           43.20 + k x 989.28      one copy each, 970.08 x 956.34 um with its origin
+                                                   at y = 3.78 um, and a channel of 19.2 um east of
+                                                   each
+top region                 4000.32 to 4830.72      the top's logic and its four SRAMs
+east margin                4830.72 to 4835.52      signal pins
 ========================== ======================= =================================================
+
+Each copy is one site (0.48 um) wider than in release 1.3, so the block is 1.92 um wider than
+release 1.3's 4833.60 um.
 
 The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
 place nothing inside the outline and route nothing across it, on any layer. The signal pins are reached
@@ -117,30 +123,31 @@ chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3
 
 The table gives the clock arrival at the register clock pins of each level, counted from the block's
 clock pin, in mode ``func``. Each register's arrival is taken midway between its early and late
-arrival, as the port budgets count it. The copies' own registers are spread over 0.123 ns (slow) and
-0.042 ns (fast) of arrival, the top's over 0.090 ns and 0.046 ns. The flat run's figures at the typical
-corner lie between the two.
+arrival, as the port budgets count it. The figures come from the flat timing of run ``release_9``
+(``make flat-timing``). The copies' own registers are spread over 0.214 ns (slow) and 0.096 ns (fast)
+of arrival, the top's over 0.100 ns and 0.050 ns. The flat run's figures at the typical corner lie
+between the two.
 
 ========== ======================== ============================ ============================
 clock      registers                slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
                                     mean (min to max)            mean (min to max)
 ========== ======================== ============================ ============================
-clk        top, 2632 flops          1.697 (1.649 to 1.740)       0.680 (0.660 to 0.705)
-clk        top, 4 SRAMs (8 ports)   1.567 (1.533 to 1.663)       0.632 (0.617 to 0.665)
-clk        band 3, 3014 flops       1.491 (1.435 to 1.558)       0.643 (0.624 to 0.666)
-clk        band 2                   1.767 (1.711 to 1.834)       0.763 (0.743 to 0.785)
-clk        band 1                   2.048 (1.991 to 2.114)       0.885 (0.866 to 0.907)
-clk        band 0                   2.328 (2.272 to 2.395)       1.008 (0.988 to 1.030)
-ring_clk   top, 487 flops           0.974 (0.934 to 0.993)       0.379 (0.362 to 0.390)
-ring_clk   band 3, 219 flops        0.798 (0.789 to 0.805)       0.337 (0.333 to 0.340)
-ring_clk   band 2                   1.092 (1.083 to 1.098)       0.466 (0.463 to 0.469)
-ring_clk   band 1                   1.385 (1.376 to 1.392)       0.596 (0.592 to 0.598)
-ring_clk   band 0                   1.679 (1.670 to 1.686)       0.725 (0.722 to 0.728)
+clk        top, 2636 flops          1.711 (1.669 to 1.769)       0.683 (0.664 to 0.714)
+clk        top, 4 SRAMs (8 ports)   1.576 (1.560 to 1.589)       0.630 (0.616 to 0.641)
+clk        band 3, 3014 flops       1.496 (1.416 to 1.630)       0.627 (0.592 to 0.687)
+clk        band 2                   1.774 (1.694 to 1.908)       0.748 (0.713 to 0.809)
+clk        band 1                   2.058 (1.978 to 2.192)       0.873 (0.838 to 0.934)
+clk        band 0                   2.341 (2.262 to 2.475)       0.997 (0.962 to 1.058)
+ring_clk   top, 489 flops           1.076 (1.038 to 1.094)       0.429 (0.411 to 0.437)
+ring_clk   band 3, 219 flops        0.869 (0.860 to 0.885)       0.389 (0.382 to 0.394)
+ring_clk   band 2                   1.163 (1.154 to 1.179)       0.521 (0.515 to 0.527)
+ring_clk   band 1                   1.457 (1.448 to 1.473)       0.654 (0.647 to 0.660)
+ring_clk   band 0                   1.752 (1.743 to 1.768)       0.787 (0.780 to 0.792)
 ========== ======================== ============================ ============================
 
-At the slow corner band 3's registers are clocked 0.21 ns before the top's, and band 0's 0.63 ns after
-them. Each copy's own tree takes 1.08 to 1.11 ns (slow) and 0.48 to 0.50 ns (fast) of ``clk`` behind its
-clock pin, and 0.44 to 0.45 ns and 0.20 ns of ``ring_clk``.
+At the slow corner band 3's registers are clocked 0.215 ns before the top's, and band 0's 0.630 ns
+after them. Each copy's own tree takes 1.070 to 1.099 ns (slow) and 0.465 to 0.476 ns (fast) of ``clk``
+behind its clock pin, and 0.482 to 0.490 ns and 0.236 to 0.240 ns of ``ring_clk``.
 
 The pass-through is the step in the late arrival from one copy's clock pin to its west neighbour's,
 the copy's inverter chain with the wire across the channel:
@@ -149,9 +156,9 @@ the copy's inverter chain with the wire across the channel:
 step                            ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``
                                                                 slow            fast
 =============================== =============== =============== =============== ===============
-band 3 to band 2                0.328 ns        0.150 ns        0.313 ns        0.139 ns
-band 2 to band 1                0.295 ns        0.129 ns        0.308 ns        0.136 ns
-band 1 to band 0                0.295 ns        0.129 ns        0.308 ns        0.136 ns
+band 3 to band 2                0.324 ns        0.139 ns        0.316 ns        0.143 ns
+band 2 to band 1                0.298 ns        0.131 ns        0.309 ns        0.140 ns
+band 1 to band 0                0.298 ns        0.131 ns        0.309 ns        0.140 ns
 =============================== =============== =============== =============== ===============
 
 The partition's budgets allow 0.5 ns a copy at the slow corner.
@@ -163,14 +170,17 @@ crosses all four copies on their feedthrough lanes before it enters a chain.
 ======================================= ======== ================================ ================================
 port registers                          count    slow: min to max (spread), ns    fast: min to max (spread), ns
 ======================================= ======== ================================ ================================
-``adc_s0``, ``adc_s1`` capture          24       1.661 to 1.708 (0.047)           0.673 to 0.694 (0.022)
-``out_*`` stream                        31       1.660 to 1.703 (0.042)           0.672 to 0.684 (0.013)
-``launch_strobe``                       4        1.654 to 1.661 (0.008)           0.668 to 0.672 (0.005)
-``scan_out``, chains 0 to 6             7        1.690 to 1.706 (0.016)           0.678 to 0.685 (0.007)
-all of the top's on ``clk``             66       1.654 to 1.708 (0.055)           0.668 to 0.694 (0.027)
-``ring_in``, ``ring_out``               16       0.959 to 0.969 (0.010)           0.366 to 0.376 (0.010)
-all of the top's on ``ring_clk``        17       0.959 to 0.969 (0.010)           0.366 to 0.376 (0.010)
-``scan_in``, band 0, chains 0 to 6      7        2.285 to 2.372 (0.087)           1.001 to 1.020 (0.019)
+``adc_s0``, ``adc_s1`` capture          24       1.711 to 1.736 (0.026)           0.670 to 0.701 (0.031)
+``out_*`` stream                        31       1.702 to 1.732 (0.029)           0.667 to 0.700 (0.032)
+``launch_strobe``                       4        1.704 to 1.736 (0.032)           0.683 to 0.699 (0.017)
+``scan_out``, chains 0 to 6             7        1.689 to 1.707 (0.017)           0.668 to 0.682 (0.015)
+all of the top's on ``clk``             66       1.689 to 1.736 (0.047)           0.667 to 0.701 (0.033)
+``ring_in``                             8        1.039 to 1.064 (0.025)           0.415 to 0.423 (0.007)
+``ring_out``                            8        1.081 to 1.085 (0.004)           0.434 to 0.435 (0.001)
+``scan_out``, chain 7                   1        1.081                            0.434
+all of the top's on ``ring_clk``        17       1.039 to 1.085 (0.046)           0.415 to 0.435 (0.020)
+``scan_in``, band 0, chains 0 to 6      7        2.310 to 2.357 (0.047)           0.988 to 1.013 (0.026)
+``scan_in``, band 0, chain 7            1        1.751                            0.787
 ======================================= ======== ================================ ================================
 
 Port timing
@@ -210,10 +220,12 @@ their paths:
        BAND_NETLIST=$PWD/build/handoff/netlist/das_band.v \
        TOP_PARASITICS=$PWD/build/handoff/spef/das_top BAND_PARASITICS=$PWD/build/handoff/spef/das_band
 
-In the release run the flat timing met setup by 0.061 ns (inside band 3's compensation filter, from a
-pre-add register to ``u_comp_fir.partial[0][30]``, ``func`` at the slow corner) and hold by 0.069 ns
-(inside band 0, from the phase unit's held reference phase ``u_phase.ref_wait_phase[4]`` to an SRAM's
-data input, at the fast corner). Both equal the partition's own sign-off figures.
+In run ``release_9`` the flat timing met setup by 0.083 ns and hold by 0.070 ns. The setup path lies
+inside band 2's CORDIC (``u_cordic.step[1][3]`` to ``u_cordic.work[1][62]``, ``func`` at the slow
+corner), the partition's own worst path, which its sign-off reads at 0.084 ns. The hold path lies
+inside band 1, from the phase unit's ``u_phase.diff_phase[15]`` to an SRAM's data input at the fast
+corner. The partition's own sign-off reads 0.042 ns of hold at its ``ref_e`` input against the port
+budget, where the flat run times the real ``ref`` bus with 0.253 ns.
 
 Hold at the outputs needs care, because the output budgets count from the mean clock arrival at the
 block's registers. Flat, the copies' registers pull that mean later than the top's own registers, which
@@ -228,12 +240,16 @@ The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry po
 whole length of the strip. Each net has 24 straps, 12 um wide at a pitch of 40 um, and the two nets
 alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
 land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
-Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4823.60
-to 4833.60 um.
+Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4825.52
+to 4835.52 um (run ``release_9``).
+
+Static drop
+~~~~~~~~~~~
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
 partition and 1.5% in the top's grid. The chip must feed every strap at both ends, as sign-off judged
-the block:
+the block. The figures in this table and the next paragraph were measured on release 1.2's layouts
+(runs ``release_5`` and ``ir_glitch_3``). Release 2.0's sign-off figures are in its release record.
 
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
@@ -249,17 +265,23 @@ east ends only, copies at       1.223% ``VDD``, 1.243% ``VSS``,      not run
 =============================== ==================================== ====================================
 
 The east-end figures were measured with sign-off's own IR check (``--only ir``) on the top's final
-layout, the same to the byte as the release run's, from a copy of the top's configuration whose
+layout, the same to the byte as that of ``release_5``, from a copy of the top's configuration whose
 ``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed
 (``make probe-ir`` runs it again). At sign-off's power the east feed stays inside the top's share by 0.57
 points, but with glitch power (below) by only 0.26 points, so the chip must feed both ends. Each copy
 draws 24.5 mW in the partition's workload and the block 108.9 mW in the top's (typical corner), and with
 the east feed the drop in the top's grid is worst at band 0, the copy farthest from it.
 
+Power per copy
+~~~~~~~~~~~~~~
+
+The figures of this part were measured on release 1.2's layouts or earlier ones, in the runs named with
+each. Release 2.0's sign-off power is in its release record.
+
 Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
 workload, in sign-off's power check on the layouts before the CIC change (run ``power_copies_2``), the
 copies drew 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3) and the block 114.05 mW, where the sign-off
-of those layouts read 25.61 and 113.64 mW. This was not measured again on the release layouts, for
+of those layouts read 25.61 and 113.64 mW. This was not measured again on release 1.2's layouts, for
 which the project's power session gives the copies 20.92, 21.10, 21.18 and 21.18 mW (run
 ``power_release_2``). Both sets are zero-delay estimates without glitch power. Sign-off's power check
 also counts each register's clock pin about twice, because it adds the Liberty's default clock group to
@@ -309,27 +331,26 @@ clocks run at 25 MHz.
 Scan uses eight chains of mux-D scan flops. Chains 0 to 6 hold ``clk`` registers and chain 7 holds
 ``ring_clk`` registers. Each chain enters at ``scan_in``, runs west through the feedthrough lanes of all
 four copies to band 0, and comes back east through band 0, 1, 2 and 3 and the top to ``scan_out``. Each
-copy clocks 1,920 of its 3,233 scan flops through 34 clock gates, and the top 2,211 of its own 3,119
-through 51. ``scan_en`` holds every gate open, so shift reaches those registers on every clock.
+copy clocks 1,920 of its 3,233 scan flops through 34 clock gates, and the top 2,215 of its own 3,125
+through 51 (final DEFs of run ``release_9``). ``scan_en`` holds every gate open, so shift reaches those
+registers on every clock.
 
 ======= ============ ========== ============ ===========
 chain   clock        each copy  top          whole chain
 ======= ============ ========== ============ ===========
-0       ``clk``      431        376          2100
-1       ``clk``      431        376          2100
+0       ``clk``      432        377          2105
+1       ``clk``      430        377          2097
 2       ``clk``      430        377          2097
-3       ``clk``      435        376          2116
-4       ``clk``      426        375          2079
-5       ``clk``      431        376          2100
-6       ``clk``      430        376          2096
-7       ``ring_clk`` 219        487          1363
+3       ``clk``      431        377          2101
+4       ``clk``      432        376          2104
+5       ``clk``      440        376          2136
+6       ``clk``      419        376          2052
+7       ``ring_clk`` 219        489          1365
 ======= ============ ========== ============ ===========
 
-The table is release 1.3's base. Its change put the six ``LIVE_ONLY`` registers on the top's chains:
-two on chain 7 (489 of the top's, 1,365 in the whole chain) and two each on chains 5 and 6 (378 of the
-top's). Unused spare flip-flops are on no chain. A full load therefore takes 2116 shift cycles. The
-lengths come from the floorplan check and the scan shift simulation (``make scan-shift``) of the release
-run, which shifted a 96-bit pattern through every chain of the final netlists.
+Unused spare flip-flops are on no chain. A full load therefore takes 2136 shift cycles. The lengths
+come from the stitch stage and the scan shift simulation (``make scan-shift``) of run ``release_9``,
+which shifted a 96-bit pattern through every chain of the final netlists.
 
 Spare cells and later changes
 -----------------------------
@@ -339,15 +360,17 @@ Every spare is named ``spare_cNN_KIND`` and its ties ``spare_cNN_tieK``. A clust
 ``sg13g2_sdfrbp_1``, two each of ``mux2_1``, ``nand2_1``, ``nor2_1`` and ``inv_1``, and one each of
 ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``buf_2``, with every input tied low but the flip-flops'
 ``RESET_B``, which is tied high. From release 2.0 the clusters are fixed on a grid in the floorplan,
-before placement, so every logic cell of both levels lies within 150 um of a whole cluster. Run
-``spare_grid_1`` gave:
+before placement, so every logic cell of both levels lies within 150 um of a whole cluster. The grid's
+pitch is 131 um. Run ``release_9`` gave:
 
-========== ======== ============= =============================================================
-level      clusters spare cells   largest distance from a logic cell to a whole cluster
-========== ======== ============= =============================================================
-das_band   29       406           143.6 um
-das_top    22       308           143.3 um
-========== ======== ============= =============================================================
+========== ======== ============= ===== =======================================================
+level      clusters spare cells   ties  largest distance from a logic cell to a whole cluster
+========== ======== ============= ===== =======================================================
+das_band   29       406           174   143.8 um
+das_top    20       280           120   145.7 um
+========== ======== ============= ===== =======================================================
+
+All clusters of both levels are full and unused.
 
 ``make spare-reach`` gives the clusters, the unused spares by kind and the reach of each level from its
 final DEF.
@@ -363,7 +386,7 @@ the files that go to masks in its first lines.
 
 ``make handoff`` writes the views into ``build/handoff/`` from the databases of the last sign-off run,
 and lists every file in ``MANIFEST`` with a checksum, its source and the commit. It stops if a level's
-GDS or DEF is not the one that its sign-off read. In the release run it wrote the 23 files below, with
+GDS or DEF is not the one that its sign-off read. In run ``release_9`` it wrote the 23 files below, with
 both levels' sign-off verdicts in the manifest.
 
 =================================================== ===============================================================
@@ -374,7 +397,7 @@ file                                                content and source
 ``gds/das_top.gds``                                 the top with its own cells and SRAMs, and the four copies as
                                                     references to ``das_band``, which has no layout in this file
 ``gds/das_top_assembled.gds``                       the two files above read into one, with every cell holding its
-                                                    layout (345 cells under ``das_top`` in ``release_5``).
+                                                    layout (346 cells under ``das_top`` in ``release_9``).
                                                     It is checked cell by cell against the top's routed GDS that
                                                     sign-off read. The kit's SRAM layouts carry 8 empty cells each,
                                                     which this file leaves out.
