@@ -101,20 +101,23 @@ has 23,078 and 14,088. Release 1.1 brings the partition to 20,181 and leaves the
 1.2 puts the register banks that load on few clocks behind clock gates, which replace their load-enable
 multiplexers, and gives the CIC a binomial first stage that halves its integrators. Most of the gated
 banks are in the top, which falls from 14,088 to 11,713 logic cells, while the partition moves from
-20,181 to 19,979:
+20,181 to 19,979. Release 2.0, synthesized and laid out anew at 8.000 ns, has 20,114 and 11,687 (run
+``release_9``):
 
-================================= ============== =================== ===================
-figure                            estimate       release 1.1         release 1.2
-================================= ============== =================== ===================
-partition, logic cells            17,000         20,181              19,979
-top's own logic, logic cells      13,000         14,088              11,713
-unique logic cells                30,000         34,269              31,692
-placed cells, whole block         81,000         119,514             115,550
-================================= ============== =================== ===================
+================================= ============== ============= ============= =============
+figure                            estimate       release 1.1   release 1.2   release 2.0
+================================= ============== ============= ============= =============
+partition, logic cells            17,000         20,181        19,979        20,114
+top's own logic, logic cells      13,000         14,088        11,713        11,687
+unique logic cells                30,000         34,269        31,692        31,801
+placed cells, whole block         81,000         119,514       115,550       118,921
+================================= ============== ============= ============= =============
 
 Placed cells are the components of the final DEF without fill cells and SRAMs. They include scan, the
-clock tree, repair buffers, ties and diodes. A copy places 25,323 cells and the top 18,222 in release
-1.1 (run ``release_3``), and 25,051 and 15,346 in release 1.2 (run ``release_5``).
+clock tree, repair buffers, ties and diodes, and from release 2.0 the spare clusters and their ties. A
+copy places 25,323 cells and the top 18,222 in release 1.1 (run ``release_3``), 25,051 and 15,346 in
+release 1.2 (run ``release_5``), and 25,798 and 15,729 in release 2.0 (run ``release_9``), of which 580
+and 400 are spares and their ties.
 
 Release 1.1 folds the CORDIC to the bin rate. It then puts the CIC's comb storage behind three clock
 gates in place of a load enable on every bit, and restarts the compensation filter by a mask of valid
@@ -679,12 +682,12 @@ register               clock        reset      loads
 Floorplan
 ---------
 
-The die is a 5:1 strip, set by the package cavity, of 4833.60 x 963.90 um (5.015:1) in release 1.2. From west to east it
-holds a margin of 38.4 um for the ring and scan turn-back and band 0's result ties, the four copies with
-channels of 19.2 um between them, a channel of 19.2 um, the top's region of 830.4 um and all pins on the
-east edge, inside a margin of 4.8 um across and one row along. Channels hold no cells. All copies sit in
-orientation R0, so every west in-lane faces its neighbour's east out-lane at the same height. The
-floorplan check holds the placed top to 5:1 within 0.5%.
+The die is a 5:1 strip, set by the package cavity, of 4835.52 x 963.90 um (5.017:1) in release 2.0 (run
+``release_9``). From west to east it holds a margin of 38.4 um for the ring and scan turn-back and band
+0's result ties, the four copies with channels of 19.2 um between them, a channel of 19.2 um, the top's
+region of 830.4 um and all pins on the east edge, inside a margin of 4.8 um across and one row along.
+Channels hold no cells. All copies sit in orientation R0, so every west in-lane faces its neighbour's
+east out-lane at the same height. The floorplan check holds the placed top to 5:1 within 0.5%.
 
 Utilization
 ~~~~~~~~~~~
@@ -698,12 +701,13 @@ same, showing them beside it (section Spare cells):
 ======== ================ ================ ======== ========
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
-das_band 56.4%            64.5%            68.3%    72.0%
-das_top  54.6%            65.0%            69.3%    71.7%
+das_band 56.4%            64.5%            69.8%    73.7%
+das_top  54.7%            65.1%            70.7%    73.1%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of the release run of release 1.2 (``release_5``). The top stays under 56%
+cells`` and ``Final: cells``) of the release run of release 2.0 (``release_9``). The placed and routed
+figures include the spares. The top stays under 56%
 because its region is rounded up to ten sites (4.8 um), and the derivation reserves a little more for its
 SRAMs and their halos than they take from the rows.
 
@@ -729,11 +733,12 @@ where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78
 the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
 about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
 
-At the synthesis of release 1.2 the cells take 325,750 um2 and the SRAMs with their halos 328,925 um2.
-With 251 rows the core is 948.78 um high and 960.00 um wide, the die 969.60 x 956.34 um (0.927 mm2), and
-with the top's region of 830.40 um the strip comes to 4833.60 x 963.90 um, 5.015:1 (release 1.1: 975.36
-x 967.68 um, 0.944 mm2; release 1.0: 1020.96 x 997.92 um, 1.019 mm2). The partition's floorplan reads the top's netlist for that, so a change of the top's
-logic can move the partition's outline by a row.
+At the synthesis of release 2.0 the cells take 326,071 um2 and the SRAMs with their halos 328,925 um2.
+With 251 rows the core is 948.78 um high and 960.48 um wide, the die 970.08 x 956.34 um (0.928 mm2), and
+with the top's region of 830.40 um the strip comes to 4835.52 x 963.90 um, 5.017:1 (run ``release_9``).
+Release 1.2's die was one site narrower, 969.60 x 956.34 um (0.927 mm2), release 1.1's 975.36 x 967.68
+um (0.944 mm2) and release 1.0's 1020.96 x 997.92 um (1.019 mm2). The partition's floorplan reads the
+top's netlist for that, so a change of the top's logic can move the partition's outline by a row.
 
 Two SRAMs sit along the north edge in R0 with their pins facing south, and two along the south edge in MX
 with their pins facing north, flush with the west and outer core edges. ``band_phase`` is placed between
@@ -751,9 +756,10 @@ Top
 The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
 region, with their pins facing the logic between them. The region holds the top's own cells at 56% and
 its two SRAM rows with their halos over the copies' height, and is never narrower than two SRAMs side by
-side (814.8 um with halos). Its 259,904 um2 of cells give 859.2 um over the copies' height of 967.68 um.
-The two SRAM rows (219.77 um high) leave 528.1 um between them for the logic, and the top's 97 signal
-pins stand from y = 365.40 to 607.32 um on the east edge, within that band. The top routes signals up to
+side (814.8 um with halos). In release 2.0 its 238,318 um2 of cells and the SRAM rows give
+825.9 um over the copies' height of 956.34 um, which rounds up to 830.40 um (run ``release_9``). The two
+SRAM rows (219.77 um high) leave 516.80 um between them for the logic, and the top's 97 signal pins
+stand from y = 360.36 to 602.28 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
 
 Spare cells
@@ -808,26 +814,26 @@ within a pitch of it. The count therefore follows from the area that the rows sp
 level    area the rows span      area / 2p^2 points    clusters      spares ties  spares over
                                                                                   logic cells
 ======== ======================= =========== ========= ============= ====== ===== ================
-das_band core, 958.08 x 952.56   26.6        31        29            406    174   2.0% of 20,188
-das_top  region, 825.60 x 960.12 23.1        23        22            308    132   2.6% of 11,687
+das_band core, 960.48 x 948.78   26.6        31        29            406    174   2.0% of 20,114
+das_top  region, 830.40 x 956.34 23.1        23        20            280    120   2.4% of 11,687
 ======== ======================= =========== ========= ============= ====== ===== ================
 
-Points on the edges of the area add a few more than the quotient. Logic cells are counted as sign-off
-counts them, at synthesis.
+The figures are those of release 2.0's floorplans (run ``release_9``). Points on the edges of the area
+add a few more than the quotient. Logic cells are counted as sign-off counts them, at synthesis.
 
 Keep-outs are handled through the rows. SRAM halos hold no rows, and the channels and the partition's
 two repeater stations are placement blockages, so a block is only placed where all of its rows are free
-over its whole width. A grid point that falls on an SRAM or a blockage takes the nearest place
-where a block fits, in whichever shape brings the whole cluster nearest. Points are
-filled nearest first, and a point whose block would bring no row point within reach that the blocks
-before it left out stays empty (two points in the partition and one in the top). The script then
-samples the middle line of every row every 2 um, on which every logic cell's centre lies, and gives any
-point still beyond 149 um a cluster of its own. The current outlines need none. In the top only the rows
-of the region that holds the top's logic count, because the west margin keeps nothing but the ties of
-band 0's unused inputs.
+over its whole width. A grid point that falls on an SRAM or a blockage takes the nearest place where a
+block fits, in whichever shape brings the whole cluster nearest. Points are filled nearest first, and a
+point whose block would bring no row point within reach that the blocks before it left out stays empty
+(two points in the partition and three in the top in run ``release_9``). The script then samples the
+middle line of every row every 2 um, on which every logic cell's centre lies, and gives any point still
+beyond 149 um a cluster of its own. The current outlines need none. In the top only the rows of the
+region that holds the top's logic count, because the west margin keeps nothing but the ties of band 0's
+unused inputs.
 
 The largest reach is measured by ``make spare-reach`` (``tests/spare_reach.py``) on the final DEFs, at
-143.6 um in the partition and 143.3 um in the top in run ``spare_grid_1``.
+143.8 um in the partition and 145.7 um in the top in run ``release_9``.
 
 Spares are named ``spare_cNN_KIND`` (``spare_c07_flop1``, ``spare_c07_mux0``), from south-west to
 north-east, their ties ``spare_cNN_tieK`` and the tie nets ``spare_cNN_constantK``. Every input is tied by
@@ -838,17 +844,18 @@ stitch stage leaves it out, and the floorplan check and the scan shift run skip 
 clock on a tie net) and count a used one like any register.
 
 The spares are not part of the utilization figure, since the outline is sized before they are placed
-(section Utilization). They add 1.5 points at both levels, 299 um2 a cluster with its ties.
+(section Utilization). They add 1.5 points in the partition and 1.4 in the top (run ``release_9``), 299
+um2 a cluster with its ties.
 
 Clocking
 ~~~~~~~~
 
 Each copy passes ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` west through a chain of four
 inverters placed at the pin's height, kept apart from the copy's own tree. At the slow corner the chain
-and the channel delay the clocks by d = 0.280 to 0.307 ns a copy, within the 0.5 ns budget, so band 0's
-registers are clocked 0.82 ns after band 3's. The copy's own tree takes 0.91 to 0.93 ns of ``clk`` at the slow
-corner behind the copy's clock pin. *Integration notes* gives the arrivals at every level from the
-release run.
+and the channel delay the clocks by d = 0.298 to 0.324 ns a copy, within the 0.5 ns budget, so band 0's
+registers are clocked 0.845 ns after band 3's. The copy's own tree takes 1.070 to 1.099 ns of ``clk`` at
+the slow corner behind the copy's clock pin (flat timing of run ``release_9``). *Integration notes*
+gives the arrivals at every level.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
