@@ -281,8 +281,8 @@ each. Release 2.0's sign-off power is in its release record.
 Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
 workload, in sign-off's power check on the layouts before the CIC change (run ``power_copies_2``), the
 copies drew 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3) and the block 114.05 mW, where the sign-off
-of those layouts read 25.61 and 113.64 mW. This was not measured again on release 1.2's layouts, for
-which the project's power session gives the copies 20.92, 21.10, 21.18 and 21.18 mW (run
+of those layouts read 25.61 and 113.64 mW. This was not measured again on release 1.2's release layouts,
+for which the project's power session gives the copies 20.92, 21.10, 21.18 and 21.18 mW (run
 ``power_release_2``). Both sets are zero-delay estimates without glitch power. Sign-off's power check
 also counts each register's clock pin about twice, because it adds the Liberty's default clock group to
 the one that matches (runs ``clock_pins_1`` and ``clock_pins_2``). A copy's registers draw 8.1 mW in the
