@@ -325,15 +325,19 @@ def main():
     try:
         zero = read_windows(os.path.join(folder, "zero.windows.txt"))
         delays = read_windows(os.path.join(folder, "delays.windows.txt"))
-        keys = ("steady_begin", "steady_end", "steady_begin_clock", "steady_end_clock", "run_clocks")
+        # The bench stops on its own count of stream words, which the run with delays may reach a clock
+        # apart, so the whole runs may differ in length; the steady window must not.
+        keys = ("steady_begin", "steady_end", "steady_begin_clock", "steady_end_clock")
         if any(zero[key] != delays[key] for key in keys):
-            raise BreakdownError("the two dumps give different windows: "
+            raise BreakdownError("the two dumps give different steady windows: "
                                  + ", ".join(f"{key} {zero[key]} and {delays[key]}" for key in keys))
         step = zero["step_ns"]
         begin, end = zero["steady_begin"] * step, zero["steady_end"] * step
         clocks = zero["steady_end_clock"] - zero["steady_begin_clock"]
         windows = {
-            "whole": f"0 to {zero['run_end'] * step:.1f} ns, {zero['run_clocks']} clocks",
+            "whole": f"0 to {zero['run_end'] * step:.1f} ns, {zero['run_clocks']} clocks"
+                     + ("" if zero["run_clocks"] == delays["run_clocks"] else
+                        f" (with delays 0 to {delays['run_end'] * step:.1f} ns, {delays['run_clocks']} clocks)"),
             "steady": f"{begin:.1f} to {end:.1f} ns, clocks {zero['steady_begin_clock']} to "
                       f"{zero['steady_end_clock']} ({clocks} clocks, from the start of shot 1 to the "
                       f"{zero['steady_end_by']}; {zero['shots']} shots in the run)",
