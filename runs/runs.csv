@@ -187,3 +187,5 @@ clock_pins_3,2026-12-22,b911a29,das_band,probe,,,,,,,,clock_pins_3.rst
 release_9_band,2026-12-22,c4dfe21,das_band,signoff,0.084,0,0.042,0,0,425747,57.1,release_9.rst
 release_9_top,2026-12-22,c4dfe21,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,release_9.rst
 ci_10,2026-12-22,c4dfe21,,ci,,,,,,,,release_9.rst
+power_2000,2026-12-22,c4dfe21,das_band+das_top,power,,,,,,,,power_2000.rst
+ir_glitch_4,2026-12-22,c4dfe21,das_top,probe,,,,,,,,ir_glitch_4.rst
