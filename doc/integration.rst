@@ -44,10 +44,14 @@ outline and pins                    4833.60 x 963.90 um, copies     4835.52 x 96
                                     969.60 x 956.34 um, 97 pins on  970.08 x 956.34 um, the same
                                     the east edge (``release_8``)   pins (``release_9``), sections
                                                                     Outline and Pins
-power                               section Power                   see the release 2.0 record in
-                                                                    ``runs/``
-static drop, both feeds             section Power                   see the release 2.0 record in
-                                                                    ``runs/``
+power, worst copy and block, steady 31.48 and 136.96 mW               33.82 and 147.17 mW, 1.1% less
+window with delays                  (``power_base_1``,              energy per sample
+                                    ``eco_change_1``)               (``power_2000``)
+sign-off power, copy and block      24.480 and 108.959 mW           26.485 and 117.69 mW
+                                    (``release_8``)                 (``release_9``)
+static drop in the top's grid, both 0.292% and 0.928% (release      0.316% and 1.000%, 0.418% and
+ends and east end, and with the     1.2's layouts), 0.389% and      1.328% (``release_9``,
+copies at glitch power              1.243% (``ir_glitch_3``)        ``ir_glitch_4``), section Power
 spare cells                         added after routing, 50         placed on a 131 um grid in the
                                     clusters a copy and 34 in the   floorplan, 29 clusters a copy
                                     top, reach 350.8 and 146.8 um   and 20 in the top, reach 143.8
@@ -248,56 +252,47 @@ Static drop
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
 partition and 1.5% in the top's grid. The chip must feed every strap at both ends, as sign-off judged
-the block. The figures in this table and the next paragraph were measured on release 1.2's layouts
-(runs ``release_5`` and ``ir_glitch_3``). Release 2.0's sign-off figures are in its release record.
+the block. Release 2.0's figures (runs ``release_9`` and ``ir_glitch_4``):
 
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
 =============================== ==================================== ====================================
-both ends of every strap        0.292% ``VDD``, 0.291% ``VSS``,      0.074% ``VDD``, 0.085% ``VSS``
-                                3.5 mV at band 2 (``release_5``)     (``release_5``)
-east ends only                  0.913% ``VDD``, 0.928% ``VSS``,      as above
-                                11.1 mV at band 0 (``ir_glitch_3``)
-both ends, copies at 32.97 mW   0.389% ``VDD``, 0.389% ``VSS``       not run
-(glitch power estimate)         (``ir_glitch_3``)
-east ends only, copies at       1.223% ``VDD``, 1.243% ``VSS``,      not run
-32.97 mW                        14.9 mV at band 0 (``ir_glitch_3``)
+both ends of every strap        0.316% ``VDD``, 0.315% ``VSS``,      0.098% (``release_9``)
+                                3.8 mV at band 2 (``release_9``)
+east ends only                  0.987% ``VDD``, 1.000% ``VSS``,      as above
+                                12.0 mV at band 0 (``ir_glitch_4``)
+both ends, copies at 35.34 mW   0.418% ``VDD``, 0.416% ``VSS``       not run
+(glitch power estimate)         (``ir_glitch_4``)
+east ends only, copies at       1.310% ``VDD``, 1.328% ``VSS``,      not run
+35.34 mW                        15.9 mV at band 0 (``ir_glitch_4``)
 =============================== ==================================== ====================================
 
-The east-end figures were measured with sign-off's own IR check (``--only ir``) on the top's final
-layout, the same to the byte as that of ``release_5``, from a copy of the top's configuration whose
-``power.sources`` name the middle of each of the 24 east pins of each net, with nothing else changed
-(``make probe-ir`` runs it again). At sign-off's power the east feed stays inside the top's share by 0.57
-points, but with glitch power (below) by only 0.26 points, so the chip must feed both ends. Each copy
-draws 24.5 mW in the partition's workload and the block 108.9 mW in the top's (typical corner), and with
-the east feed the drop in the top's grid is worst at band 0, the copy farthest from it.
+The east-end figures come from sign-off's own IR check (``--only ir``) on the top's final layout of
+``release_9``, from a copy of the top's configuration whose ``power.sources`` name the middle of each of
+the 24 east pins of each net, with nothing else changed (``make probe-ir`` runs it again). At sign-off's
+power the east feed stays inside the top's share by 0.50 points, but with glitch power (below) by only
+0.17 points, so the chip must feed both ends. With the east feed the drop in the top's grid is worst at
+band 0, the copy farthest from it. In release 1.2's layouts at 115 MHz the same four figures were
+0.292%, 0.928%, 0.389% and 1.243% (run ``ir_glitch_3``).
 
 Power per copy
 ~~~~~~~~~~~~~~
 
-The figures of this part were measured on release 1.2's layouts or earlier ones, in the runs named with
-each. Release 2.0's sign-off power is in its release record.
+Sign-off counts every copy at band 0's figure: 26.485 mW for the partition in its workload and 117.69
+mW for the block in the top's (typical corner, run ``release_9``; release 1.3 at 115 MHz: 24.480 and
+108.959 mW). Both are zero-delay estimates without glitch power. Sign-off's power check also counts each
+register's clock pin about twice, because it adds the Liberty's default clock group to the one that
+matches (runs ``clock_pins_1`` to ``clock_pins_3``). A copy's registers draw 8.7 mW in the project's power
+session over the whole run without delays against 12.5 mW in sign-off's, so its figures, and the drops
+above, carry that much margin.
 
-Sign-off counts every copy at band 0's figure. Measured with each copy's own activity in the same
-workload, in sign-off's power check on the layouts before the CIC change (run ``power_copies_2``), the
-copies drew 25.61, 25.74, 25.79 and 25.69 mW (bands 0 to 3) and the block 114.05 mW, where the sign-off
-of those layouts read 25.61 and 113.64 mW. This was not measured again on release 1.2's release layouts,
-for which the project's power session gives the copies 20.92, 21.10, 21.18 and 21.18 mW (run
-``power_release_2``). Both sets are zero-delay estimates without glitch power. Sign-off's power check
-also counts each register's clock pin about twice, because it adds the Liberty's default clock group to
-the one that matches (runs ``clock_pins_1`` and ``clock_pins_2``). A copy's registers draw 8.1 mW in the
-project's power session against 11.6 mW in sign-off's, so its figures, and the drops above, carry that
-much margin.
-
-Glitches add to that. Simulated with typical cell and wire delays over the whole workload run, band 0
-draws 8.505 mW more than without them, which puts a copy at about 32.97 mW. Bands 1 to 3 draw 8.53 to
-8.66 mW more, and the top's own logic 0.41 mW more (run ``power_release_2``). The block then needs about
-144 mW (108.90 + 34.32 for the four copies + 0.41). The project's power session, which counts each
-clock pin once, gives 128.99 mW for the block with delays. With every copy at 32.97 mW and the top's own
-logic at its sign-off power, sign-off's IR check reads 0.389% in the top's grid fed at both ends and
-1.243% fed from the east end alone (run ``ir_glitch_3``). Counted the same way, bands 1 to 3 come to
-33.00 to 33.12 mW, up to 0.15 mW more than these runs assume. The partition's own drop was not run at
-that power.
+Glitches add to that. Simulated with typical cell and wire delays at 8.000 ns over the whole workload run,
+band 0 draws 8.851 mW more than without them, which puts a copy at about 35.34 mW. Bands 1 to 3 draw
+8.83 to 9.00 mW more, and the top's own logic 0.42 mW more (run ``power_2000``). The block then needs
+about 154 mW (117.69 + 35.67 for the four copies + 0.42). The project's power session, which counts each
+clock pin once, gives 137.93 mW for the block with delays over the whole run and 147.17 mW on the steady
+window. Counted the same way as band 0, bands 1 to 3 come to 35.32 to 35.48 mW, up to 0.15 mW more than
+the drop runs above assume. The partition's own drop was not run at that power.
 
 Fill and density
 ----------------
