@@ -32,7 +32,7 @@ logic cells                     20,114               11,687               19,979
 placed cells                    25,798               15,729               26,051, 16,026
 die                             970.08 x 956.34 um   4835.52 x 963.90 um  969.60 x 956.34,
                                                      (5.017:1, 4.661 mm2) 4833.60 x 963.90 um
-mutants caught (all, control)   90%, 80%            93.3%, 85%           90%, 80%; 93.3%, 85%
+mutants caught (all, control)   90%, 80%             93.3%, 85%           90%, 80%; 93.3%, 85%
 DRC, LVS                        0 markers, match     0 markers, match     the same
 =============================== ==================== ==================== ==========================
 
