@@ -43,15 +43,15 @@ extraction, and the worst path is the sample bus's input port to ``u_in.smp_edge
 Results
 -------
 
-=========================== ============ ========== ========== ============ ================================
-partition layout            setup (ns)   hold (ns)  cts area   worst path   note
-                                                    (um2)
-=========================== ============ ========== ========== ============ ================================
-start_8000 (1.3's RTL)      +0.046       +0.060     415,285    filter
-gated branches              +0.091       +0.064     not kept   filter
-and 4 + 4 split             +0.055       +0.046     412,825    CORDIC
-and repair margin 0.3 ns    +0.110       +0.050     411,257    ``smp_e`` port
-=========================== ============ ========== ========== ============ ================================
+=========================== ============ ========== ============ ================
+partition layout            setup (ns)   hold (ns)  area after   worst path
+                                                    tree (um2)
+=========================== ============ ========== ============ ================
+start_8000 (1.3's RTL)      +0.046       +0.060     415,285      filter
+gated branches              +0.091       +0.064     not kept     filter
+and 4 + 4 split             +0.055       +0.046     412,825      CORDIC
+and repair margin 0.3 ns    +0.110       +0.050     411,257      ``smp_e`` port
+=========================== ============ ========== ============ ================
 
 The top, laid out against the last partition with the same tree step, needed no balance buffer and signs
 off its timing groups at +0.618 ns setup and +0.061 ns hold (SRAM read data of ``u_loop``).

@@ -23,17 +23,17 @@ Placed, before repair
 ``das_band`` misses by 2.819 ns between registers; ``das_top`` has no failing endpoint (worst register
 path +0.391 ns). The partition's failing endpoints by unit:
 
-=============== ========= ======== =================================================================
-unit            endpoints worst ns worst path
-=============== ========= ======== =================================================================
-``u_comp_fir``  30        -2.819   ``pre[3][0]`` to ``partial[0][33]`` (six products in one sum)
-``u_cordic``    67        -1.428   ``work[1][39]`` to itself (shift select and two iterations)
-``u_cic``       32        -0.731   ``u_nco_mix.tag_out[17]`` to ``sum[0][0][26]``
-``u_nco_mix``   3         -0.326   ``x1_s2[1]`` to ``i1[11]``
-``u_ring``      1         -0.310   ``ring_rst_n`` to a reset gate (bounded, not a clock path)
-``u_core_reset`` 2        -0.190   ``rst_n`` to the synchronizer
-ports           4         -4.136   ``clk`` to ``clk_w`` before the pass-through chain is built
-=============== ========= ======== =================================================================
+================ ========= ======== =================================================================
+unit             endpoints worst ns worst path
+================ ========= ======== =================================================================
+``u_comp_fir``   30        -2.819   ``pre[3][0]`` to ``partial[0][33]`` (six products in one sum)
+``u_cordic``     67        -1.428   ``work[1][39]`` to itself (shift select and two iterations)
+``u_cic``        32        -0.731   ``u_nco_mix.tag_out[17]`` to ``sum[0][0][26]``
+``u_nco_mix``    3         -0.326   ``x1_s2[1]`` to ``i1[11]``
+``u_ring``       1         -0.310   ``ring_rst_n`` to a reset gate (bounded, not a clock path)
+``u_core_reset`` 2         -0.190   ``rst_n`` to the synchronizer
+ports            4         -4.136   ``clk`` to ``clk_w`` before the pass-through chain is built
+================ ========= ======== =================================================================
 
 After the tree and repair
 -------------------------
