@@ -422,7 +422,7 @@ Release 1.3 added ``LIVE_ONLY`` (CONTROL bit 1 of the top) as a change in metal 
 would be once the base masks are out, on release 1.2's layouts with spare cells. Since release
 2.0 the bit is part of the sources and is laid out with the rest of the top. The procedure stays for the
 next change of that kind. Its scripts remain in the flow (``flow/das_top/eco_patch.py`` and
-``flow/das_top/eco_change.tcl``) and were last run at release 1.3. The make rules that ran them,
+``flow/das_top/eco_change.tcl``) and were last run at release 1.3, never on release 2.0's databases. The make rules that ran them,
 ``flow/eco.mk`` as it stood at commit 7e987ec, were removed with the change's patches, and a
 new change restores them (``git show 7e987ec:flow/eco.mk``) beside its own patches and sign-off
 configuration. At 7e987ec the steps were these:

@@ -59,6 +59,9 @@ off its timing groups at +0.618 ns setup and +0.061 ns hold (SRAM read data of `
 Not checked here
 ----------------
 
-These are partial sign-off runs (timing, clocks, electrical). The filter change's comparison with
-release 1.3, its unit comparison and its mutants are recorded with the change. The mixer, CIC and CORDIC
+These are partial sign-off runs (timing, clocks, electrical). With the filter change in, ``make
+unit-compare`` compared ``band_comp_fir`` with release 1.3's unit, bound beside all four instances, on
+all sixteen bench runs with no mismatch (run ``ci_10``; a unit one clock late fails it, run
+``compare_release_4``), and the release run compared both levels with release 1.3 on the RTL and the
+final netlists and ran the mutants (run ``release_9``). The mixer, CIC and CORDIC
 were left as they are, since no register path of theirs ends within 0.3 ns.

@@ -14,6 +14,16 @@ the working build at the same commit byte for byte (SHA-256 ``5183a28e0e34aaf2``
    SIGNOFF PASS das_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
    build/handoff: 23 files; das_band (das_band): SIGNOFF PASS das_top (das_top): SIGNOFF PASS
 
+Each level's checks, in the order that the log gives them (``das_band``; ``das_top`` alike, with
+``levels`` passing on the partition's report):
+
+.. code-block:: none
+
+   PASS  design, size, placement, grid, antenna, structure, crossings, equiv, bench, macros, parasitics,
+         corners, electrical, slack, routing, coverage, clocks, constrained, exceptions, sdc, power,
+         gatesim, ir, lvs, rtl, mutants, drc, goals, record
+   N/A   lock, frozen, rebuilt, levels, faults
+
 The lock check is not applicable in a clone that stands alone. The pending list holds only the tool row
 ``power-clock-pins`` (run ``clock_pins_3``), whose check passes.
 
