@@ -79,4 +79,5 @@ Not run here
 
 Power with delays (run ``power_2000``), the top's drop with the copies at their glitch power (run
 ``ir_glitch_4``) and CI (run ``ci_10``) ran beside this run on the same commit's layouts. The kit's
-extra DRC rules on the top (``make drc-extra-top``) and the density decks were not run for release 2.0.
+extra DRC rules ran afterwards on the same layouts (run ``drc_extra_4``). The density decks were not run
+for release 2.0.

@@ -189,3 +189,4 @@ release_9_top,2026-12-22,c4dfe21,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,r
 ci_10,2026-12-22,c4dfe21,,ci,,,,,,,,release_9.rst
 power_2000,2026-12-22,c4dfe21,das_band+das_top,power,,,,,,,,power_2000.rst
 ir_glitch_4,2026-12-22,c4dfe21,das_top,probe,,,,,,,,ir_glitch_4.rst
+drc_extra_4,2026-12-22,c4dfe21,das_band+das_top,drc,,,,,0,,,drc_extra_4.rst
