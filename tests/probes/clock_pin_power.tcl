@@ -18,7 +18,7 @@ foreach sram $srams {
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 
-# Activity of a register that holds a constant: clock at 115 MHz, data still, reset released,
+# Activity of a register that holds a constant: clock at 125 MHz, data still, reset released,
 # scan input as in the workload
 set flop [get_cells $::env(FLOP)]
 if {[llength $flop] != 1} {

@@ -172,7 +172,7 @@ PY
         esac
         for clock in running stopped; do
           density=0
-          [ $clock = running ] && density=0.23
+          [ $clock = running ] && density=0.25
           out=$OUT/clock_pins_${engine}_${library}_$clock.json
           rm -f "$out"
           LIBERTY=$lib CLOCK_DENSITY=$density POWER_OUT=$out $command tests/probes/clock_pin_power.tcl \
