@@ -299,12 +299,13 @@ Fill and density
 
 The block carries no metal or active fill. Its abstract closes every layer that it uses over its whole
 area, so the chip's fill must run on the merged GDS, where it sees the real shapes, to fill inside the
-block. Measured with the kit's density rules on release 1.1's layout of the partition (run
-``density_1``), a copy reads 36.1% Activ and 19.7% GatPoly, which pass, and 34.1% Metal1, 19.1% Metal2,
-23.4% Metal3, 19.6% Metal4, 18.8% Metal5, 5.8% TopMetal1 and 0% TopMetal2, each under its global minimum
+block. Measured with the kit's density rules on release 2.0's layout of the partition (run
+``density_2``), a copy reads 36.4% Activ and 19.5% GatPoly, which pass, and 34.6% Metal1, 19.3% Metal2,
+23.8% Metal3, 20.2% Metal4, 19.0% Metal5, 5.9% TopMetal1 and 0% TopMetal2, each under its global minimum
 (35% on Metal1 to Metal5, 25% on the top metals). Metal2 to Metal5 also fall under the 25% minimum in
-some 800 x 800 um windows (lowest 15.0%). TopMetal2 over the copies holds only the top's power straps.
-Release 1.2's partition, the top's own region and the assembled block were not measured. Timing was
+some 800 x 800 um windows. TopMetal2 over the copies holds only the top's power straps. Release 1.1's
+partition read within 0.6 points of these (run ``density_1``). The top's own region and the assembled
+block were not measured. Timing was
 signed off without fill, so the coupling of fill to the routed nets is not in the figures.
 
 Resets
