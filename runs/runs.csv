@@ -191,3 +191,4 @@ power_2000,2026-12-22,c4dfe21,das_band+das_top,power,,,,,,,,power_2000.rst
 ir_glitch_4,2026-12-22,c4dfe21,das_top,probe,,,,,,,,ir_glitch_4.rst
 drc_extra_4,2026-12-22,c4dfe21,das_band+das_top,drc,,,,,0,,,drc_extra_4.rst
 density_2,2026-12-22,c4dfe21,das_band,probe,,,,,,,,density_2.rst
+ci_11,2026-12-22,f6f5bab,,ci,,,,,,,,release_9.rst
