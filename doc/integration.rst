@@ -282,7 +282,7 @@ Sign-off counts every copy at band 0's figure: 26.485 mW for the partition in it
 mW for the block in the top's (typical corner, run ``release_9``; release 1.3 at 115 MHz: 24.480 and
 108.959 mW). Both are zero-delay estimates without glitch power. Sign-off's power check also counts each
 register's clock pin about twice, because it adds the Liberty's default clock group to the one that
-matches (runs ``clock_pins_1`` to ``clock_pins_3``). A copy's registers draw 8.7 mW in the project's power
+matches (runs ``clock_pins_1`` to ``clock_pins_4``). A copy's registers draw 8.7 mW in the project's power
 session over the whole run without delays against 12.5 mW in sign-off's, so its figures, and the drops
 above, carry that much margin.
 

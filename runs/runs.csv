@@ -192,3 +192,4 @@ ir_glitch_4,2026-12-22,c4dfe21,das_top,probe,,,,,,,,ir_glitch_4.rst
 drc_extra_4,2026-12-22,c4dfe21,das_band+das_top,drc,,,,,0,,,drc_extra_4.rst
 density_2,2026-12-22,c4dfe21,das_band,probe,,,,,,,,density_2.rst
 ci_11,2026-12-22,f6f5bab,,ci,,,,,,,,release_9.rst
+clock_pins_4,2026-12-22,978cc8b,das_band,probe,,,,,,,,clock_pins_4.rst
