@@ -198,12 +198,13 @@ compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 
 # Figures that the project's configuration leaves out, from sign-off runs on configuration copies
 # (tests/probes/run.sh): das_band's power with each copy's activity, and the kit's density rules on
-# das_band's GDS. Neither judges the design.
+# one level's GDS (LEVEL=das_band or das_top). Neither judges the design.
 probe-power-copies: $(BAND_FINAL)
 	tests/probes/run.sh power-copies 4
 
-probe-density: $(BAND_FINAL)
-	tests/probes/run.sh density 4
+LEVEL ?= das_band
+probe-density: $(if $(filter das_top,$(LEVEL)),$(TOP_FINAL)) $(BAND_FINAL)
+	LEVEL=$(LEVEL) tests/probes/run.sh density 4
 
 # The top's static drop at both strip ends and at the east end alone, with the copies at their own
 # run's power and at COPY_MW (the glitch power estimate)

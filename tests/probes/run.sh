@@ -3,7 +3,8 @@
 # They judge nothing: their verdicts are PARTIAL or FAIL by design, and the figures go to run records.
 #   power-copies  das_band's power with the activity of each copy in turn (u_band0 to u_band3); the
 #                 project's configuration takes band 0's for all four
-#   density       the kit's density rules on das_band's final GDS, the main deck alone
+#   density       the kit's density rules on one level's final GDS (LEVEL, default das_band), the main
+#                 deck alone; das_top's GDS holds the copies too
 #   ir            the top's static drop fed at both strip ends and at the east end alone, each with the
 #                 copies at their own run's power and at a given one (COPY_MW, default 38.97)
 #   clock-pins    one register's clock-pin power in the timing engine of sign-off's power check (OpenROAD)
@@ -50,17 +51,18 @@ PY
     exit $status
     ;;
   density)
-    printf 'include = "signoff/das_band.toml"\n[decks]\ndensity = true\nextra_rules = false\n' > "$OUT/das_band_density.toml"
-    log=$OUT/density.log
-    signoff run -j "$THREADS" build/probe/das_band_density.toml --only drc --out build/probe/band_density > "$log" 2>&1 || true
+    level=${LEVEL:-das_band}
+    printf 'include = "signoff/%s.toml"\n[decks]\ndensity = true\nextra_rules = false\n' "$level" > "$OUT/${level}_density.toml"
+    log=$OUT/density_$level.log
+    signoff run -j "$THREADS" "build/probe/${level}_density.toml" --only drc --out "build/probe/${level}_density" > "$log" 2>&1 || true
     grep '^\(PASS\|FAIL\)  drc' "$log" || { echo "probe density: no drc verdict, see $log"; exit 1; }
     grep '^ *fail rule/' "$log" || true
-    table=$(sed -n 's/^.*: \([A-Za-z0-9]* *Density % = .*\)$/\1/p' "$OUT/band_density/drc/density.log" 2>/dev/null || true)
+    table=$(sed -n 's/^.*: \([A-Za-z0-9]* *Density % = .*\)$/\1/p' "$OUT/${level}_density/drc/density.log" 2>/dev/null || true)
     if [ "$(echo "$table" | grep -c 'Density %')" -lt 9 ]; then
-      echo "probe density: no density table in $OUT/band_density/drc/density.log"
+      echo "probe density: no density table in $OUT/${level}_density/drc/density.log"
       exit 1
     fi
-    echo "$table" | sed 's/^/probe density: /'
+    echo "$table" | sed "s/^/probe density $level: /"
     ;;
   ir)
     copy_mw=${COPY_MW:-38.97}
