@@ -411,6 +411,33 @@ def check_strobe_refusals(case, segments, stream, epoch):
     print(f"{case.name}: sets refused for the running strobe alone of bands {'/'.join(map(str, sorted(alone)))}")
 
 
+def check_band3_strobe(case, segments, stream, epoch):
+    """Band 3 has a set refused for its running strobe alone while that strobe is still high at the new
+    launch, and one whose launch falls in the clock in which the strobe falls, and a later set is taken
+    that launches band 3 in the clock after it falls. A check that lost band 3's rule would take the
+    refused sets, and one that refused a launch right after the fall would not take the last."""
+    band3_strobe = "switch: band 3's running strobe still high at its first new launch"
+    running = None
+    found = {}
+    for kind, shot, cfg in case.records:
+        failed = dm.check_config(cfg, running=running)
+        if running is not None:
+            # clocks from the fall of band 3's running strobe to its new launch
+            clear = running.period + cfg.offset(3) - running.offset(3) - running.strobe_width
+            if kind == REFUSE and failed == [band3_strobe]:
+                found.setdefault("still high" if clear < 0 else "falling", shot)
+            if kind in ACCEPTED and clear == 1:
+                found.setdefault("taken", shot)
+        if kind in ACCEPTED:
+            running = cfg
+    missing = [name for name in ("still high", "falling", "taken") if name not in found]
+    if missing:
+        raise SystemExit(f"{case.name}: no set for band 3's running strobe that is {' or '.join(missing)}")
+    print(f"{case.name}: band 3's running strobe alone refuses shot {found['still high']} (still high) and "
+          f"shot {found['falling']} (falling in the launch clock), and shot {found['taken']} launches in the "
+          "clock after the fall")
+
+
 # Model checks of the limits run
 
 LAG = dm.group_delay(dm.COMP_TAPS) + 7
@@ -602,6 +629,16 @@ def all_cases():
             (ACCEPT, 18, config(8, 100, offsets=(300, 320, 340), width=100, range_zero=(24, 0, 0, 0))),
             (ACCEPT, 20, config(8, 100, offsets=(12, 320, 340), width=100)),
         ], shots=23, check=check_strobe_refusals),
+        # band 3's running strobe alone: 255 clocks from its launch at 340 it falls at 595 = 400 + 195. Each
+        # later set moves band 3's launch earlier and its range zero later by twice as much, so that bin 0
+        # stays at clock 371 and only band 3 differs from the running set. Launches at 190 and 195 are
+        # refused, one at 196 is taken.
+        Case("refused_band3", [
+            (ACCEPT, 0, config(8, 100, offsets=(300, 320, 340), width=255)),
+            (REFUSE, 1, config(8, 100, offsets=(300, 320, 190), width=255, range_zero=(0, 0, 0, 300))),
+            (REFUSE, 2, config(8, 100, offsets=(300, 320, 195), width=255, range_zero=(0, 0, 0, 290))),
+            (ACCEPT, 4, config(8, 100, offsets=(300, 320, 196), width=255, range_zero=(0, 0, 0, 288))),
+        ], shots=7, check=check_band3_strobe),
         # 1000 bins back to back; bands given 2000 bins while the top's part is refused; then 1500 bins,
         # whose last bin number has bit 10 set
         Case("bins1000", [
