@@ -7,7 +7,7 @@ import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-EXTRA = ["min_stagger", "period8624", "live_refused"]
+EXTRA = ["min_stagger", "period8624", "live_refused", "refused_band3"]
 
 runs = []
 for design in ("das_band", "das_top"):
