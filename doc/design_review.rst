@@ -86,8 +86,8 @@ F1   With the first reset values (2048 bins, P = 8224 clocks) the high     Every
      switch mark cut them.                                                 resets to 2064.                                      back)
 F2   A legal switch that lowers an offset restarts a band while   medium   While shots run, each band's last running bin must   run ``refused`` (records 3 and 7 of
      its running shot still has bins to come.                              fall before its first new launch.                    the case)
-F3   A switch that lowers an offset can launch a band while its   low      While shots run, each band's running strobe must     run ``refused`` (its sets from shot
-     running strobe is high, so the strobe shows no new rising             have fallen before its first new launch.             14 on)
+F3   A switch that lowers an offset can launch a band while its   low      While shots run, each band's running strobe must     runs ``refused`` (its sets from shot
+     running strobe is high, so the strobe shows no new rising             have fallen before its first new launch.             14 on) and ``refused_band3``
      edge.
 F4   Across a switch the new band 0 can overtake the running band high     While shots run, the new band 0's bin 0 must follow  run ``refused`` (record 7)
      3 on a bin, so U updates arrive out of order or in one                the running band 3's by at least 12 clocks.
