@@ -192,3 +192,6 @@ ir_glitch_4,2026-12-22,c4dfe21,das_top,probe,,,,,,,,ir_glitch_4.rst
 drc_extra_4,2026-12-22,c4dfe21,das_band+das_top,drc,,,,,0,,,drc_extra_4.rst
 density_2,2026-12-22,c4dfe21,das_band,probe,,,,,,,,density_2.rst
 ci_11,2026-12-22,f6f5bab,,ci,,,,,,,,release_9.rst
+refused_band3_1,2026-12-22,f5e3ed4,das_top,bench,,,,,,,,refused_band3_1.rst
+refused_band3_1_compare,2026-12-22,be440bd,das_band+das_top,compare,,,,,,,,refused_band3_1.rst
+refused_band3_1_bad,2026-12-22,f5e3ed4+scratch,das_top,bench,,,,,,,,refused_band3_1.rst
