@@ -632,7 +632,8 @@ def all_cases():
         # band 3's running strobe alone: 255 clocks from its launch at 340 it falls at 595 = 400 + 195. Each
         # later set moves band 3's launch earlier and its range zero later by twice as much, so that bin 0
         # stays at clock 371 and only band 3 differs from the running set. Launches at 190 and 195 are
-        # refused, one at 196 is taken.
+        # refused, one at 196 is taken. The take waits for shot 4, since at 8.000 ns the ring's frames
+        # after the refusal in shot 2 end too late for a commit that takes effect at shot 3.
         Case("refused_band3", [
             (ACCEPT, 0, config(8, 100, offsets=(300, 320, 340), width=255)),
             (REFUSE, 1, config(8, 100, offsets=(300, 320, 190), width=255, range_zero=(0, 0, 0, 300))),
