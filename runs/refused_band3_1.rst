@@ -90,9 +90,18 @@ band 2's ("no set for band 3's running strobe that is still high"); the take at 
 taken"); and the model's check with band 3's strobe rule filtered out ("... that is still high or
 falling").
 
+Final netlists
+--------------
+
+After the merge, ``make compare-release-netlist COMPARE_RUNS=refused_band3`` ran on the working build's
+final netlists of commit f80d99f, whose layouts equal those of the release run ``release_9``:
+
+.. code-block:: none
+
+   compare-release refused_band3: PASS, 3582 clocks, every output of das_top and of the four copies equal but scan_e, scan_out (bench: BENCH PASS on the reference, BENCH PASS under test)
+
 Not run
 -------
 
-The comparison on the final netlists (``make compare-release-netlist``, part of ``make signoff``), gate
-simulation, sign-off's bench, coverage and mutant runs, and CI were not run. No RTL, constraint or layout
-changed.
+Gate simulation of either level's own netlist, and sign-off's bench, coverage and mutant runs, which
+take only the design files' lists, did not run the case. No RTL, constraint or layout changed.
