@@ -12,9 +12,7 @@ The block is built in two speed grades, release 1.3 at 115 MHz and release 2.0 a
 figures below are release 2.0's, from its release run (``release_9``, commit c4dfe21): ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which laid out both levels anew at
 8.000 ns with the spare clusters placed in the floorplans. Release 1.3's figures (run ``release_8``)
-appear only where a section compares the two. The power and static drop figures in section Power are
-still those of earlier layouts, from the runs that it names. Density was measured on release 1.1's layout and not
-again.
+appear only where a section compares the two.
 
 Speed grades
 ------------
@@ -304,9 +302,13 @@ block. Measured with the kit's density rules on release 2.0's layout of the part
 23.8% Metal3, 20.2% Metal4, 19.0% Metal5, 5.9% TopMetal1 and 0% TopMetal2, each under its global minimum
 (35% on Metal1 to Metal5, 25% on the top metals). Metal2 to Metal5 also fall under the 25% minimum in
 some 800 x 800 um windows. TopMetal2 over the copies holds only the top's power straps. Release 1.1's
-partition read within 0.6 points of these (run ``density_1``). The top's own region and the assembled
-block were not measured. Timing was
-signed off without fill, so the coupling of fill to the routed nets is not in the figures.
+partition read within 0.6 points of these (run ``density_1``).
+
+The assembled block, copies and top together, reads 35.6% Activ and 18.8% GatPoly, which pass, and
+33.6% Metal1, 19.3% Metal2, 23.8% Metal3, 20.2% Metal4, 18.5% Metal5 and 5.9% TopMetal1, each under its
+global minimum, with Metal2 to Metal5 under the 25% window minimum at 24 markers each (run ``density_3``). TopMetal2 reads
+59.8% from the top's straps, inside its maximum of 70%, so the chip's fill needs nothing there. Timing
+was signed off without fill, so the coupling of fill to the routed nets is not in the figures.
 
 Resets
 ------
