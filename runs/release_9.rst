@@ -79,5 +79,12 @@ Not run here
 
 Power with delays (run ``power_2000``), the top's drop with the copies at their glitch power (run
 ``ir_glitch_4``) and CI (run ``ci_10``) ran beside this run on the same commit's layouts. The kit's
-extra DRC rules ran afterwards on the same layouts (run ``drc_extra_4``). The density decks were not run
-for release 2.0.
+extra DRC rules ran afterwards on the same layouts (run ``drc_extra_4``), and so did the density decks
+(runs ``density_2`` and ``density_3``).
+
+Later CI runs
+-------------
+
+CI (``.ci/run`` with an empty home folder) passed again from clean clones of later commits, which change
+no RTL, constraint or layout script: commit f6f5bab in 11.2 minutes (run ``ci_11``) and commit ae4bf22,
+with the bench case ``refused_band3`` in the unit comparison, in 10.6 minutes (run ``ci_12``).

@@ -198,3 +198,4 @@ refused_band3_1_compare,2026-12-22,be440bd,das_band+das_top,compare,,,,,,,,refus
 refused_band3_1_bad,2026-12-22,f5e3ed4+scratch,das_top,bench,,,,,,,,refused_band3_1.rst
 refused_band3_1_netlist,2026-12-22,f80d99f,das_band+das_top,compare,,,,,,,,refused_band3_1.rst
 density_3,2026-12-22,ec2f810,das_top,probe,,,,,,,,density_3.rst
+ci_12,2026-12-22,ae4bf22,,ci,,,,,,,,release_9.rst
