@@ -199,3 +199,5 @@ refused_band3_1_bad,2026-12-22,f5e3ed4+scratch,das_top,bench,,,,,,,,refused_band
 refused_band3_1_netlist,2026-12-22,f80d99f,das_band+das_top,compare,,,,,,,,refused_band3_1.rst
 density_3,2026-12-22,ec2f810,das_top,probe,,,,,,,,density_3.rst
 ci_12,2026-12-22,ae4bf22,,ci,,,,,,,,release_9.rst
+confirm_2_band,2026-12-22,ef848a2,das_band,signoff,0.084,0,0.042,0,0,425747,57.1,confirm_2.rst
+confirm_2_top,2026-12-22,ef848a2,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,confirm_2.rst
