@@ -10,7 +10,9 @@
 // integrators in every clock.
 module band_cic
   import das_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -18,11 +20,11 @@ module band_cic
   input  logic signed [11:0] q0,
   input  logic signed [11:0] i1,
   input  logic signed [11:0] q1,
-  input  pair_tag_t          tag_in,
+  input  bin_types#(BIN_W)::pair_tag_t tag_in,
   output logic               dec_valid,
   output logic signed [17:0] dec_i,
   output logic signed [17:0] dec_q,
-  output dec_tag_t           dec_tag
+  output bin_types#(BIN_W)::dec_tag_t dec_tag
 );
 
   localparam int STAGES = 5;
@@ -111,8 +113,8 @@ module band_cic
   word_t     stage_in [STAGES][2];
   word_t     history [STAGES][2];
   word_t     sum [STAGES][2];
-  pair_tag_t in_tag [STAGES];
-  pair_tag_t stage_tag [STAGES];
+  bin_types#(BIN_W)::pair_tag_t in_tag [STAGES];
+  bin_types#(BIN_W)::pair_tag_t stage_tag [STAGES];
 
   always_comb begin
     stage_in[0][0] = WIDTH'(first[0]);
@@ -152,11 +154,11 @@ module band_cic
 
   // Decimation instant
   // The restart pair may hold no instant, so the restart flag waits for the next take.
-  pair_tag_t last_tag;
+  bin_types#(BIN_W)::pair_tag_t last_tag;
   logic      take;
   logic      restart_wait;
   logic      take_restart;
-  dec_tag_t  take_tag;
+  bin_types#(BIN_W)::dec_tag_t take_tag;
   word_t     take_sample [2];
 
   assign last_tag = stage_tag[STAGES-1];
@@ -195,7 +197,7 @@ module band_cic
   word_t    comb2 [2];
   word_t    pair_a [2];
   logic     valid_a;
-  dec_tag_t tag_a;
+  bin_types#(BIN_W)::dec_tag_t tag_a;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -249,7 +251,7 @@ module band_cic
   word_t    comb4 [2];
   word_t    pair_b [2];
   logic     valid_b;
-  dec_tag_t tag_b;
+  bin_types#(BIN_W)::dec_tag_t tag_b;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin

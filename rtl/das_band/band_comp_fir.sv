@@ -8,7 +8,8 @@ module band_comp_fir
   import das_pkg::*;
   import band_tables_pkg::*;
 #(
-  parameter int TAPS = 23
+  parameter int TAPS = 23,
+  parameter int BIN_W = 11
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -16,11 +17,11 @@ module band_comp_fir
   input  logic               dec_valid,
   input  logic signed [17:0] dec_i,
   input  logic signed [17:0] dec_q,
-  input  dec_tag_t           dec_tag,
+  input  bin_types#(BIN_W)::dec_tag_t dec_tag,
   output logic               fir_valid,
   output logic signed [19:0] fir_i,
   output logic signed [19:0] fir_q,
-  output dec_tag_t           fir_tag
+  output bin_types#(BIN_W)::dec_tag_t fir_tag
 );
 
   localparam int HALF = (TAPS - 1) / 2;
@@ -41,7 +42,7 @@ module band_comp_fir
   logic            line_clk;
   sample_t         line [2][TAPS];
   logic [TAPS-1:1] line_valid;
-  dec_tag_t        line_tag;
+  bin_types#(BIN_W)::dec_tag_t line_tag;
   logic            line_loaded;
 
   lib_clock_gate u_line_gate (
@@ -95,9 +96,9 @@ module band_comp_fir
   logic     valid_pre;
   logic     valid_partial;
   logic     valid_second;
-  dec_tag_t tag_pre;
-  dec_tag_t tag_partial;
-  dec_tag_t tag_second;
+  bin_types#(BIN_W)::dec_tag_t tag_pre;
+  bin_types#(BIN_W)::dec_tag_t tag_partial;
+  bin_types#(BIN_W)::dec_tag_t tag_second;
 
   // Pipeline clocks
   // The pre-adds and products load only in the I and Q clocks of a sample. Between samples the

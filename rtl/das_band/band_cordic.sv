@@ -8,17 +8,19 @@
 module band_cordic
   import das_pkg::*;
   import band_tables_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [19:0] in_i,
   input  logic signed [19:0] in_q,
-  input  dec_tag_t           in_tag,
+  input  bin_types#(BIN_W)::dec_tag_t in_tag,
   output logic               out_valid,
   output logic [15:0]        phase,
-  output dec_tag_t           out_tag
+  output bin_types#(BIN_W)::dec_tag_t out_tag
 );
 
   localparam int LATENCY = 8;
@@ -222,7 +224,7 @@ module band_cordic
   // the stage before it holds a valid instant. The gates are held open in reset, so that the
   // stages clear with no clock edge.
   logic     valid_pipe [LATENCY-1];
-  dec_tag_t tag_pipe [LATENCY-1];
+  bin_types#(BIN_W)::dec_tag_t tag_pipe [LATENCY-1];
   logic     tag_load [LATENCY];
   logic     tag_clk [LATENCY];
 

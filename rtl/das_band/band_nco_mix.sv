@@ -5,18 +5,20 @@
 module band_nco_mix
   import das_pkg::*;
   import band_tables_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [31:0]        freq,
   input  logic signed [11:0] x0,
   input  logic signed [11:0] x1,
-  input  pair_tag_t          tag_in,
+  input  bin_types#(BIN_W)::pair_tag_t tag_in,
   output logic signed [11:0] i0,
   output logic signed [11:0] q0,
   output logic signed [11:0] i1,
   output logic signed [11:0] q1,
-  output pair_tag_t          tag_out
+  output bin_types#(BIN_W)::pair_tag_t tag_out
 );
 
   // Phase accumulator
@@ -40,7 +42,7 @@ module band_nco_mix
   logic [9:0]         index1;
   logic signed [11:0] x0_s1;
   logic signed [11:0] x1_s1;
-  pair_tag_t          tag_s1;
+  bin_types#(BIN_W)::pair_tag_t tag_s1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +88,7 @@ module band_nco_mix
   logic signed [11:0] msin1;
   logic signed [11:0] x0_s2;
   logic signed [11:0] x1_s2;
-  pair_tag_t          tag_s2;
+  bin_types#(BIN_W)::pair_tag_t tag_s2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,16 +2,19 @@
 // writes its new phase in slot 2, and the result leaves for band_out one cycle after the
 // read data are registered. A reference beat writes in slot 1 or 3 and waits one cycle in
 // a one-entry register when it arrives for slot 0 or 2. After every reset the four SRAMs
-// are cleared in 512 cycles, during which no bin or reference is taken.
+// are cleared, one word a cycle, during which no bin or reference is taken. Bin b lies in
+// bank b[BIN_W-1:BIN_W-2] at word b[BIN_W-3:0].
 module band_phase
   import das_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_phase,
-  input  dec_tag_t    in_tag,
+  input  bin_types#(BIN_W)::dec_tag_t in_tag,
   input  logic        ref_valid,
   input  logic        ref_first,
   input  logic [15:0] ref_phase,
@@ -20,8 +23,10 @@ module band_phase
   output logic        clear_done
 );
 
+  localparam int WORD_W = BIN_W - 2;
+
   logic        clearing;
-  logic [8:0]  clear_count;
+  logic [WORD_W-1:0] clear_count;
   logic [1:0]  slot;
   logic [1:0]  slot_next;
   logic        read_now;
@@ -29,12 +34,12 @@ module band_phase
   logic        ref_now;
   logic        ref_slot;
   logic        ref_arrive;
-  logic [10:0] ref_bin;
-  logic [10:0] ref_next_bin;
+  logic [BIN_W-1:0] ref_bin;
+  logic [BIN_W-1:0] ref_next_bin;
   logic        ref_wait;
-  logic [10:0] ref_wait_bin;
+  logic [BIN_W-1:0] ref_wait_bin;
   logic [15:0] ref_wait_phase;
-  logic [10:0] ref_write_bin;
+  logic [BIN_W-1:0] ref_write_bin;
   logic [15:0] ref_write_phase;
   logic        ref_restart;
   logic        armed;
@@ -49,20 +54,20 @@ module band_phase
   logic        read_first;
   logic        read_dok;
   logic        read_xok;
-  logic [10:0] read_bin;
+  logic [BIN_W-1:0] read_bin;
   logic [15:0] read_phase;
   logic        diff_valid;
   logic        diff_first;
   logic        diff_dok;
   logic        diff_xok;
-  logic [10:0] diff_bin;
+  logic [BIN_W-1:0] diff_bin;
   logic [15:0] diff_phase;
   logic        diff_restart;
   logic [31:0] stored;
   logic [15:0] dphi;
   logic [15:0] xphi;
   logic        announce;
-  logic [8:0]  sram_addr;
+  logic [WORD_W-1:0] sram_addr;
   logic [31:0] sram_din;
   logic [31:0] sram_bm;
   logic [3:0]  sram_men;
@@ -90,11 +95,11 @@ module band_phase
   always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
-      clear_count <= 9'd0;
+      clear_count <= '0;
       clear_done <= 1'b0;
     end else begin
-      clear_count <= clear_count + 9'd1;
-      if (clear_count == 9'd511) begin
+      clear_count <= clear_count + 1'b1;
+      if (&clear_count) begin
         clearing <= 1'b0;
         clear_done <= 1'b1;
       end
@@ -119,7 +124,7 @@ module band_phase
   // Reference beats: bin count, window flag and slot wait
   assign ref_arrive = ref_valid && clear_done;
   assign ref_restart = !ref_valid && ref_first && clear_done;
-  assign ref_bin = ref_first ? 11'd0 : ref_next_bin;
+  assign ref_bin = ref_first ? '0 : ref_next_bin;
   assign ref_slot = slot_next[0] && !read_now && !write_now;
   assign ref_now = ref_slot && (ref_wait || ref_arrive);
   assign ref_write_bin = ref_wait ? ref_wait_bin : ref_bin;
@@ -138,14 +143,14 @@ module band_phase
 
   always_ff @(posedge ref_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_next_bin <= 11'd0;
-      ref_wait_bin <= 11'd0;
+      ref_next_bin <= '0;
+      ref_wait_bin <= '0;
       ref_wait_phase <= 16'd0;
     end else begin
       if (ref_arrive) begin
-        ref_next_bin <= ref_bin + 11'd1;
+        ref_next_bin <= ref_bin + 1'b1;
       end else if (ref_restart) begin
-        ref_next_bin <= 11'd0;
+        ref_next_bin <= '0;
       end
       if (ref_hold) begin
         ref_wait_bin <= ref_bin;
@@ -165,7 +170,7 @@ module band_phase
   end
 
   // A first beat that reaches the band before bin 0 is read makes the shot's xok
-  assign first_read = read_now && in_tag.bin == 11'd0;
+  assign first_read = read_now && in_tag.bin == '0;
   assign first_xok = armed || (ref_arrive && ref_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,7 +206,7 @@ module band_phase
     sram_men = 4'd0;
     sram_wen = 4'd0;
     sram_ren = 4'd0;
-    sram_addr = ref_write_bin[8:0];
+    sram_addr = ref_write_bin[WORD_W-1:0];
     sram_din = {diff_phase, ref_write_phase};
     sram_bm = 32'h0000_ffff;
     if (clearing) begin
@@ -211,17 +216,17 @@ module band_phase
       sram_din = 32'd0;
       sram_bm = 32'hffff_ffff;
     end else if (read_now) begin
-      sram_men[in_tag.bin[10:9]] = 1'b1;
-      sram_ren[in_tag.bin[10:9]] = 1'b1;
-      sram_addr = in_tag.bin[8:0];
+      sram_men[in_tag.bin[BIN_W-1-:2]] = 1'b1;
+      sram_ren[in_tag.bin[BIN_W-1-:2]] = 1'b1;
+      sram_addr = in_tag.bin[WORD_W-1:0];
     end else if (write_now) begin
-      sram_men[diff_bin[10:9]] = 1'b1;
-      sram_wen[diff_bin[10:9]] = 1'b1;
-      sram_addr = diff_bin[8:0];
+      sram_men[diff_bin[BIN_W-1-:2]] = 1'b1;
+      sram_wen[diff_bin[BIN_W-1-:2]] = 1'b1;
+      sram_addr = diff_bin[WORD_W-1:0];
       sram_bm = 32'hffff_0000;
     end else if (ref_now) begin
-      sram_men[ref_write_bin[10:9]] = 1'b1;
-      sram_wen[ref_write_bin[10:9]] = 1'b1;
+      sram_men[ref_write_bin[BIN_W-1-:2]] = 1'b1;
+      sram_wen[ref_write_bin[BIN_W-1-:2]] = 1'b1;
     end
   end
 
@@ -230,20 +235,34 @@ module band_phase
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic read_clk;
 
-    sram_1p_512x32 u_sram (
-      .clk(clk),
-      .men(sram_men[bank]),
-      .wen(sram_wen[bank]),
-      .ren(sram_ren[bank]),
-      .addr(sram_addr),
-      .din(sram_din),
-      .bm(sram_bm),
-      .dout(sram_dout[bank])
-    );
+    // 512 words a bank for 2,048 bins, 1,024 for 4,096
+    if (WORD_W == 9) begin : g_512
+      sram_1p_512x32 u_sram (
+        .clk(clk),
+        .men(sram_men[bank]),
+        .wen(sram_wen[bank]),
+        .ren(sram_ren[bank]),
+        .addr(sram_addr),
+        .din(sram_din),
+        .bm(sram_bm),
+        .dout(sram_dout[bank])
+      );
+    end else begin : g_1024
+      sram_1p_1024x32 u_sram (
+        .clk(clk),
+        .men(sram_men[bank]),
+        .wen(sram_wen[bank]),
+        .ren(sram_ren[bank]),
+        .addr(sram_addr),
+        .din(sram_din),
+        .bm(sram_bm),
+        .dout(sram_dout[bank])
+      );
+    end
 
     lib_clock_gate u_read_gate (
       .clk        (clk),
-      .enable     (read_valid && read_bin[10:9] == bank),
+      .enable     (read_valid && read_bin[BIN_W-1-:2] == bank),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );
@@ -284,7 +303,7 @@ module band_phase
 
   always_ff @(posedge read_bin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_bin <= 11'd0;
+      read_bin <= '0;
     end else begin
       read_bin <= in_tag.bin;
     end
@@ -318,13 +337,13 @@ module band_phase
 
   always_ff @(posedge diff_bin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      diff_bin <= 11'd0;
+      diff_bin <= '0;
     end else begin
       diff_bin <= read_bin;
     end
   end
 
-  assign stored = read_data[diff_bin[10:9]];
+  assign stored = read_data[diff_bin[BIN_W-1-:2]];
   assign dphi = diff_phase - stored[31:16];
   assign xphi = diff_phase - stored[15:0];
 

@@ -6,7 +6,8 @@
 module band_realign
   import das_pkg::*;
 #(
-  parameter int COMP_TAPS = 23
+  parameter int COMP_TAPS = 23,
+  parameter int BIN_W = 11
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,10 +16,10 @@ module band_realign
   input  logic [11:0]      x1_in,
   input  logic             mark,
   input  logic             switch_mark,
-  input  band_cfg_t        pending,
+  input  bin_types#(BIN_W)::band_cfg_t pending,
   output logic [11:0]      x0,
   output logic [11:0]      x1,
-  output pair_tag_t        tag,
+  output bin_types#(BIN_W)::pair_tag_t tag,
   output logic [31:0]      freq,
   output logic             enable,
   output logic             applied
@@ -26,7 +27,10 @@ module band_realign
 
   localparam logic [16:0] FIRST_OFFSET = 17'(7 + 4 * (COMP_TAPS - 1));
 
-  band_cfg_t   active;
+  // Reset configuration in band_cfg_t's order: every bin, band enabled
+  localparam logic [BIN_W+49:0] CFG_RESET = {32'd0, 16'd0, (BIN_W + 1)'(1 << BIN_W), 1'b1};
+
+  bin_types#(BIN_W)::band_cfg_t active;
   logic [15:0] range_zero;
   logic [16:0] first_instant;
   logic [15:0] first_pair;
@@ -41,13 +45,13 @@ module band_realign
   logic        shot_switch_next;
   logic        pre_first;
   logic        bin_first;
-  logic [10:0] bin;
+  logic [BIN_W-1:0] bin;
   logic        bins_running;
   logic        bins_switch;
-  logic [10:0] last_bin;
-  logic [10:0] bins_left;
+  logic [BIN_W-1:0] last_bin;
+  logic [BIN_W-1:0] bins_left;
   logic        bin_next_valid;
-  logic [10:0] bin_next;
+  logic [BIN_W-1:0] bin_next;
 
   // Instant of bin 0, in pairs from sample 0, and its position in the pair
   assign range_zero = switch_mark ? pending.range_zero : active.range_zero;
@@ -66,11 +70,11 @@ module band_realign
   assign waiting_next = mark || (waiting && wait_count != 16'd0);
   assign shot_switch_next = mark ? switch_mark : wait_switch;
   assign pre_first = !mark && waiting && wait_count == 16'd5 && take;
-  assign bin_first = !mark && waiting && wait_count == 16'd1 && take && active.n_bins != 12'd0;
+  assign bin_first = !mark && waiting && wait_count == 16'd1 && take && active.n_bins != '0;
 
   // Bin numbering; a switch mark drops what is left of the previous shot
   assign bin_next_valid = bin_first || (bins_running && take && !switch_mark);
-  assign bin_next = bin_first ? 11'd0 : bin + 11'd1;
+  assign bin_next = bin_first ? '0 : bin + 1'b1;
 
   // Clock gates
   // Gates are held open during reset, so that a simulation whose reset starts low still
@@ -110,11 +114,11 @@ module band_realign
   // Configuration taken at a switch mark
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= BAND_CFG_RESET;
-      last_bin <= 11'd2047;
+      active <= CFG_RESET;
+      last_bin <= '1;
     end else begin
       active <= pending;
-      last_bin <= pending.n_bins[11] ? 11'd2047 : pending.n_bins[10:0] - 11'd1;
+      last_bin <= pending.n_bins[BIN_W] ? '1 : pending.n_bins[BIN_W-1:0] - 1'b1;
     end
   end
 
@@ -142,19 +146,19 @@ module band_realign
 
   always_ff @(posedge bin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin <= 11'd0;
-      bins_left <= 11'd0;
+      bin <= '0;
+      bins_left <= '0;
       bins_running <= 1'b0;
       bins_switch <= 1'b0;
     end else begin
       if (bin_first) begin
-        bin <= 11'd0;
+        bin <= '0;
         bins_left <= last_bin;
-        bins_running <= last_bin != 11'd0;
+        bins_running <= last_bin != '0;
       end else if (bin_next_valid) begin
         bin <= bin_next;
-        bins_left <= bins_left - 11'd1;
-        bins_running <= bins_left != 11'd1;
+        bins_left <= bins_left - 1'b1;
+        bins_running <= bins_left != BIN_W'(1);
       end else if (switch_mark) begin
         bins_running <= 1'b0;
       end
@@ -178,7 +182,7 @@ module band_realign
       tag.take <= take;
       tag.take_odd <= first_instant[0];
       tag.bin_valid <= bin_next_valid;
-      tag.bin <= bin_next_valid ? bin_next : 11'd0;
+      tag.bin <= bin_next_valid ? bin_next : '0;
       tag.pre_first <= pre_first;
       if (bin_first || pre_first) begin
         tag.shot_switch <= shot_switch_next;

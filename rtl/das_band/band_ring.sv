@@ -3,7 +3,9 @@
 // the pending set in the core follows the core reset.
 module band_ring
   import das_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   input  logic       clk,
@@ -11,16 +13,19 @@ module band_ring
   input  logic       scan_en,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
-  output band_cfg_t  pending,
+  output bin_types#(BIN_W)::band_cfg_t pending,
   input  logic       applied,
   input  logic       clear_done
 );
+
+  // Reset configuration in band_cfg_t's order: every bin, band enabled
+  localparam logic [BIN_W+49:0] CFG_RESET = {32'd0, 16'd0, (BIN_W + 1)'(1 << BIN_W), 1'b1};
 
   logic [6:0]  addr;
   logic        write;
   logic [31:0] data;
   logic [31:0] read_data;
-  band_cfg_t   registers;
+  bin_types#(BIN_W)::band_cfg_t registers;
   logic        commit;
   logic        taken;
   logic        pending_new;
@@ -45,12 +50,12 @@ module band_ring
   // Registers
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      registers <= BAND_CFG_RESET;
+      registers <= CFG_RESET;
     end else if (write) begin
       case (addr)
         BAND_NCO_FREQ: registers.freq <= data;
         BAND_RANGE_ZERO: registers.range_zero <= data[15:0];
-        BAND_N_BINS: registers.n_bins <= data[11:0];
+        BAND_N_BINS: registers.n_bins <= data[BIN_W:0];
         BAND_CONTROL: registers.enable <= data[0];
         default: ;
       endcase
@@ -61,7 +66,7 @@ module band_ring
     case (addr)
       BAND_NCO_FREQ: read_data = registers.freq;
       BAND_RANGE_ZERO: read_data = {16'd0, registers.range_zero};
-      BAND_N_BINS: read_data = {20'd0, registers.n_bins};
+      BAND_N_BINS: read_data = 32'(registers.n_bins);
       BAND_CONTROL: read_data = {31'd0, registers.enable};
       BAND_STATUS: read_data = {29'd0, status};
       default: read_data = 32'd0;
@@ -72,8 +77,8 @@ module band_ring
   assign commit = write && addr == REG_COMMIT;
 
   cfg_crossing #(
-    .WIDTH($bits(band_cfg_t)),
-    .RESET(BAND_CFG_RESET)
+    .WIDTH($bits(registers)),
+    .RESET(CFG_RESET)
   ) u_crossing (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),

@@ -34,6 +34,8 @@ module das_band
   output logic [7:0]   scan_e
 );
 
+  localparam int BIN_W = 11;
+
   logic               core_rst_n;
   logic               ring_core_rst_n;
   logic [11:0]        edge_x0;
@@ -43,10 +45,10 @@ module das_band
   logic               ref_valid;
   logic               ref_first;
   logic [15:0]        ref_phase;
-  band_cfg_t          pending;
+  bin_types#(BIN_W)::band_cfg_t pending;
   logic [11:0]        x0;
   logic [11:0]        x1;
-  pair_tag_t          pair_tag;
+  bin_types#(BIN_W)::pair_tag_t pair_tag;
   logic [31:0]        freq;
   logic               enable;
   logic               applied;
@@ -54,18 +56,18 @@ module das_band
   logic signed [11:0] q0;
   logic signed [11:0] i1;
   logic signed [11:0] q1;
-  pair_tag_t          mix_tag;
+  bin_types#(BIN_W)::pair_tag_t mix_tag;
   logic               dec_valid;
   logic signed [17:0] dec_i;
   logic signed [17:0] dec_q;
-  dec_tag_t           dec_tag;
+  bin_types#(BIN_W)::dec_tag_t dec_tag;
   logic               fir_valid;
   logic signed [19:0] fir_i;
   logic signed [19:0] fir_q;
-  dec_tag_t           fir_tag;
+  bin_types#(BIN_W)::dec_tag_t fir_tag;
   logic               phase_valid;
   logic [15:0]        phase;
-  dec_tag_t           phase_tag;
+  bin_types#(BIN_W)::dec_tag_t phase_tag;
   logic [35:0]        result;
   logic               enable_load;
   logic               clear_done;
@@ -120,7 +122,8 @@ module das_band
   );
 
   band_realign #(
-    .COMP_TAPS(COMP_TAPS)
+    .COMP_TAPS(COMP_TAPS),
+    .BIN_W(BIN_W)
   ) u_realign (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -138,7 +141,9 @@ module das_band
     .applied(applied)
   );
 
-  band_nco_mix u_nco_mix (
+  band_nco_mix #(
+    .BIN_W(BIN_W)
+  ) u_nco_mix (
     .clk(clk),
     .rst_n(core_rst_n),
     .freq(freq),
@@ -152,7 +157,9 @@ module das_band
     .tag_out(mix_tag)
   );
 
-  band_cic u_cic (
+  band_cic #(
+    .BIN_W(BIN_W)
+  ) u_cic (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -167,7 +174,10 @@ module das_band
     .dec_tag(dec_tag)
   );
 
-  band_comp_fir #(COMP_TAPS) u_comp_fir (
+  band_comp_fir #(
+    .TAPS(COMP_TAPS),
+    .BIN_W(BIN_W)
+  ) u_comp_fir (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -181,7 +191,9 @@ module das_band
     .fir_tag(fir_tag)
   );
 
-  band_cordic u_cordic (
+  band_cordic #(
+    .BIN_W(BIN_W)
+  ) u_cordic (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -194,7 +206,9 @@ module das_band
     .out_tag(phase_tag)
   );
 
-  band_phase u_phase (
+  band_phase #(
+    .BIN_W(BIN_W)
+  ) u_phase (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -220,7 +234,9 @@ module das_band
   );
 
   // Ring node and configuration
-  band_ring u_ring (
+  band_ring #(
+    .BIN_W(BIN_W)
+  ) u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_core_rst_n),
     .clk(clk),

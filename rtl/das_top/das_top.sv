@@ -19,6 +19,8 @@ module das_top (
   output logic [7:0]  scan_out
 );
 
+  localparam int BIN_W = 11;
+
   // reset synchronizers
   logic core_rst_n;
   logic ring_core_rst_n;
@@ -54,13 +56,15 @@ module das_top (
   logic             set_live_only;
   logic             live_only;
   logic [3:0][15:0] set_range_zero;
-  logic [3:0][11:0] set_n_bins;
+  logic [3:0][BIN_W:0] set_n_bins;
   logic             refused;
   logic             clears_done;
   logic             running;
   logic [3:1][7:0]  stagger_weight;
 
-  top_front u_front (
+  top_front #(
+    .BIN_W (BIN_W)
+  ) u_front (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -93,14 +97,16 @@ module das_top (
   logic [3:0]       beat_xok;
   logic [3:0][15:0] beat_dphi;
   logic [3:0][15:0] beat_xphi;
-  logic [3:0][10:0] beat_bin;
+  logic [3:0][BIN_W-1:0] beat_bin;
   logic [1:0]       slot;
   logic [3:0]       update_valid;
   logic [3:0]       update_live;
-  logic [3:0][10:0] update_bin;
+  logic [3:0][BIN_W-1:0] update_bin;
   logic [3:0][15:0] update_phase;
 
-  top_merge u_merge (
+  top_merge #(
+    .BIN_W (BIN_W)
+  ) u_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -116,7 +122,9 @@ module das_top (
     .beat_bin      (beat_bin)
   );
 
-  top_loop u_loop (
+  top_loop #(
+    .BIN_W (BIN_W)
+  ) u_loop (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -138,7 +146,9 @@ module das_top (
     .update_phase  (update_phase)
   );
 
-  top_stream u_stream (
+  top_stream #(
+    .BIN_W (BIN_W)
+  ) u_stream (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -155,7 +165,9 @@ module das_top (
   );
 
   // ring entry, top node and exit
-  top_ring u_ring (
+  top_ring #(
+    .BIN_W (BIN_W)
+  ) u_ring (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_core_rst_n),
     .clk              (clk),

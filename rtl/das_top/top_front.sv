@@ -4,7 +4,8 @@
 // launch becomes a switch mark. The launch lane mark leaves the launch register two cycles after the
 // strobe register, beside the pair captured at the first edge after the strobe rose.
 module top_front #(
-  parameter int COMP_TAPS = das_pkg::COMP_TAPS
+  parameter int COMP_TAPS = das_pkg::COMP_TAPS,
+  parameter int BIN_W = 11
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,7 +22,7 @@ module top_front #(
   input  logic             set_run,
   input  logic             set_live_only,
   input  logic [3:0][15:0] set_range_zero,
-  input  logic [3:0][11:0] set_n_bins,
+  input  logic [3:0][BIN_W:0] set_n_bins,
   output logic             refused,
   output logic             clears_done,
   output logic             running,
@@ -30,6 +31,10 @@ module top_front #(
 );
 
   localparam logic [16:0] BIN0_DELAY = 17'(7 + 4 * (COMP_TAPS - 1));
+
+  // The SRAM clears take one cycle a word, 2^(BIN_W-2) in all, and the wait adds 16 cycles to them.
+  localparam int STARTUP_W = BIN_W - 1;
+  localparam int STARTUP_CYCLES = (1 << (BIN_W - 2)) + 16;
 
   // ADC capture register at the east edge
   logic [11:0] capture_s0;
@@ -55,7 +60,7 @@ module top_front #(
   end
 
   // start-up wait, which covers the SRAM clears of the top and the bands
-  logic [9:0] startup_count;
+  logic [STARTUP_W-1:0] startup_count;
   logic       startup_clk;
 
   // gates are held open during reset, so that a simulation whose reset starts low still
@@ -69,11 +74,11 @@ module top_front #(
 
   always_ff @(posedge startup_clk or negedge rst_n) begin
     if (!rst_n) begin
-      startup_count <= 10'd0;
+      startup_count <= '0;
       clears_done <= 1'b0;
     end else begin
-      startup_count <= startup_count + 10'd1;
-      clears_done <= startup_count == 10'd527;
+      startup_count <= startup_count + 1'b1;
+      clears_done <= startup_count == STARTUP_W'(STARTUP_CYCLES - 1);
     end
   end
 
@@ -101,7 +106,7 @@ module top_front #(
   logic signed [20:0] last_bin_limit;
   logic [3:0]         last_bin_ok;
 
-  assign last_bin_limit = $signed({2'd0, set_shot_period, 3'd0}) - $signed({6'd0, set_n_bins[0], 3'd0}) - $signed({4'd0, BIN0_DELAY}) + 21'sd8;
+  assign last_bin_limit = $signed({2'd0, set_shot_period, 3'd0}) - $signed(21'({set_n_bins[0], 3'd0})) - $signed({4'd0, BIN0_DELAY}) + 21'sd8;
 
   for (genvar k = 0; k < 4; k++) begin : g_last_bin
     assign last_bin_ok[k] = $signed({5'd0, set_range_zero[k]}) < last_bin_limit;
@@ -121,7 +126,7 @@ module top_front #(
       assign new_offset_1x[k] = $signed({6'd0, set_offset[k]});
     end
     assign new_offset_2x[k] = new_offset_1x[k] <<< 1;
-    assign new_cut_base[k] = $signed({5'd0, bin0_sum[k]}) + $signed({7'd0, set_n_bins[0] - 12'd1, 3'd0})
+    assign new_cut_base[k] = $signed({5'd0, bin0_sum[k]}) + $signed(22'({set_n_bins[0] - 1'b1, 3'd0}))
                              + new_offset_2x[k] - $signed({3'd0, period, 1'b0});
     assign new_strobe_base[k] = $signed({14'd0, set_strobe_width}) + new_offset_1x[k] - $signed({4'd0, period});
   end
@@ -162,7 +167,8 @@ module top_front #(
       check_period <= 18'd0;
     end else begin
       bins_ok <= (set_n_bins[0] == set_n_bins[1]) & (set_n_bins[1] == set_n_bins[2])
-                 & (set_n_bins[2] == set_n_bins[3]) & (set_n_bins[0] != 12'd0) & (set_n_bins[0] <= 12'd2048);
+                 & (set_n_bins[2] == set_n_bins[3]) & (set_n_bins[0] != '0)
+                 & (set_n_bins[0] <= (BIN_W + 1)'(1 << BIN_W));
       last_bins_ok <= &last_bin_ok;
       offsets_ok <= ({2'b00, set_offset[1]} < period) & ({2'b00, set_offset[2]} < period)
                     & ({2'b00, set_offset[3]} < period);

@@ -4,7 +4,9 @@
 // lane and queues the write-back in the lane's write register until its write slot. Lane m carries
 // band 3 - m, and band 0 is the phase reference, so its offset estimate stays 0. The estimates of the
 // other bands learn from live results, less the advance that W[k] * dphi / 256 predicts.
-module top_loop (
+module top_loop #(
+  parameter int BIN_W = 11
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -16,15 +18,17 @@ module top_loop (
   input  logic [3:0]       beat_xok,
   input  logic [3:0][15:0] beat_dphi,
   input  logic [3:0][15:0] beat_xphi,
-  input  logic [3:0][10:0] beat_bin,
+  input  logic [3:0][BIN_W-1:0] beat_bin,
   input  logic [3:1][7:0]  stagger_weight,
   output logic [1:0]       slot,
   output logic [71:0]      ref_lanes,
   output logic [3:0]       update_valid,
   output logic [3:0]       update_live,
-  output logic [3:0][10:0] update_bin,
+  output logic [3:0][BIN_W-1:0] update_bin,
   output logic [3:0][15:0] update_phase
 );
+
+  localparam int WORD_W = BIN_W - 2;
 
   // slot counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,7 +40,7 @@ module top_loop (
   end
 
   // U store clear through port B after reset
-  logic [8:0] clear_address;
+  logic [WORD_W-1:0] clear_address;
   logic       clear_done;
   logic       clear_clk;
 
@@ -51,26 +55,26 @@ module top_loop (
 
   always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_address <= 9'd0;
+      clear_address <= '0;
       clear_done <= 1'b0;
     end else begin
-      clear_address <= clear_address + 9'd1;
-      clear_done <= clear_address == 9'd511;
+      clear_address <= clear_address + 1'b1;
+      clear_done <= &clear_address;
     end
   end
 
   // prefetch schedule per lane
   logic [3:0]       prefetch_armed;
   logic [3:0][2:0]  quiet;
-  logic [3:0][10:0] prefetch_bin;
+  logic [3:0][BIN_W-1:0] prefetch_bin;
   logic [3:0]       read_request;
-  logic [3:0][10:0] read_bin;
+  logic [3:0][BIN_W-1:0] read_bin;
 
   for (genvar m = 0; m < 4; m++) begin : g_prefetch
     logic prefetch_clk;
 
     // bin 0 is read in the first slot after the announcement, each later bin one frame after
-    assign read_bin[m] = beat_announce[m] ? 11'd0 : prefetch_bin[m];
+    assign read_bin[m] = beat_announce[m] ? '0 : prefetch_bin[m];
     assign read_request[m] = (slot == m) & (beat_announce[m] | prefetch_armed[m]);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -103,11 +107,11 @@ module top_loop (
 
     always_ff @(posedge prefetch_clk or negedge rst_n) begin
       if (!rst_n) begin
-        prefetch_bin[m] <= 11'd0;
+        prefetch_bin[m] <= '0;
       end else if (read_request[m]) begin
-        prefetch_bin[m] <= read_bin[m] + 11'd1;
+        prefetch_bin[m] <= read_bin[m] + 1'b1;
       end else begin
-        prefetch_bin[m] <= 11'd0;
+        prefetch_bin[m] <= '0;
       end
     end
 
@@ -115,7 +119,7 @@ module top_loop (
 
   // port A read, one lane per slot
   logic        port_a_read;
-  logic [10:0] port_a_bin;
+  logic [BIN_W-1:0] port_a_bin;
 
   assign port_a_read = |read_request;
   assign port_a_bin = read_bin[slot];
@@ -124,18 +128,18 @@ module top_loop (
   logic [1:0]      read_valid;
   logic [1:0][1:0] read_lane;
   logic [1:0][1:0] read_bank;
-  logic [10:0]     read_bin_d;
+  logic [BIN_W-1:0] read_bin_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 2'd0;
       read_lane <= '0;
       read_bank <= '0;
-      read_bin_d <= 11'd0;
+      read_bin_d <= '0;
     end else begin
       read_valid <= {read_valid[0], port_a_read};
       read_lane <= {read_lane[0], slot};
-      read_bank <= {read_bank[0], port_a_bin[10:9]};
+      read_bank <= {read_bank[0], port_a_bin[BIN_W-1-:2]};
       read_bin_d <= port_a_bin;
     end
   end
@@ -145,7 +149,7 @@ module top_loop (
   // reading lane itself writes at its read edge, and never the bin it reads, so the compare is made
   // one cycle later on registered operands.
   logic [3:0]       write_pending;
-  logic [3:0][10:0] write_bin;
+  logic [3:0][BIN_W-1:0] write_bin;
   logic [3:0][15:0] write_value;
   logic [3:0]       write_match;
   logic [15:0]      match_value;
@@ -175,22 +179,22 @@ module top_loop (
     end
   end
 
-  // U store, bank = bin[10:9]
+  // U store, bank = bin[BIN_W-1:BIN_W-2]
   logic [3:0]       bank_read;
   logic [3:0]       bank_write;
-  logic [8:0]       port_b_address;
+  logic [WORD_W-1:0] port_b_address;
   logic [15:0]      port_b_data;
   logic [3:0][15:0] bank_data;
   logic [3:0][15:0] read_data;
   logic [3:0]       write_now;
-  logic [10:0]      port_b_bin;
+  logic [BIN_W-1:0] port_b_bin;
 
   for (genvar m = 0; m < 4; m++) begin : g_write_slot
     assign write_now[m] = (slot == m) & write_pending[m] & clear_done;
   end
 
   assign port_b_bin = write_bin[slot];
-  assign port_b_address = clear_done ? port_b_bin[8:0] : clear_address;
+  assign port_b_address = clear_done ? port_b_bin[WORD_W-1:0] : clear_address;
   assign port_b_data = clear_done ? write_value[slot] : 16'd0;
 
   // A bank's read data are used only in the clock after its read, so the read-data register
@@ -198,21 +202,37 @@ module top_loop (
   for (genvar j = 0; j < 4; j++) begin : g_bank
     logic read_clk;
 
-    assign bank_read[j] = port_a_read & (port_a_bin[10:9] == j);
-    assign bank_write[j] = ~clear_done | (|write_now & (port_b_bin[10:9] == j));
+    assign bank_read[j] = port_a_read & (port_a_bin[BIN_W-1-:2] == j);
+    assign bank_write[j] = ~clear_done | (|write_now & (port_b_bin[BIN_W-1-:2] == j));
 
-    sram_2p_512x16 u_store (
-      .clk    (clk),
-      .a_men  (bank_read[j]),
-      .a_ren  (bank_read[j]),
-      .a_addr (port_a_bin[8:0]),
-      .a_dout (bank_data[j]),
-      .b_men  (bank_write[j]),
-      .b_wen  (bank_write[j]),
-      .b_addr (port_b_address),
-      .b_din  (port_b_data),
-      .b_bm   (16'hffff)
-    );
+    // 512 words a bank for 2,048 bins, 1,024 for 4,096
+    if (WORD_W == 9) begin : g_512
+      sram_2p_512x16 u_store (
+        .clk    (clk),
+        .a_men  (bank_read[j]),
+        .a_ren  (bank_read[j]),
+        .a_addr (port_a_bin[WORD_W-1:0]),
+        .a_dout (bank_data[j]),
+        .b_men  (bank_write[j]),
+        .b_wen  (bank_write[j]),
+        .b_addr (port_b_address),
+        .b_din  (port_b_data),
+        .b_bm   (16'hffff)
+      );
+    end else begin : g_1024
+      sram_2p_1024x16 u_store (
+        .clk    (clk),
+        .a_men  (bank_read[j]),
+        .a_ren  (bank_read[j]),
+        .a_addr (port_a_bin[WORD_W-1:0]),
+        .a_dout (bank_data[j]),
+        .b_men  (bank_write[j]),
+        .b_wen  (bank_write[j]),
+        .b_addr (port_b_address),
+        .b_din  (port_b_data),
+        .b_bm   (16'hffff)
+      );
+    end
 
     lib_clock_gate u_read_gate (
       .clk        (clk),
@@ -376,7 +396,7 @@ module top_loop (
 
     always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_bin[m] <= 11'd0;
+        write_bin[m] <= '0;
         write_value[m] <= 16'd0;
         update_live[m] <= 1'b0;
       end else begin

@@ -1,5 +1,7 @@
 // Result lane registers at the west edge and per-lane bin counters.
-module top_merge (
+module top_merge #(
+  parameter int BIN_W = 11
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -12,7 +14,7 @@ module top_merge (
   output logic [3:0]       beat_xok,
   output logic [3:0][15:0] beat_dphi,
   output logic [3:0][15:0] beat_xphi,
-  output logic [3:0][10:0] beat_bin
+  output logic [3:0][BIN_W-1:0] beat_bin
 );
 
   logic [3:0]       lane_valid;
@@ -21,7 +23,7 @@ module top_merge (
   logic [3:0]       lane_xok;
   logic [3:0][15:0] lane_dphi;
   logic [3:0][15:0] lane_xphi;
-  logic [3:0][10:0] next_bin;
+  logic [3:0][BIN_W-1:0] next_bin;
 
   for (genvar m = 0; m < 4; m++) begin : g_lane
 
@@ -47,7 +49,7 @@ module top_merge (
     // bin numbering restarts at bin 0's beat
     logic bin_clk;
 
-    assign beat_bin[m] = lane_first[m] ? 11'd0 : next_bin[m];
+    assign beat_bin[m] = lane_first[m] ? '0 : next_bin[m];
 
     // gates are held open during reset, so that a simulation whose reset starts low still
     // clears the registers behind them
@@ -60,9 +62,9 @@ module top_merge (
 
     always_ff @(posedge bin_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_bin[m] <= 11'd0;
+        next_bin[m] <= '0;
       end else begin
-        next_bin[m] <= beat_bin[m] + 11'd1;
+        next_bin[m] <= beat_bin[m] + 1'b1;
       end
     end
 

@@ -3,7 +3,9 @@
 // commit carries everything the launch generator checks. The commit crosses into clk as one set.
 module top_ring
   import das_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic             ring_clk,
   input  logic             ring_rst_n,
   input  logic             clk,
@@ -20,7 +22,7 @@ module top_ring
   output logic             set_run,
   output logic             set_live_only,
   output logic [3:0][15:0] set_range_zero,
-  output logic [3:0][11:0] set_n_bins,
+  output logic [3:0][BIN_W:0] set_n_bins,
   input  logic             refused,
   input  logic             clears_done,
   input  logic             running
@@ -87,7 +89,7 @@ module top_ring
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      shot_period <= 16'd2064;
+      shot_period <= 16'((1 << BIN_W) + 16);
       offset[1] <= 16'd12;
       offset[2] <= 16'd24;
       offset[3] <= 16'd36;
@@ -112,7 +114,7 @@ module top_ring
 
   // band shadows from the write frames that pass the node
   logic [3:0][15:0] range_zero;
-  logic [3:0][11:0] n_bins;
+  logic [3:0][BIN_W:0] n_bins;
 
   for (genvar k = 0; k < 4; k++) begin : g_shadow
     logic band_write;
@@ -122,13 +124,13 @@ module top_ring
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
         range_zero[k] <= 16'd0;
-        n_bins[k] <= 12'd2048;
+        n_bins[k] <= (BIN_W + 1)'(1 << BIN_W);
       end else if (band_write) begin
         if (addr == BAND_RANGE_ZERO) begin
           range_zero[k] <= data[15:0];
         end
         if (addr == BAND_N_BINS) begin
-          n_bins[k] <= data[11:0];
+          n_bins[k] <= data[BIN_W:0];
         end
       end
     end
@@ -179,13 +181,13 @@ module top_ring
         read_data[15:0] = range_zero[k];
       end
       if (addr == TOP_N_BINS + 7'(k)) begin
-        read_data[11:0] = n_bins[k];
+        read_data[BIN_W:0] = n_bins[k];
       end
     end
   end
 
   // commit crossing
-  localparam int SET_BITS = 186;
+  localparam int SET_BITS = 138 + 4 * (BIN_W + 1);
 
   logic                commit_start;
   logic [SET_BITS-1:0] ring_set;

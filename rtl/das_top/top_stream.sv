@@ -1,5 +1,7 @@
 // Interleaving of the four lanes into one stream, with output registers at the east edge.
-module top_stream (
+module top_stream #(
+  parameter int BIN_W = 11
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -7,18 +9,18 @@ module top_stream (
   input  logic [1:0]       slot,
   input  logic [3:0]       update_valid,
   input  logic [3:0]       update_live,
-  input  logic [3:0][10:0] update_bin,
+  input  logic [3:0][BIN_W-1:0] update_bin,
   input  logic [3:0][15:0] update_phase,
   output logic             out_valid,
   output logic [16:0]      out_phase,
-  output logic [10:0]      out_bin,
+  output logic [BIN_W-1:0] out_bin,
   output logic [1:0]       out_band
 );
 
   // one-entry buffer per lane
   logic [3:0]       buffer_full;
   logic [3:0]       buffer_live;
-  logic [3:0][10:0] buffer_bin;
+  logic [3:0][BIN_W-1:0] buffer_bin;
   logic [3:0][15:0] buffer_phase;
   logic [3:0]       drain;
   logic [3:0]       pass;
@@ -49,7 +51,7 @@ module top_stream (
     always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
         buffer_live[m] <= 1'b0;
-        buffer_bin[m] <= 11'd0;
+        buffer_bin[m] <= '0;
         buffer_phase[m] <= 16'd0;
       end else begin
         buffer_live[m] <= update_live[m];
@@ -62,7 +64,7 @@ module top_stream (
   // lane m owns the slot in which the slot counter equals m
   logic        word_valid;
   logic        word_live;
-  logic [10:0] word_bin;
+  logic [BIN_W-1:0] word_bin;
   logic [15:0] word_phase;
 
   assign word_valid = (buffer_full[slot] | update_valid[slot]) & (word_live | ~live_only);
@@ -75,12 +77,12 @@ module top_stream (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_phase <= 17'd0;
-      out_bin <= 11'd0;
+      out_bin <= '0;
       out_band <= 2'd0;
     end else begin
       out_valid <= word_valid;
       out_phase <= word_valid ? {word_live, word_phase} : 17'd0;
-      out_bin <= word_valid ? word_bin : 11'd0;
+      out_bin <= word_valid ? word_bin : '0;
       out_band <= word_valid ? 2'd3 - slot : 2'd0;
     end
   end
