@@ -14,6 +14,9 @@ Entry points for the case generator (names and fields stay stable):
 * Unit arithmetic on numpy arrays: ``nco_sin_cos``, ``mix``, ``cic_integrate``, ``cic_comb``,
   ``comp_fir``, ``cordic``.
 * Ring frames and registers are in ``ring_model`` and re-exported here.
+* Products: ``bin_width`` is 11 for release 2.0's 2,048 bins a band (the default everywhere) and 12 for the
+  4,096-bin derivative. ``max_bins``, ``reset_config``, ``startup_wait`` and ``first_launch`` give what
+  differs between them, and ``check_config``, ``run_epoch`` and ``RingModel`` take it as a keyword.
 
 ``samples[t]`` is sample t of the epoch, t = 0 being sample 0 of band 0's first shot (adc_s0 of the pair
 captured at the first clk edge after launch_strobe[0] rises). Shot cycle s of a segment starting at clock
@@ -26,11 +29,17 @@ from functools import lru_cache
 import numpy as np
 
 from .gen_tables import comp_coeffs, cordic_angles, nco_table
-from .ring_model import (BAND_REGISTERS, BROADCAST, RING_NODES, TOP_REGISTERS, TOP_TARGET, Frame,
-                         Register, RingModel, decode_frame, encode_frame, ring_bytes)
+from .ring_model import (BAND_REGISTERS, BIN_WIDTHS, BROADCAST, RING_NODES, TOP_REGISTERS, TOP_TARGET, Frame,
+                         Register, RingModel, band_registers, decode_frame, encode_frame, ring_bytes,
+                         top_registers)
 
 COMP_TAPS = 15
 MAX_BINS = 2048
+# Clocks from the release of rst_n to the first rise of launch_strobe[0] beyond the start-up wait, for a
+# set that the top holds from before the reset: two in the reset synchronizer (none in scan mode), the
+# apply and the strobe register. The bench counts from the clock in which rst_n rises.
+RELEASE_LAUNCH = 4
+SYNC_STAGES = 2
 MIN_DISTANCE = 12
 ACC_MASK = (1 << 32) - 1
 CIC_STAGES = 5
@@ -64,6 +73,44 @@ def wrap(values, bits):
 
 def group_delay(taps):
     return 4 * (taps - 1)
+
+
+# Products
+
+def _product(bin_width):
+    if bin_width not in BIN_WIDTHS:
+        raise ValueError(f"bin width {bin_width}, not one of {BIN_WIDTHS}")
+    return bin_width
+
+
+def max_bins(bin_width=11):
+    """Largest N_BINS that the top accepts, 2,048 or 4,096."""
+    return 1 << _product(bin_width)
+
+
+def clear_cycles(bin_width=11):
+    """Cycles of the SRAM clears after a release of rst_n, one word of every bank a cycle."""
+    return max_bins(bin_width) // 4
+
+
+def startup_wait(bin_width=11):
+    """Cycles after its own reset release before the top starts a shot: the clears and 16 more."""
+    return clear_cycles(bin_width) + 16
+
+
+def reset_config(bin_width=11):
+    """The set that the registers hold after reset. Its SHOT_PERIOD leaves the last bin of a shot 73
+    samples before the next launch, so that it passes the check."""
+    bins = max_bins(bin_width)
+    return Config(bands=(BandConfig(n_bins=bins),) * 4, shot_period=bins + 16)
+
+
+def first_launch(released, start=None, bin_width=11, scan_mode=False):
+    """Clock of the first rise of launch_strobe[0] after rst_n rises in clock ``released``: the later of
+    the start-up wait and ``start``, the clock at which the accepted set would launch without the wait
+    (None for a set that the core takes again from the ring well within the wait)."""
+    ready = released + startup_wait(bin_width) + RELEASE_LAUNCH - (SYNC_STAGES if scan_mode else 0)
+    return ready if start is None else max(ready, start)
 
 
 # Tables
@@ -248,7 +295,7 @@ def stagger_weights(config, taps=COMP_TAPS):
     return [0] + [min(WEIGHT_MAX, (256 * (bin0[k] - bin0[k - 1])) // config.period) for k in (1, 2, 3)]
 
 
-def check_config(config, taps=COMP_TAPS, running=None):
+def check_config(config, taps=COMP_TAPS, running=None, bin_width=11):
     """Rules of the top's configuration check that the set fails; an empty list means accepted.
 
     ``running`` is the set that is launching shots when this one is committed, or None when the launch
@@ -257,10 +304,11 @@ def check_config(config, taps=COMP_TAPS, running=None):
     failed = []
     counts = {band.n_bins for band in config.bands}
     n_bins = config.bands[0].n_bins
+    largest = max_bins(bin_width)
     if len(counts) != 1:
         failed.append("n_bins differ between bands")
-    elif not 1 <= n_bins <= MAX_BINS:
-        failed.append(f"n_bins {n_bins} outside 1 to {MAX_BINS}")
+    elif not 1 <= n_bins <= largest:
+        failed.append(f"n_bins {n_bins} outside 1 to {largest}")
     period = config.period
     lag = group_delay(taps) + 7
     for k, band in enumerate(config.bands):
@@ -369,12 +417,12 @@ class Epoch:
         return np.array(self.words[band], dtype=np.int64).reshape(-1, 3)
 
 
-def _schedule(segments, taps):
+def _schedule(segments, taps, bin_width=11):
     cycles = []
     clock = 0
     for number, segment in enumerate(segments):
         running = segments[number - 1].config if number else None
-        failed = check_config(segment.config, taps, running)
+        failed = check_config(segment.config, taps, running, bin_width)
         if failed:
             raise ModelError(f"segment {number} is refused by the top: {'; '.join(failed)}")
         if segment.cycles < 1:
@@ -446,9 +494,9 @@ def _band_phases(samples, band, cycles, segments, taps, coeffs, delay, cut_polic
     return shots
 
 
-def samples_needed(segments, taps=COMP_TAPS):
+def samples_needed(segments, taps=COMP_TAPS, bin_width=11):
     """Length of the sample stream that ``run_epoch`` reads for these segments."""
-    cycles = _schedule(segments, taps)
+    cycles = _schedule(segments, taps, bin_width)
     last = 0
     for number, segment in enumerate(segments):
         starts = [start for seg, _, start in cycles if seg == number]
@@ -460,8 +508,11 @@ def samples_needed(segments, taps=COMP_TAPS):
 
 
 def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_policy="error",
-              check_spacing=True, trace=False, correction=True):
+              check_spacing=True, trace=False, correction=True, bin_width=11):
     """Run one epoch from reset: band arithmetic, phase stores, flags and the continuity loop.
+
+    ``bin_width`` (11 or 12) sets the product, whose check takes up to 2,048 or 4,096 bins a shot. Stores
+    start cleared, as the start-up clears leave them.
 
     ``cut_policy`` says what happens to bins of a segment's last shot that fall at or after the band's
     next switch mark: "error" raises ``ModelError``, "drop" leaves them out (noted in ``Epoch.notes``).
@@ -479,7 +530,7 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
     coeffs = coefficients(taps) if coeffs is None else tuple(coeffs)
     if len(coeffs) != taps:
         raise ValueError("coefficient count differs from taps")
-    cycles = _schedule(segments, taps)
+    cycles = _schedule(segments, taps, bin_width)
     notes = []
     shots = [_band_phases(samples, k, cycles, segments, taps, coeffs, delay, cut_policy, notes)
              for k in range(4)]
@@ -529,9 +580,10 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
     order_follows_cycles = bool(np.all(np.diff(order_key[by_bin])[same_bin] > 0))
 
     # phase stores and loop
-    previous_store = np.zeros((4, MAX_BINS), dtype=np.int64).tolist()
-    reference_store = np.zeros((4, MAX_BINS), dtype=np.int64).tolist()
-    unwrapped = [0] * MAX_BINS
+    bins_stored = max_bins(bin_width)
+    previous_store = np.zeros((4, bins_stored), dtype=np.int64).tolist()
+    reference_store = np.zeros((4, bins_stored), dtype=np.int64).tolist()
+    unwrapped = [0] * bins_stored
     acc = [0, 0, 0, 0]
     words = [[], [], [], []]
     offsets = []
@@ -593,10 +645,11 @@ def run_epoch(samples, segments, taps=COMP_TAPS, coeffs=None, delay=0, cut_polic
 
 
 __all__ = [
-    "BAND_REGISTERS", "BROADCAST", "RING_NODES", "TOP_REGISTERS", "TOP_TARGET", "Frame", "Register",
-    "RingModel", "decode_frame", "encode_frame", "ring_bytes",
-    "COMP_TAPS", "MAX_BINS", "MIN_DISTANCE", "STREAM_DELAY", "SLOT_WAIT", "ModelError", "BandConfig", "Config",
-    "Segment", "Shot", "Epoch",
+    "BAND_REGISTERS", "BIN_WIDTHS", "BROADCAST", "RING_NODES", "TOP_REGISTERS", "TOP_TARGET", "Frame", "Register",
+    "RingModel", "band_registers", "decode_frame", "encode_frame", "ring_bytes", "top_registers",
+    "COMP_TAPS", "MAX_BINS", "MIN_DISTANCE", "STREAM_DELAY", "SLOT_WAIT", "RELEASE_LAUNCH", "SYNC_STAGES",
+    "ModelError", "BandConfig", "Config", "Segment", "Shot", "Epoch",
+    "max_bins", "clear_cycles", "startup_wait", "reset_config", "first_launch",
     "bin0_clocks", "stagger_weights", "check_config", "switch_hazards", "check_tables", "coefficients", "nco_theta", "nco_sin_cos", "mix",
     "cic_integrate", "cic_comb", "cic", "comp_fir", "cordic", "run_epoch", "samples_needed", "wrap",
 ]

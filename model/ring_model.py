@@ -5,27 +5,43 @@ from collections import namedtuple
 Register = namedtuple("Register", "name address width access reset")
 Frame = namedtuple("Frame", "write target hop address data")
 
-BAND_REGISTERS = (
-    Register("NCO_FREQ", 0x00, 32, "RW", 0),
-    Register("RANGE_ZERO", 0x01, 16, "RW", 0),
-    Register("N_BINS", 0x02, 12, "RW", 2048),
-    Register("CONTROL", 0x03, 1, "RW", 1),
-    Register("STATUS", 0x04, 3, "RO", 0),
-    Register("COMMIT", 0x7F, 0, "WO", None),
-)
+# Bin width of each product: 11 for 2,048 bins a band (release 2.0), 12 for 4,096 (the derivative).
+# N_BINS and its shadows hold one bit more, so that the largest count fits.
+BIN_WIDTHS = (11, 12)
 
-TOP_REGISTERS = (
-    Register("SHOT_PERIOD", 0x00, 16, "RW", 2064),
-    Register("OFFSET1", 0x01, 16, "RW", 12),
-    Register("OFFSET2", 0x02, 16, "RW", 24),
-    Register("OFFSET3", 0x03, 16, "RW", 36),
-    Register("STROBE_WIDTH", 0x04, 8, "RW", 8),
-    Register("CONTROL", 0x05, 2, "RW", 0),
-    Register("STATUS", 0x06, 4, "RO", 0),
-    *(Register(f"RANGE_ZERO_{k}", 0x10 + k, 16, "RO", 0) for k in range(4)),
-    *(Register(f"N_BINS_{k}", 0x14 + k, 12, "RO", 2048) for k in range(4)),
-    Register("COMMIT", 0x7F, 0, "WO", None),
-)
+
+def band_registers(bin_width=11):
+    if bin_width not in BIN_WIDTHS:
+        raise ValueError(f"bin width {bin_width}")
+    return (
+        Register("NCO_FREQ", 0x00, 32, "RW", 0),
+        Register("RANGE_ZERO", 0x01, 16, "RW", 0),
+        Register("N_BINS", 0x02, bin_width + 1, "RW", 1 << bin_width),
+        Register("CONTROL", 0x03, 1, "RW", 1),
+        Register("STATUS", 0x04, 3, "RO", 0),
+        Register("COMMIT", 0x7F, 0, "WO", None),
+    )
+
+
+def top_registers(bin_width=11):
+    if bin_width not in BIN_WIDTHS:
+        raise ValueError(f"bin width {bin_width}")
+    return (
+        Register("SHOT_PERIOD", 0x00, 16, "RW", (1 << bin_width) + 16),
+        Register("OFFSET1", 0x01, 16, "RW", 12),
+        Register("OFFSET2", 0x02, 16, "RW", 24),
+        Register("OFFSET3", 0x03, 16, "RW", 36),
+        Register("STROBE_WIDTH", 0x04, 8, "RW", 8),
+        Register("CONTROL", 0x05, 2, "RW", 0),
+        Register("STATUS", 0x06, 4, "RO", 0),
+        *(Register(f"RANGE_ZERO_{k}", 0x10 + k, 16, "RO", 0) for k in range(4)),
+        *(Register(f"N_BINS_{k}", 0x14 + k, bin_width + 1, "RO", 1 << bin_width) for k in range(4)),
+        Register("COMMIT", 0x7F, 0, "WO", None),
+    )
+
+
+BAND_REGISTERS = band_registers()
+TOP_REGISTERS = top_registers()
 
 TOP_TARGET = 4
 BROADCAST = 7
@@ -68,20 +84,22 @@ class RingModel:
     unless ``band_status[k]`` or ``top_status`` is set.
     """
 
-    def __init__(self):
+    def __init__(self, bin_width=11):
+        self.band_map = band_registers(bin_width)
+        self.top_map = top_registers(bin_width)
         self.reset()
 
     def reset(self):
         """Effect of ``ring_rst_n``."""
-        self.bands = [{r.name: r.reset for r in BAND_REGISTERS if r.access == "RW"} for _ in range(4)]
-        self.top = {r.name: r.reset for r in TOP_REGISTERS if r.access == "RW"}
-        self.shadows = {r.name: r.reset for r in TOP_REGISTERS if r.name[:-2] in ("RANGE_ZERO", "N_BINS")}
+        self.bands = [{r.name: r.reset for r in self.band_map if r.access == "RW"} for _ in range(4)]
+        self.top = {r.name: r.reset for r in self.top_map if r.access == "RW"}
+        self.shadows = {r.name: r.reset for r in self.top_map if r.name[:-2] in ("RANGE_ZERO", "N_BINS")}
         self.band_status = [None] * 4
         self.top_status = None
         self.commits = []
 
     def _map(self, node):
-        return BAND_REGISTERS if node < TOP_TARGET else TOP_REGISTERS
+        return self.band_map if node < TOP_TARGET else self.top_map
 
     def _read(self, node, address):
         register = next((r for r in self._map(node) if r.address == address), None)

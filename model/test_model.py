@@ -17,8 +17,8 @@ def short_config(**changes):
     return m.Config(**fields)
 
 
-def random_samples(segments, seed=1):
-    count = m.samples_needed(segments)
+def random_samples(segments, seed=1, bin_width=11):
+    count = m.samples_needed(segments, bin_width=bin_width)
     return np.random.default_rng(seed).integers(-2048, 2048, count)
 
 
@@ -443,6 +443,87 @@ class DriftTest(unittest.TestCase):
             held = [offset for cycle, band, offset in epoch.offsets if band == k and cycle >= 32]
             self.assertEqual(len(set(held)), 1)
             self.assertEqual(held[-1], self.estimates(epoch)[k])
+
+
+class ProductTest(unittest.TestCase):
+    """Release 2.0's 2,048 bins a band (bin width 11) and the derivative's 4,096 (bin width 12)."""
+
+    PRODUCTS = ((11, 2048, 2064, 528), (12, 4096, 4112, 1040))
+
+    def test_reset_values(self):
+        for width, bins, period, wait in self.PRODUCTS:
+            self.assertEqual(m.max_bins(width), bins)
+            self.assertEqual(m.clear_cycles(width), bins // 4)
+            self.assertEqual(m.startup_wait(width), wait)
+            config = m.reset_config(width)
+            self.assertEqual((config.bands[3].n_bins, config.shot_period, config.offsets), (bins, period, (12, 24, 36)))
+            self.assertEqual(m.check_config(config, bin_width=width), [])
+            last = m.group_delay(m.COMP_TAPS) + 7 + 8 * (bins - 1)
+            self.assertEqual(2 * config.period - last, 73)
+        self.assertEqual(m.reset_config(11), m.Config())
+        with self.assertRaises(ValueError):
+            m.max_bins(13)
+
+    def test_register_widths(self):
+        for width, bins, period, _ in self.PRODUCTS:
+            ring = m.RingModel(width)
+            self.assertEqual([b["N_BINS"] for b in ring.bands], [bins] * 4)
+            self.assertEqual(ring.top["SHOT_PERIOD"], period)
+            self.assertEqual(m.decode_frame(ring.send(m.encode_frame(False, m.TOP_TARGET, 0x17))).data, bins)
+            ring.send(m.encode_frame(True, 1, 0x02, (1 << 35) - 1))
+            self.assertEqual(ring.bands[1]["N_BINS"], 2 * bins - 1)
+            self.assertEqual(m.decode_frame(ring.send(m.encode_frame(False, m.TOP_TARGET, 0x15))).data, 2 * bins - 1)
+            self.assertEqual(m.Config.from_registers(ring.bands, ring.top_view()).shot_period, period)
+        self.assertEqual(m.RingModel().top_map, m.TOP_REGISTERS)
+
+    def test_bin_count_limits(self):
+        full = m.reset_config(12)
+        self.assertEqual(m.check_config(full, bin_width=11), ["n_bins 4096 outside 1 to 2048"])
+        too_many = m.Config(bands=(m.BandConfig(n_bins=4097),) * 4, shot_period=4104)
+        self.assertEqual(m.check_config(too_many, bin_width=12), ["n_bins 4097 outside 1 to 4096"])
+        band = m.BandConfig(n_bins=4096)
+        tight = m.Config(bands=(band,) * 4, shot_period=4103)
+        self.assertEqual(m.check_config(tight, bin_width=12), [])
+        reaching = m.Config(bands=(band,) * 3 + (m.BandConfig(n_bins=4096, range_zero=1),), shot_period=4103)
+        self.assertEqual(m.check_config(reaching, bin_width=12),
+                         ["band 3: last bin at sample 32824, not before the next launch at 32824"])
+        for width in (11, 12):
+            self.assertEqual(m.check_config(m.Config(shot_period=2055), bin_width=width), [])
+            self.assertEqual(len(m.check_config(m.Config(shot_period=2054), bin_width=width)), 4)
+
+    def test_first_launch(self):
+        self.assertEqual(m.first_launch(100), 632)
+        self.assertEqual(m.first_launch(100, bin_width=12), 1144)
+        self.assertEqual(m.first_launch(100, bin_width=12, scan_mode=True), 1142)
+        # a set taken near clock 870 launches then in release 2.0, and only after the wait in the derivative
+        self.assertEqual(m.first_launch(20, 870), 870)
+        self.assertEqual(m.first_launch(20, 870, bin_width=12), 1064)
+        self.assertEqual(m.first_launch(20, 1500, bin_width=12), 1500)
+
+    def test_same_words_up_to_2048_bins(self):
+        segments = [m.Segment(short_config(), 4)]
+        samples = random_samples(segments)
+        narrow = m.run_epoch(samples, segments)
+        wide = m.run_epoch(samples, segments, bin_width=12)
+        self.assertEqual(narrow.words, wide.words)
+        self.assertEqual(narrow.acc, wide.acc)
+        self.assertEqual(m.samples_needed(segments), m.samples_needed(segments, bin_width=12))
+
+    def test_bins_beyond_2048(self):
+        segments = [m.Segment(m.Config(bands=(m.BandConfig(n_bins=2100),) * 4, shot_period=2107), 3)]
+        with self.assertRaises(m.ModelError):
+            m.samples_needed(segments)
+        samples = random_samples(segments, bin_width=12)
+        epoch = m.run_epoch(samples, segments, trace=True, bin_width=12)
+        for k in range(4):
+            self.assertEqual([w[1] for w in epoch.words[k]], list(range(2100)) * 3)
+        # every band reads the reference that the band before it left for the same bin, so bins 2048 and up
+        # keep stores of their own rather than those of bins 0 and up
+        for _, _, _, phi, _, offset, value in epoch.updates:
+            self.assertEqual(value, (phi - offset) & 0xFFFF)
+        high = [u for u in epoch.updates if u[0] == 1 and u[2] >= 2048]
+        self.assertEqual(len(high), 4 * 52)
+        self.assertTrue(any(u[4] != u[3] for u in high))
 
 
 class RingTest(unittest.TestCase):
