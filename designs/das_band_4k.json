@@ -55,12 +55,15 @@
       "rtl/das_top/top_loop.sv",
       "rtl/das_top/top_stream.sv",
       "rtl/das_top/top_ring.sv",
-      "rtl/das_top/das_top.sv",
+      "rtl/das_top/das_top_4k.sv",
       "tb/das_top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DAS_4K"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_4k"
     ],
     "seconds": 30,
     "instance": "dut.u_band0",

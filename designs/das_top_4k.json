@@ -59,8 +59,11 @@
       "tb/das_top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DAS_4K"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_4k"
     ],
     "seconds": 30,
     "plusargs": [

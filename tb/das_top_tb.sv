@@ -1,9 +1,27 @@
-// Self-checking top-level testbench of das_top
+// Self-checking top-level testbench of das_top, or of das_top_4k with DAS_4K defined
 `timescale 1ns/1ps
 
 module das_top_tb;
 
-  localparam int BAND_DEPTH = 8192;
+  // Product under test: 2,048 bins a band (das_top), or 4,096 (das_top_4k)
+`ifdef DAS_4K
+  localparam int BIN_W = 12;
+  localparam string DEFAULT_CASES = "tests/cases_4k";
+`else
+  localparam int BIN_W = 11;
+  localparam string DEFAULT_CASES = "tests/cases";
+`endif
+  localparam int MAX_BINS = 1 << BIN_W;
+  localparam int WORD_W = BIN_W + 17;
+
+  // After a release of rst_n the SRAM clears take MAX_BINS / 4 cycles and the top waits 16 more. A set
+  // held from before the reset launches 4 clocks after that wait, counted from the clock of the release,
+  // or 2 in scan mode, which bypasses the reset synchronizer.
+  localparam int START_WAIT = MAX_BINS / 4 + 16;
+  localparam int RESTART_LAUNCH = START_WAIT + 4;
+  localparam int SYNC_STAGES = 2;
+
+  localparam int BAND_DEPTH = 4 * MAX_BINS;
   localparam int STIMULUS_DEPTH = 32768;
   localparam int CASE_WORDS = 1024;
   localparam int MAX_RECORDS = 16;
@@ -31,7 +49,7 @@ module das_top_tb;
   localparam int C_STREAM_END = 24;
   localparam int C_RECORD_BASE = 32;
   localparam int C_RECORD_SIZE = 32;
-  localparam logic [31:0] CASE_MAGIC = 32'hDA5C_0001;
+  localparam logic [31:0] CASE_MAGIC = BIN_W == 12 ? 32'hDA5C_1001 : 32'hDA5C_0001;
 
   // Record kinds and fields
   localparam int ACCEPTED_SET = 0;
@@ -81,12 +99,16 @@ module das_top_tb;
   wire  [3:0]  launch_strobe;
   wire         out_valid;
   wire  [16:0] out_phase;
-  wire  [10:0] out_bin;
+  wire  [BIN_W-1:0] out_bin;
   wire  [1:0]  out_band;
   wire  [7:0]  ring_out;
   wire  [7:0]  scan_out;
 
+`ifdef DAS_4K
+  das_top_4k dut (
+`else
   das_top dut (
+`endif
     .clk           (clk),
     .ring_clk      (ring_clk),
     .rst_n         (rst_n),
@@ -108,7 +130,7 @@ module das_top_tb;
 
   // Run selection and errors
   string test = "workload";
-  string cases = "tests/cases";
+  string cases = DEFAULT_CASES;
   string case_dir;
   real period_ns = 8.695;
   int errors = 0;
@@ -146,7 +168,7 @@ module das_top_tb;
   // Case data
   logic [31:0] case_words [0:CASE_WORDS-1];
   logic [23:0] stimulus [0:STIMULUS_DEPTH-1];
-  logic [27:0] expected [0:4*BAND_DEPTH-1];
+  logic [WORD_W-1:0] expected [0:4*BAND_DEPTH-1];
   int stimulus_length = 1;
   int stimulus_loop = 1;
   int stimulus_switch = 0;
@@ -171,7 +193,7 @@ module das_top_tb;
     case_dir = {cases, "/", test};
     $readmemh({case_dir, "/case.hex"}, case_words);
     if (case_words[C_MAGIC] !== CASE_MAGIC) begin
-      fail($sformatf("%s/case.hex is missing or not a case file", case_dir));
+      fail($sformatf("%s/case.hex is missing or not a case file of %0d bins", case_dir, MAX_BINS));
       finish_run();
     end
     if (case_word(C_OWN_STIMULUS) != 0) $readmemh({case_dir, "/stimulus.hex"}, stimulus);
@@ -269,8 +291,8 @@ module das_top_tb;
   always @(negedge clk) begin
     logic [3:0] want;
     logic [23:0] pair;
-    logic [27:0] word;
-    logic [27:0] seen;
+    logic [WORD_W-1:0] word;
+    logic [WORD_W-1:0] seen;
     int k;
     int index;
 
@@ -306,8 +328,9 @@ module das_top_tb;
       shot_now = 0;
       $display("INFO %s: epoch %0d starts at cycle %0d (t=%0.1fns)", test, epoch, cycle, $realtime);
       if (release_cycle >= 0) begin
-        if (cycle - release_cycle < 528)
-          fail($sformatf("first launch %0d cycles after rst_n release, fewer than 528", cycle - release_cycle));
+        if (cycle - release_cycle != RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0))
+          fail($sformatf("first launch %0d cycles after rst_n release, expected %0d", cycle - release_cycle,
+                         RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0)));
         else
           $display("INFO %s: first launch %0d cycles after rst_n release", test, cycle - release_cycle);
         release_cycle = -1;
@@ -375,12 +398,12 @@ module das_top_tb;
         word_cycle[k * BAND_DEPTH + index] = cycle;
         if (dump)
           $display("WORD band %0d word %0d cycle %0d: bin %0d phase 0x%05x, expected bin %0d phase 0x%05x", k, index,
-                   cycle, out_bin, out_phase, word[27:17], word[16:0]);
+                   cycle, out_bin, out_phase, word[WORD_W-1:17], word[16:0]);
         if (seen !== word) begin
           stream_errors[k]++;
           if (stream_errors[k] <= PRINT_LIMIT)
             fail($sformatf("MISMATCH band %0d word %0d: bin %0d phase 0x%05x expected, bin %0d phase 0x%05x seen, cycle %0d",
-                           k, index, word[27:17], word[16:0], out_bin, out_phase, cycle));
+                           k, index, word[WORD_W-1:17], word[16:0], out_bin, out_phase, cycle));
           else
             errors++;
         end
@@ -526,7 +549,7 @@ module das_top_tb;
     case (addr)
       0: return 32'hFFFF_FFFF;
       1: return 32'h0000_FFFF;
-      2: return 32'h0000_0FFF;
+      2: return 32'((1 << (BIN_W + 1)) - 1);
       3: return 32'h0000_0001;
       default: return 32'h0;
     endcase
@@ -545,10 +568,10 @@ module das_top_tb;
     for (int k = 0; k < 4; k++) begin
       band_reg[k][0] = 32'd0;
       band_reg[k][1] = 32'd0;
-      band_reg[k][2] = 32'd2048;
+      band_reg[k][2] = 32'(MAX_BINS);
       band_reg[k][3] = 32'd1;
     end
-    top_reg[0] = 32'd2064;
+    top_reg[0] = 32'(MAX_BINS + 16);
     top_reg[1] = 32'd12;
     top_reg[2] = 32'd24;
     top_reg[3] = 32'd36;
@@ -756,7 +779,7 @@ module das_top_tb;
   // After a reset the launches must start again within a few shot periods of the clears
   task automatic wait_epoch(int number, string event_name);
     int limit;
-    limit = cycle + 2000 + 8 * record_value(0, R_SHOT_PERIOD);
+    limit = cycle + START_WAIT + 1472 + 8 * record_value(0, R_SHOT_PERIOD);
     while (epoch < number && cycle < limit) @(negedge clk);
     if (epoch < number) begin
       fail($sformatf("no launch within %0d cycles after %s", limit - release_cycle, event_name));
@@ -1104,8 +1127,8 @@ module das_top_tb;
     expect_all_registers();
     ring_drain();
 
-    // clears end 512 cycles after reset, so the status bits are set by now
-    while (cycle <= 1200) @(negedge clk);
+    // the clears and the top's wait have ended by now
+    while (cycle <= START_WAIT + 672) @(negedge clk);
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, 35'b001, 35'b101);
     ring_expect(TOP, A_TOP_STATUS, 35'b0010, 35'b1111);
 
