@@ -264,6 +264,8 @@ module das_top_tb;
   int rises = 0;
   int shot_now = 0;
   int release_cycle = -1;
+  bit release_held = 1'b0;
+  int accepted_cycle = -1;
   int launch_errors = 0;
   int got [4] = '{0, 0, 0, 0};
   int available [4] = '{0, 0, 0, 0};
@@ -327,12 +329,20 @@ module das_top_tb;
       rises = 0;
       shot_now = 0;
       $display("INFO %s: epoch %0d starts at cycle %0d (t=%0.1fns)", test, epoch, cycle, $realtime);
+      // The first launch after a release of rst_n comes at the later of the start-up wait and the set's own
+      // start. A set held from before the reset, or seen accepted more than 64 clocks before the wait
+      // ends, launches exactly when the wait ends. A set accepted later may launch later.
       if (release_cycle >= 0) begin
-        if (cycle - release_cycle != RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0))
-          fail($sformatf("first launch %0d cycles after rst_n release, expected %0d", cycle - release_cycle,
-                         RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0)));
-        else
-          $display("INFO %s: first launch %0d cycles after rst_n release", test, cycle - release_cycle);
+        int earliest;
+        earliest = RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0);
+        if (release_held || (accepted_cycle >= 0 && accepted_cycle + 80 < release_cycle + START_WAIT)) begin
+          if (cycle - release_cycle != earliest)
+            fail($sformatf("first launch %0d cycles after rst_n release, expected %0d", cycle - release_cycle, earliest));
+        end else if (cycle - release_cycle < earliest) begin
+          fail($sformatf("first launch %0d cycles after rst_n release, before the start-up wait ends at %0d",
+                         cycle - release_cycle, earliest));
+        end
+        $display("INFO %s: first launch %0d cycles after rst_n release", test, cycle - release_cycle);
         release_cycle = -1;
       end
     end
@@ -633,6 +643,7 @@ module das_top_tb;
     if (!ok || status[S_BUSY]) fail("commit handshake did not end");
     repeat (4) @(negedge ring_clk);
     ring_read(TOP, A_TOP_STATUS, status, ok);
+    if (!refused && accepted_cycle < 0) accepted_cycle = cycle;
     if (status[S_REFUSED] !== refused)
       fail($sformatf("commit: REFUSED = %0d, expected %0d (status 0x%x)", status[S_REFUSED], refused, status));
     else if (refused)
@@ -768,6 +779,9 @@ module das_top_tb;
     repeat (3) @(posedge ring_clk);
     #(period_ns * 0.37);
     rst_n = 1'b1;
+    release_cycle = cycle;
+    release_held = 1'b0;
+    accepted_cycle = -1;
     @(posedge ring_clk);
     #(11.1);
     ring_rst_n = 1'b1;
@@ -862,15 +876,8 @@ module das_top_tb;
     report_throughput(case_word(C_SHOTS));
   endtask
 
-  // rst_n alone in mid-traffic, with the ring busy across it
-  task automatic run_core_reset();
-    logic [34:0] value;
-    bit ok;
-    reset_both();
-    apply_records();
-    wait_rises(case_word(C_SHOTS));
-    repeat (4 * record_value(0, R_SHOT_PERIOD) / 2) @(posedge clk);
-
+  // rst_n alone in mid-traffic, with the ring busy across it and a frame at the first ring edge after it
+  task automatic core_reset_in_stream();
     fork
       expect_register(1, 1);
       begin
@@ -890,10 +897,21 @@ module das_top_tb;
     #(RING_PERIOD_NS / 2.0 - 1.3);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     ring_expect(1, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_expect(3, A_BAND_STATUS, '0, {35{1'b1}});
     expect_register(3, 0);
+  endtask
+
+  task automatic run_core_reset();
+    logic [34:0] value;
+    bit ok;
+    reset_both();
+    apply_records();
+    wait_rises(case_word(C_SHOTS));
+    repeat (4 * record_value(0, R_SHOT_PERIOD) / 2) @(posedge clk);
+    core_reset_in_stream();
     ring_drain();
     wait_stream();
     $display("INFO %s: before rst_n %0d/%0d/%0d/%0d words", test, first_epoch_words[0], first_epoch_words[1],
@@ -912,8 +930,40 @@ module das_top_tb;
     #(3.0);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     wait_epoch(3, "the short rst_n pulse");
     wait_stream();
+  endtask
+
+  // rst_n alone in the middle of a long shot, after sets refused while it runs. The accepted set is written
+  // again without a commit, and the core takes it after the release. The band and top STATUS bits show the
+  // clears running until shortly before the start-up wait ends, and done after it.
+  task automatic run_long_reset();
+    int restart;
+    int released;
+    restart = 0;
+    for (int r = 0; r < record_count; r++) if (record_value(r, R_KIND) == RESTART_SET) restart = r;
+    reset_both();
+    apply_records();
+    program_record(restart);
+    ring_drain();
+    wait_rises(case_word(C_SHOTS));
+    repeat (4 * record_value(restart, R_SHOT_PERIOD) / 2) @(posedge clk);
+    core_reset_in_stream();
+    released = release_cycle;
+    ring_drain();
+
+    // a node takes STATUS about 50 clocks after its frame starts
+    while (cycle < released + START_WAIT - 200) @(negedge clk);
+    ring_expect(0, A_BAND_STATUS, '0, 35'b001);
+    ring_expect(3, A_BAND_STATUS, '0, 35'b001);
+    while (cycle < released + START_WAIT + 40) @(negedge clk);
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, 35'b001, 35'b001);
+    ring_expect(TOP, A_TOP_STATUS, 35'b0010, 35'b0010);
+    ring_drain();
+    wait_stream();
+    $display("INFO %s: before rst_n %0d/%0d/%0d/%0d words", test, first_epoch_words[0], first_epoch_words[1],
+             first_epoch_words[2], first_epoch_words[3]);
   endtask
 
   // ring_rst_n alone in mid-traffic, then commits cut by it at several points of the handshake
@@ -1165,6 +1215,7 @@ module das_top_tb;
     #(period_ns * 0.6);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_drain();
@@ -1231,6 +1282,7 @@ module das_top_tb;
     #(RING_PERIOD_NS / 2.0 - 1.3);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     expect_register(TOP, A_TOP_CONTROL);
     ring_drain();
     wait_epoch(2, "rst_n");
@@ -1257,6 +1309,7 @@ module das_top_tb;
       "registers": run_registers();
       "live_only": run_live_only();
       "live_rst":  run_live_reset();
+      "bins4096":  run_long_reset();
       default:     run_plain();
     endcase
     finish_run();

@@ -167,13 +167,14 @@ class Case:
     """One bench run: configuration records, the shots that must stream and run-specific words."""
 
     def __init__(self, name, records, shots, event_shot=0, restart=False, watchdog=None, stimulus=None,
-                 check=None, timed=False):
+                 check=None, timed=False, restart_shots=None):
         self.bin_width = 11
         self.name = name
         self.records = records
         self.shots = shots
         self.event_shot = event_shot
         self.restart = restart
+        self.restart_shots = restart_shots
         self.watchdog = watchdog
         self.stimulus = stimulus
         self.check = check
@@ -237,15 +238,18 @@ def check_records(case):
 def expected_words(case, stimulus, restarted=False):
     """Per band: every word up to the last required one, plus those that can follow before the bench ends,
     and the bin time of the last required word. With ``restarted``, those of an epoch after a reset of
-    ``rst_n`` in which the core runs the set that the ring holds (the RESTART record)."""
+    ``rst_n`` in which the core runs the set that the ring holds (the RESTART record), for the case's
+    ``restart_shots`` if it gives them."""
     check_records(case)
     if not any(kind in ACCEPTED for kind, _, _ in case.records) or case.shots == 0:
         return [[] for _ in range(4)], [0] * 4, 0, 0
 
     records = case.records
+    shots = case.shots
     if restarted:
         records = [(ACCEPT, 0, cfg) for kind, _, cfg in case.records if kind == RESTART]
-    segments = segments_of(Case(case.name, records, case.shots), case.shots + 1)
+        shots = case.restart_shots or case.shots
+    segments = segments_of(Case(case.name, records, shots), shots + 1)
     stream = stimulus.samples(dm.samples_needed(segments, bin_width=case.bin_width))
     epoch = dm.run_epoch(stream, segments, trace=case.check is not None, bin_width=case.bin_width)
     if not epoch.order_follows_cycles:
@@ -262,7 +266,7 @@ def expected_words(case, stimulus, restarted=False):
         timed.append([(times[(cycle, b)], b, phase) for cycle, b, phase in
                       [tuple(int(v) for v in word) for word in epoch.words[k]]])
     cycles_of = [[cycle for cycle, _, _ in epoch.words[k]] for k in range(4)]
-    required = [sum(1 for c in cycles_of[k] if c < case.shots) for k in range(4)]
+    required = [sum(1 for c in cycles_of[k] if c < shots) for k in range(4)]
     last = max(timed[k][required[k] - 1][0] for k in range(4) if required[k])
     words = []
     for k in range(4):
@@ -290,8 +294,10 @@ def write_case(case, shared, product):
     restart_required = required
     if any(kind == RESTART for kind, _, _ in case.records):
         later, restart_required, later_end, later_last = expected_words(case, stimulus, restarted=True)
-        restart_first = [len(band) for band in words]
-        words = [band + more for band, more in zip(words, later)]
+        # a restart on the running set repeats the first epoch's words, so it reads them again
+        if any(more != band[:len(more)] for band, more in zip(words, later)):
+            restart_first = [len(band) for band in words]
+            words = [band + more for band, more in zip(words, later)]
         end = max(end, later_end)
         last = max(last, later_last)
     folder = product.folder / case.name
@@ -610,6 +616,48 @@ def check_refused_live(case, segments, stream, epoch):
               f"in shots {shot + 1} to {end - 1}, all {'dropped' if running.live_only else 'sent'}")
 
 
+# Model check of the derivative's full-length run
+
+def check_full_length(case, segments, stream, epoch):
+    """The accepted set runs every bin that the product allows, which release 2.0 would refuse, in all four
+    bands and back to back, with every bin-0 distance at 12 clocks. A band then reads bins 1,022 and 1,023 of
+    one bank while the references of bins 1,023 and 1,024 land in two, and likewise at 2,048 and 3,072. The
+    refused sets break one rule each: too many bins, a last bin at the next launch, and a last bin beyond
+    sample 2^16, which a 16-bit sum would wrap."""
+    bins = dm.max_bins(case.bin_width)
+    cfg = segments[0].config
+    if {band.n_bins for band in cfg.bands} != {bins} or not dm.check_config(cfg, bin_width=11):
+        raise SystemExit(f"{case.name}: the accepted set does not run {bins} bins, legal only at bin width "
+                         f"{case.bin_width}")
+    for k in range(4):
+        for cycle in range(case.shots):
+            seen = [word[1] for word in epoch.words[k] if word[0] == cycle]
+            if seen != list(range(bins)):
+                raise SystemExit(f"{case.name}: band {k} streams {len(seen)} bins in shot {cycle}, not 0 to {bins - 1}")
+    distances = bin0_distances(epoch, 0)
+    if distances != [dm.MIN_DISTANCE] * 3:
+        raise SystemExit(f"{case.name}: bin-0 distances {distances}, not {dm.MIN_DISTANCE} clocks")
+    lag = dm.group_delay(dm.COMP_TAPS) + 7
+    rules = []
+    for kind, _, refused in case.records:
+        if kind != REFUSE:
+            continue
+        failed = dm.check_config(refused, running=cfg, bin_width=case.bin_width)
+        if len(failed) != 1:
+            raise SystemExit(f"{case.name}: a refused set breaks {len(failed)} rules, not one: {failed}")
+        last = max(band.range_zero + lag + 8 * (band.n_bins - 1) for band in refused.bands)
+        if failed[0] == f"n_bins {bins + 1} outside 1 to {bins}":
+            rules.append("too many bins")
+        elif last == 2 * refused.period:
+            rules.append("last bin at the next launch")
+        elif last >= 1 << 16 and (last & 0xFFFF) < 2 * refused.period:
+            rules.append("last bin beyond 16 bits")
+    if sorted(rules) != ["last bin at the next launch", "last bin beyond 16 bits", "too many bins"]:
+        raise SystemExit(f"{case.name}: refused sets cover {rules}")
+    print(f"{case.name}: {bins} bins in bands 0 to 3 at bin-0 distances of 12 clocks, refused for "
+          f"{', '.join(rules)}")
+
+
 def all_cases(bin_width=11):
     staggered = dict(offsets=(40, 80, 120), range_zero=(64, 48, 32, 16), width=16)
     refusal_base = dict(offsets=(112, 124, 399), range_zero=(200, 0, 0, 0))
@@ -619,7 +667,7 @@ def all_cases(bin_width=11):
     paced = config(64, 150, range_zero=(40, 40, 40, 40))
     gapped = config(64, 150, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))
     dense = config(64, 80, range_zero=(60, 60, 60, 60), enable=(1, 1, 0, 1))
-    return [
+    cases = [
         # all four bands streaming back to back, shot 2 gives the throughput figure
         Case("workload", [(ACCEPT, 0, config(256, 275, **staggered))], shots=4, event_shot=2),
         # rst_n alone in the middle of shot 2, then a second epoch from the same registers
@@ -762,6 +810,22 @@ def all_cases(bin_width=11):
             (REFUSE, 11, config(64, 150, width=0, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))),
             (ACCEPT, 14, gapped),
         ], shots=16, check=check_refused_live, timed=True),
+    ]
+    if bin_width == 11:
+        return cases
+
+    # The derivative's own runs. Every band streams 4,096 bins (SHOT_PERIOD 4103, the last bin one sample
+    # before the next launch) at bin-0 distances of 12 clocks. Three sets are refused while shot 0 runs,
+    # the accepted set is written again without a commit, and rst_n alone cuts shot 1 in its middle.
+    full = config(4096, 4103)
+    return cases + [
+        Case("bins4096", [
+            (ACCEPT, 0, full),
+            (REFUSE, 0, config(4097, 4104)),
+            (REFUSE, 0, config(4096, 4103, range_zero=(0, 0, 0, 1))),
+            (REFUSE, 0, config(4096, 12294, range_zero=(0, 0, 0, 65535))),
+            (RESTART, 0, full),
+        ], shots=2, event_shot=2, restart=True, restart_shots=1, watchdog=120000, check=check_full_length),
     ]
 
 
