@@ -74,7 +74,7 @@
       "+test=limits",
       "+test=refused",
       "+test=bins1000",
-      "+test=bins2048",
+      "+test=bins4096",
       "+test=period8624",
       "+test=switches",
       "+test=live_refused",

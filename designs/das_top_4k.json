@@ -72,7 +72,7 @@
       "+test=ring_rst",
       "+test=refused",
       "+test=bins1000",
-      "+test=bins2048",
+      "+test=bins4096",
       "+test=switches",
       "+test=drift",
       "+test=disabled",
