@@ -29,6 +29,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LAYOUT_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 SRAM_1P := RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_2P := RM_IHPSG13_2P_512x16_c2_bm_bist
+SRAM_1P_4K := RM_IHPSG13_1P_1024x32_c2_bm_bist
+SRAM_2P_4K := RM_IHPSG13_2P_1024x16_c2_bm_bist
 STDCELL_SLOW := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Synthesis at the slow corner, standard cells first and macros last
@@ -38,12 +40,23 @@ SYNTH_LIBS := $(STDCELL_SLOW) \
 SYNTH_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef
 
+# The derivative's levels read its own memories
+SYNTH_LIBS_4K := $(STDCELL_SLOW) \
+    $(KIT)/sg13g2_sram/lib/$(SRAM_1P_4K)_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM_2P_4K)_slow_1p08V_125C.lib
+SYNTH_LEFS_4K := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/$(SRAM_1P_4K).lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P_4K).lef
+
 # Sources as the design files list them
 BAND_DESIGN := designs/das_band.json
 TOP_DESIGN := designs/das_top.json
+BAND_4K_DESIGN := designs/das_band_4k.json
+TOP_4K_DESIGN := designs/das_top_4k.json
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 BAND_RTL := $(call design_files,$(BAND_DESIGN))
 TOP_RTL := $(call design_files,$(TOP_DESIGN))
+BAND_4K_RTL := $(call design_files,$(BAND_4K_DESIGN))
+TOP_4K_RTL := $(call design_files,$(TOP_4K_DESIGN))
 
 # Results of the layout stages (flow/layout.mk): each stage writes LEVEL/STAGE.odb, with its DEF
 # beside it, and CI takes das_band through global placement
@@ -74,13 +87,25 @@ all: signoff handoff
 # Synthesis
 # COMP_TAPS=N synthesizes das_band alone with that filter length, into build/das_band-tapsN,
 # for sizing the partition; the committed design keeps the RTL's default.
-synth: $(BAND_SYNTH) $(TOP_SYNTH)
+synth: $(BAND_SYNTH) $(TOP_SYNTH) $(BAND_4K_SYNTH) $(TOP_4K_SYNTH)
 
 $(BAND_SYNTH): $(call content,$(BAND_DESIGN) $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,das_band,$(@D),$(BAND_RTL))
 
 $(TOP_SYNTH): $(call content,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
 	$(call synthesize,das_top,$(@D),$(TOP_RTL),blackbox=das_band)
+
+# The derivative's levels take release 2.0's constraints, whose ports, clocks and budgets they keep
+BAND_4K_SYNTH := $(BUILD)/das_band_4k/synth.v
+TOP_4K_SYNTH := $(BUILD)/das_top_4k/synth.v
+$(BAND_4K_SYNTH) $(TOP_4K_SYNTH): SYNTH_LIBS := $(SYNTH_LIBS_4K)
+$(BAND_4K_SYNTH) $(TOP_4K_SYNTH): SYNTH_LEFS := $(SYNTH_LEFS_4K)
+
+$(BAND_4K_SYNTH): $(call content,$(BAND_4K_DESIGN) $(BAND_4K_RTL) $(BAND_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call synthesize,das_band_4k,$(@D),$(BAND_4K_RTL),sdc=$(BAND_SDC))
+
+$(TOP_4K_SYNTH): $(call content,$(TOP_4K_DESIGN) $(TOP_4K_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call synthesize,das_top_4k,$(@D),$(TOP_4K_RTL),blackbox=das_band_4k sdc=$(TOP_SDC))
 
 ifneq ($(COMP_TAPS),)
 synth: $(BUILD)/das_band-taps$(COMP_TAPS)/synth.v

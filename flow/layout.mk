@@ -1,4 +1,4 @@
-# Layout stages of das_band and das_top, from the synthesized netlist to the routed GDS
+# Layout stages of both products' levels, from the synthesized netlist to the routed GDS
 
 # The place-and-route tool comes from tools/tools.mk; left empty here, so that a
 # run without it stops at once
@@ -25,30 +25,52 @@ EXTRACT_THREADS ?= $(or $(THREADS),4)
 LAYOUT_RC_RULES ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 LAYOUT_CORNERS := slow typ fast
 
-SRAM_MACROS_das_band := RM_IHPSG13_1P_512x32_c2_bm_bist
-SRAM_MACROS_das_top := RM_IHPSG13_2P_512x16_c2_bm_bist
+# Products: the band partition, the top that holds four copies of it, and their memories.
+# Usage: $(call layout_product,BAND LEVEL,TOP LEVEL,BAND SRAM,TOP SRAM)
+define layout_product
+LAYOUT_ROLE_$(1) := das_band
+LAYOUT_ROLE_$(2) := das_top
+$(foreach level,$(1) $(2),BAND_LEVEL_$(level) := $(1)
+TOP_LEVEL_$(level) := $(2)
+BAND_SRAM_$(level) := $(3)
+TOP_SRAM_$(level) := $(4)
+)
+SRAM_MACROS_$(1) := $(3)
+SRAM_MACROS_$(2) := $(4)
+
 # The top is laid out against the partition's final views
-BLOCK_VIEWS_das_top := $(BUILD)/das_band/views
-GDS_BLOCKS_das_top := $(BUILD)/das_band/final.gds
-BAND_VIEW_FILES := $(addprefix $(BLOCK_VIEWS_das_top)/,das_band.lef das_band_slow.lib das_band_typ.lib das_band_fast.lib)
-FLOORPLAN_INPUTS_das_top := $(filter-out %_typ.lib,$(BAND_VIEW_FILES))
+BLOCK_VIEWS_$(2) := $(BUILD)/$(1)/views
+GDS_BLOCKS_$(2) := $(BUILD)/$(1)/final.gds
+FLOORPLAN_INPUTS_$(2) := $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib)
+
 # The partition's outline is sized from the whole strip, the top's region included
-FLOORPLAN_INPUTS_das_band := $(BUILD)/das_top/synth.v
+FLOORPLAN_INPUTS_$(1) := $(BUILD)/$(2)/synth.v
 
 # Top routing layer of a level, for the ECO's detailed route
-ECO_TOP_LAYER_das_band := Metal5
-ECO_TOP_LAYER_das_top := TopMetal1
+ECO_TOP_LAYER_$(1) := Metal5
+ECO_TOP_LAYER_$(2) := TopMetal1
+endef
+$(eval $(call layout_product,das_band,das_top,RM_IHPSG13_1P_512x32_c2_bm_bist,RM_IHPSG13_2P_512x16_c2_bm_bist))
+LAYOUT_SDC_das_band := constraints/das_band.sdc
+LAYOUT_SDC_das_top := constraints/das_top.sdc
+$(eval $(call layout_product,das_band_4k,das_top_4k,RM_IHPSG13_1P_1024x32_c2_bm_bist,RM_IHPSG13_2P_1024x16_c2_bm_bist))
+# SRAM clock lead in ns over the registers' mean arrival (flow/common/macro_clock.tcl); none in release 2.0
+MACRO_CLOCK_LEAD_das_band_4k :=
+MACRO_CLOCK_LEAD_das_top_4k :=
 
-# A stage script of the level's own, else the one both levels share
-layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+# The derivative keeps release 2.0's constraints
+LAYOUT_SDC_das_band_4k := constraints/das_band.sdc
+LAYOUT_SDC_das_top_4k := constraints/das_top.sdc
+LAYOUT_LEVELS := das_band das_top das_band_4k das_top_4k
 
-LAYOUT_SDC_das_band ?= constraints/das_band.sdc
-LAYOUT_SDC_das_top ?= constraints/das_top.sdc
+# A stage script of the level's own, else its role's, else the one every level shares
+layout_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(LAYOUT_ROLE_$(1))/$(2).tcl) flow/common/$(2).tcl)
 
 layout_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM_DIR) \
     RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(1)) \
-    TIMING_MODE=func CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) \
-    SRAM_MACROS="$(SRAM_MACROS_$(1))" BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+    TIMING_MODE=func CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) LEVEL=$(1) \
+    BAND_LEVEL=$(BAND_LEVEL_$(1)) TOP_LEVEL=$(TOP_LEVEL_$(1)) BAND_SRAM=$(BAND_SRAM_$(1)) TOP_SRAM=$(TOP_SRAM_$(1)) \
+    SRAM_MACROS="$(SRAM_MACROS_$(1))" BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD_$(1))
 
 define layout_tool_check
 @test -n "$(PNR)" || { echo "PNR is empty: tools/tools.mk names the place-and-route tool"; exit 1; }
@@ -115,7 +137,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call content,flow/common/gds.
 	    -rd out=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 endef
 
-$(foreach level,das_band das_top,$(eval $(call layout_level,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # The timing ECO of one level alone
 eco-%: $(BUILD)/%/eco.odb
@@ -129,7 +151,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb $(call content,$(call layo
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_abstract,VIEW=abstract CORNERS=slow)
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(call corner_spefs,$(1),eco) \
-    $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON)) $(if $(BLOCK_VIEWS_$(1)),$(BLOCK_VIEWS_$(1))/das_band_%.lib)
+    $(call content,$(call layout_script,$(1),views) $(LAYOUT_COMMON)) $(if $(BLOCK_VIEWS_$(1)),$(BLOCK_VIEWS_$(1))/$(BAND_LEVEL_$(1))_%.lib)
 	mkdir -p $$(dir $$@)
 	$$(call layout_run,$(1),$(call layout_script,$(1),views),views_$$*,VIEW=timing CORNERS=$$* TIMING_VIEW=1)
 
@@ -138,7 +160,7 @@ layout-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v \
     $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typ.lib _fast.lib)
 endef
 
-$(foreach level,das_band das_top,$(eval $(call layout_views,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_views,$(level))))
 
 # Pictures of the placed and the routed levels, cut to 16 colours to stay small
 # Usage: $(call layout_picture,STAGE,DEF)
@@ -146,7 +168,7 @@ define layout_picture
 runs/%_$(1).png: $(BUILD)/%/$(2).def $(call content,flow/common/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(BUILD)/$$*/$(2).def \
 	    PICTURE_LEFS="$(LAYOUT_SRAM_DIR)/lef/$$(SRAM_MACROS_$$*).lef $$(filter %.lef,$$(FLOORPLAN_INPUTS_$$*))" \
-	    PICTURE_WIDTH=$$(if $$(filter das_top,$$*),1600,800) PICTURE_FILE=$$@ \
+	    PICTURE_WIDTH=$$(if $$(filter das_top%,$$*),1600,800) PICTURE_FILE=$$@ \
 	    $(PICTURE_TOOL) -exit -no_init flow/common/picture.tcl > $(BUILD)/$$*/logs/picture_$(1).log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$$*/logs/picture_$(1).log; exit 1; }
 	$(IMAGE_TOOL) $$@ -colors 16 $$@
@@ -154,11 +176,10 @@ endef
 $(eval $(call layout_picture,place,place))
 $(eval $(call layout_picture,route,final))
 
-.PHONY: place-das_band place-das_top place-pictures ci-place layout-das_band layout-das_top route-pictures
-place-das_band: $(BUILD)/das_band/place.odb
-place-das_top: $(BUILD)/das_top/place.odb
-place-pictures: runs/das_band_place.png runs/das_top_place.png
-route-pictures: runs/das_band_route.png runs/das_top_route.png
+.PHONY: $(addprefix place-,$(LAYOUT_LEVELS)) $(addprefix layout-,$(LAYOUT_LEVELS)) place-pictures route-pictures ci-place
+$(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place.odb))
+place-pictures: $(foreach level,$(LAYOUT_LEVELS),runs/$(level)_place.png)
+route-pictures: $(foreach level,$(LAYOUT_LEVELS),runs/$(level)_route.png)
 
 # Short flow for CI: das_band through global placement, whose DEF the early
 # sign-off run takes

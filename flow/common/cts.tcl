@@ -133,6 +133,16 @@ foreach clock [get_clocks *] {
   lappend pass_cells [odb::dbBlock_findInst $block [get_full_name $root]]
 }
 
+# SRAM clock pins
+# A level with a macro clock lead takes its SRAMs off the tree, to clock them early
+# from a branch of their own once the tree stands.
+set sram_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : ""}]
+if {$sram_lead ne ""} {
+  source $flow_dir/common/macro_clock.tcl
+  set sram_pins [detach_sram_clocks [$block findNet clk_tree]]
+  puts "SRAM clock pins off the tree: [llength $sram_pins]"
+}
+
 global_connect
 detailed_placement
 foreach inst $pass_cells {
@@ -165,6 +175,27 @@ set_propagated_clock [all_clocks]
 # Legal placement of the tree
 detailed_placement
 check_placement -verbose
+
+# SRAM branch, matched to the lead, and placed legally
+if {$sram_lead ne ""} {
+  set branch [build_sram_branch [$block findNet clk_tree] $sram_pins sram_clock]
+  detailed_placement
+  lassign [match_sram_lead clk [$block findNet clk_tree] $sram_pins $sram_lead sram_clock] least most registers added
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  file mkdir $results/reports
+  set channel [open $results/reports/cts_sram_clock.txt w]
+  puts $channel [format "SRAM clock lead %.3f to %.3f ns (target %.3f ns) over the registers' mean %.3f ns, %d delay buffers" \
+    $least $most $sram_lead $registers $added]
+  foreach pin $sram_pins {
+    puts $channel [format "%-48s %.3f ns" $pin [pin_mean_arrival $pin slow]]
+  }
+  close $channel
+}
 
 # Timing repair at both corners in both modes
 # Sign-off reads hold into the SRAM inputs about 0.05 ns worse than the flow

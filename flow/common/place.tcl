@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
 
 read_db $results/global.odb
 read_sdc $::env(SDC_FILE)
@@ -129,6 +130,8 @@ report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 {
   > $results/reports/place_setup_registers.rpt
 report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 20 > $results/reports/place_hold_fast.rpt
 report_tns > $results/reports/place_tns.rpt
+unit_slacks $results/reports/place_units_slow.txt slow
+sram_paths $results/reports/place_srams_slow.txt slow
 puts [format "Placed: worst setup slack %.3f ns, between registers %.3f ns (slow); worst hold slack %.3f ns (fast)" \
   [worst_path_slack -path_delay max -scenes slow] \
   [worst_path_slack -path_delay max -scenes slow {*}$registers] \

@@ -75,6 +75,8 @@ proc stage_reports {stage} {
       [get_full_name [get_property $path startpoint]]]
   }
   close $gates
+  unit_slacks $results/reports/${stage}_units_slow.txt slow
+  sram_paths $results/reports/${stage}_srams_slow.txt slow
   puts [exec cat $results/reports/${stage}_summary.txt]
 }
 
@@ -91,4 +93,83 @@ proc cell_area {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return [expr {$area / $dbu / $dbu}]
+}
+
+# Worst setup slack by unit, the first level of the endpoint's name, at one scene
+proc unit_slacks {file scene} {
+  array set worst {}
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 1e6] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set unit [lindex [split $endpoint ./] 0]
+    if {$unit eq $endpoint || [string match {*$_*} $unit]} {
+      set unit "(level)"
+    }
+    set slack [get_property $path slack]
+    if {![info exists worst($unit)] || $slack < [lindex $worst($unit) 0]} {
+      set worst($unit) [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "%-14s %9s  %s" unit "slack ns" "worst path"]
+  foreach unit [lsort [array names worst]] {
+    lassign $worst($unit) slack from to
+    puts $channel [format "%-14s %9.3f  %s -> %s" $unit $slack $from $to]
+  }
+  close $channel
+}
+
+# Read and input paths of every SRAM at one scene: the worst path out of the macro
+# and into it, with the clock arrival at the macro and at the other end once the
+# tree stands
+proc sram_paths {file scene} {
+  set propagated [[lindex [get_clocks clk] 0] is_propagated]
+  set channel [open $file w]
+  puts $channel [format "%-44s %-6s %9s %9s %9s  %s" macro side "slack ns" "clk macro" "clk reg" "other end"]
+  foreach inst [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $inst]
+    foreach side {read input} {
+      set option [expr {$side eq "read" ? "-from" : "-to"}]
+      set path [lindex [find_timing_paths $option $inst -path_delay max -scenes $scene] 0]
+      if {$path eq ""} {
+        puts $channel [format "%-44s %-6s %9s" $name $side "none"]
+        continue
+      }
+      set launch [get_property $path startpoint]
+      set capture [get_property $path endpoint]
+      set other [expr {$side eq "read" ? [get_full_name $capture] : [get_full_name $launch]}]
+      set macro_arrival -
+      set other_arrival -
+      if {$propagated} {
+        set macro_arrival [clock_arrival_at $name/A_CLK $scene]
+        set other_arrival [clock_arrival_at [clock_pin_of $other] $scene]
+      }
+      puts $channel [format "%-44s %-6s %9.3f %9s %9s  %s" $name $side [get_property $path slack] \
+        $macro_arrival $other_arrival $other]
+    }
+  }
+  close $channel
+}
+
+# Clock pin of a register pin's instance, or the pin itself for a port
+proc clock_pin_of {pin_name} {
+  set pins [get_pins -quiet $pin_name]
+  if {![llength $pins]} {
+    return ""
+  }
+  set inst [get_cells -of_objects $pins]
+  set clock_pins [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
+  return [expr {[llength $clock_pins] ? [get_full_name [lindex $clock_pins 0]] : ""}]
+}
+
+# Latest rising clock arrival at a pin, or a dash where none is known
+proc clock_arrival_at {pin_name scene} {
+  if {$pin_name eq "" || ![llength [get_pins -quiet $pin_name]]} {
+    return "-"
+  }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return "-"
+  }
+  return [format %.3f $late]
 }

@@ -278,7 +278,7 @@ if {[$block findBTerm {scan_w[0]}] ne "NULL"} {
 } else {
   set east_copy ""
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "das_band" &&
+    if {[[$inst getMaster] getName] eq $::env(BAND_LEVEL) &&
         ($east_copy eq "" || [[$inst getBBox] xMin] > [[$east_copy getBBox] xMin])} {
       set east_copy $inst
     }

@@ -1,4 +1,4 @@
-# das_band floorplan
+# Band partition floorplan
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -7,10 +7,10 @@ source $flow_dir/common/geometry.tcl
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_lef $sram_dir/lef/$::env(BAND_SRAM).lef
+read_lef $sram_dir/lef/$::env(TOP_SRAM).lef
 read_verilog $::env(NETLIST)
-link_design das_band
+link_design $::env(LEVEL)
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
@@ -20,13 +20,13 @@ set dbu [$block getDbUnitsPerMicron]
 # SRAMs, by master name, in bank order
 set srams {}
 foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] eq $::env(BAND_SRAM)} {
     lappend srams $inst
   }
 }
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 if {[llength $srams] != 4} {
-  error "das_band holds [llength $srams] single-port SRAMs, the floorplan has room for 4"
+  error "$::env(LEVEL) holds [llength $srams] single-port SRAMs, the floorplan has room for 4"
 }
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
@@ -84,14 +84,14 @@ set core_area [expr {$netlist_area / $target_utilization + $macro_area}]
 # The strip also holds the top's region, whose width follows from the top's own
 # cells, read from its netlist beside this one, and its two-port SRAMs. A change
 # of the top's logic can therefore move the partition's outline.
-set top_netlist [file dirname $results]/das_top/synth.v
-set top_cell_area [netlist_cell_area $top_netlist das_band 0]
-set top_sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x16_c2_bm_bist]
+set top_netlist [file dirname $results]/$::env(TOP_LEVEL)/synth.v
+set top_cell_area [netlist_cell_area $top_netlist $::env(LEVEL) 0]
+set top_sram [[ord::get_db] findMaster $::env(TOP_SRAM)]
 set top_sram_width [expr {double([$top_sram getWidth]) / $dbu}]
 set top_sram_height [expr {double([$top_sram getHeight]) / $dbu}]
 
 # Outline from the strip
-# The die of das_top is 5:1: its height is a copy's plus the top's margins, its
+# The top's die is 5:1: its height is a copy's plus the top's margins, its
 # width four copies with their channels, the west margin, the top's region and
 # the margins. For each row count the core's width follows from its area, and
 # the count that brings the strip nearest 5:1 is taken. The pin stack with both

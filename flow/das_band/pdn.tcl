@@ -1,4 +1,4 @@
-# das_band power grid
+# Band partition power grid
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAM grid
 # The SRAM supply pins run upright on Metal4. Metal5 straps across each macro
 # pick them up and climb to the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x32_.*}
+define_pdn_grid -name sram -macro -cells [list $::env(BAND_SRAM)]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

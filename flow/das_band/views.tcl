@@ -17,7 +17,7 @@ file mkdir $view_dir
 # Every layer that the partition uses is closed over its whole area, so that
 # nothing of the top crosses a copy except through its pins.
 if {$::env(VIEW) eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/das_band.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(LEVEL).lef
 } elseif {$::env(VIEW) eq "constraints"} {
   # Constraints of one mode, with every value resolved, for the hand-off. The session
   # loads the slow and the fast corner with the final stage's parasitics, so that the
@@ -26,7 +26,7 @@ if {$::env(VIEW) eq "abstract"} {
   read_scene_parasitics $results/parasitics/$parasitics
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  set sdc $view_dir/das_band_$::env(TIMING_MODE).sdc
+  set sdc $view_dir/$::env(LEVEL)_$::env(TIMING_MODE).sdc
   write_sdc -digits 6 $sdc
 
   # write_sdc names the slow library in every driving cell, which a session at
@@ -47,5 +47,5 @@ if {$::env(VIEW) eq "abstract"} {
   set_propagated_clock [all_clocks]
   read_scene_parasitics $results/parasitics/$parasitics
   set corner [lindex $corners 0]
-  write_timing_model -scene $corner -library_name das_band_$corner $view_dir/das_band_$corner.lib
+  write_timing_model -scene $corner -library_name $::env(LEVEL)_$corner $view_dir/$::env(LEVEL)_$corner.lib
 }

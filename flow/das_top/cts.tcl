@@ -1,4 +1,4 @@
-# das_top clock trees and timing repair
+# Top clock trees and timing repair
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -9,6 +9,17 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
+
+# SRAM clock pins
+# With a macro clock lead the U store leaves the tree, to be clocked early from a
+# branch of its own at the clock port once the tree stands.
+set sram_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : ""}]
+if {$sram_lead ne ""} {
+  source $flow_dir/common/macro_clock.tcl
+  set clock_net [[$block findBTerm clk] getNet]
+  set sram_pins [detach_sram_clocks $clock_net]
+  puts "SRAM clock pins off the tree: [llength $sram_pins]"
+}
 
 # Trees
 # Each clock drives the top's registers, the U store SRAMs and band 3's clock pin;
@@ -25,6 +36,28 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_modes $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SRAM branch, matched to the lead and placed legally. The registers' mean arrival
+# that it counts from is the top's own, which the tree balanced against band 3's.
+if {$sram_lead ne ""} {
+  set branch [build_sram_branch $clock_net $sram_pins sram_clock]
+  detailed_placement
+  lassign [match_sram_lead clk $clock_net $sram_pins $sram_lead sram_clock] least most registers added
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  file mkdir $results/reports
+  set channel [open $results/reports/cts_sram_clock.txt w]
+  puts $channel [format "SRAM clock lead %.3f to %.3f ns (target %.3f ns) over the registers' mean %.3f ns, %d delay buffers" \
+    $least $most $sram_lead $registers $added]
+  foreach pin $sram_pins {
+    puts $channel [format "%-48s %.3f ns" $pin [pin_mean_arrival $pin slow]]
+  }
+  close $channel
+}
 
 # Repair after the tree
 # Setup at the slow corner and hold at both, with a margin for the SRAM inputs,
@@ -96,7 +129,7 @@ proc pin_clock_arrival {pin corner} {
 
 set east_copy ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "das_band" &&
+  if {[[$inst getMaster] getName] eq $::env(BAND_LEVEL) &&
       ($east_copy eq "" || [[$inst getBBox] xMin] > [[$east_copy getBBox] xMin])} {
     set east_copy $inst
   }

@@ -1,4 +1,4 @@
-# das_top floorplan
+# Top floorplan
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -7,10 +7,10 @@ source $flow_dir/common/geometry.tcl
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
-read_lef $::env(BLOCK_VIEWS)/das_band.lef
+read_lef $sram_dir/lef/$::env(TOP_SRAM).lef
+read_lef $::env(BLOCK_VIEWS)/$::env(BAND_LEVEL).lef
 read_verilog $::env(NETLIST)
-link_design das_top
+link_design $::env(LEVEL)
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
@@ -22,9 +22,9 @@ set copies {}
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "das_band"} {
+  if {$master eq $::env(BAND_LEVEL)} {
     lappend copies $inst
-  } elseif {[string match RM_IHPSG13_2P_512x16_* $master]} {
+  } elseif {$master eq $::env(TOP_SRAM)} {
     lappend srams $inst
   }
 }
@@ -32,7 +32,7 @@ set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
 set copies [lsort -command $by_name $copies]
 set srams [lsort -command $by_name $srams]
 if {[llength $copies] != 4 || [llength $srams] != 4} {
-  error "das_top holds [llength $copies] copies and [llength $srams] two-port SRAMs, the floorplan has room for 4 each"
+  error "$::env(LEVEL) holds [llength $copies] copies and [llength $srams] two-port SRAMs, the floorplan has room for 4 each"
 }
 set copy_master [[lindex $copies 0] getMaster]
 set copy_width [expr {double([$copy_master getWidth]) / $dbu}]

@@ -1,4 +1,4 @@
-# das_top power grid
+# Top power grid
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
@@ -34,19 +34,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set copy_edges {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "das_band"} {
+  if {[[$inst getMaster] getName] eq $::env(BAND_LEVEL)} {
     lappend copy_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
 set copy_edges [lsort -integer -index 0 $copy_edges]
 set channel [expr {double([lindex $copy_edges 1 0] - [lindex $copy_edges 0 1]) / $dbu}]
-define_pdn_grid -name copies -macro -cells {das_band} -halo [list 0 0 $channel 0]
+define_pdn_grid -name copies -macro -cells [list $::env(BAND_LEVEL)] -halo [list 0 0 $channel 0]
 add_pdn_connect -grid copies -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
 # As in the partition: Metal5 straps over the upright Metal4 supply pins, up to
 # TopMetal1.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x16_.*}
+define_pdn_grid -name sram -macro -cells [list $::env(TOP_SRAM)]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

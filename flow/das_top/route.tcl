@@ -1,4 +1,4 @@
-# das_top routing
+# Top routing
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set results $::env(RESULTS_DIR)
