@@ -89,7 +89,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/das_band_4k.sdc"
+      "constraints/das_band.sdc"
     ]
   },
   "goal": {

@@ -89,7 +89,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/das_top_4k.sdc"
+      "constraints/das_top.sdc"
     ]
   },
   "goal": {
