@@ -1104,6 +1104,19 @@ module das_top_tb;
              cuts_top);
   endtask
 
+  // Addresses of a node that hold no register
+  function automatic bit unused_address(int node, int addr);
+    if (addr == int'(A_COMMIT)) return 1'b0;
+    if (node < TOP) return addr > int'(A_BAND_STATUS);
+    return addr > int'(A_TOP_STATUS) && !(addr >= 'h10 && addr < 'h18);
+  endfunction
+
+  function automatic bit near_register(int node, int addr);
+    if (!unused_address(node, addr)) return 1'b0;
+    for (int i = 0; i < 7; i++) if (!unused_address(node, addr ^ (1 << i))) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Reads and writes of every register
   task automatic run_registers();
     logic [34:0] value;
@@ -1149,6 +1162,16 @@ module das_top_tb;
     expect_all_registers();
     for (int k = 0; k < 4; k++) ring_expect(k, 7'h05, '0, {35{1'b1}});
     ring_expect(TOP, 7'h07, '0, {35{1'b1}});
+
+    // every unused address one bit away from a register takes no write and reads 0, in one band, whose
+    // node the others repeat, and in the top
+    for (int k = 0; k <= TOP; k += TOP)
+      for (int a = 0; a < 128; a++)
+        if (near_register(k, a)) begin
+          ring_write(k, 7'(a), ones);
+          ring_expect(k, 7'(a), '0, {35{1'b1}});
+        end
+    expect_all_registers();
 
     // broadcast write reaches every node at that address
     write_register(BROADCAST, 1, 35'h0000_4321);

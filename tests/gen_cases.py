@@ -306,7 +306,9 @@ def write_case(case, shared, product):
     head[0] = product.magic
     head[1] = stimulus.pairs
     head[2] = len(case.records)
-    head[3] = case.watchdog or 2 * (product.startup_cycles + end) + 4000
+    # a fixed watchdog is release 2.0's, and the longer start-up wait adds to it
+    head[3] = (case.watchdog + product.startup_cycles - STARTUP_CYCLES if case.watchdog
+               else 2 * (product.startup_cycles + end) + 4000)
     for k in range(4):
         head[4 + k] = len(words[k])
         head[8 + k] = required[k]
@@ -825,7 +827,7 @@ def all_cases(bin_width=11):
             (REFUSE, 0, config(4096, 4103, range_zero=(0, 0, 0, 1))),
             (REFUSE, 0, config(4096, 12294, range_zero=(0, 0, 0, 65535))),
             (RESTART, 0, full),
-        ], shots=2, event_shot=2, restart=True, restart_shots=1, watchdog=120000, check=check_full_length),
+        ], shots=2, event_shot=2, restart=True, restart_shots=1, watchdog=119488, check=check_full_length),
     ]
 
 
