@@ -223,9 +223,21 @@ module das_top_tb;
   int shot_start [0:MAX_SHOTS];
   int shot_record [0:MAX_SHOTS];
 
+  // After a reset of rst_n the core runs the set that the ring holds, which a RESTART record gives where it
+  // differs from the running one
+  int restart_record = -1;
+
+  task automatic restart_schedule();
+    for (int x = 0; x <= MAX_SHOTS; x++) begin
+      shot_record[x] = restart_record;
+      shot_start[x] = x * 4 * record_value(restart_record, R_SHOT_PERIOD);
+    end
+  endtask
+
   task automatic build_schedule();
     int current;
     current = -1;
+    for (int r = 0; r < record_count; r++) if (record_value(r, R_KIND) == RESTART_SET) restart_record = r;
     shot_start[0] = 0;
     for (int x = 0; x <= MAX_SHOTS; x++) begin
       for (int r = 0; r < record_count; r++)
@@ -309,6 +321,7 @@ module das_top_tb;
       end
       if (!in_reset && epoch > 0) begin
         epoch_on = 1'b0;
+        if (restart_record >= 0) restart_schedule();
         for (int b = 0; b < 4; b++) begin
           got[b] = case_word(C_RESTART_FIRST + b);
           required[b] = got[b] + case_word(C_REQUIRED2 + b);
@@ -948,7 +961,7 @@ module das_top_tb;
     program_record(restart);
     ring_drain();
     wait_rises(case_word(C_SHOTS));
-    repeat (4 * record_value(restart, R_SHOT_PERIOD) / 2) @(posedge clk);
+    repeat (4 * record_value(0, R_SHOT_PERIOD) / 2) @(posedge clk);
     core_reset_in_stream();
     released = release_cycle;
     ring_drain();

@@ -625,7 +625,9 @@ def check_full_length(case, segments, stream, epoch):
     bands and back to back, with every bin-0 distance at 12 clocks. A band then reads bins 1,022 and 1,023 of
     one bank while the references of bins 1,023 and 1,024 land in two, and likewise at 2,048 and 3,072. The
     refused sets break one rule each: too many bins, a last bin at the next launch, and a last bin beyond
-    sample 2^16, which a 16-bit sum would wrap."""
+    sample 2^16, which a 16-bit sum would wrap. The set that runs after the reset spreads the four bands'
+    bin 0 over the shot cycle, more than 2,048 clocks apart, so that a reference lands more than 512 bins
+    ahead of its read, and on four different phases of 4 clocks."""
     bins = dm.max_bins(case.bin_width)
     cfg = segments[0].config
     if {band.n_bins for band in cfg.bands} != {bins} or not dm.check_config(cfg, bin_width=11):
@@ -656,8 +658,13 @@ def check_full_length(case, segments, stream, epoch):
             rules.append("last bin beyond 16 bits")
     if sorted(rules) != ["last bin at the next launch", "last bin beyond 16 bits", "too many bins"]:
         raise SystemExit(f"{case.name}: refused sets cover {rules}")
+    restart = [cfg for kind, _, cfg in case.records if kind == RESTART][0]
+    bin0 = dm.bin0_clocks(restart)
+    spread = [bin0[(k + 1) % 4] - bin0[k] + (restart.period if k == 3 else 0) for k in range(4)]
+    if restart.bands != cfg.bands or min(spread) <= 4 * 512 + 16 or len({b % 4 for b in bin0}) != 4:
+        raise SystemExit(f"{case.name}: the set after the reset has bin 0 at {bin0}, {spread} clocks apart")
     print(f"{case.name}: {bins} bins in bands 0 to 3 at bin-0 distances of 12 clocks, refused for "
-          f"{', '.join(rules)}")
+          f"{', '.join(rules)}; after the reset bin 0 at {'/'.join(map(str, bin0))} clocks")
 
 
 def all_cases(bin_width=11):
@@ -818,15 +825,17 @@ def all_cases(bin_width=11):
 
     # The derivative's own runs. Every band streams 4,096 bins (SHOT_PERIOD 4103, the last bin one sample
     # before the next launch) at bin-0 distances of 12 clocks. Three sets are refused while shot 0 runs,
-    # the accepted set is written again without a commit, and rst_n alone cuts shot 1 in its middle.
+    # a set with bin-0 distances of 4,103 clocks is written without a commit, and rst_n alone cuts shot 1
+    # in its middle, after which the core runs that set from cleared stores.
     full = config(4096, 4103)
+    spread = config(4096, 4103, offsets=(4103, 8206, 12309))
     return cases + [
         Case("bins4096", [
             (ACCEPT, 0, full),
             (REFUSE, 0, config(4097, 4104)),
             (REFUSE, 0, config(4096, 4103, range_zero=(0, 0, 0, 1))),
             (REFUSE, 0, config(4096, 12294, range_zero=(0, 0, 0, 65535))),
-            (RESTART, 0, full),
+            (RESTART, 0, spread),
         ], shots=2, event_shot=2, restart=True, restart_shots=1, watchdog=119488, check=check_full_length),
     ]
 
