@@ -172,16 +172,22 @@ spare-reach: $(BUILD)/das_band/final.def $(BUILD)/das_top/final.def
 	done; \
 	exit $$status
 
+# PRODUCT=das_top_4k runs xprop, latency and latency-netlist on the 4,096-bin derivative, into
+# build/xprop/das_top_4k and build/latency/das_top_4k
+PRODUCT ?= das_top
+PRODUCT_BAND := $(subst das_top,das_band,$(PRODUCT))
+PRODUCT_NETLIST := $(BUILD)/$(PRODUCT)/final.v $(BUILD)/$(PRODUCT_BAND)/final.v
+
 # Four-state simulation: no control output is unknown after each reset alone
 xprop:
-	tests/xprop/run.sh
+	PRODUCT=$(PRODUCT) tests/xprop/run.sh
 
 # Sample broadcast and reference loop latencies, on the RTL and on the assembled netlists
 latency:
-	tests/latency/run.sh
+	PRODUCT=$(PRODUCT) tests/latency/run.sh
 
-latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
-	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
+latency-netlist: $(if $(filter das_top,$(PRODUCT)),$(TOP_FINAL) $(BAND_FINAL),$(PRODUCT_NETLIST))
+	PRODUCT=$(PRODUCT) VIEW=netlist NETLIST="$(PRODUCT_NETLIST)" tests/latency/run.sh
 
 # The partition's units that release 1.2 restructures, each proved equal to release 1.1's, all three
 # tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the

@@ -5,6 +5,12 @@
 module latency_tb;
 
   localparam int MAX_DELAY = 8;
+`ifdef DAS_4K
+  localparam int BANK_WORDS = 1024;
+`else
+  localparam int BANK_WORDS = 512;
+`endif
+  localparam int BINS = 4 * BANK_WORDS;
   localparam int BROADCAST_LIMIT = 4;
   localparam int LOOP_LIMIT = 10;
 
@@ -50,7 +56,7 @@ module latency_tb;
   end
 
   // Reference loop: band k reads bin b, band k+1 writes the reference of bin b
-  int pending [4][0:2047];
+  int pending [4][0:BINS-1];
   int loop_count = 0;
   int loop_min = 1000;
   int loop_max = 0;
@@ -61,7 +67,7 @@ module latency_tb;
   int read_count = 0;
 
   initial begin
-    for (int k = 0; k < 4; k++) for (int b = 0; b < 2048; b++) pending[k][b] = -1;
+    for (int k = 0; k < 4; k++) for (int b = 0; b < BINS; b++) pending[k][b] = -1;
     for (int i = 0; i < 16; i++) loop_histogram[i] = 0;
   end
 
@@ -104,10 +110,10 @@ module latency_tb;
   // The pins seen at a falling edge are taken by the macro at the next rising edge
   `define SRAM_EVENTS(k, bank) \
     if (`PROBE_SRAM(k, bank).A_MEN === 1'b1 && `PROBE_SRAM(k, bank).A_REN === 1'b1 && `PROBE_SRAM(k, bank).A_WEN === 1'b0) \
-      sram_read(k, bank * 512 + int'(`PROBE_SRAM(k, bank).A_ADDR), cyc + 1); \
+      sram_read(k, bank * BANK_WORDS + int'(`PROBE_SRAM(k, bank).A_ADDR), cyc + 1); \
     if (`PROBE_SRAM(k, bank).A_MEN === 1'b1 && `PROBE_SRAM(k, bank).A_WEN === 1'b1 && `PROBE_SRAM(k, bank).A_BM[15:0] !== 16'h0 \
         && `PROBE_SRAM(k, bank).A_BM[31:16] === 16'h0) \
-      reference_write(k, bank * 512 + int'(`PROBE_SRAM(k, bank).A_ADDR), cyc + 1);
+      reference_write(k, bank * BANK_WORDS + int'(`PROBE_SRAM(k, bank).A_ADDR), cyc + 1);
 
   `define BAND_EVENTS(k) \
     `SRAM_EVENTS(k, 0) \
@@ -117,7 +123,7 @@ module latency_tb;
 
   always @(negedge bench.clk) begin
     if (bench.rst_n !== 1'b1) begin
-      for (int k = 0; k < 4; k++) for (int b = 0; b < 2048; b++) pending[k][b] = -1;
+      for (int k = 0; k < 4; k++) for (int b = 0; b < BINS; b++) pending[k][b] = -1;
     end else begin
       `BAND_EVENTS(0)
       `BAND_EVENTS(1)
@@ -147,7 +153,7 @@ module latency_tb;
 
     // every read answered, apart from those of the last cycles
     for (int k = 0; k < 4; k++)
-      for (int b = 0; b < 2048; b++)
+      for (int b = 0; b < BINS; b++)
         if (pending[k][b] >= 0 && pending[k][b] < cyc - LOOP_LIMIT)
           fail($sformatf("band %0d bin %0d read at edge %0d: no reference written into band %0d", k, b, pending[k][b],
                          (k + 1) % 4));

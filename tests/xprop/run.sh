@@ -1,13 +1,20 @@
 #!/bin/sh
 # Four-state simulation of das_top: no control output of das_top or of its copies is unknown after reset.
 # NETLIST="FILE ..." (das_top and das_band) simulates those netlists in place of the RTL, into XPROP_BUILD.
+# PRODUCT=das_top_4k takes the 4,096-bin derivative (das_top_4k and das_band_4k) into build/xprop/das_top_4k.
 # SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk (make xprop).
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
-BUILD=${XPROP_BUILD:-$ROOT/build/xprop}
+PRODUCT=${PRODUCT:-das_top}
+export PRODUCT
+case $PRODUCT in
+  das_top) BUILD=${XPROP_BUILD:-$ROOT/build/xprop} ;;
+  das_top_4k) BUILD=${XPROP_BUILD:-$ROOT/build/xprop/$PRODUCT} ;;
+  *) echo "xprop: unknown product $PRODUCT"; exit 1 ;;
+esac
 mkdir -p "$BUILD"
 cd "$ROOT"
 
@@ -21,9 +28,9 @@ for test in rst ring_rst; do
   # the functional verdict is the bench's own and is only shown here
   if $SIM_RUN $SIM_TOP xprop_tb $SIM_ARGS "$BUILD/sources.f" +test=$test +period_ns=8.000 ${NETLIST:++netlist} > "$log" 2>&1 \
      && grep -q "^XPROP PASS" "$log"; then
-    echo "xprop $test: $(grep '^XPROP' "$log") ($(grep -m1 '^BENCH' "$log" || echo 'no bench verdict'))"
+    echo "xprop $PRODUCT $test: $(grep '^XPROP' "$log") ($(grep -m1 '^BENCH' "$log" || echo 'no bench verdict'))"
   else
-    echo "xprop $test: FAIL, see $log"
+    echo "xprop $PRODUCT $test: FAIL, see $log"
     grep "^XPROP\|ERROR" "$log" | head -20
     status=1
   fi

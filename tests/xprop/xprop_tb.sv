@@ -59,7 +59,7 @@ module xprop_tb;
       check("launch_strobe", bench.launch_strobe, 4'hF);
       check("out_valid", bench.out_valid, 1'b1);
       if (scan_outputs) check("scan_out", bench.scan_out, 8'hFF);
-      if (bench.out_valid === 1'b1) check("out_phase, out_bin, out_band", {bench.out_phase, bench.out_bin, bench.out_band}, 30'h3FFF_FFFF);
+      if (bench.out_valid === 1'b1) check("out_phase, out_bin, out_band", {bench.out_phase, bench.out_bin, bench.out_band}, '1);
       `CHECK_BAND(0)
       `CHECK_BAND(1)
       `CHECK_BAND(2)
