@@ -1,11 +1,11 @@
 #!/bin/sh
-# Release 1.3's RTL from git: release 1.2's rtl/ (6aad8a1) with the change's patch as it stood at 7e987ec.
+# Release 2.0's RTL from git (commit c4dfe21), or another commit's with an optional patch
 # Usage: tests/compare_release/reference.sh DIR [COMMIT [COMMIT:PATCH or '']], writing DIR/rtl
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 FOLDER=$1
-RELEASE=${2:-6aad8a1}
-PATCH=${3-7e987ec:eco/rtl.patch}
+RELEASE=${2:-c4dfe21}
+PATCH=${3-}
 cd "$ROOT"
 rm -rf "$FOLDER/rtl"
 mkdir -p "$FOLDER"

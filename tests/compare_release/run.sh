@@ -1,16 +1,16 @@
 #!/bin/sh
-# Every output of das_top and of its four das_band copies, clock by clock, against release 1.3's RTL
+# Every output of das_top and of its four das_band copies, clock by clock, against release 2.0's RTL
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
 
-# Release 1.3's RTL is release 1.2's (6aad8a1) with the change's patch as it stood at 7e987ec.
-# COMPARE_RELEASE=COMMIT and COMPARE_PATCH=COMMIT:PATH take another reference, and an empty
-# COMPARE_PATCH takes the commit's RTL as it stands.
-RELEASE=${COMPARE_RELEASE:-6aad8a1}
-PATCH=${COMPARE_PATCH-7e987ec:eco/rtl.patch}
+# Release 2.0's RTL is commit c4dfe21 as it stands. COMPARE_RELEASE=COMMIT takes another reference,
+# and COMPARE_PATCH=COMMIT:PATH applies a patch to it (release 1.3 was 6aad8a1 with
+# 7e987ec:eco/rtl.patch).
+RELEASE=${COMPARE_RELEASE:-c4dfe21}
+PATCH=${COMPARE_PATCH-}
 mkdir -p "${COMPARE_BUILD:-$ROOT/build/compare_release}"
 BUILD=$(cd "${COMPARE_BUILD:-$ROOT/build/compare_release}" && pwd)
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
@@ -87,24 +87,28 @@ if [ "${LATE_CORDIC:-0}" = 1 ]; then
   cat > "$UNDER_TEST/das_band/band_cordic_late.sv" <<'EOF'
 module band_cordic
   import das_pkg::*;
-(
+#(
+  parameter int BIN_W = 11
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [19:0] in_i,
   input  logic signed [19:0] in_q,
-  input  dec_tag_t           in_tag,
+  input  bin_types#(BIN_W)::dec_tag_t in_tag,
   output logic               out_valid,
   output logic [15:0]        phase,
-  output dec_tag_t           out_tag
+  output bin_types#(BIN_W)::dec_tag_t out_tag
 );
 
   logic        on_time_valid;
   logic [15:0] on_time_phase;
-  dec_tag_t    on_time_tag;
+  bin_types#(BIN_W)::dec_tag_t on_time_tag;
 
-  band_cordic_on_time u_on_time (
+  band_cordic_on_time #(
+    .BIN_W(BIN_W)
+  ) u_on_time (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

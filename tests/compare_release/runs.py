@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the bench runs that the comparisons with release 1.3 take: both design files' lists, then the
+"""Prints the bench runs that the comparisons with release 2.0 take: both design files' lists, then the
 runs that neither list holds."""
 
 import json
