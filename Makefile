@@ -162,7 +162,7 @@ latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
 # tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the
 # realignment gives (an instant every fourth pair, its parity moved only by a restart), which a proof
 # of the unit alone does not assume, so it fails here. make unit-compare compares the units with
-# release 1.3's by simulation instead.
+# release 2.0's by simulation instead.
 unit-equiv:
 	status=0; \
 	$(call unit_equivalence,band_cic) || status=1; \
@@ -171,11 +171,12 @@ unit-equiv:
 	exit $$status
 
 # The das_band units whose registers may change (band_nco_mix, band_cic, band_comp_fir, band_cordic and
-# band_phase) clock by clock against release 1.3's, into build/unit_compare. The release's unit, renamed,
-# is bound beside every instance and fed its inputs on every bench run of the release comparison, and
-# the CIC also runs on random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench
-# runs, and UNIT_CLOCKS and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of
-# each unit under test whose outputs are one clock late, which must fail.
+# band_phase) clock by clock against release 2.0's (commit c4dfe21), into build/unit_compare. The
+# release's unit, renamed and with its plain tag types taken as bin_types#(11), is bound beside every
+# instance and fed its inputs on every bench run of the release comparison, and the CIC also runs on
+# random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench runs, and UNIT_CLOCKS
+# and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of each unit under test
+# whose outputs are one clock late, which must fail.
 unit-compare:
 	tests/unit_compare/run.sh
 

@@ -1,4 +1,4 @@
-// Clock-by-clock comparison of band_cic with release 1.3's unit (band_cic_release) on random
+// Clock-by-clock comparison of band_cic with release 2.0's unit (band_cic_release) on random
 // samples and tags that keep the realignment's rules: an instant every fourth pair on a grid
 // that only a restart moves, a parity (take_odd) that only a restart changes, and restarts that
 // may come in close succession or fall on a pair without an instant. Samples mix uniform values
@@ -8,6 +8,10 @@
 `timescale 1ns / 1ps
 module cic_compare_tb;
   import das_pkg::*;
+
+  // Both units at release 2.0's bin width
+  typedef bin_types#(11)::pair_tag_t pair_tag_t;
+  typedef bin_types#(11)::dec_tag_t dec_tag_t;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# das_band's units clock by clock against release 1.3's, beside every instance on every bench run
+# das_band's units clock by clock against release 2.0's, beside every instance on every bench run
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
@@ -46,7 +46,7 @@ tests/latency/sources.sh "$files" > "$BUILD/sources.f"
 for unit in $UNITS; do echo "$BUILD/${unit}_shadow.sv"; done >> "$BUILD/sources.f"
 
 # Every bench run: the bench must pass, and every unit must report from each copy with no mismatch
-echo "unit-compare: $UNITS against release 1.3 on the bench runs $RUNS${BAD:+ (BAD=$BAD)}"
+echo "unit-compare: $UNITS against release 2.0 on the bench runs $RUNS${BAD:+ (BAD=$BAD)}"
 status=0
 for test in $RUNS; do
   log=$BUILD/$test.log
@@ -88,7 +88,7 @@ done
 # The CIC's inputs are free enough for random legal stimulus as well (cic_compare_tb.sv)
 case " $UNITS " in
   *" band_cic "*)
-    sed 's/^module band_cic\b/module band_cic_release/' "$BUILD/release/rtl/das_band/band_cic.sv" > "$BUILD/band_cic_release.sv"
+    python3 tests/unit_compare/shadow.py release "$BUILD/release/rtl/das_band/band_cic.sv" "$BUILD/band_cic_release.sv"
     grep -q '^module band_cic_release' "$BUILD/band_cic_release.sv" || { echo "unit-compare: FAIL, no release CIC"; exit 1; }
     printf '%s\n' +define+FUNCTIONAL "$BUILD/rtl/common/das_pkg.sv" "$BUILD/rtl/common/lib_clock_gate.sv" \
       "$BUILD/rtl/das_band/band_cic.sv" "$BUILD/band_cic_release.sv" "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
