@@ -11,7 +11,8 @@ LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 LAYOUT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 
-LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl flow/common/gated_branches.tcl
+LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl flow/common/gated_branches.tcl \
+    flow/common/macro_clock.tcl
 
 # Sources by content where the Makefile gives content stamps, else by date
 content ?= $(1)
@@ -54,10 +55,6 @@ $(eval $(call layout_product,das_band,das_top,RM_IHPSG13_1P_512x32_c2_bm_bist,RM
 LAYOUT_SDC_das_band := constraints/das_band.sdc
 LAYOUT_SDC_das_top := constraints/das_top.sdc
 $(eval $(call layout_product,das_band_4k,das_top_4k,RM_IHPSG13_1P_1024x32_c2_bm_bist,RM_IHPSG13_2P_1024x16_c2_bm_bist))
-# SRAM clock lead in ns over the registers' mean arrival (flow/common/macro_clock.tcl); none in release 2.0
-MACRO_CLOCK_LEAD_das_band_4k :=
-MACRO_CLOCK_LEAD_das_top_4k :=
-
 # The derivative keeps release 2.0's constraints
 LAYOUT_SDC_das_band_4k := constraints/das_band.sdc
 LAYOUT_SDC_das_top_4k := constraints/das_top.sdc
@@ -70,7 +67,7 @@ layout_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) SRAM_DIR=$(LAYOUT_SRAM_DIR) \
     RESULTS_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(1)) \
     TIMING_MODE=func CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) LEVEL=$(1) \
     BAND_LEVEL=$(BAND_LEVEL_$(1)) TOP_LEVEL=$(TOP_LEVEL_$(1)) BAND_SRAM=$(BAND_SRAM_$(1)) TOP_SRAM=$(TOP_SRAM_$(1)) \
-    SRAM_MACROS="$(SRAM_MACROS_$(1))" BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD_$(1))
+    SRAM_MACROS="$(SRAM_MACROS_$(1))" BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
 
 define layout_tool_check
 @test -n "$(PNR)" || { echo "PNR is empty: tools/tools.mk names the place-and-route tool"; exit 1; }

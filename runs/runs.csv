@@ -201,3 +201,6 @@ density_3,2026-12-22,ec2f810,das_top,probe,,,,,,,,density_3.rst
 ci_12,2026-12-22,ae4bf22,,ci,,,,,,,,release_9.rst
 confirm_2_band,2026-12-22,ef848a2,das_band,signoff,0.084,0,0.042,0,0,425747,57.1,confirm_2.rst
 confirm_2_top,2026-12-22,ef848a2,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,confirm_2.rst
+start_4k_1_band,2026-12-22,53a54df+flow,das_band_4k,final,-0.318,-27.02,0.046,0,0,,56.9,derivative_start_1.rst
+start_4k_1_top,2026-12-22,53a54df+flow,das_top_4k,final,-0.205,-11.50,0.064,0,0,323801,55.2,derivative_start_1.rst
+lead_1_band,2026-12-22,53a54df+flow,das_band_4k,final,0.040,0,0.041,0,0,428334,56.9,derivative_start_1.rst

@@ -131,15 +131,16 @@ foreach clock [get_clocks *] {
   set root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name ${name}_root \
     -net_name ${name}_tree -location [list [expr {double($x) / $dbu - 20.0}] [expr {double($y) / $dbu}]]]
   lappend pass_cells [odb::dbBlock_findInst $block [get_full_name $root]]
+  set root_net($name) [[[odb::dbBlock_findInst $block [get_full_name $root]] findITerm X] getNet]
 }
 
 # SRAM clock pins
 # A level with a macro clock lead takes its SRAMs off the tree, to clock them early
 # from a branch of their own once the tree stands.
-set sram_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : ""}]
+source $flow_dir/common/macro_clock.tcl
+set sram_lead [expr {[dict exists $macro_clock_lead $::env(LEVEL)] ? [dict get $macro_clock_lead $::env(LEVEL)] : ""}]
 if {$sram_lead ne ""} {
-  source $flow_dir/common/macro_clock.tcl
-  set sram_pins [detach_sram_clocks [$block findNet clk_tree]]
+  set sram_pins [detach_sram_clocks $root_net(clk)]
   puts "SRAM clock pins off the tree: [llength $sram_pins]"
 }
 
@@ -178,9 +179,9 @@ check_placement -verbose
 
 # SRAM branch, matched to the lead, and placed legally
 if {$sram_lead ne ""} {
-  set branch [build_sram_branch [$block findNet clk_tree] $sram_pins sram_clock]
+  set branch [build_sram_branch $root_net(clk) $sram_pins sram_clock]
   detailed_placement
-  lassign [match_sram_lead clk [$block findNet clk_tree] $sram_pins $sram_lead sram_clock] least most registers added
+  lassign [match_sram_lead clk $root_net(clk) $sram_pins $sram_lead sram_clock] least most registers added
   detailed_placement
   foreach inst [$block getInsts] {
     if {[string match sram_clock_* [$inst getName]]} {

@@ -10,6 +10,10 @@
 # cannot give the whole lead, buffers go ahead of the registers' tree instead, so
 # that every register branch is made later.
 
+# Lead by level, in ns: the routed read path's deficit in the starting record plus a
+# margin of 0.4 ns (plan: SRAM read timing). Release 2.0's levels have none.
+set macro_clock_lead [dict create das_band_4k 0.75 das_top_4k 0.65]
+
 set macro_branch_cell sg13g2_buf_8
 set macro_leaf_cell sg13g2_buf_4
 set macro_delay_cell sg13g2_buf_2

@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # With a macro clock lead the U store leaves the tree, to be clocked early from a
 # branch of its own at the clock port once the tree stands.
-set sram_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : ""}]
+source $flow_dir/common/macro_clock.tcl
+set sram_lead [expr {[dict exists $macro_clock_lead $::env(LEVEL)] ? [dict get $macro_clock_lead $::env(LEVEL)] : ""}]
 if {$sram_lead ne ""} {
-  source $flow_dir/common/macro_clock.tcl
   set clock_net [[$block findBTerm clk] getNet]
   set sram_pins [detach_sram_clocks $clock_net]
   puts "SRAM clock pins off the tree: [llength $sram_pins]"
