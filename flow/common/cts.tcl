@@ -131,6 +131,17 @@ foreach clock [get_clocks *] {
   set root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name ${name}_root \
     -net_name ${name}_tree -location [list [expr {double($x) / $dbu - 20.0}] [expr {double($y) / $dbu}]]]
   lappend pass_cells [odb::dbBlock_findInst $block [get_full_name $root]]
+  set root_net($name) [[[odb::dbBlock_findInst $block [get_full_name $root]] findITerm X] getNet]
+}
+
+# SRAM clock pins
+# A level with a macro clock lead takes its SRAMs off the tree, to clock them early
+# from a branch of their own once the tree stands.
+source $flow_dir/common/macro_clock.tcl
+set sram_lead [expr {[dict exists $macro_clock_lead $::env(LEVEL)] ? [dict get $macro_clock_lead $::env(LEVEL)] : ""}]
+if {$sram_lead ne ""} {
+  set sram_pins [detach_sram_clocks $root_net(clk)]
+  puts "SRAM clock pins off the tree: [llength $sram_pins]"
 }
 
 global_connect
@@ -165,6 +176,27 @@ set_propagated_clock [all_clocks]
 # Legal placement of the tree
 detailed_placement
 check_placement -verbose
+
+# SRAM branch, matched to the lead, and placed legally
+if {$sram_lead ne ""} {
+  set branch [build_sram_branch $root_net(clk) $sram_pins sram_clock]
+  detailed_placement
+  lassign [match_sram_lead clk $root_net(clk) $sram_pins $sram_lead sram_clock] least most registers added
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  file mkdir $results/reports
+  set channel [open $results/reports/cts_sram_clock.txt w]
+  puts $channel [format "SRAM clock lead %.3f to %.3f ns (target %.3f ns) over the registers' mean %.3f ns, %d delay buffers" \
+    $least $most $sram_lead $registers $added]
+  foreach pin $sram_pins {
+    puts $channel [format "%-48s %.3f ns" $pin [pin_mean_arrival $pin slow]]
+  }
+  close $channel
+}
 
 # Timing repair at both corners in both modes
 # Sign-off reads hold into the SRAM inputs about 0.05 ns worse than the flow
