@@ -1,9 +1,27 @@
-// Self-checking top-level testbench of das_top
+// Self-checking top-level testbench of das_top, or of das_top_4k with DAS_4K defined
 `timescale 1ns/1ps
 
 module das_top_tb;
 
-  localparam int BAND_DEPTH = 8192;
+  // Product under test: 2,048 bins a band (das_top), or 4,096 (das_top_4k)
+`ifdef DAS_4K
+  localparam int BIN_W = 12;
+  localparam string DEFAULT_CASES = "tests/cases_4k";
+`else
+  localparam int BIN_W = 11;
+  localparam string DEFAULT_CASES = "tests/cases";
+`endif
+  localparam int MAX_BINS = 1 << BIN_W;
+  localparam int WORD_W = BIN_W + 17;
+
+  // After a release of rst_n the SRAM clears take MAX_BINS / 4 cycles and the top waits 16 more. A set
+  // held from before the reset launches 4 clocks after that wait, counted from the clock of the release,
+  // or 2 in scan mode, which bypasses the reset synchronizer.
+  localparam int START_WAIT = MAX_BINS / 4 + 16;
+  localparam int RESTART_LAUNCH = START_WAIT + 4;
+  localparam int SYNC_STAGES = 2;
+
+  localparam int BAND_DEPTH = 4 * MAX_BINS;
   localparam int STIMULUS_DEPTH = 32768;
   localparam int CASE_WORDS = 1024;
   localparam int MAX_RECORDS = 16;
@@ -31,7 +49,7 @@ module das_top_tb;
   localparam int C_STREAM_END = 24;
   localparam int C_RECORD_BASE = 32;
   localparam int C_RECORD_SIZE = 32;
-  localparam logic [31:0] CASE_MAGIC = 32'hDA5C_0001;
+  localparam logic [31:0] CASE_MAGIC = BIN_W == 12 ? 32'hDA5C_1001 : 32'hDA5C_0001;
 
   // Record kinds and fields
   localparam int ACCEPTED_SET = 0;
@@ -81,12 +99,16 @@ module das_top_tb;
   wire  [3:0]  launch_strobe;
   wire         out_valid;
   wire  [16:0] out_phase;
-  wire  [10:0] out_bin;
+  wire  [BIN_W-1:0] out_bin;
   wire  [1:0]  out_band;
   wire  [7:0]  ring_out;
   wire  [7:0]  scan_out;
 
+`ifdef DAS_4K
+  das_top_4k dut (
+`else
   das_top dut (
+`endif
     .clk           (clk),
     .ring_clk      (ring_clk),
     .rst_n         (rst_n),
@@ -108,7 +130,7 @@ module das_top_tb;
 
   // Run selection and errors
   string test = "workload";
-  string cases = "tests/cases";
+  string cases = DEFAULT_CASES;
   string case_dir;
   real period_ns = 8.695;
   int errors = 0;
@@ -146,7 +168,7 @@ module das_top_tb;
   // Case data
   logic [31:0] case_words [0:CASE_WORDS-1];
   logic [23:0] stimulus [0:STIMULUS_DEPTH-1];
-  logic [27:0] expected [0:4*BAND_DEPTH-1];
+  logic [WORD_W-1:0] expected [0:4*BAND_DEPTH-1];
   int stimulus_length = 1;
   int stimulus_loop = 1;
   int stimulus_switch = 0;
@@ -171,7 +193,7 @@ module das_top_tb;
     case_dir = {cases, "/", test};
     $readmemh({case_dir, "/case.hex"}, case_words);
     if (case_words[C_MAGIC] !== CASE_MAGIC) begin
-      fail($sformatf("%s/case.hex is missing or not a case file", case_dir));
+      fail($sformatf("%s/case.hex is missing or not a case file of %0d bins", case_dir, MAX_BINS));
       finish_run();
     end
     if (case_word(C_OWN_STIMULUS) != 0) $readmemh({case_dir, "/stimulus.hex"}, stimulus);
@@ -242,6 +264,8 @@ module das_top_tb;
   int rises = 0;
   int shot_now = 0;
   int release_cycle = -1;
+  bit release_held = 1'b0;
+  int accepted_cycle = -1;
   int launch_errors = 0;
   int got [4] = '{0, 0, 0, 0};
   int available [4] = '{0, 0, 0, 0};
@@ -269,8 +293,8 @@ module das_top_tb;
   always @(negedge clk) begin
     logic [3:0] want;
     logic [23:0] pair;
-    logic [27:0] word;
-    logic [27:0] seen;
+    logic [WORD_W-1:0] word;
+    logic [WORD_W-1:0] seen;
     int k;
     int index;
 
@@ -305,11 +329,20 @@ module das_top_tb;
       rises = 0;
       shot_now = 0;
       $display("INFO %s: epoch %0d starts at cycle %0d (t=%0.1fns)", test, epoch, cycle, $realtime);
+      // The first launch after a release of rst_n comes at the later of the start-up wait and the set's own
+      // start. A set held from before the reset, or seen accepted more than 64 clocks before the wait
+      // ends, launches exactly when the wait ends. A set accepted later may launch later.
       if (release_cycle >= 0) begin
-        if (cycle - release_cycle < 528)
-          fail($sformatf("first launch %0d cycles after rst_n release, fewer than 528", cycle - release_cycle));
-        else
-          $display("INFO %s: first launch %0d cycles after rst_n release", test, cycle - release_cycle);
+        int earliest;
+        earliest = RESTART_LAUNCH - (scan_mode ? SYNC_STAGES : 0);
+        if (release_held || (accepted_cycle >= 0 && accepted_cycle + 80 < release_cycle + START_WAIT)) begin
+          if (cycle - release_cycle != earliest)
+            fail($sformatf("first launch %0d cycles after rst_n release, expected %0d", cycle - release_cycle, earliest));
+        end else if (cycle - release_cycle < earliest) begin
+          fail($sformatf("first launch %0d cycles after rst_n release, before the start-up wait ends at %0d",
+                         cycle - release_cycle, earliest));
+        end
+        $display("INFO %s: first launch %0d cycles after rst_n release", test, cycle - release_cycle);
         release_cycle = -1;
       end
     end
@@ -375,12 +408,12 @@ module das_top_tb;
         word_cycle[k * BAND_DEPTH + index] = cycle;
         if (dump)
           $display("WORD band %0d word %0d cycle %0d: bin %0d phase 0x%05x, expected bin %0d phase 0x%05x", k, index,
-                   cycle, out_bin, out_phase, word[27:17], word[16:0]);
+                   cycle, out_bin, out_phase, word[WORD_W-1:17], word[16:0]);
         if (seen !== word) begin
           stream_errors[k]++;
           if (stream_errors[k] <= PRINT_LIMIT)
             fail($sformatf("MISMATCH band %0d word %0d: bin %0d phase 0x%05x expected, bin %0d phase 0x%05x seen, cycle %0d",
-                           k, index, word[27:17], word[16:0], out_bin, out_phase, cycle));
+                           k, index, word[WORD_W-1:17], word[16:0], out_bin, out_phase, cycle));
           else
             errors++;
         end
@@ -526,7 +559,7 @@ module das_top_tb;
     case (addr)
       0: return 32'hFFFF_FFFF;
       1: return 32'h0000_FFFF;
-      2: return 32'h0000_0FFF;
+      2: return 32'((1 << (BIN_W + 1)) - 1);
       3: return 32'h0000_0001;
       default: return 32'h0;
     endcase
@@ -545,10 +578,10 @@ module das_top_tb;
     for (int k = 0; k < 4; k++) begin
       band_reg[k][0] = 32'd0;
       band_reg[k][1] = 32'd0;
-      band_reg[k][2] = 32'd2048;
+      band_reg[k][2] = 32'(MAX_BINS);
       band_reg[k][3] = 32'd1;
     end
-    top_reg[0] = 32'd2064;
+    top_reg[0] = 32'(MAX_BINS + 16);
     top_reg[1] = 32'd12;
     top_reg[2] = 32'd24;
     top_reg[3] = 32'd36;
@@ -610,6 +643,7 @@ module das_top_tb;
     if (!ok || status[S_BUSY]) fail("commit handshake did not end");
     repeat (4) @(negedge ring_clk);
     ring_read(TOP, A_TOP_STATUS, status, ok);
+    if (!refused && accepted_cycle < 0) accepted_cycle = cycle;
     if (status[S_REFUSED] !== refused)
       fail($sformatf("commit: REFUSED = %0d, expected %0d (status 0x%x)", status[S_REFUSED], refused, status));
     else if (refused)
@@ -745,6 +779,9 @@ module das_top_tb;
     repeat (3) @(posedge ring_clk);
     #(period_ns * 0.37);
     rst_n = 1'b1;
+    release_cycle = cycle;
+    release_held = 1'b0;
+    accepted_cycle = -1;
     @(posedge ring_clk);
     #(11.1);
     ring_rst_n = 1'b1;
@@ -756,7 +793,7 @@ module das_top_tb;
   // After a reset the launches must start again within a few shot periods of the clears
   task automatic wait_epoch(int number, string event_name);
     int limit;
-    limit = cycle + 2000 + 8 * record_value(0, R_SHOT_PERIOD);
+    limit = cycle + START_WAIT + 1472 + 8 * record_value(0, R_SHOT_PERIOD);
     while (epoch < number && cycle < limit) @(negedge clk);
     if (epoch < number) begin
       fail($sformatf("no launch within %0d cycles after %s", limit - release_cycle, event_name));
@@ -839,15 +876,8 @@ module das_top_tb;
     report_throughput(case_word(C_SHOTS));
   endtask
 
-  // rst_n alone in mid-traffic, with the ring busy across it
-  task automatic run_core_reset();
-    logic [34:0] value;
-    bit ok;
-    reset_both();
-    apply_records();
-    wait_rises(case_word(C_SHOTS));
-    repeat (4 * record_value(0, R_SHOT_PERIOD) / 2) @(posedge clk);
-
+  // rst_n alone in mid-traffic, with the ring busy across it and a frame at the first ring edge after it
+  task automatic core_reset_in_stream();
     fork
       expect_register(1, 1);
       begin
@@ -867,10 +897,21 @@ module das_top_tb;
     #(RING_PERIOD_NS / 2.0 - 1.3);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     ring_expect(1, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_expect(3, A_BAND_STATUS, '0, {35{1'b1}});
     expect_register(3, 0);
+  endtask
+
+  task automatic run_core_reset();
+    logic [34:0] value;
+    bit ok;
+    reset_both();
+    apply_records();
+    wait_rises(case_word(C_SHOTS));
+    repeat (4 * record_value(0, R_SHOT_PERIOD) / 2) @(posedge clk);
+    core_reset_in_stream();
     ring_drain();
     wait_stream();
     $display("INFO %s: before rst_n %0d/%0d/%0d/%0d words", test, first_epoch_words[0], first_epoch_words[1],
@@ -889,8 +930,40 @@ module das_top_tb;
     #(3.0);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     wait_epoch(3, "the short rst_n pulse");
     wait_stream();
+  endtask
+
+  // rst_n alone in the middle of a long shot, after sets refused while it runs. The accepted set is written
+  // again without a commit, and the core takes it after the release. The band and top STATUS bits show the
+  // clears running until shortly before the start-up wait ends, and done after it.
+  task automatic run_long_reset();
+    int restart;
+    int released;
+    restart = 0;
+    for (int r = 0; r < record_count; r++) if (record_value(r, R_KIND) == RESTART_SET) restart = r;
+    reset_both();
+    apply_records();
+    program_record(restart);
+    ring_drain();
+    wait_rises(case_word(C_SHOTS));
+    repeat (4 * record_value(restart, R_SHOT_PERIOD) / 2) @(posedge clk);
+    core_reset_in_stream();
+    released = release_cycle;
+    ring_drain();
+
+    // a node takes STATUS about 50 clocks after its frame starts
+    while (cycle < released + START_WAIT - 200) @(negedge clk);
+    ring_expect(0, A_BAND_STATUS, '0, 35'b001);
+    ring_expect(3, A_BAND_STATUS, '0, 35'b001);
+    while (cycle < released + START_WAIT + 40) @(negedge clk);
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, 35'b001, 35'b001);
+    ring_expect(TOP, A_TOP_STATUS, 35'b0010, 35'b0010);
+    ring_drain();
+    wait_stream();
+    $display("INFO %s: before rst_n %0d/%0d/%0d/%0d words", test, first_epoch_words[0], first_epoch_words[1],
+             first_epoch_words[2], first_epoch_words[3]);
   endtask
 
   // ring_rst_n alone in mid-traffic, then commits cut by it at several points of the handshake
@@ -1031,6 +1104,19 @@ module das_top_tb;
              cuts_top);
   endtask
 
+  // Addresses of a node that hold no register
+  function automatic bit unused_address(int node, int addr);
+    if (addr == int'(A_COMMIT)) return 1'b0;
+    if (node < TOP) return addr > int'(A_BAND_STATUS);
+    return addr > int'(A_TOP_STATUS) && !(addr >= 'h10 && addr < 'h18);
+  endfunction
+
+  function automatic bit near_register(int node, int addr);
+    if (!unused_address(node, addr)) return 1'b0;
+    for (int i = 0; i < 7; i++) if (!unused_address(node, addr ^ (1 << i))) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Reads and writes of every register
   task automatic run_registers();
     logic [34:0] value;
@@ -1077,6 +1163,16 @@ module das_top_tb;
     for (int k = 0; k < 4; k++) ring_expect(k, 7'h05, '0, {35{1'b1}});
     ring_expect(TOP, 7'h07, '0, {35{1'b1}});
 
+    // every unused address one bit away from a register takes no write and reads 0, in one band, whose
+    // node the others repeat, and in the top
+    for (int k = 0; k <= TOP; k += TOP)
+      for (int a = 0; a < 128; a++)
+        if (near_register(k, a)) begin
+          ring_write(k, 7'(a), ones);
+          ring_expect(k, 7'(a), '0, {35{1'b1}});
+        end
+    expect_all_registers();
+
     // broadcast write reaches every node at that address
     write_register(BROADCAST, 1, 35'h0000_4321);
     write_register(BROADCAST, 2, 35'h0000_0123);
@@ -1104,8 +1200,8 @@ module das_top_tb;
     expect_all_registers();
     ring_drain();
 
-    // clears end 512 cycles after reset, so the status bits are set by now
-    while (cycle <= 1200) @(negedge clk);
+    // the clears and the top's wait have ended by now
+    while (cycle <= START_WAIT + 672) @(negedge clk);
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, 35'b001, 35'b101);
     ring_expect(TOP, A_TOP_STATUS, 35'b0010, 35'b1111);
 
@@ -1142,6 +1238,7 @@ module das_top_tb;
     #(period_ns * 0.6);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_drain();
@@ -1208,6 +1305,7 @@ module das_top_tb;
     #(RING_PERIOD_NS / 2.0 - 1.3);
     rst_n = 1'b1;
     release_cycle = cycle;
+    release_held = 1'b1;
     expect_register(TOP, A_TOP_CONTROL);
     ring_drain();
     wait_epoch(2, "rst_n");
@@ -1234,6 +1332,7 @@ module das_top_tb;
       "registers": run_registers();
       "live_only": run_live_only();
       "live_rst":  run_live_reset();
+      "bins4096":  run_long_reset();
       default:     run_plain();
     endcase
     finish_run();
