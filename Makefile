@@ -79,6 +79,7 @@ OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop fla
     compare-release-netlist spare-reach
 
 .PHONY: all synth place check ci signoff handoff equiv equiv-top unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
+    compare-derivative compare-derivative-netlist \
     probe-power-copies probe-density probe-ir probe-clock-pins drc-extra-top glitch-power \
     $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
 
@@ -221,6 +222,25 @@ compare-release:
 # build/compare_release/netlist. Both levels' scan outputs are left out, since only the netlists link the chains.
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
+
+# The 4,096-bin derivative against release 2.0's RTL (commit c4dfe21) on the runs of compare-release, into
+# build/compare_derivative. Release 2.0's RTL runs each case of tests/cases and das_top_4k the case of the
+# same name in tests/cases_4k, whose stimulus and sets must be the same. Each run is split at each release
+# of rst_n and aligned at its first launch, which must come at the later of the set's start and the
+# derivative's wait of 1,040 cycles. Every core output of the top and of the four copies must then be
+# equal in every clock, with the stream's words moved to the derivative's slot counter. Every ring output
+# must carry each host frame's bytes as in release 2.0 and be idle otherwise, with the read-back of N_BINS
+# and SHOT_PERIOD at the derivative's reset values and widths and the top's STATUS at its own start-up. A
+# run whose sets hold release 2.0's reset values is checked by the derivative's bench alone. COMPARE_RTL,
+# COMPARE_RUNS and COMPARE_BUILD work as for compare-release, and EARLY_LAUNCH=1 puts a copy whose
+# start-up wait ends a cycle early under test, which must fail.
+compare-derivative:
+	tests/compare_derivative/run.sh
+
+# The same comparison with the derivative's assembled final netlists under test, into
+# build/compare_derivative/netlist. Both levels' scan outputs are left out, as in compare-release-netlist.
+compare-derivative-netlist: $(addprefix $(BUILD)/das_top_4k/final.,def gds v) $(addprefix $(BUILD)/das_band_4k/final.,def gds v)
+	NETLIST="$(BUILD)/das_top_4k/final.v $(BUILD)/das_band_4k/final.v" tests/compare_derivative/run.sh
 
 # Figures that the project's configuration leaves out, from sign-off runs on configuration copies
 # (tests/probes/run.sh): das_band's power with each copy's activity, and the kit's density rules on
