@@ -204,3 +204,10 @@ confirm_2_top,2026-12-22,ef848a2,das_top,signoff,0.641,0,0.073,0,0,318447,55.5,c
 start_4k_1_band,2026-12-22,53a54df+flow,das_band_4k,final,-0.318,-27.02,0.046,0,0,,56.9,derivative_start_1.rst
 start_4k_1_top,2026-12-22,53a54df+flow,das_top_4k,final,-0.205,-11.50,0.064,0,0,323801,55.2,derivative_start_1.rst
 lead_1_band,2026-12-22,53a54df+flow,das_band_4k,final,0.040,0,0.041,0,0,428334,56.9,derivative_start_1.rst
+compare_release_5,2026-12-22,8460861,das_band+das_top,compare,,,,,,,,compare_derivative_1.rst
+compare_release_5_bad,2026-12-22,8460861,das_band+das_top,compare,,,,,,,,compare_derivative_1.rst
+compare_release_5_netlist,2026-12-22,8460861,das_band+das_top,compare,,,,,,,,compare_derivative_1.rst
+unit_compare_3,2026-12-22,8460861,das_band,compare,,,,,,,,compare_derivative_1.rst
+compare_derivative_1,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
+compare_derivative_1_early,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
+compare_derivative_1_netlist,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
