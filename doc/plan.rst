@@ -10,8 +10,9 @@ bin carries a phase that stays continuous from band to band.
 The block runs at 125 MHz (``clk``, 8.000 ns) in IHP SG13G2 and takes two 12-bit ADC samples per clock
 (250 MS/s). Release 1.3 is the same block at 115 MHz (section Speed grades). Each band decimates by 8,
 which gives one bin per 4 clocks per band. With four bands the output stream carries one bin per clock.
-The customer's requirements stand above this document, and the names here follow the architecture
-plan.
+The block covers 2,048 range bins a band. A derivative of it covers 4,096 (``das_top_4k`` with
+``das_band_4k``) and is built from the same sources (section Products). The customer's requirements
+stand above this document, and the names here follow the architecture plan.
 
 .. contents::
    :local:
@@ -183,6 +184,101 @@ top_merge     311     311     256     256     lane registers and bin counters
 others        199     139     201     156     reset synchronizers and port logic
 total         14,891  14,088  12,170  11,713
 ============= ======= ======= ======= ======= =====================================================
+
+The derivative's first synthesis has 275 more cells in the partition than release 2.0's and 41 fewer
+in the top, counted alike from the synthesis report (21,143 against 20,868 and 12,120 against 12,161,
+run ``start_4k_1``). Most of the partition's are in the CORDIC, whose tag pipeline carries one more bin
+bit, and the rest in the wider counters and tags of the realignment, the phase unit, the ring node and
+the filters. The top's wider bins add 127 cells to the loop, the merge, the ring node and the stream, and
+its front end came out 168 cells smaller. Logic cells as sign-off counts them come with the derivative's
+sign-off.
+
+Products
+--------
+
+Release 2.0 covers 2,048 range bins a band. The derivative covers 4,096, with deeper memories in a longer
+strip of the same 5:1 shape. The function, the clocks, every latency in clocks and every budget are
+release 2.0's, and only the bin count, the widths that follow from it, the memories, the start-up clears
+and the outline differ:
+
+============================== ====================================== ======================================
+item                           release 2.0                            derivative
+============================== ====================================== ======================================
+levels                         ``das_top``, ``das_band``              ``das_top_4k``, ``das_band_4k``, with
+                                                                      the copies named ``u_band0`` to
+                                                                      ``u_band3`` as in release 2.0
+range bins a band, N           2,048                                  4,096
+fiber covered at 3.27 m a bin  about 6.7 km                           about 13.4 km
+band store, four SRAMs a copy  ``sram_1p_512x32``                     ``sram_1p_1024x32``
+                               (RM_IHPSG13_1P_512x32_c2_bm_bist,      (RM_IHPSG13_1P_1024x32_c2_bm_bist,
+                               416.64 x 191.34 um)                    416.64 x 336.46 um)
+U store, four SRAMs in the top ``sram_2p_512x16``                     ``sram_2p_1024x16``
+                               (RM_IHPSG13_2P_512x16_c2_bm_bist,      (RM_IHPSG13_2P_1024x16_c2_bm_bist,
+                               402.61 x 219.77 um)                    402.61 x 385.37 um)
+bin number, ``BIN_W`` bits     11, bank ``b[10:9]``, word ``b[8:0]``  12, bank ``b[11:10]``, word ``b[9:0]``
+``out_bin``, stream word       11 bits, 30 bits                       12 bits, 31 bits
+``N_BINS`` and ``N_BINS_k``    12 bits, 1 to 2,048, reset 2,048       13 bits, 1 to 4,096, reset 4,096
+``SHOT_PERIOD`` reset          2,064 (P = 8,256 clocks, 66.05 us)     4,112 (P = 16,448 clocks, 131.58 us)
+last bin at the reset values   sample 16,439 of 16,512                sample 32,823 of 32,896
+start-up clears, wait W        512 cycles, 528 cycles                 1,024 cycles, 1,040 cycles
+first launch after ``rst_n``   edge 532 at the earliest               edge 1,044 at the earliest
+partition die                  970.08 x 956.34 um, 0.928 mm2 (goal    1090.56 x 1084.86 um, 1.183 mm2 (goal
+                               1.13 mm2)                              1.22 mm2)
+strip                          4835.52 x 963.90 um, 5.017:1, 4.661    5466.24 x 1092.42 um, 5.004:1, 5.971
+                               mm2 (goal 5.56 mm2)                    mm2 (goal 6.10 mm2)
+power of the worst copy        33.82 mW on the steady window with     at most 36.5 mW on the steady window
+                               delays (target 35.93 mW)               with delays
+power of the block             147.17 mW on the steady window with    at most 160.0 mW on the steady window
+                               delays (target 156.31 mW)              with delays
+============================== ====================================== ======================================
+
+The same table stands in *DAS demodulator core interface*, section Products, and the two are kept
+equal. The first launch is counted in rising edges of ``clk`` after ``rst_n`` rises, for a set that the
+core takes again during the wait (section Start-up). Release 2.0's power is measured (run
+``power_2000``), and the derivative's figures are the targets derived below.
+
+Each unit has one source. The bin width ``BIN_W`` is a parameter of every unit that holds a bin number or
+an address, and ``das_pkg::bin_types #(BIN_W)`` sizes the types that carry a bin: the pair and
+decimation tags and the band configuration. Bin b lies in bank ``b[BIN_W-1:BIN_W-2]`` at word
+``b[BIN_W-3:0]`` of the band store and of the U store, so each bank holds N / 4 words. Each level sets
+its own ``BIN_W``, so ``das_band_4k`` and ``das_top_4k`` are modules of their own, and the top
+instantiates its copies with no parameter override. Clocks, modes, resets, port names, lanes and their
+widths, ``COMP_TAPS`` = 15 and the eight scan chains are release 2.0's. The lanes carry no bin number, so
+no partition port changes width, and both products are laid out and signed off against the same
+constraints, port budgets, layers and grid.
+
+Every rule of this specification holds for both products with the N and ``BIN_W`` of the table: the
+configuration check with ``N_BINS`` up to N, the 12-clock distance, the last-bin rule, the flags, the band SRAM schedule, the U store's slots, the
+stream's timing against the strobes and both latencies. Beyond the widths, reset values and start-up
+times of the table, the products differ only in the first launch after a release of ``rst_n`` (section
+Start-up). Given the same sets, their outputs are therefore equal in every clock once each run is split at every release of
+``rst_n`` and each part is aligned at its first rise of ``launch_strobe[0]``, with ``out_bin``
+zero-extended and the reset values that the ring reads back taken from the table. A run that relies on
+the reset set runs N bins a band, so it can only be checked against the model of its own product.
+
+Power targets
+~~~~~~~~~~~~~
+
+The derivative makes the same accesses as release 2.0, but an access of a 1,024-word macro takes about
+38% more energy than one of a 512-word macro at the typical corner (single-port read 48.3 against 36.0
+pJ, write 58.9 against 42.3 pJ, two-port read 26.5 against 19.6 pJ, write 32.9 against 23.5 pJ).
+Release 2.0's SRAMs draw about 3.0 mW in a copy and 4.6 mW in the top at 125 MHz. That is release 1.1's
+2.756 and 4.264 mW at 115 MHz on the steady window with delays (run ``power_breakdown_1``) scaled by
+125/115, since the accesses have not changed since. The derivative's should therefore draw about 4.1 and
+6.4 mW. The logic may draw at most 5% more than in release 2.0,
+which on the steady window with delays gives
+
+.. math::
+
+   P_{copy} = (33.82 - 3.0) \times 1.05 + 4.1 = 36.46 \text{ mW}
+
+.. math::
+
+   P_{block} = (147.17 - 4 \times 3.0 - 4.6) \times 1.05 + 4 \times 4.1 + 6.4 = 159.90 \text{ mW}
+
+and the targets of 36.5 mW for the worst copy and 160.0 mW for the block. The derivative's power record
+gives the SRAM group on its own line against its prediction, since a miss there means the access energy
+and not the logic.
 
 Interfaces
 ----------
@@ -441,8 +537,9 @@ because the instants that follow keep coming every 4 clocks.
 Band phase store
 ~~~~~~~~~~~~~~~~
 
-Each band holds four single-port 512x32 SRAMs. Bin b lives in bank ``b[10:9]`` at word ``b[8:0]``. A word
-holds the previous shot's phase in bits 31:16 and the reference phase in bits 15:0. For bin b with phase
+Each band holds four single-port SRAMs of N / 4 words of 32 bits (section Products). Bin b lives in bank
+``b[BIN_W-1:BIN_W-2]`` at word ``b[BIN_W-3:0]``, so bin 1,000, for example, is word 488 of bank 1 with
+2,048 bins and word 1,000 of bank 0 with 4,096. A word holds the previous shot's phase in bits 31:16 and the reference phase in bits 15:0. For bin b with phase
 ``phi`` the band reads the word, computes
 
 * ``dphi = phi - prev`` wrapped to 16 bits, and
@@ -567,7 +664,7 @@ Configuration check
 The top checks the whole set at each commit. It sees the band registers through shadows that it keeps by
 watching the ring frames that pass its node. A set is accepted when all of these hold:
 
-* ``N_BINS`` is equal in the four bands and lies in 1 to 2048,
+* ``N_BINS`` is equal in the four bands and lies in 1 to N (section Products),
 * every band's last bin falls before its next launch, ``R_k + 7 + G + 8 (N_BINS - 1) < 2P`` in samples,
   which also bounds range zero,
 * every ``OFFSET[k]`` is below P,
@@ -589,7 +686,8 @@ refused. At a switch mark a band takes its pending NCO word, range zero, bin cou
 filter chain and sets its decimation phase from the mark.
 
 The last-bin rule keeps a shot's bins clear of the next launch, so a switch never cuts a shot short. The
-reset values pass the check (with 15 taps the last bin of a shot falls at sample 16,439 of 16,512).
+reset values pass the check in both products (section Products gives where the last bin falls with 15
+taps). The check's sums are carried at widths that cannot wrap with 4,096 bins.
 
 The 12-clock distance guarantees that a band's reference write for bin b lands in the next band's SRAM
 before that band reads bin b, and that the top has written U(b) back before the next lane prefetches it.
@@ -599,12 +697,28 @@ Start-up
 
 SRAM contents are undefined at power-up, and an asynchronous ``rst_n`` can cut a write inside the macro's
 hold window. After every release of ``rst_n`` each band clears its four SRAMs in parallel and the top
-clears its U store through port B, 512 cycles each. Meanwhile the result lanes are idle and the launch
-generator waits. The top starts no shot until 528 cycles after its own reset release, which covers the
-bands' clears with margin for a one-cycle difference in their reset release.
+clears its U store through port B, one word a cycle, N / 4 cycles each. Meanwhile the result lanes are
+idle and the launch generator waits. The top starts no shot until W = N / 4 + 16 cycles after its own
+reset release (528 cycles with 2,048 bins, 1,040 with 4,096), which covers the bands' clears with margin
+for a one-cycle difference in their reset release.
 
 After the release of ``rst_n`` each ring node's core side requests the ring's configuration again, as if
 a commit had been written, so the core picks up what the host programmed before the reset.
+
+The first launch after a release of ``rst_n`` therefore comes at the later of two clocks, the end of the
+wait and the start of the accepted set. Counted in rising edges of ``clk`` after ``rst_n`` rises,
+``launch_strobe[0]`` rises at edge W + 4 at the earliest: two edges in the reset synchronizer, W edges
+of the wait, one at which the set is applied and one at which the strobe register loads. That is edge 532
+with 2,048 bins and edge 1,044 with 4,096. A set that the core has taken again from the ring at
+least 64 clocks before the wait ends, such as one written before the reset, launches exactly there. A set that is accepted later starts
+as any set does while no shot runs, at least 64 clocks after its acceptance (section Configuration
+check), and its first launch follows its start.
+
+The shift between the two products is therefore not one number. After a reset in mid-stream both take
+the set again within their wait, and the derivative launches 512 clocks after release 2.0. In a run whose
+first set is accepted late the shift is smaller or none: a set that starts at edge 870 launches there in
+release 2.0 and at edge 1,044 in the derivative, and a set that starts after edge 1,044 launches at the
+same edge in both.
 
 Lanes and stores
 ----------------
@@ -622,8 +736,8 @@ configuration.
 U store
 ~~~~~~~
 
-The top holds U in four two-port 512x16 SRAMs, bank ``b[10:9]``, word ``b[8:0]``, read on port A and
-written on port B. A free-running 2-bit slot counter gives lane m one read slot and one write slot in
+The top holds U in four two-port SRAMs of N / 4 words of 16 bits, bank ``b[BIN_W-1:BIN_W-2]``, word
+``b[BIN_W-3:0]``, read on port A and written on port B. A free-running 2-bit slot counter gives lane m one read slot and one write slot in
 every 4 clocks. A lane knows its bin sequence from the announcement: bin 0 comes 6 clocks after it and
 every later bin 4 clocks after the one before. It reads U(b) in its slot among the 4 edges that end 2
 edges before bin b's beat reaches the lane register, so the value waits in a per-lane prefetch register.
@@ -655,9 +769,10 @@ Live words only
 CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream
 (*DAS demodulator core interface*, section Live words only). It is a top register like ``RUN`` and takes
 the same way. The ring node keeps it beside ``RUN`` and reads it back at CONTROL bit 1. It is the top bit
-of the 186-bit commit register, so the capture and the pending set carry it through the crossing with the
-rest of the set. The front end keeps it in its staged set, loaded at a take, and in its active set, loaded
-at the apply, both behind the sets' own clock gates. The stream gates each word's valid with the active
+of the commit register (186 bits, 190 in the derivative, whose four bin counts are one bit wider), so the
+capture and the pending set carry it through the crossing with the rest of the set. The front end keeps
+it in its staged set, loaded at a take, and in its active set, loaded at the apply, both behind the sets'
+own clock gates. The stream gates each word's valid with the active
 bit:
 
 .. code-block:: systemverilog
@@ -678,6 +793,8 @@ register               clock        reset      loads
 ``staged_live_only``   ``clk``      0          a take of the pending set by the configuration check
 ``live_only``          ``clk``      0          the apply, with the rest of the active set
 ====================== ============ ========== ====================================================
+
+In the derivative the commit, capture and pending bit is bit 189.
 
 Floorplan
 ---------
@@ -720,7 +837,7 @@ The partition's core follows from its cells at the utilization target:
 
    A_{core} = \frac{A_{cells}}{0.56} + 2 \, (2 w_{SRAM} + 2 h_x)(h_{SRAM} + h_y)
 
-with the SRAM's 416.64 x 191.34 um and halos of 4.8 um across and 3.78 um along the rows. Its shape comes
+with the SRAM's 416.64 x 191.34 um (416.64 x 336.46 um in the derivative) and halos of 4.8 um across and 3.78 um along the rows. Its shape comes
 from the strip. With a core of ``n`` rows of 3.78 um, the core is ``A_core / (3.78 n)`` wide, rounded up to
 a site, and the die adds a margin of 4.8 um across and one row along. The strip is then
 
@@ -761,6 +878,32 @@ side (814.8 um with halos). In release 2.0 its 238,318 um2 of cells and the SRAM
 SRAM rows (219.77 um high) leave 516.80 um between them for the logic, and the top's 97 signal pins
 stand from y = 360.36 to 602.28 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
+
+Derivative
+~~~~~~~~~~
+
+The derivative is laid out by the same scripts, which take each level's memories from the make rules,
+and its outline follows from the same equations. At its first synthesis the partition's cells take
+330,838 um2 and its SRAMs with their halos 573,563 um2. With 285 rows the core is 1077.30 um high and
+1080.96 um wide, and the die 1090.56 x 1084.86 um (1.183 mm2, goal 1.22 mm2). The top's 239,240 um2 of
+cells and its SRAM rows give a region of 979.20 um over the copies' height, and the strip comes to
+5466.24 x 1092.42 um, 5.004:1 and 5.971 mm2 (goal 6.10 mm2). The floorplans put the core utilization at
+56.9% in the partition and 55.2% in the top (run ``start_4k_1``).
+
+Each copy keeps release 2.0's strips: two SRAMs side by side along the north edge in R0 and two along
+the south edge in MX, with their pins facing the logic between them. The 336.46 um macros leave
+404.38 um between the rows, against 566.10 um in release 2.0. That is still room for the pin stack
+(about 237 um, *DAS demodulator core bus plan*, section Pins and layers), the feedthrough corridor at its
+height and ``band_phase`` at the SRAM pins, but the data path units and the buses now share a narrower
+band. In the top the two-port rows (385.37 um high) leave 314.12 um between them, and the top's 98 signal
+pins stand within it, from y = 423.36 to 667.80 um.
+
+Columns of macros do not fit. Four 336.46 um macros stacked take 1,345.84 um,
+more than the copy's height of 1,084.86 um, and a 2 x 2 block at the west end is what the strips already
+are, with the logic band between its rows. The strips also keep the corridor at the pin stack's height
+clear of macros, so the feedthroughs still cross the copy in a straight line on Metal3 and Metal5 with
+their two repeater stations, and every bank's read-data register still sits at its macro's pins, which
+the read timing below relies on.
 
 Spare cells
 ~~~~~~~~~~~
@@ -855,7 +998,70 @@ inverters placed at the pin's height, kept apart from the copy's own tree. At th
 and the channel delay the clocks by d = 0.298 to 0.324 ns a copy, within the 0.5 ns budget, so band 0's
 registers are clocked 0.845 ns after band 3's. The copy's own tree takes 1.070 to 1.099 ns of ``clk`` at
 the slow corner behind the copy's clock pin (flat timing of run ``release_9``). *Integration notes*
-gives the arrivals at every level.
+gives the arrivals at every level. In the derivative the copy's registers are clocked later behind its
+clock pin, because its SRAMs must be clocked ahead of them (section SRAM read timing).
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+Each bank's read data are captured in a register at the macro's pins in the clock after the read, and
+the bank is selected after that register, in the band and in the top alike. At the slow corner and the
+smallest load, the kit's views give a clock to output of 6.38 ns for the single-port 512x32 macro and
+6.36 ns for the two-port 512x16, and release 2.0 closes its reads with the SRAMs clocked together with
+the registers. The derivative's 1,024-word macros take 7.25 and 7.21 ns, about 7.61 and 7.57 ns with the
+5% late derate. Of the 8.000 ns period less 0.26 ns of setup uncertainty, that leaves about 0.13 ns for
+the wire and the register's setup when the macro and the register are clocked together, which no layout
+meets.
+
+The derivative therefore clocks its SRAMs early. A level's lead L is the mean clock arrival at its
+registers less the arrival at its SRAM clock pins, at the slow corner. The read gains L, and the input
+side of the macro (address, data, enables and mask) loses it, which those paths can afford because they
+start at registers with little logic before the pins. L is the routed read deficit of the starting
+record, in which no lead was set, plus a margin of 0.4 ns, rounded up to 0.05 ns. The margin covers the
+capture registers' own arrival, up to 0.2 ns after the registers' mean in both levels, and the
+difference between the flow's extraction and sign-off's. The slack on the input side is then checked
+against L:
+
+=========== ============= ====== ====== ================= =================
+level       read slack    margin lead L input side        input side
+            without lead  (ns)   (ns)   without lead (ns) less L (ns)
+            (ns)
+=========== ============= ====== ====== ================= =================
+das_band_4k -0.318        0.4    0.75   3.93 to 4.02      3.18 to 3.27
+das_top_4k  -0.205        0.4    0.65   2.98 to 3.25      2.33 to 2.60
+=========== ============= ====== ====== ================= =================
+
+The slack figures are the starting record's routed layouts at the slow corner (run ``start_4k_1``).
+Every input path keeps more than 2.3 ns with the lead, so the lead costs no path there. Hold at the
+macros' inputs gains from it. Hold at the capture registers is covered by the read itself, since the
+macros' clock to output at the fast corner is at least 2.65 ns, several times any lead. Release 2.0's
+levels have no lead.
+
+The tree stage builds the lead, and each level's L is set in ``flow/common/macro_clock.tcl``. The
+stage takes the SRAM clock pins off the clock net before the tree is built. Once the tree stands, it
+gives them a branch of their own from the clock's root: a repeater every 300 um on the way to the pins'
+centroid, a trunk buffer there and a leaf buffer beside each pin. It then measures the lead on placement
+parasitics and matches it to L within 0.05 ns. Where the pins come early by more than L, buffers go
+ahead of the branch. Where the branch from the root cannot give the whole lead, buffers go ahead of the
+registers' tree instead, so that every register branch is made later. The partition needed one such
+buffer. Its branch gave 0.167 ns of lead, and the buffer moved the registers' mean arrival from 1.089 to
+1.626 ns behind the copy's clock pin, with the macros at 0.836 ns, for a lead of 0.789 ns. Routed, its
+reads met by +0.307 to +0.369 ns and its inputs kept 3.13 to 3.30 ns (run ``lead_1``).
+
+In the top the lead counts from the mean of the top's own registers, which the tree balances against
+band 3's registers through the copy's timing view. That view gives the copy's insertion delay, so the
+later register tree of the derivative's copy moves the top's balance with it.
+
+A two-cycle read stays a fallback and has not been taken. It would give a read two clocks instead of
+one, and it works in the band only: in the top, with the reset offsets, the four lanes read bank 0 on
+port A in every clock while b lies in 9 to 1,023, so no macro is ever idle after a read. In the band it
+needs an idle macro in the clock after every read, with no write either, since the datasheet does not
+promise that a write leaves the outputs alone. A same-bank reference write would then move from slot 1
+to slot 3, and the reference loop from at most 7 to at most 9 cycles, still inside 10. That would change
+the derivative's band SRAM schedule, and this specification and the interface document would state the
+new schedule, with a multicycle path and its proof or a bench assertion. It is meant only for a routed
+layout in which the lead falls short. So far none has, and the schedule of section Band SRAM schedule
+holds for both products.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
