@@ -2,14 +2,58 @@ DAS demodulator core interface
 ==============================
 
 This document gives what is seen at the ports and registers of ``das_top`` and ``das_band``, cycle by
-cycle where it matters, so that a testbench can be written from it. The design itself, its arithmetic and
-its timing rules are in *DAS demodulator core specification*. Times are counted in ``clk`` edges unless a
-``ring_clk`` edge is named.
+cycle where it matters, so that a testbench can be written from it. The 4,096-bin derivative
+(``das_top_4k`` with ``das_band_4k``) behaves the same way, except where section Products says otherwise.
+The design itself, its arithmetic and its timing rules are in *DAS demodulator core specification*. Times
+are counted in ``clk`` edges unless a ``ring_clk`` edge is named.
+
+Products
+--------
+
+The block comes in two products, release 2.0 with 2,048 bins a band and the derivative with 4,096. Ports,
+lanes, registers and their addresses, the ring, the commit, the stream's timing and every rule below are
+the same in both. What differs is this table, which is the one in *DAS demodulator core specification*,
+section Products, repeated word for word:
+
+============================== ====================================== ======================================
+item                           release 2.0                            derivative
+============================== ====================================== ======================================
+levels                         ``das_top``, ``das_band``              ``das_top_4k``, ``das_band_4k``, with
+                                                                      the copies named ``u_band0`` to
+                                                                      ``u_band3`` as in release 2.0
+range bins a band, N           2,048                                  4,096
+fiber covered at 3.27 m a bin  about 6.7 km                           about 13.4 km
+band store, four SRAMs a copy  ``sram_1p_512x32``                     ``sram_1p_1024x32``
+                               (RM_IHPSG13_1P_512x32_c2_bm_bist,      (RM_IHPSG13_1P_1024x32_c2_bm_bist,
+                               416.64 x 191.34 um)                    416.64 x 336.46 um)
+U store, four SRAMs in the top ``sram_2p_512x16``                     ``sram_2p_1024x16``
+                               (RM_IHPSG13_2P_512x16_c2_bm_bist,      (RM_IHPSG13_2P_1024x16_c2_bm_bist,
+                               402.61 x 219.77 um)                    402.61 x 385.37 um)
+bin number, ``BIN_W`` bits     11, bank ``b[10:9]``, word ``b[8:0]``  12, bank ``b[11:10]``, word ``b[9:0]``
+``out_bin``, stream word       11 bits, 30 bits                       12 bits, 31 bits
+``N_BINS`` and ``N_BINS_k``    12 bits, 1 to 2,048, reset 2,048       13 bits, 1 to 4,096, reset 4,096
+``SHOT_PERIOD`` reset          2,064 (P = 8,256 clocks, 66.05 us)     4,112 (P = 16,448 clocks, 131.58 us)
+last bin at the reset values   sample 16,439 of 16,512                sample 32,823 of 32,896
+start-up clears, wait W        512 cycles, 528 cycles                 1,024 cycles, 1,040 cycles
+first launch after ``rst_n``   edge 532 at the earliest               edge 1,044 at the earliest
+partition die                  970.08 x 956.34 um, 0.928 mm2 (goal    1090.56 x 1084.86 um, 1.183 mm2 (goal
+                               1.13 mm2)                              1.22 mm2)
+strip                          4835.52 x 963.90 um, 5.017:1, 4.661    5466.24 x 1092.42 um, 5.004:1, 5.971
+                               mm2 (goal 5.56 mm2)                    mm2 (goal 6.10 mm2)
+power of the worst copy        33.82 mW on the steady window with     at most 36.5 mW on the steady window
+                               delays (target 35.93 mW)               with delays
+power of the block             147.17 mW on the steady window with    at most 160.0 mW on the steady window
+                               delays (target 156.31 mW)              with delays
+============================== ====================================== ======================================
+
+The first launch counts rising edges of ``clk`` after ``rst_n`` rises, for a set that the core has taken
+again at least 64 clocks before the wait ends (section Resets). Where a table below gives two values, the
+first is release 2.0's and the second the derivative's.
 
 Ports
 -----
 
-All pins of ``das_top`` are on the east edge.
+All pins of ``das_top`` and ``das_top_4k`` are on the east edge.
 
 ============== ===== ====== =====================================================================
 port           dir   width  function
@@ -23,7 +67,7 @@ adc_s1         in    12     later sample of the pair, two's complement
 launch_strobe  out   4      launch strobe of band k on bit k
 out_valid      out   1      a stream word is present
 out_phase      out   17     ``{live, U[15:0]}`` (see the continuity loop)
-out_bin        out   11     bin number
+out_bin        out   11, 12 bin number, 11 bits in release 2.0 and 12 in the derivative
 out_band       out   2      band number
 ring_in        in    8      ring bytes from the host, ``ring_clk`` domain
 ring_out       out   8      ring bytes to the host, ``ring_clk`` domain
@@ -34,7 +78,8 @@ scan_out       out   8      scan chain outputs (tied low in the RTL, wired by th
 ============== ===== ====== =====================================================================
 
 ``das_band`` ports are named ``<bus>_e`` on the east edge and ``<bus>_w`` on the west edge. The plain
-names are east-edge inputs for the band's own use.
+names are east-edge inputs for the band's own use. ``das_band_4k`` has the same ports, since no lane
+carries a bin number.
 
 ============================================= ===== ====== ===== =========================================
 port                                          dir   width  edge  function
@@ -207,7 +252,8 @@ addr   name         bits  type  reset      function
 ====== ============ ===== ===== ========== ==================================================
 0x00   NCO_FREQ     32    RW    0          NCO frequency word F
 0x01   RANGE_ZERO   16    RW    0          range zero R in samples
-0x02   N_BINS       12    RW    2048       number of bins, 1 to 2048
+0x02   N_BINS       12,   RW    2048,      number of bins, 1 to N
+                    13          4096
 0x03   CONTROL      1     RW    1          bit 0: enable (results on the lane)
 0x04   STATUS       3     RO    0          bit 0: clear done, bit 1: pending set, bit 2: running
 0x7F   COMMIT       0     WO    -          commit (normally written with target 7)
@@ -219,7 +265,8 @@ Top registers (target 4)
 ====== ============= ===== ===== ========== ==================================================
 addr   name          bits  type  reset      function
 ====== ============= ===== ===== ========== ==================================================
-0x00   SHOT_PERIOD   16    RW    2064       shot period P in units of 4 clocks
+0x00   SHOT_PERIOD   16    RW    2064,      shot period P in units of 4 clocks
+                                 4112
 0x01   OFFSET1       16    RW    12         band 1 launch offset in clocks
 0x02   OFFSET2       16    RW    24         band 2 launch offset in clocks
 0x03   OFFSET3       16    RW    36         band 3 launch offset in clocks
@@ -228,9 +275,16 @@ addr   name          bits  type  reset      function
 0x06   STATUS        4     RO    0          bit 0: REFUSED, bit 1: clears done,
                                             bit 2: running, bit 3: commit busy
 0x10+k RANGE_ZERO_k  16    RO    0          shadow of band k's RANGE_ZERO
-0x14+k N_BINS_k      12    RO    2048       shadow of band k's N_BINS
+0x14+k N_BINS_k      12,   RO    2048,      shadow of band k's N_BINS
+                     13          4096
 0x7F   COMMIT        0     WO    -          commit
 ====== ============= ===== ===== ========== ==================================================
+
+A read returns a register zero-extended, so after ``ring_rst_n`` the ring reads back ``N_BINS`` and
+``N_BINS_k`` as 2,048 and ``SHOT_PERIOD`` as 2,064 in release 2.0, and as 4,096 and 4,112 in the
+derivative. A write drops the bits above a register's width. Writing 4,096 to ``N_BINS`` of release 2.0,
+for example, leaves 0 in the register, and the top refuses the set, while in the derivative 4,096 is
+legal and 4,097 is refused.
 
 Commit
 ~~~~~~
@@ -305,6 +359,16 @@ event                behaviour
 Bytes at ``ring_in`` before the third rising edge of ``ring_clk`` after ``ring_rst_n`` is released are
 ignored, and a frame whose byte 0 arrives at that edge is taken. ADC pairs before the third rising edge
 of ``clk`` after ``rst_n`` is released are ignored.
+
+After a release of ``rst_n``, ``launch_strobe[0]`` rises for the first time at the later of two edges,
+counted as rising edges of ``clk`` after ``rst_n`` rises. One is edge W + 4, where W is the start-up
+wait of section Products: edge 532 in release 2.0 and edge 1,044 in the derivative. The other is the
+edge at which the accepted set starts its first shot, which comes at least 64 clocks after the top
+accepted it. A set that the host wrote before the reset is taken again by the core during the wait, and
+it launches at edge W + 4 exactly. A set committed later in the wait or after it may launch later. With
+the same sets the two products therefore launch 512 clocks apart after a reset in mid-stream, and fewer
+or none apart where the first set is accepted late. *DAS demodulator core specification*, section
+Start-up, derives the rule.
 
 Band STATUS reads 0 from the assertion of ``rst_n`` until the band's clear is done. Its ``running`` bit is
 set by the first switch mark that the band applies and cleared only by ``rst_n``, and ``pending`` is set
