@@ -12,7 +12,8 @@ The block is built in two speed grades, release 1.3 at 115 MHz and release 2.0 a
 figures below are release 2.0's, from its release run (``release_9``, commit c4dfe21): ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, which laid out both levels anew at
 8.000 ns with the spare clusters placed in the floorplans. Release 1.3's figures (run ``release_8``)
-appear only where a section compares the two.
+appear only where a section compares the two. The 4,096-bin derivative (``das_top_4k``) has a section of
+its own, Long-range derivative, which gives what differs for the chip.
 
 Speed grades
 ------------
@@ -57,6 +58,107 @@ spare cells                         added after routing, 50         placed on a 
 =================================== =============================== ===============================
 
 Release 1.3 stays buildable from its commit as the 115 MHz grade (README, section Release).
+
+Long-range derivative
+---------------------
+
+``das_top_4k`` is the same block for 4,096 range bins a band, about 13.4 km of fiber at 3.27 m a bin, at
+release 2.0's clock. It holds four copies of ``das_band_4k`` and is built from the same sources. Its
+ports, port budgets, clocks, resets, test controls and ring protocol are release 2.0's, and only
+``out_bin`` is one bit wider. The specification's section Products lists every difference, and *DAS
+demodulator core interface* gives the widths and reset values that the host sees.
+
+The derivative has not been signed off. Its outline and pins below come from its floorplans (run
+``start_4k_1``), which follow from the synthesized netlists, so the final layouts keep them unless the
+RTL changes. Its clock arrivals, drop and power will be given here from its final layouts.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 5466.24 um wide and 1092.42 um high (5.004:1, 5.971 mm2), 630.72 um wider and 128.52 um
+higher than release 2.0's. Its origin, orientation and abstract follow section Outline.
+
+========================== ======================= =================================================
+part                       x (um)                  content
+========================== ======================= =================================================
+west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
+band 0 to band 3           43.20 + k x 1109.76     one copy each, 1090.56 x 1084.86 um with its origin
+                                                   at y = 3.78 um, and a channel of 19.2 um east of
+                                                   each
+top region                 4482.24 to 5461.44      the top's logic and its four SRAMs
+east margin                5461.44 to 5466.24      signal pins
+========================== ======================= =================================================
+
+The 98 signal pins stand in one stack on the east edge, from y = 423.36 um to 667.80 um, in the order,
+pitch, size and layer alternation of section Pins, centred on the block's height. ``out_bin`` has one pin
+more, so ``out_phase`` starts on Metal5 here.
+
+================= ========= ==== =========================== ================ =============== ==============
+bus               direction bits clock                       first pin y (um) last pin y (um) layer of bit 0
+================= ========= ==== =========================== ================ =============== ==============
+``adc_s0``        in        12   ``clk``                     423.36           451.08          Metal3
+``adc_s1``        in        12   ``clk``                     453.60           481.32          Metal3
+``launch_strobe`` out       4    ``clk``                     483.84           491.40          Metal3
+``ring_in``       in        8    ``ring_clk``                493.92           511.56          Metal3
+``ring_out``      out       8    ``ring_clk``                514.08           531.72          Metal3
+``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 534.24           551.88          Metal3
+``clk``           in        1    clock                       554.40                           Metal3
+``ring_clk``      in        1    clock                       556.92                           Metal5
+``rst_n``         in        1    asynchronous                559.44                           Metal3
+``ring_rst_n``    in        1    asynchronous                561.96                           Metal5
+``scan_en``       in        1    static                      564.48                           Metal3
+``scan_mode``     in        1    static                      567.00                           Metal5
+``scan_out``      out       8    as ``scan_in``              569.52           587.16          Metal3
+``out_valid``     out       1    ``clk``                     589.68                           Metal3
+``out_band``      out       2    ``clk``                     592.20           594.72          Metal5
+``out_bin``       out       12   ``clk``                     597.24           624.96          Metal5
+``out_phase``     out       17   ``clk``                     627.48           667.80          Metal5
+================= ========= ==== =========================== ================ =============== ==============
+
+Clocks and the SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter and pass west as in release 2.0 (section Clocks), and the port budgets count from the
+mean clock arrival at the block's registers in the same way. Inside each level the derivative clocks its
+SRAMs early, because its 1,024-word macros give their read data too late for a register clocked with
+them (specification, section SRAM read timing). The SRAM clock pins lead the mean of the level's
+registers by 0.75 ns in each copy and by 0.65 ns in the top, at the slow corner. In the copy the lead is
+made by clocking the registers later: in the first layout with the lead (run ``lead_1``) the copy's
+registers are clocked at a mean of 1.626 ns behind its clock pin, against 1.070 to 1.099 ns in release
+2.0, and its SRAMs at 0.836 ns. The top balances band 3's registers with its own through the copy's
+timing view, which carries that later arrival. The lead stays inside the block, and the chip sees only
+the usual port registers.
+
+Each macro's clock arrival will be listed here beside its level's registers, at the slow and fast
+corners, from the flat timing of the final layouts, in the form of the table of section Clocks, with the
+four U store SRAMs and each copy's four band SRAMs on rows of their own. The tree stage of each level
+writes the arrival at every SRAM clock pin and the lead that it reached (``cts_sram_clock.txt``), and the
+final stage the read and input slack of every macro (``final_srams_slow.txt``).
+
+Supply
+~~~~~~
+
+The derivative's strip is fed at both ends. Its TopMetal2 straps have release 2.0's width and pitch,
+with 27 of each net over the taller strip, and each strap is a pin over its last 10 um at x = 0 to 10 um
+and x = 5456.24 to 5466.24 um (the top's grid stage on the derivative's floorplan). The strip is 13%
+longer than release 2.0's and its SRAMs draw more, so the top's grid fed from the east end alone is
+expected near 1.45% at glitch power, against 1.328% in release 2.0 and the top's share of 1.5%. The chip
+must feed every strap at both ends. The drop at both ends and at the east end, at sign-off's power and
+at glitch power, will be given from the final layouts in the form of section Static drop.
+
+Views
+~~~~~
+
+The derivative's views take its level names in place of release 2.0's and keep their forms (section
+Views): ``gds/das_band_4k.gds``, ``gds/das_top_4k.gds`` with the copies as references to
+``das_band_4k``, ``gds/das_top_4k_assembled.gds``, ``lef/das_band_4k.lef`` and ``lef/das_top_4k.lef``,
+``lib/das_band_4k_slow.lib`` and ``lib/das_top_4k_slow.lib`` with their typical and fast corners,
+``netlist/das_band_4k.v`` and ``netlist/das_top_4k.v``, ``spef/das_band_4k/CORNER.spef`` and
+``spef/das_top_4k/CORNER.spef``, and ``sdc/das_band_4k_func.sdc``, ``sdc/das_top_4k_func.sdc`` and
+their ``_shift`` files. The constraints are release 2.0's, since the derivative keeps its ports and
+budgets, with each level's own values resolved. ``make handoff`` writes only release 2.0's views so
+far, and the derivative's will come from the databases of its own sign-off run (``signoff/das_band_4k.toml``
+and ``signoff/das_top_4k.toml``).
 
 Outline
 -------
