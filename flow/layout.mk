@@ -11,8 +11,7 @@ LAYOUT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 LAYOUT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 LAYOUT_SRAM_DIR ?= $(LAYOUT_KIT)/sg13g2_sram
 
-LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl flow/common/gated_branches.tcl \
-    flow/common/macro_clock.tcl
+LAYOUT_COMMON := flow/common/corners.tcl flow/common/geometry.tcl flow/common/reports.tcl flow/common/gated_branches.tcl
 
 # Sources by content where the Makefile gives content stamps, else by date
 content ?= $(1)
@@ -109,7 +108,7 @@ $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/scan.odb)
 $(call layout_stage,$(1),stitch,$(BUILD)/$(1)/pdn.odb)
 $(call layout_stage,$(1),global,$(BUILD)/$(1)/stitch.odb)
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/global.odb)
-$(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
+$(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb $(call content,flow/common/macro_clock.tcl))
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
 
 # Timing ECO on the routed database, which it leaves as it is where nothing misses,

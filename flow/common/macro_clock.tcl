@@ -17,6 +17,8 @@ set macro_clock_lead [dict create das_band_4k 0.75 das_top_4k 0.65]
 set macro_branch_cell sg13g2_buf_8
 set macro_leaf_cell sg13g2_buf_4
 set macro_delay_cell sg13g2_buf_2
+set macro_coarse_delay_cell sg13g2_dlygate4sd3_1
+set macro_coarse_step 0.6
 set macro_repeater_distance 300.0
 set macro_lead_tolerance 0.05
 set macro_delay_limit 12
@@ -126,24 +128,28 @@ proc build_sram_branch {root_net pin_names prefix} {
   return $buffers
 }
 
-# A buffer ahead of the given input pins, on the net that feeds them
-proc delay_ahead {pins name} {
+# A buffer ahead of the given input pins, on the net that feeds them; returns its
+# input pin. The tree stage marks the branch's cells dont_touch once it is matched.
+proc delay_ahead {pins name {master ""}} {
   global macro_delay_cell
+  if {$master eq ""} {
+    set master $macro_delay_cell
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set first [lindex $pins 0]
   lassign [split $first /] inst_name pin
   lassign [[$block findInst $inst_name] getLocation] x y
-  set buffer [insert_buffer -buffer_cell $macro_delay_cell -load_pins [get_pins $pins] -buffer_name $name \
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -buffer_name $name \
     -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-  set_dont_touch $buffer
-  return $buffer
+  return [get_full_name $buffer]/A
 }
 
 # Matches the branch to the lead: buffers ahead of the branch's first repeater while
-# the pins come too early, buffers ahead of the registers' tree while they come too late
+# the pins come too early, a delay cell first where they are early by more than a
+# coarse step, and buffers ahead of the registers' tree while they come too late
 proc match_sram_lead {clock root_net pin_names lead prefix} {
-  global macro_lead_tolerance macro_delay_limit
+  global macro_lead_tolerance macro_delay_limit macro_coarse_delay_cell macro_coarse_step
   set branch_head [list ${prefix}_trunk_1/A]
   set tree_head {}
   foreach iterm [$root_net getITerms] {
@@ -159,13 +165,10 @@ proc match_sram_lead {clock root_net pin_names lead prefix} {
   set added 0
   while {$added < $macro_delay_limit} {
     if {$most > $lead + $macro_lead_tolerance} {
-      set name ${prefix}_delay_[incr added]
-      delay_ahead $branch_head $name
-      set branch_head [list $name/A]
+      set master [expr {$most - $lead > $macro_coarse_step ? $macro_coarse_delay_cell : ""}]
+      set branch_head [list [delay_ahead $branch_head ${prefix}_delay_[incr added] $master]]
     } elseif {$least < $lead - $macro_lead_tolerance} {
-      set name ${prefix}_registers_[incr added]
-      delay_ahead $tree_head $name
-      set tree_head [list $name/A]
+      set tree_head [list [delay_ahead $tree_head ${prefix}_registers_[incr added]]]
     } else {
       break
     }
