@@ -1041,15 +1041,17 @@ The tree stage builds the lead, and each level's L is set in ``flow/common/macro
 stage takes the SRAM clock pins off the clock net before the tree is built. Once the tree stands, it
 gives them a branch of their own from the clock's root: a repeater every 300 um on the way to the pins'
 centroid, a trunk buffer there and a leaf buffer beside each pin. It then measures the lead on placement
-parasitics and matches it to L within 0.05 ns. Where the pins come early by more than L, buffers go
-ahead of the branch. Where the branch from the root cannot give the whole lead, buffers go ahead of the
-registers' tree instead, so that every register branch is made later. The partition needed one such
+parasitics and matches it to L within 0.05 ns. Where the pins come early by more than L, delay goes
+ahead of the branch, a delay cell while they are more than 0.6 ns early and buffers after that. Where the
+branch from the root cannot give the whole lead, buffers go ahead of the registers' tree instead, so
+that every register branch is made later. Once matched, the branch's cells are kept from repair. The partition needed one such
 buffer. Its branch gave 0.167 ns of lead, and the buffer moved the registers' mean arrival from 1.089 to
 1.626 ns behind the copy's clock pin, with the macros at 0.836 ns, for a lead of 0.789 ns. Routed, its
 reads met by +0.307 to +0.369 ns and its inputs kept 3.13 to 3.30 ns (run ``lead_1``).
 
-In the top the lead counts from the mean of the top's own registers, which the tree balances against
-band 3's registers through the copy's timing view. That view gives the copy's insertion delay, so the
+In the top the branch starts at the clock port, ahead of the top's own tree, so its pins come early
+and the branch takes the delay. The lead counts from the mean of the top's own registers, which the tree
+balances against band 3's registers through the copy's timing view. That view gives the copy's insertion delay, so the
 later register tree of the derivative's copy moves the top's balance with it.
 
 A two-cycle read stays a fallback and has not been taken. It would give a read two clocks instead of
