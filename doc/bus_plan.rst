@@ -208,3 +208,22 @@ reference loop   161 loops (all of bin 0) and 20,007 loops (18 of   7 cycles,   
 
 The same bench on the RTL gives the same counts.
 
+Long-range derivative
+---------------------
+
+The 4,096-bin derivative (``das_top_4k`` with four copies of ``das_band_4k``) has release 2.0's buses.
+No lane carries a bin number, so every width, lane, station, register at the ends and feedthrough port
+of section Buses holds for it unchanged: 211 feedthrough bits, 246 input and 282 output ports a copy. The
+pin stack keeps its order, pitch and layers, the corridor runs at its height between the SRAM rows, and
+the two repeater sites stand at a third and two thirds of the same SRAM span. The partition's
+constraints are the same file in both products, so the budgets of section Budgets hold as they are.
+
+What changes is the length. A copy of the derivative is 1090.56 um wide against 970.08 um, and the copy
+pitch 1109.76 um against 989.28 um, so every crossing is about 12% longer and must still pass a copy in
+1.0 ns. The SRAM rows also leave less height around the corridor, 404.38 um between them against
+566.10 um (specification, section Derivative). Release 2.0's buses kept 4.0 ns or more of setup in flat
+timing, which is the room the longer crossings draw on.
+
+The derivative's flat slack per bus, at each corner and through each copy's pins, will be given here from
+its final layouts in the form of the tables of section Flat timing, and its latencies from the latency
+bench on its assembled final netlists. Both latencies are release 2.0's in cycles by design.
