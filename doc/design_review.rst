@@ -323,3 +323,57 @@ run only at 8.695 ns and times some ring events in nanoseconds, ``das_top``'s be
 twelve runs, and the metal-only change's scripts are kept but not run on release 2.0's layouts. The
 first of them showed at 8.000 ns: the run ``refused`` took its legal set a shot late, and its case now
 commits that set at shot 12. The README lists all three among the known weaknesses.
+
+Review of release 2.1's long-range derivative
+---------------------------------------------
+
+The plan for the 4,096-bin derivative, which deepens release 2.0's memories, widens its bin fields and
+lays it out in a longer strip, was reviewed by a reviewer who had no part in it and read the
+requirements, the whole plan, and release 2.0's specification, interface document, integration notes,
+bus plan and README, with the kit's SRAM views. The review ended at three faults that it could show with
+a concrete case. Each was checked against the Liberty values and specification rules that it cites
+before the plan was changed.
+
+==== ============================================================ ======== ==================================================== ====================================
+id   failing case                                                 severity fix                                                  covered by
+==== ============================================================ ======== ==================================================== ====================================
+L1   The plan took the macros' extra energy as about 9%, an input medium   The logic may draw at most 5% more than in release   the derivative's power record beside
+     pin's figure. At the typical corner an access of a                    2.0, and the macros add what their access energy     release 2.0's (run ``power_2000``),
+     1,024-word macro takes about 38% more than one of a 512-word          gives: the worst copy at most 36.5 mW and the block  on the steady window with delays
+     macro (single-port read 36.0 to 48.3 pJ, write 42.3 to 58.9           at most 160.0 mW. The power record gives the SRAM
+     pJ, the two-port macro alike). At release 2.0's SRAM power,           group on its own line against its prediction of 4.1
+     about 3.0 mW a copy and 4.6 mW in the top, the macros add             mW a copy and 6.4 mW in the top.
+     about 1.1 and 1.8 mW, which leaves the worst copy 0.56 mW
+     inside a flat 5% target, about the spread between layouts of
+     the same logic.
+L2   The plan stated a fixed shift of 512 clocks in the first     medium   The first launch after a release of ``rst_n`` comes  the comparison of the derivative
+     launch between the products. Shots start when a set has been          at the later of the set's start and the end of the   with release 2.0 on every bench run,
+     accepted and the clears are done, so in a run whose first             wait (1,040 cycles, 528 in release 2.0). The         split at each reset release and
+     set is accepted near clock 870 release 2.0 launches then and          comparison splits each run at each release of        aligned at the first launch, seen
+     the derivative only after its 1,040-cycle wait, about 200             ``rst_n``, aligns each part at its first rise of     failing on a copy that launches a
+     clocks later. Only after a reset in mid-stream is the shift           ``launch_strobe[0]``, checks that rise against the   clock early
+     512. A comparison with a fixed shift fails on a correct               rule, and then requires every output equal in every
+     design.                                                               clock.
+L3   Two of the plan's three read-path levers give nothing.       low      Planned skew is the lever: the SRAM clock pins lead  the starting record with routed read
+     Release 2.0 already captures each bank's read data at the             the registers by the starting record's routed        paths (runs ``start_4k_1`` and
+     macro's pins and selects the bank after it. In the top a              deficit plus 0.4 ns, 0.75 ns in the partition and    ``lead_1``), and the sign-off of
+     two-cycle read cannot work, because with the reset offsets            0.65 ns in the top, checked against the input side's ``das_band_4k`` and ``das_top_4k``
+     the four lanes read bank 0 on port A in every clock while b           slack. A two-cycle read stays the band's fallback
+     lies in 9 to 1,023. In the band it moves a same-bank                  only, a stated change of the derivative's schedule,
+     reference write to slot 3 and the loop from 7 to 9 cycles.            and has not been taken.
+     Closure therefore rests on planned clock skew, which the
+     plan sized before any routed figure.
+==== ============================================================ ======== ==================================================== ====================================
+
+Of what covers these rows, only L3's starting record exists so far. The derivative's power record, its
+comparison with release 2.0 and the sign-off of its two levels come with its final layouts.
+
+The reviewer found no failing case in the floorplan arithmetic (a copy of about 1,087 x 1,081 um and a
+strip of about 5,456 x 1,089 um, 5.94 mm2, 5.01:1), the read path's deficit, the configuration check's
+widths at 4,096 bins, or the reset values (the last bin at sample 32,823 of 32,896). Four risks could not
+be made concrete: an early macro clock about 1 mm from the copy's clock pin may need the registers'
+branches made later, a shared package that fixes the bin's width in the tags would change release 2.0's
+netlist, the strip fed from its east end alone reaches about 1.45% at glitch power, and CI must run four
+levels within 20 minutes. The first showed in the partition's first layout with the lead, whose
+registers' tree needed one buffer ahead of it (run ``lead_1``). The tags are now sized by each product's
+own bin width, so release 2.0's keep 11 bits, and the derivative's strip is fed at both ends.
