@@ -150,15 +150,15 @@ Views
 ~~~~~
 
 The derivative's views take its level names in place of release 2.0's and keep their forms (section
-Views): ``gds/das_band_4k.gds``, ``gds/das_top_4k.gds`` with the copies as references to
-``das_band_4k``, ``gds/das_top_4k_assembled.gds``, ``lef/das_band_4k.lef`` and ``lef/das_top_4k.lef``,
+Views): ``gds/das_band_4k.gds``, ``gds/das_top_4k.gds`` with the copies as references to ``das_band_4k``,
+``gds/das_top_4k_assembled.gds``, ``lef/das_band_4k.lef`` and ``lef/das_top_4k.lef``,
 ``lib/das_band_4k_slow.lib`` and ``lib/das_top_4k_slow.lib`` with their typical and fast corners,
 ``netlist/das_band_4k.v`` and ``netlist/das_top_4k.v``, ``spef/das_band_4k/CORNER.spef`` and
-``spef/das_top_4k/CORNER.spef``, and ``sdc/das_band_4k_func.sdc``, ``sdc/das_top_4k_func.sdc`` and
-their ``_shift`` files. The constraints are release 2.0's, since the derivative keeps its ports and
-budgets, with each level's own values resolved. ``make handoff`` writes only release 2.0's views so
-far, and the derivative's will come from the databases of its own sign-off run (``signoff/das_band_4k.toml``
-and ``signoff/das_top_4k.toml``).
+``spef/das_top_4k/CORNER.spef``, and ``sdc/das_band_4k_func.sdc``, ``sdc/das_top_4k_func.sdc`` and their
+``_shift`` files. The constraints are release 2.0's, since the derivative keeps its ports and budgets,
+with each level's own values resolved. ``make handoff`` writes only release 2.0's views so far, and the
+derivative's will come from the databases of its own sign-off run (``signoff/das_band_4k.toml`` and
+``signoff/das_top_4k.toml``).
 
 Outline
 -------

@@ -248,13 +248,14 @@ no partition port changes width, and both products are laid out and signed off a
 constraints, port budgets, layers and grid.
 
 Every rule of this specification holds for both products with the N and ``BIN_W`` of the table: the
-configuration check with ``N_BINS`` up to N, the 12-clock distance, the last-bin rule, the flags, the band SRAM schedule, the U store's slots, the
-stream's timing against the strobes and both latencies. Beyond the widths, reset values and start-up
-times of the table, the products differ only in the first launch after a release of ``rst_n`` (section
-Start-up). Given the same sets, their outputs are therefore equal in every clock once each run is split at every release of
-``rst_n`` and each part is aligned at its first rise of ``launch_strobe[0]``, with ``out_bin``
-zero-extended and the reset values that the ring reads back taken from the table. A run that relies on
-the reset set runs N bins a band, so it can only be checked against the model of its own product.
+configuration check with ``N_BINS`` up to N, the 12-clock distance, the last-bin rule, the flags, the
+band SRAM schedule, the U store's slots, the stream's timing against the strobes and both latencies.
+Beyond the widths, reset values and start-up times of the table, the products differ only in the first
+launch after a release of ``rst_n`` (section Start-up). Given the same sets, their outputs are therefore
+equal in every clock once each run is split at every release of ``rst_n`` and each part is aligned at its
+first rise of ``launch_strobe[0]``, with ``out_bin`` zero-extended and the reset values that the ring
+reads back taken from the table. A run that relies on the reset set runs N bins a band, so it can only be
+checked against the model of its own product.
 
 Power targets
 ~~~~~~~~~~~~~
@@ -539,8 +540,8 @@ Band phase store
 
 Each band holds four single-port SRAMs of N / 4 words of 32 bits (section Products). Bin b lives in bank
 ``b[BIN_W-1:BIN_W-2]`` at word ``b[BIN_W-3:0]``, so bin 1,000, for example, is word 488 of bank 1 with
-2,048 bins and word 1,000 of bank 0 with 4,096. A word holds the previous shot's phase in bits 31:16 and the reference phase in bits 15:0. For bin b with phase
-``phi`` the band reads the word, computes
+2,048 bins and word 1,000 of bank 0 with 4,096. A word holds the previous shot's phase in bits 31:16 and
+the reference phase in bits 15:0. For bin b with phase ``phi`` the band reads the word, computes
 
 * ``dphi = phi - prev`` wrapped to 16 bits, and
 * ``xphi = phi - ref`` wrapped to 16 bits,
@@ -707,12 +708,12 @@ a commit had been written, so the core picks up what the host programmed before 
 
 The first launch after a release of ``rst_n`` therefore comes at the later of two clocks, the end of the
 wait and the start of the accepted set. Counted in rising edges of ``clk`` after ``rst_n`` rises,
-``launch_strobe[0]`` rises at edge W + 4 at the earliest: two edges in the reset synchronizer, W edges
-of the wait, one at which the set is applied and one at which the strobe register loads. That is edge 532
-with 2,048 bins and edge 1,044 with 4,096. A set that the core has taken again from the ring at
-least 64 clocks before the wait ends, such as one written before the reset, launches exactly there. A set that is accepted later starts
-as any set does while no shot runs, at least 64 clocks after its acceptance (section Configuration
-check), and its first launch follows its start.
+``launch_strobe[0]`` rises at edge W + 4 at the earliest: two edges in the reset synchronizer, W edges of
+the wait, one at which the set is applied and one at which the strobe register loads. That is edge 532
+with 2,048 bins and edge 1,044 with 4,096. A set that the core has taken again from the ring at least 64
+clocks before the wait ends, such as one written before the reset, launches exactly there. A set that is
+accepted later starts as any set does while no shot runs, at least 64 clocks after its acceptance
+(section Configuration check), and its first launch follows its start.
 
 The shift between the two products is therefore not one number. After a reset in mid-stream both take
 the set again within their wait, and the derivative launches 512 clocks after release 2.0. In a run whose
@@ -737,13 +738,13 @@ U store
 ~~~~~~~
 
 The top holds U in four two-port SRAMs of N / 4 words of 16 bits, bank ``b[BIN_W-1:BIN_W-2]``, word
-``b[BIN_W-3:0]``, read on port A and written on port B. A free-running 2-bit slot counter gives lane m one read slot and one write slot in
-every 4 clocks. A lane knows its bin sequence from the announcement: bin 0 comes 6 clocks after it and
-every later bin 4 clocks after the one before. It reads U(b) in its slot among the 4 edges that end 2
-edges before bin b's beat reaches the lane register, so the value waits in a per-lane prefetch register.
-Updated values wait in a per-lane write register until the lane's write slot, and a prefetch of a bin with
-a write waiting in any lane takes the waiting value. The lane's bin counter restarts at bin 0's beat, not at
-the announcement.
+``b[BIN_W-3:0]``, read on port A and written on port B. A free-running 2-bit slot counter gives lane m
+one read slot and one write slot in every 4 clocks. A lane knows its bin sequence from the announcement:
+bin 0 comes 6 clocks after it and every later bin 4 clocks after the one before. It reads U(b) in its
+slot among the 4 edges that end 2 edges before bin b's beat reaches the lane register, so the value waits
+in a per-lane prefetch register. Updated values wait in a per-lane write register until the lane's write
+slot, and a prefetch of a bin with a write waiting in any lane takes the waiting value. The lane's bin
+counter restarts at bin 0's beat, not at the announcement.
 
 Latencies
 ---------
@@ -837,9 +838,10 @@ The partition's core follows from its cells at the utilization target:
 
    A_{core} = \frac{A_{cells}}{0.56} + 2 \, (2 w_{SRAM} + 2 h_x)(h_{SRAM} + h_y)
 
-with the SRAM's 416.64 x 191.34 um (416.64 x 336.46 um in the derivative) and halos of 4.8 um across and 3.78 um along the rows. Its shape comes
-from the strip. With a core of ``n`` rows of 3.78 um, the core is ``A_core / (3.78 n)`` wide, rounded up to
-a site, and the die adds a margin of 4.8 um across and one row along. The strip is then
+with the SRAM's 416.64 x 191.34 um (416.64 x 336.46 um in the derivative) and halos of 4.8 um across and
+3.78 um along the rows. Its shape comes from the strip. With a core of ``n`` rows of 3.78 um, the core is
+``A_core / (3.78 n)`` wide, rounded up to a site, and the die adds a margin of 4.8 um across and one row
+along. The strip is then
 
 .. math::
 
@@ -1004,14 +1006,14 @@ clock pin, because its SRAMs must be clocked ahead of them (section SRAM read ti
 SRAM read timing
 ~~~~~~~~~~~~~~~~
 
-Each bank's read data are captured in a register at the macro's pins in the clock after the read, and
-the bank is selected after that register, in the band and in the top alike. At the slow corner and the
+Each bank's read data are captured in a register at the macro's pins in the clock after the read, and the
+bank is selected after that register, in the band and in the top alike. At the slow corner and the
 smallest load, the kit's views give a clock to output of 6.38 ns for the single-port 512x32 macro and
 6.36 ns for the two-port 512x16, and release 2.0 closes its reads with the SRAMs clocked together with
 the registers. The derivative's 1,024-word macros take 7.25 and 7.21 ns, about 7.61 and 7.57 ns with the
 5% late derate. Of the 8.000 ns period less 0.26 ns of setup uncertainty, that leaves about 0.13 ns for
-the wire and the register's setup when the macro and the register are clocked together, which no layout
-meets.
+the wire and the register's setup when the macro and the register are clocked together, too little for a
+routed path.
 
 The derivative therefore clocks its SRAMs early. A level's lead L is the mean clock arrival at its
 registers less the arrival at its SRAM clock pins, at the slow corner. The read gains L, and the input
@@ -1031,38 +1033,39 @@ das_band_4k -0.318        0.4    0.75   3.93 to 4.02      3.18 to 3.27
 das_top_4k  -0.205        0.4    0.65   2.98 to 3.25      2.33 to 2.60
 =========== ============= ====== ====== ================= =================
 
-The slack figures are the starting record's routed layouts at the slow corner (run ``start_4k_1``).
+The slack figures come from the starting record's routed layouts at the slow corner (run ``start_4k_1``).
 Every input path keeps more than 2.3 ns with the lead, so the lead costs no path there. Hold at the
 macros' inputs gains from it. Hold at the capture registers is covered by the read itself, since the
 macros' clock to output at the fast corner is at least 2.65 ns, several times any lead. Release 2.0's
 levels have no lead.
 
-The tree stage builds the lead, and each level's L is set in ``flow/common/macro_clock.tcl``. The
-stage takes the SRAM clock pins off the clock net before the tree is built. Once the tree stands, it
-gives them a branch of their own from the clock's root: a repeater every 300 um on the way to the pins'
-centroid, a trunk buffer there and a leaf buffer beside each pin. It then measures the lead on placement
-parasitics and matches it to L within 0.05 ns. Where the pins come early by more than L, delay goes
-ahead of the branch, a delay cell while they are more than 0.6 ns early and buffers after that. Where the
-branch from the root cannot give the whole lead, buffers go ahead of the registers' tree instead, so
-that every register branch is made later. Once matched, the branch's cells are kept from repair. The partition needed one such
-buffer. Its branch gave 0.167 ns of lead, and the buffer moved the registers' mean arrival from 1.089 to
-1.626 ns behind the copy's clock pin, with the macros at 0.836 ns, for a lead of 0.789 ns. Routed, its
-reads met by +0.307 to +0.369 ns and its inputs kept 3.13 to 3.30 ns (run ``lead_1``).
+The tree stage builds the lead, and each level's L is set in ``flow/common/macro_clock.tcl``. The stage
+takes the SRAM clock pins off the clock net before the tree is built. Once the tree stands, it gives them
+a branch of their own from the clock's root: a repeater every 300 um on the way to the pins' centroid, a
+trunk buffer there and a leaf buffer beside each pin. It then measures the lead on placement parasitics
+and matches it to L within 0.05 ns. Where the pins come early by more than L, delay goes ahead of the
+branch, a delay cell while they are more than 0.6 ns early and buffers after that. Where the branch from
+the root cannot give the whole lead, buffers go ahead of the registers' tree instead, so that every
+register branch is made later. Once matched, the branch's cells are kept from repair. The partition
+needed one buffer ahead of its registers' tree. Its branch gave 0.167 ns of lead, and the buffer moved
+the registers' mean arrival from 1.089 to 1.626 ns behind the copy's clock pin, with the macros at 0.836
+ns, for a lead of 0.789 ns. Routed, its reads met by +0.307 to +0.369 ns and its inputs kept 3.13 to 3.30
+ns (run ``lead_1``).
 
-In the top the branch starts at the clock port, ahead of the top's own tree, so its pins come early
-and the branch takes the delay. The lead counts from the mean of the top's own registers, which the tree
-balances against band 3's registers through the copy's timing view. That view gives the copy's insertion delay, so the
-later register tree of the derivative's copy moves the top's balance with it.
+In the top the branch starts at the clock port, ahead of the top's own tree, so its pins come early and
+the branch takes the delay. The lead counts from the mean of the top's own registers, which the tree
+balances against band 3's registers through the copy's timing view. That view gives the copy's insertion
+delay, so the later register tree of the derivative's copy moves the top's balance with it.
 
 A two-cycle read stays a fallback and has not been taken. It would give a read two clocks instead of
 one, and it works in the band only: in the top, with the reset offsets, the four lanes read bank 0 on
-port A in every clock while b lies in 9 to 1,023, so no macro is ever idle after a read. In the band it
+port A in every clock while b lies in 9 to 1,023, so bank 0 is never idle after a read. In the band it
 needs an idle macro in the clock after every read, with no write either, since the datasheet does not
 promise that a write leaves the outputs alone. A same-bank reference write would then move from slot 1
 to slot 3, and the reference loop from at most 7 to at most 9 cycles, still inside 10. That would change
 the derivative's band SRAM schedule, and this specification and the interface document would state the
 new schedule, with a multicycle path and its proof or a bench assertion. It is meant only for a routed
-layout in which the lead falls short. So far none has, and the schedule of section Band SRAM schedule
+layout in which the lead falls short. So far it has not, and the schedule of section Band SRAM schedule
 holds for both products.
 
 Timing exceptions
