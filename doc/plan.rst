@@ -254,8 +254,13 @@ Beyond the widths, reset values and start-up times of the table, the products di
 launch after a release of ``rst_n`` (section Start-up). Given the same sets, their outputs are therefore
 equal in every clock once each run is split at every release of ``rst_n`` and each part is aligned at its
 first rise of ``launch_strobe[0]``, with ``out_bin`` zero-extended and the reset values that the ring
-reads back taken from the table. A run that relies on the reset set runs N bins a band, so it can only be
-checked against the model of its own product.
+reads back taken from the table, with two exceptions that follow from the start-up. The top's slot
+counter runs from the core's reset, so when the two first launches lie a distance apart that is not a
+multiple of 4, a stream word leaves in the first slot of its lane under each product's own slot phase, up
+to 3 clocks from the other product's word and within the stream's window against the strobes. The top's
+STATUS bits for the clears and for a running set change at each product's own start-up times. A run that
+relies on the reset set runs N bins a band, so it can only be checked against the model of its own
+product.
 
 Power targets
 ~~~~~~~~~~~~~
