@@ -761,9 +761,11 @@ path             edges                                                          
 ================ ====================================================================== ====== ==============================
 sample broadcast top capture register (0), top launch register (1), input register of   2      at most 4
                  every copy (2)
-reference loop   SRAM read in band k (0), read-data register (1), result register (2),  6 or 7 at most 10
+reference loop   SRAM read in band k (0), read-data register (1), result register (2),  6 to 8 at most 10
                  top lane register (3), top update and reference register (4), input
-                 register of band k+1 (5), SRAM write (6, or 7 after a slot wait)
+                 register of band k+1 (5), SRAM write (6, or 7 after a slot wait, or 8
+                 where band k+1's first instant of a shot restarts its slot count during
+                 the wait)
 ================ ====================================================================== ====== ==============================
 
 Feedthroughs inside a copy hold repeaters only. Registers stand only at the ends of a bus, so every
@@ -1067,7 +1069,8 @@ one, and it works in the band only: in the top, with the reset offsets, the four
 port A in every clock while b lies in 9 to 1,023, so bank 0 is never idle after a read. In the band it
 needs an idle macro in the clock after every read, with no write either, since the datasheet does not
 promise that a write leaves the outputs alone. A same-bank reference write would then move from slot 1
-to slot 3, and the reference loop from at most 7 to at most 9 cycles, still inside 10. That would change
+to slot 3, and the reference loop two cycles longer: at most 9 cycles after a plain slot wait, and 10,
+the requirement's limit, where a shot's first instant restarts the slot count during the wait. That would change
 the derivative's band SRAM schedule, and this specification and the interface document would state the
 new schedule, with a multicycle path and its proof or a bench assertion. It is meant only for a routed
 layout in which the lead falls short. So far it has not, and the schedule of section Band SRAM schedule
