@@ -13,6 +13,20 @@ das_band,setup_slack_ns,0.084101
 das_band,synth_cells,20840
 das_band,timed_endpoints,19526
 das_band,wire_length_um,1.16387e+06
+das_band_4k,bench_bins_per_kcycle,1000
+das_band_4k,cell_area_um2,428334
+das_band_4k,core_area_um2,1.16452e+06
+das_band_4k,die_area_um2,1.1831e+06
+das_band_4k,excepted_endpoints,6190
+das_band_4k,exceptions,17
+das_band_4k,hold_slack_ns,0.041267
+das_band_4k,max_delays_ns,94.24
+das_band_4k,period_ns,8
+das_band_4k,power_mw,28.4968
+das_band_4k,setup_slack_ns,0.042641
+das_band_4k,synth_cells,21139
+das_band_4k,timed_endpoints,19760
+das_band_4k,wire_length_um,1.19726e+06
 das_top,bench_bins_per_kcycle,1000
 das_top,cell_area_um2,322729
 das_top,core_area_um2,4.61338e+06
