@@ -42,6 +42,21 @@ das_top,setup_slack_ns,0.64073
 das_top,synth_cells,12170
 das_top,timed_endpoints,19176
 das_top,wire_length_um,763403
+das_top_4k,bench_bins_per_kcycle,1000
+das_top_4k,cell_area_um2,323420
+das_top_4k,core_area_um2,5.91969e+06
+das_top_4k,die_area_um2,5.97143e+06
+das_top_4k,excepted_endpoints,6902
+das_top_4k,exceptions,10
+das_top_4k,hold_slack_ns,0.057704
+das_top_4k,max_delays_ns,48
+das_top_4k,multicycles,3
+das_top_4k,period_ns,8
+das_top_4k,power_mw,128.191
+das_top_4k,setup_slack_ns,0.319721
+das_top_4k,synth_cells,12112
+das_top_4k,timed_endpoints,19436
+das_top_4k,wire_length_um,853602
 das_top_eco,bench_bins_per_kcycle,1000
 das_top_eco,cell_area_um2,322729
 das_top_eco,core_area_um2,4.61338e+06
