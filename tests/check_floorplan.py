@@ -24,6 +24,9 @@ HALO_UM = (4.80, 3.78)
 MAX_CHANNEL_UM = 30.0
 SCAN_CHAINS = 8
 RING_CHAIN = 7
+# Each level's role (partition or top) and, for a top, the partition that it holds
+LEVELS = {"das_band": ("das_band", None), "das_top": ("das_top", "das_band"),
+          "das_band_4k": ("das_band", None), "das_top_4k": ("das_top", "das_band_4k")}
 TOP_LAYER = {"das_band": "Metal5", "das_top": "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 BUFFER_PINS = {"A": "X"}
@@ -129,12 +132,12 @@ def cell_area_of(components, sizes, classes, spares=False):
     return area
 
 
-def check_utilization(check, level, netlist_components, components, sizes, classes, rows, units):
+def check_utilization(check, role, netlist_components, components, sizes, classes, rows, units):
     """Core utilization as the flow defines it: the synthesized netlist that enters the floorplan over the
     free rows, spares aside. The spares and the placed figure, with scan flops, tree, repair and spares,
     are shown beside it."""
     row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 * int(r[3]) for r in rows)
-    if level == "das_top":
+    if role == "das_top":
         row_area = sum(int(r[2]) * int(r[4]) / units * 3.78 for r in rows)
     utilization = cell_area_of(netlist_components, sizes, classes) / row_area if row_area else 0.0
     spares = cell_area_of(components, sizes, classes, spares=True) / row_area if row_area else 0.0
@@ -145,8 +148,8 @@ def check_utilization(check, level, netlist_components, components, sizes, class
                  f"(target {TARGET_UTILIZATION}; spares {spares:.3f}; placed {placed:.3f})")
 
 
-def check_outline(check, level, die):
-    if level != "das_top":
+def check_outline(check, role, die):
+    if role != "das_top":
         return
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
@@ -171,7 +174,7 @@ def check_keepouts(check, components, sizes, classes):
     check.expect(intruders == 0, f"no standard cell inside a macro or its halo ({intruders} found)")
 
 
-def check_pins(check, level, pins, die):
+def check_pins(check, role, pins, die):
     west, east = die[0], die[2]
     misplaced = []
     for name, (x, y, layer) in pins.items():
@@ -179,14 +182,14 @@ def check_pins(check, level, pins, die):
             misplaced.append(name)
             continue
         base = name.split("[")[0]
-        if level == "das_band" and base.endswith("_w"):
+        if role == "das_band" and base.endswith("_w"):
             want = west
         else:
             want = east
         if abs(x - want) > 1.0:
             misplaced.append(name)
     check.expect(not misplaced, f"every pin on its edge ({len(misplaced)} misplaced: {misplaced[:4]})")
-    if level == "das_band":
+    if role == "das_band":
         pairs = 0
         unpaired = []
         for name, (x, y, layer) in pins.items():
@@ -204,7 +207,7 @@ def check_pins(check, level, pins, die):
         check.expect(not unpaired, f"every west pin faces its east partner at one height and layer ({pairs} pairs)")
 
 
-def check_macros(check, level, components, sizes, classes, die):
+def check_macros(check, role, partition, components, sizes, classes, die):
     mid = (die[1] + die[3]) / 2
     wrong = []
     count = 0
@@ -221,8 +224,8 @@ def check_macros(check, level, components, sizes, classes, die):
     expected = 4
     check.expect(count == expected, f"{expected} SRAMs placed ({count} found)")
     check.expect(not wrong, f"north SRAMs R0 with pins south, south SRAMs MX with pins north ({wrong})")
-    if level == "das_top":
-        bands = sorted((c[1], name) for name, c in components.items() if c[0] == "das_band")
+    if role == "das_top":
+        bands = sorted((c[1], name) for name, c in components.items() if c[0] == partition)
         check.expect([name for _, name in bands] == [f"u_band{k}" for k in range(4)],
                      f"copies in a row from west to east, band 0 farthest west ({[n for _, n in bands]})")
         boxes = sorted(placed_box(components[name], sizes) for _, name in bands)
@@ -260,7 +263,7 @@ def unused_spares(flops, components, nets, net_of_pin):
     return {name for name in flops if name.startswith(SPARE_PREFIX) and net_of_pin.get((name, "CLK")) in tie_nets}
 
 
-def check_chains(check, level, components, pins, nets):
+def check_chains(check, role, partition, components, pins, nets):
     net_of_pin = {}
     for net, members in nets.items():
         for inst, pin in members:
@@ -291,8 +294,8 @@ def check_chains(check, level, components, pins, nets):
                 return None
         return None
 
-    scan_in = "scan_w" if level == "das_band" else "scan_in"
-    scan_out = "scan_e" if level == "das_band" else "scan_out"
+    scan_in = "scan_w" if role == "das_band" else "scan_in"
+    scan_out = "scan_e" if role == "das_band" else "scan_out"
     seen = set()
     for chain in range(SCAN_CHAINS):
         start = f"{scan_in}[{chain}]"
@@ -324,7 +327,7 @@ def check_chains(check, level, components, pins, nets):
             if driver[0] in all_scan_flops:
                 members.append(driver[0])
                 key = (driver[0], "SCD")
-            elif master == "das_band":
+            elif master == partition:
                 # a copy passes the chain from its scan_w to scan_e, and the outbound lane
                 # from scanft_e to scanft_w; its own chains are checked at its level
                 bit = driver[1][driver[1].index("["):]
@@ -337,7 +340,7 @@ def check_chains(check, level, components, pins, nets):
                 key = (driver[0], "A")
         domains = collections.Counter(clock_root(flop) for flop in members)
         want = "ring_clk" if chain == RING_CHAIN else "clk"
-        want_copies = [] if level == "das_band" else [f"u_band{k}" for k in range(4)]
+        want_copies = [] if role == "das_band" else [f"u_band{k}" for k in range(4)]
         check.expect(reached_start and members and set(domains) == {want} and sorted(copies) == want_copies,
                      f"chain {chain} runs from {start} to {end} through {len(members)} flops, all on {want} ({dict(domains)})"
                      + (f", and through copies {sorted(copies)}" if want_copies else ""))
@@ -347,17 +350,21 @@ def check_chains(check, level, components, pins, nets):
                  f"{', '.join(missing[:4])}{' ...' if len(missing) > 4 else ''})")
 
 
-def check_settings(check, level, flow_dir):
+def check_settings(check, level, role, flow_dir):
+    # the level's own floorplan script where it has one, as the layout flow picks it, else its role's
     script = pathlib.Path(flow_dir) / level / "floorplan.tcl"
+    if not script.exists():
+        script = pathlib.Path(flow_dir) / role / "floorplan.tcl"
     text = script.read_text()
     match = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", text)
-    check.expect(match is not None and match.group(2) == TOP_LAYER[level],
-                 f"signals routed up to {TOP_LAYER[level]} ({match.group(0) if match else 'no set_routing_layers'})")
+    check.expect(match is not None and match.group(2) == TOP_LAYER[role],
+                 f"signals routed up to {TOP_LAYER[role]} in {script} "
+                 f"({match.group(0) if match else 'no set_routing_layers'})")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True,
                         help="the placed DEF (place.def) or the final DEF with its spares (final.def)")
     parser.add_argument("--floorplan-def", help="the netlist as it enters the floorplan (default: floorplan.def "
@@ -378,14 +385,15 @@ def main():
         print("\n".join(check.notes))
         print("FLOORPLAN FAIL")
         return 1
-    check_outline(check, args.level, die)
-    check_utilization(check, args.level, netlist_components, components, sizes, classes, rows, units)
+    role, partition = LEVELS[args.level]
+    check_outline(check, role, die)
+    check_utilization(check, role, netlist_components, components, sizes, classes, rows, units)
     check_keepouts(check, components, sizes, classes)
-    check_pins(check, args.level, pins, die)
-    check_macros(check, args.level, components, sizes, classes, die)
+    check_pins(check, role, pins, die)
+    check_macros(check, role, partition, components, sizes, classes, die)
     if not args.no_chains:
-        check_chains(check, args.level, components, pins, nets)
-    check_settings(check, args.level, args.flow)
+        check_chains(check, role, partition, components, pins, nets)
+    check_settings(check, args.level, role, args.flow)
     print("\n".join(check.notes))
     print("FLOORPLAN PASS" if not check.failures else f"FLOORPLAN FAIL ({len(check.failures)})")
     return 1 if check.failures else 0
