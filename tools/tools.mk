@@ -55,7 +55,8 @@ endef
 # hardened blocks). eqcheck refuses paths through links and inputs in its working folder,
 # so it runs in the resolved folder with its inputs one level below. Scan outputs are
 # taken off both designs, scan_en is held low by the job, and a hardened block is a box
-# compared at its pins.
+# compared at its pins. Every level of both products takes the one job, eqcheck/level.yaml,
+# with its own top.
 EQCHECK_WALL := 1200
 equivalence = $(call equivalence_in,$(1),$(BUILD)/$(1)/equiv,$(2),$(3),$(4),$(5),$(BUILD)/$(1)/stages)
 
@@ -71,7 +72,7 @@ $(SYNTH) ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) $
 python3 tools/eqcheck/drop_outputs.py $(3) $(5) > $(2)/in/net.v
 cp -r $(7) $(2)/in/stages
 sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
-    -e 's|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck/$(1).yaml > $(2)/job.yaml
+    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@TOP@|$(1)|' tools/eqcheck/level.yaml > $(2)/job.yaml
 cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -n 40 eqcheck.log; exit 1; }
 tail -n 5 $(2)/eqcheck.log
