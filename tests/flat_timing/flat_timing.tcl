@@ -1,6 +1,9 @@
-# Flat timing of das_top with its four das_band copies, one mode and one corner a session
+# Flat timing of a top with its four partition copies, one mode and one corner a session
 
 set mode $::env(TIMING_MODE)
+set top $::env(TOP_LEVEL)
+set partition $::env(BAND_LEVEL)
+set srams [list $::env(BAND_SRAM) $::env(TOP_SRAM)]
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set unannotated_limit 10
@@ -62,7 +65,7 @@ if {![info exists stdcell_view($corner)]} {
 # The standard cells' views are the flow platform's, which the layout and sign-off time
 # with; the kit's own copy differs from them.
 read_liberty $::env(PLATFORM_DIR)/lib/$stdcell_view($corner).lib
-foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view($corner).lib
 }
 
@@ -77,9 +80,9 @@ foreach netlist [list $::env(BAND_NETLIST) $::env(TOP_NETLIST)] {
   }
   read_verilog $netlist
 }
-link_design das_top
+link_design $top
 
-set copies [lsort [lmap copy [get_cells -filter "ref_name == das_band" *] { get_full_name $copy }]]
+set copies [lsort [lmap copy [get_cells -filter "ref_name == $partition" *] { get_full_name $copy }]]
 note "copies $copies"
 if {$copies ne {u_band0 u_band1 u_band2 u_band3}} {
   fail "expected copies u_band0 to u_band3, found '$copies'"
@@ -261,7 +264,6 @@ report_clock_latency -digits 3 > $out/clocks.rpt
 # A register's arrival is taken midway between its early and late arrival, as the
 # port budgets count it, so the 5% derates cancel. SRAMs are listed apart from the
 # flops.
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 set levels [concat top $copies]
 set insertion $out/insertion.rpt
 set file [open $insertion w]

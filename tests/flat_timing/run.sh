@@ -1,14 +1,18 @@
 #!/bin/sh
-# Flat timing of das_top and its four das_band copies with each level's extracted parasitics,
+# Flat timing of a top and its four partition copies with each level's extracted parasitics,
 # in each mode at the slow, typical and fast corners. PNR comes from tools/tools.mk (make flat-timing).
+# BAND_LEVEL and TOP_LEVEL name the product's levels (das_band and das_top), BAND_SRAM and TOP_SRAM
+# their memories.
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${PNR:?PNR is not set, run through make}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-TOP_NETLIST=${TOP_NETLIST:-$ROOT/build/das_top/final.v}
-BAND_NETLIST=${BAND_NETLIST:-$ROOT/build/das_band/final.v}
-TOP_PARASITICS=${TOP_PARASITICS:-$ROOT/build/signoff/das_top/parasitics}
-BAND_PARASITICS=${BAND_PARASITICS:-$ROOT/build/signoff/das_band/parasitics}
+export BAND_LEVEL=${BAND_LEVEL:-das_band} TOP_LEVEL=${TOP_LEVEL:-das_top}
+export BAND_SRAM=${BAND_SRAM:-RM_IHPSG13_1P_512x32_c2_bm_bist} TOP_SRAM=${TOP_SRAM:-RM_IHPSG13_2P_512x16_c2_bm_bist}
+TOP_NETLIST=${TOP_NETLIST:-$ROOT/build/$TOP_LEVEL/final.v}
+BAND_NETLIST=${BAND_NETLIST:-$ROOT/build/$BAND_LEVEL/final.v}
+TOP_PARASITICS=${TOP_PARASITICS:-$ROOT/build/signoff/$TOP_LEVEL/parasitics}
+BAND_PARASITICS=${BAND_PARASITICS:-$ROOT/build/signoff/$BAND_LEVEL/parasitics}
 MODES=${MODES:-func shift}
 CORNERS=${CORNERS:-slow typ fast}
 BUILD=${FLAT_BUILD:-$ROOT/build/flat_timing}

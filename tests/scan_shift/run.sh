@@ -1,7 +1,9 @@
 #!/bin/sh
-# Scan shift simulation through every chain of the das_band and das_top netlists.
+# Scan shift simulation through every chain of one product's partition and top netlists.
 # SIM_RUN, SIM_TOP and SIM_ARGS come from tools/tools.mk, CELL_MODELS is the cell library's
-# models without delays (make scan-shift). BAND_NETLIST, TOP_NETLIST and LEVELS may be set.
+# models without delays (make scan-shift). BAND_LEVEL and TOP_LEVEL name the product's levels
+# (das_band and das_top), BAND_SRAM and TOP_SRAM their memories, and BAND_NETLIST, TOP_NETLIST
+# and LEVELS may be set.
 set -eu
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_RUN:?SIM_RUN is not set, run through make}"
@@ -9,9 +11,13 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
 : "${CELL_MODELS:?CELL_MODELS is not set, run through make}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-BAND_NETLIST=${BAND_NETLIST:-$ROOT/build/das_band/final.v}
-TOP_NETLIST=${TOP_NETLIST:-$ROOT/build/das_top/final.v}
-LEVELS=${LEVELS:-das_band das_top}
+BAND_LEVEL=${BAND_LEVEL:-das_band}
+TOP_LEVEL=${TOP_LEVEL:-das_top}
+BAND_SRAM=${BAND_SRAM:-RM_IHPSG13_1P_512x32_c2_bm_bist}
+TOP_SRAM=${TOP_SRAM:-RM_IHPSG13_2P_512x16_c2_bm_bist}
+BAND_NETLIST=${BAND_NETLIST:-$ROOT/build/$BAND_LEVEL/final.v}
+TOP_NETLIST=${TOP_NETLIST:-$ROOT/build/$TOP_LEVEL/final.v}
+LEVELS=${LEVELS:-$BAND_LEVEL $TOP_LEVEL}
 BUILD=${SCAN_BUILD:-$ROOT/build/scan_shift}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cd "$ROOT"
@@ -35,8 +41,8 @@ for level in $LEVELS; do
   log=$BUILD/$level/shift.log
 
   case $level in
-    das_band) netlists=$BAND_NETLIST ;;
-    das_top) netlists="$TOP_NETLIST $BAND_NETLIST" ;;
+    "$BAND_LEVEL") netlists=$BAND_NETLIST ;;
+    "$TOP_LEVEL") netlists="$TOP_NETLIST $BAND_NETLIST" ;;
     *) echo "scan-shift: unknown level $level"; exit 1 ;;
   esac
   missing=0
@@ -56,20 +62,21 @@ for level in $LEVELS; do
     echo "$level: $(basename "$(dirname "$netlist")")/$(basename "$netlist"):" \
       "$(python3 "$ROOT/tests/scan_shift/scan_flops.py" --describe "$netlist")"
   done
-  if [ "$level" = das_top ]; then
+  if [ "$level" = "$TOP_LEVEL" ]; then
     flops=$(( $(scan_flops "$TOP_NETLIST") + 4 * $(scan_flops "$BAND_NETLIST") ))
     echo "+define+SCAN_TOP" > "$sources"
   else
     flops=$(scan_flops "$BAND_NETLIST")
     : > "$sources"
   fi
+  echo "+define+SCAN_DUT=$level" >> "$sources"
   {
     echo "$CELL_MODELS"
     echo "$ROOT/tests/scan_shift/clock_gates.v"
     echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+    echo "$SRAM/$BAND_SRAM.v"
     echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    echo "$SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
+    echo "$SRAM/$TOP_SRAM.v"
     for netlist in $netlists; do echo "$netlist"; done
     echo "$ROOT/tests/scan_shift/scan_shift_tb.sv"
   } >> "$sources"
@@ -78,7 +85,7 @@ for level in $LEVELS; do
      && grep -q "^SCAN PASS" "$log"; then
     grep "^SCAN" "$log" | sed "s/^/$level: /"
     # Every scan flop shifted its pattern bit, those behind clock gates too
-    if [ "$level" = das_top ]; then own=$TOP_NETLIST; else own=$BAND_NETLIST; fi
+    if [ "$level" = "$TOP_LEVEL" ]; then own=$TOP_NETLIST; else own=$BAND_NETLIST; fi
     if gated=$(python3 "$ROOT/tests/scan_shift/gated_flops.py" "$own"); then
       echo "$level: own netlist: $gated, and every one shifted its pattern"
       passed="$passed $level"
@@ -94,15 +101,15 @@ for level in $LEVELS; do
 done
 
 # The top's own flops in each chain, behind the four copies' share
-band_log=$BUILD/das_band/shift.log
-top_log=$BUILD/das_top/shift.log
-if [ "$passed" = " das_band das_top" ]; then
-  awk 'FNR == 1 { file++ }
+band_log=$BUILD/$BAND_LEVEL/shift.log
+top_log=$BUILD/$TOP_LEVEL/shift.log
+if [ "$passed" = " $BAND_LEVEL $TOP_LEVEL" ]; then
+  awk -v top="$TOP_LEVEL" 'FNR == 1 { file++ }
        /^SCAN chain/ { length_of[file, $3 + 0] = $4 }
        END {
          for (c = 0; c < 8; c++) {
            own = length_of[2, c] - 4 * length_of[1, c]
-           printf "das_top chain %d: 4 x %d partition flops and %d of the top\n", c, length_of[1, c], own
+           printf "%s chain %d: 4 x %d partition flops and %d of the top\n", top, c, length_of[1, c], own
            if (own <= 0) bad = 1
          }
          exit bad

@@ -1,5 +1,14 @@
-// Scan shift through the 8 chains of a das_band or das_top netlist
+// Scan shift through the 8 chains of a partition or top netlist of either product
 `timescale 1ns/1ps
+
+// The level under test, a partition or with SCAN_TOP a top (das_band_4k, das_top_4k)
+`ifndef SCAN_DUT
+`ifdef SCAN_TOP
+`define SCAN_DUT das_top
+`else
+`define SCAN_DUT das_band
+`endif
+`endif
 
 module scan_shift_tb;
 
@@ -22,7 +31,7 @@ module scan_shift_tb;
   assign ring_clk = clk;
 
 `ifdef SCAN_TOP
-  das_top dut (
+  `SCAN_DUT dut (
     .clk           (clk),
     .ring_clk      (ring_clk),
     .rst_n         (rst_n),
@@ -42,7 +51,7 @@ module scan_shift_tb;
     .scan_out      (scan_output)
   );
 `else
-  das_band dut (
+  `SCAN_DUT dut (
     .clk          (clk),
     .ring_clk     (ring_clk),
     .rst_n        (rst_n),
