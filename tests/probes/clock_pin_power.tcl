@@ -4,7 +4,7 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(PLATFORM_DIR)
-set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
+set srams $::env(SRAMS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
