@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of das_band copy 0 and of the top's own logic by unit and group, on two windows of the workload
+"""Power of the partition's copy 0 and of the top's own logic by unit and group, on two windows of the workload
 run, with and without delays in simulation, beside sign-off's per-instance figures, and the share of
 clocks on which each register bank changes.
 
@@ -24,12 +24,14 @@ import os
 import re
 import sys
 
+# Units of the partition and of the top; the product's levels come from the command line
 UNITS = {
-    "das_band": ("u_cordic", "u_cic", "u_nco_mix", "u_comp_fir", "u_phase", "u_realign", "u_out", "u_ring",
-                 "u_in"),
-    "das_top": ("u_front", "u_loop", "u_merge", "u_stream", "u_ring"),
+    "partition": ("u_cordic", "u_cic", "u_nco_mix", "u_comp_fir", "u_phase", "u_realign", "u_out", "u_ring",
+                  "u_in"),
+    "top": ("u_front", "u_loop", "u_merge", "u_stream", "u_ring"),
 }
-NAMES = {"das_band": "das_band copy 0", "das_top": "das_top own logic"}
+ROLES = {}
+NAMES = {}
 GROUPS = ("clock tree", "register clock pins", "register data", "combinational", "SRAMs", "leakage",
           "copies' outputs")
 COLUMNS = (("zero", "whole"), ("delays", "whole"), ("zero", "steady"), ("delays", "steady"))
@@ -49,7 +51,7 @@ def plain(name):
 
 def unit_of(level, name):
     first = name.split(".", 1)[0]
-    return first if "." in name and first in UNITS[level] else "other"
+    return first if "." in name and first in UNITS[ROLES[level]] else "other"
 
 
 def read_lines(path, header):
@@ -183,8 +185,8 @@ def mw(value):
 
 def power_text(level, columns, official, physical, windows):
     """The level's tables: groups by column, units by column, and each column's units by group."""
-    units = list(UNITS[level]) + ["other"]
-    shown = [group for group in GROUPS if level == "das_top" or group != "copies' outputs"]
+    units = list(UNITS[ROLES[level]]) + ["other"]
+    shown = [group for group in GROUPS if ROLES[level] == "top" or group != "copies' outputs"]
     lines = [f"Power of {NAMES[level]} in mW, typical corner, workload run",
              f"whole run: {windows['whole']}",
              f"steady window: {windows['steady']}",
@@ -251,7 +253,7 @@ def changes_text(level, banks, clock_pins):
     pins = {}
     for name, power in clock_pins.items():
         pins[bank_of(name)] = pins.get(bank_of(name), 0.0) + power
-    units = list(UNITS[level]) + ["other"]
+    units = list(UNITS[ROLES[level]]) + ["other"]
     summary = {unit: [0, 0, 0.0, 0, 0, 0.0, 0.0] for unit in units}
     candidates = []
     for name, bits, clock, clocks, changed, pin_edges in banks:
@@ -319,8 +321,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("folder", help="the run's output folder")
     parser.add_argument("build", help="the build folder that holds signoff/LEVEL/power/instances.tsv")
+    parser.add_argument("--band-level", default="das_band", help="the product's partition (das_band)")
+    parser.add_argument("--top-level", default="das_top", help="the product's top (das_top)")
     args = parser.parse_args()
     folder = args.folder
+    ROLES[args.band_level] = "partition"
+    ROLES[args.top_level] = "top"
+    NAMES[args.band_level] = f"{args.band_level} copy 0"
+    NAMES[args.top_level] = f"{args.top_level} own logic"
 
     try:
         zero = read_windows(os.path.join(folder, "zero.windows.txt"))
@@ -345,7 +353,7 @@ def main():
         print(f"glitch-power: whole run: {windows['whole']}")
         print(f"glitch-power: steady window: {windows['steady']}, the same in both dumps")
 
-        for level in ("das_band", "das_top"):
+        for level in (args.band_level, args.top_level):
             cells = read_cells(os.path.join(folder, f"zero.{level}.cells.tsv"))
             if read_cells(os.path.join(folder, f"delays.{level}.cells.tsv")) != cells:
                 raise BreakdownError(f"{level}: the two sessions class the cells differently")
@@ -378,8 +386,8 @@ def main():
                   f"({totals[4]} of {totals[1]} flip-flops) change on fewer than {100 * CANDIDATE_SHARE:.0f}% "
                   f"of the steady window's clocks, {totals[5]:.3f} of {totals[6]:.3f} mW in clock pins "
                   f"(a change share, a lower bound of the load share)")
-        print(f"glitch-power: tables in {folder}/das_band.power.txt, das_top.power.txt, das_band.registers.txt "
-              f"and das_top.registers.txt")
+        print(f"glitch-power: tables in {folder}/{args.band_level}.power.txt, {args.top_level}.power.txt, "
+              f"{args.band_level}.registers.txt and {args.top_level}.registers.txt")
     except (OSError, ValueError, KeyError, BreakdownError) as error:
         print(f"glitch-power: FAIL, {error}")
         return 1

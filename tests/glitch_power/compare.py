@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of das_band copy 0 and of the top's own logic with and without delays in simulation."""
+"""Power of the partition's copy 0 and of the top's own logic with and without delays in simulation."""
 
 import argparse
 import json
@@ -64,14 +64,17 @@ def level(name, zero_path, delays_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("band_zero", help="das_band power report (json) from the dump without delays")
-    parser.add_argument("band_delays", help="das_band power report (json) from the dump with delays")
-    parser.add_argument("top_zero", help="das_top power report (json) from the dump without delays")
-    parser.add_argument("top_delays", help="das_top power report (json) from the dump with delays")
+    parser.add_argument("--band-level", default="das_band", help="the product's partition (das_band)")
+    parser.add_argument("--top-level", default="das_top", help="the product's top (das_top)")
+    parser.add_argument("band_zero", help="partition power report (json) from the dump without delays")
+    parser.add_argument("band_delays", help="partition power report (json) from the dump with delays")
+    parser.add_argument("top_zero", help="top power report (json) from the dump without delays")
+    parser.add_argument("top_delays", help="top power report (json) from the dump with delays")
     args = parser.parse_args()
+    partition = args.band_level
 
-    band = level("das_band copy 0", args.band_zero, args.band_delays)
-    top = level("das_top own", args.top_zero, args.top_delays)
+    band = level(f"{partition} copy 0", args.band_zero, args.band_delays)
+    top = level(f"{args.top_level} own", args.top_zero, args.top_delays)
     if band is None or top is None:
         return 1
 
@@ -80,13 +83,13 @@ def main():
     try:
         before, after = units(args.band_zero + ".instances"), units(args.band_delays + ".instances")
     except (OSError, ValueError, KeyError) as error:
-        print(f"glitch-power: FAIL, das_band cells: {error}")
+        print(f"glitch-power: FAIL, {partition} cells: {error}")
         return 1
     if abs(sum(before.values()) - band[0]) > 0.01 or abs(sum(after.values()) - band[1]) > 0.01:
-        print("glitch-power: FAIL, das_band cells do not add up to the partition's total")
+        print(f"glitch-power: FAIL, {partition} cells do not add up to the partition's total")
         return 1
     for unit in sorted(after, key=lambda unit: before.get(unit, 0.0) - after[unit]):
-        print(f"glitch-power: das_band copy 0 {unit}: {before.get(unit, 0.0):.3f} -> {after[unit]:.3f} mW")
+        print(f"glitch-power: {partition} copy 0 {unit}: {before.get(unit, 0.0):.3f} -> {after[unit]:.3f} mW")
 
     # Every copy is counted as copy 0
     added = 4 * (band[1] - band[0]) + (top[1] - top[0])

@@ -7,11 +7,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(POWER_THREADS)
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+foreach sram $::env(SRAMS) {
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
-if {$level eq "das_top"} {
-  read_liberty $::env(BAND_VIEWS)/das_band_typ.lib
+if {$level eq $::env(TOP_LEVEL)} {
+  read_liberty $::env(BAND_VIEWS)/$::env(BAND_LEVEL)_typ.lib
 }
 read_verilog $::env(NETLIST)
 link_design $level

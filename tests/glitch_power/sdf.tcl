@@ -5,13 +5,13 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 4
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+foreach sram $::env(SRAMS) {
   read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
 
 read_verilog $::env(BAND_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design das_top
+link_design $::env(TOP_LEVEL)
 
 # The top's parasitics, then the partition's for each copy
 read_spef $::env(TOP_SPEF)
