@@ -71,16 +71,31 @@ BAND_FINAL := $(addprefix $(BUILD)/das_band/final.,def gds v)
 TOP_FINAL := $(addprefix $(BUILD)/das_top/final.,def gds v)
 BAND_VIEWS := $(addprefix $(BUILD)/das_band/views/das_band,.lef _slow.lib _typ.lib _fast.lib)
 TOP_VIEWS := $(addprefix $(BUILD)/das_top/views/das_top,.lef _slow.lib _typ.lib _fast.lib)
+level_final = $(addprefix $(BUILD)/$(1)/final.,def gds v)
+level_views = $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typ.lib _fast.lib)
 
 -include flow/layout.mk
+
+# Products
+# Release 2.0's block (das_band in das_top) and the 4,096-bin derivative (das_band_4k in das_top_4k). Each
+# own check is written once for a product and made for both: release 2.0's target keeps its name, and
+# the derivative's carries -4k (floorplan-check-4k).
+# Usage: $(call for_products,name of a define whose arguments are target suffix,partition,top)
+for_products = $(eval $(call $(1),,das_band,das_top))$(eval $(call $(1),-4k,das_band_4k,das_top_4k))
+RTL_das_band := $(BAND_RTL)
+RTL_das_top := $(TOP_RTL)
+RTL_das_band_4k := $(BAND_4K_RTL)
+RTL_das_top_4k := $(TOP_4K_RTL)
 
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
     compare-release-netlist spare-reach
+OWN_CHECKS_4K := $(addsuffix -4k,floorplan-check floorplan-check-top equiv-top scan-shift flat-timing spare-reach)
 
-.PHONY: all synth place check ci signoff handoff equiv equiv-top unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
-    probe-power-copies probe-density probe-ir probe-clock-pins drc-extra-top glitch-power \
-    $(addprefix bench-,das_band das_top) $(addprefix early-,das_band das_top)
+.PHONY: all synth place check ci signoff handoff unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
+    $(foreach suffix,_ -4k,$(patsubst %_,%,$(addsuffix $(suffix),equiv equiv-top probe-power-copies probe-density probe-ir \
+        probe-clock-pins drc-extra-top glitch-power floorplan-check floorplan-check-top spare-reach scan-shift flat-timing))) \
+    $(addprefix bench-,$(LAYOUT_LEVELS)) $(addprefix early-,$(LAYOUT_LEVELS))
 
 all: signoff handoff
 
@@ -120,57 +135,73 @@ place: place-das_band place-das_top
 # Checks on every landing (the README's test command)
 ci: check
 
-check: bench-das_band bench-das_top early-das_band early-das_top equiv floorplan-check unit-compare
+check: $(addprefix bench-,$(LAYOUT_LEVELS)) $(addprefix early-,$(LAYOUT_LEVELS)) equiv equiv-4k \
+    floorplan-check floorplan-check-4k unit-compare
 
 CHECK_GROUPS := lock,design,bench,coverage,mutants
-bench-das_band bench-das_top: bench-%:
+$(addprefix bench-,$(LAYOUT_LEVELS)): bench-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/$*-bench
 
-# The partition is judged on its placed layout, the top on its netlist
-early-das_band: $(BAND_PLACED_DB)
-	$(SIGNOFF_RUN) signoff/das_band.toml --early $(BAND_PLACED) --out $(BUILD)/signoff/das_band-early
+# Synthesis libraries of each product, for the equivalence checks
+SYNTH_LIBS_das_band := $(SYNTH_LIBS)
+SYNTH_LIBS_das_band_4k := $(SYNTH_LIBS_4K)
 
-early-das_top: $(TOP_SYNTH)
-	$(SIGNOFF_RUN) signoff/das_top.toml --early $< --out $(BUILD)/signoff/das_top-early
+# Early sign-off and equivalence of a product
+# The partition is judged on its placed layout, the top on its netlist. The top's final netlist is
+# proved against its RTL with the copies as boxes: sign-off's rtl check leaves part of the continuity
+# loop to random cycles, and this is a full proof.
+define product_equivalence
+early-$(2): $(BUILD)/$(2)/place.odb
+	$$(SIGNOFF_RUN) signoff/$(2).toml --early $(BUILD)/$(2)/place.def --out $(BUILD)/signoff/$(2)-early
 
-equiv: $(BAND_PLACED_DB) $(BAND_SYNTH)
-	$(call equivalence,das_band,$(BAND_PLACED_NETLIST),$(BAND_RTL),scan_e)
+early-$(3): $(BUILD)/$(3)/synth.v
+	$$(SIGNOFF_RUN) signoff/$(3).toml --early $$< --out $(BUILD)/signoff/$(3)-early
 
-# The top's final netlist against its RTL, with the copies as boxes. Sign-off's rtl check
-# leaves part of the continuity loop to random cycles, and this is a full proof.
-equiv-top: $(BUILD)/das_top/final.v $(TOP_SYNTH)
-	$(call equivalence,das_top,$(BUILD)/das_top/final.v,$(TOP_RTL),scan_out,das_band)
+equiv$(1) equiv-top$(1): SYNTH_LIBS := $(SYNTH_LIBS_$(2))
+equiv$(1): $(BUILD)/$(2)/place.odb $(BUILD)/$(2)/synth.v
+	$$(call equivalence,$(2),$(BUILD)/$(2)/place.v,$(RTL_$(2)),scan_e)
 
-# Sign-off of every level, the partition first; a failing level does not stop the next.
-# SIGNOFF_FLAGS=--release applies the release bars, under which an open item fails.
+equiv-top$(1): $(BUILD)/$(3)/final.v $(BUILD)/$(3)/synth.v
+	$$(call equivalence,$(3),$(BUILD)/$(3)/final.v,$(RTL_$(3)),scan_out,$(2))
+endef
+$(call for_products,product_equivalence)
+
+# Sign-off of every level, each product's partition before its top; a failing level does not stop
+# the next, nor a failing own check the others. SIGNOFF_FLAGS=--release applies the release bars,
+# under which an open item fails.
 SIGNOFF_FLAGS ?=
-signoff: $(BAND_FINAL) $(BAND_VIEWS) $(TOP_FINAL)
+signoff: $(foreach level,$(LAYOUT_LEVELS),$(call level_final,$(level))) $(BAND_VIEWS) $(call level_views,das_band_4k)
 	status=0; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_band.toml || status=1; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/das_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-own-checks: $(OWN_CHECKS)
-
-# Floorplan and scan targets of the placed partition, and of the placed top once it exists
-LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
-    $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef
-floorplan-check: $(BAND_PLACED_DB)
-	python3 tests/check_floorplan.py --level das_band --def $(BAND_PLACED) $(addprefix --lef ,$(LAYOUT_LEFS))
-
-floorplan-check-top: $(BUILD)/das_top/place.odb
-	python3 tests/check_floorplan.py --level das_top --def $(BUILD)/das_top/place.def \
-	    $(addprefix --lef ,$(LAYOUT_LEFS) $(BUILD)/das_band/views/das_band.lef)
-
-# Every logic cell within 150 um (Manhattan) of a full spare cluster, at both levels' final layouts
-.PHONY: spare-reach
-spare-reach: $(BUILD)/das_band/final.def $(BUILD)/das_top/final.def
-	status=0; \
-	for level in das_band das_top; do \
-	  python3 tests/spare_reach.py --def $(BUILD)/$$level/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) || status=1; \
+	for level in das_band das_top das_band_4k das_top_4k; do \
+	  $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 	done; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+own-checks: $(OWN_CHECKS) $(OWN_CHECKS_4K)
+
+# Layout views that a product's checks read: both memories' abstracts
+product_lefs = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/$(BAND_SRAM_$(1)).lef $(KIT)/sg13g2_sram/lef/$(TOP_SRAM_$(1)).lef
+
+# Floorplan and scan targets of a product's placed partition, and of its placed top. Spare reach:
+# every logic cell within 150 um (Manhattan) of a full spare cluster, at both levels' final layouts.
+define product_layout_checks
+floorplan-check$(1): $(BUILD)/$(2)/place.odb
+	python3 tests/check_floorplan.py --level $(2) --def $(BUILD)/$(2)/place.def $$(addprefix --lef ,$$(call product_lefs,$(2)))
+
+floorplan-check-top$(1): $(BUILD)/$(3)/place.odb
+	python3 tests/check_floorplan.py --level $(3) --def $(BUILD)/$(3)/place.def \
+	    $$(addprefix --lef ,$$(call product_lefs,$(2)) $(BUILD)/$(2)/views/$(2).lef)
+
+spare-reach$(1): $(BUILD)/$(2)/final.def $(BUILD)/$(3)/final.def
+	status=0; \
+	for level in $(2) $(3); do \
+	  python3 tests/spare_reach.py --def $(BUILD)/$$$$level/final.def $$(addprefix --lef ,$$(call product_lefs,$(2))) || status=1; \
+	done; \
+	exit $$$$status
+endef
+$(call for_products,product_layout_checks)
 
 # Four-state simulation: no control output is unknown after each reset alone
 xprop:
@@ -221,57 +252,71 @@ compare-release:
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
 
-# Figures that the project's configuration leaves out, from sign-off runs on configuration copies
-# (tests/probes/run.sh): das_band's power with each copy's activity, and the kit's density rules on
-# one level's GDS (LEVEL=das_band or das_top). Neither judges the design.
-probe-power-copies: $(BAND_FINAL)
-	tests/probes/run.sh power-copies 4
+# The levels and memories of a product, for the scripts in tests/
+product_env = BAND_LEVEL=$(1) TOP_LEVEL=$(TOP_LEVEL_$(1)) BAND_SRAM=$(BAND_SRAM_$(1)) TOP_SRAM=$(TOP_SRAM_$(1))
 
+# Probes, glitch power and the top's extra DRC of a product
+# Probes give figures that the project's configuration leaves out, from sign-off runs on configuration
+# copies (tests/probes/run.sh), into build/probe (build/probe_4k): the partition's power with each copy's
+# activity, the kit's density rules on one level's GDS (LEVEL=das_top for the product's top, else its
+# partition), and the top's static drop at both strip ends and at the east end alone, with the copies at
+# their own run's power and at COPY_MW (the glitch power estimate). None judges the design.
+#
+# Glitch power gives copy 0's power and the top's own by unit and group, with cell and wire delays in
+# simulation and without (glitch power, which sign-off's zero-delay activity leaves out), on the whole
+# workload run and its steady window, beside sign-off's own per-cell figures, which a sign-off run must
+# have left, with each measured copy's and the top's SRAM group. GLITCH_COPIES="1 2 3" measures the
+# other copies too, and the block. GLITCH_BUILD=DIR measures another build folder's final layouts,
+# which are then not rebuilt, into DIR/glitch_power (DIR/glitch_power_4k).
+#
+# The top's DRC with the kit's extra rules, which a release run of over 10,000 cells leaves out, takes
+# the copies as black boxes only beside a passing run of the partition in build/signoff/PARTITION, as
+# make signoff leaves it.
 LEVEL ?= das_band
-probe-density: $(if $(filter das_top,$(LEVEL)),$(TOP_FINAL)) $(BAND_FINAL)
-	LEVEL=$(LEVEL) tests/probes/run.sh density 4
-
-# The top's static drop at both strip ends and at the east end alone, with the copies at their own
-# run's power and at COPY_MW (the glitch power estimate)
-probe-ir: $(TOP_FINAL) $(BAND_FINAL)
-	tests/probes/run.sh ir 8
-
-probe-clock-pins: $(BAND_FINAL)
-	PNR=$(PNR) tests/probes/run.sh clock-pins
-
-# Copy 0's power and the top's own by unit and group, with cell and wire delays in simulation and
-# without (glitch power, which sign-off's zero-delay activity leaves out), on the whole workload run and
-# its steady window, beside sign-off's own per-cell figures, which a sign-off run must have left.
-# GLITCH_BUILD=DIR measures another build folder's final layouts, which are then not rebuilt, into
-# DIR/glitch_power.
 GLITCH_BUILD ?= $(BUILD)
-glitch-power: $(if $(filter $(abspath $(BUILD)),$(abspath $(GLITCH_BUILD))),$(TOP_FINAL) $(BAND_FINAL))
-	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) GLITCH_BUILD=$(GLITCH_BUILD) tests/glitch_power/run.sh
+define product_probes
+probe-power-copies$(1): $(call level_final,$(2))
+	$(call product_env,$(2)) PROBE_BUILD=probe$(subst -,_,$(1)) tests/probes/run.sh power-copies 4
 
-# The top's DRC with the kit's extra rules, which a release run of over 10,000 cells leaves out. It
-# takes the copies as black boxes only beside a passing run of das_band in build/signoff/das_band,
-# as make signoff leaves it.
-drc-extra-top: $(TOP_FINAL)
-	test -s $(BUILD)/signoff/das_band/report.json || { echo "drc-extra-top: run make signoff first"; exit 1; }
-	$(SIGNOFF_RUN) signoff/das_top.toml --only drc --out $(BUILD)/signoff/das_top-drc-extra
+probe-density$(1): $(if $(filter das_top%,$(LEVEL)),$(call level_final,$(3))) $(call level_final,$(2))
+	$(call product_env,$(2)) PROBE_BUILD=probe$(subst -,_,$(1)) \
+	    LEVEL=$(if $(filter das_top%,$(LEVEL)),$(3),$(2)) tests/probes/run.sh density 4
+
+probe-ir$(1): $(call level_final,$(3)) $(call level_final,$(2))
+	$(call product_env,$(2)) PROBE_BUILD=probe$(subst -,_,$(1)) tests/probes/run.sh ir 8
+
+probe-clock-pins$(1): $(call level_final,$(2))
+	$(call product_env,$(2)) PROBE_BUILD=probe$(subst -,_,$(1)) PNR=$$(PNR) tests/probes/run.sh clock-pins
+
+glitch-power$(1): $$(if $$(filter $$(abspath $$(BUILD)),$$(abspath $$(GLITCH_BUILD))),$(call level_final,$(3)) $(call level_final,$(2)))
+	$(call product_env,$(2)) GLITCH_FOLDER=glitch_power$(subst -,_,$(1)) PNR="$$(PNR)" \
+	    CLOCK_ARRIVAL_TCL=$$(CLOCK_ARRIVAL_TCL) GLITCH_BUILD=$$(GLITCH_BUILD) tests/glitch_power/run.sh
+
+drc-extra-top$(1): $(call level_final,$(3))
+	test -s $(BUILD)/signoff/$(2)/report.json || { echo "drc-extra-top$(1): run make signoff first"; exit 1; }
+	$$(SIGNOFF_RUN) signoff/$(3).toml --only drc --out $(BUILD)/signoff/$(3)-drc-extra
+endef
+$(call for_products,product_probes)
 
 # Hand-off views
-# Every file comes from the databases of the last sign-off run: the levels' final
-# layouts, netlists and views, the parasitics that sign-off extracted, and each level's
-# constraints of each mode as written from its final database. The hand-off stops where
-# a level's GDS or DEF is not the one that its sign-off read. The top's GDS keeps the
-# copies as references to das_band, and the assembled GDS, built from those two files,
-# must equal the top's routed GDS cell by cell. MANIFEST is written last, so a hand-off
-# without one is incomplete.
+# The hand-off carries both products: release 2.0's levels and the derivative's. Every file
+# comes from the databases of the last sign-off run: the levels' final layouts, netlists and
+# views, the parasitics that sign-off extracted, and each level's constraints of each mode as
+# written from its final database. The hand-off stops where a level's GDS or DEF is not the one
+# that its sign-off read. Each top's GDS keeps the copies as references to its partition, and
+# the product's assembled GDS, built from those two files, must equal the top's routed GDS cell
+# by cell. MANIFEST is written last, so a hand-off without one is incomplete.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := das_band das_top
+HANDOFF_LEVELS ?= das_band das_top das_band_4k das_top_4k
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The build folder and sign-off run of each level in the hand-off
+# The build folder and sign-off run of each level in the hand-off, and the constraints that it keeps
 HANDOFF_SOURCE_das_band := das_band
 HANDOFF_SOURCE_das_top := das_top
-export HANDOFF_SOURCE_das_band HANDOFF_SOURCE_das_top
+HANDOFF_SOURCE_das_band_4k := das_band_4k
+HANDOFF_SOURCE_das_top_4k := das_top_4k
+export $(addprefix HANDOFF_SOURCE_,$(HANDOFF_LEVELS)) $(addprefix LAYOUT_SDC_,$(HANDOFF_LEVELS))
 HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE_$(level)))
 SIGNOFF_REPORTS := $(foreach source,$(HANDOFF_SOURCES),$(BUILD)/signoff/$(source)/report.json)
 
@@ -284,13 +329,25 @@ $(BUILD)/$(3)/views/$(1)_$(2).sdc: $(BUILD)/$(3)/final.odb $(call corner_spefs,$
 	$$(call layout_run,$(3),$(4),views_$(2),VIEW=constraints TIMING_MODE=$(2) CORNERS="slow fast" VIEW_PARASITICS=$(5))
 endef
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(HANDOFF_SOURCE_$(level))/views/$(level)_$(mode).sdc))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_band,$(mode),das_band,$(call layout_script,das_band,views),eco)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,das_top,$(mode),das_top,$(call layout_script,das_top,views),eco)))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode),$(HANDOFF_SOURCE_$(level)),$(call layout_script,$(level),views),eco))))
 
 # Usage: $(call handoff_entry,file in the hand-off,what it was written from,what it holds)
 handoff_entry = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" >> $(HANDOFF)/sources.tsv
 
-handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
+# A product's partition, its top with the copies by reference, and the two assembled
+# Usage: $(call handoff_gds,partition,top)
+define handoff_gds
+cp $(BUILD)/$(HANDOFF_SOURCE_$(1))/final.gds $(HANDOFF)/gds/$(1).gds
+$(call handoff_entry,gds/$(1).gds,$(BUILD)/$(HANDOFF_SOURCE_$(1))/final.gds,$(1) with the cell and SRAM layouts)
+$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(BUILD)/$(HANDOFF_SOURCE_$(2))/final.gds -rd top=$(2) \
+    -rd blocks=$(1) -rd out=$(HANDOFF)/gds/$(2).gds
+$(call handoff_entry,gds/$(2).gds,$(BUILD)/$(HANDOFF_SOURCE_$(2))/final.gds,$(2) with its own cells and SRAMs; the copies reference $(1))
+$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=assembled -rd gds="$(HANDOFF)/gds/$(2).gds $(HANDOFF)/gds/$(1).gds" \
+    -rd top=$(2) -rd blocks=$(1) -rd compare=$(BUILD)/$(HANDOFF_SOURCE_$(2))/final.gds -rd out=$(HANDOFF)/gds/$(2)_assembled.gds
+$(call handoff_entry,gds/$(2)_assembled.gds,gds/$(2).gds and gds/$(1).gds,the block with every cell resolved; equal to $(BUILD)/$(HANDOFF_SOURCE_$(2))/final.gds)
+endef
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call level_final,$(level)) $(call level_views,$(level))) $(HANDOFF_SDC) $(SIGNOFF_REPORTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist sdc $(addprefix spef/,$(HANDOFF_LEVELS)))
 	for source in $(HANDOFF_SOURCES); do \
@@ -300,17 +357,11 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 	  done; \
 	done
 
-	cp $(BUILD)/das_band/final.gds $(HANDOFF)/gds/das_band.gds
-	$(call handoff_entry,gds/das_band.gds,$(BUILD)/das_band/final.gds,das_band with the cell and SRAM layouts)
-	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=reference -rd gds=$(BUILD)/das_top/final.gds -rd top=das_top \
-	    -rd blocks=das_band -rd out=$(HANDOFF)/gds/das_top.gds
-	$(call handoff_entry,gds/das_top.gds,$(BUILD)/das_top/final.gds,das_top with its own cells and SRAMs; the copies reference das_band)
-	$(GDS_TOOL) -zz -r flow/common/gds.py -rd form=assembled -rd gds="$(HANDOFF)/gds/das_top.gds $(HANDOFF)/gds/das_band.gds" \
-	    -rd top=das_top -rd blocks=das_band -rd compare=$(BUILD)/das_top/final.gds -rd out=$(HANDOFF)/gds/das_top_assembled.gds
-	$(call handoff_entry,gds/das_top_assembled.gds,gds/das_top.gds and gds/das_band.gds,the block with every cell resolved; equal to $(BUILD)/das_top/final.gds)
+	$(if $(filter das_top,$(HANDOFF_LEVELS)),$(call handoff_gds,das_band,das_top))
+	$(if $(filter das_top_4k,$(HANDOFF_LEVELS)),$(call handoff_gds,das_band_4k,das_top_4k))
 
 	for level in $(HANDOFF_LEVELS); do \
-	  eval "source=\$$HANDOFF_SOURCE_$$level"; \
+	  eval "source=\$$HANDOFF_SOURCE_$$level sdc=\$$LAYOUT_SDC_$$level"; \
 	  cp $(BUILD)/$$source/views/$$level.lef $(HANDOFF)/lef/ || exit 1; \
 	  $(call handoff_entry,lef/$$level.lef,$(BUILD)/$$source/views/$$level.lef,abstract of final.odb: pins and every used layer closed); \
 	  for corner in slow typ fast; do \
@@ -325,7 +376,7 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
 	    cp $(BUILD)/$$source/views/$${level}_$$mode.sdc $(HANDOFF)/sdc/ || exit 1; \
-	    $(call handoff_entry,sdc/$${level}_$$mode.sdc,$(BUILD)/$$source/views/$${level}_$$mode.sdc,constraints/$$level.sdc in mode $$mode with every value resolved (ns and pF) on final.odb at the slow and fast corners); \
+	    $(call handoff_entry,sdc/$${level}_$$mode.sdc,$(BUILD)/$$source/views/$${level}_$$mode.sdc,$$sdc in mode $$mode with every value resolved (ns and pF) on final.odb at the slow and fast corners); \
 	  done; \
 	done
 
@@ -335,7 +386,7 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 	    eval "source=\$$HANDOFF_SOURCE_$$level"; \
 	    printf '%s (%s): SIGNOFF %s\n' $$level $$source "$$(grep -o -m1 '"verdict": *"[A-Z]*"' $(BUILD)/signoff/$$source/report.json | cut -d'"' -f4)"; \
 	  done; \
-	  printf 'Masks: gds/das_band.gds and gds/das_top.gds\n'; \
+	  printf 'Masks: %s\n' "$(addprefix gds/,$(addsuffix .gds,$(HANDOFF_LEVELS)))"; \
 	  echo; \
 	  while IFS='	' read -r file source content; do \
 	    printf '%s  sha256 %s\n    %s\n    from %s\n' "$$file" "$$(sha256sum < $(HANDOFF)/$$file | cut -c1-16)" "$$content" "$$source"; \
@@ -344,21 +395,25 @@ handoff: $(BAND_FINAL) $(TOP_FINAL) $(BAND_VIEWS) $(TOP_VIEWS) $(HANDOFF_SDC) $(
 	  test $$listed -eq $$found || { echo "$$found files in $(HANDOFF), $$listed in its manifest"; exit 1; }
 	rm $(HANDOFF)/sources.tsv
 	mv $(HANDOFF)/MANIFEST.part $(HANDOFF)/MANIFEST
-	@echo "$(HANDOFF): $$(grep -c '  sha256 ' $(HANDOFF)/MANIFEST) files; $$(sed -n 2,4p $(HANDOFF)/MANIFEST | tr '\n' ' ')"
+	@echo "$(HANDOFF): $$(grep -c '  sha256 ' $(HANDOFF)/MANIFEST) files; $$(sed -n 2,$(words x x $(HANDOFF_LEVELS))p $(HANDOFF)/MANIFEST | tr '\n' ' ')"
 
-# Scan shift through every chain of both final netlists. The cells are simulated by
-# models written from the slow Liberty, without delays.
-.PHONY: scan-shift flat-timing
+# Scan shift through every chain of a product's final netlists, into build/scan_shift/LEVEL. The
+# cells are simulated by models written from the slow Liberty, without delays.
 SCAN_MODELS := $(BUILD)/scan_shift/cells.v
 $(SCAN_MODELS): $(call content,tools/tools.mk)
 	mkdir -p $(@D)
 	$(call cell_models,$@,$(STDCELL_SLOW))
 	test -s $@ || { echo "no cell models in $@: tools/tools.mk gives cell_models"; exit 1; }
 
-scan-shift: $(SCAN_MODELS) $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
-	CELL_MODELS=$(abspath $(SCAN_MODELS)) tests/scan_shift/run.sh
+# Flat timing of a product's top with the four copies of its partition, each level with the
+# parasitics that the sign-off command extracted, in both modes at the slow, typical and fast
+# corners, into build/flat_timing (build/flat_timing_4k)
+define product_netlist_checks
+scan-shift$(1): $(SCAN_MODELS) $(BUILD)/$(2)/final.v $(BUILD)/$(3)/final.v
+	$(call product_env,$(2)) CELL_MODELS=$$(abspath $(SCAN_MODELS)) tests/scan_shift/run.sh
 
-# Flat timing of das_top with the four copies of das_band, each level with the
-# parasitics that the sign-off command extracted, in both modes at the slow, typical and fast corners
-flat-timing: $(BUILD)/das_band/final.v $(BUILD)/das_top/final.v
-	PNR="$(PNR)" CLOCK_ARRIVAL_TCL=$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh
+flat-timing$(1): $(BUILD)/$(2)/final.v $(BUILD)/$(3)/final.v
+	$(call product_env,$(2)) FLAT_BUILD=$$(abspath $(BUILD)/flat_timing$(subst -,_,$(1))) PNR="$$(PNR)" \
+	    CLOCK_ARRIVAL_TCL=$$(CLOCK_ARRIVAL_TCL) tests/flat_timing/run.sh
+endef
+$(call for_products,product_netlist_checks)
