@@ -90,9 +90,11 @@ RTL_das_top_4k := $(TOP_4K_RTL)
 # Own checks beside the sign-off command, with their scripts in tests/
 OWN_CHECKS := floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency latency-netlist \
     compare-release-netlist spare-reach
-OWN_CHECKS_4K := $(addsuffix -4k,floorplan-check floorplan-check-top equiv-top scan-shift flat-timing spare-reach)
+OWN_CHECKS_4K := $(addsuffix -4k,floorplan-check floorplan-check-top equiv-top scan-shift xprop flat-timing latency \
+    latency-netlist spare-reach) compare-derivative-netlist
 
 .PHONY: all synth place check ci signoff handoff unit-equiv unit-compare own-checks xprop latency latency-netlist compare-release compare-release-netlist \
+    compare-derivative compare-derivative-netlist xprop-4k latency-4k latency-netlist-4k \
     $(foreach suffix,_ -4k,$(patsubst %_,%,$(addsuffix $(suffix),equiv equiv-top probe-power-copies probe-density probe-ir \
         probe-clock-pins drc-extra-top glitch-power floorplan-check floorplan-check-top spare-reach scan-shift flat-timing))) \
     $(addprefix bench-,$(LAYOUT_LEVELS)) $(addprefix early-,$(LAYOUT_LEVELS))
@@ -203,22 +205,32 @@ spare-reach$(1): $(BUILD)/$(2)/final.def $(BUILD)/$(3)/final.def
 endef
 $(call for_products,product_layout_checks)
 
+# PRODUCT=das_top_4k runs xprop, latency and latency-netlist on the 4,096-bin derivative, into
+# build/xprop/das_top_4k and build/latency/das_top_4k
+PRODUCT ?= das_top
+PRODUCT_BAND := $(subst das_top,das_band,$(PRODUCT))
+PRODUCT_NETLIST := $(BUILD)/$(PRODUCT)/final.v $(BUILD)/$(PRODUCT_BAND)/final.v
+
 # Four-state simulation: no control output is unknown after each reset alone
 xprop:
-	tests/xprop/run.sh
+	PRODUCT=$(PRODUCT) tests/xprop/run.sh
 
 # Sample broadcast and reference loop latencies, on the RTL and on the assembled netlists
 latency:
-	tests/latency/run.sh
+	PRODUCT=$(PRODUCT) tests/latency/run.sh
 
-latency-netlist: $(TOP_FINAL) $(BAND_FINAL)
-	VIEW=netlist NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/latency/run.sh
+latency-netlist: $(if $(filter das_top,$(PRODUCT)),$(TOP_FINAL) $(BAND_FINAL),$(PRODUCT_NETLIST))
+	PRODUCT=$(PRODUCT) VIEW=netlist NETLIST="$(PRODUCT_NETLIST)" tests/latency/run.sh
+
+# The same runs on the derivative, named like the other checks' twins
+xprop-4k latency-4k latency-netlist-4k: %-4k:
+	$(MAKE) PRODUCT=das_top_4k $*
 
 # The partition's units that release 1.2 restructures, each proved equal to release 1.1's, all three
 # tried before the target fails. The CIC equals release 1.1's only on the tag sequences that the
 # realignment gives (an instant every fourth pair, its parity moved only by a restart), which a proof
 # of the unit alone does not assume, so it fails here. make unit-compare compares the units with
-# release 1.3's by simulation instead.
+# release 2.0's by simulation instead.
 unit-equiv:
 	status=0; \
 	$(call unit_equivalence,band_cic) || status=1; \
@@ -227,23 +239,24 @@ unit-equiv:
 	exit $$status
 
 # The das_band units whose registers may change (band_nco_mix, band_cic, band_comp_fir, band_cordic and
-# band_phase) clock by clock against release 1.3's, into build/unit_compare. The release's unit, renamed,
-# is bound beside every instance and fed its inputs on every bench run of the release comparison, and
-# the CIC also runs on random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench
-# runs, and UNIT_CLOCKS and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of
-# each unit under test whose outputs are one clock late, which must fail.
+# band_phase) clock by clock against release 2.0's (commit c4dfe21), into build/unit_compare. The
+# release's unit, renamed and with its plain tag types taken as bin_types#(11), is bound beside every
+# instance and fed its inputs on every bench run of the release comparison, and the CIC also runs on
+# random legal stimulus. UNIT=NAME takes one unit, UNIT_RUNS="NAME ..." other bench runs, and UNIT_CLOCKS
+# and UNIT_SEED set the random run (400,000 clocks, seed 1). BAD=1 puts a copy of each unit under test
+# whose outputs are one clock late, which must fail.
 unit-compare:
 	tests/unit_compare/run.sh
 
-# Every output of das_top and of its four copies, clock by clock, against release 1.3's RTL (release
-# 1.2's RTL at 6aad8a1 with 7e987ec's eco/rtl.patch, taken from git) on every run of both design files'
-# bench lists and min_stagger, period8624, live_refused and refused_band3, into build/compare_release. A
-# run passes only when every output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT
-# with COMPARE_PATCH=COMMIT:FILE, or empty, takes another reference, COMPARE_RTL=DIR another RTL folder
-# under test, COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock
-# gates one clock late), LATE_CORDIC=1 (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate
-# drops the live words), UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1
-# (LIVE_ONLY of a refused set in force from the next shot) puts a bad copy under test, which must fail.
+# Every output of das_top and of its four copies, clock by clock, against release 2.0's RTL (commit
+# c4dfe21 as it stands, taken from git) on every run of both design files' bench lists and min_stagger,
+# period8624, live_refused and refused_band3, into build/compare_release. A run passes only when every
+# output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT, with COMPARE_PATCH=COMMIT:FILE
+# for a patch on it, takes another reference, COMPARE_RTL=DIR another RTL folder under test,
+# COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one
+# clock late), LATE_CORDIC=1 (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate drops the
+# live words), UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1 (LIVE_ONLY
+# of a refused set in force from the next shot) puts a bad copy under test, which must fail.
 compare-release:
 	tests/compare_release/run.sh
 
@@ -251,6 +264,25 @@ compare-release:
 # build/compare_release/netlist. Both levels' scan outputs are left out, since only the netlists link the chains.
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
+
+# The 4,096-bin derivative against release 2.0's RTL (commit c4dfe21) on the runs of compare-release, into
+# build/compare_derivative. Release 2.0's RTL runs each case of tests/cases and das_top_4k the case of the
+# same name in tests/cases_4k, whose stimulus and sets must be the same. Each run is split at each release
+# of rst_n and aligned at its first launch, which must come at the later of the set's start and the
+# derivative's wait of 1,040 cycles. Every core output of the top and of the four copies must then be
+# equal in every clock, with the stream's words moved to the derivative's slot counter. Every ring output
+# must carry each host frame's bytes as in release 2.0 and be idle otherwise, with the read-back of N_BINS
+# and SHOT_PERIOD at the derivative's reset values and widths and the top's STATUS at its own start-up. A
+# run whose sets hold release 2.0's reset values is checked by the derivative's bench alone. COMPARE_RTL,
+# COMPARE_RUNS and COMPARE_BUILD work as for compare-release, and EARLY_LAUNCH=1 puts a copy whose
+# start-up wait ends a cycle early under test, which must fail.
+compare-derivative:
+	tests/compare_derivative/run.sh
+
+# The same comparison with the derivative's assembled final netlists under test, into
+# build/compare_derivative/netlist. Both levels' scan outputs are left out, as in compare-release-netlist.
+compare-derivative-netlist: $(addprefix $(BUILD)/das_top_4k/final.,def gds v) $(addprefix $(BUILD)/das_band_4k/final.,def gds v)
+	NETLIST="$(BUILD)/das_top_4k/final.v $(BUILD)/das_band_4k/final.v" tests/compare_derivative/run.sh
 
 # The levels and memories of a product, for the scripts in tests/
 product_env = BAND_LEVEL=$(1) TOP_LEVEL=$(TOP_LEVEL_$(1)) BAND_SRAM=$(BAND_SRAM_$(1)) TOP_SRAM=$(TOP_SRAM_$(1))

@@ -59,8 +59,11 @@
       "tb/das_top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "DAS_4K"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_4k"
     ],
     "seconds": 30,
     "plusargs": [
@@ -69,7 +72,7 @@
       "+test=ring_rst",
       "+test=refused",
       "+test=bins1000",
-      "+test=bins2048",
+      "+test=bins4096",
       "+test=switches",
       "+test=drift",
       "+test=disabled",
