@@ -211,3 +211,8 @@ unit_compare_3,2026-12-22,8460861,das_band,compare,,,,,,,,compare_derivative_1.r
 compare_derivative_1,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
 compare_derivative_1_early,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
 compare_derivative_1_netlist,2026-12-22,8460861,das_top_4k+das_top,compare,,,,,,,,compare_derivative_1.rst
+own_checks_4k_1_r20,2026-12-22,f0406ee,das_top+4 das_band,flat,0.083,0.00,0.070,,,,,own_checks_4k_1.rst
+own_checks_4k_1,2026-12-22,1173738,das_top_4k+4 das_band_4k,flat,0.042,0.00,0.089,,,,,own_checks_4k_1.rst
+ci_13,2026-12-22,204c1e1,,ci,,,,,,,,ci_13.rst
+ci_14,2026-12-22,204c1e1,,ci,,,,,,,,ci_13.rst
+ci_15,2026-12-22,1173738,,ci,,,,,,,,ci_13.rst
