@@ -783,6 +783,22 @@ module das_top_tb;
   endfunction
 
   // Resets
+  // Release rst_n 1.5 ns after a falling edge of clk (the last one before the time given), 2.5 ns or more
+  // from every rising edge that the reset synchronizers see with or without the clock tree's delay of up to
+  // 2 ns, and clear of the comparisons' probes, which sample 1 ns after the falling edge. Just after a
+  // rising edge the release would be taken one edge earlier with delays than without, and the first
+  // launch is checked exactly.
+  localparam real RELEASE_AFTER_FALL_NS = 1.5;
+
+  task automatic release_core(bit held, real latest);
+    @(negedge clk);
+    while ($realtime + period_ns + RELEASE_AFTER_FALL_NS < latest) @(negedge clk);
+    #(RELEASE_AFTER_FALL_NS);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    release_held = held;
+  endtask
+
   task automatic reset_both();
     #2;
     rst_n = 1'b0;
@@ -790,10 +806,7 @@ module das_top_tb;
     repeat (3) @(posedge clk);
     judging = 1'b1;
     repeat (3) @(posedge ring_clk);
-    #(period_ns * 0.37);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    release_held = 1'b0;
+    release_core(1'b0, 0.0);
     accepted_cycle = -1;
     @(posedge ring_clk);
     #(11.1);
@@ -905,12 +918,9 @@ module das_top_tb;
     expect_register(2, 2);
     repeat (20) @(posedge clk);
 
-    // release just before a ring edge, whose frame is the first access after the reset
+    // release within a clock period before a ring edge, whose frame is the first access after the reset
     @(posedge ring_clk);
-    #(RING_PERIOD_NS / 2.0 - 1.3);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    release_held = 1'b1;
+    release_core(1'b1, $realtime + RING_PERIOD_NS / 2.0);
     ring_expect(1, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_expect(3, A_BAND_STATUS, '0, {35{1'b1}});
@@ -940,10 +950,7 @@ module das_top_tb;
     @(posedge clk);
     #(period_ns / 2.0 - 1.5);
     rst_n = 1'b0;
-    #(3.0);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    release_held = 1'b1;
+    release_core(1'b1, 0.0);
     wait_epoch(3, "the short rst_n pulse");
     wait_stream();
   endtask
@@ -1248,10 +1255,7 @@ module das_top_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
-    #(period_ns * 0.6);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    release_held = 1'b1;
+    release_core(1'b1, 0.0);
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, '0, {35{1'b1}});
     ring_expect(TOP, A_TOP_STATUS, '0, 35'b0110);
     ring_drain();
@@ -1315,10 +1319,7 @@ module das_top_tb;
     expect_register(TOP, A_TOP_CONTROL);
     repeat (20) @(posedge clk);
     @(posedge ring_clk);
-    #(RING_PERIOD_NS / 2.0 - 1.3);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    release_held = 1'b1;
+    release_core(1'b1, $realtime + RING_PERIOD_NS / 2.0);
     expect_register(TOP, A_TOP_CONTROL);
     ring_drain();
     wait_epoch(2, "rst_n");
