@@ -67,7 +67,8 @@ probe-density-4k            das_band_4k: Activ 35.21%, Metal1 34.90%, Metal2 to 
 probe-ir-4k                 0.345% fed at both ends, 1.090% from the east end over its 27 pins a net,
                             1.481% from the east end with the copies at the default 38.97 mW (run at
                             four threads by ``tests/probes/run.sh ir 4``)
-glitch-power-4k             fails: the run with delays does not pass the bench (below)
+glitch-power-4k             with ``GLITCH_COPIES="1 2 3"``, after the bench's fix (below): worst copy
+                            34.749 mW (copy 2) and block 152.522 mW on the steady window with delays
 =========================== ========================================================================
 
 The buses keep 3.365 ns of setup or more in flat timing (``res`` 3.365 ns, ``lch`` 3.905 ns, the rest
@@ -75,15 +76,34 @@ above 4.2 ns), against 4.036 ns or more in release 2.0's release layouts on the 
 own hand-off files are those of ``release_9`` but its six SPEF files, which a new sign-off run of the
 same layouts wrote and whose only difference is the ``*DATE`` line.
 
-Glitch power of the derivative cannot be measured yet. The run without delays passes the bench, but in
-the run with delays the bench reports ``first launch 1043 cycles after rst_n release, before the start-up
-wait ends at 1044``. The derivative's bench requires that launch in exactly one clock, and it releases
+Glitch power of the derivative first failed. The run without delays passed the bench, but in the run
+with delays the bench reported ``first launch 1043 cycles after rst_n release, before the start-up wait
+ends at 1044``. The derivative's bench requires that launch in exactly one clock, and it released
 ``rst_n`` 2.96 ns after a rising edge of ``ring_clk``, which at 8.000 ns falls 0.26 ns after a rising
 edge of ``clk``. In the simulation with delays the clock reaches the top's registers about 1.56 ns after
-the bench's edge (flat timing, typical corner), so the synchronizers take the release at that edge, one
-clock earlier than the bench counts. No timing check fired after the first 6 ns. The check of the
-first launch must allow for the tree's delay, or the bench must release ``rst_n`` outside that window,
-before ``make glitch-power-4k`` can give the derivative's power record.
+the bench's edge (flat timing, typical corner), so the synchronizers took the release at that edge, one
+clock earlier than the bench counts. No timing check fired after the first 6 ns. The testbench now
+releases ``rst_n`` 1.5 ns after a falling edge of ``clk`` (commit a5ce9c2), and both runs pass.
+
+The derivative's power on the steady window (3,300 clocks from the start of shot 1) at the typical
+corner, in mW, with the SRAM group beside each total:
+
+============== ================ ================ ================ ================
+               whole, no delays whole, delays    steady, no       steady, delays
+                                                 delays
+============== ================ ================ ================ ================
+copy 0         24.601 (4.909)   33.325 (4.921)   24.367 (3.826)   34.014 (3.848)
+copy 1         24.830 (4.889)   33.655 (4.896)   24.703 (3.812)   34.503 (3.828)
+copy 2         24.965 (4.872)   33.800 (4.884)   24.926 (3.821)   34.749 (3.843)
+copy 3         24.978 (4.870)   33.715 (4.882)   24.965 (3.820)   34.686 (3.843)
+top's own      12.831 (5.938)   13.039 (5.505)   14.312 (6.700)   14.570 (6.135)
+block          112.205 (25.478) 147.534 (25.089) 113.273 (21.979) 152.522 (21.497)
+============== ================ ================ ================ ================
+
+Against the derivative's targets, the worst copy draws 34.749 mW (at most 36.5) and the block 152.522 mW
+(at most 160.0). The SRAM group reads 3.83 to 3.85 mW a copy and 6.14 mW in the top on the steady
+window with delays, against the predicted 4.1 and 6.4 mW. The four tables of this run equal, byte for
+byte, those of a second run of the same layouts in another build folder.
 
 An earlier try on interim layouts (the partition as above, the top of run ``start_4k_1`` without its
 lead, on the flow's own extraction) found the top's U store read at -0.205 ns in flat timing, the figure
