@@ -217,3 +217,4 @@ ci_13,2026-12-22,204c1e1,,ci,,,,,,,,ci_13.rst
 ci_14,2026-12-22,204c1e1,,ci,,,,,,,,ci_13.rst
 ci_15,2026-12-22,1173738,,ci,,,,,,,,ci_13.rst
 own_checks_4k_1_glitch,2026-12-22,1dbefac,das_top_4k+4 das_band_4k,power,,,,,,,,own_checks_4k_1.rst
+ci_16,2026-12-22,7733f9e,,ci,,,,,,,,ci_16.rst
