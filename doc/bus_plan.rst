@@ -224,6 +224,44 @@ pitch 1109.76 um against 989.28 um, so every crossing is about 12% longer and mu
 566.10 um (specification, section Derivative). Release 2.0's buses kept 4.0 ns or more of setup in flat
 timing, which is the room the longer crossings draw on.
 
-The derivative's flat slack per bus, at each corner and through each copy's pins, will be given here from
-its final layouts in the form of the tables of section Flat timing, and its latencies from the latency
-bench on its assembled final netlists. Both latencies are release 2.0's in cycles by design.
+The table gives the derivative's flat timing in release 2.1's release run (``release_10``, ``make
+flat-timing-4k``) at 8.000 ns, in the form of section Flat timing: both final netlists with the
+parasitics that their sign-off extracted, worst setup and hold over both modes and all three corners,
+and the worst of both modes at the typical corner.
+
+========== ============ ============ =============== ==================================================
+bus        worst setup  worst hold   typical setup,  worst setup path
+           (ns)         (ns)         hold (ns)
+========== ============ ============ =============== ==================================================
+smp        4.230        0.495        5.608, 0.761    top launch register to band 0's input register
+lch        3.905        0.487        5.450, 0.762    top launch register to band 0's input register
+                                                     (lane 3)
+ref        4.236        0.340        5.647, 0.496    top reference register to band 0's input register
+res        3.365        0.189        5.089, 0.383    band 0's result register to the top's lane register
+ringft     33.060       0.782        35.786, 1.314   top ring entry register to band 0's ring node
+ring       33.060       0.622        35.786, 1.027   as ringft, the same path through the turn-back
+scanft     7.938        0.660        9.453, 1.063    ``scan_in`` to band 0's first scan flops (``func``,
+                                                     two cycles)
+scan       4.581        0.189        5.854, 0.402    band 0's last scan flop to band 1's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.324 to
+                                                     0.345 ns (slow), 0.205 to 0.217 ns (typical),
+                                                     0.141 to 0.147 ns (fast)
+resets     2.345        no hold      4.512, no hold  ``rst_n`` to band 0's synchronizer
+                        check        check
+test       none         none         none            held by case analysis in both modes
+controls
+========== ============ ============ =============== ==================================================
+
+Every bus keeps 3.3 ns of setup or more. The longest crossings cost the result lanes 0.671 ns and the
+launch lanes 0.838 ns against release 2.0's release run, and the other buses 0.3 to 0.8 ns. The worst
+setup of the whole run, +0.042 ns, is a register path inside band 3's filter (``u_comp_fir.pre`` to
+``partial``), which the partition's sign-off times at +0.043 ns. The worst hold, +0.089 ns, is the top's
+``adc_s1`` input at the fast corner. At the typical corner the run met setup by 2.642 ns and hold by
+0.188 ns. Hold through each copy's pins at the fast corner is worst at band 3's hop into the top, as in
+release 2.0: ``res`` 0.189 ns and ``scan`` 0.189 ns at band 3 against 0.406 to 1.103 ns and 0.548 to
+0.551 ns through bands 0 to 2.
+
+The latency bench on the assembled final netlists (``make latency-netlist-4k`` in the same run) gives the
+sample broadcast in 2 cycles in every copy on ``min_stagger``, ``bins1000`` and ``bins4096``, and the
+reference loop in 7 cycles on the first two runs and in 6 to 8 cycles on ``bins4096`` (47,042 loops, two of
+8 cycles), against at most 4 and at most 10. The bench on the RTL gives the same counts.

@@ -68,9 +68,9 @@ ports, port budgets, clocks, resets, test controls and ring protocol are release
 ``out_bin`` is one bit wider. The specification's section Products lists every difference, and *DAS
 demodulator core interface* gives the widths and reset values that the host sees.
 
-The derivative has not been signed off. Its outline and pins below come from its floorplans (run
-``start_4k_1``), which follow from the synthesized netlists, so the final layouts keep them unless the
-RTL changes. Its clock arrivals, drop and power will be given here from its final layouts.
+The derivative was signed off with the release bars at both levels in release 2.1's release run
+(``release_10``). Its outline and pins below are those of its final layouts, the same as its first
+floorplans (run ``start_4k_1``).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -129,11 +129,39 @@ registers are clocked at a mean of 1.626 ns behind its clock pin, against 1.070 
 timing view, which carries that later arrival. The lead stays inside the block, and the chip sees only
 the usual port registers.
 
-Each macro's clock arrival will be listed here beside its level's registers, at the slow and fast
-corners, from the flat timing of the final layouts, in the form of the table of section Clocks, with the
-four U store SRAMs and each copy's four band SRAMs on rows of their own. The tree stage of each level
-writes the arrival at every SRAM clock pin and the lead that it reached (``cts_sram_clock.txt``), and the
-final stage the read and input slack of every macro (``final_srams_slow.txt``).
+The table gives the clock arrival at each level's registers and SRAM clock pins in the derivative, in the
+form of the table of section Clocks, from the flat timing of run ``release_10`` (``make flat-timing-4k``,
+mode ``func``). The four SRAMs of a level (the top's two ports each) lie within 0.002 ns of each other, so
+each group stands on one row.
+
+========== ============================ ============================ ============================
+clock      registers or SRAM clock pins slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
+                                        mean (min to max)            mean (min to max)
+========== ============================ ============================ ============================
+clk        top, 2664 flops              2.501 (2.448 to 2.553)       1.033 (1.009 to 1.065)
+clk        top, 4 SRAMs (8 ports)       1.748 (1.747 to 1.749)       0.724 (0.724 to 0.725)
+clk        band 3, 3050 flops           2.321 (2.268 to 2.373)       0.903 (0.873 to 0.927)
+clk        band 3, 4 SRAMs              1.478 (1.477 to 1.479)       0.578 (0.577 to 0.578)
+clk        band 2, flops                2.626 (2.573 to 2.678)       1.035 (1.006 to 1.059)
+clk        band 2, SRAMs                1.783 (1.782 to 1.783)       0.710 (0.709 to 0.711)
+clk        band 1, flops                2.934 (2.881 to 2.987)       1.170 (1.140 to 1.194)
+clk        band 1, SRAMs                2.091 (2.090 to 2.092)       0.844 (0.844 to 0.845)
+clk        band 0, flops                3.242 (3.189 to 3.295)       1.304 (1.275 to 1.328)
+clk        band 0, SRAMs                2.399 (2.399 to 2.400)       0.979 (0.978 to 0.980)
+ring_clk   top, 497 flops               1.061 (1.045 to 1.078)       0.502 (0.496 to 0.516)
+ring_clk   band 3, 221 flops            1.044 (1.025 to 1.050)       0.498 (0.490 to 0.503)
+ring_clk   band 0, 221 flops            1.955 (1.936 to 1.961)       0.899 (0.891 to 0.904)
+========== ============================ ============================ ============================
+
+With the sign-off parasitics, the SRAMs lead their level's registers by 0.843 ns in every copy and by
+0.753 ns in the top at the slow corner (0.325 and 0.309 ns at the fast corner). The tree stage of each
+level reported 0.789 ns in the partition and 0.624 ns in the top on the flow's own extraction
+(``cts_sram_clock.txt``), against targets of 0.75 and 0.65 ns. A copy's own tree takes 1.644 to 1.668 ns of
+``clk`` behind its clock pin at the slow corner, against 1.070 to 1.099 ns in release 2.0, and the step
+from one copy's clock pin to its west neighbour's is 0.324 to 0.345 ns. Band 3's registers are clocked
+0.180 ns before the top's, and band 0's 0.741 ns after them. The final stage of each level writes the
+read and input slack of every macro (``final_srams_slow.txt``): the reads end at +0.31 to +0.37 ns in the
+partition and +0.32 to +0.38 ns in the top.
 
 Supply
 ~~~~~~
@@ -141,10 +169,30 @@ Supply
 The derivative's strip is fed at both ends. Its TopMetal2 straps have release 2.0's width and pitch,
 with 27 of each net over the taller strip, and each strap is a pin over its last 10 um at x = 0 to 10 um
 and x = 5456.24 to 5466.24 um (the top's grid stage on the derivative's floorplan). The strip is 13%
-longer than release 2.0's and its SRAMs draw more, so the top's grid fed from the east end alone is
-expected near 1.45% at glitch power, against 1.328% in release 2.0 and the top's share of 1.5%. The chip
-must feed every strap at both ends. The drop at both ends and at the east end, at sign-off's power and
-at glitch power, will be given from the final layouts in the form of section Static drop.
+longer than release 2.0's and its SRAMs draw more. The chip must feed every strap at both ends. The drop
+of the final layouts (run ``release_10``, and ``make probe-ir-4k`` on its build, run ``ir_glitch_5``), in
+the form of section Static drop:
+
+=============================== ==================================== ====================================
+feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
+=============================== ==================================== ====================================
+both ends of every strap        0.345% ``VDD``, 0.335% ``VSS``,      0.096% (``release_10``)
+                                4.1 mV at band 2 (``release_10``)
+east ends only                  1.090% ``VDD``, 1.073% ``VSS``,      as above
+                                13.1 mV at band 0 (``ir_glitch_5``)
+both ends, copies at 34.749 mW  0.418% ``VDD``, 0.405% ``VSS``       not run
+(worst copy with delays)        (``ir_glitch_5``)
+east ends only, copies at       1.323% ``VDD``, 1.302% ``VSS``,      not run
+34.749 mW                       15.9 mV at band 0 (``ir_glitch_5``)
+east ends only, copies at       1.481%, worst rail                   not run
+38.97 mW                        (``own_checks_4k_1``)
+=============================== ==================================== ====================================
+
+The copies' 34.749 mW is the worst copy of the project's power session on the steady window with delays
+(copy 2, run ``own_checks_4k_1``, on the same layouts). Sign-off's partition figure of 28.497 mW with the
+largest glitch increase that the session measured (9.823 mW, copy 2 on the steady window) would give
+38.32 mW, which the last row, at the probe's default of 38.97 mW, covers: the east feed alone then stays
+inside the top's share by 0.02 points only, so the chip must feed both ends.
 
 Views
 ~~~~~

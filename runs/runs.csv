@@ -218,3 +218,9 @@ ci_14,2026-12-22,204c1e1,,ci,,,,,,,,ci_13.rst
 ci_15,2026-12-22,1173738,,ci,,,,,,,,ci_13.rst
 own_checks_4k_1_glitch,2026-12-22,1dbefac,das_top_4k+4 das_band_4k,power,,,,,,,,own_checks_4k_1.rst
 ci_16,2026-12-22,7733f9e,,ci,,,,,,,,ci_16.rst
+release_10_band,2026-12-22,7733f9e,das_band,signoff,0.123,0,0.046,0,0,,57.1,release_10.rst
+release_10_top,2026-12-22,7733f9e,das_top,signoff,0.541,0,0.062,0,0,,55.5,release_10.rst
+release_10_band_4k,2026-12-22,7733f9e,das_band_4k,signoff,0.043,0,0.041,0,0,,57.6,release_10.rst
+release_10_top_4k,2026-12-22,7733f9e,das_top_4k,signoff,0.320,0,0.058,0,0,,56.1,release_10.rst
+power_release_10,2026-12-22,7733f9e,das_top+4 das_band,power,,,,,,,,power_release_10.rst
+ir_glitch_5,2026-12-22,7733f9e,das_top_4k,probe,,,,,,,,power_release_10.rst
