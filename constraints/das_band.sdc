@@ -49,7 +49,7 @@ set ring [at_mean_arrival ring_clk]
 # east lane 0 crosses the copies east of it, each costing 1.0 ns plus the clock
 # pass-through d = 0.5 ns because the sender is clocked later, and 0.8 ns of the top:
 # 0.8 + 3 x 1.5 = 5.3 ns from band 0. The band keeps 1.0 ns at each east port, so its
-# port delays are the period less uncertainty and 1.0 ns (7.435 ns), which covers both.
+# port delays are the period less uncertainty and 1.0 ns (6.74 ns at 8.0 ns), which covers both.
 # Minimum delays are 0 because a lane and the clocks pass each copy through repeater
 # chains of like length.
 set port_share 1.0

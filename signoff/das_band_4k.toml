@@ -81,8 +81,8 @@ reason = "outside resets, asserted asynchronously and released through lib_reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_crossing.request", "u_ring.u_crossing.acknowledge", "u_ring.u_crossing.want",
-        "u_ring.status_core"]
-reason = "configuration handshake (request, acknowledge, re-request) and core status flags, each bit through lib_sync2"
+        "u_ring.u_crossing.ready", "u_ring.u_crossing.down", "u_ring.status_core"]
+reason = "configuration handshake (request, acknowledge, re-request, core ready and its acknowledge) and core status flags, each bit through lib_sync2"
 
 [[crossing]]
 scheme = "qualified"

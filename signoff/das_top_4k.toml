@@ -46,9 +46,9 @@ reason = "outside resets, asserted asynchronously and released through lib_reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_commit.request", "u_ring.u_commit.acknowledge", "u_ring.u_commit.want", "u_front.refused",
-        "u_front.clears_done", "u_front.running"]
-reason = "configuration handshake (request, acknowledge, re-request) and core status flags, each bit through lib_sync2"
+from = ["u_ring.u_commit.request", "u_ring.u_commit.acknowledge", "u_ring.u_commit.want", "u_ring.u_commit.ready",
+        "u_ring.u_commit.down", "u_front.refused", "u_front.clears_done", "u_front.running"]
+reason = "configuration handshake (request, acknowledge, re-request, core ready and its acknowledge) and core status flags, each bit through lib_sync2"
 
 [[crossing]]
 scheme = "qualified"

@@ -56,8 +56,8 @@ pdngen
 # Supply pins
 # The chip's power ring meets the TopMetal2 straps at both ends of the strip, so
 # only their ends are pins, and the grid is judged as it will be fed. Fed from
-# the east end alone, the 4.9 mm straps drop 1.13% of the supply at band 0, inside
-# the top's share but with little margin.
+# the east end alone, the straps' drop at band 0 stays inside the top's share but
+# with little margin (*Integration notes*, sections Supply and Static drop).
 set tech [[ord::get_db] getTech]
 set top_layer [$tech findLayer TopMetal2]
 set die [$block getDieArea]

@@ -1,8 +1,8 @@
-// Shot timing of the band. A switch mark applies the pending configuration and sets the
-// decimation grid so that instants fall on samples R + 7 + G + 8m from sample 0; other
-// marks only start a shot on the running grid. From each mark a counter waits for bin 0's
-// instant, and the bin counter then numbers the next n_bins instants. The pair and its
-// tag leave together from one register stage.
+// Shot timing of the band. A switch mark applies the set that the top accepted for it and
+// sets the decimation grid so that instants fall on samples R + 7 + G + 8m from sample 0;
+// other marks only start a shot on the running grid. From each mark a counter waits for
+// bin 0's instant, and the bin counter then numbers the next n_bins instants. The pair and
+// its tag leave together from one register stage.
 module band_realign
   import das_pkg::*;
 #(
@@ -16,6 +16,9 @@ module band_realign
   input  logic [11:0]      x1_in,
   input  logic             mark,
   input  logic             switch_mark,
+  input  logic             accept,
+  input  logic             accept_late,
+  input  logic             taken,
   input  bin_types#(BIN_W)::band_cfg_t pending,
   output logic [11:0]      x0,
   output logic [11:0]      x1,
@@ -31,6 +34,10 @@ module band_realign
   localparam logic [BIN_W+49:0] CFG_RESET = {32'd0, 16'd0, (BIN_W + 1)'(1 << BIN_W), 1'b1};
 
   bin_types#(BIN_W)::band_cfg_t active;
+  bin_types#(BIN_W)::band_cfg_t next;
+  bin_types#(BIN_W)::band_cfg_t later;
+  logic        later_valid;
+  logic        fresh;
   logic [15:0] range_zero;
   logic [16:0] first_instant;
   logic [15:0] first_pair;
@@ -54,7 +61,7 @@ module band_realign
   logic [BIN_W-1:0] bin_next;
 
   // Instant of bin 0, in pairs from sample 0, and its position in the pair
-  assign range_zero = switch_mark ? pending.range_zero : active.range_zero;
+  assign range_zero = switch_mark ? next.range_zero : active.range_zero;
   assign first_instant = {1'b0, range_zero} + FIRST_OFFSET;
   assign first_pair = first_instant[16:1];
 
@@ -82,11 +89,14 @@ module band_realign
   // stops between shots. Without a switch mark a take comes with grid 3, so the bin
   // registers change only at such a take while a shot waits or runs, or at a switch mark.
   logic config_clk;
+  logic next_clk;
+  logic next_enable;
   logic wait_clk;
   logic bin_clk;
   logic wait_enable;
   logic bin_enable;
 
+  assign next_enable = accept || accept_late || (taken && fresh) || (switch_mark && later_valid);
   assign wait_enable = mark || waiting;
   assign bin_enable = switch_mark || (grid == 2'd3 && (waiting || bins_running));
 
@@ -95,6 +105,13 @@ module band_realign
     .enable     (switch_mark || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (config_clk)
+  );
+
+  lib_clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (next_enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (next_clk)
   );
 
   lib_clock_gate u_wait_gate (
@@ -111,14 +128,46 @@ module band_realign
     .gated_clk  (bin_clk)
   );
 
+  // Sets accepted by the top
+  // An accept copies the pending set for the coming switch mark. A late accept comes while
+  // this band still owes a switch mark to the set that the top already runs, so its copy
+  // waits in later until that mark has taken next. The first set taken after a reset is
+  // the one that the top checks after the reset, and it loads next by itself, as the
+  // top's accept can come before the band's take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (taken) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next <= CFG_RESET;
+      later <= CFG_RESET;
+      later_valid <= 1'b0;
+    end else begin
+      if (accept || (taken && fresh)) begin
+        next <= pending;
+      end else if (switch_mark && later_valid) begin
+        next <= later;
+      end
+      if (accept_late) begin
+        later <= pending;
+      end
+      later_valid <= accept_late || (later_valid && !switch_mark && !accept);
+    end
+  end
+
   // Configuration taken at a switch mark
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= CFG_RESET;
       last_bin <= '1;
     end else begin
-      active <= pending;
-      last_bin <= pending.n_bins[BIN_W] ? '1 : pending.n_bins[BIN_W-1:0] - 1'b1;
+      active <= next;
+      last_bin <= next.n_bins[BIN_W] ? '1 : next.n_bins[BIN_W-1:0] - 1'b1;
     end
   end
 

@@ -14,6 +14,7 @@ module band_ring
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
   output bin_types#(BIN_W)::band_cfg_t pending,
+  output logic       taken,
   input  logic       applied,
   input  logic       clear_done
 );
@@ -27,7 +28,6 @@ module band_ring
   logic [31:0] read_data;
   bin_types#(BIN_W)::band_cfg_t registers;
   logic        commit;
-  logic        taken;
   logic        pending_new;
   logic        running;
   logic [2:0]  status_core;
@@ -85,6 +85,8 @@ module band_ring
     .start(commit),
     .ring_data(registers),
     .busy(),
+    .refresh(),
+    .launch(),
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -42,6 +42,9 @@ module das_band
   logic [11:0]        edge_x1;
   logic               mark;
   logic               switch_mark;
+  logic               accept;
+  logic               accept_late;
+  logic               taken;
   logic               ref_valid;
   logic               ref_first;
   logic [15:0]        ref_phase;
@@ -116,6 +119,8 @@ module das_band
     .x1(edge_x1),
     .mark(mark),
     .switch_mark(switch_mark),
+    .accept(accept),
+    .accept_late(accept_late),
     .ref_valid(ref_valid),
     .ref_first(ref_first),
     .ref_phase(ref_phase)
@@ -132,6 +137,9 @@ module das_band
     .x1_in(edge_x1),
     .mark(mark),
     .switch_mark(switch_mark),
+    .accept(accept),
+    .accept_late(accept_late),
+    .taken(taken),
     .pending(pending),
     .x0(x0),
     .x1(x1),
@@ -245,6 +253,7 @@ module das_band
     .ring_in(ring_w),
     .ring_out(ring_e),
     .pending(pending),
+    .taken(taken),
     .applied(applied),
     .clear_done(clear_done)
   );

@@ -61,6 +61,8 @@ module das_top (
   logic             clears_done;
   logic             running;
   logic [3:1][7:0]  stagger_weight;
+  logic             accept_taken;
+  logic [3:0]       switch_owed;
 
   top_front #(
     .BIN_W (BIN_W)
@@ -84,6 +86,8 @@ module das_top (
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running),
+    .accept_taken     (accept_taken),
+    .switch_owed      (switch_owed),
     .live_only        (live_only),
     .stagger_weight   (stagger_weight)
   );
@@ -138,6 +142,8 @@ module das_top (
     .beat_xphi      (beat_xphi),
     .beat_bin       (beat_bin),
     .stagger_weight (stagger_weight),
+    .accept_taken   (accept_taken),
+    .switch_owed    (switch_owed),
     .slot           (slot),
     .ref_lanes     (ref_lanes),
     .update_valid  (update_valid),

@@ -1,8 +1,9 @@
 // ADC capture and sample launch registers, the launch strobe generator and the configuration check.
 // A committed set is checked in three pipeline stages and, if accepted, waits as the staged set until the
 // first shot start at least 64 clocks later, where it replaces the active set and every band's next
-// launch becomes a switch mark. The launch lane mark leaves the launch register two cycles after the
-// strobe register, beside the pair captured at the first edge after the strobe rose.
+// launch becomes a switch mark. Each band is told of the accept, and whether it still owes a switch mark
+// to the running set. The launch lane mark leaves the launch register two cycles after the strobe
+// register, beside the pair captured at the first edge after the strobe rose.
 module top_front #(
   parameter int COMP_TAPS = das_pkg::COMP_TAPS,
   parameter int BIN_W = 11
@@ -26,6 +27,8 @@ module top_front #(
   output logic             refused,
   output logic             clears_done,
   output logic             running,
+  output logic             accept_taken,
+  output logic [3:0]       switch_owed,
   output logic             live_only,
   output logic [3:1][7:0]  stagger_weight
 );
@@ -213,8 +216,14 @@ module top_front #(
   assign wrap_ok = {2'b00, check_bin0[0]} + {1'b0, check_period} >= {2'b00, check_bin0[3]} + 19'd12;
 
   // while shots run, the new band 0 follows the running band 3 across the switch
+  // After a stop the running rules hold for one more period of the set that launched the last
+  // shots, since their bins and strobes run on into it.
   logic [16:0] active_bin0_last;
   logic        switch_ok;
+  logic        draining;
+  logic        judged;
+
+  assign judged = running | draining;
 
   logic signed [21:0] active_cut_base [4];
   logic signed [21:0] active_strobe_base [4];
@@ -226,7 +235,7 @@ module top_front #(
     assign strobe_ok[k] = active_strobe_base[k] < check_offset_1x[k];
   end
 
-  assign switch_ok = ~running | (({2'b00, check_bin0[0]} + {1'b0, shot_last} >= {2'b00, active_bin0_last} + 19'd11)
+  assign switch_ok = ~judged | (({2'b00, check_bin0[0]} + {1'b0, shot_last} >= {2'b00, active_bin0_last} + 19'd11)
                                  & (&cut_ok) & (&strobe_ok));
   assign spacing_ok = &step_ok & wrap_ok & switch_ok;
 
@@ -238,6 +247,7 @@ module top_front #(
   logic take;
 
   assign take = accept & ~apply;
+  assign accept_taken = take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,6 +283,7 @@ module top_front #(
   logic             staged_clk;
   logic             age_clk;
   logic             active_clk;
+  logic             shape_clk;
 
   // staged and active sets load only at a take or an apply, and the age only until it stands
   lib_clock_gate u_staged_gate (
@@ -296,6 +307,14 @@ module top_front #(
     .gated_clk  (active_clk)
   );
 
+  // A stop keeps the shape of the set that launched the last shots for the running rules
+  lib_clock_gate u_shape_gate (
+    .clk        (clk),
+    .enable     ((apply & (staged_run | ~judged)) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (shape_clk)
+  );
+
   always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -310,7 +329,7 @@ module top_front #(
     end
   end
 
-  always_ff @(posedge active_clk or negedge rst_n) begin
+  always_ff @(posedge shape_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         active_cut_base[k] <= 22'sd0;
@@ -415,39 +434,52 @@ module top_front #(
 
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shot_last <= 18'd0;
       active_offset <= '0;
       active_strobe_width <= 8'd0;
-      active_bin0_last <= 17'd0;
       live_only <= 1'b0;
     end else begin
-      shot_last <= {staged_shot_period - 16'd1, 2'b11};
       active_offset <= staged_offset;
       active_strobe_width <= staged_strobe_width;
-      active_bin0_last <= staged_bin0_last;
       live_only <= staged_live_only;
     end
   end
 
+  always_ff @(posedge shape_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_last <= 18'd0;
+      active_bin0_last <= 17'd0;
+    end else begin
+      shot_last <= {staged_shot_period - 16'd1, 2'b11};
+      active_bin0_last <= staged_bin0_last;
+    end
+  end
+
+  // The counter runs on through the period after a stop, without launches. A stop set that
+  // applies while that period runs leaves it running.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      draining <= 1'b0;
       shot_count <= 18'd0;
       at_last <= 1'b0;
-    end else if (apply) begin
+    end else if (apply & (staged_run | running)) begin
       running <= staged_run;
+      draining <= running & ~staged_run;
       shot_count <= 18'd0;
       at_last <= 1'b0;
-    end else if (shot_end) begin
+    end else if (judged & at_last) begin
+      draining <= 1'b0;
       shot_count <= 18'd0;
       at_last <= 1'b0;
-    end else if (running) begin
+    end else if (judged) begin
       shot_count <= shot_count + 18'd1;
       at_last <= shot_count == {shot_last[17:1], 1'b0};
     end
   end
 
   // launches, strobes and marks, band k on launch lane 3 - k
+  // A band owes its switch mark from the apply until the mark reaches mark_2, from which the
+  // lane register loads the mark's first cycle. An accept sent in that clock arrives with it.
   logic [3:0]      launch;
   logic [3:0]      switch_pending;
   logic [3:0][7:0] strobe_left;
@@ -474,6 +506,8 @@ module top_front #(
         switch_pending[k] <= 1'b0;
       end
     end
+
+    assign switch_owed[k] = (switch_pending[k] & running) | switch_1[k];
 
     // the strobe count is clocked only from its launch until it runs out
     logic strobe_clk;

@@ -20,6 +20,8 @@ module top_loop #(
   input  logic [3:0][15:0] beat_xphi,
   input  logic [3:0][BIN_W-1:0] beat_bin,
   input  logic [3:1][7:0]  stagger_weight,
+  input  logic             accept_taken,
+  input  logic [3:0]       switch_owed,
   output logic [1:0]       slot,
   output logic [71:0]      ref_lanes,
   output logic [3:0]       update_valid,
@@ -419,6 +421,22 @@ module top_loop #(
     assign update_bin[m] = write_bin[m];
     assign update_phase[m] = write_value[m];
 
+    // accept for the next band, sent on its reference lane in a cycle without a beat
+    logic accept_wait;
+    logic accept_send;
+    logic accept_owed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accept_wait <= 1'b0;
+      end else begin
+        accept_wait <= accept_taken | (accept_wait & beat_valid[m]);
+      end
+    end
+
+    assign accept_send = accept_wait & ~beat_valid[m];
+    assign accept_owed = switch_owed[(4-m)%4];
+
     // reference register at the west edge, on the lane of the next band
     // An announcement becomes the restart beat of the next band's reference count. Bin 0 marks
     // the next band's window only from a live result, except on the way to band 0.
@@ -430,7 +448,7 @@ module top_loop #(
       end else begin
         ref_valid[(m+3)%4] <= beat_valid[m];
         ref_first[(m+3)%4] <= beat_announce[m] | (beat_first[m] & (live[m] | (m == 0)));
-        ref_phase[(m+3)%4] <= beat_valid[m] ? new_phase[m] : 16'd0;
+        ref_phase[(m+3)%4] <= beat_valid[m] ? new_phase[m] : {14'd0, accept_send & accept_owed, accept_send & ~accept_owed};
       end
     end
 

@@ -1,6 +1,8 @@
 // Ring entry and exit registers and the top's ring node. The node keeps the top registers and a
-// shadow of each band's RANGE_ZERO and N_BINS, taken from the write frames that pass it, so that a
-// commit carries everything the launch generator checks. The commit crosses into clk as one set.
+// shadow of each band's RANGE_ZERO and N_BINS, taken from the write frames that pass it, and a copy
+// of each shadow as it stood at the band's last commit. A commit carries the top registers and the
+// band copies that changed since the last one, and the core keeps each band's copy, so that the
+// check judges the values that each band holds. The commit crosses into clk as one set.
 module top_ring
   import das_pkg::*;
 #(
@@ -186,15 +188,53 @@ module top_ring
     end
   end
 
+  // band copies at each band's commit, which the ring nodes of the bands see before this one
+  logic [3:0][15:0]    committed_range_zero;
+  logic [3:0][BIN_W:0] committed_n_bins;
+  logic [3:0]          committed_new;
+  logic [3:0]          band_commit;
+  logic                commit_launch;
+  logic                commit_refresh;
+
+  for (genvar k = 0; k < 4; k++) begin : g_committed
+    assign band_commit[k] = snoop_done & snoop_write & (addr == REG_COMMIT)
+                            & ((snoop_target == k) | (snoop_target == RING_TARGET_ALL));
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        committed_range_zero[k] <= 16'd0;
+        committed_n_bins[k] <= (BIN_W + 1)'(1 << BIN_W);
+        committed_new[k] <= 1'b0;
+      end else begin
+        if (band_commit[k]) begin
+          committed_range_zero[k] <= range_zero[k];
+          committed_n_bins[k] <= n_bins[k];
+        end
+        committed_new[k] <= ~commit_launch & (band_commit[k] | committed_new[k]);
+      end
+    end
+  end
+
   // commit crossing
-  localparam int SET_BITS = 138 + 4 * (BIN_W + 1);
+  // A commit to every node reaches the bands before this node, so the band copies that it
+  // carries are the shadows of that frame. The request after a core reset also carries the
+  // shadows as they stand, since every band takes its registers as they stand then too.
+  localparam int SET_BITS = 142 + 4 * (BIN_W + 1);
 
   logic                commit_start;
   logic [SET_BITS-1:0] ring_set;
   logic [SET_BITS-1:0] core_set;
+  logic [3:0]          ring_band_new;
+  logic [3:0][15:0]    ring_range_zero;
+  logic [3:0][BIN_W:0] ring_n_bins;
 
   assign commit_start = write & (addr == REG_COMMIT);
-  assign ring_set = {live_only, run, strobe_width, offset, shot_period, range_zero, n_bins};
+  for (genvar k = 0; k < 4; k++) begin : g_ring_band
+    assign ring_band_new[k] = commit_refresh | band_commit[k] | committed_new[k];
+    assign ring_range_zero[k] = (commit_refresh | band_commit[k]) ? range_zero[k] : committed_range_zero[k];
+    assign ring_n_bins[k] = (commit_refresh | band_commit[k]) ? n_bins[k] : committed_n_bins[k];
+  end
+  assign ring_set = {live_only, run, strobe_width, offset, shot_period, ring_band_new, ring_range_zero, ring_n_bins};
 
   cfg_crossing #(
     .WIDTH (SET_BITS)
@@ -204,6 +244,8 @@ module top_ring
     .start      (commit_start),
     .ring_data  (ring_set),
     .busy       (commit_busy),
+    .refresh    (commit_refresh),
+    .launch     (commit_launch),
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -211,6 +253,39 @@ module top_ring
     .taken      (set_taken)
   );
 
-  assign {set_live_only, set_run, set_strobe_width, set_offset, set_shot_period, set_range_zero, set_n_bins} = core_set;
+  logic [3:0]          core_band_new;
+  logic [3:0][15:0]    core_range_zero;
+  logic [3:0][BIN_W:0] core_n_bins;
+
+  assign {set_live_only, set_run, set_strobe_width, set_offset, set_shot_period, core_band_new, core_range_zero,
+          core_n_bins} = core_set;
+
+  // band values that the core holds, replaced by a commit only where the band committed
+  // The check reads them from set_taken on, and the crossing holds its set still from there.
+  logic [3:0][15:0]    held_range_zero;
+  logic [3:0][BIN_W:0] held_n_bins;
+  logic                held_clk;
+
+  lib_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (set_taken | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_held
+    assign set_range_zero[k] = core_band_new[k] ? core_range_zero[k] : held_range_zero[k];
+    assign set_n_bins[k] = core_band_new[k] ? core_n_bins[k] : held_n_bins[k];
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_range_zero[k] <= 16'd0;
+        held_n_bins[k] <= (BIN_W + 1)'(1 << BIN_W);
+      end else begin
+        held_range_zero[k] <= set_range_zero[k];
+        held_n_bins[k] <= set_n_bins[k];
+      end
+    end
+  end
 
 endmodule
