@@ -133,6 +133,11 @@ cycle with a bin of the previous shot. The announcement's ``dok`` bit is 1 when 
 shot, and its other bits are 0. All other cycles carry zeros. A disabled band (CONTROL bit 0 clear) keeps
 running but drives no beats.
 
+Bin b's beat is on lane 0 of ``res_e`` in clock m + floor((R + 7 + G) / 2) + 4b + 30, where m is the clock
+in which the band's launch mark (its first cycle, for a switch mark) is on ``lch_e[0]``, and G = 4
+(``COMP_TAPS`` - 1). This is the design's timing at every ``COMP_TAPS``, and it agrees with the stream's
+T + 35 to T + 38 (section Output stream).
+
 A reference beat on a reference lane (``valid`` = 1) carries U(b) of one bin. On bin 0 it carries ``first``
 = 1 only when the result that produced it was live, except on the lane to band 0, where bin 0 always
 carries it. Every announcement that reaches the top sends a restart beat (``valid`` = 0, ``first`` = 1, phase
@@ -142,6 +147,13 @@ restart beat writes nothing and does not count for ``xok``.
 
 A launch lane carries a single-cycle mark, or a two-cycle mark for a switch mark.
 
+The top tells every band of each set that it accepts with an accept on the band's reference lane, a cycle
+with ``valid`` = 0 and phase bit 0 set, or phase bit 1 set for a late accept (section Commit). It leaves the
+top in the second clock after the verdict, or one clock later where a reference beat holds the lane, and
+may share a cycle with a restart beat. The band decodes it one register stage later than the reference
+beats, so that an accept and a launch mark that leave the top in the same clock reach the band's shot
+timing in the same clock.
+
 Output stream
 -------------
 
@@ -150,7 +162,8 @@ the bin and ``out_phase`` is ``{live, U(b)}`` after the update that the result m
 result's ``dok`` and ``xok``.
 Each lane's update goes into a one-entry buffer in ``top_stream``. Lane m (band 3 - m) owns the stream
 slot in which the slot counter equals m, so a word waits at most 3 clocks, and with all four bands
-streaming the stream carries one word per clock. ``out_valid`` is 1 exactly in the cycles that carry a word.
+streaming the stream carries one word per clock. The slot counter counts up, so lane m's slot follows
+lane m - 1's by one clock. ``out_valid`` is 1 exactly in the cycles that carry a word.
 
 When ``out_valid`` is 0 the other stream outputs are 0. The order of words of different bands
 is free within the slot rule, so a checker should compare each band's words in order on their own.
@@ -286,6 +299,10 @@ derivative. A write drops the bits above a register's width. Writing 4,096 to ``
 for example, leaves 0 in the register, and the top refuses the set, while in the derivative 4,096 is
 legal and 4,097 is refused.
 
+STATUS bits other than busy are core bits. Each passes a two-stage ``ring_clk`` synchronizer (a band's after
+one more ``clk`` register), so a read shows the core's state of two ``ring_clk`` edges before byte 2 of the
+read passes the node. Busy is the node's own bit.
+
 Commit
 ~~~~~~
 
@@ -296,12 +313,40 @@ synchronized request is still high three cycles later. It then stores the captur
 raises the acknowledge. A capture that fails the test is discarded whole. The ring node drops the
 request when it sees the acknowledge, and the core drops the acknowledge when it sees the request low.
 STATUS bit 3 of the top (and the handshake in each band) is busy from the COMMIT write to the end of the
-handshake, and a COMMIT written while busy is ignored.
+handshake, and a COMMIT written while busy is ignored. A band shows no busy bit, so a COMMIT to one band
+alone must come at least 16 ``ring_clk`` cycles after the last COMMIT that reached that band.
 
-In the top, the pending set goes straight to the configuration check. Every register takes effect
-only through a commit, ``RUN`` included, so a set with ``RUN`` = 0 stops the launch generator at the end
-of its current shot period. Target 7 reaches every node at the same address, so a broadcast write to
-any address other than COMMIT writes a band register and the top register that shares its address.
+No node requests while ``rst_n`` holds its core in reset, and a handshake that the reset cuts ends without
+a take. After each release every node requests once by itself, with the registers as they stand a few
+``ring_clk`` cycles after the release, and the core takes them as if a COMMIT had been written. Busy reads
+1 during that request. A COMMIT written during the reset waits for it, and busy reads 1 from that write on.
+Without one, busy reads 0 through the reset.
+
+In the top, the pending set goes straight to the configuration check. The check judges each band's
+``RANGE_ZERO`` and ``N_BINS`` as that band last committed them. The top node copies a band's shadows when
+a COMMIT to that band (or to every node) passes it, and after a release of ``rst_n`` the request carries
+them as they stand. ``RANGE_ZERO_k`` and ``N_BINS_k`` read back the shadows, which follow every write, so a
+band register written without a COMMIT to its band reads back but is neither checked nor run. Counted from
+the ``ring_clk`` edge that follows byte 6 of the COMMIT at the top node, the verdict comes about 9 clocks
+later, and a set accepted while no shot runs and the clears are done starts 65 clocks after it is taken.
+At 8 ns, with no shot running and the clears done, ``launch_strobe[0]`` therefore rises one ``ring_clk``
+cycle and about 75 ``clk`` cycles after byte 6 passes the top node: 80 clocks at 40 ns, 79 to 80 at 37 ns
+and 87 to 88 at 100 ns. A set accepted while an earlier accepted set still waits for its shot start
+replaces it, and the earlier set never runs. Every register takes effect only through a commit, ``RUN``
+included, so a set with ``RUN`` = 0 stops the launch generator at the end of its current shot period.
+Target 7 reaches every node at the same address, so a broadcast write to any address other than COMMIT
+writes a band register and the top register that shares its address.
+
+A band holds the set that its own node last committed as its pending set, and STATUS bit 1 of the band is
+set from that take until the band's next switch mark. Each accepted set reaches every band as an accept
+(section Lanes), and the band copies its pending set then for its next switch mark. Where the band still
+owes a switch mark to the set that the top already runs, because the top switched at a shot start and the
+band launches at its offset, the accept is a late one, and the copy waits until that mark has applied the
+set before. Each switch mark therefore applies the band values of the set that the top accepted for it. A
+set that the top refused reaches no band, and a band's pending set that was not accepted waits for the
+next accept. The ring passes the band nodes before the top node, so a COMMIT to every node is in each
+band's pending set before its accept arrives. The first set that a band takes after a release of
+``rst_n`` becomes its next set by itself, since the top's accept can arrive before the band's take.
 
 Requests that meet
 ------------------
@@ -334,6 +379,16 @@ top: a refused set                                ``REFUSED`` is set, launches a
                                                   and the bands' pending sets wait for the next accepted commit
 top: REFUSED and the busy bit                     the check runs when the handshake ends, and ``REFUSED`` reads valid from 4
                                                   ``ring_clk`` edges after busy has cleared
+band: a COMMIT and a switch mark                  the mark applies the set of the last accept before it, or of the late
+                                                  accept that it owed; a set that the band takes in the same clock or later
+                                                  waits for its own accept and the band's next switch mark
+band: an accept and a switch mark in one clock    the mark applies the set before, and the accept's copy is for the next mark
+ring: ``ring_rst_n`` during the request after a   a handshake cut before the core's hold test passed is dropped whole, and the
+release of ``rst_n``                              node requests again with its registers at their reset values, so the core
+                                                  holds the ring's reset values; one cut after the test is taken whole, and
+                                                  the core holds the set of that request
+top: busy during the request after a release of   busy reads 1 from the request until its handshake ends, and a COMMIT
+``rst_n``                                         written then is ignored like any COMMIT written while busy
 ================================================= =========================================================================
 
 Resets
@@ -345,15 +400,20 @@ event                behaviour
 ``rst_n`` alone      The datapath stops, lanes and stream are cleared, the launch generator stops and
                      the core's committed configuration, U, the offsets and the SRAM contents are lost.
                      While it is asserted ``out_valid`` and ``launch_strobe`` are 0 and the ADC inputs
-                     are ignored. After release the core requests the ring's configuration again, runs
-                     the clears and then starts with switch marks if ``RUN`` is 1. The ring keeps
-                     working throughout, and the band STATUS bits read 0 until the clears are done.
+                     are ignored. No node requests during the reset. After release each node requests
+                     the ring's configuration once, with the registers as they stand then, whether or
+                     not a COMMIT was written during the reset, while the core runs the clears, and the
+                     core then starts with switch marks if ``RUN`` is 1. The ring keeps working
+                     throughout, and the band STATUS bits read 0 until the clears are done.
                      ``LIVE_ONLY`` is out of force from the assertion. The ring node keeps the written
                      bit, and it takes force again with the first set that the core applies.
-``ring_rst_n`` alone The ring nodes, their registers and shadows return to their reset values, and
-                     ``ring_out`` shows 0x00. The core keeps running on its committed configuration,
-                     so CONTROL bit 1 reads 0 while ``LIVE_ONLY`` stays in force until the next accepted
-                     commit. A commit whose handshake is cut is dropped whole and never taken torn.
+``ring_rst_n`` alone The ring nodes, their registers, shadows and the shadows' copies return to their
+                     reset values, and ``ring_out`` shows 0x00. The core keeps running on its committed
+                     configuration, so CONTROL bit 1 reads 0 while ``LIVE_ONLY`` stays in force until
+                     the next accepted commit. The top's core keeps the band values that it last took
+                     for the check. A commit whose handshake is cut is dropped whole and never taken
+                     torn. A ring reset does not change the STATUS bits that come from the core, so every
+                     read after it shows the core's state. Busy reads 0.
 ==================== ===================================================================================
 
 Bytes at ``ring_in`` before the third rising edge of ``ring_clk`` after ``ring_rst_n`` is released are
@@ -364,8 +424,8 @@ After a release of ``rst_n``, ``launch_strobe[0]`` rises for the first time at t
 counted as rising edges of ``clk`` after ``rst_n`` rises. One is edge W + 4, where W is the start-up
 wait of section Products: edge 532 in release 2.0 and edge 1,044 in the derivative. The other is the
 edge at which the accepted set starts its first shot, which comes at least 64 clocks after the top
-accepted it. A set that the host wrote before the reset is taken again by the core during the wait, and
-it launches at edge W + 4 exactly. A set committed later in the wait or after it may launch later. With
+accepted it. A set that the host wrote before the release, before or during the reset and with or
+without a COMMIT, is taken by the core early in the wait, and it launches at edge W + 4 exactly. A set committed later in the wait or after it may launch later. With
 the same sets the two products therefore launch 512 clocks apart after a reset in mid-stream, and fewer
 or none apart where the first set is accepted late. *DAS demodulator core specification*, section
 Start-up, derives the rule.

@@ -88,8 +88,9 @@ top_stream interleaving of the four lanes
            into one stream, output
            registers
 top_ring   ring entry and exit registers,
-           the top's ring node and the
-           band shadows
+           the top's ring node, the band
+           shadows and their copies at
+           each band's commit
 ========== ==============================
 
 Size
@@ -458,8 +459,11 @@ The FIR works on the decimated stream ``c[d]`` with ``COMP_TAPS`` symmetric 16-b
 
 The result is 20 bits. The coefficients are a least-squares fit of a zero-phase response, on a grid of
 1/4096 cycle per output sample, to the inverse of the CIC's response from 0 to 0.125 and to zero from
-0.25 to 0.5. They are scaled by 2^15 and rounded half up, and the centre tap is adjusted so that they add
-up to exactly 2^15. The stopband term keeps the fit well posed, since the passband alone leaves
+0.25 to 0.5. The fit is unweighted, on the grid points from 0 to 0.125 and from 0.25 to 0.5 with both
+ends included, against the CIC's response normalised to 1 at DC, (sin(pi f) / (8 sin(pi f / 8)))^5 with f
+in cycles per output sample. The coefficients are scaled by 2^15 and rounded half up, and the centre tap is
+adjusted so that they add up to exactly 2^15. With 15 taps, h[0] to h[7] are 493, 671, -496, -2295,
+-1754, 3176, 10058 and 13062, and h[14 - i] = h[i]. The stopband term keeps the fit well posed, since the passband alone leaves
 coefficients far beyond 2^16 in absolute sum. Their absolute sum stays below 2^16, so the output never overflows.
 ``model/gen_tables.py`` computes them and writes the package ``rtl/das_band/band_tables_pkg.sv``.
 
@@ -633,8 +637,11 @@ for the bench's tones in the first bins of a shot, and the estimate averages the
 The bench's drift run (a drift of 0.05 turn per period, 3,277 LSB, with W = 64, 76 and 51) checks against
 the model that every settled estimate lies within 256 LSB (1/256 turn) of the estimate that the same tones
 give on a static fiber. Without the correction band k's estimate would be off by the sum of the advances from
-band 0 to band k, 819, 1,802 and 2,457 LSB there. A fast ramp of 0.6 turn per period, whose own step reads
--0.4 turn, must leave every estimate where it was.
+band 0 to band k, 819, 1,802 and 2,457 LSB there. A steady ramp of 0.6 turn per period, whose own step
+reads -0.4 turn, holds every estimate still. The shots in which the rate changes can move the estimates,
+because a band's own step then spans only part of the change, stays below a quarter turn and is learned.
+A fiber at rest that starts to move at 0.3 or 0.6 turn per period, with W = 64, 76 and 51, moves the
+estimates by about 1,100 to 1,600 LSB, as the specified arithmetic gives, and they then hold still.
 
 Shot timing and configuration
 -----------------------------
@@ -650,7 +657,10 @@ pair that was captured at the first edge after the strobe rose.
 
 The first launch of each band after the generator starts, and after each accepted configuration, is a
 switch mark. The generator starts when ``RUN`` is 1, a configuration has been accepted and the start-up
-clears are done. When ``RUN`` goes to 0, the current shot period ends and no further shot starts.
+clears are done. When ``RUN`` goes to 0, the current shot period ends and no further shot starts. The
+shots of that period still run their bins and strobes into the next one, so the counter runs on through
+one more period of the stopped set, without launches, and the running rules of the configuration check
+hold until it ends.
 
 Bin timing
 ~~~~~~~~~~
@@ -668,7 +678,11 @@ Configuration check
 ~~~~~~~~~~~~~~~~~~~
 
 The top checks the whole set at each commit. It sees the band registers through shadows that it keeps by
-watching the ring frames that pass its node. A set is accepted when all of these hold:
+watching the ring frames that pass its node, and it judges each band's ``RANGE_ZERO`` and ``N_BINS`` as
+that band last committed them: the top node copies a band's shadows when a COMMIT to the band passes it,
+and a commit carries the copies that changed since the last one to the core, which keeps them. A band
+register written without a COMMIT to its band is therefore neither checked nor run. A set is accepted
+when all of these hold:
 
 * ``N_BINS`` is equal in the four bands and lies in 1 to N (section Products),
 * every band's last bin falls before its next launch, ``R_k + 7 + G + 8 (N_BINS - 1) < 2P`` in samples,
@@ -684,12 +698,26 @@ watching the ring frames that pass its node. A set is accepted when all of these
 * while shots are running, every band's running strobe has fallen before its first new launch,
   ``STROBE_WIDTH < P + O_k(new) - O_k`` with the running set's width, P and O.
 
+The last three rules also hold through the period after a stop (section Launch generator), with the set
+that launched the last shots as the running set. A set that starts later in that period starts later
+than these rules assume, so its launches stay clear of the last shots too, and once the period has ended
+no bin or strobe of them is left.
+
 A refused set sets ``REFUSED`` in the top's status, and the old configuration keeps running unchanged in
 the top and in every band. An accepted set clears ``REFUSED`` and takes effect at the first shot start that
-comes at least 64 clocks after the acceptance, with a switch mark to every band. Bands hold a committed
-configuration as pending and apply it only at a switch mark, so a band never runs on a set that the top
-refused. At a switch mark a band takes its pending NCO word, range zero, bin count and enable, restarts the
-filter chain and sets its decimation phase from the mark.
+comes at least 64 clocks after the acceptance, with a switch mark to every band. Counted from the
+``ring_clk`` edge that follows byte 6 of the COMMIT at the top node, the verdict comes about 9 clocks later,
+and a set accepted while no shot runs and the clears are done starts 65 clocks after it is taken. A set
+accepted while an earlier accepted set still waits for its shot start replaces it, and the earlier set
+never runs.
+
+Bands hold a committed configuration as pending. At each accepted set the top sends every band an accept,
+and the band copies its pending set for its next switch mark. A band whose switch mark to the running set
+has not yet come, because the top switched at a shot start and the band launches at its offset, gets a late
+accept instead, and its copy waits until that mark has applied the set before. A band therefore applies at
+each switch mark the band values of the set that the top accepted for that mark, and never runs a set that
+the top refused. At a switch mark a band takes its NCO word, range zero, bin count and enable from the copy,
+restarts the filter chain and sets its decimation phase from the mark.
 
 The last-bin rule keeps a shot's bins clear of the next launch, so a switch never cuts a shot short. The
 reset values pass the check in both products (section Products gives where the last bin falls with 15
@@ -708,8 +736,13 @@ idle and the launch generator waits. The top starts no shot until W = N / 4 + 16
 reset release (528 cycles with 2,048 bins, 1,040 with 4,096), which covers the bands' clears with margin
 for a one-cycle difference in their reset release.
 
-After the release of ``rst_n`` each ring node's core side requests the ring's configuration again, as if
-a commit had been written, so the core picks up what the host programmed before the reset.
+No ring node requests while its core is in reset. The core comes out of reset not ready, and becomes
+ready once the node's ring side has seen it in reset with no request left standing, so a request made
+before or during the reset is dropped whole. Each node then requests the ring's configuration once by
+itself, as if a commit had been written, with the registers as they stand a few ``ring_clk`` cycles after
+the release. The core therefore picks up what the host programmed before and during the reset, with or
+without a COMMIT. The first set that a band takes after the release also becomes its set for the next
+switch mark by itself, since the top's accept can reach the band before its own take.
 
 The first launch after a release of ``rst_n`` therefore comes at the later of two clocks, the end of the
 wait and the start of the accepted set. Counted in rising edges of ``clk`` after ``rst_n`` rises,
@@ -777,7 +810,7 @@ Live words only
 CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream
 (*DAS demodulator core interface*, section Live words only). It is a top register like ``RUN`` and takes
 the same way. The ring node keeps it beside ``RUN`` and reads it back at CONTROL bit 1. It is the top bit
-of the commit register (186 bits, 190 in the derivative, whose four bin counts are one bit wider), so the
+of the commit register (190 bits, 194 in the derivative, whose four bin counts are one bit wider), so the
 capture and the pending set carry it through the crossing with the rest of the set. The front end keeps
 it in its staged set, loaded at a take, and in its active set, loaded at the apply, both behind the sets'
 own clock gates. The stream gates each word's valid with the active
@@ -795,14 +828,14 @@ the strobes never see the bit. Six registers hold it:
 register               clock        reset      loads
 ====================== ============ ========== ====================================================
 ``live_only``          ``ring_clk`` 0          a write of CONTROL in the top's ring node
-``commit[185]``        ``ring_clk`` 0          a write of COMMIT
-``capture[185]``       ``clk``      none       the core's capture, like the rest of the capture
-``pending[185]``       ``clk``      0          a capture that passes the hold test
+``commit[189]``        ``ring_clk`` 0          the node's request, at a write of COMMIT or after a core reset
+``capture[189]``       ``clk``      none       the core's capture, like the rest of the capture
+``pending[189]``       ``clk``      0          a capture that passes the hold test
 ``staged_live_only``   ``clk``      0          a take of the pending set by the configuration check
 ``live_only``          ``clk``      0          the apply, with the rest of the active set
 ====================== ============ ========== ====================================================
 
-In the derivative the commit, capture and pending bit is bit 189.
+In the derivative the commit, capture and pending bit is bit 193.
 
 Floorplan
 ---------
