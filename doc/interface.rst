@@ -421,14 +421,14 @@ ignored, and a frame whose byte 0 arrives at that edge is taken. ADC pairs befor
 of ``clk`` after ``rst_n`` is released are ignored.
 
 After a release of ``rst_n``, ``launch_strobe[0]`` rises for the first time at the later of two edges,
-counted as rising edges of ``clk`` after ``rst_n`` rises. One is edge W + 4, where W is the start-up
-wait of section Products: edge 532 in release 2.0 and edge 1,044 in the derivative. The other is the
-edge at which the accepted set starts its first shot, which comes at least 64 clocks after the top
-accepted it. A set that the host wrote before the release, before or during the reset and with or
-without a COMMIT, is taken by the core early in the wait, and it launches at edge W + 4 exactly. A set committed later in the wait or after it may launch later. With
-the same sets the two products therefore launch 512 clocks apart after a reset in mid-stream, and fewer
-or none apart where the first set is accepted late. *DAS demodulator core specification*, section
-Start-up, derives the rule.
+counted as rising edges of ``clk`` after ``rst_n`` rises. One is edge W + 4, where W is the start-up wait
+of section Products: edge 532 in release 2.0 and edge 1,044 in the derivative. The other is the edge at
+which the accepted set starts its first shot, which comes at least 64 clocks after the top accepted it. A
+set that the host wrote before the release, before or during the reset and with or without a COMMIT, is
+taken by the core early in the wait, and it launches at edge W + 4 exactly. A set committed later in the
+wait or after it may launch later. With the same sets the two products therefore launch 512 clocks apart
+after a reset in mid-stream, and fewer or none apart where the first set is accepted late. *DAS
+demodulator core specification*, section Start-up, derives the rule.
 
 Band STATUS reads 0 from the assertion of ``rst_n`` until the band's clear is done. Its ``running`` bit is
 set by the first switch mark that the band applies and cleared only by ``rst_n``, and ``pending`` is set

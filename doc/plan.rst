@@ -797,8 +797,8 @@ sample broadcast top capture register (0), top launch register (1), input regist
 reference loop   SRAM read in band k (0), read-data register (1), result register (2),  6 to 8 at most 10
                  top lane register (3), top update and reference register (4), input
                  register of band k+1 (5), SRAM write (6, or 7 after a slot wait, or 8
-                 where band k+1's first instant of a shot restarts its slot count during
-                 the wait)
+                 where band k+1's first instant of a shot restarts its slot count
+                 during the wait)
 ================ ====================================================================== ====== ==============================
 
 Feedthroughs inside a copy hold repeaters only. Registers stand only at the ends of a bus, so every
