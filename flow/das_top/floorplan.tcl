@@ -121,6 +121,18 @@ foreach inst $srams index {0 1 2 3} {
 # channel narrower than 30 um. The west margin keeps 19.2 um of rows for the ties.
 cut_rows -halo_width_x $channel -halo_width_y $halo_y
 block_narrow_channels $block 30.0
+
+# Rows that the cut leaves narrower than 30 um east of the copies, beside the top's SRAMs
+# where the region is only a little wider than their rows, go the way of the narrow
+# channels: no spare cluster fits them, and no cell is needed there.
+set narrow_limit [expr {round(30.0 * $dbu)}]
+set region_x0_dbu [expr {round($region_x0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $region_x0_dbu && [$box dx] < $narrow_limit} {
+    odb::dbRow_destroy $row
+  }
+}
 report_core_utilization $block $netlist_area $cell_area
 
 # Pins
