@@ -249,11 +249,12 @@ unit-compare:
 	tests/unit_compare/run.sh
 
 # Every output of das_top and of its four copies, clock by clock, against release 2.0's RTL (commit
-# c4dfe21 as it stands, taken from git) on every run of both design files' bench lists and min_stagger,
+# c4dfe21 from git, with the repairs of configuration sets that tests/compare_release/config_sets.patch
+# applies) on every run of both design files' bench lists and min_stagger,
 # period8624, live_refused and refused_band3, into build/compare_release. A run passes only when every
 # output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT, with COMPARE_PATCH=COMMIT:FILE
-# for a patch on it, takes another reference, COMPARE_RTL=DIR another RTL folder under test,
-# COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one
+# or a file for another patch on it (empty for none), takes another reference, COMPARE_RTL=DIR another
+# RTL folder under test, COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one
 # clock late), LATE_CORDIC=1 (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate drops the
 # live words), UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1 (LIVE_ONLY
 # of a refused set in force from the next shot) puts a bad copy under test, which must fail.
@@ -265,8 +266,8 @@ compare-release:
 compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 	NETLIST="$(BUILD)/das_top/final.v $(BUILD)/das_band/final.v" tests/compare_release/run.sh
 
-# The 4,096-bin derivative against release 2.0's RTL (commit c4dfe21) on the runs of compare-release, into
-# build/compare_derivative. Release 2.0's RTL runs each case of tests/cases and das_top_4k the case of the
+# The 4,096-bin derivative against release 2.0's RTL (commit c4dfe21 with the same patch) on the runs of
+# compare-release, into build/compare_derivative. Release 2.0's RTL runs each case of tests/cases and das_top_4k the case of the
 # same name in tests/cases_4k, whose stimulus and sets must be the same. Each run is split at each release
 # of rst_n and aligned at its first launch, which must come at the later of the set's start and the
 # derivative's wait of 1,040 cycles. Every core output of the top and of the four copies must then be

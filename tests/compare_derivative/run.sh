@@ -9,8 +9,11 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# Release 2.0's RTL is commit c4dfe21, and COMPARE_RELEASE=COMMIT takes another
+# Release 2.0's RTL is commit c4dfe21 with the repairs of configuration sets
+# (tests/compare_release/config_sets.patch), and COMPARE_RELEASE=COMMIT takes another, with
+# COMPARE_PATCH as for compare-release
 RELEASE=${COMPARE_RELEASE:-c4dfe21}
+PATCH=${COMPARE_PATCH-tests/compare_release/config_sets.patch}
 mkdir -p "${COMPARE_BUILD:-$ROOT/build/compare_derivative}"
 BUILD=$(cd "${COMPARE_BUILD:-$ROOT/build/compare_derivative}" && pwd)
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
@@ -39,7 +42,7 @@ RUNS=${COMPARE_RUNS:-$(python3 tests/compare_release/runs.py)}
 
 # The reference from git
 rm -rf "$BUILD/release"
-tests/compare_release/reference.sh "$BUILD/release" "$RELEASE" ''
+tests/compare_release/reference.sh "$BUILD/release" "$RELEASE" "$PATCH"
 
 # Both sides run copies of the same bench, each product's cases and the RTL or netlists under test, so
 # that an edit in the tree while the runs go on cannot reach one side alone
@@ -180,7 +183,7 @@ bench_passed() {
   [ "$(last_verdict "$1")" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$1"
 }
 
-echo "compare-derivative: $SOURCE against release $RELEASE"
+echo "compare-derivative: $SOURCE against release $RELEASE${PATCH:+ with $PATCH}"
 cd "$BUILD/bench"
 status=0
 for test in $RUNS; do

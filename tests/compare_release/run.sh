@@ -6,11 +6,12 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 : "${SIM_TOP:?SIM_TOP is not set, run through make}"
 : "${SIM_ARGS:?SIM_ARGS is not set, run through make}"
 
-# Release 2.0's RTL is commit c4dfe21 as it stands. COMPARE_RELEASE=COMMIT takes another reference,
-# and COMPARE_PATCH=COMMIT:PATH applies a patch to it (release 1.3 was 6aad8a1 with
-# 7e987ec:eco/rtl.patch).
+# Release 2.0's RTL is commit c4dfe21 with the repairs of configuration sets, which
+# tests/compare_release/config_sets.patch applies. COMPARE_RELEASE=COMMIT takes another reference,
+# and COMPARE_PATCH=COMMIT:PATH or a file applies another patch to it, or none if empty (release 1.3
+# was 6aad8a1 with 7e987ec:eco/rtl.patch).
 RELEASE=${COMPARE_RELEASE:-c4dfe21}
-PATCH=${COMPARE_PATCH-}
+PATCH=${COMPARE_PATCH-tests/compare_release/config_sets.patch}
 mkdir -p "${COMPARE_BUILD:-$ROOT/build/compare_release}"
 BUILD=$(cd "${COMPARE_BUILD:-$ROOT/build/compare_release}" && pwd)
 UNDER_TEST=$(cd "${COMPARE_RTL:-$ROOT/rtl}" && pwd)
