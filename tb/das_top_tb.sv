@@ -47,6 +47,7 @@ module das_top_tb;
   localparam int C_SWITCH = 19;
   localparam int C_RESTART_FIRST = 20;
   localparam int C_STREAM_END = 24;
+  localparam int C_SECTIONS = 25;
   localparam int C_RECORD_BASE = 32;
   localparam int C_RECORD_SIZE = 32;
   localparam logic [31:0] CASE_MAGIC = BIN_W == 12 ? 32'hDA5C_1001 : 32'hDA5C_0001;
@@ -58,6 +59,12 @@ module das_top_tb;
   localparam int CUT_SET = 3;
   localparam int DROPPED_SET = 4;
   localparam int RESTART_SET = 5;
+  localparam int RESET_WRITTEN_SET = 6;
+  localparam int RESET_COMMITTED_SET = 7;
+  localparam int TOP_REFUSED_SET = 8;
+  localparam int CHAINED_SET = 9;
+  localparam int STOP_SET = 10;
+  localparam int STOP_REFUSED_SET = 11;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -68,6 +75,8 @@ module das_top_tb;
   localparam int R_RANGE_ZERO = 12;
   localparam int R_N_BINS = 16;
   localparam int R_CONTROL = 20;
+  localparam int R_SECTION_FIRST = 24;
+  localparam int R_SECTION_REQUIRED = 28;
 
   // Register addresses
   localparam logic [6:0] A_NCO_FREQ = 7'h00;
@@ -174,6 +183,11 @@ module das_top_tb;
   int stimulus_switch = 0;
   int record_count = 0;
 
+  // A run of sections holds one epoch a section, each started by a reset of rst_n. Its first record
+  // is the set that the core takes at the release, and gives the section's words in the band files.
+  int sections = 0;
+  int section_first [0:MAX_RECORDS];
+
   function automatic int case_word(int index);
     return int'(case_words[index]);
   endfunction
@@ -209,6 +223,17 @@ module das_top_tb;
     if (stimulus_length < 1 || stimulus_length > STIMULUS_DEPTH || record_count > MAX_RECORDS ||
         stimulus_loop < 1 || stimulus_loop > stimulus_length || (stimulus_switch > 0 && stimulus_loop == stimulus_length)) begin
       fail("case file sizes out of range");
+      finish_run();
+    end
+    sections = 0;
+    if (case_word(C_SECTIONS) > 0)
+      for (int r = 0; r < record_count; r++)
+        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET}) begin
+          section_first[sections] = r;
+          sections++;
+        end
+    if (sections != case_word(C_SECTIONS) || (sections > 0 && section_first[0] != 0)) begin
+      fail($sformatf("%s/case.hex holds %0d sections, its header %0d", case_dir, sections, case_word(C_SECTIONS)));
       finish_run();
     end
   endtask
@@ -279,11 +304,13 @@ module das_top_tb;
   bit release_held = 1'b0;
   int accepted_cycle = -1;
   int launch_errors = 0;
+  int launch_shown = 0;
   int got [4] = '{0, 0, 0, 0};
   int available [4] = '{0, 0, 0, 0};
   int required [4] = '{0, 0, 0, 0};
   int first_epoch_words [4] = '{0, 0, 0, 0};
   int stream_errors [4] = '{0, 0, 0, 0};
+  int stream_shown [4] = '{0, 0, 0, 0};
   int word_cycle [0:4*BAND_DEPTH-1];
   int valid_total [0:MAX_CYCLES-1];
   int valid_count = 0;
@@ -321,10 +348,13 @@ module das_top_tb;
       end
       if (!in_reset && epoch > 0) begin
         epoch_on = 1'b0;
-        if (restart_record >= 0) restart_schedule();
-        for (int b = 0; b < 4; b++) begin
-          got[b] = case_word(C_RESTART_FIRST + b);
-          required[b] = got[b] + case_word(C_REQUIRED2 + b);
+        // a run of sections loads the next one itself
+        if (sections == 0) begin
+          if (restart_record >= 0) restart_schedule();
+          for (int b = 0; b < 4; b++) begin
+            got[b] = case_word(C_RESTART_FIRST + b);
+            required[b] = got[b] + case_word(C_REQUIRED2 + b);
+          end
         end
       end
       in_reset = 1'b1;
@@ -392,7 +422,8 @@ module das_top_tb;
       end
       if (launch_strobe !== want) begin
         launch_errors++;
-        if (launch_errors <= PRINT_LIMIT)
+        launch_shown++;
+        if (launch_shown <= PRINT_LIMIT)
           fail($sformatf("launch_strobe %b, expected %b at cycle %0d of epoch %0d (shot %0d)",
                          launch_strobe, want, cycle - base, epoch, shot_now));
         else
@@ -411,7 +442,8 @@ module das_top_tb;
         // the sets alternate, so no expected words exist
       end else if (index >= available[k]) begin
         stream_errors[k]++;
-        if (stream_errors[k] <= PRINT_LIMIT)
+        stream_shown[k]++;
+        if (stream_shown[k] <= PRINT_LIMIT)
           fail($sformatf("MISMATCH band %0d: extra word %0d (bin %0d phase 0x%05x) at cycle %0d",
                          k, index, out_bin, out_phase, cycle));
         else
@@ -424,7 +456,8 @@ module das_top_tb;
                    cycle, out_bin, out_phase, word[WORD_W-1:17], word[16:0]);
         if (seen !== word) begin
           stream_errors[k]++;
-          if (stream_errors[k] <= PRINT_LIMIT)
+          stream_shown[k]++;
+          if (stream_shown[k] <= PRINT_LIMIT)
             fail($sformatf("MISMATCH band %0d word %0d: bin %0d phase 0x%05x expected, bin %0d phase 0x%05x seen, cycle %0d",
                            k, index, word[WORD_W-1:17], word[16:0], out_bin, out_phase, cycle));
           else
@@ -643,11 +676,10 @@ module das_top_tb;
   endtask
 
   // Commit, wait for the handshake and check the verdict of the top
-  task automatic commit_to(int target, bit refused);
+  task automatic commit_verdict(bit refused);
     logic [34:0] status;
     bit ok;
     int polls;
-    ring_write(target, A_COMMIT, '0);
     polls = 0;
     do begin
       ring_read(TOP, A_TOP_STATUS, status, ok);
@@ -663,6 +695,11 @@ module das_top_tb;
       $display("INFO %s: commit refused as expected at cycle %0d", test, cycle);
     else
       $display("INFO %s: commit accepted as expected at cycle %0d", test, cycle);
+  endtask
+
+  task automatic commit_to(int target, bit refused);
+    ring_write(target, A_COMMIT, '0);
+    commit_verdict(refused);
   endtask
 
   task automatic commit(bit refused);
@@ -1326,6 +1363,264 @@ module das_top_tb;
     wait_stream();
   endtask
 
+  // Sections
+  int section_period = 0;
+
+  function automatic int section_end(int s);
+    return s + 1 < sections ? section_first[s + 1] : record_count;
+  endfunction
+
+  // The launch schedule of one epoch. A stop ends the launches at its shot, and the shot counter of the
+  // bench runs on at the last period, so that the strobes of the last shot are still expected.
+  function automatic void section_schedule(int first, int last);
+    int current;
+    int period;
+    current = -1;
+    period = 0;
+    shot_start[0] = 0;
+    for (int x = 0; x <= MAX_SHOTS; x++) begin
+      for (int r = first; r < last; r++)
+        if (record_value(r, R_SHOT) == x) begin
+          if (r == first || record_value(r, R_KIND) == ACCEPTED_SET || record_value(r, R_KIND) == CHAINED_SET)
+            current = r;
+          else if (record_value(r, R_KIND) == STOP_SET)
+            current = -1;
+        end
+      shot_record[x] = current;
+      if (x > 0) shot_start[x] = shot_start[x - 1] + 4 * period;
+      if (current >= 0) period = record_value(current, R_SHOT_PERIOD);
+    end
+  endfunction
+
+  // Each section's words follow the last section's in the band files, and its print limits start afresh
+  function automatic void begin_section(int s);
+    int first;
+    first = section_first[s];
+    section_schedule(first, section_end(s));
+    section_period = 4 * record_value(first, R_SHOT_PERIOD);
+    for (int k = 0; k < 4; k++) begin
+      got[k] = record_value(first, R_SECTION_FIRST + k);
+      required[k] = got[k] + record_value(first, R_SECTION_REQUIRED + k);
+      available[k] = s + 1 < sections ? record_value(section_first[s + 1], R_SECTION_FIRST + k)
+                                      : case_word(C_AVAILABLE + k);
+      stream_shown[k] = 0;
+    end
+    launch_shown = 0;
+    $display("INFO %s: section %0d, records %0d to %0d, words required %0d/%0d/%0d/%0d", test, s, first,
+             section_end(s) - 1, required[0] - got[0], required[1] - got[1], required[2] - got[2],
+             required[3] - got[3]);
+  endfunction
+
+  // rst_n asserted between ring edges, and the next section loaded once the monitor has seen it
+  int asserted_cycle = 0;
+
+  task automatic assert_core_reset(int s);
+    @(negedge ring_clk);
+    #(7.3);
+    rst_n = 1'b0;
+    asserted_cycle = cycle;
+    $display("INFO %s: rst_n asserted for section %0d at cycle %0d", test, s, cycle);
+    @(negedge clk);
+    @(posedge clk);
+    begin_section(s);
+  endtask
+
+  // Power-up order: both resets low, the ring released first, and the set written and committed while
+  // rst_n is still held. No node may request before the release, so busy reads 0 until the COMMIT.
+  task automatic power_up_commit(int r);
+    #2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    judging = 1'b1;
+    begin_section(0);
+    repeat (3) @(posedge ring_clk);
+    #(11.1);
+    ring_rst_n = 1'b1;
+    registers_reset();
+    repeat (2) @(posedge ring_clk);
+    program_record(r);
+    ring_expect(TOP, A_TOP_STATUS, '0, 35'b1000);
+    ring_write(BROADCAST, A_COMMIT, '0);
+    ring_expect(TOP, A_TOP_STATUS, 35'b1000, 35'b1000);
+    ring_drain();
+    release_core(1'b1, 0.0);
+  endtask
+
+  // rst_n alone in mid-traffic, and 20 clocks later the set written into the nodes, with or without a
+  // COMMIT. Busy reads 0 until a COMMIT is written and 1 after it, and the release comes about 200 clocks
+  // after the assertion, once the frames have passed.
+  task automatic reset_and_write(int s, bit with_commit);
+    assert_core_reset(s);
+    while (cycle < asserted_cycle + 20) @(posedge clk);
+    program_record(section_first[s]);
+    ring_expect(TOP, A_TOP_STATUS, '0, 35'b1000);
+    if (with_commit) begin
+      ring_write(BROADCAST, A_COMMIT, '0);
+      ring_expect(TOP, A_TOP_STATUS, 35'b1000, 35'b1000);
+    end
+    ring_drain();
+    while (cycle < asserted_cycle + 200) @(negedge clk);
+    release_core(1'b1, 0.0);
+  endtask
+
+  // The set is written before rst_n, which is held for 40 clocks
+  task automatic reset_after_write(int s);
+    assert_core_reset(s);
+    repeat (40) @(posedge clk);
+    release_core(1'b1, 0.0);
+  endtask
+
+  // The first launch of the section's epoch. Where none comes, the set is committed again so that the
+  // later sections still run, and the section has failed.
+  task automatic await_section(int s);
+    int number;
+    int released;
+    int limit;
+    number = epoch + 1;
+    released = cycle;
+    limit = released + RESTART_LAUNCH + 2 * section_period + 200;
+    while (epoch < number && cycle < limit) @(negedge clk);
+    if (epoch < number) begin
+      fail($sformatf("section %0d: no launch within %0d cycles after the rst_n release", s, limit - released));
+      commit(1'b0);
+      limit = cycle + 4 * section_period + 200;
+      while (epoch < number && cycle < limit) @(negedge clk);
+      if (epoch < number) begin
+        fail($sformatf("section %0d: no launch after a second commit", s));
+        finish_run();
+      end
+    end
+    ring_expect(TOP, A_TOP_STATUS, 35'b0110, 35'b1111);
+  endtask
+
+  // A set committed 2 clocks after a shot start, and right after it the next set written, whose commit
+  // follows 2 clocks after the first set's own first shot starts
+  task automatic chained_commits(int first, int second);
+    program_record(first);
+    if (rises > record_value(first, R_SHOT)) fail($sformatf("record %0d: shot %0d already began before its commit", first,
+                                                           record_value(first, R_SHOT)));
+    wait_rises(record_value(first, R_SHOT));
+    ring_write(BROADCAST, A_COMMIT, '0);
+    program_record(second);
+    commit_verdict(1'b0);
+    if (rises > record_value(second, R_SHOT)) fail($sformatf("record %0d: shot %0d already began before its commit", second,
+                                                            record_value(second, R_SHOT)));
+    wait_rises(record_value(second, R_SHOT));
+    commit(1'b0);
+  endtask
+
+  // A set with RUN = 0 committed 200 clocks into the shot before its own, then a set with RUN = 1
+  // committed 2 clocks after the stop, which the top must judge against the set that ran
+  int stop_clock = -1;
+
+  task automatic stop_then_commit(int stop, int later);
+    int shot;
+    int mark;
+    shot = record_value(stop, R_SHOT);
+    if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", stop, shot));
+    wait_rises(shot);
+    mark = cycle;
+    program_record(stop);
+    while (cycle < mark + 200) @(negedge clk);
+    ring_write(BROADCAST, A_COMMIT, '0);
+    program_record(later);
+    // the stop was accepted and its handshake has ended
+    ring_expect(TOP, A_TOP_STATUS, '0, 35'b1001);
+    while (!(epoch_on && cycle - base >= shot_start[shot] + 2)) @(negedge clk);
+    stop_clock = base + shot_start[shot];
+    commit(1'b1);
+  endtask
+
+  // The records of a section after its first
+  task automatic apply_section(int s);
+    int last;
+    last = section_end(s);
+    stop_clock = -1;
+    for (int r = section_first[s] + 1; r < last; r++) begin
+      case (record_value(r, R_KIND))
+        ACCEPTED_SET: begin
+          if (r + 1 < last && record_value(r + 1, R_KIND) == CHAINED_SET) begin
+            chained_commits(r, r + 1);
+            r++;
+          end else begin
+            apply_record(r);
+          end
+        end
+        REFUSED_SET: apply_record(r);
+        TOP_REFUSED_SET: begin
+          program_record(r);
+          if (record_value(r, R_SHOT) >= 0) wait_rises(record_value(r, R_SHOT) + 1);
+          commit_to(TOP, 1'b1);
+          for (int k = 0; k < 4; k++) expect_register(TOP, 'h10 + k);
+        end
+        STOP_SET: begin
+          if (r + 1 >= last || record_value(r + 1, R_KIND) != STOP_REFUSED_SET) begin
+            fail($sformatf("record %0d: a stop must be followed by the set committed after it", r));
+            finish_run();
+          end
+          stop_then_commit(r, r + 1);
+          r++;
+        end
+        default: begin
+          fail($sformatf("record %0d: kind %0d has no place in a section", r, record_value(r, R_KIND)));
+          finish_run();
+        end
+      endcase
+    end
+  endtask
+
+  // The section's words, and after a stop one period more without a launch
+  task automatic close_section(int s);
+    int limit;
+    limit = cycle + 8 * section_period + 2000;
+    while (!stream_complete() && cycle < limit) @(negedge clk);
+    if (s + 1 < sections)
+      for (int k = 0; k < 4; k++)
+        if (got[k] < required[k])
+          fail($sformatf("section %0d, band %0d: %0d words seen, %0d expected", s, k,
+                         got[k] - record_value(section_first[s], R_SECTION_FIRST + k),
+                         required[k] - record_value(section_first[s], R_SECTION_FIRST + k)));
+    if (stop_clock >= 0)
+      while (cycle < stop_clock + section_period + 200) @(negedge clk);
+    ring_drain();
+    repeat (16) @(negedge clk);
+  endtask
+
+  // Sets that reach the core through a reset of rst_n, a commit to one node, a chain of commits and a
+  // stop. Each section is an epoch of its own, so that a fault in one leaves the next one's words alone.
+  task automatic run_sections();
+    int kind;
+    if (sections == 0 || record_value(0, R_KIND) != RESET_COMMITTED_SET) begin
+      fail("a run of sections starts with a set committed during the power-up reset");
+      finish_run();
+    end
+    for (int s = 0; s < sections; s++) begin
+      kind = record_value(section_first[s], R_KIND);
+      if (s == 0) begin
+        power_up_commit(0);
+      end else if (kind == RESTART_SET) begin
+        if (stop_clock < 0) begin
+          wait_rises(rises + 1);
+          repeat (section_period / 2) @(posedge clk);
+        end
+        reset_after_write(s);
+      end else begin
+        if (stop_clock < 0) begin
+          wait_rises(rises + 1);
+          repeat (section_period / 2) @(posedge clk);
+        end
+        reset_and_write(s, kind == RESET_COMMITTED_SET);
+      end
+      await_section(s);
+      apply_section(s);
+      // a set that the next epoch takes from the nodes is written while this one streams
+      if (s + 1 < sections && record_value(section_first[s + 1], R_KIND) == RESTART_SET)
+        program_record(section_first[s + 1]);
+      close_section(s);
+    end
+  endtask
+
   initial begin
     #0;
     void'($value$plusargs("test=%s", test));
@@ -1339,7 +1634,8 @@ module das_top_tb;
     for (int i = 0; i < 4 * BAND_DEPTH; i++) word_cycle[i] = MAX_CYCLES;
     $display("INFO %s: clk %0.3fns, %0d records, words required %0d/%0d/%0d/%0d", test, period_ns, record_count,
              required[0], required[1], required[2], required[3]);
-    case (test)
+    if (sections > 0) run_sections();
+    else case (test)
       "workload":  run_workload();
       "rst":       run_core_reset();
       "ring_rst":  run_ring_reset();
