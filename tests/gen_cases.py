@@ -28,7 +28,15 @@ ALTERNATE = 2
 CUT = 3
 DROP = 4
 RESTART = 5
-ACCEPTED = (ACCEPT, CUT)
+RESET_WRITE = 6
+RESET_COMMIT = 7
+TOP_REFUSE = 8
+CHAIN = 9
+STOP = 10
+STOP_REFUSE = 11
+ACCEPTED = (ACCEPT, CUT, CHAIN)
+# records that start an epoch in a run of sections
+EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT)
 
 # Stream words that may still arrive after the last required one: the bench waits 16 clocks, a word can
 # wait 3 clocks in the stream, and a late band may trail the others.
@@ -167,7 +175,7 @@ class Case:
     """One bench run: configuration records, the shots that must stream and run-specific words."""
 
     def __init__(self, name, records, shots, event_shot=0, restart=False, watchdog=None, stimulus=None,
-                 check=None, timed=False, restart_shots=None):
+                 check=None, timed=False, restart_shots=None, sections=None):
         self.bin_width = 11
         self.name = name
         self.records = records
@@ -179,6 +187,7 @@ class Case:
         self.stimulus = stimulus
         self.check = check
         self.timed = timed
+        self.sections = sections
 
 
 def record_words(kind, shot, cfg):
@@ -188,7 +197,7 @@ def record_words(kind, shot, cfg):
     words[2] = cfg.shot_period
     words[3:6] = list(cfg.offsets)
     words[6] = cfg.strobe_width
-    words[7] = 1 | int(cfg.live_only) << 1
+    words[7] = int(kind != STOP) | int(cfg.live_only) << 1
     for k, band in enumerate(cfg.bands):
         words[8 + k] = band.freq
         words[12 + k] = band.range_zero
@@ -288,6 +297,9 @@ def write_hex(path, values, digits):
 
 def write_case(case, shared, product):
     case.bin_width = product.bin_width
+    if case.sections:
+        write_sections(case, shared, product)
+        return
     stimulus = case.stimulus or shared
     words, required, end, last = expected_words(case, stimulus)
     restart_first = [0] * 4
@@ -334,6 +346,130 @@ def write_case(case, shared, product):
     elif own.exists():
         own.unlink()
     print(f"{case.name}: words {'/'.join(str(len(w)) for w in words)}, required {'/'.join(map(str, required))}, "
+          f"watchdog {head[3]} cycles")
+
+
+# Runs of sections: one epoch a section, each started by a reset of rst_n
+
+# Shots that the model runs past a section's required ones, for the words that leave before the reset
+EXTRA_SHOTS = 2
+# Clocks of a section beside its shots: the reset, the ring's frames and the commits
+SECTION_OVERHEAD = 1500
+
+
+def section_epoch(case, records, shots, stimulus):
+    """The model's epoch of one section from cleared stores: its sets for ``shots`` shots and two more,
+    which the reset cuts, or up to its stop. Returns the words of each band and how many of them leave
+    before the reset (all of them before a stop)."""
+    stop = next((shot for kind, shot, _ in records if kind == STOP), None)
+    end = stop if stop is not None else shots + EXTRA_SHOTS
+    starts = [(shot, cfg) for kind, shot, cfg in records if kind in ACCEPTED or kind in EPOCH_STARTS]
+    segments = [dm.Segment(cfg, (starts[i + 1][0] if i + 1 < len(starts) else end) - shot)
+                for i, (shot, cfg) in enumerate(starts)]
+    stream = stimulus.samples(dm.samples_needed(segments, bin_width=case.bin_width))
+    epoch = dm.run_epoch(stream, segments, bin_width=case.bin_width)
+    if not epoch.order_follows_cycles:
+        raise SystemExit(f"{case.name}: results do not reach the top in shot-cycle order")
+    last = stop if stop is not None else shots
+    words = [[(b << 17) | phase for _, b, phase in epoch.words[k]] for k in range(4)]
+    required = [sum(1 for cycle, _, _ in epoch.words[k] if cycle < last) for k in range(4)]
+    clocks = sum(segment.cycles * segment.config.period for segment in segments)
+    if stop is not None:
+        clocks += starts[-1][1].period
+    return words, required, clocks
+
+
+def check_section(case, records):
+    """The sets of one section against the top's check. The first set starts from a stopped generator.
+    A set committed to the top alone is judged with the band values that the bands last committed,
+    those of the running set, and must be refused for them while the written shadows would pass. A set
+    committed within a period after a stop is judged against the set that launched the last shots."""
+    running = None
+    stopped = None
+    for kind, shot, cfg in records:
+        if kind in EPOCH_STARTS:
+            failed = dm.check_config(cfg, bin_width=case.bin_width)
+            if failed:
+                raise SystemExit(f"{case.name}: the set that starts an epoch fails {failed}")
+            running = cfg
+        elif kind in ACCEPTED:
+            failed = dm.check_config(cfg, running=running, bin_width=case.bin_width)
+            if failed or dm.switch_hazards(running, cfg):
+                raise SystemExit(f"{case.name}: accepted record at shot {shot} fails "
+                                 f"{failed + dm.switch_hazards(running, cfg)}")
+            running = cfg
+        elif kind == TOP_REFUSE:
+            seen = dataclasses.replace(cfg, bands=running.bands)
+            failed = dm.check_config(seen, running=running, bin_width=case.bin_width)
+            if not failed or dm.check_config(cfg, running=running, bin_width=case.bin_width):
+                raise SystemExit(f"{case.name}: the set committed to the top at shot {shot} must fail with the "
+                                 "committed band values and pass with the written ones")
+            print(f"{case.name}: record at shot {shot}, committed to the top alone, is refused with the "
+                  f"committed band values for: {'; '.join(failed)}")
+        elif kind == STOP:
+            if running is None or dm.check_config(cfg, running=running, bin_width=case.bin_width):
+                raise SystemExit(f"{case.name}: the stop at shot {shot} does not pass the check")
+            stopped, running = running, None
+        elif kind == STOP_REFUSE:
+            failed = dm.check_config(cfg, running=stopped, bin_width=case.bin_width)
+            if stopped is None or not failed or dm.check_config(cfg, bin_width=case.bin_width):
+                raise SystemExit(f"{case.name}: the set after the stop at shot {shot} must fail against the "
+                                 "stopped set and pass from a stopped generator")
+            print(f"{case.name}: record after the stop at shot {shot} is refused for: {'; '.join(failed)}")
+        else:
+            raise SystemExit(f"{case.name}: record kind {kind} has no place in a section")
+
+
+def write_sections(case, shared, product):
+    stimulus = case.stimulus or shared
+    words = [[], [], [], []]
+    body = []
+    clocks = 0
+    first_required = None
+    for records, shots in case.sections:
+        check_section(case, records)
+        section, required, span = section_epoch(case, records, shots, stimulus)
+        clocks += span + dm.startup_wait(case.bin_width) + SECTION_OVERHEAD
+        first_required = first_required or required
+        for index, (kind, shot, cfg) in enumerate(records):
+            record = record_words(kind, shot, cfg)
+            if index == 0:
+                record[24:28] = [len(band) for band in words]
+                record[28:32] = required
+            body += record
+        for k in range(4):
+            words[k] += section[k]
+    if case.check:
+        case.check(case)
+    for k in range(4):
+        if len(words[k]) > 4 * dm.max_bins(case.bin_width):
+            raise SystemExit(f"{case.name}: band {k} has {len(words[k])} words, more than the bench holds")
+    records = [record for records, _ in case.sections for record in records]
+    if len(records) > MAX_RECORDS:
+        raise SystemExit(f"{case.name}: {len(records)} records, more than the bench holds")
+    folder = product.folder / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    head = [0] * RECORD_BASE
+    head[0] = product.magic
+    head[1] = stimulus.pairs
+    head[2] = len(records)
+    head[3] = 2 * clocks + 4000
+    for k in range(4):
+        head[4 + k] = len(words[k])
+        head[8 + k] = first_required[k]
+    head[17] = int(case.stimulus is not None)
+    head[18] = stimulus.loop
+    head[19] = stimulus.switch
+    head[25] = len(case.sections)
+    write_hex(folder / "case.hex", head + body, 8)
+    for k in range(4):
+        write_hex(folder / f"band{k}.hex", words[k], product.word_digits)
+    own = folder / "stimulus.hex"
+    if case.stimulus is not None:
+        write_hex(own, stimulus.words(), 6)
+    elif own.exists():
+        own.unlink()
+    print(f"{case.name}: {len(case.sections)} sections, words {'/'.join(str(len(w)) for w in words)}, "
           f"watchdog {head[3]} cycles")
 
 
@@ -618,6 +754,83 @@ def check_refused_live(case, segments, stream, epoch):
               f"in shots {shot + 1} to {end - 1}, all {'dropped' if running.live_only else 'sent'}")
 
 
+# Model check of the run of commit paths
+
+def check_commit_paths(case):
+    """The run starts with a set committed during the power-up reset. Sets written during a later reset
+    differ from the running set in the top's values alone, once without a COMMIT and once with one, and
+    once in the band values alone, which move bin 0, so that a copy of the registers taken when rst_n is
+    asserted would launch or stream otherwise. A chained set changes band values of a band that
+    launches 200 clocks or more into the first set's first shot, so that its band commit arrives before
+    that band's switch mark. Two sets committed after a stop fail only band 3's last running bin and only
+    its running strobe."""
+    def running_at_end(records):
+        running = None
+        for kind, _, cfg in records:
+            if kind in EPOCH_STARTS or kind in ACCEPTED:
+                running = cfg
+            elif kind == STOP:
+                running = None
+        return running
+
+    def top_values(cfg):
+        return cfg.shot_period, cfg.offsets, cfg.strobe_width, cfg.live_only
+
+    if case.sections[0][0][0][0] != RESET_COMMIT:
+        raise SystemExit(f"{case.name}: the first section does not start with a commit during the power-up reset")
+    found = set()
+    for number in range(1, len(case.sections)):
+        kind, _, cfg = case.sections[number][0][0]
+        if kind not in (RESET_WRITE, RESET_COMMIT):
+            continue
+        before = running_at_end(case.sections[number - 1][0])
+        top = top_values(cfg) != top_values(before)
+        bands = cfg.bands != before.bands
+        if top == bands or (bands and dm.bin0_clocks(cfg) == dm.bin0_clocks(before)):
+            raise SystemExit(f"{case.name}: section {number} must change the top's values or the band values, "
+                             "and band values must move bin 0")
+        how = "written and committed" if kind == RESET_COMMIT else "written"
+        if top:
+            found.add((kind, "top"))
+            print(f"{case.name}: section {number}: {how} during the reset, shot period {before.period} to "
+                  f"{cfg.period} clocks and strobe width {before.strobe_width} to {cfg.strobe_width}")
+        else:
+            found.add((kind, "bands"))
+            early = [a - b for a, b in zip(dm.bin0_clocks(cfg), dm.bin0_clocks(before))]
+            print(f"{case.name}: section {number}: band values {how} during the reset, bin 0 moves by "
+                  f"{'/'.join(map(str, early))} clocks")
+    if not {(RESET_WRITE, "top"), (RESET_COMMIT, "top"), (RESET_WRITE, "bands")} <= found:
+        raise SystemExit(f"{case.name}: sections written during a reset cover only {sorted(found)}")
+
+    chained = False
+    for records, _ in case.sections:
+        for (kind, shot, cfg), (next_kind, next_shot, next_cfg) in zip(records, records[1:]):
+            if kind != ACCEPT or next_kind != CHAIN or next_shot != shot + 1:
+                continue
+            for k in range(4):
+                if cfg.bands[k] != next_cfg.bands[k] and cfg.offset(k) >= 200:
+                    chained = True
+                    print(f"{case.name}: band {k} launches the first shot of the set of shot {shot} "
+                          f"{cfg.offset(k)} clocks after its start, while the next set changes its range zero "
+                          f"from {cfg.bands[k].range_zero} to {next_cfg.bands[k].range_zero}")
+    if not chained:
+        raise SystemExit(f"{case.name}: no chained set changes a band that launches late in the shot before it")
+
+    rules = set()
+    for records, _ in case.sections:
+        for index, (kind, _, cfg) in enumerate(records):
+            if kind == STOP_REFUSE:
+                # judged against the set that ran before the stop, the record ahead of this one
+                stopped = running_at_end(records[:index - 1])
+                failed = dm.check_config(cfg, running=stopped, bin_width=case.bin_width)
+                if len(failed) == 1 and failed[0].startswith("switch: band 3's last running bin"):
+                    rules.add("last bin")
+                if failed == ["switch: band 3's running strobe still high at its first new launch"]:
+                    rules.add("strobe")
+    if rules != {"last bin", "strobe"}:
+        raise SystemExit(f"{case.name}: the sets after a stop are refused for {sorted(rules)} of band 3 alone")
+
+
 # Model check of the derivative's full-length run
 
 def check_full_length(case, segments, stream, epoch):
@@ -676,6 +889,30 @@ def all_cases(bin_width=11):
     paced = config(64, 150, range_zero=(40, 40, 40, 40))
     gapped = config(64, 150, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))
     dense = config(64, 80, range_zero=(60, 60, 60, 60), enable=(1, 1, 0, 1))
+    started = config(24, 60, width=5)
+    widened = config(24, 64, width=10)
+    moved = config(20, 64, width=10, range_zero=(40, 40, 40, 40), freq=[nco_word(f + 1 / 64) for f in BAND_FREQ])
+    single = config(1, 100, width=5)
+    late_band3 = config(1, 100, offsets=(12, 24, 300), width=6)
+    long_last = config(80, 100, offsets=(12, 24, 388), width=5)
+    wide_last = config(2, 100, offsets=(12, 24, 388), width=255)
+    restarted = dict(offsets=(12, 24, 36), strobe_width=7)
+    sections = [
+        ([(RESET_COMMIT, 0, started)], 3),
+        ([(RESET_WRITE, 0, widened), (ACCEPT, 2, started)], 4),
+        ([(RESET_COMMIT, 0, widened)], 3),
+        ([(RESET_WRITE, 0, moved)], 3),
+        ([(RESTART, 0, single), (TOP_REFUSE, 1, config(1, 100, offsets=(12, 24, 24), width=6, range_zero=(0, 0, 0, 24)))],
+         3),
+        ([(RESTART, 0, single), (ACCEPT, 2, late_band3), (CHAIN, 3, config(1, 100, width=7, range_zero=(0, 0, 0, 196)))],
+         5),
+        ([(RESTART, 0, long_last), (STOP, 2, dataclasses.replace(long_last, strobe_width=6)),
+          (STOP_REFUSE, 2, dataclasses.replace(long_last, **restarted))], 2),
+        ([(RESTART, 0, wide_last), (STOP, 2, dataclasses.replace(wide_last, strobe_width=254)),
+          (STOP_REFUSE, 2, dataclasses.replace(wide_last, **restarted))], 2),
+    ]
+    commit_paths = Case("commit_paths", [record for records, _ in sections for record in records], shots=0,
+                        check=check_commit_paths, sections=sections)
     cases = [
         # all four bands streaming back to back, shot 2 gives the throughput figure
         Case("workload", [(ACCEPT, 0, config(256, 275, **staggered))], shots=4, event_shot=2),
@@ -819,6 +1056,12 @@ def all_cases(bin_width=11):
             (REFUSE, 11, config(64, 150, width=0, range_zero=(40, 40, 40, 40), enable=(1, 1, 0, 1))),
             (ACCEPT, 14, gapped),
         ], shots=16, check=check_refused_live, timed=True),
+        # Sets that reach the core through a reset of rst_n, a commit to the top alone, a chain of commits and
+        # a stop, one epoch each: committed during the power-up reset, top values written during a reset
+        # without and with a COMMIT, band values written during one, a set committed to the top after a
+        # band write that no band committed, a set whose band commit falls before band 3's switch mark to
+        # the set before it, and sets committed right after a stop that cut band 3's last shot or its strobe
+        commit_paths,
     ]
     if bin_width == 11:
         return cases
