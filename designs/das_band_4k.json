@@ -78,7 +78,7 @@
       "+test=period8624",
       "+test=switches",
       "+test=live_refused",
-      "+test=disabled",
+      "+test=commit_paths",
       "+test=registers"
     ]
   },

@@ -68,7 +68,7 @@
       "+test=rst",
       "+test=ring_rst",
       "+test=refused",
-      "+test=bins1000",
+      "+test=commit_paths",
       "+test=bins2048",
       "+test=switches",
       "+test=drift",

@@ -71,7 +71,7 @@
       "+test=rst",
       "+test=ring_rst",
       "+test=refused",
-      "+test=bins1000",
+      "+test=commit_paths",
       "+test=bins4096",
       "+test=switches",
       "+test=drift",
