@@ -248,15 +248,15 @@ unit-equiv:
 unit-compare:
 	tests/unit_compare/run.sh
 
-# Every output of das_top and of its four copies, clock by clock, against release 2.0's RTL (commit c4dfe21
-# as it stands, taken from git) on every run of both design files' bench lists but commit_paths, and on
-# min_stagger, period8624, live_refused and refused_band3, into build/compare_release. A run passes only
-# when every output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT, with
-# COMPARE_PATCH=COMMIT:FILE for a patch on it, takes another reference, COMPARE_RTL=DIR another RTL folder
-# under test, COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock
-# gates one clock late), LATE_CORDIC=1 (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate
-# drops the live words), UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1
-# (LIVE_ONLY of a refused set in force from the next shot) puts a bad copy under test, which must fail.
+# Every output of das_top and of its four copies, clock by clock, against release 2.0's RTL (commit
+# c4dfe21 as it stands, taken from git) on every run of both design files' bench lists and min_stagger,
+# period8624, live_refused and refused_band3, into build/compare_release. A run passes only when every
+# output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT, with COMPARE_PATCH=COMMIT:FILE
+# for a patch on it, takes another reference, COMPARE_RTL=DIR another RTL folder under test,
+# COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one
+# clock late), LATE_CORDIC=1 (band_cordic one clock late), INVERTED_LIVE=1 (the LIVE_ONLY gate drops the
+# live words), UNGATED_LIVE=1 (LIVE_ONLY in force from the take of its set) or UNCHECKED_LIVE=1 (LIVE_ONLY
+# of a refused set in force from the next shot) puts a bad copy under test, which must fail.
 compare-release:
 	tests/compare_release/run.sh
 

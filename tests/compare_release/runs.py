@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Prints the bench runs of one product that the comparisons take: both of its design files' lists, then the
-runs that neither list holds, less the runs that the release serves otherwise. The product is das_top
-(release 2.0, the default) or das_top_4k."""
+runs that neither list holds. The product is das_top (release 2.0, the default) or das_top_4k."""
 
 import argparse
 import json
@@ -15,9 +14,6 @@ PRODUCTS = {
     "das_top": (("das_band", "das_top"), "cases", ["min_stagger", "period8624", "live_refused", "refused_band3"]),
     "das_top_4k": (("das_band_4k", "das_top_4k"), "cases_4k", ["min_stagger", "refused_band3", "bins2048"]),
 }
-
-# runs whose sets reach the core through paths that release 2.0 serves otherwise, so it gives no reference
-UNCOMPARED = {"commit_paths"}
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("product", nargs="?", default="das_top", choices=sorted(PRODUCTS))
@@ -35,4 +31,4 @@ for design in designs:
 for name in runs + extra:
     if not (ROOT / "tests" / folder / name / "case.hex").is_file():
         sys.exit(f"no case for the bench run {name} in tests/{folder}")
-print(" ".join(name for name in dict.fromkeys(runs + extra) if name not in UNCOMPARED))
+print(" ".join(dict.fromkeys(runs + extra)))
