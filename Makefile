@@ -274,7 +274,8 @@ compare-release-netlist: $(TOP_FINAL) $(BAND_FINAL)
 # equal in every clock, with the stream's words moved to the derivative's slot counter. Every ring output
 # must carry each host frame's bytes as in release 2.0 and be idle otherwise, with the read-back of N_BINS
 # and SHOT_PERIOD at the derivative's reset values and widths and the top's STATUS at its own start-up. A
-# run whose sets hold release 2.0's reset values is checked by the derivative's bench alone. COMPARE_RTL,
+# run whose sets hold release 2.0's reset values, or whose frames are timed in ring_clk cycles from launches
+# after releases of rst_n (commit_paths), is checked by the derivative's bench alone. COMPARE_RTL,
 # COMPARE_RUNS and COMPARE_BUILD work as for compare-release, and EARLY_LAUNCH=1 puts a copy whose
 # start-up wait ends a cycle early under test, which must fail.
 compare-derivative:

@@ -18,6 +18,11 @@ R_N_BINS = 16
 SHOT_PERIOD_RESET = 2064
 N_BINS_RESET = 2048
 
+# Runs whose frames are timed in ring_clk cycles from a launch after a release of rst_n. The derivative
+# launches 512 clocks (102.4 ring_clk periods at the bench's clocks) later, so the same frame reaches its
+# core at another clock of the shot, and STATUS reads made while rst_n is held fall outside the prediction.
+RING_TIMED = {"commit_paths"}
+
 
 def case_words(folder, name):
     path = folder / name / "case.hex"
@@ -64,6 +69,9 @@ def main():
     if reset:
         print(f"{args.name} relies on the reset set ({', '.join(reset[:2])}"
               f"{', ...' if len(reset) > 2 else ''})")
+        return 2
+    if args.name in RING_TIMED:
+        print(f"{args.name} times its frames in ring_clk cycles from launches after releases of rst_n")
         return 2
     print(f"{args.name}: the same stimulus and sets for both products")
     return 0
