@@ -35,6 +35,7 @@ module cfg_crossing #(
   logic             want_ring;
   logic             ready_ring;
   logic             waiting;
+  logic             request_commit;
   logic             down;
   logic             request_core;
   logic             acknowledge;
@@ -50,8 +51,8 @@ module cfg_crossing #(
   logic             pending_load;
 
   // Ring side
-  // A COMMIT written while the core is in reset waits for the request after the release,
-  // which carries the registers as they stand then.
+  // A COMMIT written while the core is in reset, or whose request the reset drops, waits for
+  // the request after the release, which carries the registers as they stand then.
   assign busy = request || acknowledge_ring || waiting;
   assign refresh = want_ring || waiting;
   assign launch = ready_ring && (start || refresh) && !request && !acknowledge_ring;
@@ -59,6 +60,7 @@ module cfg_crossing #(
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
+      request_commit <= 1'b0;
       commit <= '0;
       waiting <= 1'b0;
       down <= 1'b0;
@@ -66,11 +68,12 @@ module cfg_crossing #(
       down <= !ready_ring && !request;
       if (!ready_ring) begin
         request <= 1'b0;
-        if (start) begin
+        if (start || (request && request_commit)) begin
           waiting <= 1'b1;
         end
       end else if (launch) begin
         request <= 1'b1;
+        request_commit <= start || waiting;
         commit <= ring_data;
         waiting <= 1'b0;
       end else if (request && acknowledge_ring) begin

@@ -57,6 +57,7 @@ module das_top (
   logic             live_only;
   logic [3:0][15:0] set_range_zero;
   logic [3:0][BIN_W:0] set_n_bins;
+  logic             set_bands_known;
   logic             refused;
   logic             clears_done;
   logic             running;
@@ -83,6 +84,7 @@ module das_top (
     .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
+    .set_bands_known  (set_bands_known),
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running),
@@ -191,6 +193,7 @@ module das_top (
     .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
+    .set_bands_known  (set_bands_known),
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running)

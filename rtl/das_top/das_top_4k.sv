@@ -58,6 +58,7 @@ module das_top_4k (
   logic             live_only;
   logic [3:0][15:0] set_range_zero;
   logic [3:0][BIN_W:0] set_n_bins;
+  logic             set_bands_known;
   logic             refused;
   logic             clears_done;
   logic             running;
@@ -84,6 +85,7 @@ module das_top_4k (
     .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
+    .set_bands_known  (set_bands_known),
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running),
@@ -192,6 +194,7 @@ module das_top_4k (
     .set_live_only    (set_live_only),
     .set_range_zero   (set_range_zero),
     .set_n_bins       (set_n_bins),
+    .set_bands_known  (set_bands_known),
     .refused          (refused),
     .clears_done      (clears_done),
     .running          (running)

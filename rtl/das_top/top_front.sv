@@ -24,6 +24,7 @@ module top_front #(
   input  logic             set_live_only,
   input  logic [3:0][15:0] set_range_zero,
   input  logic [3:0][BIN_W:0] set_n_bins,
+  input  logic             set_bands_known,
   output logic             refused,
   output logic             clears_done,
   output logic             running,
@@ -135,6 +136,7 @@ module top_front #(
   end
 
   logic             check_valid;
+  logic             known_ok;
   logic             bins_ok;
   logic             last_bins_ok;
   logic             offsets_ok;
@@ -162,6 +164,7 @@ module top_front #(
 
   always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
+      known_ok <= 1'b0;
       bins_ok <= 1'b0;
       last_bins_ok <= 1'b0;
       offsets_ok <= 1'b0;
@@ -169,6 +172,7 @@ module top_front #(
       check_bin0 <= '0;
       check_period <= 18'd0;
     end else begin
+      known_ok <= set_bands_known;
       bins_ok <= (set_n_bins[0] == set_n_bins[1]) & (set_n_bins[1] == set_n_bins[2])
                  & (set_n_bins[2] == set_n_bins[3]) & (set_n_bins[0] != '0)
                  & (set_n_bins[0] <= (BIN_W + 1)'(1 << BIN_W));
@@ -255,7 +259,7 @@ module top_front #(
       accept <= 1'b0;
     end else begin
       check_done <= check_valid & ~apply;
-      accept <= check_valid & ~apply & bins_ok & last_bins_ok & offsets_ok & width_ok & spacing_ok;
+      accept <= check_valid & ~apply & known_ok & bins_ok & last_bins_ok & offsets_ok & width_ok & spacing_ok;
     end
   end
 

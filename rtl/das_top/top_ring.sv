@@ -25,6 +25,7 @@ module top_ring
   output logic             set_live_only,
   output logic [3:0][15:0] set_range_zero,
   output logic [3:0][BIN_W:0] set_n_bins,
+  output logic             set_bands_known,
   input  logic             refused,
   input  logic             clears_done,
   input  logic             running
@@ -189,9 +190,12 @@ module top_ring
   end
 
   // band copies at each band's commit, which the ring nodes of the bands see before this one
+  // A ring reset loses the copies while every band keeps what it took, so a band is known
+  // again only once a commit to it has passed.
   logic [3:0][15:0]    committed_range_zero;
   logic [3:0][BIN_W:0] committed_n_bins;
   logic [3:0]          committed_new;
+  logic [3:0]          band_known;
   logic [3:0]          band_commit;
   logic                commit_launch;
   logic                commit_refresh;
@@ -205,10 +209,12 @@ module top_ring
         committed_range_zero[k] <= 16'd0;
         committed_n_bins[k] <= (BIN_W + 1)'(1 << BIN_W);
         committed_new[k] <= 1'b0;
+        band_known[k] <= 1'b0;
       end else begin
         if (band_commit[k]) begin
           committed_range_zero[k] <= range_zero[k];
           committed_n_bins[k] <= n_bins[k];
+          band_known[k] <= 1'b1;
         end
         committed_new[k] <= ~commit_launch & (band_commit[k] | committed_new[k]);
       end
@@ -219,22 +225,25 @@ module top_ring
   // A commit to every node reaches the bands before this node, so the band copies that it
   // carries are the shadows of that frame. The request after a core reset also carries the
   // shadows as they stand, since every band takes its registers as they stand then too.
-  localparam int SET_BITS = 142 + 4 * (BIN_W + 1);
+  localparam int SET_BITS = 146 + 4 * (BIN_W + 1);
 
   logic                commit_start;
   logic [SET_BITS-1:0] ring_set;
   logic [SET_BITS-1:0] core_set;
   logic [3:0]          ring_band_new;
+  logic [3:0]          ring_band_known;
   logic [3:0][15:0]    ring_range_zero;
   logic [3:0][BIN_W:0] ring_n_bins;
 
   assign commit_start = write & (addr == REG_COMMIT);
   for (genvar k = 0; k < 4; k++) begin : g_ring_band
     assign ring_band_new[k] = commit_refresh | band_commit[k] | committed_new[k];
+    assign ring_band_known[k] = commit_refresh | band_commit[k] | band_known[k];
     assign ring_range_zero[k] = (commit_refresh | band_commit[k]) ? range_zero[k] : committed_range_zero[k];
     assign ring_n_bins[k] = (commit_refresh | band_commit[k]) ? n_bins[k] : committed_n_bins[k];
   end
-  assign ring_set = {live_only, run, strobe_width, offset, shot_period, ring_band_new, ring_range_zero, ring_n_bins};
+  assign ring_set = {live_only, run, strobe_width, offset, shot_period, ring_band_known, ring_band_new, ring_range_zero,
+                     ring_n_bins};
 
   cfg_crossing #(
     .WIDTH (SET_BITS)
@@ -254,11 +263,13 @@ module top_ring
   );
 
   logic [3:0]          core_band_new;
+  logic [3:0]          core_band_known;
   logic [3:0][15:0]    core_range_zero;
   logic [3:0][BIN_W:0] core_n_bins;
 
-  assign {set_live_only, set_run, set_strobe_width, set_offset, set_shot_period, core_band_new, core_range_zero,
-          core_n_bins} = core_set;
+  assign {set_live_only, set_run, set_strobe_width, set_offset, set_shot_period, core_band_known, core_band_new,
+          core_range_zero, core_n_bins} = core_set;
+  assign set_bands_known = &core_band_known;
 
   // band values that the core holds, replaced by a commit only where the band committed
   // The check reads them from set_taken on, and the crossing holds its set still from there.
