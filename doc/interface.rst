@@ -314,19 +314,27 @@ raises the acknowledge. A capture that fails the test is discarded whole. The ri
 request when it sees the acknowledge, and the core drops the acknowledge when it sees the request low.
 STATUS bit 3 of the top (and the handshake in each band) is busy from the COMMIT write to the end of the
 handshake, and a COMMIT written while busy is ignored. A band shows no busy bit, so a COMMIT to one band
-alone must come at least 16 ``ring_clk`` cycles after the last COMMIT that reached that band.
+alone must come at least 16 ``ring_clk`` cycles after the last COMMIT that reached that band, and after a
+release of ``rst_n``. The top node copies the band's shadows at every COMMIT to the band that passes it,
+also at one that the band ignores, so an ignored COMMIT must be repeated.
 
 No node requests while ``rst_n`` holds its core in reset, and a handshake that the reset cuts ends without
 a take. After each release every node requests once by itself, with the registers as they stand a few
 ``ring_clk`` cycles after the release, and the core takes them as if a COMMIT had been written. Busy reads
-1 during that request. A COMMIT written during the reset waits for it, and busy reads 1 from that write on.
-Without one, busy reads 0 through the reset.
+1 during that request. A COMMIT written during the reset, or one whose handshake the reset cuts, waits for
+it, and busy reads 1 from that COMMIT on. Without one, busy reads 0 through the reset. The nodes request at
+about the same ``ring_clk`` edge, but a write passes band k's node 4 - k cycles before the top's, so a band
+register written around that edge can reach the band's request and not the top's. The host therefore
+writes no band register from the release of ``rst_n`` until the top's busy bit reads 0.
 
 In the top, the pending set goes straight to the configuration check. The check judges each band's
 ``RANGE_ZERO`` and ``N_BINS`` as that band last committed them. The top node copies a band's shadows when
 a COMMIT to that band (or to every node) passes it, and after a release of ``rst_n`` the request carries
 them as they stand. ``RANGE_ZERO_k`` and ``N_BINS_k`` read back the shadows, which follow every write, so a
-band register written without a COMMIT to its band reads back but is neither checked nor run. Counted from
+band register written without a COMMIT to its band reads back but is neither checked nor run. A ring reset
+clears the copies while every band keeps what it took, so after ``ring_rst_n`` the check refuses every set
+until a COMMIT to each band has passed the top node. A COMMIT to every node does that at once, and the
+request after a release of ``rst_n`` counts as one. Counted from
 the ``ring_clk`` edge that follows byte 6 of the COMMIT at the top node, the verdict comes about 9 clocks
 later, and a set accepted while no shot runs and the clears are done starts 65 clocks after it is taken.
 At 8 ns, with no shot running and the clears done, ``launch_strobe[0]`` therefore rises one ``ring_clk``
@@ -374,7 +382,12 @@ is in force                                       output 0; a live word in the s
 ring: COMMIT while a handshake is busy            ignored, the running handshake goes on
 ring: COMMIT and ``ring_rst_n``                   the commit is dropped whole, or taken whole if the core's hold test had
                                                   passed before the reset, never taken torn, so ``LIVE_ONLY`` in force is
-                                                  the old or the new set's bit
+                                                  the old or the new set's bit; this holds node by node, and a broadcast
+                                                  COMMIT can reach bands and not the top, so the check refuses every set
+                                                  until each band has committed again
+ring: a band register write and the requests      the write can reach band k's request and not the top's, or the other way
+after a release of ``rst_n``                      round, so the host writes no band register from the release until the
+                                                  top's busy bit reads 0
 top: a refused set                                ``REFUSED`` is set, launches and every band's running set stay as they were,
                                                   and the bands' pending sets wait for the next accepted commit
 top: REFUSED and the busy bit                     the check runs when the handshake ends, and ``REFUSED`` reads valid from 4
@@ -411,7 +424,8 @@ event                behaviour
                      reset values, and ``ring_out`` shows 0x00. The core keeps running on its committed
                      configuration, so CONTROL bit 1 reads 0 while ``LIVE_ONLY`` stays in force until
                      the next accepted commit. The top's core keeps the band values that it last took
-                     for the check. A commit whose handshake is cut is dropped whole and never taken
+                     for the check, and the check refuses every set until a COMMIT to each band has
+                     passed the top node. A commit whose handshake is cut is dropped whole and never taken
                      torn. A ring reset does not change the STATUS bits that come from the core, so every
                      read after it shows the core's state. Busy reads 0.
 ==================== ===================================================================================

@@ -684,6 +684,8 @@ and a commit carries the copies that changed since the last one to the core, whi
 register written without a COMMIT to its band is therefore neither checked nor run. A set is accepted
 when all of these hold:
 
+* every band has committed since the last ring reset (the request after a release of ``rst_n`` counts
+  for every band), since the ring reset clears the top node's copies while the bands keep what they took,
 * ``N_BINS`` is equal in the four bands and lies in 1 to N (section Products),
 * every band's last bin falls before its next launch, ``R_k + 7 + G + 8 (N_BINS - 1) < 2P`` in samples,
   which also bounds range zero,
@@ -741,7 +743,9 @@ ready once the node's ring side has seen it in reset with no request left standi
 before or during the reset is dropped whole. Each node then requests the ring's configuration once by
 itself, as if a commit had been written, with the registers as they stand a few ``ring_clk`` cycles after
 the release. The core therefore picks up what the host programmed before and during the reset, with or
-without a COMMIT. The first set that a band takes after the release also becomes its set for the next
+without a COMMIT. The nodes request at about the same ``ring_clk`` edge, but a write passes band k's node
+4 - k cycles before the top's, so the host writes no band register from the release until the top's busy
+bit reads 0. The first set that a band takes after the release also becomes its set for the next
 switch mark by itself, since the top's accept can reach the band before its own take.
 
 The first launch after a release of ``rst_n`` therefore comes at the later of two clocks, the end of the
@@ -810,7 +814,7 @@ Live words only
 CONTROL bit 1 of the top, ``LIVE_ONLY``, keeps stream words whose result is not live out of the stream
 (*DAS demodulator core interface*, section Live words only). It is a top register like ``RUN`` and takes
 the same way. The ring node keeps it beside ``RUN`` and reads it back at CONTROL bit 1. It is the top bit
-of the commit register (190 bits, 194 in the derivative, whose four bin counts are one bit wider), so the
+of the commit register (194 bits, 198 in the derivative, whose four bin counts are one bit wider), so the
 capture and the pending set carry it through the crossing with the rest of the set. The front end keeps
 it in its staged set, loaded at a take, and in its active set, loaded at the apply, both behind the sets'
 own clock gates. The stream gates each word's valid with the active
@@ -828,14 +832,14 @@ the strobes never see the bit. Six registers hold it:
 register               clock        reset      loads
 ====================== ============ ========== ====================================================
 ``live_only``          ``ring_clk`` 0          a write of CONTROL in the top's ring node
-``commit[189]``        ``ring_clk`` 0          the node's request, at a write of COMMIT or after a core reset
-``capture[189]``       ``clk``      none       the core's capture, like the rest of the capture
-``pending[189]``       ``clk``      0          a capture that passes the hold test
+``commit[193]``        ``ring_clk`` 0          the node's request, at a write of COMMIT or after a core reset
+``capture[193]``       ``clk``      none       the core's capture, like the rest of the capture
+``pending[193]``       ``clk``      0          a capture that passes the hold test
 ``staged_live_only``   ``clk``      0          a take of the pending set by the configuration check
 ``live_only``          ``clk``      0          the apply, with the rest of the active set
 ====================== ============ ========== ====================================================
 
-In the derivative the commit, capture and pending bit is bit 193.
+In the derivative the commit, capture and pending bit is bit 197.
 
 Floorplan
 ---------
