@@ -784,12 +784,15 @@ module das_top_tb;
       if (shot >= 0) wait_rises(shot + 1);
       commit(1'b1);
     end else if (record_value(r, R_KIND) == CUT_SET) begin
+      // The ring reset leaves the top's node without the bands' values, so the top alone is refused
+      // until every band has committed again.
       cut_band_commit(cut_sets);
       cut_sets++;
       program_record(r);
+      commit_to(TOP, 1'b1);
       if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", r, shot));
       wait_rises(shot);
-      commit_to(TOP, 1'b0);
+      commit(1'b0);
     end else if (record_value(r, R_KIND) == DROPPED_SET) begin
       if (rises > shot) fail($sformatf("record %0d: shot %0d already ended before its commit", r, shot));
       wait_rises(shot + 1);

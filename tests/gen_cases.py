@@ -984,7 +984,8 @@ def all_cases(bin_width=11):
         # stagger from 12 to 13 clocks at shot 3, then 96 bins instead of 64 at shot 6 and 104 at shot 9,
         # the last one 3 samples before the next launch, so that bins of the old shot are still in the
         # band at each later switch; bands 0 and 2 are disabled at shot 12 and enabled again at shot 15;
-        # from shot 19 on, band commits cut by ring_rst_n, each followed by a commit to the top alone
+        # from shot 19 on, band commits cut by ring_rst_n, each followed by a commit to the top alone,
+        # which the ring reset leaves refused, and a commit to every node
         Case("switches", [
             (ACCEPT, 0, config(64, 115, range_zero=(30, 30, 30, 30))),
             (ACCEPT, 3, config(64, 115, offsets=(13, 26, 39), range_zero=(30, 30, 30, 30))),
