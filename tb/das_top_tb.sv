@@ -24,7 +24,7 @@ module das_top_tb;
   localparam int BAND_DEPTH = 4 * MAX_BINS;
   localparam int STIMULUS_DEPTH = 32768;
   localparam int CASE_WORDS = 1024;
-  localparam int MAX_RECORDS = 16;
+  localparam int MAX_RECORDS = 24;
   localparam int MAX_SHOTS = 1024;
   localparam int HISTORY = 1024;
   localparam int FRAMES = 4096;
@@ -65,6 +65,9 @@ module das_top_tb;
   localparam int CHAINED_SET = 9;
   localparam int STOP_SET = 10;
   localparam int STOP_REFUSED_SET = 11;
+  localparam int LOST_BAND_SET = 12;
+  localparam int TORN_SET = 13;
+  localparam int RESET_TOP_COMMIT_SET = 14;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -228,7 +231,7 @@ module das_top_tb;
     sections = 0;
     if (case_word(C_SECTIONS) > 0)
       for (int r = 0; r < record_count; r++)
-        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET}) begin
+        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET, RESET_TOP_COMMIT_SET}) begin
           section_first[sections] = r;
           sections++;
         end
@@ -661,18 +664,26 @@ module das_top_tb;
   endtask
 
   // Configuration records
-  task automatic program_record(int r);
+  task automatic program_bands(int r);
     for (int k = 0; k < 4; k++) begin
       if (band_reg[k][0] != 32'(record_value(r, R_FREQ + k))) write_register(k, 0, 35'(record_value(r, R_FREQ + k)));
       if (band_reg[k][1] != 32'(record_value(r, R_RANGE_ZERO + k))) write_register(k, 1, 35'(record_value(r, R_RANGE_ZERO + k)));
       if (band_reg[k][2] != 32'(record_value(r, R_N_BINS + k))) write_register(k, 2, 35'(record_value(r, R_N_BINS + k)));
       if (band_reg[k][3] != 32'(record_value(r, R_CONTROL + k))) write_register(k, 3, 35'(record_value(r, R_CONTROL + k)));
     end
+  endtask
+
+  task automatic program_top(int r);
     if (top_reg[0] != 32'(record_value(r, R_SHOT_PERIOD))) write_register(TOP, 0, 35'(record_value(r, R_SHOT_PERIOD)));
     for (int k = 1; k < 4; k++)
       if (top_reg[k] != 32'(record_value(r, R_OFFSET + k - 1))) write_register(TOP, k, 35'(record_value(r, R_OFFSET + k - 1)));
     if (top_reg[4] != 32'(record_value(r, R_STROBE_WIDTH))) write_register(TOP, 4, 35'(record_value(r, R_STROBE_WIDTH)));
     if (top_reg[5] != 32'(record_value(r, R_TOP_CONTROL))) write_register(TOP, 5, 35'(record_value(r, R_TOP_CONTROL)));
+  endtask
+
+  task automatic program_record(int r);
+    program_bands(r);
+    program_top(r);
   endtask
 
   // Commit, wait for the handshake and check the verdict of the top
@@ -1467,6 +1478,40 @@ module das_top_tb;
     release_core(1'b1, 0.0);
   endtask
 
+  // The set is written before rst_n, and a COMMIT to the top alone reaches the top's node at the first
+  // ring edge after rst_n is asserted, before the ring side has seen the reset, so its request is launched
+  // and then dropped. Busy must read 1 through the rest of the reset and the set must launch at W + 4.
+  task automatic reset_under_top_commit(int s);
+    int id;
+    int next;
+    real edge_time;
+    ring_expect(TOP, A_TOP_STATUS, '0, 35'b1000);
+    ring_drain();
+    next = frame_tail;
+    fork
+      ring_send(1'b1, TOP, A_COMMIT, '0, 1'b0, '0, '0, id);
+      begin
+        int start;
+        while (frame_tail <= next) @(negedge ring_clk);
+        start = frame_start[next % FRAMES];
+        while (ring_cycle < start + 11) @(negedge ring_clk);
+        edge_time = ring_rise_time[(start + 11) % 1024] + RING_PERIOD_NS;
+        #(edge_time - 12.7 - $realtime);
+        rst_n = 1'b0;
+        asserted_cycle = cycle;
+        $display("INFO %s: rst_n asserted for section %0d at cycle %0d, %0.1fns before the top's node takes a COMMIT",
+                 test, s, cycle, edge_time - $realtime);
+      end
+    join
+    @(negedge clk);
+    @(posedge clk);
+    begin_section(s);
+    repeat (3) ring_expect(TOP, A_TOP_STATUS, 35'b1000, 35'b1000);
+    ring_drain();
+    while (cycle < asserted_cycle + 200) @(negedge clk);
+    release_core(1'b1, 0.0);
+  endtask
+
   // The set is written before rst_n, which is held for 40 clocks
   task automatic reset_after_write(int s);
     assert_core_reset(s);
@@ -1535,6 +1580,65 @@ module das_top_tb;
     commit(1'b1);
   endtask
 
+  // Band 0's N_BINS committed to band 0 alone, then ring_rst_n alone. Band 0 keeps what it took while the
+  // top's node loses its copy, so the top's values written again and committed to the top alone must be
+  // refused, and band 0 must not apply what it took.
+  task automatic lost_band_commit(int r);
+    wait_rises(record_value(r, R_SHOT) + 1);
+    write_register(0, 2, 35'(record_value(r, R_N_BINS)));
+    ring_write(0, A_COMMIT, '0);
+    ring_drain();
+    ring_expect(0, A_BAND_STATUS, 35'b010, 35'b010);
+    ring_drain();
+    $display("INFO %s: ring_rst_n alone after a commit to band 0 at cycle %0d", test, cycle);
+    ring_reset_pulse(RING_PERIOD_NS * 1.5 + 2.9);
+    program_top(r);
+    commit_to(TOP, 1'b1);
+    ring_expect(0, A_BAND_STATUS, 35'b010, 35'b010);
+  endtask
+
+  // A commit to every node cut by ring_rst_n between band 0's take and the top's sight of byte 6. Band k's
+  // node raises its request at ring edge start + 9 + k, and its core keeps the capture if the request is
+  // still high about 27 ns later. A cut 86 ns after band 0's request falls at least 15 ns clear of the
+  // points at which bands 1 and 2 keep theirs, so bands 0 and 1 hold the set, bands 2 and 3 do not, and
+  // neither does the top's node, which takes byte 6 at edge start + 12.
+  localparam real TORN_CUT_NS = 86.0;
+
+  task automatic torn_commit(int r);
+    int id;
+    int next;
+    real edge_time;
+    wait_rises(record_value(r, R_SHOT) + 1);
+    program_record(r);
+    ring_drain();
+    next = frame_tail;
+    fork
+      ring_send(1'b1, BROADCAST, A_COMMIT, '0, 1'b0, '0, '0, id);
+      begin
+        int start;
+        while (frame_tail <= next) @(negedge ring_clk);
+        start = frame_start[next % FRAMES];
+        while (ring_cycle < start + 9) @(negedge ring_clk);
+        edge_time = ring_rise_time[(start + 9) % 1024];
+        #(edge_time + TORN_CUT_NS - $realtime);
+        ring_rst_n = 1'b0;
+        $display("INFO %s: commit to every node cut %0.1fns after band 0's request, cycle %0d", test,
+                 $realtime - edge_time, cycle);
+        #(RING_PERIOD_NS * 1.5 + 2.9);
+        ring_rst_n = 1'b1;
+        registers_reset();
+      end
+    join
+    while (!ring_rst_n) @(negedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+
+    // bands 0 and 1 hold the torn set as pending, and still hold it after the refusal
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, k < 2 ? 35'b010 : 35'b000, 35'b010);
+    program_top(r);
+    commit_to(TOP, 1'b1);
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, k < 2 ? 35'b010 : 35'b000, 35'b010);
+  endtask
+
   // The records of a section after its first
   task automatic apply_section(int s);
     int last;
@@ -1557,6 +1661,8 @@ module das_top_tb;
           commit_to(TOP, 1'b1);
           for (int k = 0; k < 4; k++) expect_register(TOP, 'h10 + k);
         end
+        LOST_BAND_SET: lost_band_commit(r);
+        TORN_SET: torn_commit(r);
         STOP_SET: begin
           if (r + 1 >= last || record_value(r + 1, R_KIND) != STOP_REFUSED_SET) begin
             fail($sformatf("record %0d: a stop must be followed by the set committed after it", r));
@@ -1590,8 +1696,9 @@ module das_top_tb;
     repeat (16) @(negedge clk);
   endtask
 
-  // Sets that reach the core through a reset of rst_n, a commit to one node, a chain of commits and a
-  // stop. Each section is an epoch of its own, so that a fault in one leaves the next one's words alone.
+  // Sets that reach the core through a reset of rst_n, a commit to one node, a chain of commits, a stop
+  // and a reset of ring_rst_n. Each section is an epoch of its own, so that a fault in one leaves the next
+  // one's words alone.
   task automatic run_sections();
     int kind;
     if (sections == 0 || record_value(0, R_KIND) != RESET_COMMITTED_SET) begin
@@ -1608,6 +1715,9 @@ module das_top_tb;
           repeat (section_period / 2) @(posedge clk);
         end
         reset_after_write(s);
+      end else if (kind == RESET_TOP_COMMIT_SET) begin
+        if (stop_clock < 0) wait_rises(rises + 1);
+        reset_under_top_commit(s);
       end else begin
         if (stop_clock < 0) begin
           wait_rises(rises + 1);
@@ -1618,7 +1728,7 @@ module das_top_tb;
       await_section(s);
       apply_section(s);
       // a set that the next epoch takes from the nodes is written while this one streams
-      if (s + 1 < sections && record_value(section_first[s + 1], R_KIND) == RESTART_SET)
+      if (s + 1 < sections && record_value(section_first[s + 1], R_KIND) inside {RESTART_SET, RESET_TOP_COMMIT_SET})
         program_record(section_first[s + 1]);
       close_section(s);
     end
