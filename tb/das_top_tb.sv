@@ -68,6 +68,7 @@ module das_top_tb;
   localparam int LOST_BAND_SET = 12;
   localparam int TORN_SET = 13;
   localparam int RESET_TOP_COMMIT_SET = 14;
+  localparam int RECOMMITTED_SET = 15;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -664,13 +665,15 @@ module das_top_tb;
   endtask
 
   // Configuration records
+  task automatic program_band(int r, int k);
+    if (band_reg[k][0] != 32'(record_value(r, R_FREQ + k))) write_register(k, 0, 35'(record_value(r, R_FREQ + k)));
+    if (band_reg[k][1] != 32'(record_value(r, R_RANGE_ZERO + k))) write_register(k, 1, 35'(record_value(r, R_RANGE_ZERO + k)));
+    if (band_reg[k][2] != 32'(record_value(r, R_N_BINS + k))) write_register(k, 2, 35'(record_value(r, R_N_BINS + k)));
+    if (band_reg[k][3] != 32'(record_value(r, R_CONTROL + k))) write_register(k, 3, 35'(record_value(r, R_CONTROL + k)));
+  endtask
+
   task automatic program_bands(int r);
-    for (int k = 0; k < 4; k++) begin
-      if (band_reg[k][0] != 32'(record_value(r, R_FREQ + k))) write_register(k, 0, 35'(record_value(r, R_FREQ + k)));
-      if (band_reg[k][1] != 32'(record_value(r, R_RANGE_ZERO + k))) write_register(k, 1, 35'(record_value(r, R_RANGE_ZERO + k)));
-      if (band_reg[k][2] != 32'(record_value(r, R_N_BINS + k))) write_register(k, 2, 35'(record_value(r, R_N_BINS + k)));
-      if (band_reg[k][3] != 32'(record_value(r, R_CONTROL + k))) write_register(k, 3, 35'(record_value(r, R_CONTROL + k)));
-    end
+    for (int k = 0; k < 4; k++) program_band(r, k);
   endtask
 
   task automatic program_top(int r);
@@ -1395,7 +1398,7 @@ module das_top_tb;
     for (int x = 0; x <= MAX_SHOTS; x++) begin
       for (int r = first; r < last; r++)
         if (record_value(r, R_SHOT) == x) begin
-          if (r == first || record_value(r, R_KIND) == ACCEPTED_SET || record_value(r, R_KIND) == CHAINED_SET)
+          if (r == first || record_value(r, R_KIND) inside {ACCEPTED_SET, CHAINED_SET, RECOMMITTED_SET})
             current = r;
           else if (record_value(r, R_KIND) == STOP_SET)
             current = -1;
@@ -1639,6 +1642,41 @@ module das_top_tb;
     for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, k < 2 ? 35'b010 : 35'b000, 35'b010);
   endtask
 
+  // ring_rst_n alone, then the running band values committed again to band 0 alone, and next to bands 1
+  // and 2. The top's values committed to the top alone must be refused after each step, since band 3 is
+  // still unknown to the top's node, and the bands keep what they took as pending. The set committed to
+  // every node is then taken at its shot.
+  task automatic recommit_bands(int r);
+    int shot;
+    shot = record_value(r, R_SHOT);
+    ring_drain();
+    $display("INFO %s: ring_rst_n alone at cycle %0d", test, cycle);
+    ring_reset_pulse(RING_PERIOD_NS * 1.5 + 2.9);
+
+    // band 0 known
+    program_band(r, 0);
+    ring_write(0, A_COMMIT, '0);
+    ring_drain();
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, k == 0 ? 35'b010 : 35'b000, 35'b010);
+    program_top(r);
+    commit_to(TOP, 1'b1);
+
+    // bands 0 to 2 known
+    for (int k = 1; k < 3; k++) begin
+      program_band(r, k);
+      ring_write(k, A_COMMIT, '0);
+    end
+    ring_drain();
+    commit_to(TOP, 1'b1);
+    for (int k = 0; k < 4; k++) ring_expect(k, A_BAND_STATUS, k < 3 ? 35'b010 : 35'b000, 35'b010);
+
+    // every band known
+    program_record(r);
+    if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", r, shot));
+    wait_rises(shot);
+    commit(1'b0);
+  endtask
+
   // The records of a section after its first
   task automatic apply_section(int s);
     int last;
@@ -1663,6 +1701,7 @@ module das_top_tb;
         end
         LOST_BAND_SET: lost_band_commit(r);
         TORN_SET: torn_commit(r);
+        RECOMMITTED_SET: recommit_bands(r);
         STOP_SET: begin
           if (r + 1 >= last || record_value(r + 1, R_KIND) != STOP_REFUSED_SET) begin
             fail($sformatf("record %0d: a stop must be followed by the set committed after it", r));
