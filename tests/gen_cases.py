@@ -37,7 +37,8 @@ STOP_REFUSE = 11
 LOST = 12
 TORN = 13
 RESET_TOP_COMMIT = 14
-ACCEPTED = (ACCEPT, CUT, CHAIN)
+RECOMMIT = 15
+ACCEPTED = (ACCEPT, CUT, CHAIN, RECOMMIT)
 # records that start an epoch in a run of sections
 EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT, RESET_TOP_COMMIT)
 
@@ -389,7 +390,10 @@ def check_section(case, records):
     committed within a period after a stop is judged against the set that launched the last shots. A set
     committed to the top alone after a ring reset, while band 0 holds values that the top's node has lost,
     must pass with the band values that the core holds for the check, those of the running set, so that
-    only the ring reset refuses it, and must fail with band 0's new values, which would tear the set."""
+    only the ring reset refuses it, and must fail with band 0's new values, which would tear the set. A
+    set committed to the top alone while bands 0 to 2 alone have committed again after a ring reset must
+    carry the running band values and pass, and must change the launches, so that a check that took it
+    would show."""
     running = None
     stopped = None
     for kind, shot, cfg in records:
@@ -397,6 +401,21 @@ def check_section(case, records):
             failed = dm.check_config(cfg, bin_width=case.bin_width)
             if failed:
                 raise SystemExit(f"{case.name}: the set that starts an epoch fails {failed}")
+            running = cfg
+        elif kind == RECOMMIT:
+            failed = dm.check_config(cfg, running=running, bin_width=case.bin_width)
+            if failed or dm.switch_hazards(running, cfg):
+                raise SystemExit(f"{case.name}: the set recommitted at shot {shot} fails "
+                                 f"{failed + dm.switch_hazards(running, cfg)}")
+            launches = [(c.shot_period, c.offsets, c.strobe_width) for c in (cfg, running)]
+            if cfg.bands != running.bands or launches[0] == launches[1]:
+                raise SystemExit(f"{case.name}: the set recommitted at shot {shot} must carry the running band "
+                                 "values and change the launches")
+            print(f"{case.name}: record at shot {shot}, committed to the top alone after a ring reset while "
+                  f"bands 0 to 2 alone have committed the running values, passes the check and would launch "
+                  f"with shot period {cfg.shot_period}, offsets {'/'.join(map(str, cfg.offsets))} and width "
+                  f"{cfg.strobe_width} for {running.shot_period}, {'/'.join(map(str, running.offsets))} and "
+                  f"{running.strobe_width}")
             running = cfg
         elif kind in ACCEPTED:
             failed = dm.check_config(cfg, running=running, bin_width=case.bin_width)
@@ -788,7 +807,8 @@ def check_commit_paths(case):
     that band's switch mark. Two sets committed after a stop fail only band 3's last running bin and only
     its running strobe. After a ring reset a set committed to the top alone follows a commit to band 0 alone
     and another to every node that the reset cut, and after the first a set committed to every node is
-    taken. A set written before a reset and committed to the top in its first ring cycle changes the
+    taken. In another section the running band values are committed again to bands 0 to 2 alone after a
+    ring reset. A set written before a reset and committed to the top in its first ring cycle changes the
     top's values, so that its launch shows that the core took it."""
     def running_at_end(records):
         running = None
@@ -863,6 +883,8 @@ def check_commit_paths(case):
             covered.add(LOST)
         if TORN in kinds:
             covered.add(TORN)
+        if RECOMMIT in kinds:
+            covered.add(RECOMMIT)
         if kinds[0] == RESET_TOP_COMMIT:
             before = running_at_end(case.sections[number - 1][0])
             if top_values(records[0][2]) == top_values(before):
@@ -870,7 +892,7 @@ def check_commit_paths(case):
             covered.add(RESET_TOP_COMMIT)
             print(f"{case.name}: section {number}: committed to the top in the first ring cycle of the reset, shot "
                   f"period {before.period} to {records[0][2].period} clocks")
-    if covered != {LOST, TORN, RESET_TOP_COMMIT}:
+    if covered != {LOST, TORN, RECOMMIT, RESET_TOP_COMMIT}:
         raise SystemExit(f"{case.name}: the sections across a ring reset and with a COMMIT in a reset cover "
                          f"only kinds {sorted(covered)}")
 
@@ -959,6 +981,7 @@ def all_cases(bin_width=11):
          8),
         ([(RESTART, 0, eight), (TORN, 1, config(12, 100, width=6))], 7),
         ([(RESET_TOP_COMMIT, 0, config(4, 90, width=7))], 3),
+        ([(RESTART, 0, eight), (RECOMMIT, 6, config(8, 100, width=6))], 8),
     ]
     commit_paths = Case("commit_paths", [record for records, _ in sections for record in records], shots=0,
                         check=check_commit_paths, sections=sections)
@@ -1112,7 +1135,8 @@ def all_cases(bin_width=11):
         # band write that no band committed, a set whose band commit falls before band 3's switch mark to
         # the set before it, sets committed right after a stop that cut band 3's last shot or its strobe,
         # commits to the top alone after ring resets that followed a commit to band 0 alone and a cut
-        # commit to every node, and a COMMIT to the top in the first ring cycle of a reset of rst_n
+        # commit to every node, a COMMIT to the top in the first ring cycle of a reset of rst_n, and
+        # commits to the top alone after a ring reset while bands 0 to 2 alone have committed again
         commit_paths,
     ]
     if bin_width == 11:
