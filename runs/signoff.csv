@@ -1,62 +1,62 @@
 name,figure,value
 das_band,bench_bins_per_kcycle,1000
-das_band,cell_area_um2,430757
-das_band,core_area_um2,910829
-das_band,die_area_um2,927267
-das_band,excepted_endpoints,6112
+das_band,cell_area_um2,436768
+das_band,core_area_um2,928628
+das_band,die_area_um2,945230
+das_band,excepted_endpoints,6390
 das_band,exceptions,17
-das_band,hold_slack_ns,0.041701
+das_band,hold_slack_ns,0.045865
 das_band,max_delays_ns,94.24
 das_band,period_ns,8
-das_band,power_mw,26.4846
-das_band,setup_slack_ns,0.084101
-das_band,synth_cells,20840
-das_band,timed_endpoints,19526
-das_band,wire_length_um,1.16387e+06
+das_band,power_mw,26.4603
+das_band,setup_slack_ns,0.027054
+das_band,synth_cells,21358
+das_band,timed_endpoints,20332
+das_band,wire_length_um,1.18191e+06
 das_band_4k,bench_bins_per_kcycle,1000
-das_band_4k,cell_area_um2,428334
-das_band_4k,core_area_um2,1.16452e+06
-das_band_4k,die_area_um2,1.1831e+06
-das_band_4k,excepted_endpoints,6190
+das_band_4k,cell_area_um2,442313
+das_band_4k,core_area_um2,1.18096e+06
+das_band_4k,die_area_um2,1.19968e+06
+das_band_4k,excepted_endpoints,6472
 das_band_4k,exceptions,17
-das_band_4k,hold_slack_ns,0.041267
+das_band_4k,hold_slack_ns,0.039448
 das_band_4k,max_delays_ns,94.24
 das_band_4k,period_ns,8
-das_band_4k,power_mw,28.4968
-das_band_4k,setup_slack_ns,0.042641
-das_band_4k,synth_cells,21139
-das_band_4k,timed_endpoints,19760
-das_band_4k,wire_length_um,1.19726e+06
+das_band_4k,power_mw,28.5861
+das_band_4k,setup_slack_ns,0.028893
+das_band_4k,synth_cells,21610
+das_band_4k,timed_endpoints,20578
+das_band_4k,wire_length_um,1.20771e+06
 das_top,bench_bins_per_kcycle,1000
-das_top,cell_area_um2,322729
-das_top,core_area_um2,4.61338e+06
-das_top,die_area_um2,4.65911e+06
-das_top,excepted_endpoints,6822
+das_top,cell_area_um2,343199
+das_top,core_area_um2,4.71918e+06
+das_top,die_area_um2,4.76541e+06
+das_top,excepted_endpoints,7390
 das_top,exceptions,10
-das_top,hold_slack_ns,0.072652
+das_top,hold_slack_ns,0.072577
 das_top,max_delays_ns,48
 das_top,multicycles,3
 das_top,period_ns,8
-das_top,power_mw,117.69
-das_top,setup_slack_ns,0.64073
-das_top,synth_cells,12170
-das_top,timed_endpoints,19176
-das_top,wire_length_um,763403
+das_top,power_mw,118.006
+das_top,setup_slack_ns,0.535422
+das_top,synth_cells,13109
+das_top,timed_endpoints,20818
+das_top,wire_length_um,852728
 das_top_4k,bench_bins_per_kcycle,1000
-das_top_4k,cell_area_um2,323420
-das_top_4k,core_area_um2,5.91969e+06
-das_top_4k,die_area_um2,5.97143e+06
-das_top_4k,excepted_endpoints,6902
+das_top_4k,cell_area_um2,352195
+das_top_4k,core_area_um2,6.02472e+06
+das_top_4k,die_area_um2,6.07686e+06
+das_top_4k,excepted_endpoints,7486
 das_top_4k,exceptions,10
-das_top_4k,hold_slack_ns,0.057704
+das_top_4k,hold_slack_ns,0.091364
 das_top_4k,max_delays_ns,48
 das_top_4k,multicycles,3
 das_top_4k,period_ns,8
-das_top_4k,power_mw,128.191
-das_top_4k,setup_slack_ns,0.319721
-das_top_4k,synth_cells,12112
-das_top_4k,timed_endpoints,19436
-das_top_4k,wire_length_um,853602
+das_top_4k,power_mw,128.831
+das_top_4k,setup_slack_ns,0.226248
+das_top_4k,synth_cells,13093
+das_top_4k,timed_endpoints,21092
+das_top_4k,wire_length_um,941066
 das_top_eco,bench_bins_per_kcycle,1000
 das_top_eco,cell_area_um2,322729
 das_top_eco,core_area_um2,4.61338e+06
