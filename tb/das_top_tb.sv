@@ -24,7 +24,7 @@ module das_top_tb;
   localparam int BAND_DEPTH = 4 * MAX_BINS;
   localparam int STIMULUS_DEPTH = 32768;
   localparam int CASE_WORDS = 1024;
-  localparam int MAX_RECORDS = 24;
+  localparam int MAX_RECORDS = 30;
   localparam int MAX_SHOTS = 1024;
   localparam int HISTORY = 1024;
   localparam int FRAMES = 4096;
@@ -69,6 +69,7 @@ module das_top_tb;
   localparam int TORN_SET = 13;
   localparam int RESET_TOP_COMMIT_SET = 14;
   localparam int RECOMMITTED_SET = 15;
+  localparam int BANDS_ALONE_SET = 16;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -1398,7 +1399,7 @@ module das_top_tb;
     for (int x = 0; x <= MAX_SHOTS; x++) begin
       for (int r = first; r < last; r++)
         if (record_value(r, R_SHOT) == x) begin
-          if (r == first || record_value(r, R_KIND) inside {ACCEPTED_SET, CHAINED_SET, RECOMMITTED_SET})
+          if (r == first || record_value(r, R_KIND) inside {ACCEPTED_SET, CHAINED_SET, RECOMMITTED_SET, BANDS_ALONE_SET})
             current = r;
           else if (record_value(r, R_KIND) == STOP_SET)
             current = -1;
@@ -1677,6 +1678,35 @@ module das_top_tb;
     commit(1'b0);
   endtask
 
+  // Every band committed alone with the record's band values, after the top has accepted the set before and
+  // ahead of that set's first shot. Each switch mark of that set must still apply its own band values, and
+  // the record's top values committed to the top alone are judged with the new band values and take them
+  // at the record's shot.
+  task automatic bands_alone_commit(int r);
+    int accepted_shot;
+    int shot;
+    accepted_shot = record_value(r - 1, R_SHOT);
+    shot = record_value(r, R_SHOT);
+    for (int k = 0; k < 4; k++) begin
+      program_band(r, k);
+      ring_write(k, A_COMMIT, '0);
+    end
+    ring_drain();
+
+    // band 3's core takes the last commit about when its frame returns
+    repeat (4) @(negedge ring_clk);
+    if (rises > accepted_shot)
+      fail($sformatf("record %0d: the commits to each band alone ended after shot %0d began", r, accepted_shot));
+    else
+      $display("INFO %s: commits to each band alone taken %0d clocks before shot %0d", test,
+               base + shot_start[accepted_shot] - cycle, accepted_shot);
+
+    program_top(r);
+    if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", r, shot));
+    wait_rises(shot);
+    commit_to(TOP, 1'b0);
+  endtask
+
   // The records of a section after its first
   task automatic apply_section(int s);
     int last;
@@ -1702,6 +1732,7 @@ module das_top_tb;
         LOST_BAND_SET: lost_band_commit(r);
         TORN_SET: torn_commit(r);
         RECOMMITTED_SET: recommit_bands(r);
+        BANDS_ALONE_SET: bands_alone_commit(r);
         STOP_SET: begin
           if (r + 1 >= last || record_value(r + 1, R_KIND) != STOP_REFUSED_SET) begin
             fail($sformatf("record %0d: a stop must be followed by the set committed after it", r));
