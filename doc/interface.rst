@@ -446,5 +446,6 @@ demodulator core specification*, section Start-up, derives the rule.
 
 Band STATUS reads 0 from the assertion of ``rst_n`` until the band's clear is done. Its ``running`` bit is
 set by the first switch mark that the band applies and cleared only by ``rst_n``, and ``pending`` is set
-while a committed set waits for a switch mark. A reference beat that arrives during the clear is dropped.
+by each set that the band takes and cleared by its next switch mark, so it reads 0 after a mark that applied
+an earlier set while a later one still waits. A reference beat that arrives during the clear is dropped.
 
