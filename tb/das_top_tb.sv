@@ -70,6 +70,7 @@ module das_top_tb;
   localparam int RESET_TOP_COMMIT_SET = 14;
   localparam int RECOMMITTED_SET = 15;
   localparam int BANDS_ALONE_SET = 16;
+  localparam int TIMED_CLEAR_SET = 17;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -233,7 +234,8 @@ module das_top_tb;
     sections = 0;
     if (case_word(C_SECTIONS) > 0)
       for (int r = 0; r < record_count; r++)
-        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET, RESET_TOP_COMMIT_SET}) begin
+        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET, RESET_TOP_COMMIT_SET,
+                                            TIMED_CLEAR_SET}) begin
           section_first[sections] = r;
           sections++;
         end
@@ -1707,6 +1709,99 @@ module das_top_tb;
     commit_to(TOP, 1'b0);
   endtask
 
+  // Band STATUS at the end of the clears. Counted in rising edges of clk after rst_n rises, the core
+  // leaves reset after the two synchronizer edges, its last clear write comes N / 4 edges later and the
+  // STATUS register takes clear done one edge after that.
+  localparam int CLEAR_STATUS_EDGE = SYNC_STAGES + MAX_BINS / 4 + 1;
+  localparam real STATUS_MARGIN_NS = 1.0;
+
+  function automatic real ring_edge_time(int number);
+    return RING_PHASE_NS + (number - 0.5) * RING_PERIOD_NS;
+  endfunction
+
+  // Release rst_n 1.5 ns after the first falling edge of clk for which a ring edge falls in the clock
+  // after edge `edge_number`, at least STATUS_MARGIN_NS clear of both clk edges, and give that ring edge
+  // and its lead on the clk edge. At 8.000 ns every fifth clock holds one, 5.3 ns after its rising edge.
+  task automatic release_before_ring_edge(int edge_number, output int ring_edge, output real lead);
+    real half;
+    real fall;
+    real window;
+    @(negedge clk);
+    fall = $realtime;
+    @(posedge clk);
+    half = $realtime - fall;
+    forever begin
+      @(negedge clk);
+      window = $realtime + half + (edge_number - 1) * 2.0 * half;
+      ring_edge = int'($ceil((window + STATUS_MARGIN_NS - RING_PHASE_NS) / RING_PERIOD_NS + 0.5));
+      if (ring_edge_time(ring_edge) < window + 2.0 * half - STATUS_MARGIN_NS) break;
+    end
+    lead = ring_edge_time(ring_edge) - window;
+    #(RELEASE_AFTER_FALL_NS);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    release_held = 1'b1;
+  endtask
+
+  // Byte i of a frame passes band k's node at ring edge start + 2 + i + k, and the read shows the core's
+  // state two ring edges before byte 2 passes, so the frame starts at edge `sample` - 2 - k
+  task automatic read_band_status_at(int k, int sample, output logic [34:0] value, output bit ok);
+    int id;
+    @(negedge ring_clk);
+    if (ring_cycle > sample - 3 - k) begin
+      fail($sformatf("band %0d STATUS read for ring edge %0d is too late to start at edge %0d", k, sample, ring_cycle));
+      ok = 1'b0;
+      return;
+    end
+    while (ring_cycle < sample - 3 - k) @(negedge ring_clk);
+    ring_send(1'b0, k, A_BAND_STATUS, '0, 1'b0, '0, '0, id);
+    if (frame_start[id % FRAMES] != sample - 2 - k)
+      fail($sformatf("band %0d STATUS read started at ring edge %0d, not %0d", k, frame_start[id % FRAMES], sample - 2 - k));
+    while (!frame_done[id % FRAMES]) @(negedge ring_clk);
+    value = frame_value[id % FRAMES];
+    ok = !frame_cut[id % FRAMES];
+  endtask
+
+  // Eight releases of rst_n, two for each band, with band k's STATUS read at a ring edge that falls in
+  // the clock before its clear done reaches STATUS, and then in the clock after. The reads must give 0 and
+  // then 1, which pins the rise to one clk edge in every band. A core that leaves reset one edge early
+  // reads 1 in the first. rst_n is asserted again 27 ns after each sampling ring edge, before the wait
+  // ends, and a ninth release starts the section's epoch.
+  task automatic timed_clear_releases(int s);
+    int sample;
+    real lead;
+    logic [34:0] value;
+    bit ok;
+    bit done;
+    assert_core_reset(s);
+    for (int step = 0; step < 8; step++) begin
+      int k;
+      bit after;
+      k = step / 2;
+      after = step % 2;
+      repeat (40) @(posedge clk);
+      ring_drain();
+      release_before_ring_edge(CLEAR_STATUS_EDGE - 1 + after, sample, lead);
+      fork
+        read_band_status_at(k, sample, value, ok);
+        begin
+          while (ring_cycle < sample) @(negedge ring_clk);
+          #(7.3);
+          rst_n = 1'b0;
+        end
+      join
+      done = value[0];
+      if (!ok || done !== after)
+        fail($sformatf("band %0d STATUS 0x%0x sampled %0.1fns after clk edge %0d of the release, clear done %0d expected",
+                       k, value, lead, CLEAR_STATUS_EDGE - 1 + after, after));
+      else
+        $display("INFO %s: band %0d STATUS 0x%0x sampled %0.1fns after clk edge %0d of the release", test, k, value,
+                 lead, CLEAR_STATUS_EDGE - 1 + after);
+    end
+    repeat (40) @(posedge clk);
+    release_core(1'b1, 0.0);
+  endtask
+
   // The records of a section after its first
   task automatic apply_section(int s);
     int last;
@@ -1788,6 +1883,12 @@ module das_top_tb;
       end else if (kind == RESET_TOP_COMMIT_SET) begin
         if (stop_clock < 0) wait_rises(rises + 1);
         reset_under_top_commit(s);
+      end else if (kind == TIMED_CLEAR_SET) begin
+        if (stop_clock < 0) begin
+          wait_rises(rises + 1);
+          repeat (section_period / 2) @(posedge clk);
+        end
+        timed_clear_releases(s);
       end else begin
         if (stop_clock < 0) begin
           wait_rises(rises + 1);
@@ -1798,7 +1899,8 @@ module das_top_tb;
       await_section(s);
       apply_section(s);
       // a set that the next epoch takes from the nodes is written while this one streams
-      if (s + 1 < sections && record_value(section_first[s + 1], R_KIND) inside {RESTART_SET, RESET_TOP_COMMIT_SET})
+      if (s + 1 < sections &&
+          record_value(section_first[s + 1], R_KIND) inside {RESTART_SET, RESET_TOP_COMMIT_SET, TIMED_CLEAR_SET})
         program_record(section_first[s + 1]);
       close_section(s);
     end
