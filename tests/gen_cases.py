@@ -39,9 +39,12 @@ TORN = 13
 RESET_TOP_COMMIT = 14
 RECOMMIT = 15
 BANDS_ALONE = 16
+TIMED_CLEAR = 17
 ACCEPTED = (ACCEPT, CUT, CHAIN, RECOMMIT, BANDS_ALONE)
 # records that start an epoch in a run of sections
-EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT, RESET_TOP_COMMIT)
+EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT, RESET_TOP_COMMIT, TIMED_CLEAR)
+# releases of rst_n ahead of a TIMED_CLEAR section's epoch, each cut by rst_n again before its wait ends
+TIMED_RELEASES = 8
 
 # Stream words that may still arrive after the last required one: the bench waits 16 clocks, a word can
 # wait 3 clocks in the stream, and a late band may trail the others.
@@ -493,6 +496,8 @@ def write_sections(case, shared, product):
         check_section(case, records)
         section, required, span = section_epoch(case, records, shots, stimulus)
         clocks += span + dm.startup_wait(case.bin_width) + SECTION_OVERHEAD
+        if records[0][0] == TIMED_CLEAR:
+            clocks += TIMED_RELEASES * (dm.startup_wait(case.bin_width) + 100)
         first_required = first_required or required
         for index, (kind, shot, cfg) in enumerate(records):
             record = record_words(kind, shot, cfg)
@@ -830,9 +835,10 @@ def check_commit_paths(case):
     and another to every node that the reset cut, and after the first a set committed to every node is
     taken. In another section the running band values are committed again to bands 0 to 2 alone after a
     ring reset. A set written before a reset and committed to the top in its first ring cycle changes the
-    top's values, so that its launch shows that the core took it. In the last section every band commits
-    new values alone between the top's accept of a set and that set's first shot, and the set that the top
-    takes next carries them."""
+    top's values, so that its launch shows that the core took it. In section 12 every band commits new
+    values alone between the top's accept of a set and that set's first shot, and the set that the top
+    takes next carries them. A later section starts after releases of rst_n at which the bench reads band
+    STATUS at the end of the clears."""
     def running_at_end(records):
         running = None
         for kind, _, cfg in records:
@@ -920,6 +926,8 @@ def check_commit_paths(case):
                          f"only kinds {sorted(covered)}")
     if not any(kind == BANDS_ALONE for records, _ in case.sections for kind, _, _ in records):
         raise SystemExit(f"{case.name}: no section commits each band alone ahead of an accepted set's shot")
+    if not any(records[0][0] == TIMED_CLEAR for records, _ in case.sections[1:]):
+        raise SystemExit(f"{case.name}: no section after the first reads band STATUS at the end of the clears")
 
 
 # Model check of the derivative's full-length run
@@ -1010,6 +1018,7 @@ def all_cases(bin_width=11):
         ([(RESTART, 0, eight), (RECOMMIT, 6, config(8, 100, width=6))], 8),
         ([(RESTART, 0, long_eight), (ACCEPT, 2, config(8, 275, width=5, range_zero=(40, 40, 40, 40))),
           (BANDS_ALONE, 4, config(8, 275, offsets=(4, 16, 28), width=5, range_zero=(34, 50, 50, 50)))], 6),
+        ([(TIMED_CLEAR, 0, eight)], 3),
     ]
     commit_paths = Case("commit_paths", [record for records, _ in sections for record in records], shots=0,
                         check=check_commit_paths, sections=sections)
