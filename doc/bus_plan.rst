@@ -136,9 +136,9 @@ Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ri
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat timing of release 2.0's release run (``release_9``) at 8.000 ns: the final
-netlists of both levels with the parasitics that their sign-off extracted, as the hand-off carries
-them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
+The table gives the flat timing of release 2.0's block in release 2.2's release run (``release_12``) at
+8.000 ns: the final netlists of both levels with the parasitics that their sign-off extracted, as the
+hand-off carries them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
 slow corner in ``func`` and hold at the fast corner, and the typical column gives the worst of both
 modes at the typical corner. Every bus keeps more than 4 ns of setup, so the shorter period does not
 touch the bus plan.
@@ -147,29 +147,29 @@ touch the bus plan.
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        4.534        0.392        5.822, 0.683    top launch register to band 0's input register
-lch        4.743        0.393        5.969, 0.685    top launch register to band 0's input register
+smp        4.312        0.303        5.720, 0.552    top launch register to band 0's input register
+lch        5.021        0.314        6.149, 0.568    top launch register to band 0's input register
                                                      (lane 3)
-ref        4.950        0.253        6.071, 0.438    top reference register to band 0's input register
-res        4.036        0.123        5.470, 0.217    band 0's result register to the top's lane register
-ringft     33.343       0.818        35.931, 1.378   top ring entry register to band 0's ring node
-ring       33.343       0.341        35.931, 0.541   as ringft, the same path through the turn-back
-scanft     8.476        0.677        9.779, 1.139    ``scan_in`` to band 0's first scan flops (``func``,
+ref        4.732        0.252        5.985, 0.466    top reference register to band 0's input register
+res        4.186        0.149        5.536, 0.213    band 0's result register to the top's lane register
+ringft     31.413       0.711        34.810, 1.214   top ring entry register to band 0's ring node
+ring       31.413       0.326        34.810, 0.508   as ringft, the same path through the turn-back
+scanft     8.607        0.610        9.812, 1.009    ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       5.392        0.191        6.321, 0.312    band 0's last scan flop to band 1's first
-clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.298 to
-                                                     0.324 ns (slow), 0.189 to 0.204 ns (typical),
-                                                     0.131 to 0.139 ns (fast)
-resets     2.683        no hold      4.698, no hold  ``rst_n`` to band 0's synchronizer
+scan       5.030        0.197        6.101, 0.293    band 0's last scan flop to band 1's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.303 to
+                                                     0.331 ns (slow), 0.191 to 0.209 ns (typical),
+                                                     0.131 to 0.142 ns (fast)
+resets     3.525        no hold      5.219, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-The worst setup of the whole flat run, +0.083 ns, is a register path inside band 2's CORDIC, and the
-worst hold, +0.070 ns, lies inside a copy at the fast corner. Both are the partition's own paths, which
-its sign-off times at +0.084 and +0.042 ns. At the typical corner the run met setup by 2.596 ns and hold
-by 0.160 ns.
+The worst setup of the whole flat run, +0.026 ns, is a register path inside band 2's CORDIC
+(``work[1][31]`` to ``work[1][39]``), and the worst hold, +0.049 ns, is band 3's SRAM address at the fast
+corner. Both are the partition's own paths, and its own sign-off reads +0.027 and +0.046 ns at its worst. At the
+typical corner the run met setup by 2.629 ns and hold by 0.129 ns.
 
 Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
 pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
@@ -178,14 +178,14 @@ top:
 ========================= ========================================= =========================================
 bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
 ========================= ========================================= =========================================
-res                       0.123                                     0.413 to 1.052
-ring                      0.341                                     0.555 to 0.556
-scan                      0.191                                     0.486 to 0.489
+res                       0.149                                     0.386 to 1.045
+ring                      0.326                                     0.543 to 0.545
+scan                      0.197                                     0.508 to 0.512
 ========================= ========================================= =========================================
 
 Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
-hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.30 to 0.32 ns
-at the slow corner, 0.19 to 0.20 ns at the typical and 0.13 to 0.14 ns at the fast one, inside the
+hops gain as hold and lose as setup. The ``clk`` pass-through measured in this run is 0.30 to 0.33 ns
+at the slow corner, 0.19 to 0.21 ns at the typical and 0.13 to 0.14 ns at the fast one, inside the
 budget of d = 0.5 ns that the port budgets above assume, as at 8.695 ns, and *Integration notes* gives
 the clock arrivals at every level.
 
@@ -199,7 +199,7 @@ named in the specification's latency table. In the release run at 8.000 ns:
 ================ ================================================== ============ ===========
 path             cases and counts                                   measured     requirement
 ================ ================================================== ============ ===========
-sample broadcast 2,578 and 20,782 cycles with a new pair, every     2 cycles in  at most 4,
+sample broadcast 2,577 and 20,781 cycles with a new pair, every     2 cycles in  at most 4,
                  copy                                               bands 0 to 3 equal in all
                                                                                  copies
 reference loop   161 loops (all of bin 0) and 20,007 loops (18 of   7 cycles,    at most 10
@@ -224,7 +224,7 @@ pitch 1109.76 um against 989.28 um, so every crossing is about 12% longer and mu
 566.10 um (specification, section Derivative). Release 2.0's buses kept 4.0 ns or more of setup in flat
 timing, which is the room the longer crossings draw on.
 
-The table gives the derivative's flat timing in release 2.1's release run (``release_10``, ``make
+The table gives the derivative's flat timing in release 2.2's release run (``release_12``, ``make
 flat-timing-4k``) at 8.000 ns, in the form of section Flat timing: both final netlists with the
 parasitics that their sign-off extracted, worst setup and hold over both modes and all three corners,
 and the worst of both modes at the typical corner.
@@ -233,35 +233,35 @@ and the worst of both modes at the typical corner.
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        4.230        0.495        5.608, 0.761    top launch register to band 0's input register
-lch        3.905        0.487        5.450, 0.762    top launch register to band 0's input register
+smp        4.205        0.424        5.578, 0.648    top launch register to band 0's input register
+lch        4.246        0.468        5.643, 0.707    top launch register to band 0's input register
                                                      (lane 3)
-ref        4.236        0.340        5.647, 0.496    top reference register to band 0's input register
-res        3.365        0.189        5.089, 0.383    band 0's result register to the top's lane register
-ringft     33.060       0.782        35.786, 1.314   top ring entry register to band 0's ring node
-ring       33.060       0.622        35.786, 1.027   as ringft, the same path through the turn-back
-scanft     7.938        0.660        9.453, 1.063    ``scan_in`` to band 0's first scan flops (``func``,
+ref        4.417        0.293        5.769, 0.429    top reference register to band 0's input register
+res        3.674        0.260        5.236, 0.472    band 0's result register to the top's lane register
+ringft     33.992       0.790        36.295, 1.300   top ring entry register to band 0's ring node
+ring       33.826       0.576        36.163, 0.908   as ringft, the same path through the turn-back
+scanft     8.111        0.759        9.546, 1.232    ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       4.581        0.189        5.854, 0.402    band 0's last scan flop to band 1's first
-clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.324 to
-                                                     0.345 ns (slow), 0.205 to 0.217 ns (typical),
-                                                     0.141 to 0.147 ns (fast)
-resets     2.345        no hold      4.512, no hold  ``rst_n`` to band 0's synchronizer
+scan       5.062        0.267        6.141, 0.488    band 0's last scan flop to band 1's first
+clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.316 to
+                                                     0.318 ns (slow), 0.200 to 0.203 ns (typical),
+                                                     0.138 to 0.142 ns (fast)
+resets     1.890        no hold      4.204, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-Every bus keeps 3.3 ns of setup or more. The longest crossings cost the result lanes 0.671 ns and the
-launch lanes 0.838 ns against release 2.0's release run, and the other buses 0.3 to 0.8 ns. The worst
-setup of the whole run, +0.042 ns, is a register path inside band 3's filter (``u_comp_fir.pre`` to
-``partial``), which the partition's sign-off times at +0.043 ns. The worst hold, +0.089 ns, is the top's
-``adc_s1`` input at the fast corner. At the typical corner the run met setup by 2.642 ns and hold by
-0.188 ns. Hold through each copy's pins at the fast corner is worst at band 3's hop into the top, as in
-release 2.0: ``res`` 0.189 ns and ``scan`` 0.189 ns at band 3 against 0.406 to 1.103 ns and 0.548 to
-0.551 ns through bands 0 to 2.
+Every bus keeps 3.6 ns of setup or more. The longest crossings cost the result lanes 0.512 ns and the
+launch lanes 0.775 ns against release 2.0's block in the same run. The worst setup of the whole run,
++0.126 ns, is a register path inside band 0's filter (``u_comp_fir.pre`` to ``partial``), where the
+partition's own sign-off reads +0.029 ns at its worst, and the worst hold, +0.095 ns, is another path inside
+that filter at the fast corner. At the typical corner the run met setup by 2.628 ns and hold by 0.178
+ns. Hold through each copy's pins at the fast corner is worst at band 3's hop into the top, as in release
+2.0: ``res`` 0.260 ns and ``scan`` 0.267 ns at band 3 against 0.421 to 1.106 ns and 0.508 ns through
+bands 0 to 2.
 
 The latency bench on the assembled final netlists (``make latency-netlist-4k`` in the same run) gives the
 sample broadcast in 2 cycles in every copy on ``min_stagger``, ``bins1000`` and ``bins4096``, and the
-reference loop in 7 cycles on the first two runs and in 6 to 8 cycles on ``bins4096`` (47,042 loops, two of
-8 cycles), against at most 4 and at most 10. The bench on the RTL gives the same counts.
+reference loop in 7 cycles on the first two runs and in at most 8 cycles on ``bins4096`` (47,042 loops),
+against at most 4 and at most 10. The bench on the RTL gives the same counts.

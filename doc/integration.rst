@@ -75,21 +75,21 @@ floorplans (run ``start_4k_1``).
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is 5466.24 um wide and 1092.42 um high (5.004:1, 5.971 mm2), 630.72 um wider and 128.52 um
-higher than release 2.0's. Its origin, orientation and abstract follow section Outline.
+The block is 5505.60 um wide and 1103.76 um high (4.988:1, 6.077 mm2, run ``release_12``), 619.20 um
+wider and 128.52 um higher than release 2.0's. Its origin, orientation and abstract follow section Outline.
 
 ========================== ======================= =================================================
 part                       x (um)                  content
 ========================== ======================= =================================================
 west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 1109.76     one copy each, 1090.56 x 1084.86 um with its origin
+band 0 to band 3           43.20 + k x 1113.60     one copy each, 1094.40 x 1096.20 um with its origin
                                                    at y = 3.78 um, and a channel of 19.2 um east of
                                                    each
-top region                 4482.24 to 5461.44      the top's logic and its four SRAMs
-east margin                5461.44 to 5466.24      signal pins
+top region                 4497.60 to 5500.80      the top's logic and its four SRAMs
+east margin                5500.80 to 5505.60      signal pins
 ========================== ======================= =================================================
 
-The 98 signal pins stand in one stack on the east edge, from y = 423.36 um to 667.80 um, in the order,
+The 98 signal pins stand in one stack on the east edge, from y = 428.40 um to 672.84 um, in the order,
 pitch, size and layer alternation of section Pins, centred on the block's height. ``out_bin`` has one pin
 more, so ``out_phase`` starts on Metal5 here.
 
@@ -168,7 +168,7 @@ Supply
 
 The derivative's strip is fed at both ends. Its TopMetal2 straps have release 2.0's width and pitch,
 with 27 of each net over the taller strip, and each strap is a pin over its last 10 um at x = 0 to 10 um
-and x = 5456.24 to 5466.24 um (the top's grid stage on the derivative's floorplan). The strip is 13%
+and x = 5495.60 to 5505.60 um (the top's grid stage on the derivative's floorplan). The strip is 13%
 longer than release 2.0's and its SRAMs draw more. The chip must feed every strap at both ends. The drop
 of the final layouts (run ``release_10``, and ``make probe-ir-4k`` on its build, run ``ir_glitch_5``), in
 the form of section Static drop:
@@ -211,7 +211,7 @@ derivative's will come from the databases of its own sign-off run (``signoff/das
 Outline
 -------
 
-The block is 4835.52 um wide and 963.90 um high (5.017:1, 4.661 mm2) in run ``release_9``. Its origin
+The block is 4886.40 um wide and 975.24 um high (5.010:1, 4.765 mm2) in run ``release_12``. Its origin
 is the lower left corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block
 is placed in orientation R0, with its pins facing east.
 
@@ -219,15 +219,15 @@ is placed in orientation R0, with its pins facing east.
 part                       x (um)                  content
 ========================== ======================= =================================================
 west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 989.28      one copy each, 970.08 x 956.34 um with its origin
+band 0 to band 3           43.20 + k x 996.00      one copy each, 976.80 x 967.68 um with its origin
                                                    at y = 3.78 um, and a channel of 19.2 um east of
                                                    each
-top region                 4000.32 to 4830.72      the top's logic and its four SRAMs
-east margin                4830.72 to 4835.52      signal pins
+top region                 4027.20 to 4881.60      the top's logic and its four SRAMs
+east margin                4881.60 to 4886.40      signal pins
 ========================== ======================= =================================================
 
-Each copy is one site (0.48 um) wider than in release 1.3, so the block is 1.92 um wider than
-release 1.3's 4833.60 um.
+The registers that hold each band's accepted sets made the copies 6.72 um wider and 11.34 um higher than
+in release 2.0, and the block 50.88 um wider than release 2.0's 4835.52 um.
 
 The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
 place nothing inside the outline and route nothing across it, on any layer. The signal pins are reached
@@ -392,55 +392,56 @@ The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry po
 whole length of the strip. Each net has 24 straps, 12 um wide at a pitch of 40 um, and the two nets
 alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
 land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
-Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4825.52
-to 4835.52 um (run ``release_9``).
+Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4876.40
+to 4886.40 um (run ``release_12``).
 
 Static drop
 ~~~~~~~~~~~
 
 The static drop limit of 3% per rail is shared between the levels, since their drops add: 1.5% inside a
 partition and 1.5% in the top's grid. The chip must feed every strap at both ends, as sign-off judged
-the block. Release 2.0's figures (runs ``release_9`` and ``ir_glitch_4``):
+the block. Release 2.0's block in release 2.2 (runs ``release_12`` and ``ir_glitch_6``):
 
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
 =============================== ==================================== ====================================
-both ends of every strap        0.316% ``VDD``, 0.315% ``VSS``,      0.098% (``release_9``)
-                                3.8 mV at band 2 (``release_9``)
-east ends only                  0.987% ``VDD``, 1.000% ``VSS``,      as above
-                                12.0 mV at band 0 (``ir_glitch_4``)
-both ends, copies at 35.34 mW   0.418% ``VDD``, 0.416% ``VSS``       not run
-(glitch power estimate)         (``ir_glitch_4``)
-east ends only, copies at       1.310% ``VDD``, 1.328% ``VSS``,      not run
-35.34 mW                        15.9 mV at band 0 (``ir_glitch_4``)
+both ends of every strap        0.320% ``VDD``, 0.316% ``VSS``,      0.087% (``release_12``)
+                                3.8 mV at band 2 (``release_12``)
+east ends only                  1.002% ``VDD``, 1.012% ``VSS``,      as above
+                                12.1 mV at band 0 (``ir_glitch_6``)
+both ends, copies at 33.756 mW  0.405% ``VDD``, 0.400% ``VSS``       not run
+(worst copy with delays)        (``ir_glitch_6``)
+east ends only, copies at       1.272% ``VDD``, 1.285% ``VSS``,      not run
+33.756 mW                       15.4 mV at band 0 (``ir_glitch_6``)
 =============================== ==================================== ====================================
 
-The east-end figures come from sign-off's own IR check (``--only ir``) on the top's final layout of
-``release_9``, from a copy of the top's configuration whose ``power.sources`` name the middle of each of
-the 24 east pins of each net, with nothing else changed (``make probe-ir`` runs it again). At sign-off's
-power the east feed stays inside the top's share by 0.50 points, but with glitch power (below) by only
-0.17 points, so the chip must feed both ends. With the east feed the drop in the top's grid is worst at
+The east-end figures come from sign-off's own IR check (``--only ir``) on the top's final layout, equal
+byte for byte to ``release_12``'s, from a copy of the top's configuration whose ``power.sources`` name the
+middle of each of the 24 east pins of each net, with nothing else changed (``make probe-ir`` runs it
+again). At sign-off's power the east feed stays inside the top's share by 0.49 points, but with glitch
+power (below) by only 0.21 points, so the chip must feed both ends. With the east feed the drop in the top's grid is worst at
 band 0, the copy farthest from it. In release 1.2's layouts at 115 MHz the same four figures were
 0.292%, 0.928%, 0.389% and 1.243% (run ``ir_glitch_3``).
 
 Power per copy
 ~~~~~~~~~~~~~~
 
-Sign-off counts every copy at band 0's figure: 26.485 mW for the partition in its workload and 117.69
-mW for the block in the top's (typical corner, run ``release_9``; release 1.3 at 115 MHz: 24.480 and
+Sign-off counts every copy at band 0's figure: 26.460 mW for the partition in its workload and 118.01
+mW for the block in the top's (typical corner, run ``release_12``; release 1.3 at 115 MHz: 24.480 and
 108.959 mW). Both are zero-delay estimates without glitch power. Sign-off's power check also counts each
 register's clock pin about twice, because it adds the Liberty's default clock group to the one that
-matches (runs ``clock_pins_1`` to ``clock_pins_4``). A copy's registers draw 8.7 mW in the project's power
-session over the whole run without delays against 12.5 mW in sign-off's, so its figures, and the drops
+matches (runs ``clock_pins_1`` to ``clock_pins_4``). A copy's registers draw 8.8 mW in the project's power
+session over the whole run without delays against 12.6 mW in sign-off's, so its figures, and the drops
 above, carry that much margin.
 
 Glitches add to that. Simulated with typical cell and wire delays at 8.000 ns over the whole workload run,
-band 0 draws 8.851 mW more than without them, which puts a copy at about 35.34 mW. Bands 1 to 3 draw
-8.83 to 9.00 mW more, and the top's own logic 0.42 mW more (run ``power_2000``). The block then needs
-about 154 mW (117.69 + 35.67 for the four copies + 0.42). The project's power session, which counts each
-clock pin once, gives 137.93 mW for the block with delays over the whole run and 147.17 mW on the steady
-window. Counted the same way as band 0, bands 1 to 3 come to 35.32 to 35.48 mW, up to 0.15 mW more than
-the drop runs above assume. The partition's own drop was not run at that power.
+band 0 draws 8.868 mW more than without them, which puts a copy at about 35.33 mW. Bands 1 to 3 draw
+8.87 to 9.05 mW more, and the top's own logic 0.55 mW more (run ``power_release_12``). The block then
+needs about 154 mW (118.01 + 35.80 for the four copies + 0.55). The project's power session, which counts
+each clock pin once, gives 138.28 mW for the block with delays over the whole run and 147.45 mW on the
+steady window. Counted the same way as band 0, bands 1 to 3 come to 35.33 to 35.51 mW. With every copy
+at 35.51 mW the top's grid drops 0.426% fed at both ends and 1.350% from the east end alone (``VSS``,
+16.2 mV at band 0, run ``ir_glitch_6``). The partition's own drop was not run at that power.
 
 Fill and density
 ----------------

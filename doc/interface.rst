@@ -36,13 +36,13 @@ bin number, ``BIN_W`` bits     11, bank ``b[10:9]``, word ``b[8:0]``  12, bank `
 last bin at the reset values   sample 16,439 of 16,512                sample 32,823 of 32,896
 start-up clears, wait W        512 cycles, 528 cycles                 1,024 cycles, 1,040 cycles
 first launch after ``rst_n``   edge 532 at the earliest               edge 1,044 at the earliest
-partition die                  970.08 x 956.34 um, 0.928 mm2 (goal    1090.56 x 1084.86 um, 1.183 mm2 (goal
+partition die                  976.80 x 967.68 um, 0.945 mm2 (goal    1094.40 x 1096.20 um, 1.200 mm2 (goal
                                1.13 mm2)                              1.22 mm2)
-strip                          4835.52 x 963.90 um, 5.017:1, 4.661    5466.24 x 1092.42 um, 5.004:1, 5.971
+strip                          4886.40 x 975.24 um, 5.010:1, 4.765    5505.60 x 1103.76 um, 4.988:1, 6.077
                                mm2 (goal 5.56 mm2)                    mm2 (goal 6.10 mm2)
-power of the worst copy        33.82 mW on the steady window with     at most 36.5 mW on the steady window
+power of the worst copy        33.76 mW on the steady window with     at most 36.5 mW on the steady window
                                delays (target 35.93 mW)               with delays
-power of the block             147.17 mW on the steady window with    at most 160.0 mW on the steady window
+power of the block             147.45 mW on the steady window with    at most 160.0 mW on the steady window
                                delays (target 156.31 mW)              with delays
 ============================== ====================================== ======================================
 

@@ -223,13 +223,13 @@ bin number, ``BIN_W`` bits     11, bank ``b[10:9]``, word ``b[8:0]``  12, bank `
 last bin at the reset values   sample 16,439 of 16,512                sample 32,823 of 32,896
 start-up clears, wait W        512 cycles, 528 cycles                 1,024 cycles, 1,040 cycles
 first launch after ``rst_n``   edge 532 at the earliest               edge 1,044 at the earliest
-partition die                  970.08 x 956.34 um, 0.928 mm2 (goal    1090.56 x 1084.86 um, 1.183 mm2 (goal
+partition die                  976.80 x 967.68 um, 0.945 mm2 (goal    1094.40 x 1096.20 um, 1.200 mm2 (goal
                                1.13 mm2)                              1.22 mm2)
-strip                          4835.52 x 963.90 um, 5.017:1, 4.661    5466.24 x 1092.42 um, 5.004:1, 5.971
+strip                          4886.40 x 975.24 um, 5.010:1, 4.765    5505.60 x 1103.76 um, 4.988:1, 6.077
                                mm2 (goal 5.56 mm2)                    mm2 (goal 6.10 mm2)
-power of the worst copy        33.82 mW on the steady window with     at most 36.5 mW on the steady window
+power of the worst copy        33.76 mW on the steady window with     at most 36.5 mW on the steady window
                                delays (target 35.93 mW)               with delays
-power of the block             147.17 mW on the steady window with    at most 160.0 mW on the steady window
+power of the block             147.45 mW on the steady window with    at most 160.0 mW on the steady window
                                delays (target 156.31 mW)              with delays
 ============================== ====================================== ======================================
 
@@ -844,10 +844,10 @@ In the derivative the commit, capture and pending bit is bit 197.
 Floorplan
 ---------
 
-The die is a 5:1 strip, set by the package cavity, of 4835.52 x 963.90 um (5.017:1) in release 2.0 (run
-``release_9``). From west to east it holds a margin of 38.4 um for the ring and scan turn-back and band
-0's result ties, the four copies with channels of 19.2 um between them, a channel of 19.2 um, the top's
-region of 830.4 um and all pins on the east edge, inside a margin of 4.8 um across and one row along.
+The die is a 5:1 strip, set by the package cavity, of 4886.40 x 975.24 um (5.010:1) for release 2.0's
+block in release 2.2 (run ``release_12``). From west to east it holds a margin of 38.4 um for the ring and
+scan turn-back and band 0's result ties, the four copies with channels of 19.2 um between them, a channel
+of 19.2 um, the top's region of 854.4 um and all pins on the east edge, inside a margin of 4.8 um across and one row along.
 Channels hold no cells. All copies sit in orientation R0, so every west in-lane faces its neighbour's
 east out-lane at the same height. The floorplan check holds the placed top to 5:1 within 0.5%.
 
@@ -863,15 +863,15 @@ same, showing them beside it (section Spare cells):
 ======== ================ ================ ======== ========
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
-das_band 56.4%            64.5%            69.8%    73.7%
-das_top  54.7%            65.1%            70.7%    73.1%
+das_band 56.4%            64.6%            69.9%    73.4%
+das_top  56.2%            67.0%            72.8%    75.0%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of the release run of release 2.0 (``release_9``). The placed and routed
-figures include the spares. The top stays under 56%
-because its region is rounded up to ten sites (4.8 um), and the derivation reserves a little more for its
-SRAMs and their halos than they take from the rows.
+cells`` and ``Final: cells``) of release 2.0's block in the release run of release 2.2
+(``release_12``). The placed and routed figures include the spares. The top's region is rounded up to
+ten sites (4.8 um), and rows narrower than 30 um that the SRAMs' halos leave east of them are removed,
+so its figure comes out near 56% from either side.
 
 Partition
 ~~~~~~~~~
@@ -896,9 +896,10 @@ where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78
 the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
 about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
 
-At the synthesis of release 2.0 the cells take 326,071 um2 and the SRAMs with their halos 328,925 um2.
-With 251 rows the core is 948.78 um high and 960.48 um wide, the die 970.08 x 956.34 um (0.928 mm2), and
-with the top's region of 830.40 um the strip comes to 4835.52 x 963.90 um, 5.017:1 (run ``release_9``).
+At the synthesis of release 2.2 the cells take 335,711 um2 and the SRAMs with their halos 328,925 um2.
+With 254 rows the core is 960.12 um high and 967.20 um wide, the die 976.80 x 967.68 um (0.945 mm2), and
+with the top's region of 854.40 um the strip comes to 4886.40 x 975.24 um, 5.010:1 (run ``release_12``).
+Release 2.0's die was 970.08 x 956.34 um (0.928 mm2) before the accepted-set registers came in.
 Release 1.2's die was one site narrower, 969.60 x 956.34 um (0.927 mm2), release 1.1's 975.36 x 967.68
 um (0.944 mm2) and release 1.0's 1020.96 x 997.92 um (1.019 mm2). The partition's floorplan reads the
 top's netlist for that, so a change of the top's logic can move the partition's outline by a row.
@@ -919,22 +920,22 @@ Top
 The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
 region, with their pins facing the logic between them. The region holds the top's own cells at 56% and
 its two SRAM rows with their halos over the copies' height, and is never narrower than two SRAMs side by
-side (814.8 um with halos). In release 2.0 its 238,318 um2 of cells and the SRAM rows give
-825.9 um over the copies' height of 956.34 um, which rounds up to 830.40 um (run ``release_9``). The two
-SRAM rows (219.77 um high) leave 516.80 um between them for the logic, and the top's 97 signal pins
-stand from y = 360.36 to 602.28 um on the east edge, within that band. The top routes signals up to
+side (814.8 um with halos). In release 2.2 its 257,344 um2 of cells and the SRAM rows give
+851.4 um over the copies' height of 967.68 um, which rounds up to 854.40 um (run ``release_12``). The two
+SRAM rows (219.77 um high) leave 528.14 um between them for the logic, and the top's 97 signal pins
+stand from y = 365.40 to 607.32 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
 
 Derivative
 ~~~~~~~~~~
 
 The derivative is laid out by the same scripts, which take each level's memories from the make rules,
-and its outline follows from the same equations. At its first synthesis the partition's cells take
-330,838 um2 and its SRAMs with their halos 573,563 um2. With 285 rows the core is 1077.30 um high and
-1080.96 um wide, and the die 1090.56 x 1084.86 um (1.183 mm2, goal 1.22 mm2). The top's 239,240 um2 of
-cells and its SRAM rows give a region of 979.20 um over the copies' height, and the strip comes to
-5466.24 x 1092.42 um, 5.004:1 and 5.971 mm2 (goal 6.10 mm2). The floorplans put the core utilization at
-56.9% in the partition and 55.2% in the top (run ``start_4k_1``).
+and its outline follows from the same equations. In release 2.2 the partition's cells take 340,028 um2
+and its SRAMs with their halos 573,563 um2. With 288 rows the core is 1088.64 um high and 1084.80 um
+wide, and the die 1094.40 x 1096.20 um (1.200 mm2, goal 1.22 mm2). The top's 258,840 um2 of cells and its
+SRAM rows give a region of 1003.20 um over the copies' height, and the strip comes to 5505.60 x 1103.76
+um, 4.988:1 and 6.077 mm2 (goal 6.10 mm2). The floorplans put the core utilization at 56.9% in the
+partition and 54.9% in the top (run ``release_12``).
 
 Each copy keeps release 2.0's strips: two SRAMs side by side along the north edge in R0 and two along
 the south edge in MX, with their pins facing the logic between them. The 336.46 um macros leave
