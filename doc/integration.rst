@@ -170,230 +170,21 @@ The derivative's strip is fed at both ends. Its TopMetal2 straps have release 2.
 with 27 of each net over the taller strip, and each strap is a pin over its last 10 um at x = 0 to 10 um
 and x = 5495.60 to 5505.60 um (the top's grid stage on the derivative's floorplan). The strip is 13%
 longer than release 2.0's and its SRAMs draw more. The chip must feed every strap at both ends. The drop
-of the final layouts (run ``release_10``, and ``make probe-ir-4k`` on its build, run ``ir_glitch_5``), in
-the form of section Static drop:
+of the final layouts (run ``release_12``, and ``make probe-ir-4k`` on a build with the same layouts, run
+``ir_glitch_7``), in the form of section Static drop:
 
 =============================== ==================================== ====================================
 feed                            top's grid, worst rail (limit 1.5%)  partition (limit 1.5%)
 =============================== ==================================== ====================================
-both ends of every strap        0.345% ``VDD``, 0.335% ``VSS``,      0.096% (``release_10``)
-                                4.1 mV at band 2 (``release_10``)
-east ends only                  1.090% ``VDD``, 1.073% ``VSS``,      as above
-                                13.1 mV at band 0 (``ir_glitch_5``)
-both ends, copies at 34.749 mW  0.418% ``VDD``, 0.405% ``VSS``       not run
-(worst copy with delays)        (``ir_glitch_5``)
-east ends only, copies at       1.323% ``VDD``, 1.302% ``VSS``,      not run
-34.749 mW                       15.9 mV at band 0 (``ir_glitch_5``)
-east ends only, copies at       1.481%, worst rail                   not run
-38.97 mW                        (``own_checks_4k_1``)
+both ends of every strap        0.348% ``VDD``, 0.333% ``VSS``,      0.106% (``release_12``)
+                                4.2 mV at band 2 (``release_12``)
+east ends only                  1.105% ``VDD``, 1.057% ``VSS``,      as above
+                                13.3 mV at band 0 (``ir_glitch_7``)
+both ends, copies at 35.021 mW  0.423% ``VDD``, 0.405% ``VSS``       not run
+(worst copy with delays)        (``ir_glitch_7``)
+east ends only, copies at       1.347% ``VDD``, 1.289% ``VSS``,      not run
+35.021 mW                       16.2 mV at band 0 (``ir_glitch_7``)
 =============================== ==================================== ====================================
-
-The copies' 34.749 mW is the worst copy of the project's power session on the steady window with delays
-(copy 2, run ``own_checks_4k_1``, on the same layouts). Sign-off's partition figure of 28.497 mW with the
-largest glitch increase that the session measured (9.823 mW, copy 2 on the steady window) would give
-38.32 mW, which the last row, at the probe's default of 38.97 mW, covers: the east feed alone then stays
-inside the top's share by 0.02 points only, so the chip must feed both ends.
-
-Views
-~~~~~
-
-The derivative's views take its level names in place of release 2.0's and keep their forms (section
-Views): ``gds/das_band_4k.gds``, ``gds/das_top_4k.gds`` with the copies as references to ``das_band_4k``,
-``gds/das_top_4k_assembled.gds``, ``lef/das_band_4k.lef`` and ``lef/das_top_4k.lef``,
-``lib/das_band_4k_slow.lib`` and ``lib/das_top_4k_slow.lib`` with their typical and fast corners,
-``netlist/das_band_4k.v`` and ``netlist/das_top_4k.v``, ``spef/das_band_4k/CORNER.spef`` and
-``spef/das_top_4k/CORNER.spef``, and ``sdc/das_band_4k_func.sdc``, ``sdc/das_top_4k_func.sdc`` and their
-``_shift`` files. The constraints are release 2.0's, since the derivative keeps its ports and budgets,
-with each level's own values resolved. ``make handoff`` writes only release 2.0's views so far, and the
-derivative's will come from the databases of its own sign-off run (``signoff/das_band_4k.toml`` and
-``signoff/das_top_4k.toml``).
-
-Outline
--------
-
-The block is 4886.40 um wide and 975.24 um high (5.010:1, 4.765 mm2) in run ``release_12``. Its origin
-is the lower left corner of the outline, at (0, 0), and the abstract has no ``ORIGIN`` offset. The block
-is placed in orientation R0, with its pins facing east.
-
-========================== ======================= =================================================
-part                       x (um)                  content
-========================== ======================= =================================================
-west margin                0 to 43.20              ring and scan turn-back, ties of band 0's inputs
-band 0 to band 3           43.20 + k x 996.00      one copy each, 976.80 x 967.68 um with its origin
-                                                   at y = 3.78 um, and a channel of 19.2 um east of
-                                                   each
-top region                 4027.20 to 4881.60      the top's logic and its four SRAMs
-east margin                4881.60 to 4886.40      signal pins
-========================== ======================= =================================================
-
-The registers that hold each band's accepted sets made the copies 6.72 um wider and 11.34 um higher than
-in release 2.0, and the block 50.88 um wider than release 2.0's 4835.52 um.
-
-The abstract closes Metal1 to TopMetal2 over the whole outline, one obstruction a layer. The chip must
-place nothing inside the outline and route nothing across it, on any layer. The signal pins are reached
-from the east, and the supply straps end at both short edges, where the chip's supply ring meets them.
-
-Pins
-----
-
-All 97 signal pins stand on the east edge in one stack, from y = 360.36 um to 602.28 um, at a pitch of
-2.52 um. Each pin is a rectangle 0.72 um deep and 0.2 um high. The layers alternate, starting with
-Metal3 at the southmost pin (``adc_s0[0]``), so every second pin is on Metal5 and each layer has a pin
-every 5.04 um. Within a bus the bits rise from south to north, bit 0 first. The stack is centred on the
-block's height to the nearest 2.52 um, so it stands 2.52 um lower than in ``release_4`` and 5.04 um lower
-than in release 1.1, where the block was 7.56 um and 11.34 um higher.
-
-================= ========= ==== =========================== ================ =============== ==============
-bus               direction bits clock                       first pin y (um) last pin y (um) layer of bit 0
-================= ========= ==== =========================== ================ =============== ==============
-``adc_s0``        in        12   ``clk``                     360.36           388.08          Metal3
-``adc_s1``        in        12   ``clk``                     390.60           418.32          Metal3
-``launch_strobe`` out       4    ``clk``                     420.84           428.40          Metal3
-``ring_in``       in        8    ``ring_clk``                430.92           448.56          Metal3
-``ring_out``      out       8    ``ring_clk``                451.08           468.72          Metal3
-``scan_in``       in        8    ``clk``, bit 7 ``ring_clk`` 471.24           488.88          Metal3
-``clk``           in        1    clock                       491.40                           Metal3
-``ring_clk``      in        1    clock                       493.92                           Metal5
-``rst_n``         in        1    asynchronous                496.44                           Metal3
-``ring_rst_n``    in        1    asynchronous                498.96                           Metal5
-``scan_en``       in        1    static                      501.48                           Metal3
-``scan_mode``     in        1    static                      504.00                           Metal5
-``scan_out``      out       8    as ``scan_in``              506.52           524.16          Metal3
-``out_valid``     out       1    ``clk``                     526.68                           Metal3
-``out_band``      out       2    ``clk``                     529.20           531.72          Metal5
-``out_bin``       out       11   ``clk``                     534.24           559.44          Metal5
-``out_phase``     out       17   ``clk``                     561.96           602.28          Metal3
-================= ========= ==== =========================== ================ =============== ==============
-
-Clocks
-------
-
-``clk`` (125 MHz, 40 ns in scan shift) and ``ring_clk`` (25 MHz) enter at the east edge and are
-asynchronous to each other. The chip must treat them so in its constraints. The top's tree drives its
-own registers and SRAMs and band 3's clock pins. Each copy passes both clocks west to the next through a
-chain of four inverters, so band k is clocked (3 - k) pass-throughs after band 3.
-
-The table gives the clock arrival at the register clock pins of each level, counted from the block's
-clock pin, in mode ``func``. Each register's arrival is taken midway between its early and late
-arrival, as the port budgets count it. The figures come from the flat timing of run ``release_9``
-(``make flat-timing``). The copies' own registers are spread over 0.214 ns (slow) and 0.096 ns (fast)
-of arrival, the top's over 0.100 ns and 0.050 ns. The flat run's figures at the typical corner lie
-between the two.
-
-========== ======================== ============================ ============================
-clock      registers                slow, 1.08 V, 125 C (ns):    fast, 1.32 V, -40 C (ns):
-                                    mean (min to max)            mean (min to max)
-========== ======================== ============================ ============================
-clk        top, 2636 flops          1.711 (1.669 to 1.769)       0.683 (0.664 to 0.714)
-clk        top, 4 SRAMs (8 ports)   1.576 (1.560 to 1.589)       0.630 (0.616 to 0.641)
-clk        band 3, 3014 flops       1.496 (1.416 to 1.630)       0.627 (0.592 to 0.687)
-clk        band 2                   1.774 (1.694 to 1.908)       0.748 (0.713 to 0.809)
-clk        band 1                   2.058 (1.978 to 2.192)       0.873 (0.838 to 0.934)
-clk        band 0                   2.341 (2.262 to 2.475)       0.997 (0.962 to 1.058)
-ring_clk   top, 489 flops           1.076 (1.038 to 1.094)       0.429 (0.411 to 0.437)
-ring_clk   band 3, 219 flops        0.869 (0.860 to 0.885)       0.389 (0.382 to 0.394)
-ring_clk   band 2                   1.163 (1.154 to 1.179)       0.521 (0.515 to 0.527)
-ring_clk   band 1                   1.457 (1.448 to 1.473)       0.654 (0.647 to 0.660)
-ring_clk   band 0                   1.752 (1.743 to 1.768)       0.787 (0.780 to 0.792)
-========== ======================== ============================ ============================
-
-At the slow corner band 3's registers are clocked 0.215 ns before the top's, and band 0's 0.630 ns
-after them. Each copy's own tree takes 1.070 to 1.099 ns (slow) and 0.465 to 0.476 ns (fast) of ``clk``
-behind its clock pin, and 0.482 to 0.490 ns and 0.236 to 0.240 ns of ``ring_clk``.
-
-The pass-through is the step in the late arrival from one copy's clock pin to its west neighbour's,
-the copy's inverter chain with the wire across the channel:
-
-=============================== =============== =============== =============== ===============
-step                            ``clk`` slow    ``clk`` fast    ``ring_clk``    ``ring_clk``
-                                                                slow            fast
-=============================== =============== =============== =============== ===============
-band 3 to band 2                0.324 ns        0.139 ns        0.316 ns        0.143 ns
-band 2 to band 1                0.298 ns        0.131 ns        0.309 ns        0.140 ns
-band 1 to band 0                0.298 ns        0.131 ns        0.309 ns        0.140 ns
-=============================== =============== =============== =============== ===============
-
-The partition's budgets allow 0.5 ns a copy at the slow corner.
-
-The port registers are the registers that take the block's inputs or drive its outputs. All of them
-stand in the top, except the first flops of the scan chains, which are band 0's, since ``scan_in``
-crosses all four copies on their feedthrough lanes before it enters a chain.
-
-======================================= ======== ================================ ================================
-port registers                          count    slow: min to max (spread), ns    fast: min to max (spread), ns
-======================================= ======== ================================ ================================
-``adc_s0``, ``adc_s1`` capture          24       1.711 to 1.736 (0.026)           0.670 to 0.701 (0.031)
-``out_*`` stream                        31       1.702 to 1.732 (0.029)           0.667 to 0.700 (0.032)
-``launch_strobe``                       4        1.704 to 1.736 (0.032)           0.683 to 0.699 (0.017)
-``scan_out``, chains 0 to 6             7        1.689 to 1.707 (0.017)           0.668 to 0.682 (0.015)
-all of the top's on ``clk``             66       1.689 to 1.736 (0.047)           0.667 to 0.701 (0.033)
-``ring_in``                             8        1.039 to 1.064 (0.025)           0.415 to 0.423 (0.007)
-``ring_out``                            8        1.081 to 1.085 (0.004)           0.434 to 0.435 (0.001)
-``scan_out``, chain 7                   1        1.081                            0.434
-all of the top's on ``ring_clk``        17       1.039 to 1.085 (0.046)           0.415 to 0.435 (0.020)
-``scan_in``, band 0, chains 0 to 6      7        2.310 to 2.357 (0.047)           0.988 to 1.013 (0.026)
-``scan_in``, band 0, chain 7            1        1.751                            0.787
-======================================= ======== ================================ ================================
-
-Port timing
------------
-
-The block is closed against these external delays. Each counts from the mean clock arrival at the
-block's registers, which the constraints take from the built tree. In the constraints of the hand-off
-that arrival is the clock pin of one register near the mean, named with ``-reference_pin``.
-
-================================ ========================= ==========================
-ports                            functional mode           scan shift
-================================ ========================= ==========================
-``adc_s0``, ``adc_s1``           input 3.5 ns              input 10 ns
-``out_*``                        output 3.9 ns             output 10 ns
-``launch_strobe``                output 4.3 ns             output 10 ns
-``ring_in``, ``ring_out``        16 ns on ``ring_clk``     16 ns on ``ring_clk``
-``scan_in``, ``scan_out``        4.0 ns                    10 ns
-================================ ========================= ==========================
-
-In functional mode the scan ports take half the period (4.35 ns in the 115 MHz grade), and ``scan_in``
-gets two cycles, because the chains' inputs cross all four copies before band 0 takes them and no scan
-flop takes its scan input while ``scan_en`` is 0.
-
-Every input is assumed to be driven by a ``sg13g2_buf_4``, and every output to see 15 fF, except
-``launch_strobe``, which sees 60 fF (an output pad's input and its route).
-
-The whole block can be timed flat with ``make flat-timing``. It links the top's final netlist with the
-partition's netlist under ``u_band0`` to ``u_band3``, reads the top's parasitics and the partition's
-once for each copy, and times both modes at the slow, typical and fast corners, one corner a session,
-with the top's constraints. It reports every bus between the levels and the clock arrivals above, and
-fails on negative slack or missing parasitics. To time the hand-off files instead of the build, give
-their paths:
-
-.. code-block:: sh
-
-   make flat-timing TOP_NETLIST=$PWD/build/handoff/netlist/das_top.v \
-       BAND_NETLIST=$PWD/build/handoff/netlist/das_band.v \
-       TOP_PARASITICS=$PWD/build/handoff/spef/das_top BAND_PARASITICS=$PWD/build/handoff/spef/das_band
-
-In run ``release_9`` the flat timing met setup by 0.083 ns and hold by 0.070 ns. The setup path lies
-inside band 2's CORDIC (``u_cordic.step[1][3]`` to ``u_cordic.work[1][62]``, ``func`` at the slow
-corner), the partition's own worst path, which its sign-off reads at 0.084 ns. The hold path lies
-inside band 1, from the phase unit's ``u_phase.diff_phase[15]`` to an SRAM's data input at the fast
-corner. The partition's own sign-off reads 0.042 ns of hold at its ``ref_e`` input against the port
-budget, where the flat run times the real ``ref`` bus with 0.253 ns.
-
-Hold at the outputs needs care, because the output budgets count from the mean clock arrival at the
-block's registers. Flat, the copies' registers pull that mean later than the top's own registers, which
-are all that the top's constraints see. The top's tree stage therefore repairs hold at every output
-against a reference 0.2 ns later than its own mean. The first layout of release 1.1, built without that
-margin, read 0.000 ns of hold at ``ring_out`` and ``scan_out[7]`` at the fast corner.
-
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that carry power only and run the
-whole length of the strip. Each net has 24 straps, 12 um wide at a pitch of 40 um, and the two nets
-alternate every 20 um (``VSS`` centred at y = 13.78 + 40 n um, ``VDD`` at 33.78 + 40 n um). The straps
-land on every copy's TopMetal1 straps, which are the partition's supply pins, and on the top's own grid.
-Each strap is a pin over its last 10 um at both ends of the strip, at x = 0 to 10 um and x = 4876.40
-to 4886.40 um (run ``release_12``).
 
 Static drop
 ~~~~~~~~~~~

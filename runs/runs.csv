@@ -224,3 +224,16 @@ release_10_band_4k,2026-12-22,7733f9e,das_band_4k,signoff,0.043,0,0.041,0,0,,57.
 release_10_top_4k,2026-12-22,7733f9e,das_top_4k,signoff,0.320,0,0.058,0,0,,56.1,release_10.rst
 power_release_10,2026-12-22,7733f9e,das_top+4 das_band,power,,,,,,,,power_release_10.rst
 ir_glitch_5,2026-12-22,7733f9e,das_top_4k,probe,,,,,,,,power_release_10.rst
+release_11_band,2026-12-23,b6745f5,das_band,signoff,0.027,0,0.046,0,0,436768,57.1,release_12.rst
+release_11_top,2026-12-23,b6745f5,das_top,signoff,0.535,0,0.073,0,0,343199,57.0,release_12.rst
+release_11_band_4k,2026-12-23,b6745f5,das_band_4k,signoff,0.029,0,0.039,0,0,442313,57.6,release_12.rst
+release_11_top_4k,2026-12-23,b6745f5,das_top_4k,signoff,0.226,0,0.091,0,0,352195,55.8,release_12.rst
+release_12_band,2026-12-23,b6d20fb,das_band,signoff,0.027,0,0.046,0,0,436768,57.1,release_12.rst
+release_12_top,2026-12-23,b6d20fb,das_top,signoff,0.535,0,0.073,0,0,343199,57.0,release_12.rst
+release_12_band_4k,2026-12-23,b6d20fb,das_band_4k,signoff,0.029,0,0.039,0,0,442313,57.6,release_12.rst
+release_12_top_4k,2026-12-23,b6d20fb,das_top_4k,signoff,0.226,0,0.091,0,0,352195,55.8,release_12.rst
+config_sets_1,2026-12-23,54a0764,das_top+das_band,layout,,,,,,,,config_sets_1.rst
+power_release_12,2026-12-23,b6d20fb,das_top+4 das_band,power,,,,,,,,power_release_12.rst
+ir_glitch_6,2026-12-23,b6d20fb,das_top,probe,,,,,,,,power_release_12.rst
+ir_glitch_7,2026-12-23,b6d20fb,das_top_4k,probe,,,,,,,,power_release_12.rst
+ci_17,2026-12-23,b6d20fb,,ci,,,,,,,,ci_17.rst
