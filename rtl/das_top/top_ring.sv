@@ -191,7 +191,8 @@ module top_ring
 
   // band copies at each band's commit, which the ring nodes of the bands see before this one
   // A ring reset loses the copies while every band keeps what it took, so a band is known
-  // again only once a commit to it has passed.
+  // again only once a commit to it has passed, or the request after a release of rst_n, which
+  // every band also answers with its registers as they stand.
   logic [3:0][15:0]    committed_range_zero;
   logic [3:0][BIN_W:0] committed_n_bins;
   logic [3:0]          committed_new;
@@ -211,7 +212,7 @@ module top_ring
         committed_new[k] <= 1'b0;
         band_known[k] <= 1'b0;
       end else begin
-        if (band_commit[k]) begin
+        if (band_commit[k] || (commit_launch && commit_refresh)) begin
           committed_range_zero[k] <= range_zero[k];
           committed_n_bins[k] <= n_bins[k];
           band_known[k] <= 1'b1;
