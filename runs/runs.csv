@@ -237,3 +237,4 @@ power_release_12,2026-12-23,b6d20fb,das_top+4 das_band,power,,,,,,,,power_releas
 ir_glitch_6,2026-12-23,b6d20fb,das_top,probe,,,,,,,,power_release_12.rst
 ir_glitch_7,2026-12-23,b6d20fb,das_top_4k,probe,,,,,,,,power_release_12.rst
 ci_17,2026-12-23,b6d20fb,,ci,,,,,,,,ci_17.rst
+clock_pins_5,2026-12-23,95359e4,das_band,probe,,,,,,,,clock_pins_5.rst
