@@ -137,12 +137,19 @@ place: place-das_band place-das_top
 # Checks on every landing (the README's test command)
 ci: check
 
-check: $(addprefix bench-,$(LAYOUT_LEVELS)) $(addprefix early-,$(LAYOUT_LEVELS)) equiv equiv-4k \
+check: $(addprefix bench-,$(LAYOUT_LEVELS)) bench-extra $(addprefix early-,$(LAYOUT_LEVELS)) equiv equiv-4k \
     floorplan-check floorplan-check-4k unit-compare
 
 CHECK_GROUPS := lock,design,bench,coverage,mutants
 $(addprefix bench-,$(LAYOUT_LEVELS)): bench-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/$*-bench
+
+# The testbench on the RTL of both products, on the runs that no design file's bench list holds
+# (tests/compare_release/runs.py --extra), into build/bench_extra. BENCH_RTL=DIR takes another RTL folder.
+BENCH_RTL ?= rtl
+.PHONY: bench-extra
+bench-extra:
+	BENCH_RTL=$(BENCH_RTL) BENCH_BUILD=$(BUILD)/bench_extra tests/bench_extra/run.sh
 
 # Synthesis libraries of each product, for the equivalence checks
 SYNTH_LIBS_das_band := $(SYNTH_LIBS)
@@ -251,7 +258,7 @@ unit-compare:
 # Every output of das_top and of its four copies, clock by clock, against release 2.0's RTL (commit
 # c4dfe21 from git, with the repairs of configuration sets that tests/compare_release/config_sets.patch
 # applies) on every run of both design files' bench lists and min_stagger,
-# period8624, live_refused and refused_band3, into build/compare_release. A run passes only when every
+# period8624, live_refused, refused_band3 and power_up, into build/compare_release. A run passes only when every
 # output is equal and the bench passes under test. COMPARE_RELEASE=COMMIT, with COMPARE_PATCH=COMMIT:FILE
 # or a file for another patch on it (empty for none), takes another reference, COMPARE_RTL=DIR another
 # RTL folder under test, COMPARE_RUNS="NAME ..." other runs and COMPARE_BUILD=DIR another folder. LATE_GATE=1 (clock gates one

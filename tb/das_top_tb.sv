@@ -71,6 +71,8 @@ module das_top_tb;
   localparam int RECOMMITTED_SET = 15;
   localparam int BANDS_ALONE_SET = 16;
   localparam int TIMED_CLEAR_SET = 17;
+  localparam int RING_RESET_WRITTEN_SET = 18;
+  localparam int TOP_ACCEPTED_SET = 19;
   localparam int R_KIND = 0;
   localparam int R_SHOT = 1;
   localparam int R_SHOT_PERIOD = 2;
@@ -190,7 +192,8 @@ module das_top_tb;
   int record_count = 0;
 
   // A run of sections holds one epoch a section, each started by a reset of rst_n. Its first record
-  // is the set that the core takes at the release, and gives the section's words in the band files.
+  // is the set that the core takes at the release, or in the first section one committed to the top
+  // alone after it, and gives the section's words in the band files.
   int sections = 0;
   int section_first [0:MAX_RECORDS];
 
@@ -203,7 +206,7 @@ module das_top_tb;
   endfunction
 
   function automatic bit accepted_kind(int r);
-    return record_value(r, R_KIND) == ACCEPTED_SET || record_value(r, R_KIND) == CUT_SET;
+    return record_value(r, R_KIND) inside {ACCEPTED_SET, CUT_SET, TOP_ACCEPTED_SET};
   endfunction
 
   task automatic load_case();
@@ -234,12 +237,12 @@ module das_top_tb;
     sections = 0;
     if (case_word(C_SECTIONS) > 0)
       for (int r = 0; r < record_count; r++)
-        if (record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET, RESET_TOP_COMMIT_SET,
-                                            TIMED_CLEAR_SET}) begin
+        if (r == 0 || record_value(r, R_KIND) inside {RESTART_SET, RESET_WRITTEN_SET, RESET_COMMITTED_SET,
+                                                      RESET_TOP_COMMIT_SET, TIMED_CLEAR_SET, RING_RESET_WRITTEN_SET}) begin
           section_first[sections] = r;
           sections++;
         end
-    if (sections != case_word(C_SECTIONS) || (sections > 0 && section_first[0] != 0)) begin
+    if (sections != case_word(C_SECTIONS)) begin
       fail($sformatf("%s/case.hex holds %0d sections, its header %0d", case_dir, sections, case_word(C_SECTIONS)));
       finish_run();
     end
@@ -307,6 +310,7 @@ module das_top_tb;
   int base = 0;
   int rises = 0;
   int shot_now = 0;
+  real epoch_time = 0.0;
   int release_cycle = -1;
   bit release_held = 1'b0;
   int accepted_cycle = -1;
@@ -376,6 +380,7 @@ module das_top_tb;
       epoch_on = 1'b1;
       epoch++;
       base = cycle;
+      epoch_time = $realtime;
       rises = 0;
       shot_now = 0;
       $display("INFO %s: epoch %0d starts at cycle %0d (t=%0.1fns)", test, epoch, cycle, $realtime);
@@ -692,6 +697,20 @@ module das_top_tb;
     program_top(r);
   endtask
 
+  // Every register of every node, whatever the images hold
+  task automatic write_every_register(int r);
+    for (int k = 0; k < 4; k++) begin
+      write_register(k, 0, 35'(record_value(r, R_FREQ + k)));
+      write_register(k, 1, 35'(record_value(r, R_RANGE_ZERO + k)));
+      write_register(k, 2, 35'(record_value(r, R_N_BINS + k)));
+      write_register(k, 3, 35'(record_value(r, R_CONTROL + k)));
+    end
+    write_register(TOP, 0, 35'(record_value(r, R_SHOT_PERIOD)));
+    for (int k = 1; k < 4; k++) write_register(TOP, k, 35'(record_value(r, R_OFFSET + k - 1)));
+    write_register(TOP, 4, 35'(record_value(r, R_STROBE_WIDTH)));
+    write_register(TOP, 5, 35'(record_value(r, R_TOP_CONTROL)));
+  endtask
+
   // Commit, wait for the handshake and check the verdict of the top
   task automatic commit_verdict(bit refused);
     logic [34:0] status;
@@ -714,8 +733,10 @@ module das_top_tb;
       $display("INFO %s: commit accepted as expected at cycle %0d", test, cycle);
   endtask
 
+  int commit_frame = -1;
+
   task automatic commit_to(int target, bit refused);
-    ring_write(target, A_COMMIT, '0);
+    ring_send(1'b1, target, A_COMMIT, '0, 1'b0, '0, '0, commit_frame);
     commit_verdict(refused);
   endtask
 
@@ -791,12 +812,12 @@ module das_top_tb;
     int shot;
     shot = record_value(r, R_SHOT);
     program_record(r);
-    if (record_value(r, R_KIND) == ACCEPTED_SET) begin
+    if (record_value(r, R_KIND) inside {ACCEPTED_SET, TOP_ACCEPTED_SET}) begin
       if (shot > 0) begin
         if (rises > shot) fail($sformatf("record %0d: shot %0d already began before its commit", r, shot));
         wait_rises(shot);
       end
-      commit(1'b0);
+      commit_to(record_value(r, R_KIND) == TOP_ACCEPTED_SET ? TOP : BROADCAST, 1'b0);
     end else if (record_value(r, R_KIND) == REFUSED_SET) begin
       if (shot >= 0) wait_rises(shot + 1);
       commit(1'b1);
@@ -1401,7 +1422,8 @@ module das_top_tb;
     for (int x = 0; x <= MAX_SHOTS; x++) begin
       for (int r = first; r < last; r++)
         if (record_value(r, R_SHOT) == x) begin
-          if (r == first || record_value(r, R_KIND) inside {ACCEPTED_SET, CHAINED_SET, RECOMMITTED_SET, BANDS_ALONE_SET})
+          if (r == first || record_value(r, R_KIND) inside {ACCEPTED_SET, CHAINED_SET, RECOMMITTED_SET, BANDS_ALONE_SET,
+                                                            TOP_ACCEPTED_SET})
             current = r;
           else if (record_value(r, R_KIND) == STOP_SET)
             current = -1;
@@ -1467,6 +1489,72 @@ module das_top_tb;
     release_core(1'b1, 0.0);
   endtask
 
+  // Power-up order, ring_rst_n released before rst_n, and no register written until the request after the
+  // release has ended and the clears are done. Every band then holds its reset values and has committed only
+  // through that request. The first set, the reset values with RUN 1, is committed to the top alone, and its
+  // first launch follows one ring cycle and about TOP_COMMIT_LAUNCH clocks after the top's node takes byte 6.
+  // Where none comes, the set is committed again to every node, so that the later sections still run.
+  localparam int TOP_COMMIT_LAUNCH = 75;
+  localparam real LAUNCH_TOLERANCE = 2.0;
+
+  task automatic power_up_top_commit();
+    logic [34:0] status;
+    bit ok;
+    int polls;
+    int limit;
+    real taken;
+    real seen;
+    real expected;
+    #2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    judging = 1'b1;
+    begin_section(0);
+    repeat (3) @(posedge ring_clk);
+    #(11.1);
+    ring_rst_n = 1'b1;
+    registers_reset();
+    repeat (2) @(posedge ring_clk);
+    release_core(1'b0, 0.0);
+    accepted_cycle = -1;
+
+    // the request after the release, and the clears
+    polls = 0;
+    do begin
+      ring_read(TOP, A_TOP_STATUS, status, ok);
+      polls++;
+    end while (ok && (status[S_BUSY] || !status[S_CLEARS_DONE]) && polls < 100);
+    ring_expect(TOP, A_TOP_STATUS, 35'b0010, 35'b1111);
+    ring_drain();
+    $display("INFO %s: request and clears done %0d cycles after the rst_n release", test, cycle - release_cycle);
+
+    apply_record(0);
+    // byte 6 of the COMMIT reaches the top's node at ring edge start + 12
+    taken = ring_rise_time[(frame_start[commit_frame % FRAMES] + 12) % 1024];
+    limit = cycle + 4 * TOP_COMMIT_LAUNCH;
+    while (epoch == 0 && cycle < limit) @(negedge clk);
+    if (epoch == 0) begin
+      fail("no launch after the COMMIT to the top alone");
+      commit(1'b0);
+      limit = cycle + 4 * TOP_COMMIT_LAUNCH;
+      while (epoch == 0 && cycle < limit) @(negedge clk);
+      if (epoch == 0) begin
+        fail("no launch after a COMMIT to every node");
+        finish_run();
+      end
+    end else begin
+      seen = (epoch_time - period_ns / 2.0 - taken) / period_ns;
+      expected = RING_PERIOD_NS / period_ns + TOP_COMMIT_LAUNCH;
+      if (seen < expected - LAUNCH_TOLERANCE || seen > expected + LAUNCH_TOLERANCE)
+        fail($sformatf("first launch %0.1f clocks after the top's node took the COMMIT, expected %0.1f", seen,
+                       expected));
+      else
+        $display("INFO %s: first launch %0.1f clocks after the top's node took the COMMIT", test, seen);
+    end
+    ring_expect(TOP, A_TOP_STATUS, 35'b0110, 35'b1111);
+  endtask
+
   // rst_n alone in mid-traffic, and 20 clocks later the set written into the nodes, with or without a
   // COMMIT. Busy reads 0 until a COMMIT is written and 1 after it, and the release comes about 200 clocks
   // after the assertion, once the frames have passed.
@@ -1523,6 +1611,17 @@ module das_top_tb;
     assert_core_reset(s);
     repeat (40) @(posedge clk);
     release_core(1'b1, 0.0);
+  endtask
+
+  // ring_rst_n alone while the section streams, then every register written again with the next section's
+  // set and no COMMIT, so that after the next release of rst_n the bands have committed only through the
+  // nodes' own request
+  task automatic ring_reset_and_write(int r);
+    ring_drain();
+    $display("INFO %s: ring_rst_n alone at cycle %0d, then every register written without a COMMIT", test, cycle);
+    ring_reset_pulse(RING_PERIOD_NS * 1.5 + 2.9);
+    write_every_register(r);
+    ring_drain();
   endtask
 
   // The first launch of the section's epoch. Where none comes, the set is committed again so that the
@@ -1817,7 +1916,7 @@ module das_top_tb;
             apply_record(r);
           end
         end
-        REFUSED_SET: apply_record(r);
+        REFUSED_SET, TOP_ACCEPTED_SET: apply_record(r);
         TOP_REFUSED_SET: begin
           program_record(r);
           if (record_value(r, R_SHOT) >= 0) wait_rises(record_value(r, R_SHOT) + 1);
@@ -1862,22 +1961,31 @@ module das_top_tb;
   endtask
 
   // Sets that reach the core through a reset of rst_n, a commit to one node, a chain of commits, a stop
-  // and a reset of ring_rst_n. Each section is an epoch of its own, so that a fault in one leaves the next
-  // one's words alone.
+  // and a reset of ring_rst_n, alone or followed by one of rst_n. Each section is an epoch of its own, so
+  // that a fault in one leaves the next one's words alone.
   task automatic run_sections();
     int kind;
-    if (sections == 0 || record_value(0, R_KIND) != RESET_COMMITTED_SET) begin
-      fail("a run of sections starts with a set committed during the power-up reset");
+    if (sections == 0 || !(record_value(0, R_KIND) inside {RESET_COMMITTED_SET, TOP_ACCEPTED_SET})) begin
+      fail("a run of sections starts with a set committed during the power-up reset or to the top alone after it");
       finish_run();
     end
     for (int s = 0; s < sections; s++) begin
       kind = record_value(section_first[s], R_KIND);
-      if (s == 0) begin
+      if (s == 0 && kind == TOP_ACCEPTED_SET) begin
+        power_up_top_commit();
+      end else if (s == 0) begin
         power_up_commit(0);
       end else if (kind == RESTART_SET) begin
         if (stop_clock < 0) begin
           wait_rises(rises + 1);
           repeat (section_period / 2) @(posedge clk);
+        end
+        reset_after_write(s);
+      end else if (kind == RING_RESET_WRITTEN_SET) begin
+        // half a period of the set that runs, which may differ from the section's first
+        if (stop_clock < 0) begin
+          wait_rises(rises + 1);
+          repeat ((shot_start[shot_now + 1] - shot_start[shot_now]) / 2) @(posedge clk);
         end
         reset_after_write(s);
       end else if (kind == RESET_TOP_COMMIT_SET) begin
@@ -1896,12 +2004,17 @@ module das_top_tb;
         end
         reset_and_write(s, kind == RESET_COMMITTED_SET);
       end
-      await_section(s);
+      if (!(s == 0 && kind == TOP_ACCEPTED_SET)) await_section(s);
       apply_section(s);
       // a set that the next epoch takes from the nodes is written while this one streams
       if (s + 1 < sections &&
           record_value(section_first[s + 1], R_KIND) inside {RESTART_SET, RESET_TOP_COMMIT_SET, TIMED_CLEAR_SET})
         program_record(section_first[s + 1]);
+      else if (s + 1 < sections && record_value(section_first[s + 1], R_KIND) == RING_RESET_WRITTEN_SET) begin
+        // the section's last set runs before the ring reset
+        wait_rises(record_value(section_end(s) - 1, R_SHOT) + 1);
+        ring_reset_and_write(section_first[s + 1]);
+      end
       close_section(s);
     end
   endtask

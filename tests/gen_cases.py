@@ -40,9 +40,11 @@ RESET_TOP_COMMIT = 14
 RECOMMIT = 15
 BANDS_ALONE = 16
 TIMED_CLEAR = 17
-ACCEPTED = (ACCEPT, CUT, CHAIN, RECOMMIT, BANDS_ALONE)
+RING_RESET_WRITE = 18
+TOP_ACCEPT = 19
+ACCEPTED = (ACCEPT, CUT, CHAIN, RECOMMIT, BANDS_ALONE, TOP_ACCEPT)
 # records that start an epoch in a run of sections
-EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT, RESET_TOP_COMMIT, TIMED_CLEAR)
+EPOCH_STARTS = (RESTART, RESET_WRITE, RESET_COMMIT, RESET_TOP_COMMIT, TIMED_CLEAR, RING_RESET_WRITE)
 # releases of rst_n ahead of a TIMED_CLEAR section's epoch, each cut by rst_n again before its wait ends
 TIMED_RELEASES = 8
 
@@ -196,6 +198,8 @@ class Case:
         self.check = check
         self.timed = timed
         self.sections = sections
+        # the model's words of each section, for the run's own check
+        self.streams = []
 
 
 def record_words(kind, shot, cfg):
@@ -400,12 +404,15 @@ def check_section(case, records):
     would show. A set committed to the top alone after every band has committed its own values alone
     follows an accepted set, whose band values each band must then differ from, and fails the check
     wherever one band keeps that set's values, so that a top that judged it with an old copy would refuse
-    it."""
+    it. A set committed to the top alone right after an epoch that started from registers written after a
+    ring reset carries that epoch's band values, which only the request after the release of rst_n has
+    committed, passes the check against it and changes the launches, and fails with the band values that
+    the ring reset leaves, so that a top that kept those copies would refuse it."""
     running = None
     stopped = None
     previous = None
     for kind, shot, cfg in records:
-        if kind in EPOCH_STARTS:
+        if kind in EPOCH_STARTS or previous is None:
             failed = dm.check_config(cfg, bin_width=case.bin_width)
             if failed:
                 raise SystemExit(f"{case.name}: the set that starts an epoch fails {failed}")
@@ -439,6 +446,23 @@ def check_section(case, records):
                                      f"set before, and the set must fail the check with band {k}'s old values")
                 print(f"{case.name}: record at shot {shot}, taken after commits to each band alone, with band {k}'s "
                       f"values of the set before: {'; '.join(failed)}")
+            running = cfg
+        elif kind == TOP_ACCEPT:
+            failed = dm.check_config(cfg, running=running, bin_width=case.bin_width)
+            launches = [(c.shot_period, c.offsets, c.strobe_width) for c in (cfg, running)]
+            if (previous != RING_RESET_WRITE or failed or dm.switch_hazards(running, cfg) or cfg.bands != running.bands
+                    or launches[0] == launches[1]):
+                raise SystemExit(f"{case.name}: the set committed to the top alone at shot {shot} must follow an epoch "
+                                 "started from registers written after a ring reset, carry its band values, pass the "
+                                 "check against it and change the launches")
+            reset_bands = dataclasses.replace(cfg, bands=dm.reset_config(case.bin_width).bands)
+            lost = dm.check_config(reset_bands, running=running, bin_width=case.bin_width)
+            if not lost:
+                raise SystemExit(f"{case.name}: the set committed to the top alone at shot {shot} passes the check "
+                                 "with the band values that a ring reset leaves in the top's node")
+            print(f"{case.name}: record at shot {shot}, committed to the top alone after the request that followed a "
+                  f"ring reset and a reset of rst_n, launches with width {cfg.strobe_width} for "
+                  f"{running.strobe_width}; with the ring reset's band values: {'; '.join(lost)}")
             running = cfg
         elif kind in ACCEPTED:
             failed = dm.check_config(cfg, running=running, bin_width=case.bin_width)
@@ -492,9 +516,11 @@ def write_sections(case, shared, product):
     body = []
     clocks = 0
     first_required = None
+    case.streams = []
     for records, shots in case.sections:
         check_section(case, records)
         section, required, span = section_epoch(case, records, shots, stimulus)
+        case.streams.append(section)
         clocks += span + dm.startup_wait(case.bin_width) + SECTION_OVERHEAD
         if records[0][0] == TIMED_CLEAR:
             clocks += TIMED_RELEASES * (dm.startup_wait(case.bin_width) + 100)
@@ -838,7 +864,10 @@ def check_commit_paths(case):
     top's values, so that its launch shows that the core took it. In section 12 every band commits new
     values alone between the top's accept of a set and that set's first shot, and the set that the top
     takes next carries them. A later section starts after releases of rst_n at which the bench reads band
-    STATUS at the end of the clears."""
+    STATUS at the end of the clears. Another starts from registers written again after a ring reset without
+    a COMMIT, and its set is then changed by a commit to the top alone, for which only the request after the
+    release of rst_n has made the bands known. Its written set differs from the running one, so that the
+    request's take of it shows at the first launch."""
     def running_at_end(records):
         running = None
         for kind, _, cfg in records:
@@ -928,6 +957,63 @@ def check_commit_paths(case):
         raise SystemExit(f"{case.name}: no section commits each band alone ahead of an accepted set's shot")
     if not any(records[0][0] == TIMED_CLEAR for records, _ in case.sections[1:]):
         raise SystemExit(f"{case.name}: no section after the first reads band STATUS at the end of the clears")
+    rewritten = [number for number, (records, _) in enumerate(case.sections)
+                 if number and records[0][0] == RING_RESET_WRITE and len(records) > 1 and records[1][0] == TOP_ACCEPT]
+    if not rewritten:
+        raise SystemExit(f"{case.name}: no section written again after a ring reset and then committed to the top "
+                         "alone")
+    for number in rewritten:
+        before = running_at_end(case.sections[number - 1][0])
+        written = case.sections[number][0][0][2]
+        if written == before:
+            raise SystemExit(f"{case.name}: section {number} writes the running set again, so its launch would not "
+                             "show that the request after the release took it")
+        print(f"{case.name}: section {number}: written after a ring reset, shot period {before.period} to "
+              f"{written.period} clocks and {before.bands[0].n_bins} to {written.bands[0].n_bins} bins")
+
+
+# Model check of the power-up run
+
+def check_power_up(case):
+    """The first section's set is the product's reset set, committed to the top alone, so that the bench
+    writes nothing but the top's CONTROL and no band has committed when it does, other than by the request
+    after the release of rst_n. The set runs every bin that the product allows in every band, so its stream
+    shows that the set was taken. A set committed to every node then runs, and the second section starts
+    from that set written again into every register after a ring reset, with no COMMIT before the reset of
+    rst_n. Its only other record commits a new strobe width to the top alone, so that the width shows
+    whether the top took it."""
+    cfg = dm.reset_config(case.bin_width)
+    if len(case.sections) != 2 or case.sections[0][0][0] != (TOP_ACCEPT, 0, cfg):
+        raise SystemExit(f"{case.name}: the run must start with the reset set committed to the top alone, and hold "
+                         "two sections")
+    bins = dm.max_bins(case.bin_width)
+    for k in range(4):
+        seen = [word >> 17 for word in case.streams[0][k][:bins]]
+        if seen != list(range(bins)):
+            raise SystemExit(f"{case.name}: band {k} does not stream bins 0 to {bins - 1} in shot 0")
+    print(f"{case.name}: section 0: the reset set, {bins} bins and a shot period of {cfg.period} clocks, committed "
+          "to the top alone after power-up")
+
+    first, second = case.sections[0][0], case.sections[1][0]
+    if len(first) != 2 or first[1][0] != ACCEPT:
+        raise SystemExit(f"{case.name}: section 0 must hold the reset set and then one set committed to every node")
+    running = first[1][2]
+    kind, _, written = second[0]
+    if kind != RING_RESET_WRITE or written != running:
+        raise SystemExit(f"{case.name}: section 1 must start from the running set written into every register after "
+                         "a ring reset")
+    if len(second) != 2:
+        raise SystemExit(f"{case.name}: section 1 must hold the written set and one commit to the top alone, and no "
+                         "other COMMIT")
+    if second[1][0] != TOP_ACCEPT:
+        raise SystemExit(f"{case.name}: section 1 must end with a set committed to the top alone")
+    changed = second[1][2]
+    if (changed.strobe_width == running.strobe_width
+            or dataclasses.replace(changed, strobe_width=running.strobe_width) != running):
+        raise SystemExit(f"{case.name}: the set committed to the top alone in section 1 must change the strobe "
+                         "width alone")
+    print(f"{case.name}: section 1: the running set written again after a ring reset, then strobe width "
+          f"{running.strobe_width} to {changed.strobe_width} committed to the top alone at shot {second[1][1]}")
 
 
 # Model check of the derivative's full-length run
@@ -1019,9 +1105,17 @@ def all_cases(bin_width=11):
         ([(RESTART, 0, long_eight), (ACCEPT, 2, config(8, 275, width=5, range_zero=(40, 40, 40, 40))),
           (BANDS_ALONE, 4, config(8, 275, offsets=(4, 16, 28), width=5, range_zero=(34, 50, 50, 50)))], 6),
         ([(TIMED_CLEAR, 0, eight)], 3),
+        ([(RING_RESET_WRITE, 0, config(24, 80)), (TOP_ACCEPT, 2, config(24, 80, width=9))], 4),
     ]
     commit_paths = Case("commit_paths", [record for records, _ in sections for record in records], shots=0,
                         check=check_commit_paths, sections=sections)
+    steady = config(24, 80)
+    power_up_sections = [
+        ([(TOP_ACCEPT, 0, dm.reset_config(bin_width)), (ACCEPT, 2, steady)], 6),
+        ([(RING_RESET_WRITE, 0, steady), (TOP_ACCEPT, 2, config(24, 80, width=9))], 4),
+    ]
+    power_up = Case("power_up", [record for records, _ in power_up_sections for record in records], shots=0,
+                    check=check_power_up, sections=power_up_sections)
     cases = [
         # all four bands streaming back to back, shot 2 gives the throughput figure
         Case("workload", [(ACCEPT, 0, config(256, 275, **staggered))], shots=4, event_shot=2),
@@ -1173,9 +1267,14 @@ def all_cases(bin_width=11):
         # the set before it, sets committed right after a stop that cut band 3's last shot or its strobe,
         # commits to the top alone after ring resets that followed a commit to band 0 alone and a cut
         # commit to every node, a COMMIT to the top in the first ring cycle of a reset of rst_n, commits
-        # to the top alone after a ring reset while bands 0 to 2 alone have committed again, and new band
-        # values committed to each band alone between the top's accept of a set and its first shot
+        # to the top alone after a ring reset while bands 0 to 2 alone have committed again, new band
+        # values committed to each band alone between the top's accept of a set and its first shot, and a
+        # commit to the top alone after a ring reset and a reset of rst_n whose request committed the bands
         commit_paths,
+        # power-up with every register at its reset value, then RUN and a commit to the top alone; a set
+        # committed to every node, then ring_rst_n alone, that set written again into every register,
+        # rst_n alone for 40 clocks and a new strobe width committed to the top alone
+        power_up,
     ]
     if bin_width == 11:
         return cases

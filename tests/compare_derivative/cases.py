@@ -23,6 +23,11 @@ N_BINS_RESET = 2048
 # core at another clock of the shot, and STATUS reads made while rst_n is held fall outside the prediction.
 RING_TIMED = {"commit_paths"}
 
+# Runs that keep every register but the top's CONTROL at its reset value, which is each product's own, so
+# the two products' sets differ. *DAS demodulator core specification*, section Products, leaves a run on the
+# reset set to the model of its own product.
+OWN_RESET_SET = {"power_up"}
+
 
 def case_words(folder, name):
     path = folder / name / "case.hex"
@@ -43,6 +48,9 @@ def main():
     parser.add_argument("--root", type=pathlib.Path, default=ROOT, help="folder that holds tests/cases and tests/cases_4k")
     args = parser.parse_args()
     folders = {"release": args.root / "tests" / "cases", "derivative": args.root / "tests" / "cases_4k"}
+    if args.name in OWN_RESET_SET:
+        print(f"{args.name} runs each product's own reset set")
+        return 2
 
     words = {product: case_words(folder, args.name) for product, folder in folders.items()}
     records = words["release"][2]
