@@ -238,3 +238,11 @@ ir_glitch_6,2026-12-23,b6d20fb,das_top,probe,,,,,,,,power_release_12.rst
 ir_glitch_7,2026-12-23,b6d20fb,das_top_4k,probe,,,,,,,,power_release_12.rst
 ci_17,2026-12-23,b6d20fb,,ci,,,,,,,,ci_17.rst
 clock_pins_5,2026-12-23,95359e4,das_band,probe,,,,,,,,clock_pins_5.rst
+known_bands_1,2026-12-23,901fcb2,das_top,bench,,,,,,,,known_bands_1.rst
+release_13_band,2026-12-23,901fcb2,das_band,signoff,0.027,0,0.046,0,0,436768,57.1,release_13.rst
+release_13_top,2026-12-23,901fcb2,das_top,signoff,0.556,0,0.059,0,0,344224,57.2,release_13.rst
+release_13_band_4k,2026-12-23,901fcb2,das_band_4k,signoff,0.029,0,0.039,0,0,442313,57.6,release_13.rst
+release_13_top_4k,2026-12-23,901fcb2,das_top_4k,signoff,0.309,0,0.061,0,0,346530,55.8,release_13.rst
+power_release_13,2026-12-23,95359e4,das_top+4 das_band,power,,,,,,,,power_release_13.rst
+ir_glitch_8,2026-12-23,95359e4,das_top,probe,,,,,,,,power_release_13.rst
+ir_glitch_9,2026-12-23,95359e4,das_top_4k,probe,,,,,,,,power_release_13.rst
