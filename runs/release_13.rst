@@ -1,5 +1,5 @@
 release_13: release 2.3, the known bands after a release of rst_n, from a clean clone
-====================================================================================
+=====================================================================================
 
 From a clean clone of commit 901fcb2 with an empty build folder and an empty home folder, ``make -j2
 signoff SIGNOFF_FLAGS=--release`` rebuilt all four levels from the RTL at 8.000 ns, signed them off with
