@@ -136,7 +136,7 @@ Paths on ``scanft`` continue on ``scan`` into band 0's chains, and paths on ``ri
 ring node, so each pair can show the same worst path. The clock pins carry no data path, so for the
 clocks the run gives their arrival at each copy and the step from one copy to the next instead.
 
-The table gives the flat timing of release 2.0's block in release 2.2's release run (``release_12``) at
+The table gives the flat timing of release 2.0's block in release 2.3's release run (``release_13``) at
 8.000 ns: the final netlists of both levels with the parasitics that their sign-off extracted, as the
 hand-off carries them. The worst setup and hold are taken over both modes and all three corners. Setup is worst at the
 slow corner in ``func`` and hold at the fast corner, and the typical column gives the worst of both
@@ -147,29 +147,29 @@ touch the bus plan.
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        4.312        0.303        5.720, 0.552    top launch register to band 0's input register
-lch        5.021        0.314        6.149, 0.568    top launch register to band 0's input register
+smp        4.667        0.365        5.904, 0.609    top launch register to band 0's input register
+lch        4.935        0.338        6.083, 0.571    top launch register to band 0's input register
                                                      (lane 3)
-ref        4.732        0.252        5.985, 0.466    top reference register to band 0's input register
-res        4.186        0.149        5.536, 0.213    band 0's result register to the top's lane register
-ringft     31.413       0.711        34.810, 1.214   top ring entry register to band 0's ring node
-ring       31.413       0.326        34.810, 0.508   as ringft, the same path through the turn-back
-scanft     8.607        0.610        9.812, 1.009    ``scan_in`` to band 0's first scan flops (``func``,
+ref        4.743        0.274        5.961, 0.462    top reference register to band 0's input register
+res        4.110        0.129        5.514, 0.238    band 0's result register to the top's lane register
+ringft     31.567       0.717        34.897, 1.218   top ring entry register to band 0's ring node
+ring       31.567       0.331        34.897, 0.524   as ringft, the same path through the turn-back
+scanft     8.565        0.622        9.782, 1.024    ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       5.030        0.197        6.101, 0.293    band 0's last scan flop to band 1's first
+scan       5.030        0.196        6.101, 0.340    band 0's last scan flop to band 1's first
 clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.303 to
-                                                     0.331 ns (slow), 0.191 to 0.209 ns (typical),
-                                                     0.131 to 0.142 ns (fast)
-resets     3.525        no hold      5.219, no hold  ``rst_n`` to band 0's synchronizer
+                                                     0.328 ns (slow), 0.191 to 0.206 ns (typical),
+                                                     0.131 to 0.139 ns (fast)
+resets     3.804        no hold      5.381, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-The worst setup of the whole flat run, +0.026 ns, is a register path inside band 2's CORDIC
+The worst setup of the whole flat run, +0.026 ns, is a register path inside band 3's CORDIC
 (``work[1][31]`` to ``work[1][39]``), and the worst hold, +0.049 ns, is band 3's SRAM address at the fast
 corner. Both are the partition's own paths, and its own sign-off reads +0.027 and +0.046 ns at its worst. At the
-typical corner the run met setup by 2.629 ns and hold by 0.129 ns.
+typical corner the run met setup by 2.665 ns and hold by 0.129 ns.
 
 Each copy sees its own clock arrival, so the run also gives each bus's worst slack through each copy's
 pins. For the eastward hops, hold is worst where the sender is clocked last, at band 3's hop into the
@@ -178,9 +178,9 @@ top:
 ========================= ========================================= =========================================
 bus, at the fast corner   hold through band 3's pins (ns)           hold through bands 0 to 2 (ns)
 ========================= ========================================= =========================================
-res                       0.149                                     0.386 to 1.045
-ring                      0.326                                     0.543 to 0.545
-scan                      0.197                                     0.508 to 0.512
+res                       0.129                                     0.381 to 1.031
+ring                      0.331                                     0.542 to 0.545
+scan                      0.196                                     0.509 to 0.512
 ========================= ========================================= =========================================
 
 Between copies the receiver is clocked one pass-through earlier than the sender, which the eastward
@@ -218,13 +218,13 @@ pin stack keeps its order, pitch and layers, the corridor runs at its height bet
 the two repeater sites stand at a third and two thirds of the same SRAM span. The partition's
 constraints are the same file in both products, so the budgets of section Budgets hold as they are.
 
-What changes is the length. A copy of the derivative is 1090.56 um wide against 970.08 um, and the copy
-pitch 1109.76 um against 989.28 um, so every crossing is about 12% longer and must still pass a copy in
-1.0 ns. The SRAM rows also leave less height around the corridor, 404.38 um between them against
-566.10 um (specification, section Derivative). Release 2.0's buses kept 4.0 ns or more of setup in flat
+What changes is the length. A copy of the derivative is 1094.40 um wide against 976.80 um, and the copy
+pitch 1113.60 um against 996.00 um, so every crossing is about 12% longer and must still pass a copy in
+1.0 ns. The SRAM rows also leave less height around the corridor, 415.72 um between them against
+577.44 um (specification, section Derivative). Release 2.0's buses kept 4.0 ns or more of setup in flat
 timing, which is the room the longer crossings draw on.
 
-The table gives the derivative's flat timing in release 2.2's release run (``release_12``, ``make
+The table gives the derivative's flat timing in release 2.3's release run (``release_13``, ``make
 flat-timing-4k``) at 8.000 ns, in the form of section Flat timing: both final netlists with the
 parasitics that their sign-off extracted, worst setup and hold over both modes and all three corners,
 and the worst of both modes at the typical corner.
@@ -233,33 +233,33 @@ and the worst of both modes at the typical corner.
 bus        worst setup  worst hold   typical setup,  worst setup path
            (ns)         (ns)         hold (ns)
 ========== ============ ============ =============== ==================================================
-smp        4.205        0.424        5.578, 0.648    top launch register to band 0's input register
-lch        4.246        0.468        5.643, 0.707    top launch register to band 0's input register
+smp        4.103        0.401        5.531, 0.627    top launch register to band 0's input register
+lch        4.277        0.439        5.670, 0.675    top launch register to band 0's input register
                                                      (lane 3)
-ref        4.417        0.293        5.769, 0.429    top reference register to band 0's input register
-res        3.674        0.260        5.236, 0.472    band 0's result register to the top's lane register
-ringft     33.992       0.790        36.295, 1.300   top ring entry register to band 0's ring node
-ring       33.826       0.576        36.163, 0.908   as ringft, the same path through the turn-back
-scanft     8.111        0.759        9.546, 1.232    ``scan_in`` to band 0's first scan flops (``func``,
+ref        4.608        0.259        5.884, 0.387    top reference register to band 0's input register
+res        3.618        0.221        5.199, 0.408    band 0's result register to the top's lane register
+ringft     33.136       0.749        35.841, 1.308   top ring entry register to band 0's ring node
+ring       33.136       0.583        35.841, 0.879   as ringft, the same path through the turn-back
+scanft     8.115        0.758        9.565, 1.237    ``scan_in`` to band 0's first scan flops (``func``,
                                                      two cycles)
-scan       5.062        0.267        6.141, 0.488    band 0's last scan flop to band 1's first
+scan       5.063        0.234        6.141, 0.427    band 2's last scan flop to band 3's first
 clocks     no data path no data path no data path    ``clk`` step between neighbouring copies 0.316 to
-                                                     0.318 ns (slow), 0.200 to 0.203 ns (typical),
-                                                     0.138 to 0.142 ns (fast)
-resets     1.890        no hold      4.204, no hold  ``rst_n`` to band 0's synchronizer
+                                                     0.319 ns (slow), 0.200 to 0.203 ns (typical),
+                                                     0.138 to 0.141 ns (fast)
+resets     2.368        no hold      4.508, no hold  ``rst_n`` to band 0's synchronizer
                         check        check
 test       none         none         none            held by case analysis in both modes
 controls
 ========== ============ ============ =============== ==================================================
 
-Every bus keeps 3.6 ns of setup or more. The longest crossings cost the result lanes 0.512 ns and the
-launch lanes 0.775 ns against release 2.0's block in the same run. The worst setup of the whole run,
-+0.126 ns, is a register path inside band 0's filter (``u_comp_fir.pre`` to ``partial``), where the
-partition's own sign-off reads +0.029 ns at its worst, and the worst hold, +0.095 ns, is another path inside
-that filter at the fast corner. At the typical corner the run met setup by 2.628 ns and hold by 0.178
-ns. Hold through each copy's pins at the fast corner is worst at band 3's hop into the top, as in release
-2.0: ``res`` 0.260 ns and ``scan`` 0.267 ns at band 3 against 0.421 to 1.106 ns and 0.508 ns through
-bands 0 to 2.
+Every bus keeps 3.6 ns of setup or more. The longest crossings cost the result lanes 0.492 ns and the
+launch lanes 0.658 ns against release 2.0's block in the same run. The worst setup of the whole run,
++0.126 ns, is a register path inside band 3's filter (``u_comp_fir.pre`` to ``partial``), where the
+partition's own sign-off reads +0.029 ns at its worst, and the worst hold, +0.069 ns, is the top's
+``out_bin[4]`` output at the fast corner. At the typical corner the run met setup by 2.672 ns and hold by
+0.140 ns. Hold through each copy's pins at the fast corner is worst at band 3's hop into the top, as in
+release 2.0: ``res`` 0.221 ns and ``scan`` 0.234 ns at band 3 against 0.468 to 1.151 ns and 0.508 ns
+through bands 0 to 2.
 
 The latency bench on the assembled final netlists (``make latency-netlist-4k`` in the same run) gives the
 sample broadcast in 2 cycles in every copy on ``min_stagger``, ``bins1000`` and ``bins4096``, and the

@@ -845,7 +845,7 @@ Floorplan
 ---------
 
 The die is a 5:1 strip, set by the package cavity, of 4886.40 x 975.24 um (5.010:1) for release 2.0's
-block in release 2.2 (run ``release_12``). From west to east it holds a margin of 38.4 um for the ring and
+block in release 2.3 (run ``release_13``). From west to east it holds a margin of 38.4 um for the ring and
 scan turn-back and band 0's result ties, the four copies with channels of 19.2 um between them, a channel
 of 19.2 um, the top's region of 854.4 um and all pins on the east edge, inside a margin of 4.8 um across and one row along.
 Channels hold no cells. All copies sit in orientation R0, so every west in-lane faces its neighbour's
@@ -864,12 +864,12 @@ same, showing them beside it (section Spare cells):
 level    core utilization with scan flops  placed   routed
 ======== ================ ================ ======== ========
 das_band 56.4%            64.6%            69.9%    73.4%
-das_top  56.2%            67.0%            72.8%    75.0%
+das_top  56.3%            67.1%            72.8%    75.2%
 ======== ================ ================ ======== ========
 
 The figures come from the floorplan, placement and final stages' logs (``Core utilization``, ``Placed:
-cells`` and ``Final: cells``) of release 2.0's block in the release run of release 2.2
-(``release_12``). The placed and routed figures include the spares. The top's region is rounded up to
+cells`` and ``Final: cells``) of release 2.0's block in the release run of release 2.3
+(``release_13``). The placed and routed figures include the spares. The top's region is rounded up to
 ten sites (4.8 um), and rows narrower than 30 um that the SRAMs' halos leave east of them are removed,
 so its figure comes out near 56% from either side.
 
@@ -896,9 +896,9 @@ where ``W`` and ``H`` are the partition's die, ``m_x`` = 4.8 um and ``m`` = 3.78
 the row count ``n`` that brings ``W_strip / H_strip`` nearest 5. One row more or less moves the ratio by
 about 0.035, so the row grid alone leaves at most about 0.4% of error, inside the check's 0.5%.
 
-At the synthesis of release 2.2 the cells take 335,711 um2 and the SRAMs with their halos 328,925 um2.
+At the synthesis of release 2.3 the cells take 335,711 um2 and the SRAMs with their halos 328,925 um2.
 With 254 rows the core is 960.12 um high and 967.20 um wide, the die 976.80 x 967.68 um (0.945 mm2), and
-with the top's region of 854.40 um the strip comes to 4886.40 x 975.24 um, 5.010:1 (run ``release_12``).
+with the top's region of 854.40 um the strip comes to 4886.40 x 975.24 um, 5.010:1 (run ``release_13``).
 Release 2.0's die was 970.08 x 956.34 um (0.928 mm2) before the accepted-set registers came in.
 Release 1.2's die was one site narrower, 969.60 x 956.34 um (0.927 mm2), release 1.1's 975.36 x 967.68
 um (0.944 mm2) and release 1.0's 1020.96 x 997.92 um (1.019 mm2). The partition's floorplan reads the
@@ -920,8 +920,8 @@ Top
 The top's four two-port SRAMs sit in north (R0) and south (MX) rows of two at the west side of its
 region, with their pins facing the logic between them. The region holds the top's own cells at 56% and
 its two SRAM rows with their halos over the copies' height, and is never narrower than two SRAMs side by
-side (814.8 um with halos). In release 2.2 its 257,344 um2 of cells and the SRAM rows give
-851.4 um over the copies' height of 967.68 um, which rounds up to 854.40 um (run ``release_12``). The two
+side (814.8 um with halos). In release 2.3 its 257,895 um2 of cells and the SRAM rows give
+852.4 um over the copies' height of 967.68 um, which rounds up to 854.40 um (run ``release_13``). The two
 SRAM rows (219.77 um high) leave 528.14 um between them for the logic, and the top's 97 signal pins
 stand from y = 365.40 to 607.32 um on the east edge, within that band. The top routes signals up to
 TopMetal1, and TopMetal2 carries only the supply straps, which land on every copy's TopMetal1 straps.
@@ -930,23 +930,23 @@ Derivative
 ~~~~~~~~~~
 
 The derivative is laid out by the same scripts, which take each level's memories from the make rules,
-and its outline follows from the same equations. In release 2.2 the partition's cells take 340,028 um2
+and its outline follows from the same equations. In release 2.3 the partition's cells take 340,028 um2
 and its SRAMs with their halos 573,563 um2. With 288 rows the core is 1088.64 um high and 1084.80 um
-wide, and the die 1094.40 x 1096.20 um (1.200 mm2, goal 1.22 mm2). The top's 258,840 um2 of cells and its
+wide, and the die 1094.40 x 1096.20 um (1.200 mm2, goal 1.22 mm2). The top's 258,944 um2 of cells and its
 SRAM rows give a region of 1003.20 um over the copies' height, and the strip comes to 5505.60 x 1103.76
 um, 4.988:1 and 6.077 mm2 (goal 6.10 mm2). The floorplans put the core utilization at 56.9% in the
-partition and 54.9% in the top (run ``release_12``).
+partition and 55.0% in the top (run ``release_13``).
 
 Each copy keeps release 2.0's strips: two SRAMs side by side along the north edge in R0 and two along
 the south edge in MX, with their pins facing the logic between them. The 336.46 um macros leave
-404.38 um between the rows, against 566.10 um in release 2.0. That is still room for the pin stack
+415.72 um between the rows, against 577.44 um in release 2.0. That is still room for the pin stack
 (about 237 um, *DAS demodulator core bus plan*, section Pins and layers), the feedthrough corridor at its
 height and ``band_phase`` at the SRAM pins, but the data path units and the buses now share a narrower
-band. In the top the two-port rows (385.37 um high) leave 314.12 um between them, and the top's 98 signal
-pins stand within it, from y = 423.36 to 667.80 um.
+band. In the top the two-port rows (385.37 um high) leave 325.46 um between them, and the top's 98 signal
+pins stand within it, from y = 428.40 to 672.84 um.
 
 Columns of macros do not fit. Four 336.46 um macros stacked take 1,345.84 um,
-more than the copy's height of 1,084.86 um, and a 2 x 2 block at the west end is what the strips already
+more than the copy's height of 1,096.20 um, and a 2 x 2 block at the west end is what the strips already
 are, with the logic band between its rows. The strips also keep the corridor at the pin stack's height
 clear of macros, so the feedthroughs still cross the copy in a straight line on Metal3 and Metal5 with
 their two repeater stations, and every bank's read-data register still sits at its macro's pins, which
@@ -1042,9 +1042,9 @@ Clocking
 
 Each copy passes ``clk``, ``ring_clk``, ``rst_n`` and ``ring_rst_n`` west through a chain of four
 inverters placed at the pin's height, kept apart from the copy's own tree. At the slow corner the chain
-and the channel delay the clocks by d = 0.298 to 0.324 ns a copy, within the 0.5 ns budget, so band 0's
-registers are clocked 0.845 ns after band 3's. The copy's own tree takes 1.070 to 1.099 ns of ``clk`` at
-the slow corner behind the copy's clock pin (flat timing of run ``release_9``). *Integration notes*
+and the channel delay the clocks by d = 0.303 to 0.328 ns a copy, within the 0.5 ns budget, so band 0's
+registers are clocked 0.859 ns after band 3's. The copy's own tree takes 1.132 to 1.161 ns of ``clk`` at
+the slow corner behind the copy's clock pin (flat timing of run ``release_13``). *Integration notes*
 gives the arrivals at every level. In the derivative the copy's registers are clocked later behind its
 clock pin, because its SRAMs must be clocked ahead of them (section SRAM read timing).
 
