@@ -246,3 +246,4 @@ release_13_top_4k,2026-12-23,901fcb2,das_top_4k,signoff,0.309,0,0.061,0,0,346530
 power_release_13,2026-12-23,95359e4,das_top+4 das_band,power,,,,,,,,power_release_13.rst
 ir_glitch_8,2026-12-23,95359e4,das_top,probe,,,,,,,,power_release_13.rst
 ir_glitch_9,2026-12-23,95359e4,das_top_4k,probe,,,,,,,,power_release_13.rst
+ci_18,2026-12-23,6f5478b,,ci,,,,,,,,ci_18.rst
