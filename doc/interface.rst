@@ -250,7 +250,9 @@ byte   content
 Each node adds 1 to ``hop`` as byte 0 passes. A node is addressed when ``target`` equals ``hop`` on
 arrival, so band 0 is target 0, band 3 is target 3 and the top is target 4. Target 7 addresses every node.
 A byte with bit 7 set starts a new frame wherever it comes, and the counting of bytes 1 to 6 follows byte 0
-whatever their values.
+whatever their values. So a frame may follow byte 6 of the last one with no idle byte between them, and a
+frame that a new byte 0 cuts short is dropped: a cut write changes no register and none of the top's
+shadows.
 
 A write takes effect when byte 6 has passed the node, and bits of ``data`` above the register's width are
 ignored. A read makes the addressed node replace bytes 2 to 6 with the register's value, zero-extended to

@@ -89,6 +89,7 @@ module das_top_tb;
   // Register addresses
   localparam logic [6:0] A_NCO_FREQ = 7'h00;
   localparam logic [6:0] A_RANGE_ZERO = 7'h01;
+  localparam logic [6:0] A_N_BINS = 7'h02;
   localparam logic [6:0] A_BAND_STATUS = 7'h04;
   localparam logic [6:0] A_TOP_CONTROL = 7'h05;
   localparam logic [6:0] A_TOP_STATUS = 7'h06;
@@ -560,8 +561,10 @@ module das_top_tb;
     end
   end
 
+  // A frame is followed by one idle byte, or by none when idle is 0, so that the next frame's byte 0
+  // comes right after its byte 6.
   task automatic ring_send(bit write, int target, logic [6:0] addr, logic [34:0] data, bit check,
-                           logic [34:0] expect_value, logic [34:0] mask, output int id);
+                           logic [34:0] expect_value, logic [34:0] mask, output int id, input bit idle = 1'b1);
     logic [55:0] bytes;
     int slot;
     bytes = frame_bytes(write, target, addr, data);
@@ -583,8 +586,10 @@ module das_top_tb;
       ring_in = bytes[8 * i +: 8];
       if (!ring_rst_n) frame_cut[slot] = 1'b1;
     end
-    @(negedge ring_clk);
-    ring_in = 8'h00;
+    if (idle) begin
+      @(negedge ring_clk);
+      ring_in = 8'h00;
+    end
   endtask
 
   task automatic ring_write(int target, logic [6:0] addr, logic [34:0] data);
@@ -648,8 +653,9 @@ module das_top_tb;
   endfunction
 
   // A write through the ring, kept in the images (broadcast reaches every node)
-  task automatic write_register(int target, int addr, logic [34:0] data);
-    ring_write(target, 7'(addr), data);
+  task automatic write_register(int target, int addr, logic [34:0] data, bit idle = 1'b1);
+    int id;
+    ring_send(1'b1, target, 7'(addr), data, 1'b0, '0, '0, id, idle);
     for (int k = 0; k < 4; k++)
       if ((target == k || target == BROADCAST) && addr < 4) band_reg[k][addr] = data[31:0] & band_width_mask(addr);
     if ((target == TOP || target == BROADCAST) && addr < 6) top_reg[addr] = data[31:0] & top_width_mask(addr);
@@ -1295,6 +1301,26 @@ module das_top_tb;
     join
     // the cut frame must not reach the checker, so it is not queued; the next frame follows at once
     write_register(2, 0, 35'h0_600D_600D);
+    expect_all_registers();
+    ring_drain();
+
+    // The top's shadows follow only the writes that end: a write to N_BINS cut after byte 5 leaves band 2
+    // and its shadow as they were, and three writes that follow one another with no idle byte each take
+    // effect whole, in the bands and in the top's shadows alike. The values differ from the registers'
+    // in every 7-bit group, so a shadow that took the data bytes before byte 6 had passed reads back wrong.
+    fork
+      begin
+        logic [55:0] bytes;
+        bytes = frame_bytes(1'b1, 2, A_N_BINS, 35'h0_0000_0A55);
+        for (int i = 0; i < 6; i++) begin
+          @(negedge ring_clk);
+          ring_in = bytes[8 * i +: 8];
+        end
+      end
+    join
+    write_register(1, A_RANGE_ZERO, 35'h0_0000_2B6D, 1'b0);
+    write_register(3, A_N_BINS, 35'h0_0000_0693, 1'b0);
+    write_register(0, A_RANGE_ZERO, 35'h0_0000_D4B2);
     expect_all_registers();
     ring_drain();
 
