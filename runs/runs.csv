@@ -247,3 +247,8 @@ power_release_13,2026-12-23,95359e4,das_top+4 das_band,power,,,,,,,,power_releas
 ir_glitch_8,2026-12-23,95359e4,das_top,probe,,,,,,,,power_release_13.rst
 ir_glitch_9,2026-12-23,95359e4,das_top_4k,probe,,,,,,,,power_release_13.rst
 ci_18,2026-12-23,6f5478b,,ci,,,,,,,,ci_18.rst
+ring_frames_1,2026-12-24,ccc463a,das_top+das_top_4k,bench,,,,,,,,ring_frames_1.rst
+release_14_band,2026-12-24,ccc463a,das_band,signoff,0.027,0,0.046,0,0,436768,57.1,release_14.rst
+release_14_top,2026-12-24,ccc463a,das_top,signoff,0.556,0,0.059,0,0,344224,57.2,release_14.rst
+release_14_band_4k,2026-12-24,ccc463a,das_band_4k,signoff,0.029,0,0.039,0,0,442313,57.6,release_14.rst
+release_14_top_4k,2026-12-24,ccc463a,das_top_4k,signoff,0.309,0,0.061,0,0,346530,55.8,release_14.rst
