@@ -252,3 +252,4 @@ release_14_band,2026-12-24,ccc463a,das_band,signoff,0.027,0,0.046,0,0,436768,57.
 release_14_top,2026-12-24,ccc463a,das_top,signoff,0.556,0,0.059,0,0,344224,57.2,release_14.rst
 release_14_band_4k,2026-12-24,ccc463a,das_band_4k,signoff,0.029,0,0.039,0,0,442313,57.6,release_14.rst
 release_14_top_4k,2026-12-24,ccc463a,das_top_4k,signoff,0.309,0,0.061,0,0,346530,55.8,release_14.rst
+ci_19,2026-12-24,aae76e9,,ci,,,,,,,,ci_19.rst
