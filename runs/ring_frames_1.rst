@@ -20,9 +20,9 @@ Commit ccc463a. The run ``registers`` now also sends, after its cut write to ``N
   ``RANGE_ZERO`` followed by an idle byte;
 
 and then reads every register of every node and every shadow. Each value differs from the register's
-value before it in each 7-bit group. The specification states the rule that the run checks (*Interface*,
-section Ring, Frames): a frame may follow byte 6 of the last one with no idle byte, and a cut write changes
-no register and no shadow.
+value before it in every 7-bit group within the register's width. The rule that the run checks stands in
+*DAS demodulator core interface*, section Ring, Frames: a frame may follow byte 6 of the last one with no
+idle byte, and a cut write changes no register and no shadow.
 
 Runs
 ----

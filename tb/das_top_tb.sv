@@ -1306,8 +1306,9 @@ module das_top_tb;
 
     // The top's shadows follow only the writes that end: a write to N_BINS cut after byte 5 leaves band 2
     // and its shadow as they were, and three writes that follow one another with no idle byte each take
-    // effect whole, in the bands and in the top's shadows alike. The values differ from the registers'
-    // in every 7-bit group, so a shadow that took the data bytes before byte 6 had passed reads back wrong.
+    // effect whole, in the bands and in the top's shadows alike. Each value differs from the register's
+    // in every 7-bit group within its width, so a shadow that took the data bytes before byte 6 had passed
+    // reads back wrong.
     fork
       begin
         logic [55:0] bytes;
